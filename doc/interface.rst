@@ -1,0 +1,467 @@
+ALAMOSA-LPC interface
+=====================
+
+ALAMOSA-LPC sends a PRBS-31 probe down one fiber pair and correlates the
+received loop-back against the probe history at each repeater's programmed
+round-trip delay. After each integration it measures the phase of every
+repeater's correlation peak, unwraps it, and sends the phase difference of
+each pair of adjacent repeaters (a span) to the host on an AXI4-Stream.
+This document gives everything that is visible at the ports and registers
+of ``lpc_top``. The reference model in ``model/lpc_model.py`` follows it
+bit for bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Main clock, 115.2 MHz (8.68 ns) in functional mode.
+   * - ``rst_n``
+     - Main reset, active low, asserted asynchronously, released inside
+       the block on ``clk``.
+   * - ``pclk``
+     - APB clock, 50 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - APB reset, active low, asserted asynchronously, released inside
+       the block on ``pclk``.
+
+Each reset must stay asserted for at least 160 ns (eight ``pclk`` periods,
+about 19 ``clk`` periods). That lets each domain's synchronizer see the
+other domain's reset and return the register handshake to idle. Both
+resets may be asserted together or alone, in any order.
+
+Sample input and probe output
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rx_valid``
+     - in
+     - 1
+     - One-cycle strobe per sample. Strobes are at least 20 cycles apart
+       (exactly 20 in service). There is no backpressure.
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 12 each
+     - Two's complement I and Q, valid with ``rx_valid``.
+   * - ``probe_valid``
+     - out
+     - 1
+     - One-cycle strobe per probe chip.
+   * - ``probe_chip``
+     - out
+     - 1
+     - Chip value, valid with ``probe_valid``.
+
+Samples are numbered from 0, counting the ``rx_valid`` strobes after
+``rst_n`` is released. Strobes while ``rst_n`` is asserted are ignored.
+Each input value of -2048 is clipped to -2047 before use, so every sample
+can be negated.
+
+The probe is PRBS-31 with polynomial x^31 + x^28 + 1 in XNOR form. The
+31-bit state ``s`` is 0 after reset. For each chip, in order:
+
+.. code-block:: text
+
+   new  = ~(s[30] ^ s[27])
+   s    = {s[29:0], new}
+   chip = new
+
+The first chip after reset is therefore 1. Chip ``j`` is sent for sample
+``2j``: ``probe_valid`` is high in the second cycle after the cycle in
+which the strobe of every even-numbered sample is on ``rx_valid``.
+``probe_chip`` is 0 whenever ``probe_valid`` is 0. The probe runs from
+every reset release, independent of the enable bit. A received sample
+correlates with the probe sample position ``u``, and position ``u`` has
+chip ``floor(u / 2)``.
+
+Blocks, integrations and the delay
+----------------------------------
+
+A block is 256 consecutive samples, and block ``k`` holds samples
+``256k`` to ``256k + 255``. An integration is ``INT_BLOCKS`` consecutive
+blocks. Integration 0 starts at block 0, and each later integration starts
+at the block after the last block of the previous one. The settings in
+force for an integration (enable, active count ``N`` and ``INT_BLOCKS``)
+and each repeater's delay are taken at the integration boundary described
+under `Staging`_, and hold for the whole integration.
+
+Repeater ``r`` (0 to 63) has a delay ``d`` in samples. For block ``k``
+with first sample ``t0 = 256k`` and lag ``l`` (0 to ``LAGS - 1``, with
+``LAGS`` = 32), the correlation over the block is
+
+.. code-block:: text
+
+   for n in 0 .. 255:
+       u = t0 + n - d - l
+       c = chip floor(u / 2)
+       s = +1 if c == 0 else -1
+       acc_i[l] += s * rx_i[t0 + n]
+       acc_q[l] += s * rx_q[t0 + n]
+
+and the accumulators are cleared at the start of each integration, so an
+integration's sums cover all of its blocks.
+
+The block's segment is invalid when ``d < 512`` or when
+``t0 - d - (LAGS - 1) < 0``, that is, when the segment would need a chip
+from before reset. For an invalid segment every chip ``c`` above is taken
+as 0. A repeater's result is marked invalid when any block of its
+integration had an invalid segment. Delays that can be programmed lie in
+512 to 261,500, which keeps every chip that a segment needs inside the
+history of 131,072 chips.
+
+With a true round-trip delay of ``D`` samples, the peak appears at lag
+``D - d`` when ``d <= D <= d + LAGS - 1``.
+
+Result of one repeater
+----------------------
+
+At the end of an integration each repeater's ``LAGS`` complex sums
+(26-bit signed, which cannot overflow) are reduced to a phase.
+
+*Peak search.* For each lag in ascending order,
+``m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``. The lag with the largest
+``m`` wins, and the lowest lag wins a tie.
+
+*Phase.* The peak's ``(I, Q)`` goes through this vectoring CORDIC, with
+``x``, ``y`` 28-bit signed, ``z`` 20 bits taken modulo 2^20, and ``>>>``
+an arithmetic shift:
+
+.. code-block:: text
+
+   if I < 0: x, y, z = -I, -Q, 2^19
+   else:     x, y, z =  I,  Q, 0
+   for i in 0 .. 15:
+       if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   phase = ((z + 8) >> 4) mod 2^16
+
+where ``A[i] = round(2^20 * atan(2^-i) / (2 pi))``, that is 131072,
+77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20,
+10, 5. ``phase`` is a signed 16-bit angle in units of 2^-16 turn.
+
+*Unwrap.* Each repeater has a 24-bit unwrapped phase ``P`` (two's
+complement, units of 2^-16 turn, so it holds up to 128 turns each way)
+and a valid bit. Both are 0 after reset.
+
+.. code-block:: text
+
+   if not enabled or r >= N:        valid = 0, P unchanged
+   elif result invalid or not valid: P = sign_extend(phase), valid = not result_invalid
+   else:                             delta = (phase - P[15:0]) as signed 16 bits
+                                     P = (P + sign_extend(delta)) mod 2^24, valid = 1
+
+Here ``enabled`` and ``N`` are those in force for the integration, and
+``result invalid`` is the mark described above. Every integration is
+unwrapped into the table, whether or not the host has taken the records
+of the previous one.
+
+Span records
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - AXI4-Stream valid.
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - AXI4-Stream ready from the host.
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - Beat, in one of the formats below.
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - Last beat of a packet.
+
+Each enabled integration gives one packet. After the integration's last
+result has been unwrapped, the block walks the table in repeater order and
+sends a header and then one span beat for each ``r`` from 1 to ``N - 1``,
+that is ``N - 1`` span records. Once ``m_axis_tvalid`` is high, the beat
+and ``m_axis_tvalid`` hold until ``m_axis_tready`` is high, as AXI4-Stream
+requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - [31:30]
+     - ``2'b10``
+   * -
+     - [29:16]
+     - integration sequence number, modulo 2^14. Integration 0 is the
+       first after ``rst_n``, and every integration counts, enabled or not.
+   * -
+     - [15:8]
+     - bits [7:0] of the overrun count, as it stands when the header is
+       first offered
+   * -
+     - [7]
+     - 0
+   * -
+     - [6:0]
+     - ``N`` of the integration (1 to 64)
+   * - span
+     - [31]
+     - 0
+   * -
+     - [30]
+     - 1 when the span is flagged, that is, when ``r`` or ``r - 1`` is
+       not valid
+   * -
+     - [29:24]
+     - ``r``, the far repeater of the span (1 to 63)
+   * -
+     - [23:0]
+     - ``(P[r] - P[r - 1]) mod 2^24``, or 0 when flagged
+   * - abort
+     - [31:30]
+     - ``2'b11``
+   * -
+     - [29:16]
+     - integration sequence number
+   * -
+     - [15:0]
+     - 0
+
+``m_axis_tlast`` is set on the last span beat, or on the header when
+``N`` = 1.
+
+*Host stalls.* A walk is cut when the next integration's first result is
+ready for the unwrap before the walk has offered its last beat. The walk
+then stops reading the table, the beat on offer (if any) is held until it
+is accepted, and an abort beat with ``m_axis_tlast`` = 1 follows it. If
+the walk had not yet offered its header, no packet is sent for that
+integration. Either way the overrun count rises by one. A walk begins
+only after the previous packet's last beat has been accepted. So the host
+sees a complete packet, a packet that ends in an abort beat, or a gap in
+the sequence numbers, and no span record ever mixes two integrations.
+
+Staging
+-------
+
+The enable bit, ``N``, ``INT_BLOCKS`` and the repeaters' pending delays
+take effect together at the integration boundary. The boundary lies
+between the segment fetch for the last repeater of an integration's last
+block and the fetch for repeater 0 of the next integration's first block.
+Internally, it falls 4,328 cycles after the block processing of that last
+block starts, which is about 216 samples into the following block. A
+register write that the main domain performs before that point takes
+effect for the next integration; one that it performs after it waits for
+the one after. The values in force for an integration stay attached to its
+results until its packet has ended, so a write never changes how many
+records an integration already under way will give.
+
+Register access (APB3)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB3 control.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, valid while ``apb_pready`` is high in the access phase.
+   * - ``apb_pready``
+     - out
+     - 1
+     - Transfer completes.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Transfer failed and had no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C504301
+     - Block identifier. Kept in the APB domain, so it answers while the
+       main domain is in reset.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable. Staged.
+   * - 0x008
+     - ``NREP``
+     - RW
+     - 64
+     - [6:0] active repeater count ``N``, 1 to 64. Staged.
+   * - 0x00C
+     - ``INTBLK``
+     - RW
+     - 64
+     - [6:0] ``INT_BLOCKS``, 1 to 64. Staged.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - see text
+     - [0] enable, [14:8] ``N`` and [22:16] ``INT_BLOCKS`` in force for
+       the current integration. Reset value 0x00404000.
+   * - 0x014
+     - ``INTSEQ``
+     - RO
+     - 0
+     - [13:0] sequence number of the current integration.
+   * - 0x018
+     - ``OVERRUN``
+     - RO
+     - 0
+     - [15:0] walks cut or skipped, held at 0xFFFF.
+   * - 0x400 + 4r
+     - ``DELAY[r]``
+     - RW
+     - 0
+     - Write: [17:0] new delay, 512 to 261,500, which becomes pending for
+       the next boundary and replaces an earlier pending value. Read:
+       [17:0] delay in force, [31] a delay is pending.
+   * - 0x800 + 4r
+     - ``PHASE[r]``
+     - RO
+     - 0
+     - [23:0] unwrapped phase ``P``, [31] valid.
+
+Unused bits read 0, and writes to them are ignored. A transfer completes
+with ``apb_pslverr`` = 1 and no effect when: the address is unmapped or
+not a multiple of 4; it writes a read-only register; it writes ``NREP``
+or ``INTBLK`` with [6:0] outside 1 to 64, or ``DELAY[r]`` with [17:0]
+outside 512 to 261,500; or it addresses a main-domain register (any but
+``ID``) while ``rst_n`` is asserted or during the table clear after it.
+Such a transfer completes in its first access cycle. Reads of a failed
+transfer return 0.
+
+A main-domain access completes some cycles later, through a request and
+acknowledge handshake into ``clk``. The address, data and direction of a
+request are held in registers without reset that change only while the
+handshake is idle, and so is the returned read data. A transfer therefore
+either takes full effect or none, even when a reset cuts it.
+
+Shared resources and ordering
+-----------------------------
+
+*Repeater table.* One 64-word SRAM holds each repeater's delay in force,
+pending delay with its flag, and unwrapped phase with its valid bit. Four
+requesters share it, in fixed priority: the segment reader, then the
+unwrap, then the record walk, then APB. The segment reader's access at an
+integration boundary (move a pending delay into force) is a locked
+read-modify-write, so an APB delay write either lands before it and takes
+effect at this boundary, or after it and waits for the next. Every other
+write touches only its own fields, so writes to one word by different
+requesters never undo each other. An APB read of ``PHASE[r]`` returns the
+value before or after a concurrent unwrap of ``r``, never a mix.
+
+*Probe history.* Chips are packed 64 to a word, and a word is written to
+the history once its 64th chip exists. A write that meets a segment read
+in the same cycle waits one cycle. The delay's lower bound of 512 keeps
+every chip that a segment needs written before it is read.
+
+*Table clear.* After ``rst_n`` is released the main domain writes all 64
+table words to 0, which takes 64 cycles. Until then no integration result
+is unwrapped and APB accesses to main-domain registers fail as above.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` asserted
+     - Every main-domain register returns to its reset value, including
+       the staged settings and the sample and integration counts.
+       ``probe_valid`` and ``m_axis_tvalid`` fall at once, and a packet in
+       progress is lost. After release the table is cleared and the probe
+       and history start again from chip 0, so every segment is invalid
+       until enough history exists. The APB domain is untouched. A
+       transfer to a main-domain register in flight completes with
+       ``apb_pslverr`` = 1.
+   * - ``presetn`` asserted
+     - The APB domain returns to its reset state and ``apb_pready``,
+       ``apb_pslverr`` and ``apb_prdata`` are 0 until it is released. A
+       main-domain access that had already been requested completes in
+       the main domain with full effect. The main domain's state is
+       otherwise untouched.
+   * - both
+     - Both effects.
+
+No port accepts a transfer while the logic behind it is in reset:
+samples are ignored during ``rst_n``, the stream is idle, and APB
+transfers do not complete during ``presetn``.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_mode``
+     - in
+     - 1
+     - 0 in functional use. 1 selects the reset pins directly (bypassing
+       the reset synchronizers) and forces every SRAM enable off.
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable, and the test enable of every clock gate.
+   * - ``scan_in``
+     - in
+     - 20
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 20
+     - Chain outputs.
+
+Chains 4p to 4p + 3 are in partition ``u_partp``, chains 16 to 18 hold
+the top's ``clk`` domain and chain 19 its ``pclk`` domain. In scan shift
+``rst_n`` and ``presetn`` are held high, and both clocks run at 25 MHz.

@@ -1,0 +1,342 @@
+ALAMOSA-LPC implementation plan
+===============================
+
+ALAMOSA-LPC is the repeater-loopback phase-sensing correlator of a
+submarine cable terminal's line-monitoring chip. One block serves one
+fiber pair and up to 64 repeaters, about 4,200 km of cable. It sends a
+PRBS-31 probe, correlates every received sample against the probe history
+at each repeater's round-trip delay over a window of ``LAGS`` lags, and
+after each integration reports the phase change between adjacent
+repeaters. What is seen at the ports and registers is in the interface
+document (*ALAMOSA-LPC interface*). This plan covers how the block is
+built: levels, clocks, memories, the partition protocol, the timeline,
+the floorplan and the budgets behind them.
+
+Main numbers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - ``clk``
+     - 115.2 MHz, 8.68 ns
+     - 20 x the sample rate
+   * - Sample rate
+     - 5.76 MS/s
+     - one sample every 20 cycles
+   * - Chip rate
+     - one chip every 40 cycles
+     - one chip covers two samples
+   * - Block
+     - 256 samples, 5,120 cycles
+     -
+   * - Integration
+     - ``INT_BLOCKS`` = 1 to 64 blocks, 64 in service (2.84 ms)
+     - 64 x 5,120 x 8.68 ns
+   * - Slot
+     - ``LAGS`` swap cycles + 256 accumulate cycles = 288
+     - ``LAGS`` = 32
+   * - Partition busy time
+     - 16 x 288 = 4,608 of 5,120 cycles
+     - 512 cycles spare per block
+   * - Segment
+     - 144 chips and a parity bit
+     - (256 + ``LAGS``) / 2
+   * - Probe history
+     - 131,072 chips, 45.5 ms
+     - 4 x 512 words x 64 chips; 4,200 km of fiber is about 41 ms round trip
+   * - Delay range
+     - 512 to 261,500 samples
+     - see `History budget`_
+   * - Accumulator
+     - 26 bits signed
+     - 2,047 x 256 x 64 = 33,538,048 < 2^25
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Top
+     - ``lpc_top``
+     - 1
+     - 14,000 of its own
+   * - Partition
+     - ``lpc_part``
+     - ``u_part0`` to ``u_part3``
+     - 17,000 each
+
+Partition ``p`` serves the repeaters ``r`` with ``r mod 4 = p``, in slot
+``s = r / 4``. ``LAGS`` is a parameter of ``lpc_part`` whose default is set
+in its RTL and never overridden, because the partition is hardened once
+and placed four times.
+
+Partition ports
+---------------
+
+Every partition port is on the south edge and is registered on both
+sides of the boundary. Times below are clock cycles at the partition's
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Main clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - The top's synchronized main reset (already bypassed in scan mode).
+   * - ``smp_valid``
+     - in
+     - 1
+     - One sample.
+   * - ``smp_data``
+     - in
+     - 24
+     - {I[11:0], Q[11:0]}, already clipped.
+   * - ``smp_first``
+     - in
+     - 1
+     - With ``smp_valid``: sample 0 of a block.
+   * - ``seg_valid``
+     - in
+     - 1
+     - One segment beat.
+   * - ``seg_data``
+     - in
+     - 16
+     - Segment beat.
+   * - ``ctl_start``
+     - in
+     - 1
+     - Start processing the block just completed.
+   * - ``ctl_first``
+     - in
+     - 1
+     - With ``ctl_start``: the block is the first of its integration.
+   * - ``ctl_last``
+     - in
+     - 1
+     - With ``ctl_start``: the block is the last of its integration.
+   * - ``res_valid``
+     - out
+     - 1
+     - One lag of a finished repeater.
+   * - ``res_data``
+     - out
+     - 52
+     - {I[25:0], Q[25:0]} of that lag.
+   * - ``res_last``
+     - out
+     - 1
+     - With ``res_valid``: the repeater's last lag.
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - Scan controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - The partition's four chains.
+
+*Samples.* The partition writes each sample into its sample buffer at
+address ``{h, n}``, where ``n`` counts samples from the last
+``smp_first`` and ``h`` is the half in use. The half flips at every
+``smp_first``. The write happens on the edge after the partition's input
+register captures the sample, which is the fourth edge after the top's
+pin register.
+
+*Block start.* ``ctl_start`` comes in the same cycle as ``smp_valid`` of
+the block's sample 255, with ``ctl_first`` and ``ctl_last`` for that
+block. Call that cycle ``T``. Slot ``s`` (0 to 15) of the block starts
+at ``T + 4 + 288s``: ``LAGS`` swap cycles, then 256 accumulate cycles,
+which read samples 0 to 255 of the finished half in order.
+
+*Segments.* A segment is a run of exactly 10 consecutive ``seg_valid``
+cycles. Beat 0 carries the start-sample parity in bit 0 (other bits 0).
+Beats 1 to 9 carry chips 16(b - 1) to 16(b - 1) + 15 in bits 0 to 15. The
+partition deserializes each segment into a shadow register, and copies the
+shadow into its working register at the start of every slot. The segment
+for slot ``s`` must arrive whole inside slot ``s - 1``: after
+``T + 4 + 288(s - 1)`` and at least two cycles before ``T + 4 + 288s``.
+The segment for slot 0 of the next block arrives inside slot 15. The top
+starts the fetch for slot ``s`` (``s`` >= 1) at ``T + 8 + 288(s - 1)``, and
+for slot 0 of the next block at ``T + 8 + 288 x 15`` = ``T + 4328``, and
+sends all four partitions' segments within 250 cycles of that start.
+
+For sample ``n`` of the block and lag ``l``, the chip is segment chip
+``floor((p + LAGS - 1 + n - l) / 2)``, where ``p`` is the parity. The
+segment's chip 0 is probe chip ``floor(u0 / 2)`` and ``p = u0 mod 2``,
+with ``u0 = t0 - d - (LAGS - 1)``, so chips 0 to 143 cover every position
+from ``u0`` to ``t0 + 255 - d``.
+
+*Swap and results.* During the swap of slot ``s`` the lag bank shifts as a
+chain, one lag a cycle: the outgoing repeater (slot ``s - 1``, or slot 15
+of the previous block when ``s`` = 0) is written to the lag store, and
+the incoming repeater (slot ``s``) is loaded from it, or loaded with zeros
+when ``ctl_first`` was set for this block. The outgoing repeater keeps the
+flags of the block in which it was accumulated. When that block was a last
+block, its ``LAGS`` lags also leave on ``res_``: ``res_valid`` for
+``LAGS`` consecutive cycles, lag 0 first, ``res_last`` with lag
+``LAGS - 1``. So a last block's slots 0 to 14 leave during its own slots
+1 to 15, and its slot 15 leaves during slot 0 of the next block, which
+always starts 5,120 cycles after the last one when samples arrive every
+20 cycles. Every integration gives exactly 16 results in each partition,
+in slot order, which lets the top number them by counting.
+
+The lag store is two 256 x 64 SRAMs: even slots in one, odd slots in the
+other, at address ``(s / 2) x 32 + l``. During a swap the outgoing slot's
+store and the incoming slot's load therefore always use different SRAMs.
+
+Top timeline
+------------
+
+The sequencer counts samples, blocks and integrations and issues
+``ctl_`` commands to all four partitions in the same cycle. The segment
+reader serves the four partitions in turn for each slot, one repeater
+each, at the times given above. For each segment it reads the repeater's
+table word, computes ``u0``, reads the four history words that hold the
+segment in one cycle (one from each history SRAM), aligns 144 chips with a
+barrel shifter, and serializes them with the parity. A segment that is
+invalid (interface document, *Blocks, integrations and the delay*) is sent
+as all zeros, and sets that repeater's invalid mark for the integration.
+The marks are 64 registers in the top. The mark of a repeater is cleared
+at its segment fetch in the first block of an integration, before that
+fetch's own result is applied.
+
+The integration boundary is the fetch start for slot 0 of the block after
+an integration's last block, at ``T + 4328``. There the staged enable,
+``N`` and ``INT_BLOCKS`` move into force, and the segment reader walks all
+64 table words with locked read-modify-writes, moving each pending delay
+into force, before it fetches slot 0. The walk takes under 200 cycles, so
+the slot-0 segments still arrive inside slot 15.
+
+Results leave the partitions as in *Swap and results*. Each of the four
+peak searches takes one partition's stream and numbers its results by
+counting, so its repeater is ``4s + p``. The shared CORDIC serves the four
+in turn and takes 18 cycles a result. Four results every 288 cycles leave
+it idle most of the time. The unwrap does a read and a masked write of the
+table for each result. After the unwrap of the integration's last result
+(repeater 63, in slot 0 of the next block), the record walk starts.
+
+History budget
+--------------
+
+Chip ``j`` exists at sample ``2j``, and the history word ``w`` (chips
+``64w`` to ``64w + 63``) is written once chip ``64w + 63`` exists, at
+sample ``128w + 126``. The latest fetch for a block starting at ``t0``
+happens at about sample ``t0 + 256 + 216`` (slot 15's segment, sent at
+``T + 8 + 288 x 14``), and the newest chip it needs is
+``floor((t0 + 255 - d) / 2)``. That chip's word is written by sample
+``t0 + 255 - d + 128`` at the latest, so ``d >= 512`` leaves more than 600
+samples of margin. The slot-0 fetch of the next block at ``T + 4328`` is
+no harder, since it serves a block 256 samples later and happens 256
+samples later.
+
+The oldest chip needed is ``floor(u0 / 2)``. Word ``w`` is overwritten
+when word ``w + 2048`` is written, at sample ``128w + 262,270``. With
+``u0 = t0 - d - 31`` and ``128w >= u0 - 127``, the fetch at
+``t0 + 472`` reads valid history when
+``t0 - d - 158 + 262,270 > t0 + 472``, that is ``d < 261,640``. The
+specification caps the delay at 261,500, which leaves 140 samples of
+margin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Slow-corner read
+   * - Probe history
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4 in the top
+     - 6.4 ns
+   * - Repeater table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1 in the top
+     - 5.2 ns
+   * - Sample buffer
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1 in each partition
+     - 6.6 ns
+   * - Lag store
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2 in each partition
+     - 5.2 ns
+
+Every SRAM sits behind a wrapper in ``rtl/`` that ties ``A_DLY`` (and
+``B_DLY``) to 1, ties the BIST inputs off, and forces the enables off
+while ``scan_mode`` is 1. Read data of the 512-word SRAMs goes straight
+into a register, with no logic between. The table word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [17:0]
+     - delay in force
+   * - [35:18]
+     - pending delay
+   * - [36]
+     - pending flag
+   * - [37]
+     - phase valid
+   * - [61:38]
+     - unwrapped phase ``P``
+   * - [63:62]
+     - 0
+
+Top internal interfaces
+-----------------------
+
+These connect units of the top that are written separately.
+
+*Table port.* Each requester of ``rep_table`` (prefix ``seg``, ``unw``,
+``rec``, ``apb``, in falling priority) has ``X_req``, ``X_we``,
+``X_addr[5:0]``, ``X_wdata[63:0]``, ``X_wmask[63:0]`` (1 writes the bit),
+``X_lock`` and ``X_gnt``. A request holds its fields until ``X_gnt`` is
+high in a cycle. A read's data appears on the shared ``tbl_rdata[63:0]``
+with ``X_rvalid`` high for one cycle, a fixed number of cycles later.
+A read granted with ``X_lock`` high keeps the table for that requester
+until its next write is granted. During the table clear after reset no
+request is granted.
+
+*Integration context.* At each ``ctl_start`` of a last block the sequencer
+pulses ``ctx_valid`` with ``ctx_enable``, ``ctx_nrep[6:0]`` and
+``ctx_seq[13:0]`` of that integration. The unwrap keeps a two-entry queue
+of contexts and drops the oldest after the integration's 64th result.
+
+*Invalid marks.* The segment reader drives ``inv_mark[63:0]``, one bit per
+repeater, as described in `Top timeline`_.
+
+*Results.* ``peak_search`` has the partition's ``res_`` stream (after the
+top's input register) as input and gives ``pk_valid``, ``pk_ready``,
+``pk_rep[5:0]``, ``pk_i[25:0]``, ``pk_q[25:0]``. The ``cordic`` takes the
+four peak streams and gives ``ph_valid``, ``ph_rep[5:0]`` and
+``ph_phase[15:0]`` to the ``unwrap``. The ``record_out`` drives the
+``m_axis_`` ports and ``overrun[15:0]``.
+
+*Registers.* ``apb_regs`` gives the staged ``cfg_enable``,
+``cfg_nrep[6:0]`` and ``cfg_intblk[6:0]`` to the sequencer, takes back the
+values in force and ``int_seq[13:0]`` for ``STATUS`` and ``INTSEQ``, and
+reaches the table through the ``apb`` port.
