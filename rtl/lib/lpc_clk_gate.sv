@@ -1,0 +1,17 @@
+// Clock gate on the kit's scan-enabled gating cell
+
+module lpc_clk_gate (
+    input  logic clk,
+    input  logic en,
+    input  logic test_en,
+    output logic gclk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (en),
+        .SCE  (test_en),
+        .GCLK (gclk)
+    );
+
+endmodule

@@ -1,0 +1,27 @@
+// Reset synchronizer, asynchronous assert and two-flop release
+
+module lpc_rst_sync (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic scan_mode,
+    output logic rst_n_out
+);
+
+    logic meta;
+    logic held;
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            meta <= 1'b0;
+            held <= 1'b0;
+        end else begin
+            meta <= 1'b1;
+            held <= meta;
+        end
+    end
+
+    // In scan the pin drives the reset itself, because the two flops sit in a
+    // chain and a shifted 0 would otherwise reset the design
+    assign rst_n_out = scan_mode ? rst_n_in : held;
+
+endmodule
