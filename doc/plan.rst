@@ -340,3 +340,148 @@ four peak streams and gives ``ph_valid``, ``ph_rep[5:0]`` and
 ``cfg_nrep[6:0]`` and ``cfg_intblk[6:0]`` to the sequencer, takes back the
 values in force and ``int_seq[13:0]`` for ``STATUS`` and ``INTSEQ``, and
 reaches the table through the ``apb`` port.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 8.68 ns
+     - 40 ns
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns, asynchronous to ``clk``
+
+The SDC clock names equal the port names. Mode ``func`` holds
+``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` holds ``scan_mode`` at 1
+and leaves ``scan_en`` free, so shift and capture are both timed at
+25 MHz. The partition has only ``clk``. Setup uncertainty is 260 ps and
+hold uncertainty 50 ps in both modes, with 5% on-chip variation on cells
+and nets, early and late.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. Each domain also
+receives the other's reset state through a synchronizer. Every
+asynchronous reset value is 0, because the approved list has no flop with
+a set pin, so a register that must come up as 1 stores its complement.
+While ``scan_mode`` is 1 each reset synchronizer passes its pin straight
+through, and mode ``shift`` holds both pins high, so no chain can reset
+the design while it shifts. The partitions take the top's synchronized
+main reset.
+
+The only crossings are the register handshake and the reset states. The
+APB side holds address, data and direction in registers without reset,
+raises a request level, and the main domain answers with an acknowledge
+level, each through two flops. The main domain's read data is held the
+same way. Both directions are bounded in the SDC by one ``clk`` period of
+data delay, with no hold check.
+
+Timing budgets
+--------------
+
+*Sample broadcast.* A sample crosses up to two fifths of the die (the hub
+is in the middle) in four edges: the pin register in ``rx_in``, one spine
+register for each side placed near its two partitions, the partition's
+input register, and the SRAM write. Each of the three register-to-register
+hops has a full cycle of 8.68 ns, less 260 ps of uncertainty and OCV, for
+about 1.2 mm of buffered wire, which needs about 1 ns. The fifth edge
+that the specification allows is spare. ``ctl_`` and ``seg_`` take the
+same path depth, so all partitions work in lockstep.
+
+*Partition boundary.* Every partition port is registered on both sides.
+The partition SDC lets every input arrive 4.5 ns after the clock and
+requires every output 4.5 ns before it. That leaves 3.9 ns inside the
+partition after uncertainty, and 4.2 ns outside, where the top's spine
+and result registers sit. Flat timing across the hierarchy is the final
+check of these paths.
+
+*SRAM reads.* The 512-word SRAMs take 6.4 ns (history) and 6.6 ns
+(sample buffer) from clock to data at the slow corner. Of 8.68 ns, 260 ps
+of uncertainty, about 0.35 ns of OCV on the clock and data paths and the
+capturing flop's 0.2 ns setup leave about 1.2 ns of wire, so their read
+data goes straight into a register placed at the pins. Taking the SRAM
+clock about 0.5 ns early from the tree gives this path another 0.5 ns.
+
+*SRAM hold.* The SRAMs' data and address inputs need up to about 1.0 ns
+of hold at the slow corner. Driven from flops on the same tree they would
+miss by about 0.8 ns, about four delay cells a pin. With the SRAM clock
+0.5 ns early the hold requirement seen by those flops falls by 0.5 ns,
+which leaves about one hold cell a pin. We budget hold cells at about 3%
+of the cell area in a partition and about 5% at the top, against the
+specification's 10%.
+
+*Accumulator.* Each cycle every accumulator takes a conditional negate of
+the 12-bit sample, a 26-bit add and a clear. The negate is a row of XOR
+gates with the carry-in of the adder. A 26-bit prefix adder is about 11
+levels of two-input gates, about 3 ns at the slow corner, well inside the
+cycle with the scan flop's penalty of about 0.18 ns.
+
+*Sample fan-out.* The registered sample read feeds 2 x ``LAGS`` = 64
+adders. It is kept as four register copies in the RTL, each feeding a
+quarter of the bank, so no net drives more than about 16 loads before
+buffering.
+
+Floorplan
+---------
+
+The die is 5:1, long side east to west. The receiver front-end lies to the
+south and the host to the north, and these neighbors fix the short side.
+
+.. code-block:: text
+
+   north  AXI, APB, scan pins over the hub
+          +--------+--------+-------------+--------+--------+
+          | u_part0| u_part1|    hub      | u_part2| u_part3|
+          |  (MY)  |  (MY)  | 4 x history |  (R0)  |  (R0)  |
+          |        |        | rep table   |        |        |
+          +--------+--------+-------------+--------+--------+
+          |         spine: sample, seg, ctl, res, scan      |
+   south  +--------------- rx, probe, clk pins at centre ---+
+
+The hub is in the middle, so the longest sample crossing is from the
+centre to the far end of an outer partition, about two fifths of the
+length. Partitions abut with plain channels of 25 um or less. West
+partitions are mirrored (MY) so that every partition's pin cluster and
+sample buffer face the hub.
+
+The hub is sized from its area. The four history SRAMs form two facing
+pairs, each pair's pin edges across a channel of at least 80 um that holds
+the segment reader's read registers. The repeater table sits beside them,
+and the rest of the hub is rows for the top's logic, with vertical
+passages of at least 100 um from the north pins to the spine. The SRAMs
+block Metal1 to Metal4 only, so the top's Metal5 crosses them.
+
+Inside a partition, the sample buffer is at the south edge with its pins
+facing north into the lag bank, and the two lag-store SRAMs are at the
+north edge with their pins facing a shared channel that holds their
+registers. The lag bank fills the middle.
+
+*Area.* Utilization is the partition's standard-cell area (tree, buffers
+and hold cells included; fill, decap and tap excluded) divided by its core
+area less macros and their halos, and must be 52% within 2 points at the
+final layout. The first estimate was about 345,000 um2 of partition cells
+after the tree and repair, 337,000 um2 of macros and about 55,000 um2 of
+halos, so about 1.06 mm2 of core. The top's own cells need about
+284,000 um2. A hub of about 1,450 um and a spine of about 140 um then give
+partitions of about 1,064 x 996 um and a die of about 5,830 x 1,166 um.
+The first synthesis replaces these figures (see the run records).
+
+Power
+-----
+
+Partitions have a grid on Metal5 and TopMetal1 and supply pins on
+TopMetal1. The SRAMs' Metal4 supply pins are crossed by Metal5 straps.
+The top has TopMetal1 and TopMetal2, joins each partition from TopMetal2
+through its TopMetal1 pins, and reaches the hub's SRAMs through Metal5
+straps over them. TopMetal2 lines over 5 um wide keep 5 um apart wherever
+they run side by side for over 50 um. The specification's 3% static drop
+is shared as 2.0% in the partition and 1.0% at the top, because the drops
+add.

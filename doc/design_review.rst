@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second set of cases came later from a reading of the plan and the
+requirements. Every case below changed the plan or the specification as
+stated. The last column names the testbench run (``+test=NAME`` of the
+top-level testbench) or the flow run that covers it. A run named here
+that does not pass yet is listed as open in the README.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The swap in slot 0 of block b sends slot 15 of block b - 1, but
+       took its flags from block b. At 64 repeaters, repeaters 60 to 63
+       were sent a block early and their sums lost.
+     - high
+     - The outgoing repeater keeps the flags of the block it was
+       accumulated in (plan, *Partition ports*).
+     - ``workload`` (integrations of 3 blocks, every record checked)
+   * - O2
+     - The segment carried whole chips only, so delays 10,000 and 10,001
+       gave the same correlation.
+     - medium
+     - The segment carries its start-sample parity in beat 0.
+     - ``workload`` (delays of both parities, every record checked)
+   * - O3
+     - A table word could not hold two delays, a phase with turns and a
+       stored span.
+     - medium
+     - The table holds only the unwrapped phase. The record walk forms
+       each difference and keeps repeater r - 1 in a register.
+     - ``workload``
+   * - O4
+     - Pending delays promoted at the sample-side block boundary put one
+       block of the old integration on the new delay.
+     - medium
+     - The boundary lies between the last fetch of an integration's last
+       block and the first fetch of the next (interface, *Staging*).
+     - ``boundary``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An APB write during ``rst_n`` hung ``apb_pready`` for the whole
+       reset and landed after release. A toggle handshake could replay
+       it.
+     - high
+     - Each domain sees the other's reset state. Main-domain accesses
+       during reset or the table clear fail at once. The handshake is
+       four-phase and either reset returns it to idle.
+     - ``resets`` runs
+   * - L2
+     - The repeater table and the history were never initialized, so
+       unwrap started from random phases and early segments read
+       unwritten history.
+     - high
+     - The table is cleared after reset, each entry has a valid bit,
+       segments older than the history written since reset are invalid
+       and sent as zeros, and spans without two valid ends are flagged.
+     - ``first``, and the four-state simulation after reset
+   * - L3
+     - Host backpressure let the next integration overwrite the table
+       during a walk.
+     - high
+     - Superseded by case 1 below: every integration is unwrapped and a
+       walk that the next results catch up with is cut.
+     - ``backpressure``
+   * - L4
+     - Active count and integration length were not staged, and odd slot
+       counts read and wrote one lag-store SRAM in the same cycle.
+     - medium
+     - All 16 slots always run. ``N`` only gates results. ``N``,
+       ``INT_BLOCKS`` and enable are staged to the boundary.
+     - ``nrep`` (N = 1, 5 and 64, changed mid-integration)
+   * - L5
+     - Reset synchronizers in a scan chain reset the design while
+       shifting.
+     - medium
+     - Each reset synchronizer passes the reset pin through while
+       ``scan_mode`` is 1, and mode ``shift`` holds the pins inactive.
+     - scan shift simulation (after scan insertion)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A 930 um hub could not hold five SRAMs, their channels and the
+       top's logic.
+     - high
+     - The hub is sized from area (about 1,450 um) with facing SRAM pairs
+       across channels of at least 80 um and passages of 100 um.
+     - top placement, judged at global route
+   * - B2
+     - SRAM data inputs need about 1.0 ns of hold at the slow corner, and
+       repairing them from the register tree took 8.6% of the top's area.
+     - medium
+     - SRAM clock pins are taken from the tree about 0.5 ns early, and
+       hold cells are budgeted at about 3% and 5%.
+     - hold-buffer area script at each level (after clock tree)
+   * - B3
+     - Partitions had no ``scan_mode`` port, so their SRAM enables could
+       not be forced off in scan.
+     - medium
+     - ``scan_mode`` is a partition port and reaches every SRAM wrapper.
+     - scan shift simulation, and mode ``shift`` at sign-off
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With phases held during a stalled walk, a dropped integration let
+       a steady 0.6 pi per integration step read as -0.8 pi, and every
+       later record of that span was a full turn off with its valid bit
+       set.
+     - high
+     - Every integration is unwrapped into the table. A walk that the
+       next results catch up with is cut: the beat on offer completes and
+       an abort beat ends the packet.
+     - ``backpressure``
+   * - C2
+     - A new active count or enable took effect before the previous
+       integration's last results had left, so an integration could give
+       31 records instead of 63, or stale spans unflagged.
+     - high
+     - The settings in force travel with each integration's results until
+       its packet ends. Repeaters at or above ``N`` have their valid bit
+       cleared, so no stale entry is sent unflagged.
+     - ``nrep``
+   * - C3
+     - A ``presetn`` that falls while a request is being taken could clear
+       address and data bits at different times, so the main domain wrote
+       the wrong repeater. Likewise for read data under ``rst_n``.
+     - medium
+     - Address, data, direction and returned read data are held in
+       registers without reset that change only while the handshake is
+       idle.
+     - ``resets`` sweep over each cycle of a transfer, and the crossing
+       check at sign-off
+   * - C4
+     - The invalid mark covered one segment, but a result sums up to 64
+       blocks, so a result built mostly from unwritten history was stored
+       as valid.
+     - medium
+     - The top keeps one mark per repeater for the integration, set by
+       any invalid segment in it and used at unwrap.
+     - ``first`` (only the last block of an integration valid)
