@@ -244,17 +244,19 @@ happens at about sample ``t0 + 256 + 216`` (slot 15's segment, sent at
 ``T + 8 + 288 x 14``), and the newest chip it needs is
 ``floor((t0 + 255 - d) / 2)``. That chip's word is written by sample
 ``t0 + 255 - d + 128`` at the latest, so ``d >= 512`` leaves more than 600
-samples of margin. The slot-0 fetch of the next block at ``T + 4328`` is
-no harder, since it serves a block 256 samples later and happens 256
-samples later.
+samples of margin. The slot-0 fetch of the next block starts at
+``T + 4328`` and ends by about ``T + 4780`` (sample ``t0 + 494``), after
+the boundary walk. Its newest chip lies at ``t0 + 511 - d``, which is in
+the history from ``d > 145``.
 
 The oldest chip needed is ``floor(u0 / 2)``. Word ``w`` is overwritten
 when word ``w + 2048`` is written, at sample ``128w + 262,270``. With
 ``u0 = t0 - d - 31`` and ``128w >= u0 - 127``, the fetch at
 ``t0 + 472`` reads valid history when
 ``t0 - d - 158 + 262,270 > t0 + 472``, that is ``d < 261,640``. The
-specification caps the delay at 261,500, which leaves 140 samples of
-margin.
+slot-0 fetch of the next block is later but needs chips 256 samples
+newer, so it is easier. The specification caps the delay at 261,500,
+which leaves 140 samples of margin.
 
 Memories
 --------
