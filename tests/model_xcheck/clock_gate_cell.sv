@@ -1,0 +1,20 @@
+// Functional stand-in for the kit's scan-enabled clock gate cell, whose own model needs specify-block delays
+
+module sg13g2_slgcp_1 (
+    output logic GCLK,
+    input  logic GATE,
+    input  logic CLK,
+    input  logic SCE
+);
+
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule
