@@ -1,7 +1,8 @@
 // Peak search over one partition's result stream.
 // Each finished repeater arrives as LAGS consecutive lags, lag 0 first, and
 // we keep the lag of largest magnitude max(|I|,|Q|) + min(|I|,|Q|)/2, the
-// lowest lag winning a tie. Every integration gives exactly 16 results per
+// lowest lag winning a tie. The best lag is held as the result until the
+// next repeater starts. Every integration gives exactly 16 results per
 // partition in slot order, so the repeater number comes from a slot count.
 
 module peak_search #(
@@ -22,40 +23,11 @@ module peak_search #(
     output logic [25:0] pk_q
 );
 
-    // Absolute values
+    // Magnitude
     logic signed [25:0] in_i;
     logic signed [25:0] in_q;
-    logic               abs_valid;
-    logic               abs_last;
     logic        [25:0] abs_i;
     logic        [25:0] abs_q;
-    logic        [25:0] abs_raw_i;
-    logic        [25:0] abs_raw_q;
-
-    assign in_i = res_data[51:26];
-    assign in_q = res_data[25:0];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            abs_valid <= 1'b0;
-            abs_last <= 1'b0;
-            abs_i <= '0;
-            abs_q <= '0;
-            abs_raw_i <= '0;
-            abs_raw_q <= '0;
-        end else begin
-            abs_valid <= res_valid;
-            abs_last <= res_last;
-            if (res_valid) begin
-                abs_i <= in_i[25] ? 26'(-in_i) : 26'(in_i);
-                abs_q <= in_q[25] ? 26'(-in_q) : 26'(in_q);
-                abs_raw_i <= in_i;
-                abs_raw_q <= in_q;
-            end
-        end
-    end
-
-    // Magnitude
     logic        [25:0] larger;
     logic        [25:0] smaller;
     logic               mag_valid;
@@ -64,6 +36,10 @@ module peak_search #(
     logic        [25:0] mag_raw_i;
     logic        [25:0] mag_raw_q;
 
+    assign in_i = res_data[51:26];
+    assign in_q = res_data[25:0];
+    assign abs_i = in_i[25] ? 26'(-in_i) : 26'(in_i);
+    assign abs_q = in_q[25] ? 26'(-in_q) : 26'(in_q);
     assign larger = (abs_i > abs_q) ? abs_i : abs_q;
     assign smaller = (abs_i > abs_q) ? abs_q : abs_i;
 
@@ -75,21 +51,19 @@ module peak_search #(
             mag_raw_i <= '0;
             mag_raw_q <= '0;
         end else begin
-            mag_valid <= abs_valid;
-            mag_last <= abs_last;
-            if (abs_valid) begin
+            mag_valid <= res_valid;
+            mag_last <= res_last;
+            if (res_valid) begin
                 magnitude <= larger + (smaller >> 1);
-                mag_raw_i <= abs_raw_i;
-                mag_raw_q <= abs_raw_q;
+                mag_raw_i <= in_i;
+                mag_raw_q <= in_q;
             end
         end
     end
 
-    // Best lag so far
+    // Best lag so far, which is also the result
     logic               searching;
     logic        [25:0] best_mag;
-    logic        [25:0] best_i;
-    logic        [25:0] best_q;
     logic               take;
     logic        [3:0]  slot;
 
@@ -99,31 +73,27 @@ module peak_search #(
         if (!rst_n) begin
             searching <= 1'b0;
             best_mag <= '0;
-            best_i <= '0;
-            best_q <= '0;
+            pk_i <= '0;
+            pk_q <= '0;
         end else if (mag_valid) begin
             searching <= !mag_last;
             if (take) begin
                 best_mag <= magnitude;
-                best_i <= mag_raw_i;
-                best_q <= mag_raw_q;
+                pk_i <= mag_raw_i;
+                pk_q <= mag_raw_q;
             end
         end
     end
 
-    // Result toward the CORDIC
+    // The CORDIC must take the result before the next repeater's lag 0 reaches the search
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pk_valid <= 1'b0;
             pk_rep <= '0;
-            pk_i <= '0;
-            pk_q <= '0;
             slot <= '0;
         end else if (mag_valid && mag_last) begin
             pk_valid <= 1'b1;
             pk_rep <= {slot, 2'(PART)};
-            pk_i <= take ? mag_raw_i : best_i;
-            pk_q <= take ? mag_raw_q : best_q;
             slot <= slot + 4'd1;
         end else if (pk_ready) begin
             pk_valid <= 1'b0;
@@ -141,7 +111,7 @@ module peak_search #(
                 lag <= res_last ? 6'd0 : lag + 6'd1;
                 last_lag_in_place: assert (res_last == (lag == 6'(LAGS - 1)));
             end
-            if (mag_valid && mag_last) begin
+            if (mag_valid && !searching) begin
                 result_taken_in_time: assert (!pk_valid || pk_ready);
             end
         end
