@@ -69,9 +69,12 @@ module tb_peak_search;
         end
     endtask
 
-    // Consumer, slow but always in time for the next result
+    // Consumer, slow but always in time for the next repeater
+    int waited = 0;
+
     always @(posedge clk) begin
-        pk_ready <= ($urandom % 8 == 0);
+        waited <= pk_valid && !pk_ready ? waited + 1 : 0;
+        pk_ready <= ($urandom % 8 == 0) || (waited >= 6);
         if (rst_n && pk_valid && pk_ready) begin
             if (want_rep.size() == 0) begin
                 $display("ERROR: unexpected result");
