@@ -406,6 +406,32 @@ module tb_record_out;
         fill_table();
         start(1'b1, 8, next_seq());
         drain();
+        // Reset in the middle of a held packet: the stream falls at once and the count clears
+        host_mode = 2;
+        start(1'b1, 64, next_seq());
+        wait_cycles(40);
+        #3;
+        rst_n = 1'b0;
+        #1;
+        if (m_axis_tvalid || overrun != 16'd0 || !cut_done || rec_req) begin
+            $display("ERROR: reset left tvalid %0d overrun %0d cut_done %0d rec_req %0d", m_axis_tvalid, overrun, cut_done, rec_req);
+            errors++;
+        end
+        wait_cycles(20);
+        in_packet = 1'b0;
+        held = 1'b0;
+        walks.delete();
+        expected_overrun = 0;
+        rst_n <= 1'b1;
+        host_mode = 0;
+        fill_table();
+        start(1'b1, 10, next_seq());
+        drain();
+        if (overrun != 16'd0) begin
+            $display("ERROR: overrun %0d after reset", overrun);
+            errors++;
+        end
+
         if (complete == 0 || aborted < 10 || skipped < 10) begin
             $display("ERROR: too few cases reached");
             errors++;
