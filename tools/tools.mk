@@ -1,0 +1,66 @@
+# Synthesis and equivalence with gatesyn and eqcheck
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+EQCHECK_WALL_S ?= 1800
+
+# synthesize: level, sources list, liberty files, black boxes, macro patterns for the cell check
+define synthesize
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "synthesis: $(1)"
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(BUILD)/$(1)/synth \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(3)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_DONT_USE=$(CELLS)/dont_use.txt \
+	SYNTH_BLACKBOX="$(4)" \
+	SYNTH_PARAMETERS="" \
+	SYNTH_FILES="$$(cat $(2))" \
+	SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|ERROR|SDC-002" $(BUILD)/$(1)/synth/synth.log || true
+	@! grep -q "SDC-002" $(BUILD)/$(1)/synth/synth.log || { echo "synthesis: an SDC line did not run"; exit 1; }
+	$(PYTHON) scripts/cells/scan_ready.py --pins $(CELLS)/scan_pins.txt --enable scan_en \
+		--out $(BUILD)/$(1)/synth.v.new $(BUILD)/$(1)/synth/synth.v
+	$(PYTHON) scripts/cells/check_netlist.py --approved $(CELLS)/approved.txt --library $(CELLS)/cells.tsv \
+		$(foreach macro,$(5),--macro '$(macro)') $(BUILD)/$(1)/synth.v.new > $(BUILD)/$(1)/synth/cell_check.txt \
+		|| { cat $(BUILD)/$(1)/synth/cell_check.txt; exit 1; }
+	@tail -1 $(BUILD)/$(1)/synth/cell_check.txt
+	mv $(BUILD)/$(1)/synth.v.new $(BUILD)/$(1)/synth.v
+endef
+
+SYNTH_INPUTS = tools/synth.tcl scripts/cells/scan_ready.py scripts/cells/check_netlist.py \
+	$(CELLS)/dont_use.txt $(CELLS)/scan_view.lib $(CELLS)/scan_pins.txt $(CELLS)/cells.tsv
+
+$(BUILD)/lpc_part/synth.v: $(SYNTH_INPUTS) $(PART_SOURCES) $(PART_FILES) $(PART_SDC)
+	$(call synthesize,lpc_part,$(PART_SOURCES),$(CELLS)/scan_view.lib $(PART_SRAM_LIBS),,RM_IHPSG13_*)
+
+$(BUILD)/lpc_top/synth.v: $(SYNTH_INPUTS) $(TOP_SOURCES) $(TOP_FILES) $(TOP_SDC) $(PART_VIEW_LIB)
+	$(call synthesize,lpc_top,$(TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part)
+
+# Equivalence of the partition netlist with its RTL. eqcheck refuses a path through a
+# symbolic link and inputs in its working folder, so it runs in the real folder with
+# the inputs one level below. An x of the reference may take any value only where the
+# reference's findings name one (a case default, say).
+EQ_PART = $(BUILD)/lpc_part/eqcheck
+
+$(EQ_PART)/passed: $(BUILD)/lpc_part/synth.v tools/eqcheck.yaml $(PART_SOURCES) $(PART_FILES)
+	rm -rf $(EQ_PART)
+	mkdir -p $(EQ_PART)/in
+	$(GATESYN) ref --top lpc_part --lib $(SLOW_LIB) $(foreach lib,$(PART_SRAM_LIBS),--lib $(lib)) \
+		--findings $(EQ_PART)/in/ref.found -o $(EQ_PART)/in/ref.v $$(cat $(PART_SOURCES)) > $(EQ_PART)/ref.log 2>&1 \
+		|| { cat $(EQ_PART)/ref.log; exit 1; }
+	cp $(BUILD)/lpc_part/synth.v $(EQ_PART)/in/net.v
+	cp -r $(BUILD)/lpc_part/synth/stages $(EQ_PART)/in/stages
+	golden_x=free; \
+	! grep -qE "^(x|undriven|full_case|parallel_case) " $(EQ_PART)/in/ref.found || golden_x=dont_care; \
+	sed -e "s|@TOP@|lpc_part|g" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CLOCKS@|'clk'|" \
+		-e "s|@LIBS@|$(foreach lib,$(SLOW_LIB) $(PART_SRAM_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+		-e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" tools/eqcheck.yaml > $(EQ_PART)/job.yaml
+	cd "$$(cd $(EQ_PART) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; tail -2 eqcheck.out; \
+		[ $$status -eq 0 ] || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
+	touch $@
