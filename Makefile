@@ -1,0 +1,91 @@
+# ALAMOSA-LPC build
+
+BUILD = build
+PYTHON ?= python3
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# Process kit
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBS = $(sort $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib))
+SLOW_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+slow_srams = $(foreach sram,$(1),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+PART_SRAM_LIBS = $(call slow_srams,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist)
+TOP_SRAM_LIBS = $(call slow_srams,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist)
+
+# Sources of each level
+PART_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+TOP_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/part/lpc_part.sv
+PART_SOURCES = $(BUILD)/lpc_part/sources.txt
+TOP_SOURCES = $(BUILD)/lpc_top/sources.txt
+PART_SDC = constraints/lpc_part_func.sdc constraints/lpc_part_shift.sdc constraints/lpc_part_ports.sdc
+TOP_SDC = constraints/lpc_top_func.sdc constraints/lpc_top_shift.sdc constraints/lpc_top_ports.sdc
+
+# The top times its partitions by this view once the layout has written one
+PART_VIEW_LIB ?=
+
+# Approved cells
+CELLS = $(BUILD)/cells
+
+.PHONY: help cells check-cells synth-part synth-top eqcheck-part FORCE
+
+help:
+	@echo "make cells          approved cell list from the installed Liberty ($(CELLS)/approved.txt, dont_use.txt)"
+	@echo "make check-cells    the cell list and netlist checks on their bad inputs in tests/cases"
+	@echo "make synth-part     synthesis of lpc_part ($(BUILD)/lpc_part/synth.v)"
+	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
+	@echo "make eqcheck-part   equivalence of the lpc_part netlist with its RTL"
+	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
+
+cells: $(CELLS)/approved.txt
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/cells.tsv &: scripts/cells/cell_list.py scripts/cells/liberty.py $(CELL_LIBS)
+	$(PYTHON) scripts/cells/cell_list.py --lib $(SLOW_LIB) --also $(CELL_LIBS) --out $(CELLS)
+
+$(CELLS)/scan_view.lib $(CELLS)/scan_pins.txt &: scripts/cells/scan_view.py scripts/cells/liberty.py $(CELLS)/approved.txt $(SLOW_LIB)
+	$(PYTHON) scripts/cells/scan_view.py --lib $(SLOW_LIB) --approved $(CELLS)/approved.txt \
+		--out $(CELLS)/scan_view.lib --pins $(CELLS)/scan_pins.txt
+
+# expect_failure: name, command, text that the failure must print
+define expect_failure
+	@mkdir -p $(CELLS)/cases
+	@if $(2) > $(CELLS)/cases/$(1).log 2>&1; then echo "check-cells: $(1) passed but must fail"; exit 1; fi
+	@grep -qF "$(3)" $(CELLS)/cases/$(1).log \
+		|| { echo "check-cells: $(1) failed for another reason"; cat $(CELLS)/cases/$(1).log; exit 1; }
+	@echo "check-cells: $(1) fails as it must"
+endef
+
+NETLIST_CHECK = $(PYTHON) scripts/cells/check_netlist.py --approved $(CELLS)/approved.txt \
+	--library $(CELLS)/cells.tsv --macro 'RM_IHPSG13_*'
+
+check-cells: $(CELLS)/approved.txt
+	$(call expect_failure,unknown_kind,$(PYTHON) scripts/cells/cell_list.py --lib tests/cases/cells_unknown_kind.lib \
+		--out $(CELLS)/cases/unknown_kind,case_toggle_1 has a state table but is no clock gate)
+	$(call expect_failure,broken,$(PYTHON) scripts/cells/cell_list.py --lib tests/cases/cells_broken.lib \
+		--out $(CELLS)/cases/broken,group pin is never closed)
+	$(call expect_failure,bad_netlist,$(NETLIST_CHECK) tests/cases/cells_bad_netlist.v,cells_bad/u_pick is sg13g2_mux4_1)
+	@grep -qF "cells_bad/u_hold is sg13g2_dfrbpq_1" $(CELLS)/cases/bad_netlist.log
+	$(NETLIST_CHECK) tests/cases/cells_good_netlist.v
+
+synth-part: $(BUILD)/lpc_part/synth.v
+
+synth-top: $(BUILD)/lpc_top/synth.v
+
+eqcheck-part: $(BUILD)/lpc_part/eqcheck/passed
+
+# Each list changes only when a file joins or leaves its level
+$(PART_SOURCES): SOURCE_FILES = $(PART_FILES)
+$(TOP_SOURCES): SOURCE_FILES = $(TOP_FILES)
+$(PART_SOURCES) $(TOP_SOURCES): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SOURCE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+-include flow/layout.mk
+include tools/tools.mk
