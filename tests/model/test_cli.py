@@ -45,5 +45,6 @@ def test_stimulus_files(tmp_path):
     words = out.joinpath("apb.hex").read_text().splitlines()[1:]
     assert len(words) == len(accesses)
     assert int(words[0], 16) >> 76 == 1
-    assert (int(words[-1], 16) >> 32) & 0xFFFFFFFF == accesses[-1]["data"]
+    assert (int(words[0], 16) >> 32) & 0xFFFFFFFF == accesses[0]["data"]
+    assert (int(words[-1], 16) >> 32) & 0xFFFFFFFF == 0
     assert summary["chips"][:32] == [1] * 28 + [0, 0, 0, 1]

@@ -28,14 +28,24 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-T
     "$here/clock_gate_cell.sv" "$here/xcheck_tb.sv" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 
 # Random start state for every register and SRAM word, with a fixed seed.
-# The second run stalls the host at random, which must not change a beat.
+# The host is always ready, then ready at random, which must not change a
+# beat, then stalled long enough to cut one walk and skip the next.
 status=0
-for ready in 100 60; do
-    log="$work/sim_ready$ready.log"
-    "$work/obj/xcheck" +verilator+rand+reset+2 +verilator+seed+7 +ready_percent=$ready \
-        +dir="$work/stimulus" +log="$log" $(cat "$work/stimulus/plusargs") > "$work/run_ready$ready.log" 2>&1 \
-        || { tail -20 "$work/run_ready$ready.log"; status=1; continue; }
-    echo "host ready $ready% of cycles:"
-    "$python" "$here/compare.py" "$work/stimulus" "$log" "$@" || status=1
+for run in ready100 ready60 stall; do
+    case $run in
+        ready100) expect="$work/stimulus" ; options="+ready_percent=100" ;;
+        ready60)  expect="$work/stimulus" ; options="+ready_percent=60" ;;
+        stall)    expect="$work/stimulus/stall" ; options="" ;;
+    esac
+    log="$work/sim_$run.log"
+    "$work/obj/xcheck" +verilator+rand+reset+2 +verilator+seed+7 $options \
+        +dir="$work/stimulus" +log="$log" $(cat "$expect/plusargs") > "$work/run_$run.log" 2>&1 \
+        || { tail -20 "$work/run_$run.log"; status=1; continue; }
+    echo "$run:"
+    if [ "$run" = stall ]; then
+        "$python" "$here/compare.py" "$expect" "$log" || status=1
+    else
+        "$python" "$here/compare.py" "$expect" "$log" "$@" || status=1
+    fi
 done
 exit $status

@@ -126,15 +126,21 @@ module xcheck_tb;
         end
     end
 
-    // Host readiness, always ready unless +ready_percent is below 100
+    // Host readiness, at random below 100 percent, and held low while the
+    // stream is between the two stall samples
     int ready_percent = 100;
+    int stall_from = 0;
+    int stall_to = 0;
 
     initial begin
         void'($value$plusargs("ready_percent=%d", ready_percent));
+        void'($value$plusargs("stall_from=%d", stall_from));
+        void'($value$plusargs("stall_to=%d", stall_to));
     end
 
     always @(posedge clk) begin
-        m_axis_tready <= ready_percent >= 100 || int'($urandom_range(99)) < ready_percent;
+        m_axis_tready <= (ready_percent >= 100 || int'($urandom_range(99)) < ready_percent)
+                         && !(sent >= stall_from && sent < stall_to);
     end
 
     // Outputs as they stood in the cycle before this edge
