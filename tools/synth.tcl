@@ -36,6 +36,10 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# The estimate takes no derate from the constraints, so give it the sign-off 5% and 5% more
+# as margin for what placement and repair lose
+set_layout_estimate -figures {derate 0.10}
+
 synthesize -stages $out/stages
 
 # Reports
