@@ -1,0 +1,4 @@
+# Keep-out around macros: rows are cut back by the halo, so no cell lands there
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,134 @@
+# Floorplan and placement of the partition and the top on OpenROAD-flow-scripts
+
+-include tools/layout.mk
+
+BUILD ?= build
+PYTHON ?= python3
+LAYOUT_THREADS ?= 8
+LAYOUT_PLATFORM = ihp-sg13g2
+ROUTER ?= openroad
+VIEWER ?= openroad
+PICTURE_WIDTH ?= 600
+LAYOUT_SCRIPTS = $(wildcard flow/common/*)
+PLATFORM_LEF = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PART_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Paths of one level's flow: $(1) is the level
+layout_work = $(CURDIR)/$(BUILD)/$(1)/flow
+layout_results = $(call layout_work,$(1))/results/$(LAYOUT_PLATFORM)/$(1)/base
+layout_logs = $(call layout_work,$(1))/logs/$(LAYOUT_PLATFORM)/$(1)/base
+layout_reports = $(call layout_work,$(1))/reports/$(LAYOUT_PLATFORM)/$(1)/base
+
+# The flow is told that its netlist and SDC are current, because synthesis
+# makes them. That also hides their changes from it, so a new netlist, SDC or
+# flow script starts the level afresh.
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call layout_work,$(1)) \
+	NUM_CORES=$(LAYOUT_THREADS) $(ROUTER_SETTINGS) \
+	-o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+# Netlist and constraints into a fresh flow folder: $(1) is the level
+define layout_inputs
+	rm -rf $(call layout_work,$(1))
+	mkdir -p $(call layout_results,$(1)) $(call layout_logs,$(1))
+	echo "source $(CURDIR)/constraints/$(1)_func.sdc" > $(call layout_results,$(1))/1_2_yosys.sdc
+	cp $(BUILD)/$(1)/synth.v $(call layout_results,$(1))/1_2_yosys.v
+endef
+
+# A stage's database as DEF, which the viewer and the checks read: $(1) level, $(2) stage
+define layout_export
+	LAYOUT_DB=$(call layout_results,$(1))/$(2).odb LAYOUT_DEF=$(call layout_results,$(1))/$(2).def \
+		$(ROUTER) -no_init -exit flow/common/write_def.tcl > $(call layout_logs,$(1))/$(2)_def.log 2>&1 \
+		|| { tail $(call layout_logs,$(1))/$(2)_def.log; exit 1; }
+endef
+
+# Timing by corner and unit, and congestion by a trial global route: $(1) level
+define layout_report
+	rm -f $(call layout_reports,$(1))/3_place_summary.txt
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_summary \
+		PLACE_REPORT=$(call layout_reports,$(1))/3_place_summary.txt > /dev/null
+	test -s $(call layout_reports,$(1))/3_place_summary.txt
+	sed -n '/Final congestion report/,/^Total/p' $(call layout_logs,$(1))/3_place_summary.log \
+		| tee $(call layout_reports,$(1))/3_place_congestion.txt | grep -q '^Total'
+	cat $(call layout_reports,$(1))/3_place_summary.txt
+endef
+
+# Picture of a placed level for runs/img: $(1) level, $(2) LEF files
+define layout_picture
+	@mkdir -p runs/img
+	PICTURE_LEFS="$(2)" PICTURE_DEF=$(call layout_results,$(1))/3_place.def PICTURE_PNG=runs/img/$(1)_place.png \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+		$(VIEWER) -no_init -no_splash -exit flow/common/picture.tcl > $(call layout_logs,$(1))/3_place_picture.log 2>&1 \
+		|| { tail $(call layout_logs,$(1))/3_place_picture.log; exit 1; }
+endef
+
+# CI checks of a globally placed level: $(1) level, $(2) log stem, $(3) further settings
+define layout_ci_checks
+	rm -f $(call layout_logs,$(1))/$(2).log
+	-$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
+endef
+
+.PHONY: floorplan-part place-part ci-place-part floorplan-top place-top pictures check-floorplan \
+	check-floorplan-part check-floorplan-cases
+
+# Partition
+
+PART_RESULTS = $(call layout_results,lpc_part)
+PART_LOGS = $(call layout_logs,lpc_part)
+
+$(PART_RESULTS)/1_2_yosys.v: $(BUILD)/lpc_part/synth.v $(BUILD)/cells/dont_use.txt $(PART_SDC) \
+		$(wildcard flow/lpc_part/*) $(LAYOUT_SCRIPTS)
+	$(call layout_inputs,lpc_part)
+
+floorplan-part: $(PART_RESULTS)/1_2_yosys.v
+	$(call layout_flow,lpc_part) floorplan
+	$(call layout_export,lpc_part,2_floorplan)
+
+place-part: floorplan-part
+	$(call layout_flow,lpc_part) place
+	$(call layout_export,lpc_part,3_place)
+	$(call layout_report,lpc_part)
+
+# Through global placement, then the constraint, macro and supply checks
+ci-place-part: $(PART_RESULTS)/1_2_yosys.v
+	$(call layout_flow,lpc_part) $(PART_RESULTS)/3_3_place_gp.odb
+	$(call layout_ci_checks,lpc_part,3_3_ci_checks,CI_STAGE=3_3_place_gp CI_SDC=$(PART_RESULTS)/1_2_yosys.sdc)
+	awk -f flow/common/ci_judge.awk $(PART_LOGS)/3_3_ci_checks.log
+
+# Floorplan targets of the placed levels
+
+FLOORPLAN_CHECK = $(PYTHON) scripts/floorplan/check_floorplan.py
+
+check-floorplan-part: place-part
+	$(FLOORPLAN_CHECK) --level lpc_part --def $(PART_RESULTS)/3_place.def --lef $(PART_LEFS) \
+		--config flow/lpc_part/config.mk --targets flow/lpc_part/targets.toml
+
+check-floorplan: check-floorplan-part
+
+# The checks on their bad inputs: each must fail, and for the reasons given
+CASES = $(BUILD)/floorplan_cases
+
+check-floorplan-cases:
+	@mkdir -p $(CASES)
+	@if $(FLOORPLAN_CHECK) --level lpc_part --def tests/cases/floorplan_bad.def --lef $(PART_LEFS) \
+		--config tests/cases/floorplan_bad.mk --targets flow/lpc_part/targets.toml --pending /dev/null \
+		> $(CASES)/floorplan_bad.log 2>&1; then echo "floorplan_bad passed but must fail"; exit 1; fi
+	@for item in utilization keepouts pins macros layers chains; do \
+		grep -q "^FAIL  $$item:" $(CASES)/floorplan_bad.log \
+		|| { echo "floorplan_bad: $$item did not fail"; cat $(CASES)/floorplan_bad.log; exit 1; }; done
+	@grep -q "1 of 4 chains" $(CASES)/floorplan_bad.log || { echo "floorplan_bad: chain count"; exit 1; }
+	@echo "check-floorplan-cases: floorplan_bad fails as it must"
+	$(call layout_ci_checks,lpc_part,ci_bad,CI_DEF=$(CURDIR)/tests/cases/floorplan_ci_bad.def \
+		CI_SDC=$(CURDIR)/tests/cases/floorplan_ci_bad.sdc)
+	@if awk -f flow/common/ci_judge.awk $(PART_LOGS)/ci_bad.log > $(CASES)/ci_bad.log; then \
+		echo "floorplan_ci_bad passed but must fail"; exit 1; fi
+	@for fault in "port 'out_z' not found" "unconstrained endpoint" "off the manufacturing grid" \
+		"leaves the core" "overlap" "is not on a POWER net" "no GROUND net"; do \
+		grep -qF "$$fault" $(CASES)/ci_bad.log \
+		|| { echo "floorplan_ci_bad: no '$$fault'"; cat $(CASES)/ci_bad.log; exit 1; }; done
+	@echo "check-floorplan-cases: floorplan_ci_bad fails as it must"
+
+pictures: place-part
+	$(call layout_picture,lpc_part,$(PART_LEFS))

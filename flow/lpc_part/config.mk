@@ -1,0 +1,51 @@
+# lpc_part layout settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = lpc_part
+export DESIGN_NICKNAME = lpc_part
+export PLATFORM = ihp-sg13g2
+
+LPC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LPC_FLOW = $(LPC_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LPC_ROOT)/build/lpc_part/synth.v
+export SDC_FILE = $(LPC_ROOT)/constraints/lpc_part_func.sdc
+
+# Libraries
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Approved cells only; tristate drivers are never wanted as repair buffers
+export DONT_USE_CELLS = $(shell cat $(LPC_ROOT)/build/cells/dont_use.txt) sg13g2_ebufn_* sg13g2_einvn_*
+
+# Floorplan
+# The outline is derived in the partition's placement record from the synthesized area.
+export DIE_AREA = 0 0 1036.32 975.24
+export CORE_AREA = 2.88 3.78 1033.44 971.46
+export MAKE_TRACKS = $(LPC_FLOW)/common/tracks.tcl
+export FASTROUTE_TCL = $(LPC_FLOW)/common/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins
+export FOOTPRINT_TCL = $(LPC_FLOW)/common/pins.tcl
+export PIN_ORDER = $(LPC_FLOW)/lpc_part/pins.txt
+
+# Macros and keep-out
+export MACRO_PLACEMENT_TCL = $(LPC_FLOW)/lpc_part/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(LPC_FLOW)/common/rows.tcl
+
+# Power grid
+export PDN_TCL = $(LPC_FLOW)/lpc_part/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
