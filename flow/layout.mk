@@ -9,11 +9,15 @@ LAYOUT_PLATFORM = ihp-sg13g2
 ROUTER ?= openroad
 VIEWER ?= openroad
 PICTURE_WIDTH ?= 600
-LAYOUT_SCRIPTS = $(wildcard flow/common/*)
+
+LAYOUT_HOOKS = $(addprefix flow/common/,tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl supplies.tcl)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PART_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+TOP_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	$(BUILD)/lpc_part/abstract/lpc_part.lef
 
 # Paths of one level's flow: $(1) is the level
 layout_work = $(CURDIR)/$(BUILD)/$(1)/flow
@@ -23,25 +27,27 @@ layout_reports = $(call layout_work,$(1))/reports/$(LAYOUT_PLATFORM)/$(1)/base
 
 # The flow is told that its netlist and SDC are current, because synthesis
 # makes them. That also hides their changes from it, so a new netlist, SDC or
-# flow script starts the level afresh.
+# flow setting starts the level afresh.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call layout_work,$(1)) \
 	NUM_CORES=$(LAYOUT_THREADS) $(ROUTER_SETTINGS) \
 	-o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+layout_settings = $(filter-out %/targets.toml,$(wildcard flow/$(1)/*)) $(LAYOUT_HOOKS)
 
 # Netlist and constraints into a fresh flow folder: $(1) is the level
 define layout_inputs
 	rm -rf $(call layout_work,$(1))
-	mkdir -p $(call layout_results,$(1)) $(call layout_logs,$(1))
+	mkdir -p $(call layout_results,$(1)) $(call layout_logs,$(1)) $(call layout_reports,$(1))
 	echo "source $(CURDIR)/constraints/$(1)_func.sdc" > $(call layout_results,$(1))/1_2_yosys.sdc
 	cp $(BUILD)/$(1)/synth.v $(call layout_results,$(1))/1_2_yosys.v
 endef
 
 # A stage's database as DEF, which the viewer and the checks read: $(1) level, $(2) stage
 define layout_export
-	LAYOUT_DB=$(call layout_results,$(1))/$(2).odb LAYOUT_DEF=$(call layout_results,$(1))/$(2).def \
+	LAYOUT_DB=$(call layout_results,$(1))/$(2).odb LAYOUT_DEF=$(call layout_results,$(1))/$(2).def.new \
 		$(ROUTER) -no_init -exit flow/common/write_def.tcl > $(call layout_logs,$(1))/$(2)_def.log 2>&1 \
 		|| { tail $(call layout_logs,$(1))/$(2)_def.log; exit 1; }
+	mv $(call layout_results,$(1))/$(2).def.new $(call layout_results,$(1))/$(2).def
 endef
 
 # Timing by corner and unit, and congestion by a trial global route: $(1) level
@@ -51,51 +57,107 @@ define layout_report
 		PLACE_REPORT=$(call layout_reports,$(1))/3_place_summary.txt > /dev/null
 	test -s $(call layout_reports,$(1))/3_place_summary.txt
 	sed -n '/Final congestion report/,/^Total/p' $(call layout_logs,$(1))/3_place_summary.log \
-		| tee $(call layout_reports,$(1))/3_place_congestion.txt | grep -q '^Total'
-	cat $(call layout_reports,$(1))/3_place_summary.txt
+		> $(call layout_reports,$(1))/3_place_congestion.txt
+	grep -q '^Total' $(call layout_reports,$(1))/3_place_congestion.txt
 endef
 
-# Picture of a placed level for runs/img: $(1) level, $(2) LEF files
+# Picture of a placed level for runs/img: $(1) level, $(2) LEF files, $(3) width in pixels
 define layout_picture
 	@mkdir -p runs/img
 	PICTURE_LEFS="$(2)" PICTURE_DEF=$(call layout_results,$(1))/3_place.def PICTURE_PNG=runs/img/$(1)_place.png \
-		PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+		PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) -no_init -no_splash -exit flow/common/picture.tcl > $(call layout_logs,$(1))/3_place_picture.log 2>&1 \
 		|| { tail $(call layout_logs,$(1))/3_place_picture.log; exit 1; }
 endef
 
-# CI checks of a globally placed level: $(1) level, $(2) log stem, $(3) further settings
+# CI checks of a globally placed level: $(1) level, $(2) log stem, $(3) further settings.
+# The flow's run target hides the script's exit code, so the judge reads the log.
 define layout_ci_checks
 	rm -f $(call layout_logs,$(1))/$(2).log
-	-$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 endef
 
-.PHONY: floorplan-part place-part ci-place-part floorplan-top place-top pictures check-floorplan \
-	check-floorplan-part check-floorplan-cases
+.PHONY: floorplan-part place-part abstract-part ci-place-part floorplan-top place-top pictures \
+	check-floorplan check-floorplan-part check-floorplan-top check-floorplan-cases
 
 # Partition
 
 PART_RESULTS = $(call layout_results,lpc_part)
 PART_LOGS = $(call layout_logs,lpc_part)
+PART_REPORTS = $(call layout_reports,lpc_part)
 
 $(PART_RESULTS)/1_2_yosys.v: $(BUILD)/lpc_part/synth.v $(BUILD)/cells/dont_use.txt $(PART_SDC) \
-		$(wildcard flow/lpc_part/*) $(LAYOUT_SCRIPTS)
+		$(call layout_settings,lpc_part)
 	$(call layout_inputs,lpc_part)
+
+$(PART_RESULTS)/2_floorplan.def: $(PART_RESULTS)/2_floorplan.odb
+	$(call layout_export,lpc_part,2_floorplan)
+
+$(PART_RESULTS)/3_place.def: $(PART_RESULTS)/3_place.odb
+	$(call layout_export,lpc_part,3_place)
+
+$(PART_REPORTS)/3_place_summary.txt: $(PART_RESULTS)/3_place.odb flow/common/report_place.tcl
+	$(call layout_report,lpc_part)
 
 floorplan-part: $(PART_RESULTS)/1_2_yosys.v
 	$(call layout_flow,lpc_part) floorplan
-	$(call layout_export,lpc_part,2_floorplan)
+	$(MAKE) --no-print-directory $(PART_RESULTS)/2_floorplan.def
 
 place-part: floorplan-part
 	$(call layout_flow,lpc_part) place
-	$(call layout_export,lpc_part,3_place)
-	$(call layout_report,lpc_part)
+	$(MAKE) --no-print-directory $(PART_RESULTS)/3_place.def $(PART_REPORTS)/3_place_summary.txt
+	@cat $(PART_REPORTS)/3_place_summary.txt $(PART_REPORTS)/3_place_congestion.txt
 
 # Through global placement, then the constraint, macro and supply checks
 ci-place-part: $(PART_RESULTS)/1_2_yosys.v
 	$(call layout_flow,lpc_part) $(PART_RESULTS)/3_3_place_gp.odb
 	$(call layout_ci_checks,lpc_part,3_3_ci_checks,CI_STAGE=3_3_place_gp CI_SDC=$(PART_RESULTS)/1_2_yosys.sdc)
 	awk -f flow/common/ci_judge.awk $(PART_LOGS)/3_3_ci_checks.log
+
+# Abstract of the placed partition for the top: its LEF, and a timing view for
+# each corner, each written in a session of its own so that no corner's figures
+# leak into another's. The views come from an ideal clock and placement
+# parasitics, so the top's timing across them is an estimate.
+PART_ABSTRACT = $(addprefix $(BUILD)/lpc_part/abstract/,lpc_part.lef lpc_part_slow.lib lpc_part_fast.lib)
+
+$(PART_ABSTRACT) &: $(PART_RESULTS)/3_place.odb flow/common/abstract.tcl
+	rm -f $(PART_ABSTRACT) $(PART_RESULTS)/lpc_part.lef $(PART_RESULTS)/lpc_part_*.lib
+	$(foreach corner,slow fast,$(call layout_flow,lpc_part) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+		RUN_LOG_NAME_STEM=3_abstract_$(corner) CORNERS=$(corner) > /dev/null;)
+	mkdir -p $(BUILD)/lpc_part/abstract
+	cp $(PART_RESULTS)/lpc_part.lef $(PART_RESULTS)/lpc_part_slow.lib $(PART_RESULTS)/lpc_part_fast.lib \
+		$(BUILD)/lpc_part/abstract/
+
+abstract-part: place-part
+	$(MAKE) --no-print-directory $(PART_ABSTRACT)
+
+# Top
+
+TOP_RESULTS = $(call layout_results,lpc_top)
+TOP_REPORTS = $(call layout_reports,lpc_top)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/lpc_top/synth.v $(BUILD)/cells/dont_use.txt $(TOP_SDC) $(PART_ABSTRACT) \
+		$(call layout_settings,lpc_top)
+	$(call layout_inputs,lpc_top)
+
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
+	$(call layout_export,lpc_top,2_floorplan)
+
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
+	$(call layout_export,lpc_top,3_place)
+
+$(TOP_REPORTS)/3_place_summary.txt: $(TOP_RESULTS)/3_place.odb flow/common/report_place.tcl
+	$(call layout_report,lpc_top)
+
+floorplan-top: abstract-part
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/1_2_yosys.v
+	$(call layout_flow,lpc_top) floorplan
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/2_floorplan.def
+
+place-top: floorplan-top
+	$(call layout_flow,lpc_top) place
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place_summary.txt
+	@cat $(TOP_REPORTS)/3_place_summary.txt $(TOP_REPORTS)/3_place_congestion.txt
 
 # Floorplan targets of the placed levels
 
@@ -105,7 +167,11 @@ check-floorplan-part: place-part
 	$(FLOORPLAN_CHECK) --level lpc_part --def $(PART_RESULTS)/3_place.def --lef $(PART_LEFS) \
 		--config flow/lpc_part/config.mk --targets flow/lpc_part/targets.toml
 
-check-floorplan: check-floorplan-part
+check-floorplan-top: place-top
+	$(FLOORPLAN_CHECK) --level lpc_top --def $(TOP_RESULTS)/3_place.def --lef $(TOP_LEFS) \
+		--config flow/lpc_top/config.mk --targets flow/lpc_top/targets.toml
+
+check-floorplan: check-floorplan-part check-floorplan-top
 
 # The checks on their bad inputs: each must fail, and for the reasons given
 CASES = $(BUILD)/floorplan_cases
@@ -130,5 +196,7 @@ check-floorplan-cases:
 		|| { echo "floorplan_ci_bad: no '$$fault'"; cat $(CASES)/ci_bad.log; exit 1; }; done
 	@echo "check-floorplan-cases: floorplan_ci_bad fails as it must"
 
-pictures: place-part
-	$(call layout_picture,lpc_part,$(PART_LEFS))
+# Pictures for the run records and the README; the top is wide, so it gets more pixels
+pictures: place-part place-top
+	$(call layout_picture,lpc_part,$(PART_LEFS),$(PICTURE_WIDTH))
+	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))))

@@ -7,7 +7,7 @@ read_def $::env(PICTURE_DEF)
 
 # Cells and macros only; the grid and the pin labels would hide the placement
 set options {}
-foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins} {
+foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins "Shape Types/Pins"} {
     lappend options -display_option [list $control false]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -42,6 +42,7 @@ export PIN_ORDER = $(LPC_FLOW)/lpc_part/pins.txt
 # Macros and keep-out
 export MACRO_PLACEMENT_TCL = $(LPC_FLOW)/lpc_part/macros.tcl
 export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(LPC_FLOW)/common/blockages.tcl
 export TAPCELL_TCL = $(LPC_FLOW)/common/rows.tcl
 
 # Power grid

@@ -228,11 +228,14 @@ def natural(name):
 class Report:
     def __init__(self):
         self.failed = []
+        self.pending = []
 
     def item(self, verdict, name, text):
         print(f"{verdict:5} {name}: {text}")
         if verdict == "FAIL":
             self.failed.append(name)
+        elif verdict == "MISS":
+            self.pending.append(name)
 
 
 def check_utilization(report, design, masters, core, halo, targets, stage):
@@ -463,7 +466,7 @@ def count_chains(design, masters, scan_pins):
     def next_flop(net, seen):
         for inst, pin in loads.get(net, []):
             if inst == "PIN":
-                if any(fnmatch.fnmatchcase(pin, p) for p in scan_pins["out_ports"]):
+                if any(re.fullmatch(p, pin) for p in scan_pins["out_ports"]):
                     return ("PIN", pin)
                 continue
             master_name = design["components"][inst]["master"]
@@ -482,7 +485,7 @@ def count_chains(design, masters, scan_pins):
     chains = 0
     for name, net in design["nets"].items():
         starts = [pin for inst, pin in net["terminals"]
-                  if inst == "PIN" and any(fnmatch.fnmatchcase(pin, p) for p in scan_pins["in_ports"])]
+                  if inst == "PIN" and any(re.fullmatch(p, pin) for p in scan_pins["in_ports"])]
         if not starts:
             continue
         seen, hop, length = set(), next_flop(name, set()), 0
@@ -551,6 +554,9 @@ def main():
     if report.failed:
         print(f"FLOORPLAN FAIL {args.level}: {', '.join(report.failed)}")
         return 1
+    if report.pending:
+        print(f"FLOORPLAN OPEN {args.level}: {', '.join(report.pending)} pending")
+        return 0
     print(f"FLOORPLAN PASS {args.level}")
     return 0
 

@@ -1,0 +1,57 @@
+# lpc_top layout settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = lpc_top
+export DESIGN_NICKNAME = lpc_top
+export PLATFORM = ihp-sg13g2
+
+LPC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LPC_FLOW = $(LPC_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PARTITION = $(LPC_ROOT)/build/lpc_part/abstract
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LPC_ROOT)/build/lpc_top/synth.v
+export SDC_FILE = $(LPC_ROOT)/constraints/lpc_top_func.sdc
+
+# Libraries
+# The partition's views are its placed abstract until its final layout writes them.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION)/lpc_part.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(PARTITION)/lpc_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+	$(PARTITION)/lpc_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Approved cells only; tristate drivers are never wanted as repair buffers
+export DONT_USE_CELLS = $(shell cat $(LPC_ROOT)/build/cells/dont_use.txt) sg13g2_ebufn_* sg13g2_einvn_*
+
+# Floorplan
+# 5:1 outline: four partitions and the hub above a spine along the south edge.
+# The sizes are derived in the top's placement record.
+export DIE_AREA = 0 0 5675.52 1135.1
+export CORE_AREA = 9.6 7.56 5665.92 1126.44
+export MAKE_TRACKS = $(LPC_FLOW)/common/tracks.tcl
+export FASTROUTE_TCL = $(LPC_FLOW)/common/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins
+export FOOTPRINT_TCL = $(LPC_FLOW)/common/pins.tcl
+export PIN_ORDER = $(LPC_FLOW)/lpc_top/pins.txt
+
+# Macros and keep-out
+export MACRO_PLACEMENT_TCL = $(LPC_FLOW)/lpc_top/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(LPC_FLOW)/common/blockages.tcl
+export TAPCELL_TCL = $(LPC_FLOW)/common/rows.tcl
+
+# Power grid
+export PDN_TCL = $(LPC_FLOW)/lpc_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
