@@ -30,12 +30,13 @@ foreach corner $::env(CORNERS) {
 # Long paths by module
 # Each endpoint's worst path is charged to the units of its start and end, so
 # the RTL owners see which unit pairs hold the slowest logic.
+# A unit is the first level of the hierarchy, or a hardened block at the top
 proc unit_of {pin} {
     set name [get_full_name $pin]
     if {[string first / $name] < 0} {
         return "(ports)"
     }
-    if {[regexp {^([^./]+)\.} $name -> unit]} {
+    if {[regexp {^(u_[^./]+)[./]} $name -> unit] || [regexp {^([^./]+)\.} $name -> unit]} {
         return $unit
     }
     return "(top)"
