@@ -1,0 +1,79 @@
+// Sample pin register and the sample spine toward the partitions
+
+module rx_in (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        rx_valid,
+    input  logic [11:0] rx_i,
+    input  logic [11:0] rx_q,
+
+    input  logic        block_begin,
+    output logic        smp_strobe,
+
+    output logic        west_valid,
+    output logic [23:0] west_data,
+    output logic        west_first,
+    output logic        east_valid,
+    output logic [23:0] east_data,
+    output logic        east_first
+);
+
+    // Pin register
+    logic        in_valid;
+    logic [11:0] in_i;
+    logic [11:0] in_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+            in_i <= '0;
+            in_q <= '0;
+        end else begin
+            in_valid <= rx_valid;
+            in_i <= rx_i;
+            in_q <= rx_q;
+        end
+    end
+
+    assign smp_strobe = in_valid;
+
+    // Clip -2048 so that every sample can be negated
+    logic [11:0] clipped_i;
+    logic [11:0] clipped_q;
+    logic [23:0] sample;
+    logic        first;
+
+    assign clipped_i = (in_i == 12'h800) ? 12'h801 : in_i;
+    assign clipped_q = (in_q == 12'h800) ? 12'h801 : in_q;
+    assign sample = in_valid ? {clipped_i, clipped_q} : 24'd0;
+    assign first = in_valid && block_begin;
+
+    // Spine registers, one set per side
+    // The two sets hold equal values and must both be kept, because each is
+    // placed next to its own pair of partitions.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            west_valid <= 1'b0;
+            west_data <= '0;
+            west_first <= 1'b0;
+        end else begin
+            west_valid <= in_valid;
+            west_data <= sample;
+            west_first <= first;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            east_valid <= 1'b0;
+            east_data <= '0;
+            east_first <= 1'b0;
+        end else begin
+            east_valid <= in_valid;
+            east_data <= sample;
+            east_first <= first;
+        end
+    end
+
+endmodule

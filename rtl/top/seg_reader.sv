@@ -1,0 +1,447 @@
+// Segment reader.
+// For each fetch the four partitions are served in turn: the repeater's delay
+// is read from the table, the segment start u0 = t0 - d - (LAGS - 1) gives the
+// four history words and the chip offset, and the 144 aligned chips leave as 10
+// beats on the partition's own bus, the start parity first. A segment that
+// needs chips from before reset, or has a delay under 512, is sent as zeros and
+// marks its repeater invalid for the integration. At an integration boundary
+// the table is first walked with locked read-modify-writes that move every
+// pending delay into force.
+
+module seg_reader #(
+    parameter int LAGS = 32
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         fetch,
+    input  logic [3:0]   fetch_slot,
+    input  logic [9:0]   fetch_block,
+    input  logic         fetch_old,
+    input  logic         fetch_first,
+    input  logic         fetch_boundary,
+
+    output logic         seg_req,
+    output logic         seg_we,
+    output logic [5:0]   seg_addr,
+    output logic [63:0]  seg_wdata,
+    output logic [63:0]  seg_wmask,
+    output logic         seg_lock,
+    input  logic         seg_gnt,
+    input  logic         seg_rvalid,
+    input  logic [63:0]  tbl_rdata,
+
+    output logic         hist_rd_en,
+    output logic [35:0]  hist_rd_addr,
+    input  logic [255:0] hist_rd_data,
+
+    output logic [3:0]   beat_valid,
+    output logic [63:0]  beat_data,
+
+    output logic [63:0]  inv_mark
+);
+
+    // Table word fields
+    localparam int FORCE_LSB = 0;
+    localparam int PENDING_LSB = 18;
+    localparam int PENDING_FLAG = 36;
+    localparam logic [63:0] PROMOTE_MASK = (64'h1 << PENDING_FLAG) | 64'h3FFFF;
+
+    // Table reads of one fetch are this far apart, so that each segment finds
+    // the serializer free
+    localparam int READ_SPACING = 10;
+    localparam int WALK_DEPTH = 2;
+
+    typedef enum logic [1:0] {
+        IDLE,
+        WALK,
+        READ
+    } state_t;
+
+    state_t state;
+
+    // Fetch context
+    logic [3:0]  slot;
+    logic        first;
+    logic        old;
+    logic [19:0] base;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= '0;
+            first <= 1'b0;
+            old <= 1'b0;
+            base <= '0;
+        end else if (fetch) begin
+            slot <= fetch_slot;
+            first <= fetch_first;
+            old <= fetch_old;
+            base <= {2'b00, fetch_block, 8'd0} - 20'(LAGS - 1);
+        end
+    end
+
+    // Boundary walk
+    // Two locked reads go out, then each word is written back in the cycle its
+    // data returns. The write is always granted at once, because no other
+    // requester can win the table while this one asks every cycle or holds the
+    // lock.
+    logic [6:0] walk_read;
+    logic [6:0] walk_written;
+    logic [1:0] walk_outstanding;
+    logic       walk_read_req;
+    logic       walk_write_req;
+
+    assign walk_write_req = (state == WALK) && seg_rvalid;
+    assign walk_read_req = (state == WALK) && !seg_rvalid && !walk_read[6] && (walk_outstanding < 2'(WALK_DEPTH));
+
+    // Segment reads
+    logic [2:0] read_part;
+    logic [3:0] read_wait;
+    logic       seg_read_req;
+
+    assign seg_read_req = (state == READ) && !read_part[2] && (read_wait == 4'd0);
+
+    // Table port
+    assign seg_req = walk_write_req || walk_read_req || seg_read_req;
+    assign seg_we = walk_write_req;
+    assign seg_lock = walk_read_req;
+
+    always_comb begin
+        seg_addr = {slot, read_part[1:0]};
+        if (walk_write_req) begin
+            seg_addr = walk_written[5:0];
+        end else if (walk_read_req) begin
+            seg_addr = walk_read[5:0];
+        end
+    end
+
+    assign seg_wdata = 64'(tbl_rdata[PENDING_LSB +: 18]) << FORCE_LSB;
+    assign seg_wmask = tbl_rdata[PENDING_FLAG] ? PROMOTE_MASK : 64'd0;
+
+    // Sequencing
+    logic read_granted;
+
+    assign read_granted = seg_gnt && !seg_we;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            walk_read <= '0;
+            walk_written <= '0;
+            walk_outstanding <= '0;
+            read_part <= '0;
+            read_wait <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (fetch) begin
+                        state <= fetch_boundary ? WALK : READ;
+                        walk_read <= '0;
+                        walk_written <= '0;
+                        walk_outstanding <= '0;
+                        read_part <= '0;
+                        read_wait <= '0;
+                    end
+                end
+                WALK: begin
+                    if (read_granted) begin
+                        walk_read <= walk_read + 7'd1;
+                    end
+                    if (walk_write_req) begin
+                        walk_written <= walk_written + 7'd1;
+                    end
+                    walk_outstanding <= walk_outstanding + 2'(read_granted) - 2'(seg_rvalid);
+                    if (walk_written == 7'd64) begin
+                        state <= READ;
+                    end
+                end
+                READ: begin
+                    if (read_granted) begin
+                        read_part <= read_part + 3'd1;
+                        read_wait <= 4'(READ_SPACING - 1);
+                    end else if (read_wait != 4'd0) begin
+                        read_wait <= read_wait - 4'd1;
+                    end
+                    if (read_part[2]) begin
+                        state <= IDLE;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Stage A: segment start and validity
+    // Reads return in order, so a count gives each one's partition.
+    logic        delay_back;
+    logic [17:0] delay;
+    logic [19:0] start;
+    logic        too_early;
+    logic        too_short;
+    logic [1:0]  back_part;
+
+    assign delay_back = seg_rvalid && (state != WALK);
+    assign delay = tbl_rdata[FORCE_LSB +: 18];
+    assign start = base - {2'b00, delay};
+    assign too_early = start[19] && !old;
+    assign too_short = (delay < 18'd512);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_part <= '0;
+        end else if (fetch) begin
+            back_part <= '0;
+        end else if (delay_back) begin
+            back_part <= back_part + 2'd1;
+        end
+    end
+
+    logic        a_valid;
+    logic [17:0] a_start;
+    logic        a_invalid;
+    logic [1:0]  a_part;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+            a_start <= '0;
+            a_invalid <= 1'b0;
+            a_part <= '0;
+        end else begin
+            a_valid <= delay_back;
+            if (delay_back) begin
+                a_start <= start[17:0];
+                a_invalid <= too_early || too_short;
+                a_part <= back_part;
+            end
+        end
+    end
+
+    // Invalid marks
+    // Kept inverted so that every repeater comes out of reset marked, since
+    // slot 0 of block 0 is never fetched.
+    logic [63:0] seg_good;
+    logic [5:0]  a_rep;
+
+    assign a_rep = {slot, a_part};
+    assign inv_mark = ~seg_good;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seg_good <= '0;
+        end else if (a_valid) begin
+            seg_good[a_rep] <= !a_invalid && (first || seg_good[a_rep]);
+        end
+    end
+
+    // Stage B: history addresses
+    // Chip c = u0 / 2 lies in word c / 64, in SRAM (c / 64) mod 4. Banks below
+    // the first bank hold the words of the next address.
+    logic [8:0] first_row;
+    logic [1:0] first_bank;
+    logic [8:0] next_row;
+    logic [35:0] rows;
+
+    assign first_row = a_start[17:9];
+    assign first_bank = a_start[8:7];
+    assign next_row = first_row + 9'd1;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            rows[9 * bank +: 9] = (2'(bank) < first_bank) ? next_row : first_row;
+        end
+    end
+
+    logic       b_valid;
+    logic [7:0] b_shift;
+    logic       b_parity;
+    logic       b_invalid;
+    logic [1:0] b_part;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_rd_en <= 1'b0;
+            hist_rd_addr <= '0;
+            b_valid <= 1'b0;
+            b_shift <= '0;
+            b_parity <= 1'b0;
+            b_invalid <= 1'b0;
+            b_part <= '0;
+        end else begin
+            hist_rd_en <= a_valid && !a_invalid;
+            b_valid <= a_valid;
+            if (a_valid) begin
+                hist_rd_addr <= rows;
+                b_shift <= a_start[8:1];
+                b_parity <= a_start[0];
+                b_invalid <= a_invalid;
+                b_part <= a_part;
+            end
+        end
+    end
+
+    // Stage C: SRAM access
+    logic       c_valid;
+    logic [7:0] c_shift;
+    logic       c_parity;
+    logic       c_invalid;
+    logic [1:0] c_part;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            c_valid <= 1'b0;
+            c_shift <= '0;
+            c_parity <= 1'b0;
+            c_invalid <= 1'b0;
+            c_part <= '0;
+        end else begin
+            c_valid <= b_valid;
+            if (b_valid) begin
+                c_shift <= b_shift;
+                c_parity <= b_parity;
+                c_invalid <= b_invalid;
+                c_part <= b_part;
+            end
+        end
+    end
+
+    // Stage D: read register
+    // SRAM read data goes into this register with no logic in between.
+    logic [255:0] read_word;
+    logic         d_valid;
+    logic [7:0]   d_shift;
+    logic         d_parity;
+    logic         d_invalid;
+    logic [1:0]   d_part;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= '0;
+        end else begin
+            read_word <= hist_rd_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            d_valid <= 1'b0;
+            d_shift <= '0;
+            d_parity <= 1'b0;
+            d_invalid <= 1'b0;
+            d_part <= '0;
+        end else begin
+            d_valid <= c_valid;
+            if (c_valid) begin
+                d_shift <= c_shift;
+                d_parity <= c_parity;
+                d_invalid <= c_invalid;
+                d_part <= c_part;
+            end
+        end
+    end
+
+    // Stage E: coarse alignment, steps of 128 to 16 chips
+    // Each level keeps only the bits that later levels can still bring down
+    // into the 144 chips of the segment.
+    logic [255:0] shift_128;
+    logic [206:0] shift_64;
+    logic [174:0] shift_32;
+    logic [158:0] shift_16;
+
+    assign shift_128 = d_shift[7] ? {read_word[127:0], read_word[255:128]} : read_word;
+    assign shift_64 = d_shift[6] ? 207'({shift_128[63:0], shift_128[255:64]}) : shift_128[206:0];
+    assign shift_32 = d_shift[5] ? shift_64[206:32] : shift_64[174:0];
+    assign shift_16 = d_shift[4] ? shift_32[174:16] : shift_32[158:0];
+
+    logic [158:0] coarse;
+    logic         e_valid;
+    logic [3:0]   e_shift;
+    logic         e_parity;
+    logic         e_invalid;
+    logic [1:0]   e_part;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coarse <= '0;
+            e_valid <= 1'b0;
+            e_shift <= '0;
+            e_parity <= 1'b0;
+            e_invalid <= 1'b0;
+            e_part <= '0;
+        end else begin
+            e_valid <= d_valid;
+            if (d_valid) begin
+                coarse <= shift_16;
+                e_shift <= d_shift[3:0];
+                e_parity <= d_parity;
+                e_invalid <= d_invalid;
+                e_part <= d_part;
+            end
+        end
+    end
+
+    // Stage F: fine alignment, steps of 8 to 1 chips
+    logic [150:0] shift_8;
+    logic [146:0] shift_4;
+    logic [144:0] shift_2;
+    logic [143:0] aligned;
+
+    assign shift_8 = e_shift[3] ? coarse[158:8] : coarse[150:0];
+    assign shift_4 = e_shift[2] ? shift_8[150:4] : shift_8[146:0];
+    assign shift_2 = e_shift[1] ? shift_4[146:2] : shift_4[144:0];
+    assign aligned = e_shift[0] ? shift_2[144:1] : shift_2[143:0];
+
+    // Serializer: parity beat, then nine beats of 16 chips
+    logic [143:0] ser_word;
+    logic         ser_parity;
+    logic [3:0]   ser_count;
+    logic [1:0]   ser_part;
+    logic [15:0]  beat;
+
+    assign beat = (ser_count == 4'd10) ? {15'd0, ser_parity} : ser_word[15:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ser_word <= '0;
+            ser_parity <= 1'b0;
+            ser_count <= '0;
+            ser_part <= '0;
+        end else if (e_valid) begin
+            ser_word <= e_invalid ? 144'd0 : aligned;
+            ser_parity <= e_parity && !e_invalid;
+            ser_count <= 4'd10;
+            ser_part <= e_part;
+        end else if (ser_count != 4'd0) begin
+            ser_count <= ser_count - 4'd1;
+            if (ser_count != 4'd10) begin
+                ser_word <= ser_word >> 16;
+            end
+        end
+    end
+
+    // Output registers, one per partition, each placed near its partition
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= '0;
+            beat_data <= '0;
+        end else begin
+            for (int part = 0; part < 4; part++) begin
+                beat_valid[part] <= (ser_count != 4'd0) && (ser_part == 2'(part));
+                beat_data[16 * part +: 16] <= ((ser_count != 4'd0) && (ser_part == 2'(part))) ? beat : 16'd0;
+            end
+        end
+    end
+
+    // Checks
+    serializer_free_at_load: assert property (@(posedge clk) disable iff (!rst_n)
+        !e_valid || (ser_count <= 4'd1));
+
+    walk_write_granted: assert property (@(posedge clk) disable iff (!rst_n)
+        !walk_write_req || seg_gnt);
+
+    fetch_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+        !fetch || (state == IDLE));
+
+endmodule
