@@ -119,6 +119,22 @@ For the RTL owners: if the reset recovery margin shrinks further, a register
 stage on ``rst_n`` in each unit, or a reset tree built with the clock tree,
 would take the 3.1 ns out of the port budget.
 
+Power grid
+----------
+
+A static analysis of the second placement, at the typical corner with the
+router's default switching activity (28.5 mW, no workload), read a worst drop
+of 0.58% on VDD and 0.51% on VSS, fed along the TopMetal1 pins. The
+partition's share of the drop is 2.0%, and sign-off will judge it with the
+workload's activity.
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 2.85e-02 W
+   Worstcase IR drop: 6.99e-03 V
+   Percentage drop  : 0.58 %
+
 Runtime
 -------
 
@@ -130,7 +146,7 @@ trial route.
 Not run
 -------
 
-The clock tree, routing, IR drop, DRC and the scan chains are later steps.
+The clock tree, routing, DRC and the scan chains are later steps.
 The trials through global route were run outside the make targets, with a
 hold margin of 0.1 ns and leaf clusters of 8, and are not kept. The flow
 times the 1P SRAMs with the kit's Liberty, while sign-off takes the platform's
