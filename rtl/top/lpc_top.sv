@@ -257,6 +257,7 @@ module lpc_top (
     ) u_seg_reader (
         .clk            (clk),
         .rst_n          (main_rst_n),
+        .scan_en        (scan_en),
         .fetch          (fetch),
         .fetch_slot     (fetch_slot),
         .fetch_block    (fetch_block),

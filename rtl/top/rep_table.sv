@@ -1,10 +1,9 @@
 // Repeater table: the 64 x 64 SRAM and its four requesters.
-// Requesters are served in fixed priority (segment reader, unwrap, record
-// walk, APB), one access a cycle, and the SRAM pins are driven straight from
-// the winner, so read data is on tbl_rdata two cycles after the grant. A read
-// granted with its lock set reserves the table for that requester until its
-// next write is granted. After reset every word is cleared, and nothing is
-// granted until that is done.
+// Requests are served one a cycle in fixed priority (segment reader, unwrap,
+// record walk, APB), with the SRAM pins driven straight from the winner, so read
+// data is on tbl_rdata two cycles after the grant. A read granted with its lock
+// set reserves the table for that requester until its next write is granted.
+// After reset every word is cleared, and nothing is granted until that is done.
 
 module rep_table (
     input  logic        clk,

@@ -1,18 +1,19 @@
 // Segment reader.
 // For each fetch the four partitions are served in turn: the repeater's delay
-// is read from the table, the segment start u0 = t0 - d - (LAGS - 1) gives the
-// four history words and the chip offset, and the 144 aligned chips leave as 10
-// beats on the partition's own bus, the start parity first. A segment that
-// needs chips from before reset, or has a delay under 512, is sent as zeros and
-// marks its repeater invalid for the integration. At an integration boundary
-// the table is first walked with locked read-modify-writes that move every
-// pending delay into force.
+// is read from the table, u0 = t0 - d - (LAGS - 1) gives the four history words
+// and the chip offset, and the segment leaves on the partition's own bus as the
+// start parity and nine beats of 16 chips, each aligned from the held words by
+// a 16-bit barrel shifter. A segment that needs chips from before reset, or has
+// a delay under 512, is sent as zeros and marks its repeater invalid for the
+// integration. At an integration boundary the table is first walked with locked
+// read-modify-writes that move every pending delay into force.
 
 module seg_reader #(
     parameter int LAGS = 32
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         fetch,
     input  logic [3:0]   fetch_slot,
@@ -48,7 +49,7 @@ module seg_reader #(
     localparam logic [63:0] PROMOTE_MASK = (64'h1 << PENDING_FLAG) | 64'h3FFFF;
 
     // Table reads of one fetch are this far apart, so that each segment finds
-    // the serializer free
+    // the read register free
     localparam int READ_SPACING = 10;
     localparam int WALK_DEPTH = 2;
 
@@ -308,15 +309,19 @@ module seg_reader #(
     end
 
     // Stage D: read register
-    // SRAM read data goes into this register with no logic in between.
+    // SRAM read data goes into this register with no logic in between. Its
+    // clock is gated, so the word stays for the ten beats of its segment.
+    logic         read_clk;
     logic [255:0] read_word;
-    logic         d_valid;
-    logic [7:0]   d_shift;
-    logic         d_parity;
-    logic         d_invalid;
-    logic [1:0]   d_part;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lpc_clk_gate u_read_gate (
+        .clk     (clk),
+        .en      (c_valid),
+        .test_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= '0;
         end else begin
@@ -324,119 +329,97 @@ module seg_reader #(
         end
     end
 
+    // Beats: parity first, then nine beats of 16 chips
+    // Chip i of the segment sits at bit (u0 / 2 + i) mod 256 of the read
+    // word, so beat b takes 32 bits from 16-bit slices k and k + 1, with
+    // k = (u0 / 2) / 16 + b - 1, and shifts them by (u0 / 2) mod 16.
+    logic [3:0]  beat_count;
+    logic [3:0]  slice;
+    logic [3:0]  fine;
+    logic        parity;
+    logic        invalid;
+    logic [1:0]  part;
+    logic [31:0] window;
+    logic [15:0] chips;
+    logic [15:0] beat;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            d_valid <= 1'b0;
-            d_shift <= '0;
-            d_parity <= 1'b0;
-            d_invalid <= 1'b0;
-            d_part <= '0;
+            beat_count <= '0;
+            slice <= '0;
+            fine <= '0;
+            parity <= 1'b0;
+            invalid <= 1'b0;
+            part <= '0;
+        end else if (c_valid) begin
+            beat_count <= 4'd10;
+            slice <= c_shift[7:4];
+            fine <= c_shift[3:0];
+            parity <= c_parity;
+            invalid <= c_invalid;
+            part <= c_part;
+        end else if (beat_count != 4'd0) begin
+            beat_count <= beat_count - 4'd1;
+            if (beat_count != 4'd10) begin
+                slice <= slice + 4'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        window = '0;
+        for (int index = 0; index < 16; index++) begin
+            if (slice == 4'(index)) begin
+                window = {read_word[16 * ((index + 1) % 16) +: 16], read_word[16 * index +: 16]};
+            end
+        end
+    end
+
+    assign chips = 16'(window >> fine);
+
+    always_comb begin
+        beat = chips;
+        if (beat_count == 4'd10) begin
+            beat = {15'd0, parity};
+        end
+        if (invalid) begin
+            beat = '0;
+        end
+    end
+
+    // Beat register in the hub, then output registers placed at each
+    // partition
+    logic        beat_valid_q;
+    logic [15:0] beat_q;
+    logic [1:0]  part_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid_q <= 1'b0;
+            beat_q <= '0;
+            part_q <= '0;
         end else begin
-            d_valid <= c_valid;
-            if (c_valid) begin
-                d_shift <= c_shift;
-                d_parity <= c_parity;
-                d_invalid <= c_invalid;
-                d_part <= c_part;
-            end
+            beat_valid_q <= (beat_count != 4'd0);
+            beat_q <= (beat_count != 4'd0) ? beat : 16'd0;
+            part_q <= part;
         end
     end
 
-    // Stage E: coarse alignment, steps of 128 to 16 chips
-    // Each level keeps only the bits that later levels can still bring down
-    // into the 144 chips of the segment.
-    logic [255:0] shift_128;
-    logic [206:0] shift_64;
-    logic [174:0] shift_32;
-    logic [158:0] shift_16;
-
-    assign shift_128 = d_shift[7] ? {read_word[127:0], read_word[255:128]} : read_word;
-    assign shift_64 = d_shift[6] ? 207'({shift_128[63:0], shift_128[255:64]}) : shift_128[206:0];
-    assign shift_32 = d_shift[5] ? shift_64[206:32] : shift_64[174:0];
-    assign shift_16 = d_shift[4] ? shift_32[174:16] : shift_32[158:0];
-
-    logic [158:0] coarse;
-    logic         e_valid;
-    logic [3:0]   e_shift;
-    logic         e_parity;
-    logic         e_invalid;
-    logic [1:0]   e_part;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            coarse <= '0;
-            e_valid <= 1'b0;
-            e_shift <= '0;
-            e_parity <= 1'b0;
-            e_invalid <= 1'b0;
-            e_part <= '0;
-        end else begin
-            e_valid <= d_valid;
-            if (d_valid) begin
-                coarse <= shift_16;
-                e_shift <= d_shift[3:0];
-                e_parity <= d_parity;
-                e_invalid <= d_invalid;
-                e_part <= d_part;
-            end
-        end
-    end
-
-    // Stage F: fine alignment, steps of 8 to 1 chips
-    logic [150:0] shift_8;
-    logic [146:0] shift_4;
-    logic [144:0] shift_2;
-    logic [143:0] aligned;
-
-    assign shift_8 = e_shift[3] ? coarse[158:8] : coarse[150:0];
-    assign shift_4 = e_shift[2] ? shift_8[150:4] : shift_8[146:0];
-    assign shift_2 = e_shift[1] ? shift_4[146:2] : shift_4[144:0];
-    assign aligned = e_shift[0] ? shift_2[144:1] : shift_2[143:0];
-
-    // Serializer: parity beat, then nine beats of 16 chips
-    logic [143:0] ser_word;
-    logic         ser_parity;
-    logic [3:0]   ser_count;
-    logic [1:0]   ser_part;
-    logic [15:0]  beat;
-
-    assign beat = (ser_count == 4'd10) ? {15'd0, ser_parity} : ser_word[15:0];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ser_word <= '0;
-            ser_parity <= 1'b0;
-            ser_count <= '0;
-            ser_part <= '0;
-        end else if (e_valid) begin
-            ser_word <= e_invalid ? 144'd0 : aligned;
-            ser_parity <= e_parity && !e_invalid;
-            ser_count <= 4'd10;
-            ser_part <= e_part;
-        end else if (ser_count != 4'd0) begin
-            ser_count <= ser_count - 4'd1;
-            if (ser_count != 4'd10) begin
-                ser_word <= ser_word >> 16;
-            end
-        end
-    end
-
-    // Output registers, one per partition, each placed near its partition
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= '0;
             beat_data <= '0;
         end else begin
-            for (int part = 0; part < 4; part++) begin
-                beat_valid[part] <= (ser_count != 4'd0) && (ser_part == 2'(part));
-                beat_data[16 * part +: 16] <= ((ser_count != 4'd0) && (ser_part == 2'(part))) ? beat : 16'd0;
+            for (int index = 0; index < 4; index++) begin
+                beat_valid[index] <= beat_valid_q && (part_q == 2'(index));
+                beat_data[16 * index +: 16] <= (beat_valid_q && (part_q == 2'(index))) ? beat_q : 16'd0;
             end
         end
     end
 
     // Checks
-    serializer_free_at_load: assert property (@(posedge clk) disable iff (!rst_n)
-        !e_valid || (ser_count <= 4'd1));
+    word_held_for_its_beats: assert property (@(posedge clk) disable iff (!rst_n)
+        !c_valid || (beat_count <= 4'd1));
 
     walk_write_granted: assert property (@(posedge clk) disable iff (!rst_n)
         !walk_write_req || seg_gnt);
