@@ -18,6 +18,7 @@ sources() {
     echo "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v
     echo "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v
     echo "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+    echo "$repo"/tests/top_unit/slgcp_model.sv
     case $bench in
         seg_tb)
             echo "$rtl"/top/{rx_in,sequencer,probe_gen,probe_hist,rep_table,seg_reader}.sv
@@ -29,7 +30,6 @@ sources() {
             echo "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
             echo "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v
             echo "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-            echo "$repo"/tests/top_unit/slgcp_model.sv
             echo "$rtl"/part/*.sv
             echo "$rtl"/top/*.sv
             ;;

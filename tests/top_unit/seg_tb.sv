@@ -217,6 +217,7 @@ module seg_tb;
     ) u_seg_reader (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .fetch          (fetch),
         .fetch_slot     (fetch_slot),
         .fetch_block    (fetch_block),
