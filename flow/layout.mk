@@ -10,7 +10,7 @@ ROUTER ?= openroad
 VIEWER ?= openroad
 PICTURE_WIDTH ?= 600
 
-LAYOUT_HOOKS = $(addprefix flow/common/,tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl supplies.tcl)
+LAYOUT_HOOKS = $(addprefix flow/common/,dont_use.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl supplies.tcl)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PART_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -111,7 +111,8 @@ place-part: floorplan-part
 # Through global placement, then the constraint, macro and supply checks
 ci-place-part: $(PART_RESULTS)/1_2_yosys.v
 	$(call layout_flow,lpc_part) $(PART_RESULTS)/3_3_place_gp.odb
-	$(call layout_ci_checks,lpc_part,3_3_ci_checks,CI_STAGE=3_3_place_gp CI_SDC=$(PART_RESULTS)/1_2_yosys.sdc)
+	$(call layout_ci_checks,lpc_part,3_3_ci_checks,CI_STAGE=3_3_place_gp CI_SDC=$(PART_RESULTS)/1_2_yosys.sdc \
+		CI_APPROVED=$(CURDIR)/$(BUILD)/cells/approved.txt)
 	awk -f flow/common/ci_judge.awk $(PART_LOGS)/3_3_ci_checks.log
 
 # Abstract of the placed partition for the top: its LEF, and a timing view for
@@ -187,11 +188,12 @@ check-floorplan-cases:
 	@grep -q "1 of 4 chains" $(CASES)/floorplan_bad.log || { echo "floorplan_bad: chain count"; exit 1; }
 	@echo "check-floorplan-cases: floorplan_bad fails as it must"
 	$(call layout_ci_checks,lpc_part,ci_bad,CI_DEF=$(CURDIR)/tests/cases/floorplan_ci_bad.def \
-		CI_SDC=$(CURDIR)/tests/cases/floorplan_ci_bad.sdc)
+		CI_SDC=$(CURDIR)/tests/cases/floorplan_ci_bad.sdc CI_APPROVED=$(CURDIR)/$(BUILD)/cells/approved.txt)
 	@if awk -f flow/common/ci_judge.awk $(PART_LOGS)/ci_bad.log > $(CASES)/ci_bad.log; then \
 		echo "floorplan_ci_bad passed but must fail"; exit 1; fi
 	@for fault in "port 'out_z' not found" "unconstrained endpoint" "off the manufacturing grid" \
-		"leaves the core" "overlap" "is not on a POWER net" "no GROUND net"; do \
+		"leaves the core" "overlap" "sg13g2_inv_1, which is not on the approved list" \
+		"is not on a POWER net" "no GROUND net"; do \
 		grep -qF "$$fault" $(CASES)/ci_bad.log \
 		|| { echo "floorplan_ci_bad: no '$$fault'"; cat $(CASES)/ci_bad.log; exit 1; }; done
 	@echo "check-floorplan-cases: floorplan_ci_bad fails as it must"

@@ -73,6 +73,22 @@ foreach first $macros {
 }
 puts "CI macros: [llength $macros] checked"
 
+# Approved cells
+# The flow's repairs may only add cells from the approved list (CI_APPROVED).
+set handle [open $::env(CI_APPROVED)]
+set approved [split [string trim [read $handle]] "\n"]
+close $handle
+set barred {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getName] ni $approved} {
+        dict incr barred [$master getName]
+    }
+}
+dict for {master count} $barred {
+    ci_fail "$count instances of $master, which is not on the approved list"
+}
+
 # Supplies
 # Every supply pin of every instance must sit on a supply net of its own kind.
 set open_pins 0

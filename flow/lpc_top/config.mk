@@ -29,6 +29,7 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Approved cells only; tristate drivers are never wanted as repair buffers
 export DONT_USE_CELLS = $(shell cat $(LPC_ROOT)/build/cells/dont_use.txt) sg13g2_ebufn_* sg13g2_einvn_*
+export PRE_FLOORPLAN_TCL = $(LPC_FLOW)/common/dont_use.tcl
 
 # Floorplan
 # 5:1 outline: four partitions and the hub above a spine along the south edge.

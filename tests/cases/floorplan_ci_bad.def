@@ -1,5 +1,6 @@
 # Bad layout for the CI placement checks: a macro off the manufacturing grid, two that
-# overlap and leave the core, supply pins on no net and no power grid
+# overlap and leave the core, a cell that is not approved, supply pins on no net and no
+# power grid
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -8,10 +9,11 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1000000 600000 ) ;
 ROW ROW_0 CoreSite 0 0 N DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 0 500000 N DO 2000 BY 1 STEP 480 0 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_first RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 100001 100000 ) N ;
     - u_second RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 250000 150000 ) N ;
     - u_buf sg13g2_buf_4 + PLACED ( 20160 3780 ) N ;
+    - u_weak sg13g2_inv_1 + PLACED ( 40320 3780 ) N ;
 END COMPONENTS
 PINS 3 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
