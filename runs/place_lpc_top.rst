@@ -11,7 +11,7 @@ uncertainty, ideal clocks, placement parasitics.
 
 .. image:: img/lpc_top_place.png
    :alt: Placed top: two mirrored partitions west and two east of the hub,
-         the history SRAM column and the upright repeater table in the hub,
+         the upright repeater table and the history SRAM column in the hub,
          the spine along the south edge
 
 Outline
@@ -47,19 +47,20 @@ pins to the spine. The APB pins sit over the west passage and the AXI4-Stream
 and scan pins over the east one. Samples, probe, clock and reset sit at the
 centre of the south edge.
 
-The synthesized top has 15,295 cells and 299,675 um2 of cells. They fill 22%
-of the 1.44 mm2 of free rows, because the outline follows from the partitions,
-the SRAM column and 5:1 rather than from the top's own area.
+The current netlist has 12,633 cells and 258,594 um2 of cells. Placed, they
+fill 19% of the 1.44 mm2 of free rows, because the outline follows from the
+partitions, the SRAM column and 5:1 rather than from the top's own area.
 
 Runs
 ----
 
-The first run placed the table against the column's west side, and kept the
-soft blockages that the macro step leaves around fixed macros. Those also
-covered the spine under ``u_part0`` and ``u_part3``. The second run removed
-them, since the rows cut around each macro are the keep-out. Global route
-overflow rose from 105 to 225 tracks, at the channels' east ends, which had
-been the tightest place in run 1 too:
+Runs 1 to 4 placed an earlier netlist of 15,295 cells. The first run placed
+the table against the column's west side, and kept the soft blockages that
+the macro step leaves around fixed macros, which also covered the spine under
+``u_part0`` and ``u_part3``. The second run removed them, since the rows cut
+around each macro are the keep-out. Global route overflow rose from 105 to
+225 tracks at the read channels' east ends, which had been the tightest place
+in run 1 too:
 
 .. code-block:: text
 
@@ -69,71 +70,106 @@ been the tightest place in run 1 too:
        bbox = (3268.8000, 367.2000) - (3276.0000, 374.4000) on Layer -
 
 The table, 20 um from the column, closed the channels' west ends, so all the
-read data left east. The third run moved the table to the hub's west edge,
-which opens both ends of each channel.
+read data left east. Run 3 moved the table to the hub's west edge, which
+opens both ends of each channel, and the overflow fell to 94. Run 3 also
+held 1,345 drive-1 inverters that the approved list bars (the partition's
+record tells why). Run 4, with that fixed, overflowed 687 tracks inside the
+east end of the lower channel (114% there).
+
+Run 5 placed the current netlist with cells in the read channels capped at
+40% by partial blockages, to keep the shifter logic out. That stretched the
+segment reader: 6,271 tracks of overflow and -0.389 ns. Runs 6 to 9 dropped
+the cap and tried four placement densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Density
+     - Setup, worst slack (slow)
+     - Usage, overflow
+   * - 6
+     - 0.40
+     - +1.071 ns
+     - 14.8%, 0
+   * - 7
+     - 0.50
+     - +1.126 ns
+     - 13.9%, 0
+   * - 8
+     - 0.60
+     - +1.206 ns
+     - 13.5%, 0
+   * - 9
+     - 0.70
+     - -0.127 ns, 24 endpoints
+     - 13.2%, 0
+
+We keep 0.50, clear of the loss at 0.70. A rerun from a clean build gave run
+7's figures again.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 1
-     - Run 2
      - Run 3
-   * - Table
-     - beside the column
-     - beside the column
-     - at the hub's west edge
-   * - Macro step's soft blockages
-     - kept
-     - removed
-     - removed
+     - Run 4
+     - Run 7
+   * - Netlist
+     - 15,295 cells
+     - 15,295 cells
+     - 12,633 cells
+   * - Unapproved cells placed
+     - 1,345
+     - 0
+     - 0
    * - Setup, worst slack (slow)
-     - +1.148 ns
-     - +1.209 ns
      - +1.014 ns
+     - +0.906 ns
+     - +1.126 ns
    * - Setup, total negative slack
      - 0
      - 0
      - 0
    * - Hold, worst slack (slow, ideal clocks)
-     - -0.611 ns
-     - -0.590 ns
      - -0.609 ns
+     - -0.631 ns
+     - -0.604 ns
    * - Global route usage, overflow (tracks)
-     - 16.6%, 105
-     - 16.3%, 225
      - 15.9%, 94
+     - 16.1%, 687
+     - 13.9%, 0
    * - Cell area placed
-     - 320,695 um2
-     - not kept
      - 319,245 um2
+     - 322,000 um2
+     - 279,378 um2
 
-In run 3 the tightest place is still the east end of the lower channel, at
-104% of what detailed routing can fill, and no part of the die is above 100%.
+In run 7 the tightest place lies beside the west end of the upper channel, at 91%
+of what detailed routing can fill.
 
 Paths
 -----
 
 .. code-block:: text
 
-   u_main_reset -> u_part3                     1.014      1
-   u_cordic -> u_cordic                        1.211    142
-   u_probe_hist -> u_seg_reader                1.214    512
-   u_main_reset -> u_part0                     1.282      1
-   (ports) -> u_record_out                     1.445    208
+   u_main_reset -> u_part3                     1.126      1
+   (ports) -> u_record_out                     1.183    208
+   u_probe_hist -> u_seg_reader                1.215    512
+   u_cordic -> u_cordic                        1.898    140
+   u_main_reset -> u_part1                     2.103      1
 
 The worst path is the synchronized reset into ``u_part3/rst_n``. It reaches
-the far partition after 3.94 ns of buffers, and the partition's view asks
-3.46 ns more for its own reset tree. The nearer partitions have 1.3 to 2.4 ns.
-The history reads into the segment reader's channel registers have 1.21 ns,
-and the CORDIC's iteration 1.21 ns. The hold misses are again the SRAMs'
-inputs, for the tree step.
+the far partition after 4.12 ns of buffers, and the partition's view asks
+3.18 ns more for its own reset tree. The nearer partitions have over 2.1 ns.
+Next come ``m_axis_tready`` into the record walk (+1.18 ns) and the history
+reads into the segment reader's channel registers (+1.22 ns). The hold misses
+are again the SRAMs' inputs, for the tree step.
 
 Runtime
 -------
 
-On 8 threads the floorplan steps took 1.7 s, global placement 2.9 s,
-resizing 0.8 s and detailed placement 0.8 s. ``make place-top`` took about 45
+On 8 threads the floorplan steps took 2.1 s, global placement 2.8 s,
+resizing 1.0 s and detailed placement 0.9 s. ``make place-top`` took about 45
 s, with the report's trial route.
 
 Not run

@@ -3,6 +3,14 @@ part-place-1,lpc_part,placed,+0.896,0.000,-0.484,0,not run,305110,uncommitted ou
 part-grt-trial-1,lpc_part,global route (trial),+1.06,0.00,+0.30,0,not run,320423,uncommitted outline 1064.16 x 994.14
 part-place-2,lpc_part,placed,+0.545,0.000,-0.544,0,not run,303950,b00afab
 part-grt-trial-2,lpc_part,global route (trial),+0.34,0.00,+0.30,1,not run,319993,b00afab
+part-place-3,lpc_part,placed,+0.727,0.000,-0.516,0,not run,307486,a7f2d2b
+part-grt-trial-3,lpc_part,global route (trial),+0.48,0.00,+0.28,0,not run,324469,a7f2d2b
 top-place-1,lpc_top,placed,+1.148,0.000,-0.611,105,not run,320695,uncommitted table beside column
 top-place-2,lpc_top,placed,+1.209,0.000,-0.590,225,not run,not kept,uncommitted table beside column
 top-place-3,lpc_top,placed,+1.014,0.000,-0.609,94,not run,319245,b00afab
+top-place-4,lpc_top,placed,+0.906,0.000,-0.631,687,not run,322000,a7f2d2b
+top-place-5,lpc_top,placed,-0.389,-0.862,-0.602,6271,not run,not kept,uncommitted channel cap 40%
+top-place-6,lpc_top,placed,+1.071,0.000,not kept,0,not run,not kept,a7f2d2b density 0.40
+top-place-7,lpc_top,placed,+1.126,0.000,-0.604,0,not run,279378,a7f2d2b
+top-place-8,lpc_top,placed,+1.206,0.000,not kept,0,not run,not kept,a7f2d2b density 0.60
+top-place-9,lpc_top,placed,-0.127,-1.278,-0.595,0,not run,not kept,a7f2d2b density 0.70
