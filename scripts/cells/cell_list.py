@@ -237,7 +237,7 @@ def main():
             extra = sorted(names - set(rows))
             if missing or extra:
                 raise CellError(f"{other}: lacks {missing} and adds {extra}")
-    except (liberty.LibertyError, CellError, ValueError, KeyError, IndexError) as error:
+    except (liberty.LibertyError, CellError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"cell_list: FAIL: {error}", file=sys.stderr)
         return 1
 
