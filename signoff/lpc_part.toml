@@ -1,0 +1,38 @@
+# Correlator partition, hardened once and placed four times
+include = "signoff/lpc_part.limits.toml"
+design = "designs/lpc_part.json"
+
+[files]
+synth = "build/lpc_part/synth.v"
+def = "build/lpc_part/final.def"
+gds = "build/lpc_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpc_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpc_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Chains are stitched after placement, so the netlist has wiring that the RTL lacks
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Port budgets of the plan: every port is registered on both sides of the
+# boundary, and each side gets 4.5 ns of the cycle
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
