@@ -41,6 +41,7 @@ help:
 	@echo "make synth-part     synthesis of lpc_part ($(BUILD)/lpc_part/synth.v)"
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
 	@echo "make eqcheck-part   equivalence of the lpc_part netlist with its RTL"
+	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
 cells: $(CELLS)/approved.txt
@@ -88,4 +89,11 @@ $(PART_SOURCES) $(TOP_SOURCES): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 -include flow/layout.mk
+-include checks.mk
+-include sim.mk
 include tools/tools.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
