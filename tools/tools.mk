@@ -64,3 +64,23 @@ $(EQ_PART)/passed: $(BUILD)/lpc_part/synth.v tools/eqcheck.yaml $(PART_SOURCES) 
 		status=$$?; tail -2 eqcheck.out; \
 		[ $$status -eq 0 ] || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
 	touch $@
+
+# Equivalence of the partition's netlist after global placement with its RTL.
+# The same job as above, on the netlist that the CI flow leaves.
+EQ_PLACE = $(BUILD)/lpc_part/eqcheck_place
+
+eqcheck-place-part: $(EQ_PLACE)/passed
+
+$(EQ_PLACE)/passed: $(PART_RESULTS)/3_3_place_gp.odb $(EQ_PART)/passed flow/common/write_netlist.tcl
+	rm -rf $(EQ_PLACE)
+	mkdir -p $(EQ_PLACE)/in
+	LAYOUT_DB=$(PART_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$(EQ_PLACE)/in/net.v \
+		$(ROUTER) -no_init -exit flow/common/write_netlist.tcl > $(EQ_PLACE)/netlist.log 2>&1 \
+		|| { tail $(EQ_PLACE)/netlist.log; exit 1; }
+	cp $(EQ_PART)/in/ref.v $(EQ_PART)/in/ref.v.boxes $(EQ_PART)/in/ref.found $(EQ_PLACE)/in/
+	cp -r $(EQ_PART)/in/stages $(EQ_PLACE)/in/stages
+	cp $(EQ_PART)/job.yaml $(EQ_PLACE)/job.yaml
+	cd "$$(cd $(EQ_PLACE) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; tail -2 eqcheck.out; \
+		[ $$status -eq 0 ] || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
+	touch $@
