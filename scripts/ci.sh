@@ -60,7 +60,7 @@ step floorplan_part make check-floorplan-part check-floorplan-cases
 # Early sign-off of both levels
 step synth_top make synth-top
 step early_part signoff_partial $BUILD/signoff/ci_part_early signoff/lpc_part.toml \
-    --early $BUILD/lpc_part/flow/results/ihp-sg13g2/lpc_part/base/3_3_place_gp.def
+    --early $BUILD/lpc_part/flow/results/ihp-sg13g2/lpc_part/base/3_place.def
 step early_top signoff_partial $BUILD/signoff/ci_top_early signoff/lpc_top.toml \
     --early $BUILD/lpc_top/synth.v
 
