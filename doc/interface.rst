@@ -266,12 +266,23 @@ take effect together at the integration boundary. The boundary lies
 between the segment fetch for the last repeater of an integration's last
 block and the fetch for repeater 0 of the next integration's first block.
 Internally, it falls 4,328 cycles after the block processing of that last
-block starts, which is about 216 samples into the following block. A
-register write that the main domain performs before that point takes
-effect for the next integration; one that it performs after it waits for
-the one after. The values in force for an integration stay attached to its
-results until its packet has ended, so a write never changes how many
+block starts, which is about 216 samples into the following block.
+
+At the boundary the enable bit, ``N`` and ``INT_BLOCKS`` move into force at
+once, and then the table is walked in repeater order, moving each pending
+delay into force. The walk takes about 130 cycles. A write of ``CTRL``,
+``NREP`` or ``INTBLK`` that the main domain performs before the boundary
+takes effect for the next integration, and one after it waits for the one
+after. A write of ``DELAY[r]`` takes effect for the next integration if it
+reaches the table before the walk reaches word ``r``, and otherwise waits
+for the one after. The values in force for an integration stay attached to
+its results until its packet has ended, so a write never changes how many
 records an integration already under way will give.
+
+After reset, integration 0 starts at block 0 with the reset values
+(disabled, ``INT_BLOCKS`` = 64), so the first settings written by the host
+apply from the integration that starts at block 64, about 2.84 ms after
+reset.
 
 Register access (APB3)
 ----------------------

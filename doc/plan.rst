@@ -211,8 +211,11 @@ The sequencer counts samples, blocks and integrations and issues
 reader serves the four partitions in turn for each slot, one repeater
 each, at the times given above. For each segment it reads the repeater's
 table word, computes ``u0``, reads the four history words that hold the
-segment in one cycle (one from each history SRAM), aligns 144 chips with a
-barrel shifter, and serializes them with the parity. A segment that is
+segment in one cycle (one from each history SRAM) into a register, and
+then forms each 16-chip beat from those held words with a small shifter,
+one beat a cycle, after the parity beat. Aligning a beat at a time instead
+of all 144 chips at once took the segment reader from about 5,000 cells to
+about 2,200. A segment that is
 invalid (interface document, *Blocks, integrations and the delay*) is sent
 as all zeros, and sets that repeater's invalid mark for the integration.
 The marks are 64 registers in the top. The mark of a repeater is cleared
