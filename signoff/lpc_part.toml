@@ -21,6 +21,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's memories, which the partition's bench (the top's) simulates
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # Chains are stitched after placement, so the netlist has wiring that the RTL lacks
 [[inserted]]
 hold = { scan_en = 0 }
