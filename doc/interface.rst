@@ -63,7 +63,9 @@ Sample input and probe output
      - Chip value, valid with ``probe_valid``.
 
 Samples are numbered from 0, counting the ``rx_valid`` strobes after
-``rst_n`` is released. Strobes while ``rst_n`` is asserted are ignored.
+``rst_n`` is released. Strobes while ``rst_n`` is asserted are ignored,
+and so may be strobes in the first 4 cycles after its release, while the
+release passes the synchronizer. The front-end must send none there.
 Each input value of -2048 is clipped to -2047 before use, so every sample
 can be negated.
 
@@ -353,12 +355,14 @@ Register access (APB3)
      - RO
      - see text
      - [0] enable, [14:8] ``N`` and [22:16] ``INT_BLOCKS`` in force for
-       the current integration. Reset value 0x00404000.
+       the current integration, which changes at each boundary. Reset
+       value 0x00404000.
    * - 0x014
      - ``INTSEQ``
      - RO
      - 0
-     - [13:0] sequence number of the current integration.
+     - [13:0] sequence number of the current integration, which
+       changes at each boundary.
    * - 0x018
      - ``OVERRUN``
      - RO
