@@ -146,6 +146,12 @@ constraints. The committed default stays 32.
 Each lag costs about 360 to 400 cells and 7,000 um2, nearly all in ``lag_bank``.
 The worst path is the same accumulator at every size.
 
+We keep ``LAGS`` = 32. The requirement asks for the value in 24 to 32 that
+comes nearest 82,000 placed cells in all, and every value gives fewer: 32
+gives 66,976 cells at synthesis, which placement buffering, scan, the clock
+trees and repair raise, and any smaller value moves further away. The
+placed count of each level is in the placement and routing records.
+
 Worst paths
 -----------
 
