@@ -1,0 +1,217 @@
+# Physical and timing checks of our own, beside sign-off
+
+CHECKS = $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_REPORTS = $(CHECKS)/$(CHECK_STAGE)
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TIMER ?= sta
+ESTIMATOR ?= openroad
+LEVELS = lpc_part lpc_top
+FLOORPLAN_CHECK ?= $(PYTHON) scripts/floorplan/check_floorplan.py
+
+# Limits of the specification
+HOLD_LIMIT_PCT = 10
+CHANNEL_MAX_UM = 25
+IR_TOTAL_PCT = 3.0
+
+# The kit's recommended TopMetal2 rule (TM2.bR)
+TM2_WIDE_UM = 5
+TM2_RUN_UM = 50
+TM2_SPACE_UM = 5
+
+# Inputs by stage. The final check reads the routed levels and the parasitics
+# that sign-off extracted from them (override FINAL_SPEF to read others). The
+# placed stage is for trials before routing: netlists and parasitics are
+# estimated from each level's placement, and the clocks are ideal.
+FINAL_SPEF ?= $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+ifeq ($(CHECK_STAGE),final)
+check_def = $(BUILD)/$(1)/final.def
+check_netlist = $(BUILD)/$(1)/final.v
+check_spef = $(call FINAL_SPEF,$(1),$(2))
+FLAT_CLOCKS = propagated
+FLAT_PARASITICS = extracted
+else ifeq ($(CHECK_STAGE),placed)
+check_def = $(call PLACED_DEF,$(1))
+check_netlist = $(CHECKS)/estimate/$(1).v
+check_spef = $(CHECKS)/estimate/$(1).spef
+FLAT_CLOCKS = ideal
+FLAT_PARASITICS = estimated
+else
+$(error CHECK_STAGE must be final or placed, not $(CHECK_STAGE))
+endif
+
+# Libraries of a corner. The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+CHECK_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+	RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_MODES = func shift
+sram_corner_slow_1p08V_125C = slow_1p08V_125C
+sram_corner_fast_1p32V_m40C = fast_1p32V_m55C
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(sram_corner_$(1)).lib)
+
+# Fail at once on a missing input: $(1) files
+define need
+	@for file in $(1); do [ -f "$$file" ] || { echo "$@: $$file is missing"; exit 1; }; done
+endef
+
+# Run a check into its report and show it, keeping its verdict: $(1) report, $(2) command
+define judged
+	@mkdir -p $(dir $(1))
+	@( $(2) ) > $(1) 2>&1; status=$$?; cat $(1); exit $$status
+endef
+
+OWN_CHECKS = check-flat-timing check-hold-area check-channels check-topmetal2 check-ir-share \
+	check-approved-cells check-utilization
+
+.PHONY: own-checks check-own-cases $(OWN_CHECKS)
+
+# Every check on the final layout; each one runs, and any failure fails the target
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; done; \
+	[ -z "$$failed" ] || { echo "own-checks failed:$$failed"; exit 1; }; echo "own-checks passed"
+
+# Flat timing
+
+# Netlist and parasitics of a placed level: $(1) level, $(2) its LEF files
+define estimate
+	@mkdir -p $(CHECKS)/estimate
+	ESTIMATE_LEFS="$(2)" ESTIMATE_LIBS="$(call corner_libs,slow_1p08V_125C)" ESTIMATE_DEF=$< \
+	ESTIMATE_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	ESTIMATE_SPEF=$(CHECKS)/estimate/$(1).spef ESTIMATE_NETLIST=$(CHECKS)/estimate/$(1).v \
+		$(ESTIMATOR) -no_init -no_splash -threads $(THREADS) -exit scripts/checks/estimate_parasitics.tcl \
+		> $(CHECKS)/estimate/$(1).log 2>&1 || { tail $(CHECKS)/estimate/$(1).log; exit 1; }
+endef
+
+PLACED_DEF = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base/3_place.def
+
+$(CHECKS)/estimate/lpc_part.v $(CHECKS)/estimate/lpc_part.spef &: $(call PLACED_DEF,lpc_part) \
+		scripts/checks/estimate_parasitics.tcl
+	$(call estimate,lpc_part,$(PART_LEFS))
+
+$(CHECKS)/estimate/lpc_top.v $(CHECKS)/estimate/lpc_top.spef &: $(call PLACED_DEF,lpc_top) \
+		scripts/checks/estimate_parasitics.tcl
+	$(call estimate,lpc_top,$(TOP_LEFS))
+
+# One timer session: $(1) mode, $(2) corner. A session that fails leaves no
+# report, which the judge then finds missing.
+define flat_session
+FLAT_LIBS="$(call corner_libs,$(2))" \
+	FLAT_NETLISTS="$(call check_netlist,lpc_top) $(call check_netlist,lpc_part)" \
+	FLAT_TOP_SPEF=$(call check_spef,lpc_top,$(2)) FLAT_PART_SPEF=$(call check_spef,lpc_part,$(2)) \
+	FLAT_SDC=constraints/lpc_top_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT=$(CHECK_REPORTS)/flat/$(1)_$(2).txt \
+	$(TIMER) -no_init -threads $(THREADS) -exit scripts/checks/flat_timing.tcl \
+	> $(CHECK_REPORTS)/flat/$(1)_$(2).log 2>&1 || tail -3 $(CHECK_REPORTS)/flat/$(1)_$(2).log;
+endef
+
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_REPORTS)/flat/$(mode)_$(corner).txt))
+
+check-flat-timing: $(if $(filter placed,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(call check_spef,$(level))))
+	$(call need,$(foreach level,$(LEVELS),$(call check_netlist,$(level)) \
+		$(foreach corner,$(FLAT_CORNERS),$(call check_spef,$(level),$(corner)))))
+	@rm -rf $(CHECK_REPORTS)/flat
+	@mkdir -p $(CHECK_REPORTS)/flat
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
+	$(call judged,$(CHECK_REPORTS)/flat_timing.txt,$(PYTHON) scripts/checks/flat_judge.py --partitions 4 \
+		$(if $(filter final,$(CHECK_STAGE)),--final) $(FLAT_REPORTS))
+
+# Hold cells
+
+CHECK_MACROS = --macro 'RM_IHPSG13_*' --macro lpc_part
+
+check-hold-area: $(CELLS)/cells.tsv
+	$(call need,$(foreach level,$(LEVELS),$(call check_def,$(level))))
+	$(call judged,$(CHECK_REPORTS)/hold_area.txt,status=0; $(foreach level,$(LEVELS),\
+		$(PYTHON) scripts/checks/hold_area.py --level $(level) --def $(call check_def,$(level)) \
+		--library $(CELLS)/cells.tsv $(CHECK_MACROS) --limit $(HOLD_LIMIT_PCT) || status=1;) exit $$status)
+
+# Plain channels beside the partitions
+
+check-channels:
+	$(call need,$(call check_def,lpc_top) $(TOP_LEFS))
+	$(call judged,$(CHECK_REPORTS)/channels.txt,$(PYTHON) scripts/checks/channels.py --def $(call check_def,lpc_top) \
+		--config flow/lpc_top/config.mk --lef $(TOP_LEFS) --max $(CHANNEL_MAX_UM))
+
+# TopMetal2 spacing, on the top's layout only, since the partitions stop at TopMetal1
+
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+TOPMETAL2_CHECK = $(CHECK_PYTHON) scripts/checks/topmetal2.py --layers $(KIT_LAYERS) \
+	--width $(TM2_WIDE_UM) --run $(TM2_RUN_UM) --space $(TM2_SPACE_UM)
+
+check-topmetal2:
+	$(call need,$(BUILD)/lpc_top/final.gds $(KIT_LAYERS))
+	$(call judged,$(CHECK_REPORTS)/topmetal2.txt,$(TOPMETAL2_CHECK) --gds $(BUILD)/lpc_top/final.gds)
+
+# Static IR drop of both levels from their sign-off reports
+
+IR_SHARE_CHECK = $(PYTHON) scripts/checks/ir_share.py --part-limits signoff/lpc_part.limits.toml \
+	--top-limits signoff/lpc_top.limits.toml --total $(IR_TOTAL_PCT)
+
+check-ir-share:
+	$(call need,$(BUILD)/signoff/lpc_part/report.json $(BUILD)/signoff/lpc_top/report.json)
+	$(call judged,$(CHECK_REPORTS)/ir_share.txt,$(IR_SHARE_CHECK) \
+		--part $(BUILD)/signoff/lpc_part/report.json --top $(BUILD)/signoff/lpc_top/report.json)
+
+# Approved cells in every level's netlist, with the count of masters: $(1) level, $(2) netlist
+define cell_count
+echo "$(1): $(2)"; $(NETLIST_CHECK) $(if $(filter lpc_top,$(1)),--macro lpc_part) $(2) > $(CHECKS)/$(1)_cells.log 2>&1 \
+	|| status=1; cat $(CHECKS)/$(1)_cells.log; \
+	awk -v level=$(1) '/^ +[0-9]+  [^ ]+$$/ { if ($$2 ~ /^(RM_IHPSG13_|lpc_part$$)/) macros++; else cells++ } \
+		END { printf "%s: %d cell masters, %d macro masters\n", level, cells, macros }' $(CHECKS)/$(1)_cells.log;
+endef
+
+check-approved-cells: $(CELLS)/approved.txt $(CELLS)/cells.tsv \
+		$(if $(filter placed,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(call check_netlist,$(level))))
+	$(call need,$(foreach level,$(LEVELS),$(call check_netlist,$(level))))
+	$(call judged,$(CHECK_REPORTS)/approved_cells.txt,status=0; \
+		$(foreach level,$(LEVELS),$(call cell_count,$(level),$(call check_netlist,$(level)))) exit $$status)
+
+# Partition utilization by the floorplan check's definition; only its utilization line counts here
+
+UTILIZATION_CONFIG ?= flow/lpc_part/config.mk
+
+check-utilization:
+	$(call need,$(call check_def,lpc_part) $(PART_LEFS))
+	@mkdir -p $(CHECK_REPORTS)
+	-@$(FLOORPLAN_CHECK) --level lpc_part --def $(call check_def,lpc_part) --lef $(PART_LEFS) \
+		--config $(UTILIZATION_CONFIG) --targets flow/lpc_part/targets.toml --stage $(CHECK_STAGE) \
+		> $(CHECK_REPORTS)/floorplan_lpc_part.txt 2>&1
+	$(call judged,$(CHECK_REPORTS)/utilization.txt,grep -E '^(PASS|FAIL|ERROR) ' $(CHECK_REPORTS)/floorplan_lpc_part.txt \
+		| grep -E '^[A-Z]+ +utilization:|^ERROR'; grep -qE '^PASS +utilization:' $(CHECK_REPORTS)/floorplan_lpc_part.txt)
+
+# The checks on their bad inputs: each must fail, and for the reason given
+
+CHECK_CASES = $(CHECKS)/cases
+
+# $(1) case, $(2) command, $(3) text that the failure must print
+define own_case
+	@mkdir -p $(CHECK_CASES)
+	@if ( $(2) ) > $(CHECK_CASES)/$(1).log 2>&1; then echo "$(1) passed but must fail"; cat $(CHECK_CASES)/$(1).log; exit 1; fi
+	@grep -qF "$(3)" $(CHECK_CASES)/$(1).log || { echo "$(1) failed for another reason"; cat $(CHECK_CASES)/$(1).log; exit 1; }
+	@echo "check-own-cases: $(1) fails as it must"
+endef
+
+check-own-cases: $(CELLS)/approved.txt $(CELLS)/cells.tsv
+	$(call own_case,checks_flat_bad,$(PYTHON) scripts/checks/flat_judge.py --final --partitions 4 \
+		tests/cases/checks_flat_bad.txt,hold u_part2: -0.0410 ns)
+	@grep -qF "not a final check" $(CHECK_CASES)/checks_flat_bad.log
+	@grep -qF "hold figures for 3 partitions, not 4" $(CHECK_CASES)/checks_flat_bad.log
+	$(call own_case,checks_flat_missing,FLAT_LIBS= FLAT_NETLISTS=tests/cases/checks_flat_missing.v \
+		$(TIMER) -no_init -exit scripts/checks/flat_timing.tcl,checks_flat_missing.v)
+	$(call own_case,checks_hold_bad,$(PYTHON) scripts/checks/hold_area.py --level checks_hold_bad \
+		--def tests/cases/checks_hold_bad.def --library $(CELLS)/cells.tsv $(CHECK_MACROS) \
+		--limit $(HOLD_LIMIT_PCT),4 hold cells)
+	@grep -qF "hold4 is sg13g2_nand2_1 (logic), which is no buffer or delay cell" $(CHECK_CASES)/checks_hold_bad.log
+	$(call own_case,checks_channels_bad,$(PYTHON) scripts/checks/channels.py --def tests/cases/checks_channels_bad.def \
+		--config flow/lpc_top/config.mk --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef tests/cases/checks_channels_bad.lef \
+		--max $(CHANNEL_MAX_UM),FAIL  u_part2 west: widest 29.92 um)
+	$(call own_case,checks_topmetal2_bad,$(TOPMETAL2_CHECK) --gds tests/cases/checks_topmetal2_bad.txt,1 place where)
+	$(call own_case,checks_ir_bad,$(IR_SHARE_CHECK) --part tests/cases/checks_ir_part.json \
+		--top tests/cases/checks_ir_top.json,FAIL  IR drop: VDD)
+	$(call own_case,checks_cells_bad,status=0; $(call cell_count,checks_cells_bad,tests/cases/cells_bad_netlist.v) \
+		exit $$status,checks_cells_bad: 3 cell masters)
+	$(call own_case,checks_utilization_bad,$(MAKE) --no-print-directory check-utilization CHECK_STAGE=final \
+		check_def=tests/cases/floorplan_bad.def UTILIZATION_CONFIG=tests/cases/floorplan_bad.mk \
+		CHECK_REPORTS=$(CHECK_CASES)/utilization,FAIL  utilization:)
