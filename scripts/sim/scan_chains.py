@@ -318,7 +318,7 @@ def read_cells(paths):
                 cell.source = next((pin.name() for pin in pins if pin.get("clock_gate_clock_pin") == "true"), None)
                 cell.through = next((pin.name() for pin in pins if pin.get("clock_gate_out_pin") == "true"), None)
             elif len(outputs) == 1 and len(inputs) == 1:
-                function = outputs[0].get("function", "").strip('"').replace(" ", "")
+                function = re.sub(r"[\s()\"]", "", outputs[0].get("function", ""))
                 if function == inputs[0]:
                     cell.kind = "buffer"
                 elif function in (f"!{inputs[0]}", f"{inputs[0]}'"):
