@@ -203,10 +203,8 @@ module fourstate_tb;
 
     // Samples, one strobe every 20 cycles while traffic is on
     bit traffic = 1'b0;
-    int seed = 1;
 
     initial begin
-        void'($value$plusargs("seed=%d", seed));
         forever begin
             @(posedge clk);
             if (traffic) begin
@@ -231,13 +229,10 @@ module fourstate_tb;
     // Sequence
     int blocks = 2;
     int attempts;
-    logic [31:0] value;
-    logic error;
 
     initial begin
         void'($value$plusargs("blocks=%d", blocks));
         $timeformat(-9, 2, " ns", 12);
-        process::self().srandom(seed);
 
         // Both resets at their minimum length from time 0
         rst_n = 1'b0;
