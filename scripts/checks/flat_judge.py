@@ -48,7 +48,8 @@ def main():
             elif line.startswith("unannotated "):
                 count = int(line.split()[1])
                 if count:
-                    faults.append(f"{mode} {corner}: loaded nets without parasitics: {count} ({' '.join(line.split()[2:])})")
+                    faults.append(f"{mode} {corner}: loaded nets without parasitics: {count} ({' '.join(line.split()[2:])}); "
+                                  "do the netlists and parasitics come from the same layouts?")
                 seen.add(("annotation", ""))
             elif line.startswith("unknown "):
                 if int(line.split()[1]):

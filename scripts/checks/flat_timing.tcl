@@ -64,7 +64,7 @@ foreach line [split $annotation \n] {
     }
 }
 puts $report "unannotated [llength $missing] [lrange $missing 0 4]"
-puts $report "unknown [llength $unknown] [lsort -unique [lmap name $unknown { lindex $name 1 }]]"
+puts $report "unknown [llength $unknown] [lrange [lsort -unique [lmap name $unknown { lindex $name 1 }]] 0 9]"
 
 # Worst path of a group: check, group, slack, start and end
 proc worst {report check group args} {
