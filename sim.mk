@@ -38,17 +38,20 @@ write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
 # Four-state runs of the RTL and of both synthesized netlists
 sim-fourstate:
+	@rm -rf $(SIM_BUILD)/fourstate_rtl $(SIM_BUILD)/fourstate_rtl.txt
 	@$(call write_list,$(SIM_BUILD)/fourstate_rtl/sources.f,$(ALL_SRAM_MODELS) $(RTL_FILES) tests/sim/fourstate_tb.sv)
 	$(call sim_run,Four-state run of lpc_top (RTL),$(SIM_BUILD)/fourstate_rtl,fourstate_tb,FOURSTATE PASS,\
 		+blocks=$(FOURSTATE_BLOCKS),--tracked rtl)
 
 sim-fourstate-netlist: $(BUILD)/lpc_top/synth.v $(BUILD)/lpc_part/synth.v
+	@rm -rf $(SIM_BUILD)/fourstate_netlist $(SIM_BUILD)/fourstate_netlist.txt
 	@$(call write_list,$(SIM_BUILD)/fourstate_netlist/sources.f,$(ALL_SRAM_MODELS) $^ tests/sim/fourstate_tb.sv)
 	$(call sim_run,Four-state run of lpc_top (synthesized netlists),$(SIM_BUILD)/fourstate_netlist,fourstate_tb,\
 		FOURSTATE PASS,+blocks=$(FOURSTATE_BLOCKS),$(foreach netlist,$^,--input $(netlist)))
 
 # Scan shift of each level's netlist, after tracing its chains
 sim-scan-part:
+	@rm -rf $(SIM_BUILD)/scan_part $(SIM_BUILD)/scan_part.txt
 	@mkdir -p $(SIM_BUILD)/scan_part
 	$(SCAN_TRACE) $(PART_MACROS) $(PART_CHAINS) --report $(SIM_BUILD)/scan_part/chains.txt \
 		--header $(SIM_BUILD)/scan_part/chains.svh $(SCAN_PART_NETLIST)
@@ -58,6 +61,7 @@ sim-scan-part:
 		--input $(SCAN_PART_NETLIST) --attach $(SIM_BUILD)/scan_part/chains.txt,$(SIM_BUILD)/scan_part tests/sim)
 
 sim-scan-top:
+	@rm -rf $(SIM_BUILD)/scan_top $(SIM_BUILD)/scan_top.txt
 	@mkdir -p $(SIM_BUILD)/scan_top
 	$(SCAN_TRACE) $(ALL_MACROS) $(TOP_CHAINS) --report $(SIM_BUILD)/scan_top/chains.txt \
 		--header $(SIM_BUILD)/scan_top/chains.svh $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
