@@ -50,12 +50,14 @@ step cells make cells check-cells
 step model_tests python3 -m pytest -q tests/model
 step model_xcheck bash tests/model_xcheck/run.sh
 step part_fullscale bash tests/part_fullscale/run.sh
+step sim_fourstate make sim-fourstate
 
 # Partition flow through global placement, then its netlist against the RTL
 step synth_part make synth-part
 step place_part make ci-place-part
 step eqcheck_place_part make eqcheck-place-part
 step floorplan_part make check-floorplan-part check-floorplan-cases
+step own_check_cases make check-own-cases
 
 # Early sign-off of both levels
 step synth_top make synth-top
