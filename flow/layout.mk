@@ -1,4 +1,4 @@
-# Floorplan and placement of the partition and the top on OpenROAD-flow-scripts
+# Layout of the partition and the top on OpenROAD-flow-scripts
 
 -include tools/layout.mk
 
@@ -10,14 +10,16 @@ ROUTER ?= openroad
 VIEWER ?= openroad
 PICTURE_WIDTH ?= 600
 
-LAYOUT_HOOKS = $(addprefix flow/common/,dont_use.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl supplies.tcl)
+LAYOUT_HOOKS = $(addprefix flow/common/,dont_use.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl \
+	supplies.tcl scan_chains.tcl sram_clocks.tcl pre_cts.tcl post_cts.tcl clock_balance.tcl \
+	block_antennas.tcl)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PART_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 TOP_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-	$(BUILD)/lpc_part/abstract/lpc_part.lef
+	$(BUILD)/lpc_part/views/lpc_part.lef
 
 # Paths of one level's flow: $(1) is the level
 layout_work = $(CURDIR)/$(BUILD)/$(1)/flow
@@ -38,7 +40,7 @@ layout_settings = $(filter-out %/targets.toml,$(wildcard flow/$(1)/*)) $(LAYOUT_
 define layout_inputs
 	rm -rf $(call layout_work,$(1))
 	mkdir -p $(call layout_results,$(1)) $(call layout_logs,$(1)) $(call layout_reports,$(1))
-	echo "source $(CURDIR)/constraints/$(1)_func.sdc" > $(call layout_results,$(1))/1_2_yosys.sdc
+	echo "source $(CURDIR)/flow/$(1)/layout.sdc" > $(call layout_results,$(1))/1_2_yosys.sdc
 	cp $(BUILD)/$(1)/synth.v $(call layout_results,$(1))/1_2_yosys.v
 endef
 
@@ -61,13 +63,14 @@ define layout_report
 	grep -q '^Total' $(call layout_reports,$(1))/3_place_congestion.txt
 endef
 
-# Picture of a placed level for runs/img: $(1) level, $(2) LEF files, $(3) width in pixels
+# Picture of a level for runs/img: $(1) level, $(2) LEF files, $(3) width in pixels,
+# $(4) DEF, $(5) name of the picture
 define layout_picture
 	@mkdir -p runs/img
-	PICTURE_LEFS="$(2)" PICTURE_DEF=$(call layout_results,$(1))/3_place.def PICTURE_PNG=runs/img/$(1)_place.png \
+	PICTURE_LEFS="$(2)" PICTURE_DEF=$(4) PICTURE_PNG=runs/img/$(1)_$(5).png \
 		PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
-		$(VIEWER) -no_init -no_splash -exit flow/common/picture.tcl > $(call layout_logs,$(1))/3_place_picture.log 2>&1 \
-		|| { tail $(call layout_logs,$(1))/3_place_picture.log; exit 1; }
+		$(VIEWER) -no_init -no_splash -exit flow/common/picture.tcl > $(call layout_logs,$(1))/$(5)_picture.log 2>&1 \
+		|| { tail $(call layout_logs,$(1))/$(5)_picture.log; exit 1; }
 endef
 
 # CI checks of a globally placed level: $(1) level, $(2) log stem, $(3) further settings.
@@ -77,8 +80,48 @@ define layout_ci_checks
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 endef
 
+# Routed level's results under build/LEVEL: $(1) level
+define layout_final
+	cp $(call layout_results,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $(call layout_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call layout_results,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call layout_results,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+endef
+
+# Figures of a routed level: timing in each mode with the extracted wires, hold
+# cells, the router's last violation count and the global route's overflow
+define layout_summary
+	rm -f $(call layout_reports,$(1))/6_summary*.txt
+	$(foreach mode,func shift,$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
+		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/$(1)_$(mode).sdc \
+		REPORT_FILE=$(call layout_reports,$(1))/6_summary_$(mode).txt > /dev/null;)
+	test -s $(call layout_reports,$(1))/6_summary_func.txt && test -s $(call layout_reports,$(1))/6_summary_shift.txt
+	{ grep -h . $(call layout_reports,$(1))/6_summary_func.txt; grep -v '^cells' $(call layout_reports,$(1))/6_summary_shift.txt; \
+		grep 'DRT-0199' $(call layout_logs,$(1))/5_2_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/'; \
+		grep '^Total' $(call layout_logs,$(1))/5_1_grt.log | tail -1 | awk '{print "global route overflow " $$NF}'; \
+	} > $(call layout_reports,$(1))/6_summary.txt
+	grep -q '^router violations [0-9]' $(call layout_reports,$(1))/6_summary.txt
+	grep -q '^global route overflow [0-9]' $(call layout_reports,$(1))/6_summary.txt
+endef
+
+# Timing views of a routed block, each corner in a session of its own. Their
+# constraints are the functional mode's without port drivers, which name the
+# slow library and would be counted into every arc.
+define layout_views
+	rm -rf $(BUILD)/$(1)/views
+	mkdir -p $(BUILD)/$(1)/views/sdc
+	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/views/sdc/
+	grep -v '^set_driving_cell' constraints/$(1)_ports.sdc > $(BUILD)/$(1)/views/sdc/$(1)_ports.sdc
+	$(foreach corner,slow typ fast,$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
+		VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/sdc/$(1)_func.sdc > /dev/null \
+		&& test -s $(BUILD)/$(1)/views/$(1)_$(corner).lib;)
+	test -s $(BUILD)/$(1)/views/$(1).lef
+endef
+
 .PHONY: floorplan-part place-part abstract-part ci-place-part floorplan-top place-top pictures \
-	check-floorplan check-floorplan-part check-floorplan-top check-floorplan-cases
+	check-floorplan check-floorplan-part check-floorplan-top check-floorplan-cases \
+	route-part views-part check-final-part route-top layout pictures-route
 
 # Partition
 
@@ -132,12 +175,34 @@ $(PART_ABSTRACT) &: $(PART_RESULTS)/3_place.odb flow/common/abstract.tcl
 abstract-part: place-part
 	$(MAKE) --no-print-directory $(PART_ABSTRACT)
 
+# Clock tree, routing, fill, the final report and GDS. The flow's own targets
+# rebuild only the stages behind a changed database.
+PART_FINAL = $(addprefix $(BUILD)/lpc_part/,final.def final.gds final.v final.spef)
+PART_VIEWS = $(addprefix $(BUILD)/lpc_part/views/,lpc_part.lef lpc_part_slow.lib lpc_part_typ.lib lpc_part_fast.lib)
+
+route-part: place-part
+	$(call layout_flow,lpc_part) finish
+	$(MAKE) --no-print-directory $(PART_FINAL) $(PART_REPORTS)/6_summary.txt
+	@cat $(PART_REPORTS)/6_summary.txt
+
+$(PART_FINAL) &: $(PART_RESULTS)/6_final.gds
+	$(call layout_final,lpc_part)
+
+$(PART_REPORTS)/6_summary.txt: $(PART_RESULTS)/6_final.gds flow/common/report_final.tcl
+	$(call layout_summary,lpc_part)
+
+$(PART_VIEWS) &: $(PART_RESULTS)/6_final.gds flow/common/views.tcl constraints/lpc_part_func.sdc constraints/lpc_part_ports.sdc
+	$(call layout_views,lpc_part)
+
+views-part: route-part
+	$(MAKE) --no-print-directory $(PART_VIEWS)
+
 # Top
 
 TOP_RESULTS = $(call layout_results,lpc_top)
 TOP_REPORTS = $(call layout_reports,lpc_top)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/lpc_top/synth.v $(BUILD)/cells/dont_use.txt $(TOP_SDC) $(PART_ABSTRACT) \
+$(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/lpc_top/synth.v $(BUILD)/cells/dont_use.txt $(TOP_SDC) $(PART_VIEWS) $(PART_FINAL) \
 		$(call layout_settings,lpc_top)
 	$(call layout_inputs,lpc_top)
 
@@ -150,7 +215,7 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
 $(TOP_REPORTS)/3_place_summary.txt: $(TOP_RESULTS)/3_place.odb flow/common/report_place.tcl
 	$(call layout_report,lpc_top)
 
-floorplan-top: abstract-part
+floorplan-top: views-part
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/1_2_yosys.v
 	$(call layout_flow,lpc_top) floorplan
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/2_floorplan.def
@@ -159,6 +224,24 @@ place-top: floorplan-top
 	$(call layout_flow,lpc_top) place
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place_summary.txt
 	@cat $(TOP_REPORTS)/3_place_summary.txt $(TOP_REPORTS)/3_place_congestion.txt
+
+# Clock tree with the partitions' clock pins as sinks, antenna diodes at the
+# partitions, routing, fill, the final report and GDS
+TOP_FINAL = $(addprefix $(BUILD)/lpc_top/,final.def final.gds final.v final.spef)
+
+route-top: place-top
+	$(call layout_flow,lpc_top) finish
+	$(MAKE) --no-print-directory $(TOP_FINAL) $(TOP_REPORTS)/6_summary.txt
+	@cat $(TOP_REPORTS)/6_summary.txt
+
+$(TOP_FINAL) &: $(TOP_RESULTS)/6_final.gds
+	$(call layout_final,lpc_top)
+
+$(TOP_REPORTS)/6_summary.txt: $(TOP_RESULTS)/6_final.gds flow/common/report_final.tcl
+	$(call layout_summary,lpc_top)
+
+# Every routed result and view of both levels
+layout: synth-part synth-top views-part route-top
 
 # Floorplan targets of the placed levels
 
@@ -173,6 +256,11 @@ check-floorplan-top: place-top
 		--config flow/lpc_top/config.mk --targets flow/lpc_top/targets.toml
 
 check-floorplan: check-floorplan-part check-floorplan-top
+
+# The partition's utilization by the plan's definition, and the rest, on the final layout
+check-final-part: route-part
+	$(FLOORPLAN_CHECK) --level lpc_part --stage final --def $(BUILD)/lpc_part/final.def --lef $(PART_LEFS) \
+		--config flow/lpc_part/config.mk --targets flow/lpc_part/targets.toml
 
 # The checks on their bad inputs: each must fail, and for the reasons given
 CASES = $(BUILD)/floorplan_cases
@@ -200,5 +288,9 @@ check-floorplan-cases:
 
 # Pictures for the run records and the README; the top is wide, so it gets more pixels
 pictures: place-part place-top
-	$(call layout_picture,lpc_part,$(PART_LEFS),$(PICTURE_WIDTH))
-	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))))
+	$(call layout_picture,lpc_part,$(PART_LEFS),$(PICTURE_WIDTH),$(PART_RESULTS)/3_place.def,place)
+	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(TOP_RESULTS)/3_place.def,place)
+
+pictures-route: route-part route-top
+	$(call layout_picture,lpc_part,$(PART_LEFS),$(PICTURE_WIDTH),$(BUILD)/lpc_part/final.def,route)
+	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(BUILD)/lpc_top/final.def,route)

@@ -1,4 +1,4 @@
-# Macro placement helpers for both levels
+# Macro placement procedures for both levels
 
 proc core_box {} {
     set block [ord::get_db_block]

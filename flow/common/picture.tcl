@@ -5,7 +5,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only; the grid and the pin labels would hide the placement
+# The grid and the pin labels would hide the cells and the signal wires
 set options {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins "Shape Types/Pins"} {
     lappend options -display_option [list $control false]

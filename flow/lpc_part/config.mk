@@ -12,6 +12,7 @@ SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(LPC_ROOT)/build/lpc_part/synth.v
 export SDC_FILE = $(LPC_ROOT)/constraints/lpc_part_func.sdc
+export LPC_SDC = $(LPC_FLOW)/lpc_part/layout.sdc
 
 # Libraries
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
@@ -51,3 +52,30 @@ export PDN_TCL = $(LPC_FLOW)/lpc_part/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan
+export SCAN_CHAINS = clk 0 1 2 3
+export SCAN_SYNC_FIRST = *.meta$$*
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/common/scan_chains.tcl
+
+# Clock tree
+# The library's fanout limit of 8 binds the leaves too. A limit on the distance
+# between buffers took the tree from 7 levels to 19 and its latency from 1.3 to
+# 2.4 ns, so the tree builder spaces them itself.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export PRE_CTS_TCL = $(LPC_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL = $(LPC_FLOW)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_MASTERS = RM_IHPSG13_*
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_SCENE = slow
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

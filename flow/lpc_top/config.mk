@@ -8,21 +8,23 @@ LPC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export LPC_FLOW = $(LPC_ROOT)/flow
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-PARTITION = $(LPC_ROOT)/build/lpc_part/abstract
+PARTITION = $(LPC_ROOT)/build/lpc_part/views
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(LPC_ROOT)/build/lpc_top/synth.v
 export SDC_FILE = $(LPC_ROOT)/constraints/lpc_top_func.sdc
+export LPC_SDC = $(LPC_FLOW)/lpc_top/layout.sdc
 
 # Libraries
-# The partition's views are its placed abstract until its final layout writes them.
+# The partition's views come from its routed layout.
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION)/lpc_part.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(LPC_ROOT)/build/lpc_part/final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
 	$(PARTITION)/lpc_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
 	$(PARTITION)/lpc_part_fast.lib
-export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+	$(PARTITION)/lpc_part_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
@@ -56,3 +58,35 @@ export PDN_TCL = $(LPC_FLOW)/lpc_top/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
+
+# Scan
+# Chains 0 to 15 run inside the partitions, whose outputs reach the top's ports here.
+export SCAN_CHAINS = clk 16 17 18 pclk 19
+export SCAN_BLOCKS = u_part0 0 u_part1 4 u_part2 8 u_part3 12
+export SCAN_SYNC_FIRST = *.meta$$*
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/common/scan_chains.tcl
+
+# Clock tree
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export PRE_CTS_TCL = $(LPC_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL = $(LPC_FLOW)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_MASTERS = RM_IHPSG13_*
+export SRAM_CLOCK_PINS = A_CLK
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_SCENE = slow
+# pclk's tree is padded to clk's latency, since the shift mode times scan_en against both
+export CLOCK_BALANCE = pclk clk
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/common/block_antennas.tcl
+export BLOCK_MASTERS = lpc_part
+export BLOCK_DIODE = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
