@@ -43,3 +43,8 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# A fault that the bench must catch in every copy of the partition
+[[fault]]
+patch = "tests/cases/fault_lag_negate.patch"
+fails = "bench"

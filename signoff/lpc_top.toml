@@ -49,3 +49,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/cases/fault_cordic_angle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_lag_negate.patch"
+fails = "bench"
