@@ -9,6 +9,7 @@ LAYOUT_PLATFORM = ihp-sg13g2
 ROUTER ?= openroad
 VIEWER ?= openroad
 PICTURE_WIDTH ?= 600
+ROUTE_PICTURE_WIDTH ?= 480
 
 LAYOUT_HOOKS = $(addprefix flow/common/,dont_use.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl \
 	supplies.tcl scan_chains.tcl sram_clocks.tcl pre_cts.tcl post_cts.tcl clock_balance.tcl \
@@ -291,6 +292,7 @@ pictures: place-part place-top
 	$(call layout_picture,lpc_part,$(PART_LEFS),$(PICTURE_WIDTH),$(PART_RESULTS)/3_place.def,place)
 	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(TOP_RESULTS)/3_place.def,place)
 
+# The routed partition's wires make a larger file, so its picture is narrower
 pictures-route: route-part route-top
-	$(call layout_picture,lpc_part,$(PART_LEFS),$(PICTURE_WIDTH),$(BUILD)/lpc_part/final.def,route)
+	$(call layout_picture,lpc_part,$(PART_LEFS),$(ROUTE_PICTURE_WIDTH),$(BUILD)/lpc_part/final.def,route)
 	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(BUILD)/lpc_top/final.def,route)

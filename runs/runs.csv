@@ -14,3 +14,9 @@ top-place-6,lpc_top,placed,+1.071,0.000,not kept,0,not run,not kept,a7f2d2b dens
 top-place-7,lpc_top,placed,+1.126,0.000,-0.604,0,not run,279378,a7f2d2b
 top-place-8,lpc_top,placed,+1.206,0.000,not kept,0,not run,not kept,a7f2d2b density 0.60
 top-place-9,lpc_top,placed,-0.127,-1.278,-0.595,0,not run,not kept,a7f2d2b density 0.70
+part-cts-1,lpc_part,clock tree (stopped in its own script),not read,not read,not read,not run,not run,not kept,uncommitted 160 um between tree buffers: 19 levels and 2.4 ns of latency
+part-route-1,lpc_part,routed,+1.321,0.000,+0.052,0,0,318665,uncommitted scan_in[1..3] without port buffers
+part-route-2,lpc_part,routed,+1.358,0.000,+0.058,0,0,322129,d06b333
+top-place-10,lpc_top,placed,-2.446,-4618.616,-0.590,0,not run,not kept,uncommitted scan_en timed from clk into pclk and back
+top-route-1,lpc_top,routed,+1.190,0.000,-0.716,1,0,290750,uncommitted pclk tree 1.5 ns shorter than clk (shift hold)
+top-route-2,lpc_top,routed,+1.212,0.000,+0.076,0,0,294024,d06b333

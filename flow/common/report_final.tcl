@@ -55,6 +55,50 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $out [format "cells %d area %.0f hold_cells %d hold_area %.0f hold_pct %.2f" \
     $cells $area $hold_cells $hold_area [expr {100.0 * $hold_area / $area}]]
+
+# Clock arrivals
+# The mean over each clock's registers, and each macro's clock pins, so that the
+# partitions' common insertion delay and the SRAMs' lead can be read off.
+proc late_rise {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r \S+:(\S+)} $text -> late] && [string is double -strict $late]} {
+        return $late
+    }
+    return ""
+}
+foreach corner $::env(CORNERS) {
+    foreach clock [all_clocks] {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set late [late_rise $pin $corner]
+            if {$late ne ""} {
+                set sum [expr {$sum + $late}]
+                incr count
+            }
+        }
+        puts $out [format "$mode $corner clock %s registers %d mean %.3f" [get_name $clock] $count [expr {$sum / $count}]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![sta::is_clock $pin]} {
+                continue
+            }
+            set late [late_rise $pin $corner]
+            if {$late ne ""} {
+                puts $out "$mode $corner clock pin [get_full_name $pin] $late"
+            }
+        }
+    }
+}
 close $out
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $::env(REPORT_FILE).paths
