@@ -42,6 +42,7 @@ help:
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
 	@echo "make eqcheck-part   equivalence of the lpc_part netlist with its RTL"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
+	@echo "make signoff        clean rebuild to GDS, sign-off of both levels and the own checks"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
 cells: $(CELLS)/approved.txt
@@ -94,6 +95,10 @@ $(PART_SOURCES) $(TOP_SOURCES): FORCE
 include tools/tools.mk
 
 # Landing checks, as CI runs them
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
+
+# Clean rebuild of every level, the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh
