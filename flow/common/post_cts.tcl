@@ -6,6 +6,8 @@ if {[env_var_exists_and_non_empty CLOCK_BALANCE]} {
     balance_clock {*}$::env(CLOCK_BALANCE)
 }
 
+global_connect
+
 # The port budgets count from the mean arrival at the registers, which the
 # constraints read once the tree is built
 set ::clock_tree_built 1

@@ -330,6 +330,9 @@ foreach {name first} [env_var_or_empty SCAN_BLOCKS] {
 if {$scan_count != [llength [concat {*}[dict values $scan_domains]]]} {
     scan_fail "$scan_count of [llength [concat {*}[dict values $scan_domains]]] registers stitched"
 }
+# Supplies of the new port buffers
+global_connect
+
 set handle [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach line $scan_report {
     puts $line
