@@ -129,7 +129,7 @@ proc chain_head {port} {
 
 proc port_buffer {port} {
     set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
-    set buffer [odb::dbInst_create $::scan_block $master "scan_port_[regsub -all {\W} $port _]"]
+    set buffer [odb::dbInst_create $::scan_block $master "scan_port_buffer_[regsub -all {\W} $port _]"]
     lassign [port_location $port] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -145,7 +145,9 @@ proc sram_clocks_attach {} {
         # Own buffer at the pin
         lassign [iterm_xy $iterm] x y
         set buffer_name "sram_clock_[regsub -all {\W+} $name _]"
-        set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+        # The buffer and its net get different names, because a netlist reader
+        # that meets one name for both cannot tell the wire's width
+        set buffer [odb::dbInst_create $block $buffer_master "${buffer_name}_buffer"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block $buffer_name]
