@@ -150,11 +150,15 @@ from the synthesized netlist took about 3 minutes, most of it loading the
 libraries for each step and the report sessions. The three timing views took
 about 35 s.
 
+Sign-off's DRC, with the kit's main and extra rules, and its LVS pass on the
+GDS of run 2 (500 s and 190 s). The SRAMs are the kit's black boxes there,
+and density was not checked.
+
 Not run
 -------
 
-Sign-off's power and IR drop, DRC and LVS, and the function and logic groups
-were not part of these runs. The flow's own static analysis at the typical
+Sign-off's power and IR drop and the function and logic groups were not
+part of these runs. The flow's own static analysis at the typical
 corner, with its default activity, read a worst drop of 0.09% on VDD and on
 VSS. The timing views were written from the routed database; the
 top is timed by them, and flat timing across the hierarchy was not run.

@@ -191,11 +191,16 @@ On 8 threads the clock tree step took 26 s (the SRAM trials and the
 the GDS merge 7 s. ``make route-top`` after the partition took about 2.5
 minutes.
 
+Sign-off's DRC, with the kit's main and extra rules, and its LVS pass on the
+GDS of run 2 (28 and 10 minutes). The partitions count there as black boxes
+that passed in their own run, and the SRAMs as the kit's. Density was not
+checked.
+
 Not run
 -------
 
-Sign-off's power and IR drop, DRC and LVS, the levels check and the function
-and logic groups were not part of these runs, and flat timing across the
+Sign-off's power and IR drop, the levels check and the function and logic
+groups were not part of these runs, and flat timing across the
 partitions was not run. The kit's stricter antenna deck for the diodes at the
 partitions was not run. The flow's own static analysis read a worst drop of
 0.16% on VDD and 0.15% on VSS with its default activity.
