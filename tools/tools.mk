@@ -66,20 +66,24 @@ $(EQ_PART)/passed: $(BUILD)/lpc_part/synth.v tools/eqcheck.yaml $(PART_SOURCES) 
 	touch $@
 
 # Equivalence of the partition's netlist after global placement with its RTL.
-# The same job as above, on the netlist that the CI flow leaves.
+# The chains are stitched by then, so scan_en is held at 0 and the scan outputs,
+# tied low in the RTL, are taken off both sides.
 EQ_PLACE = $(BUILD)/lpc_part/eqcheck_place
 
 eqcheck-place-part: $(EQ_PLACE)/passed
 
-$(EQ_PLACE)/passed: $(PART_RESULTS)/3_3_place_gp.odb $(EQ_PART)/passed flow/common/write_netlist.tcl
+$(EQ_PLACE)/passed: $(PART_RESULTS)/3_3_place_gp.odb $(EQ_PART)/passed flow/common/write_netlist.tcl scripts/eq/drop_port.py
 	rm -rf $(EQ_PLACE)
 	mkdir -p $(EQ_PLACE)/in
-	LAYOUT_DB=$(PART_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$(EQ_PLACE)/in/net.v \
+	LAYOUT_DB=$(PART_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$(EQ_PLACE)/placed.v \
 		$(ROUTER) -no_init -exit flow/common/write_netlist.tcl > $(EQ_PLACE)/netlist.log 2>&1 \
 		|| { tail $(EQ_PLACE)/netlist.log; exit 1; }
-	cp $(EQ_PART)/in/ref.v $(EQ_PART)/in/ref.v.boxes $(EQ_PART)/in/ref.found $(EQ_PLACE)/in/
+	$(PYTHON) scripts/eq/drop_port.py $(EQ_PLACE)/placed.v --port scan_out -o $(EQ_PLACE)/in/net.v
+	$(GATESYN) ref --top lpc_part --lib $(SLOW_LIB) $(foreach lib,$(PART_SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(EQ_PLACE)/in/ref.found -o $(EQ_PLACE)/in/ref.v $$(cat $(PART_SOURCES)) > $(EQ_PLACE)/ref.log 2>&1 \
+		|| { cat $(EQ_PLACE)/ref.log; exit 1; }
 	cp -r $(EQ_PART)/in/stages $(EQ_PLACE)/in/stages
-	cp $(EQ_PART)/job.yaml $(EQ_PLACE)/job.yaml
+	{ cat $(EQ_PART)/job.yaml; echo "constants: {scan_en: 0}"; } > $(EQ_PLACE)/job.yaml
 	cd "$$(cd $(EQ_PLACE) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -2 eqcheck.out; \
 		[ $$status -eq 0 ] || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
