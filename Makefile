@@ -42,6 +42,7 @@ help:
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
 	@echo "make eqcheck-part   equivalence of the lpc_part netlist with its RTL"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and cell list of both levels"
 	@echo "make signoff        clean rebuild to GDS, sign-off of both levels and the own checks"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
@@ -98,6 +99,23 @@ include tools/tools.mk
 .PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views of both levels for chip integration
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: layout views-top
+	rm -rf $(HANDOFF)
+	$(foreach level,lpc_part lpc_top,mkdir -p $(HANDOFF)/$(level)/sdc && \
+		cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+		cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+		cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level)/$(level).spef && \
+		cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
+		cp constraints/$(level)_*.sdc $(HANDOFF)/$(level)/sdc/ && \
+		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt &&) true
+	mkdir -p $(HANDOFF)/cells
+	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/cells/cell_list.py scripts/cells/liberty.py $(HANDOFF)/cells/
+	@ls -R $(HANDOFF)
 
 # Clean rebuild of every level, the sign-off command and the own checks
 signoff:

@@ -122,7 +122,7 @@ endef
 
 .PHONY: floorplan-part place-part abstract-part ci-place-part floorplan-top place-top pictures \
 	check-floorplan check-floorplan-part check-floorplan-top check-floorplan-cases \
-	route-part views-part check-final-part route-top layout pictures-route
+	route-part views-part check-final-part route-top views-top layout pictures-route
 
 # Partition
 
@@ -240,6 +240,15 @@ $(TOP_FINAL) &: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_REPORTS)/6_summary.txt: $(TOP_RESULTS)/6_final.gds flow/common/report_final.tcl
 	$(call layout_summary,lpc_top)
+
+# Views of the routed top for chip integration, written as the partition's are
+TOP_VIEWS = $(addprefix $(BUILD)/lpc_top/views/,lpc_top.lef lpc_top_slow.lib lpc_top_typ.lib lpc_top_fast.lib)
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds flow/common/views.tcl constraints/lpc_top_func.sdc constraints/lpc_top_ports.sdc
+	$(call layout_views,lpc_top)
+
+views-top: route-top
+	$(MAKE) --no-print-directory $(TOP_VIEWS)
 
 # Every routed result and view of both levels
 layout: synth-part synth-top views-part route-top
