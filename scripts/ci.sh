@@ -38,9 +38,9 @@ signoff_partial() {
 # Function group of both levels, in the background
 (
     step signoff_top_function signoff_partial $BUILD/signoff/ci_top signoff/lpc_top.toml \
-        --only lock,design,bench,mutants
+        --only lock,design,bench,mutants,coverage
     step signoff_part_function signoff_partial $BUILD/signoff/ci_part signoff/lpc_part.toml \
-        --only lock,design,bench,mutants
+        --only lock,design,bench,mutants,coverage
     echo "$passed $failed ${failures[*]:-}" > "$LOGS/function.count"
 ) &
 function_group=$!
