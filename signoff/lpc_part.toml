@@ -48,3 +48,10 @@ load_ff = 10
 [[fault]]
 patch = "tests/cases/fault_lag_negate.patch"
 fails = "bench"
+
+# The partition on its own pins, with scan_mode raised between functional
+# cycles to show that no SRAM of the partition is read or written
+[[extra_bench]]
+top = "lpc_part_scan_tb"
+files = ["tests/extra/lpc_part_scan_tb.sv"]
+plusargs = ["+test=scan"]
