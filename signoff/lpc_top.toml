@@ -109,3 +109,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_lag_negate.patch"
 fails = "bench"
+
+# Samples that arrive while scan_mode is 1 never reach the partitions' buffers
+[[extra_bench]]
+top = "lpc_top_scan_tb"
+files = ["tb/lpc_ref_pkg.sv", "tests/extra/lpc_top_scan_tb.sv"]
+plusargs = ["+test=scan"]
