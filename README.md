@@ -11,17 +11,77 @@ host on a 32-bit AXI4-Stream. It is built in SystemVerilog for IHP SG13G2 at
 115.2 MHz on the foundry's approved cell list, as four identical hardened
 partitions (`lpc_part`) and a top (`lpc_top`) with 17 SRAM macros.
 
-![Placed top level](runs/img/lpc_top_place.png)
+![Routed top level: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
 
-**Status: not signed off.** See [Closed and open](#closed-and-open).
+**Status: SIGNOFF PASS at both levels** in the sign-off runs of commits
+26b10e6 (`lpc_part`) and 4c0d201 (`lpc_top`), recorded in
+`runs/signoff.csv`; the project's own checks pass on the same layouts. The
+clean rebuild with `make signoff` at the release commit is described in
+`runs/signoff_first.rst`.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the sign-off command's runs named above (`lpc_part` at
+26b10e6, `lpc_top` at 4c0d201) and from the project's own checks on the same
+layouts, recorded in `runs/signoff_first.rst`.
+
+| Target | Specification | `lpc_part` | `lpc_top` | Source |
+| --- | --- | --- | --- | --- |
+| Main clock, setup at slow 1.08 V 125 C, 5% OCV, 260 ps | 8.68 ns, slack >= 0 | +1.275 ns | +1.180 ns | sign-off `slack` |
+| Hold, fast corner, 50 ps | slack >= 0 | +0.043 ns | +0.051 ns | sign-off `slack` |
+| Scan shift, 25 MHz, setup / hold | slack >= 0 | +30.6 / +0.043 ns | +6.96 / +0.065 ns | sign-off `slack` |
+| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +0.974 ns, hold +0.031 ns (whole die) | | `make check-flat-timing` |
+| APB clock | 50 MHz, asynchronous | | met (in slack) | sign-off `slack`, `crossings` |
+| Port budgets (samples, probe 3.5 ns; AXI 4.3 ns; APB 9 ns) | as written | 4.5 ns each side (plan) | as specified | sign-off `sdc` |
+| Placed cells | about 82,000 | 16,888 each | 16,668 own | 84,220 in all, sign-off `placement` |
+| SRAM macros | 17 | 3 each | 5 | layouts |
+| Partition utilization (plan's definition) | 52% +- 2 | 52.1% | | `make check-utilization` |
+| Plain channels between partitions | <= 25 um | | 20.16 um | `make check-channels` |
+| Static IR drop | 3% per rail (2.0% + 1.0%) | 0.032% | 0.051% | sign-off `ir`, `make check-ir-share` |
+| Hold buffers | < 10% of cell area | 0.78% | 2.25% | `make check-hold-area` |
+| Instances outside the approved list | 0 | 0 (40 masters) | 0 (47 masters) | `make check-approved-cells` |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | `make check-topmetal2` |
+| Span records of one integration, 64 repeaters | 63 | 63 | 63 | bench `workload` |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.2% | sign-off `coverage` |
+| Mutants, all / control | 85% / 70% | 90% / 85% | 100% / 90% | sign-off `mutants` |
+| DRC, LVS | no marker | clean | clean | sign-off `drc`, `lvs` |
+| Power on the workload | | 24.6 mW | 114.2 mW (own) | sign-off `power` |
 
 ## Closed and open
 
-STATUS_LISTS
+RTL freeze is declared at commit 96e4591, the last change to `rtl/`. Any
+later RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`. The die outlines at freeze are 1036.32 x 975.24 um for
+`lpc_part` (52.1% utilization by the plan's definition) and 5675.52 x
+1135.10 um for `lpc_top` (5:1, the top's own rows 20.5% full, because the
+outline follows from the partitions, the SRAM column and the ratio).
+
+Closed:
+
+- Specification, reference model, RTL and self-checking testbench; every
+  case of the review table has its run (`doc/design_review.rst`).
+- Approved cell list, constraints by mode, synthesis, scan (four chains per
+  partition and four at the top), clock trees, routing, GDS and the
+  partition's views.
+- Sign-off of both levels, and the project's own checks: flat timing, hold
+  buffers, channels, TopMetal2 spacing, IR share, approved cells,
+  utilization, the four-state run after reset and the scan shift through all
+  20 chains.
+
+Open and known weaknesses:
+
+- Two mutants survive because no legal input can show them (a block start
+  while the partition is busy, and a fetch register loaded on an idle cycle);
+  the reasoning is in `runs/mutants.rst`.
+- The history, table and lag-store enables under `scan_mode` are tested only
+  by the scan shift simulation, not by a functional bench.
+- The stricter antenna deck that the kit's notes describe for the diodes
+  beside the partitions was not run; sign-off's `antenna` check passes.
+- The sign-off command feeds the IR analysis at the block's own supply pins,
+  so the drop figures leave out the chip's grid above the block.
+- The handed-over SPEF (`make handoff`) is the router's nominal extraction;
+  sign-off extracts its own at each corner.
+- `signoff/pending` is empty.
 
 ## Building and testing
 
