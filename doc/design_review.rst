@@ -80,6 +80,7 @@ Limits, errors and mode changes
        segments older than the history written since reset are invalid
        and sent as zeros, and spans without two valid ends are flagged.
      - ``first``, and the four-state simulation after reset
+       (``make sim-fourstate``)
    * - L3
      - Host backpressure let the next integration overwrite the table
        during a walk.
@@ -100,7 +101,8 @@ Limits, errors and mode changes
      - medium
      - Each reset synchronizer passes the reset pin through while
        ``scan_mode`` is 1, and mode ``shift`` holds the pins inactive.
-     - scan shift simulation (after scan insertion)
+     - scan shift simulation of both routed levels (``make sim-scan-part``,
+       ``make sim-scan-top``): no reset pin moves while shifting
 
 Budgets
 -------
@@ -120,20 +122,22 @@ Budgets
      - high
      - The hub is sized from area (about 1,450 um) with facing SRAM pairs
        across channels of at least 80 um and passages of 100 um.
-     - top placement, judged at global route
+     - top placement and routing: no overflow, no router violation
+       (placement and routing records of the top)
    * - B2
      - SRAM data inputs need about 1.0 ns of hold at the slow corner, and
        repairing them from the register tree took 8.6% of the top's area.
      - medium
      - SRAM clock pins are taken from the tree about 0.5 ns early, and
        hold cells are budgeted at about 3% and 5%.
-     - hold-buffer area script at each level (after clock tree)
+     - ``make check-hold-area``: 0.78% in the partition, 2.25% at the top
    * - B3
      - Partitions had no ``scan_mode`` port, so their SRAM enables could
        not be forced off in scan.
      - medium
      - ``scan_mode`` is a partition port and reaches every SRAM wrapper.
-     - scan shift simulation, and mode ``shift`` at sign-off
+     - scan shift simulation (every SRAM enable stays 0 while
+       ``scan_mode`` is 1), and mode ``shift`` at sign-off
 
 Second set of cases
 -------------------
