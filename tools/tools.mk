@@ -47,6 +47,8 @@ $(BUILD)/lpc_top/synth.v: $(SYNTH_INPUTS) $(TOP_SOURCES) $(TOP_FILES) $(TOP_SDC)
 # reference's findings name one (a case default, say).
 EQ_PART = $(BUILD)/lpc_part/eqcheck
 
+equiv-part: $(EQ_PART)/passed
+
 $(EQ_PART)/passed: $(BUILD)/lpc_part/synth.v tools/eqcheck.yaml $(PART_SOURCES) $(PART_FILES)
 	rm -rf $(EQ_PART)
 	mkdir -p $(EQ_PART)/in
@@ -70,7 +72,7 @@ $(EQ_PART)/passed: $(BUILD)/lpc_part/synth.v tools/eqcheck.yaml $(PART_SOURCES) 
 # tied low in the RTL, are taken off both sides.
 EQ_PLACE = $(BUILD)/lpc_part/eqcheck_place
 
-eqcheck-place-part: $(EQ_PLACE)/passed
+equiv-place-part: $(EQ_PLACE)/passed
 
 $(EQ_PLACE)/passed: $(PART_RESULTS)/3_3_place_gp.odb $(EQ_PART)/passed flow/common/write_netlist.tcl scripts/eq/drop_port.py
 	rm -rf $(EQ_PLACE)
