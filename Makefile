@@ -33,14 +33,15 @@ PART_VIEW_LIB ?=
 # Approved cells
 CELLS = $(BUILD)/cells
 
-.PHONY: help cells check-cells synth-part synth-top eqcheck-part FORCE
+.PHONY: help cells check-cells synth-part synth-top equiv-part equiv-place-part FORCE
 
 help:
 	@echo "make cells          approved cell list from the installed Liberty ($(CELLS)/approved.txt, dont_use.txt)"
 	@echo "make check-cells    the cell list and netlist checks on their bad inputs in tests/cases"
 	@echo "make synth-part     synthesis of lpc_part ($(BUILD)/lpc_part/synth.v)"
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
-	@echo "make eqcheck-part   equivalence of the lpc_part netlist with its RTL"
+	@echo "make equiv-part     equivalence of the lpc_part netlist with its RTL"
+	@echo "make equiv-place-part  the same for its netlist after global placement"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and cell list of both levels"
 	@echo "make signoff        clean rebuild to GDS, sign-off of both levels and the own checks"
@@ -79,8 +80,6 @@ check-cells: $(CELLS)/approved.txt
 synth-part: $(BUILD)/lpc_part/synth.v
 
 synth-top: $(BUILD)/lpc_top/synth.v
-
-eqcheck-part: $(BUILD)/lpc_part/eqcheck/passed
 
 # Each list changes only when a file joins or leaves its level
 $(PART_SOURCES): SOURCE_FILES = $(PART_FILES)

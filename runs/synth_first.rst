@@ -187,7 +187,7 @@ domain has 7.4 ns to spare, on the APB read decode.
 Checks of these netlists
 ------------------------
 
-``make eqcheck-part`` proved the partition netlist, after its scan pins were
+``make equiv-part`` proved the partition netlist, after its scan pins were
 connected, equal to the RTL (exit 0, in about 2 s). The reference holds one
 x constant in ``lpc_part``, so the job lets an x of the reference take any
 value. A copy of the netlist with one ``xor2`` cell changed to ``xnor2`` was

@@ -55,7 +55,7 @@ step sim_fourstate make sim-fourstate
 # Partition flow through global placement, then its netlist against the RTL
 step synth_part make synth-part
 step place_part make ci-place-part
-step eqcheck_place_part make eqcheck-place-part
+step equiv_place_part make equiv-place-part
 step floorplan_part make check-floorplan-part check-floorplan-cases
 step own_check_cases make check-own-cases
 
