@@ -108,5 +108,33 @@ all of them antenna diode instances and pins (``ANTENNA_*``). Their loads
 are therefore missing from the flat figures. The sign-off command's own
 timing of each level reads its layout and is not affected.
 
-Not run here: the kit's stricter antenna deck for those diodes, and the
-IR share check, which needs both reports of one run (see ``make signoff``).
+Clean rebuild
+-------------
+
+``make signoff`` at commit aff4e3d (which adds the scan-mode benches of
+the mutant record to the configurations) emptied the build folder,
+rebuilt both levels to GDS and ran everything again in 57 minutes. The
+layouts came out the same and every recorded figure matched:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpc_part: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   SIGNOFF PASS lpc_top: 32 passed; not applicable: frozen, rebuilt
+   PASS  own-checks
+   PASS  sim-fourstate
+   PASS  sim-fourstate-netlist
+   PASS  sim-scan-part
+   PASS  sim-scan-top
+   signed off
+
+The IR share, which needs both levels' reports of one run, passed there:
+
+.. code-block:: text
+
+   rail        partition      top      sum
+   VDD            0.032%   0.051%   0.083%  PASS
+   VSS            0.030%   0.039%   0.069%  PASS
+
+Not run: the kit's stricter antenna deck for the diodes beside the
+partitions. The sign-off command feeds its IR analysis at each level's own
+supply pins, so these drops leave out the chip's grid above the block.

@@ -13,17 +13,18 @@ partitions (`lpc_part`) and a top (`lpc_top`) with 17 SRAM macros.
 
 ![Routed top level: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
 
-**Status: SIGNOFF PASS at both levels** in the sign-off runs of commits
-26b10e6 (`lpc_part`) and 4c0d201 (`lpc_top`), recorded in
-`runs/signoff.csv`; the project's own checks pass on the same layouts. The
-clean rebuild with `make signoff` at the release commit is described in
-`runs/signoff_first.rst`.
+**Status: signed off.** `make signoff` at commit aff4e3d rebuilt every
+level from a clean build folder to GDS, and the sign-off command gave
+SIGNOFF PASS on `lpc_part` and on `lpc_top`, with its figures within 2% of
+`runs/signoff.csv`; every own check and simulation passed in the same run
+(`runs/signoff_first.rst`).
 
 ## Targets and results
 
-Figures come from the sign-off command's runs named above (`lpc_part` at
-26b10e6, `lpc_top` at 4c0d201) and from the project's own checks on the same
-layouts, recorded in `runs/signoff_first.rst`.
+Figures come from the `make signoff` run at commit aff4e3d (the sign-off
+command on each level and the project's own checks on the same layouts),
+which equal those of the first sign-off runs at 26b10e6 and 4c0d201. The
+records are in `runs/signoff_first.rst`.
 
 | Target | Specification | `lpc_part` | `lpc_top` | Source |
 | --- | --- | --- | --- | --- |
@@ -37,7 +38,7 @@ layouts, recorded in `runs/signoff_first.rst`.
 | SRAM macros | 17 | 3 each | 5 | layouts |
 | Partition utilization (plan's definition) | 52% +- 2 | 52.1% | | `make check-utilization` |
 | Plain channels between partitions | <= 25 um | | 20.16 um | `make check-channels` |
-| Static IR drop | 3% per rail (2.0% + 1.0%) | 0.032% | 0.051% | sign-off `ir`, `make check-ir-share` |
+| Static IR drop | 3% per rail (2.0% + 1.0%) | 0.032% | 0.051% (0.083% together) | sign-off `ir`, `make check-ir-share` |
 | Hold buffers | < 10% of cell area | 0.78% | 2.25% | `make check-hold-area` |
 | Instances outside the approved list | 0 | 0 (40 masters) | 0 (47 masters) | `make check-approved-cells` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | `make check-topmetal2` |
