@@ -20,3 +20,7 @@ part-route-2,lpc_part,routed,+1.358,0.000,+0.058,0,0,322129,d06b333
 top-place-10,lpc_top,placed,-2.446,-4618.616,-0.590,0,not run,not kept,uncommitted scan_en timed from clk into pclk and back
 top-route-1,lpc_top,routed,+1.190,0.000,-0.716,1,0,290750,uncommitted pclk tree 1.5 ns shorter than clk (shift hold)
 top-route-2,lpc_top,routed,+1.212,0.000,+0.076,0,0,294024,d06b333
+part-signoff-1,lpc_part,sign-off (SIGNOFF PASS),+1.275,0.000,+0.043,0,0,322134,26b10e6
+top-signoff-1,lpc_top,sign-off (SIGNOFF PASS),+1.180,0.000,+0.051,0,0,296506,4c0d201
+part-signoff-2,lpc_part,clean rebuild and sign-off (SIGNOFF PASS),+1.275,0.000,+0.043,0,0,322134,aff4e3d
+top-signoff-2,lpc_top,clean rebuild and sign-off (SIGNOFF PASS),+1.180,0.000,+0.051,0,0,296506,aff4e3d
