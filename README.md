@@ -43,8 +43,8 @@ records are in `runs/signoff_first.rst`.
 | Instances outside the approved list | 0 | 0 (40 masters) | 0 (47 masters) | `make check-approved-cells` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | `make check-topmetal2` |
 | Span records of one integration, 64 repeaters | 63 | 63 | 63 | bench `workload` |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.2% | sign-off `coverage` |
-| Mutants, all / control | 85% / 70% | 90% / 85% | 100% / 90% | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.4% | sign-off `coverage` |
+| Mutants, all / control | 85% / 70% | 100% / 95% | 100% / 95% | sign-off `mutants`, with the scan-mode benches |
 | DRC, LVS | no marker | clean | clean | sign-off `drc`, `lvs` |
 | Power on the workload | | 24.6 mW | 114.2 mW (own) | sign-off `power` |
 
