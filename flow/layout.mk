@@ -13,7 +13,7 @@ ROUTE_PICTURE_WIDTH ?= 480
 
 LAYOUT_HOOKS = $(addprefix flow/common/,dont_use.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl \
 	supplies.tcl scan_chains.tcl sram_clocks.tcl pre_cts.tcl post_cts.tcl clock_balance.tcl \
-	block_antennas.tcl)
+	block_antennas.tcl port_buffers.tcl)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PART_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -81,12 +81,34 @@ define layout_ci_checks
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
 endef
 
-# Routed level's results under build/LEVEL: $(1) level
+# Routed level's results under build/LEVEL: $(1) level. The flow's own
+# netlist leaves out the physical cells, so the complete netlists are written
+# from the final database as well.
 define layout_final
 	cp $(call layout_results,$(1))/6_final.def $(BUILD)/$(1)/final.def
 	cp $(call layout_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
 	cp $(call layout_results,$(1))/6_final.v $(BUILD)/$(1)/final.v
 	cp $(call layout_results,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	rm -f $(BUILD)/$(1)/routed.v $(BUILD)/$(1)/routed_pg.v
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_netlists.tcl RUN_LOG_NAME_STEM=6_netlists \
+		NETLIST_DIR=$(CURDIR)/$(BUILD)/$(1) > /dev/null
+	test -s $(BUILD)/$(1)/routed.v && test -s $(BUILD)/$(1)/routed_pg.v
+endef
+
+# Parasitics of a routed level at each corner, extracted from its DEF as
+# sign-off extracts them: $(1) level, $(2) LEF files
+EXTRACTOR ?= openroad
+EXTRACT_RULES = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/IHP_rcx_patterns.rules
+EXTRACT_SCALE = typ 1.0 slow 1.12 fast 0.88
+
+define layout_parasitics
+	rm -rf $(BUILD)/$(1)/spef
+	mkdir -p $(BUILD)/$(1)/spef
+	EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(BUILD)/$(1)/final.def EXTRACT_RULES=$(EXTRACT_RULES) \
+		EXTRACT_SCALE="$(EXTRACT_SCALE)" EXTRACT_DIR=$(BUILD)/$(1)/spef EXTRACT_LEVEL=$(1) \
+		$(EXTRACTOR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/common/extract_corners.tcl \
+		> $(BUILD)/$(1)/spef/extract.log 2>&1 || { tail $(BUILD)/$(1)/spef/extract.log; exit 1; }
+	$(foreach corner,slow typ fast,test -s $(BUILD)/$(1)/spef/$(1)_$(corner).spef &&) true
 endef
 
 # Figures of a routed level: timing in each mode with the extracted wires, hold
@@ -105,9 +127,10 @@ define layout_summary
 	grep -q '^global route overflow [0-9]' $(call layout_reports,$(1))/6_summary.txt
 endef
 
-# Timing views of a routed block, each corner in a session of its own. Their
-# constraints are the functional mode's without port drivers, which name the
-# slow library and would be counted into every arc.
+# Timing views of a routed block, each corner in a session of its own with
+# that corner's parasitics. Their constraints are the functional mode's
+# without port drivers, which name the slow library and would be counted into
+# every arc.
 define layout_views
 	rm -rf $(BUILD)/$(1)/views
 	mkdir -p $(BUILD)/$(1)/views/sdc
@@ -115,7 +138,7 @@ define layout_views
 	grep -v '^set_driving_cell' constraints/$(1)_ports.sdc > $(BUILD)/$(1)/views/sdc/$(1)_ports.sdc
 	$(foreach corner,slow typ fast,$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
-		VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/sdc/$(1)_func.sdc > /dev/null \
+		VIEW_SPEF=$(CURDIR)/$(BUILD)/$(1)/spef/$(1)_$(corner).spef VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/sdc/$(1)_func.sdc > /dev/null \
 		&& test -s $(BUILD)/$(1)/views/$(1)_$(corner).lib;)
 	test -s $(BUILD)/$(1)/views/$(1).lef
 endef
@@ -178,7 +201,8 @@ abstract-part: place-part
 
 # Clock tree, routing, fill, the final report and GDS. The flow's own targets
 # rebuild only the stages behind a changed database.
-PART_FINAL = $(addprefix $(BUILD)/lpc_part/,final.def final.gds final.v final.spef)
+PART_FINAL = $(addprefix $(BUILD)/lpc_part/,final.def final.gds final.v final.spef routed.v routed_pg.v)
+PART_SPEF = $(foreach corner,slow typ fast,$(BUILD)/lpc_part/spef/lpc_part_$(corner).spef)
 PART_VIEWS = $(addprefix $(BUILD)/lpc_part/views/,lpc_part.lef lpc_part_slow.lib lpc_part_typ.lib lpc_part_fast.lib)
 
 route-part: place-part
@@ -192,7 +216,11 @@ $(PART_FINAL) &: $(PART_RESULTS)/6_final.gds
 $(PART_REPORTS)/6_summary.txt: $(PART_RESULTS)/6_final.gds flow/common/report_final.tcl
 	$(call layout_summary,lpc_part)
 
-$(PART_VIEWS) &: $(PART_RESULTS)/6_final.gds flow/common/views.tcl constraints/lpc_part_func.sdc constraints/lpc_part_ports.sdc
+$(PART_SPEF) &: $(BUILD)/lpc_part/final.def flow/common/extract_corners.tcl
+	$(call layout_parasitics,lpc_part,$(PART_LEFS))
+
+$(PART_VIEWS) &: $(PART_RESULTS)/6_final.gds $(PART_SPEF) flow/common/views.tcl constraints/lpc_part_func.sdc \
+		constraints/lpc_part_ports.sdc
 	$(call layout_views,lpc_part)
 
 views-part: route-part
@@ -228,7 +256,8 @@ place-top: floorplan-top
 
 # Clock tree with the partitions' clock pins as sinks, antenna diodes at the
 # partitions, routing, fill, the final report and GDS
-TOP_FINAL = $(addprefix $(BUILD)/lpc_top/,final.def final.gds final.v final.spef)
+TOP_FINAL = $(addprefix $(BUILD)/lpc_top/,final.def final.gds final.v final.spef routed.v routed_pg.v)
+TOP_SPEF = $(foreach corner,slow typ fast,$(BUILD)/lpc_top/spef/lpc_top_$(corner).spef)
 
 route-top: place-top
 	$(call layout_flow,lpc_top) finish
@@ -244,7 +273,11 @@ $(TOP_REPORTS)/6_summary.txt: $(TOP_RESULTS)/6_final.gds flow/common/report_fina
 # Views of the routed top for chip integration, written as the partition's are
 TOP_VIEWS = $(addprefix $(BUILD)/lpc_top/views/,lpc_top.lef lpc_top_slow.lib lpc_top_typ.lib lpc_top_fast.lib)
 
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds flow/common/views.tcl constraints/lpc_top_func.sdc constraints/lpc_top_ports.sdc
+$(TOP_SPEF) &: $(BUILD)/lpc_top/final.def flow/common/extract_corners.tcl
+	$(call layout_parasitics,lpc_top,$(TOP_LEFS))
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(TOP_SPEF) flow/common/views.tcl constraints/lpc_top_func.sdc \
+		constraints/lpc_top_ports.sdc
 	$(call layout_views,lpc_top)
 
 views-top: route-top

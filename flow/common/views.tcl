@@ -1,9 +1,9 @@
-# Timing view of a routed block at one corner (CORNERS), and its LEF with the slow one
+# Timing view of a routed block at one corner (CORNERS) with that corner's parasitics, and its LEF with the slow one
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # The view's constraints have no port drivers. Those name the slow library,
 # and write_timing_model would count the clock port's driver into every arc.
