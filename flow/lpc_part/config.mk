@@ -59,6 +59,9 @@ export SCAN_SYNC_FIRST = *.meta$$*
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/common/scan_chains.tcl
 
+# Repair
+export PRE_RESIZE_TCL = $(LPC_FLOW)/common/port_buffers.tcl
+
 # Clock tree
 # The library's fanout limit of 8 binds the leaves too. A limit on the distance
 # between buffers took the tree from 7 levels to 19 and its latency from 1.3 to

@@ -67,6 +67,9 @@ export SCAN_SYNC_FIRST = *.meta$$*
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/common/scan_chains.tcl
 
+# Repair
+export PRE_RESIZE_TCL = $(LPC_FLOW)/common/port_buffers.tcl
+
 # Clock tree
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(LPC_FLOW)/common/pre_cts.tcl
