@@ -9,6 +9,8 @@ ESTIMATOR ?= openroad
 LEVELS = lpc_part lpc_top
 FLOORPLAN_CHECK ?= $(PYTHON) scripts/floorplan/check_floorplan.py
 
+comma := ,
+
 # Limits of the specification
 HOLD_LIMIT_PCT = 10
 CHANNEL_MAX_UM = 25
@@ -19,14 +21,15 @@ TM2_WIDE_UM = 5
 TM2_RUN_UM = 50
 TM2_SPACE_UM = 5
 
-# Inputs by stage. The final check reads the routed levels and the parasitics
-# that sign-off extracted from them (override FINAL_SPEF to read others). The
+# Inputs by stage. The final check reads the routed levels, as complete
+# netlists with every physical cell, and the parasitics that sign-off
+# extracted from them (override FINAL_SPEF to read others). The
 # placed stage is for trials before routing: netlists and parasitics are
 # estimated from each level's placement, and the clocks are ideal.
 FINAL_SPEF ?= $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 ifeq ($(CHECK_STAGE),final)
 check_def = $(BUILD)/$(1)/final.def
-check_netlist = $(BUILD)/$(1)/final.v
+check_netlist = $(BUILD)/$(1)/routed.v
 check_spef = $(call FINAL_SPEF,$(1),$(2))
 FLAT_CLOCKS = propagated
 FLAT_PARASITICS = extracted
@@ -154,9 +157,11 @@ check-ir-share:
 	$(call judged,$(CHECK_REPORTS)/ir_share.txt,$(IR_SHARE_CHECK) \
 		--part $(BUILD)/signoff/lpc_part/report.json --top $(BUILD)/signoff/lpc_top/report.json)
 
-# Approved cells in every level's netlist, with the count of masters: $(1) level, $(2) netlist
+# Approved cells in every level's netlist, with the count of masters: $(1)
+# level, $(2) netlist, $(3) DEF whose instances the netlist must all hold
 define cell_count
-echo "$(1): $(2)"; $(NETLIST_CHECK) $(if $(filter lpc_top,$(1)),--macro lpc_part) $(2) > $(CHECKS)/$(1)_cells.log 2>&1 \
+echo "$(1): $(2)"; $(NETLIST_CHECK) $(if $(filter lpc_top,$(1)),--macro lpc_part) $(if $(3),--def $(3)) $(2) \
+	> $(CHECKS)/$(1)_cells.log 2>&1 \
 	|| status=1; cat $(CHECKS)/$(1)_cells.log; \
 	awk -v level=$(1) '/^ +[0-9]+  [^ ]+$$/ { if ($$2 ~ /^(RM_IHPSG13_|lpc_part$$)/) macros++; else cells++ } \
 		END { printf "%s: %d cell masters, %d macro masters\n", level, cells, macros }' $(CHECKS)/$(1)_cells.log;
@@ -166,7 +171,8 @@ check-approved-cells: $(CELLS)/approved.txt $(CELLS)/cells.tsv \
 		$(if $(filter placed,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(call check_netlist,$(level))))
 	$(call need,$(foreach level,$(LEVELS),$(call check_netlist,$(level))))
 	$(call judged,$(CHECK_REPORTS)/approved_cells.txt,status=0; \
-		$(foreach level,$(LEVELS),$(call cell_count,$(level),$(call check_netlist,$(level)))) exit $$status)
+		$(foreach level,$(LEVELS),$(call cell_count,$(level),$(call check_netlist,$(level)),$(if \
+		$(filter final,$(CHECK_STAGE)),$(call check_def,$(level))))) exit $$status)
 
 # Partition utilization by the floorplan check's definition; only its utilization line counts here
 
@@ -193,11 +199,14 @@ define own_case
 	@echo "check-own-cases: $(1) fails as it must"
 endef
 
+PHYSICAL_BAD = tests/cases/cells_physical_bad
+
 check-own-cases: $(CELLS)/approved.txt $(CELLS)/cells.tsv
 	$(call own_case,checks_flat_bad,$(PYTHON) scripts/checks/flat_judge.py --final --partitions 4 \
 		tests/cases/checks_flat_bad.txt,hold u_part2: -0.0410 ns)
 	@grep -qF "not a final check" $(CHECK_CASES)/checks_flat_bad.log
 	@grep -qF "hold figures for 3 partitions, not 4" $(CHECK_CASES)/checks_flat_bad.log
+	@grep -qF "names in the parasitics that the netlists lack: 2 ANTENNA_1" $(CHECK_CASES)/checks_flat_bad.log
 	$(call own_case,checks_flat_missing,FLAT_LIBS= FLAT_NETLISTS=tests/cases/checks_flat_missing.v \
 		$(TIMER) -no_init -exit scripts/checks/flat_timing.tcl,checks_flat_missing.v)
 	$(call own_case,checks_hold_bad,$(PYTHON) scripts/checks/hold_area.py --level checks_hold_bad \
@@ -212,6 +221,10 @@ check-own-cases: $(CELLS)/approved.txt $(CELLS)/cells.tsv
 		--top tests/cases/checks_ir_top.json,FAIL  IR drop: VDD)
 	$(call own_case,checks_cells_bad,status=0; $(call cell_count,checks_cells_bad,tests/cases/cells_bad_netlist.v) \
 		exit $$status,checks_cells_bad: 3 cell masters)
+	$(call own_case,checks_cells_physical_bad,status=0; $(call cell_count,checks_cells_physical_bad,$(PHYSICAL_BAD).v,\
+		$(PHYSICAL_BAD).def) exit $$status,FILLER_0_9 is sg13g2_dlygate4sd3_1$(comma) which is not approved)
+	@grep -qF "FILLER_0_17 is not in the netlist" $(CHECK_CASES)/checks_cells_physical_bad.log
+	@grep -qF "the netlist holds 8 instances and the DEF 9" $(CHECK_CASES)/checks_cells_physical_bad.log
 	$(call own_case,checks_utilization_bad,$(MAKE) --no-print-directory check-utilization CHECK_STAGE=final \
 		check_def=tests/cases/floorplan_bad.def UTILIZATION_CONFIG=tests/cases/floorplan_bad.mk \
 		CHECK_REPORTS=$(CHECK_CASES)/utilization,FAIL  utilization:)

@@ -118,11 +118,34 @@ def read(path):
     return modules
 
 
+def components(path):
+    """Return a Counter of the instance names in a DEF's COMPONENTS section."""
+    names = Counter()
+    declared = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if declared is None:
+                if words[:1] == ["COMPONENTS"]:
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            if words[:1] == ["-"]:
+                names[words[1].replace("\\", "")] += 1
+    if declared is None:
+        raise NetlistError(f"{path}: no COMPONENTS section")
+    if sum(names.values()) != declared:
+        raise NetlistError(f"{path}: COMPONENTS declares {declared} instances and lists {sum(names.values())}")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--approved", required=True, help="approved.txt")
     parser.add_argument("--library", required=True, help="cells.tsv: every cell of the library")
     parser.add_argument("--macro", action="append", default=[], help="pattern of a macro or hardened block master")
+    parser.add_argument("--def", dest="layout", help="the level's DEF, whose instances the netlist must all hold")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -166,13 +189,28 @@ def main():
             else:
                 faults.append(f"{place}: {module}/{instance} is {master}, which is neither a cell, a module nor a macro")
 
+    if args.layout:
+        try:
+            placed = components(args.layout)
+        except (NetlistError, OSError) as error:
+            print(f"check_netlist: FAIL: {error}", file=sys.stderr)
+            return 1
+        listed = Counter(instance.replace("\\", "") for instances in modules.values() for _, instance, _ in instances)
+        print(f"check_netlist: {sum(listed.values())} instances in the netlist, {sum(placed.values())} in {args.layout}")
+        for name in sorted((placed - listed).keys())[:5]:
+            faults.append(f"{args.layout}: {name} is not in the netlist")
+        for name in sorted((listed - placed).keys())[:5]:
+            faults.append(f"{name} is in the netlist but not in {args.layout}")
+        if sum(listed.values()) != sum(placed.values()):
+            faults.append(f"the netlist holds {sum(listed.values())} instances and the DEF {sum(placed.values())}")
+
     for master, count in sorted(counts.items()):
         print(f"{count:8d}  {master}")
     for fault in faults:
         print(f"check_netlist: {fault}", file=sys.stderr)
     cells = sum(count for master, count in counts.items() if master in library)
     if faults:
-        print(f"check_netlist: FAIL: {len(faults)} instances outside the approved list", file=sys.stderr)
+        print(f"check_netlist: FAIL: {len(faults)} faults", file=sys.stderr)
         return 1
     print(f"check_netlist: PASS: {cells} standard cells, all approved")
     return 0

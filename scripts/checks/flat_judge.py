@@ -18,7 +18,7 @@ def main():
     parser.add_argument("reports", nargs="+", help="one report of flat_timing.tcl for each mode and corner")
     args = parser.parse_args()
 
-    faults, notes, rows, estimated = [], [], [], False
+    faults, rows, estimated = [], [], False
     for path in args.reports:
         try:
             lines = Path(path).read_text().splitlines()
@@ -53,7 +53,8 @@ def main():
                 seen.add(("annotation", ""))
             elif line.startswith("unknown "):
                 if int(line.split()[1]):
-                    notes.append(f"{mode} {corner}: names in the parasitics that the netlists lack: {line.split(maxsplit=1)[1]}")
+                    faults.append(f"{mode} {corner}: names in the parasitics that the netlists lack: "
+                                  f"{line.split(maxsplit=1)[1]}; are the netlists complete?")
                 seen.add(("names", ""))
             else:
                 faults.append(f"{path}: cannot read '{line}'")
@@ -70,8 +71,6 @@ def main():
         print(f"{mode:6} {corner:18} {check:6} {group:8} {slack:>9.3f}  {path}")
     if estimated and not args.final:
         print("NOTE  ideal clocks or estimated parasitics: these figures come from placement, not the final layout")
-    for note in notes:
-        print(f"NOTE  {note}")
     for fault in faults:
         print(f"FAIL  {fault}")
     if faults:
