@@ -24,3 +24,6 @@ part-signoff-1,lpc_part,sign-off (SIGNOFF PASS),+1.275,0.000,+0.043,0,0,322134,2
 top-signoff-1,lpc_top,sign-off (SIGNOFF PASS),+1.180,0.000,+0.051,0,0,296506,4c0d201
 part-signoff-2,lpc_part,clean rebuild and sign-off (SIGNOFF PASS),+1.275,0.000,+0.043,0,0,322134,aff4e3d
 top-signoff-2,lpc_top,clean rebuild and sign-off (SIGNOFF PASS),+1.180,0.000,+0.051,0,0,296506,aff4e3d
+top-route-3,lpc_top,routed with per-corner partition views (sign-off electrical FAIL: port buffer),+1.580,0.000,+0.026,0,0,293895,2d6ee8a
+part-signoff-3,lpc_part,make layout and sign-off (SIGNOFF PASS),+1.378,0.000,+0.030,0,0,323014,77782fb
+top-signoff-3,lpc_top,make layout and sign-off (SIGNOFF PASS),+1.515,0.000,+0.027,0,0,293388,77782fb
