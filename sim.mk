@@ -6,10 +6,10 @@ SIM_BUILD = $(BUILD)/sim
 SIM_SEED ?= 1
 FOURSTATE_BLOCKS ?= 70
 
-# The routed netlists by default; any stitched netlist can stand in. They are
+# The complete routed netlists by default; any stitched netlist can stand in. They are
 # read as they stand, so route the levels first.
-SCAN_PART_NETLIST ?= $(BUILD)/lpc_part/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/lpc_top/final.v
+SCAN_PART_NETLIST ?= $(BUILD)/lpc_part/routed.v
+SCAN_TOP_NETLIST ?= $(BUILD)/lpc_top/routed.v
 
 # Kit models
 SRAM_MODEL_DIR = $(KIT)/sg13g2_sram/verilog
