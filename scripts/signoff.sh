@@ -2,14 +2,21 @@
 # Full sign-off: a clean rebuild of every level to GDS, the sign-off command on
 # the partition and then the top, and the project's own checks and
 # simulations. The design is signed off only when both levels say SIGNOFF PASS
-# and every own check passes.
+# and every own check passes. SIGNOFF_FLAGS=--release applies the release bars.
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 LOGS=$BUILD/signoff_logs
-rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/signoff "$BUILD"/checks "$BUILD"/sim
+rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/signoff "$BUILD"/checks "$BUILD"/sim \
+    "$BUILD"/handoff "$BUILD"/handoff_sdc "$BUILD"/commit.txt "$BUILD"/run.txt
 mkdir -p "$LOGS"
+
+# Commit and run that the hand-off names
+commit=$(git rev-parse --short HEAD)
+git diff --quiet HEAD || commit="$commit with uncommitted changes"
+echo "$commit" > "$BUILD/commit.txt"
+echo "make signoff of $commit, started $(date -u +%Y-%m-%dT%H:%MZ)" > "$BUILD/run.txt"
 results=()
 status=0
 
@@ -25,8 +32,13 @@ else
     tail -20 "$LOGS/layout.log"
 fi
 
+# The strict antenna run on the routed top takes about 12 minutes on one core,
+# so it runs beside the sign-off command
+make check-antenna-strict > "$LOGS/check-antenna-strict.log" 2>&1 &
+antenna=$!
+
 for level in lpc_part lpc_top; do
-    signoff run "signoff/$level.toml" > "$LOGS/$level.log" 2>&1
+    signoff run "signoff/$level.toml" ${SIGNOFF_FLAGS:-} > "$LOGS/$level.log" 2>&1
     verdict=$(tail -1 "$LOGS/$level.log")
     echo "$verdict"
     case "$verdict" in
@@ -43,6 +55,13 @@ for target in own-checks sim-fourstate sim-fourstate-netlist sim-scan-part sim-s
         tail -10 "$LOGS/$target.log"
     fi
 done
+
+if wait "$antenna"; then
+    record PASS check-antenna-strict
+else
+    record FAIL check-antenna-strict
+    tail -10 "$LOGS/check-antenna-strict.log"
+fi
 
 printf '%s\n' "${results[@]}"
 [ "$status" -eq 0 ] && echo "signed off" || echo "not signed off"
