@@ -43,14 +43,17 @@ else
 $(error CHECK_STAGE must be final or placed, not $(CHECK_STAGE))
 endif
 
-# Libraries of a corner. The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+# Libraries of a corner. The standard cells are the layout platform's copy,
+# which the layout and sign-off read; the kit's own copy is a later revision
+# with other delays. The SRAMs have no fast view at -40 C, so their -55 C view
+# stands in.
 CHECK_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 	RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FLAT_MODES = func shift
 sram_corner_slow_1p08V_125C = slow_1p08V_125C
 sram_corner_fast_1p32V_m40C = fast_1p32V_m55C
-corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+corner_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(sram_corner_$(1)).lib)
 
 # Fail at once on a missing input: $(1) files
