@@ -113,3 +113,30 @@ Before, the counts saw 40 and 47 masters, because fill, decap and antenna
 cells were missing, and the flat runs left out the loads of 2,418 diode
 pins. What was not run here: the full sign-off of these layouts, which the
 clean rebuild of the release does.
+
+Cell library of the flat check
+------------------------------
+
+The flat check read the kit's own copy of the standard-cell Liberty
+(revision 0.1.4), while the layout and the sign-off command read the
+layout platform's copy (revision 0.1.3). It now reads the platform's copy.
+On the same layouts and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat run, func
+     - Setup, slow
+     - Hold, fast
+   * - Kit's copy (0.1.4)
+     - +1.051 ns
+     - +0.015 ns
+   * - Platform's copy (0.1.3), as sign-off
+     - +1.378 ns
+     - +0.027 ns
+
+With the platform's copy the flat figures equal the partition's sign-off
+setup and the top's sign-off hold. With the later revision the worst
+setup path, in the partition's lag adders, has 0.33 ns less slack, and the
+repeater table's write data keeps 15 ps of hold, so both levels would still
+pass on it.
