@@ -1,0 +1,132 @@
+# Standalone constraints for chip integration, and their proof against sign-off
+
+HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc
+HANDOFF_SDC_LEVELS = lpc_part lpc_top
+HANDOFF_SDC_MODES = func shift
+HANDOFF_SDC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC_SETUP_CORNER = slow_1p08V_125C
+HANDOFF_SDC_HOLD_CORNER = fast_1p32V_m40C
+LATENCY_TIMER ?= openroad
+
+# Inputs: the hand-off's complete netlists and per-corner parasitics, each
+# easy to point elsewhere. HANDOFF_SPEF takes $(1) level, $(2) corner and $(3)
+# its short name (slow, typ, fast), and HANDOFF_PART_VIEW the short name.
+HANDOFF_NETLIST_lpc_part ?= $(BUILD)/lpc_part/routed.v
+HANDOFF_NETLIST_lpc_top ?= $(BUILD)/lpc_top/routed.v
+HANDOFF_SPEF ?= $(BUILD)/$(1)/spef/$(1)_$(3).spef
+HANDOFF_PART_VIEW ?= $(BUILD)/lpc_part/views/lpc_part_$(1).lib
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_REPORT_lpc_part ?= $(HANDOFF_SIGNOFF)/lpc_part/report.json
+HANDOFF_REPORT_lpc_top ?= $(HANDOFF_SIGNOFF)/lpc_top/report.json
+
+# Libraries of a corner
+# The standard cells are the layout platform's copy, which the layout and
+# sign-off read. The kit's own copy is a later revision that times the
+# partition up to 0.3 ns slower, so it would not reproduce sign-off.
+HANDOFF_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_LIBS ?= $(KIT)/sg13g2_sram/lib
+handoff_srams_lpc_part = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+handoff_srams_lpc_top = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+handoff_lefs_lpc_part = $(PART_LEFS)
+handoff_lefs_lpc_top = $(TOP_LEFS)
+handoff_short = $(firstword $(subst _, ,$(1)))
+handoff_sram_corner = $(if $(filter fast_1p32V_m40C,$(1)),fast_1p32V_m55C,$(1))
+
+# $(1) level, $(2) corner
+handoff_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(2).lib \
+	$(foreach sram,$(handoff_srams_$(1)),$(HANDOFF_SRAM_LIBS)/$(sram)_$(call handoff_sram_corner,$(2)).lib) \
+	$(if $(filter lpc_top,$(1)),$(call HANDOFF_PART_VIEW,$(call handoff_short,$(2))))
+handoff_spef = $(call HANDOFF_SPEF,$(1),$(2),$(call handoff_short,$(2)))
+handoff_sources = constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc
+
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
+	$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc)))
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-cases
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# Latency behind the budgets, with the sign-off SDC in the routed level: $(1) level, $(2) mode, $(3) corner
+define handoff_latency_rule
+$(HANDOFF_SDC_DIR)/latency/$(1)_$(2)_$(3).tsv: $(HANDOFF_NETLIST_$(1)) $(call handoff_spef,$(1),$(3)) \
+		$(call handoff_libs,$(1),$(3)) $(handoff_lefs_$(1)) $(call handoff_sources,$(1),$(2)) scripts/handoff/latency.tcl
+	@mkdir -p $$(@D)
+	@echo "clock latency of $(1) $(2) at $(3)"
+	@HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+	HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) HANDOFF_DESIGN=$(1) HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+	HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNER=$(3) HANDOFF_FACTS=$$@ \
+		$(LATENCY_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff/latency.tcl \
+		> $$(@:.tsv=.log) 2>&1 || { tail -3 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+endef
+
+# SDC from the latency facts: $(1) level, $(2) mode, $(3) output, $(4) -max corner, $(5) -min corner, $(6) corners
+define handoff_sdc_rule
+$(3): $(foreach corner,$(6),$(HANDOFF_SDC_DIR)/latency/$(1)_$(2)_$(corner).tsv) \
+		$(call handoff_sources,$(1),$(2)) $(SIGNOFF_SDC_DIR)/sdc.tcl scripts/handoff/write_sdc.tcl
+	@echo "writing $$@"
+	@HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_ARRIVAL_PROCS=$(SIGNOFF_SDC_DIR)/sdc.tcl \
+	HANDOFF_FACTS="$(foreach corner,$(6),$(HANDOFF_SDC_DIR)/latency/$(1)_$(2)_$(corner).tsv)" \
+	HANDOFF_MAX_CORNER=$(strip $(4)) HANDOFF_MIN_CORNER=$(strip $(5)) HANDOFF_OUT=$$@ \
+	HANDOFF_ORIGIN="scripts/handoff/write_sdc.tcl (make handoff-sdc)" \
+	HANDOFF_SOURCES="$(call handoff_sources,$(1),$(2))" \
+		$(TIMER) -no_init -no_splash -exit scripts/handoff/write_sdc.tcl
+endef
+
+$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc,\
+		$(HANDOFF_SDC_SETUP_CORNER),$(HANDOFF_SDC_HOLD_CORNER),$(HANDOFF_SDC_CORNERS))) \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+		$(eval $(call handoff_latency_rule,$(level),$(mode),$(corner))) \
+		$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc,\
+			$(corner),$(corner),$(corner))))))
+
+# Proof
+
+# One timer session with a hand-off SDC and nothing else: $(1) level, $(2) mode, $(3) corner, $(4) SDC.
+# A session that fails leaves no facts, which the comparison then finds missing.
+define handoff_proof
+HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) HANDOFF_DESIGN=$(1) \
+	HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(4) HANDOFF_MODE=$(2) \
+	HANDOFF_CORNER=$(3) HANDOFF_FACTS=$(HANDOFF_SDC_DIR)/proof/$(basename $(4))_at_$(3).tsv \
+	$(TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff/prove.tcl \
+	> $(HANDOFF_SDC_DIR)/proof/$(basename $(4))_at_$(3).log 2>&1 \
+	|| tail -3 $(HANDOFF_SDC_DIR)/proof/$(basename $(4))_at_$(3).log;
+endef
+
+HANDOFF_SDC_PROOFS = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(HANDOFF_SDC_DIR)/proof/$(level)_$(mode)_at_$(corner).tsv \
+	$(HANDOFF_SDC_DIR)/proof/$(level)_$(mode)_$(corner)_at_$(corner).tsv)))
+HANDOFF_SDC_COMPARE = $(PYTHON) scripts/handoff/compare.py --constraints constraints \
+	--setup-corner $(HANDOFF_SDC_SETUP_CORNER) --hold-corner $(HANDOFF_SDC_HOLD_CORNER)
+
+check-handoff-sdc: $(HANDOFF_SDC_FILES)
+	@rm -rf $(HANDOFF_SDC_DIR)/proof
+	@mkdir -p $(HANDOFF_SDC_DIR)/proof
+	@$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+		$(call handoff_proof,$(level),$(mode),$(corner),$(level)_$(mode).sdc) \
+		$(call handoff_proof,$(level),$(mode),$(corner),$(level)_$(mode)_$(corner).sdc))))
+	$(HANDOFF_SDC_COMPARE) --levels $(HANDOFF_SDC_LEVELS) --modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_SDC_CORNERS) \
+		$(foreach level,$(HANDOFF_SDC_LEVELS),--report $(level)=$(HANDOFF_REPORT_$(level))) \
+		--out $(HANDOFF_SDC_DIR)/compare.txt $(HANDOFF_SDC_PROOFS)
+
+# The comparison on its bad inputs: each must fail, and for the reason given
+
+HANDOFF_SDC_CASES = $(HANDOFF_SDC_DIR)/cases
+HANDOFF_SDC_CASE = $(HANDOFF_SDC_COMPARE) --levels lpc_part --modes func --report lpc_part=tests/cases/handoff_sdc_report.json
+
+# $(1) case, $(2) command, $(3) text that the failure must print
+define handoff_sdc_case
+	@mkdir -p $(HANDOFF_SDC_CASES)
+	@if $(2) > $(HANDOFF_SDC_CASES)/$(1).log 2>&1; then echo "$(1) passed but must fail"; cat $(HANDOFF_SDC_CASES)/$(1).log; exit 1; fi
+	@grep -qF "$(strip $(3))" $(HANDOFF_SDC_CASES)/$(1).log || { echo "$(1) failed for another reason"; cat $(HANDOFF_SDC_CASES)/$(1).log; exit 1; }
+	@echo "check-handoff-sdc-cases: $(1) fails as it must"
+endef
+
+check-handoff-sdc-cases:
+	$(call handoff_sdc_case,handoff_sdc_off,$(HANDOFF_SDC_CASE) --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_off.txt tests/cases/handoff_sdc_mode.tsv tests/cases/handoff_sdc_corner.tsv,\
+		FAIL lpc_part func slow_1p08V_125C setup under lpc_part_func_slow_1p08V_125C.sdc: 1.0245 against sign-off 1.2745)
+	$(call handoff_sdc_case,handoff_sdc_missing,$(HANDOFF_SDC_CASE) --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_missing.txt tests/cases/handoff_sdc_mode.tsv,\
+		ERROR no proof of lpc_part_func_slow_1p08V_125C.sdc for lpc_part func slow_1p08V_125C)
