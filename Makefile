@@ -44,6 +44,8 @@ help:
 	@echo "make equiv-place-part  the same for its netlist after global placement"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and cell list of both levels"
+	@echo "make check-antenna-strict  the kit's antenna deck, made stricter at diodes, on the routed top"
+	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
 	@echo "make signoff        clean rebuild to GDS, sign-off of both levels and the own checks"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
@@ -91,7 +93,9 @@ $(PART_SOURCES) $(TOP_SOURCES): FORCE
 
 -include flow/layout.mk
 -include checks.mk
+-include antenna.mk
 -include sim.mk
+-include handoff.mk
 include tools/tools.mk
 
 # Landing checks, as CI runs them
@@ -99,22 +103,55 @@ include tools/tools.mk
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of both levels for chip integration
+# Hand-off views of both levels for chip integration. The commit and run come
+# from the make signoff run that built the layouts, when there was one.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = lpc_part lpc_top
+HANDOFF_COMMIT = $(shell cat $(BUILD)/commit.txt 2>/dev/null || \
+	{ git rev-parse --short HEAD; git diff --quiet HEAD || echo "with uncommitted changes"; } | paste -sd' ')
+HANDOFF_RUN = $(shell cat $(BUILD)/run.txt 2>/dev/null || echo make handoff)
+HANDOFF_CORNERS = slow typ fast
+handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level).gds $(level).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+	$(level)_logical.v $(level)_routed.v $(level)_routed_pg.v \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)) \
+	$(level)_pin_order.txt)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py)
 
 .PHONY: handoff
-handoff: layout views-top
+handoff: layout views-top handoff-sdc
 	rm -rf $(HANDOFF)
-	$(foreach level,lpc_part lpc_top,mkdir -p $(HANDOFF)/$(level)/sdc && \
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level)/sdc && \
 		cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-		cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-		cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level)/$(level).spef && \
-		cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
-		cp constraints/$(level)_*.sdc $(HANDOFF)/$(level)/sdc/ && \
+		cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level)_logical.v && \
+		cp $(BUILD)/$(level)/routed.v $(HANDOFF)/$(level)/$(level)_routed.v && \
+		cp $(BUILD)/$(level)/routed_pg.v $(HANDOFF)/$(level)/$(level)_routed_pg.v && \
+		cp $(BUILD)/$(level)/spef/$(level)_*.spef $(BUILD)/$(level)/views/$(level).lef \
+			$(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
+		cp $(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc)) \
+			$(HANDOFF)/$(level)/sdc/ && \
 		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt &&) true
 	mkdir -p $(HANDOFF)/cells
 	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/cells/cell_list.py scripts/cells/liberty.py $(HANDOFF)/cells/
-	@ls -R $(HANDOFF)
+	$(PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --run "$(HANDOFF_RUN)" \
+		--expect $(handoff_views) --out $(HANDOFF)/MANIFEST.tsv
+	@cat $(HANDOFF)/MANIFEST.tsv | cut -f1,2,4,5
+
+# The manifest on a bad hand-off: one view missing and one empty
+HANDOFF_CASE = $(BUILD)/handoff_cases
+
+.PHONY: check-handoff-cases
+check-handoff-cases:
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/bad/lpc_part
+	@echo VERSION 5.8 > $(HANDOFF_CASE)/bad/lpc_part/lpc_part.lef
+	@touch $(HANDOFF_CASE)/bad/lpc_part/lpc_part_fast.lib
+	@if $(PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF_CASE)/bad --commit case --run case \
+		--expect lpc_part/lpc_part.lef lpc_part/lpc_part_fast.lib lpc_part/lpc_part.gds \
+		--out $(HANDOFF_CASE)/MANIFEST.tsv > $(HANDOFF_CASE)/bad.log 2>&1; then \
+		echo "check-handoff-cases: the bad hand-off passed but must fail"; exit 1; fi
+	@grep -qF "lpc_part/lpc_part.gds is missing" $(HANDOFF_CASE)/bad.log
+	@grep -qF "lpc_part/lpc_part_fast.lib is empty" $(HANDOFF_CASE)/bad.log
+	@test ! -e $(HANDOFF_CASE)/MANIFEST.tsv
+	@echo "check-handoff-cases: the bad hand-off fails as it must"
 
 # Clean rebuild of every level, the sign-off command and the own checks
 signoff:

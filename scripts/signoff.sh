@@ -47,7 +47,7 @@ for level in lpc_part lpc_top; do
     esac
 done
 
-for target in own-checks sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top; do
+for target in own-checks check-handoff-sdc sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         record PASS "$target"
     else
