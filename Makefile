@@ -103,8 +103,11 @@ include tools/tools.mk
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of both levels for chip integration. The commit and run come
-# from the make signoff run that built the layouts, when there was one.
+# Hand-off views of both levels for chip integration, from the routed build
+# as it stands. The flow merges a GDS afresh whenever it is called, which
+# would relay the top, so this target calls no layout step: run make layout
+# or make signoff first. The commit and run come from the make signoff run
+# that built the layouts, when there was one.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS = lpc_part lpc_top
 HANDOFF_COMMIT = $(shell cat $(BUILD)/commit.txt 2>/dev/null || \
@@ -118,7 +121,7 @@ handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level)
 	$(level)_pin_order.txt)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py)
 
 .PHONY: handoff
-handoff: layout views-top handoff-sdc
+handoff: $(PART_FINAL) $(TOP_FINAL) $(PART_SPEF) $(TOP_SPEF) $(PART_VIEWS) $(TOP_VIEWS) $(CELLS)/approved.txt handoff-sdc
 	rm -rf $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level)/sdc && \
 		cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
