@@ -57,6 +57,7 @@
     "top": "lpc_tb",
     "files": [
       "tb/lpc_ref_pkg.sv",
+      "tb/sram_watch.sv",
       "tb/lpc_tb.sv"
     ],
     "inc": [],
@@ -70,7 +71,8 @@
       "+test=first",
       "+test=resets",
       "+test=sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

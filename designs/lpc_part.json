@@ -45,6 +45,7 @@
       "rtl/top/sequencer.sv",
       "rtl/top/unwrap.sv",
       "tb/lpc_ref_pkg.sv",
+      "tb/sram_watch.sv",
       "tb/lpc_tb.sv"
     ],
     "inc": [],
@@ -52,7 +53,8 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
