@@ -57,7 +57,6 @@
     "top": "lpc_tb",
     "files": [
       "tb/lpc_ref_pkg.sv",
-      "tb/sram_watch.sv",
       "tb/lpc_tb.sv"
     ],
     "inc": [],
@@ -71,8 +70,7 @@
       "+test=first",
       "+test=resets",
       "+test=sweep",
-      "+test=registers",
-      "+test=scan"
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

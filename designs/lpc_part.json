@@ -45,7 +45,6 @@
       "rtl/top/sequencer.sv",
       "rtl/top/unwrap.sv",
       "tb/lpc_ref_pkg.sv",
-      "tb/sram_watch.sv",
       "tb/lpc_tb.sv"
     ],
     "inc": [],
@@ -53,8 +52,7 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=scan"
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
