@@ -4,85 +4,220 @@ ALAMOSA-LPC integration notes
 ``lpc_top`` is delivered as a hard block for the line-monitoring chip. It
 contains the four ``lpc_part`` partitions and all 17 SRAMs, so the chip
 places one macro per fiber pair. ``make handoff`` collects its views in
-``build/handoff/``.
+``build/handoff/`` and lists every file in ``build/handoff/MANIFEST.tsv``
+with its size, SHA-256, the commit and the run that built it. The target
+fails if a view is missing or empty.
 
 Views
 -----
+
+Each level has the same set of views in ``build/handoff/LEVEL/``. The
+partition's are needed only for flat timing across the hierarchy, because
+the top's GDS already contains the partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/handoff/lpc_top/``
-     - Notes
+     - Files
+     - Serves
    * - Layout
-     - ``lpc_top.gds``
-     - Partitions and SRAMs merged in, metal fill cells placed.
+     - ``LEVEL.gds``
+     - Chip GDS merge, DRC and LVS. Partitions and SRAMs are merged in,
+       and fill cells are placed.
    * - Abstract
-     - ``lpc_top.lef``
-     - Signal pins on Metal4 along the north and south edges,
-       supply pins on TopMetal2.
-   * - Timing
-     - ``lpc_top_slow.lib``, ``lpc_top_typ.lib``, ``lpc_top_fast.lib``
-     - Each written with one corner loaded, from the functional
-       constraints without port drivers.
-   * - Netlist
-     - ``lpc_top.v``
-     - Routed netlist, with the scan chains stitched and the partitions as
-       instances of ``lpc_part``.
+     - ``LEVEL.lef``
+     - Chip placement and routing.
+   * - Timing views
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Chip timing with the block as a cell. Each was written in a session
+       with only its own corner loaded, from that corner's parasitics and
+       the functional constraints without port drivers.
    * - Parasitics
-     - ``lpc_top.spef``
-     - From the router's extraction at nominal RC. Sign-off extracts its
-       own at each corner.
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Timing the complete netlist. Extracted from the final layout with
+       the kit's rules: maximum RC for slow, minimum RC for fast, nominal
+       for typical. The kit's rules are nominal, so maximum and minimum
+       scale every capacitance by 1.12 and 0.88.
+   * - Complete netlist
+     - ``LEVEL_routed.v``
+     - Timing with the SPEF files and gate-level simulation. It holds every
+       instance of the layout, fill, decap and antenna diodes included,
+       so every name in the SPEF files is found.
+   * - Complete netlist with supply pins
+     - ``LEVEL_routed_pg.v``
+     - LVS at the chip.
+   * - Logical netlist
+     - ``LEVEL_logical.v``
+     - Equivalence with the RTL. It is the router's final netlist without
+       the physical cells, which carry no logic. The sign-off command
+       proves the final layout's netlist equal to the synthesized netlist
+       and to the RTL.
    * - Constraints
-     - ``sdc/lpc_top_func.sdc``, ``sdc/lpc_top_shift.sdc``
-     - One file per mode, each sourcing ``sdc/lpc_top_ports.sdc``.
+     - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - Standalone SDC for each mode (``func``, ``shift``) and corner, see
+       below.
    * - Pin order
-     - ``lpc_top_pin_order.txt``
-     - Edge and order of every pin, as the floorplan scripts read it.
+     - ``LEVEL_pin_order.txt``
+     - Edge, layer and order of every pin, as the floorplan scripts read
+       it.
 
-The partition's views are in ``build/handoff/lpc_part/`` in the same form,
-for flat timing across the hierarchy. The approved cell list and the script
-that derives it are in ``build/handoff/cells/``.
+The approved cell list, the list of barred cells and the script that
+derives both from the installed Liberty are in ``build/handoff/cells/``.
+
+Constraints
+-----------
+
+The constraints in ``constraints/`` count every port budget from the clock
+at one register of the block, the one whose latency is nearest the mean of
+all its registers. Sign-off finds that register in the routed database,
+which a chip-level timer cannot do when it sees the block as a macro.
+``make handoff-sdc`` therefore writes standalone constraints, and the
+hand-off carries one file for each level, mode and corner
+(``lpc_top_func_slow_1p08V_125C.sdc``). They are plain SDC and source
+nothing. Every budget is a number against the clock at the block's pin:
+for an input it is the budget plus the latency at that register, and for
+an output the budget minus it. The ``-max`` numbers take the late latency
+and the ``-min`` numbers the early one. Clocks, uncertainty, case analysis,
+derates, drivers, loads and the timing exceptions with their reasons are
+carried over, and the clocks are propagated.
+
+Each file times the ports as sign-off does at its own corner only, because
+the tree's latency changes with the corner. A single file per mode would
+be wrong at the other corners by that change (about 0.7 ns for the
+partition between slow and fast), so none is handed over. The files are
+written again from the routed netlist and its parasitics after every
+layout. The latencies that they assume, early and late in ns at the
+register that sign-off counts from, are the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``lpc_part``
+     - ``clk``
+     - 1.241 / 1.371
+     - 0.794 / 0.877
+     - 0.541 / 0.598
+   * - ``lpc_top``
+     - ``clk``
+     - 2.070 / 2.288
+     - 1.311 / 1.449
+     - 0.880 / 0.973
+   * - ``lpc_top``
+     - ``pclk``
+     - 2.167 / 2.395
+     - 1.339 / 1.479
+     - 0.882 / 0.975
+
+For example, the AXI4-Stream outputs of ``lpc_top`` have a 4.3 ns budget,
+so the slow corner's file sets them to 4.3 - 2.288 = 2.012 ns for
+``-max`` and to 0 - 2.070 = -2.070 ns for ``-min``. The sample inputs get
+3.5 + 2.288 = 5.788 ns and 2.070 ns.
+
+Timing the files as sign-off does needs the recovery and removal checks
+turned on, because the partition's ``rst_n`` is timed that way. The
+standard cells must be timed with the layout platform's Liberty, which the
+layout and sign-off read. The kit's own copy is a later revision that gives
+the partition about 0.3 ns less setup slack at the slow corner.
+
+``make check-handoff-sdc`` times every level, mode and corner with its
+file in a session that reads nothing but the complete netlist, that
+corner's Liberty and parasitics, and the file. It compares the worst
+slack, overall and for each check (setup, recovery, output setup, hold,
+removal, output hold), with the sign-off report. A row passes within 2% of
+the mode's ``clk`` period, which is 0.174 ns in the functional mode and
+0.8 ns in scan shift. In run ``release-1`` all 112 rows passed, and the
+largest difference was 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup at slow, sign-off / hand-off (ns)
+     - Hold at fast, sign-off / hand-off (ns)
+   * - ``lpc_part`` func
+     - 1.3783 / 1.3783
+     - 0.0303 / 0.0303
+   * - ``lpc_part`` shift
+     - 30.7466 / 30.7469
+     - 0.0386 / 0.0389
+   * - ``lpc_top`` func
+     - 1.5154 / 1.5154
+     - 0.0269 / 0.0269
+   * - ``lpc_top`` shift
+     - 7.3643 / 7.3643
+     - 0.1001 / 0.0997
 
 Placement in the chip
 ---------------------
 
-The block is 5:1, long side east to west. The receiver front-end must sit
-on the south edge, because the sample inputs, the probe outputs, ``clk``
-and ``rst_n`` are at the centre of that edge. The host subsystem sits on
-the north edge, where the AXI4-Stream, APB, ``pclk``, ``presetn`` and scan
-pins are, over the hub. The block routes signals on Metal1 to Metal5 and
-uses TopMetal1 and TopMetal2 for its grid, so chip-level signals may cross
-it only on TopMetal2 between its straps, if at all.
+The block is 5675.52 x 1135.10 um, long side east to west. The receiver
+front-end must sit on the south edge, because the sample inputs, the probe
+outputs, ``clk`` and ``rst_n`` are at the centre of that edge. The host
+subsystem sits on the north edge, where the AXI4-Stream, APB, ``pclk``,
+``presetn`` and scan pins are, over the hub's two passages. Every signal
+pin is on Metal4. The block routes signals on Metal1 to Metal5 and uses
+TopMetal1 and TopMetal2 for its grid, so chip signals may cross it only on
+TopMetal2 between its straps.
+
+Power
+-----
+
+The block has one supply (``VDD``, ``VSS``) at 1.2 V nominal. Its supply
+pins are the TopMetal2 straps, 4 um wide at a pitch of 48 um, running the
+whole length of the block. The chip connects its grid to them from above.
+The straps are kept at 4 um so that the kit's wide-line spacing rule for
+TopMetal2 never applies inside the block.
+
+The specification allows 3% static drop per rail in all, shared as 2.0%
+inside each partition and 1.0% in the top. The sign-off runs feed each
+level at its own supply pins and measure at most 0.030% in the partition
+and 0.040% in the top, 0.069% together on ``VDD`` and 0.061% on ``VSS``
+(run ``release-1``). The chip's grid above the block is not included. The
+block's shares take the whole 3%, but its measured drop leaves about 2.9%
+per rail, which the chip's grid between its pads and the TopMetal2 straps
+may use.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, asynchronous to each
-other. In scan shift both run at 25 MHz. The block's timing views assume
-the port budgets of its constraints: samples and probe 3.5 ns, AXI4-Stream
-4.3 ns and APB 9 ns, each measured from the mean clock arrival at the
-block's registers. The chip must meet those budgets on its side.
-
-Each reset must be held for at least 160 ns. ``rst_n`` and ``presetn`` may
-be asserted asynchronously and in any order. The front-end must send no
-sample in the first 4 cycles after ``rst_n`` is released.
+other. Each reset must be held for at least 160 ns. ``rst_n`` and
+``presetn`` may be asserted asynchronously and in any order. The front-end
+must send no sample in the first 4 cycles after ``rst_n`` is released.
+Each clock's tree is inside the block, and the timing views and the
+constraints give the latency from the clock port.
 
 Test
 ----
 
 ``scan_mode`` must be 0 in functional use. With ``scan_mode`` at 1 the
 reset pins drive the flops directly and every SRAM is disabled, so the
-host must assert both resets after leaving test mode. The 20 chains are
-described in the interface document, section Scan. Their lengths are 635
-or 636 flops in the partitions, 825 in chains 16 to 18 and 75 in chain 19.
+host must assert both resets after leaving test mode. ``scan_en`` is the
+shift enable and the test enable of every clock gate. In shift both clocks
+run at 25 MHz and both resets are held high. The 20 chains are described
+in the interface document, section Scan. Chains 0 to 15 run inside the
+partitions (four each, 635 or 636 flops), chains 16 to 18 hold the top's
+``clk`` domain (825 flops each) and chain 19 its ``pclk`` domain (75
+flops). A shift through every chain of the routed netlists is simulated
+by ``make sim-scan-top``.
 
-Power
------
+What was not run
+----------------
 
-The block has one supply (``VDD``, ``VSS``) at 1.2 V nominal, on TopMetal2
-straps. The static drop inside the block is held to 1.0% at the top and
-2.0% in each partition, as the specification shares its 3% between the
-levels, with the sign-off command's own feed points on the block's pins.
-The chip's own drop to those pins is not included.
+The sign-off runs and the project's own checks are listed in the README
+with their figures. These were not run or are not covered:
+
+- The IR drop of the chip's grid above the block, which the chip must add.
+- Timing of the standalone constraints beyond worst slack per check:
+  pulse width, slew, capacitance and fanout are not compared with sign-off.
+- Any corner other than slow 1.08 V 125 C, typical 1.2 V 25 C and fast
+  1.32 V -40 C. The SRAMs have no fast view at -40 C, so their -55 C view
+  stands in at the fast corner.
+- The timing views come from one layout. They are written again, with the
+  constraints, after every layout.

@@ -200,3 +200,11 @@ behavior was checked. The top bench covers the sample write under
 ``scan_mode`` in the partitions only. The history, table and lag store
 enables at the top are held off in ``scan_mode`` by the same wrapper code,
 but no top run checks them.
+
+Release draw
+------------
+
+At a release the sign-off command counts the main bench alone. Six more
+mutants survive there, which only the scan-mode extra benches catch; they
+are listed, with the attempt to catch them in the main bench, in
+``runs/release_1.0.rst``.

@@ -27,3 +27,6 @@ top-signoff-2,lpc_top,clean rebuild and sign-off (SIGNOFF PASS),+1.180,0.000,+0.
 top-route-3,lpc_top,routed with per-corner partition views (sign-off electrical FAIL: port buffer),+1.580,0.000,+0.026,0,0,293895,2d6ee8a
 part-signoff-3,lpc_part,make layout and sign-off (SIGNOFF PASS),+1.378,0.000,+0.030,0,0,323014,77782fb
 top-signoff-3,lpc_top,make layout and sign-off (SIGNOFF PASS),+1.515,0.000,+0.027,0,0,293388,77782fb
+part-release-1,lpc_part,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.378,0.000,+0.030,0,0,323014,47a99a1
+top-release-1,lpc_top,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.515,0.000,+0.027,0,0,293388,47a99a1
+part-release-2,lpc_part,clean rebuild with the release bars (SIGNOFF FAIL: design; stopped),+1.378,0.000,+0.030,0,0,323014,21d0406
