@@ -31,7 +31,9 @@ byte-identical to those of ``make layout`` at 77782fb, whose figures
 
 The ``lock``, ``goals`` and ``record`` checks passed at both levels: the
 outlines (1,010,661 and 6,442,283 um2) are within the specification's
-goals, and every recorded figure matched.
+goals, and every recorded figure matched. ``runs/signoff.csv`` was written
+with ``--record`` by the sign-off of the same layouts at 77782fb; every
+value in it equals this run's figure.
 
 .. list-table::
    :header-rows: 1
