@@ -154,3 +154,11 @@ A bench that sees only the ports would have to predict the results of an
 integration whose SRAM accesses a scan window held off, which the main
 bench's reference cannot do yet. The six survivors stay open, and release
 1.0 is the run ``release-1`` at 47a99a1.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of ba8ab01 (release 1.0 with these
+records), with an empty ``HOME``, ended ``15 passed, 0 failed`` in 10
+minutes; the own-check step now also runs the hand-off and antenna bad
+cases.
