@@ -67,7 +67,10 @@ the outline goals, complete routed netlists for the cell count, flat timing
 and scan simulation, per-corner parasitics and views, the stricter antenna
 deck, and hand-off constraints that reproduce sign-off's worst slack within
 1 ps at every level, mode and corner (`make check-handoff-sdc`, 112 rows).
-Open items are listed below; none is a failing check.
+Open items are listed below; none is a failing check. The commits after
+47a99a1 change documents and run records only, apart from a bench change
+that was taken out again (21d0406, reverted in 7ae1a09). CI (`.ci/run`)
+passed on ba8ab01: 15 passed, 0 failed, in 10 minutes.
 
 ## Closed and open
 
