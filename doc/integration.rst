@@ -219,5 +219,9 @@ with their figures. These were not run or are not covered:
 - Any corner other than slow 1.08 V 125 C, typical 1.2 V 25 C and fast
   1.32 V -40 C. The SRAMs have no fast view at -40 C, so their -55 C view
   stands in at the fast corner.
-- The timing views come from one layout. They are written again, with the
-  constraints, after every layout.
+- Views and constraints of any other layout. The latencies and numbers
+  hold for this layout only, and ``make handoff`` writes them again after
+  every layout.
+- A functional test of the SRAM enables under ``scan_mode`` in the main
+  bench. The scan-mode benches of each level test them, but the sign-off
+  command counts those outside a release only (README, open items).
