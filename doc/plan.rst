@@ -479,6 +479,126 @@ halos, so about 1.06 mm2 of core. The top's own cells need about
 partitions of about 1,064 x 996 um and a die of about 5,830 x 1,166 um.
 The first synthesis replaces these figures (see the run records).
 
+Spare cells
+-----------
+
+Both levels carry spare cells on their base layers from release 1.1 on,
+so that a logic fix found after the base masks are fixed can be made in
+Metal1 to Metal5 and their vias alone. The cells, their sites and their
+ties are fixed by committed files: ``flow/common/spare_group.tsv`` (one
+group), ``flow/LEVEL/spare_grid.txt`` (the level's grid and distance
+figure) and ``flow/LEVEL/spares.tsv`` (the group sites, generated from the
+floorplan by ``scripts/spares/plan.py``).
+
+*One group.* A control-logic fix most often needs an inversion, a gate on
+one or two more signals, a select, or one more register. One group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Masters
+     - Why
+   * - 2 inverters
+     - ``sg13g2_inv_2``
+     - a missing or wrong inversion; a pair also gives a delay
+   * - 1 buffer
+     - ``sg13g2_buf_4``
+     - drive for a longer new wire, or a hold fix
+   * - 2-input NAND, NOR, AND, OR
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - gating a condition with one more signal, in either polarity
+   * - 2-input XOR
+     - ``sg13g2_xor2_1``
+     - a polarity that depends on a signal, a parity or compare bit
+   * - 2:1 mux
+     - ``sg13g2_mux2_2``
+     - a select or a hold-value loop
+   * - AOI and OAI
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - a two-level condition in one cell
+   * - 2 scan flip-flops with reset
+     - ``sg13g2_sdfrbpq_1``
+     - a missing pipeline stage, a flag or a delayed enable; the design's own
+       register master
+   * - 3 + 1 tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the group's inputs (see below)
+
+That is 17 cells, 40.32 x 7.56 um: the gates and three low ties in one row,
+the two flip-flops and the high tie in the row above. Every master is on
+the approved list, and each gate has the largest drive that the list offers
+for it (the XOR and the OAI only have drive 1 there).
+
+*Ties and outputs.* Every gate input and each flip-flop's ``D`` is tied low,
+every flip-flop's ``RESET_B`` high, each from a tie cell of its own group.
+Each low tie serves 8 pins and the high tie 2, within the library's fanout
+limit of 8. Tie cells sit in the group's rows, at most 20 um from the pins
+that they feed. Gate outputs stay open. A fix lifts a pin off its tie and
+joins it to the new net; the tie keeps the group's other pins.
+
+*Clock and scan.* The spare flip-flops hang on the level's main clock
+``clk`` and on ``scan_en``, and are stitched into the scan chains with the
+design's registers (partition chains 0 to 3; the top's ``clk`` chains 16
+to 18). A flip-flop that is already clocked and in a chain needs no change
+to the tree or the chains when a fix uses it: its ``D`` and ``Q`` move to
+the new nets and its chain neighbours stay. The cost is two sinks a group
+and a few more registers to shift. Their ``RESET_B`` is tied high, so they
+never reset; a fix that needs a reset moves that pin to the reset net
+nearby. No spare flip-flop is on ``pclk``: the top's 75 ``pclk``
+registers sit in the hub's north-west corner, and a fix that needs one
+there moves a spare's clock pin to the nearest ``pclk`` leaf net.
+
+*How many, and where.* Groups sit on a regular grid over each level's
+standard-cell rows, snapped to the nearest place where a whole group fits
+on the rows. Rows are already cut back by the macros' halos, so no group
+lies in a keep-out, and the grids keep them out of the channels between
+partitions, which have no rows. The distance figure is the largest
+distance from any point on a row's centre line to the centre of the
+nearest spare of each master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of release 1.0's placed cells
+     - Largest distance (plan)
+   * - ``lpc_part``
+     - 20: two rows of five over the lag bank, three beside the sample
+       buffer, two in each strip beside the lag-store SRAMs, three in the
+       channel between them
+     - 340
+     - 2.0% of 16,975
+     - 159.2 um (figure 160 um)
+   * - ``lpc_top``
+     - 23: thirteen along the spine, six in the hub's two strips, four in
+       the two channels between the history SRAM pairs
+     - 391
+     - 2.4% of 16,419
+     - 245.0 um (figure 250 um)
+
+The partition meets the usual figure of about 150 um, within 10 um. The
+top's rows include the spine, which runs the whole 5.6 mm of the die with
+only pipeline registers on most of it; 150 um there would take about 40
+groups (4% of the top's cells), so the top's figure is 250 um, for 23
+groups. Over the whole block there are 4 x 340 + 391 = 1,751 spare cells,
+2.1% of release 1.0's 84,319.
+
+*Flow.* ``flow/common/spares.tcl`` runs after the rows are cut, before the
+power grid and global placement, so that the placer works round the
+spares. It creates each group on its planned sites, FIXED, and fails on a
+spare off a row site or overlapping anything. Gates and tie cells are
+dont_touch, with their tie nets, so that repair, buffer removal, the tree,
+hold repair and the later steps neither resize, buffer nor remove them.
+Flip-flops are FIXED but not dont_touch, since the tree builder refuses a
+dont_touch sink; their only output path is the scan chain. Fill goes round
+fixed cells, and antenna diodes are placed only in free sites. ``make
+check-spares`` tests all of this on the complete routed netlist and the
+final DEF (counts, masters, sites, orientation, ties, open outputs, clock,
+scan and reset connections, and the distance figure).
+
 Power
 -----
 
