@@ -13,7 +13,7 @@ ROUTE_PICTURE_WIDTH ?= 480
 
 LAYOUT_HOOKS = $(addprefix flow/common/,dont_use.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl blockages.tcl rows.tcl \
 	supplies.tcl scan_chains.tcl sram_clocks.tcl pre_cts.tcl post_cts.tcl clock_balance.tcl \
-	block_antennas.tcl port_buffers.tcl)
+	block_antennas.tcl port_buffers.tcl spares.tcl spare_group.tsv)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/$(LAYOUT_PLATFORM)/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PART_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -119,7 +119,7 @@ define layout_summary
 		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/$(1)_$(mode).sdc \
 		REPORT_FILE=$(call layout_reports,$(1))/6_summary_$(mode).txt > /dev/null;)
 	test -s $(call layout_reports,$(1))/6_summary_func.txt && test -s $(call layout_reports,$(1))/6_summary_shift.txt
-	{ grep -h . $(call layout_reports,$(1))/6_summary_func.txt; grep -v '^cells' $(call layout_reports,$(1))/6_summary_shift.txt; \
+	{ grep -h . $(call layout_reports,$(1))/6_summary_func.txt; grep -v -e '^cells' -e '^spare_cells' $(call layout_reports,$(1))/6_summary_shift.txt; \
 		grep 'DRT-0199' $(call layout_logs,$(1))/5_2_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/'; \
 		grep '^Total' $(call layout_logs,$(1))/5_1_grt.log | tail -1 | awk '{print "global route overflow " $$NF}'; \
 	} > $(call layout_reports,$(1))/6_summary.txt

@@ -39,6 +39,8 @@ set cells 0
 set area 0.0
 set hold_cells 0
 set hold_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -52,9 +54,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr hold_cells
         set hold_area [expr {$hold_area + $cell_area}]
     }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $cell_area}]
+    }
 }
 puts $out [format "cells %d area %.0f hold_cells %d hold_area %.0f hold_pct %.2f" \
     $cells $area $hold_cells $hold_area [expr {100.0 * $hold_area / $area}]]
+puts $out [format "spare_cells %d spare_area %.0f design_cells %d" $spare_cells $spare_area \
+    [expr {$cells - $spare_cells}]]
 
 # Clock arrivals
 # The mean over each clock's registers, and each macro's clock pins, so that the

@@ -53,6 +53,11 @@ export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(LPC_FLOW)/common/blockages.tcl
 export TAPCELL_TCL = $(LPC_FLOW)/common/rows.tcl
 
+# Spare cells: fixed on the plan's sites once the rows are cut, before placement
+export POST_TAPCELL_TCL = $(LPC_FLOW)/common/spares.tcl
+export SPARE_GROUP = $(LPC_FLOW)/common/spare_group.tsv
+export SPARE_PLAN = $(LPC_FLOW)/lpc_top/spares.tsv
+
 # Power grid
 export PDN_TCL = $(LPC_FLOW)/lpc_top/pdn.tcl
 

@@ -240,7 +240,7 @@ class Report:
 
 def check_utilization(report, design, masters, core, halo, targets, stage):
     """Cells (tree, buffers and hold cells included; fill and taps not) over the core less macros and halos."""
-    blocked, cells = [], 0.0
+    blocked, cells, spares = [], 0.0, 0.0
     for name, comp in design["components"].items():
         master = masters.get(comp["master"])
         if master is None:
@@ -251,8 +251,13 @@ def check_utilization(report, design, masters, core, halo, targets, stage):
                                  comp["x"] + w + halo[0], comp["y"] + h + halo[1]), core))
         elif master["class"] == "CORE" and master["subclass"] not in ("SPACER", "WELLTAP", "ENDCAP"):
             cells += master["width"] * master["height"]
+            if name.startswith("spare_"):
+                spares += master["width"] * master["height"]
     free = (core[2] - core[0]) * (core[3] - core[1]) - (area_of_union(blocked) if blocked else 0.0)
     measured = 100.0 * cells / free
+    if spares:
+        print(f"INFO  spare cells: {spares:.0f} um2; utilization without them "
+              f"{100.0 * (cells - spares) / free:.1f}%")
     if "utilization_pct" not in targets:
         report.item("INFO", "utilization", f"{measured:.1f}% ({cells:.0f} um2 of cells over {free:.0f} um2), no target")
         return
