@@ -68,7 +68,7 @@ define judged
 endef
 
 OWN_CHECKS = check-flat-timing check-hold-area check-channels check-topmetal2 check-ir-share \
-	check-approved-cells check-utilization
+	check-approved-cells check-utilization check-spares
 
 .PHONY: own-checks check-own-cases $(OWN_CHECKS)
 
@@ -189,6 +189,35 @@ check-utilization:
 		> $(CHECK_REPORTS)/floorplan_lpc_part.txt 2>&1
 	$(call judged,$(CHECK_REPORTS)/utilization.txt,grep -E '^(PASS|FAIL|ERROR) ' $(CHECK_REPORTS)/floorplan_lpc_part.txt \
 		| grep -E '^[A-Z]+ +utilization:|^ERROR'; grep -qE '^PASS +utilization:' $(CHECK_REPORTS)/floorplan_lpc_part.txt)
+
+# Spare cells against each level's plan
+
+SPARE_CHECK = $(CHECK_PYTHON) scripts/checks/spares.py
+spare_lefs = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(1))
+spare_inputs = --group flow/common/spare_group.tsv --plan flow/$(1)/spares.tsv --grid flow/$(1)/spare_grid.txt
+
+check-spares:
+	$(call need,$(foreach level,$(LEVELS),$(call check_def,$(level)) $(call check_netlist,$(level))))
+	$(call judged,$(CHECK_REPORTS)/spares.txt,status=0; \
+		$(SPARE_CHECK) --level lpc_part --def $(call check_def,lpc_part) --netlist $(call check_netlist,lpc_part) \
+			--lef $(call spare_lefs,$(PART_LEFS)) $(call spare_inputs,lpc_part) || status=1; \
+		$(SPARE_CHECK) --level lpc_top --def $(call check_def,lpc_top) --netlist $(call check_netlist,lpc_top) \
+			--lef $(call spare_lefs,$(TOP_LEFS)) $(call spare_inputs,lpc_top) || status=1; exit $$status)
+
+# A small level with two groups passes, and fails with a floating input, an
+# input on functional logic, or a group missing
+SPARE_CASES = $(CHECKS)/cases/spares
+spare_case = $(PYTHON) tests/cases/spares_case.py $(SPARE_CASES)/$(1) $(1) && $(SPARE_CHECK) --level case_$(1) \
+	--def $(SPARE_CASES)/$(1)/level.def --netlist $(SPARE_CASES)/$(1)/level.v --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	--group flow/common/spare_group.tsv --plan $(SPARE_CASES)/$(1)/spares.tsv --grid $(SPARE_CASES)/$(1)/spare_grid.txt
+
+.PHONY: check-spares check-spares-cases
+check-spares-cases:
+	@mkdir -p $(SPARE_CASES)
+	$(call judged,$(SPARE_CASES)/good.log,$(call spare_case,good))
+	$(call own_case,spares_floating,$(call spare_case,floating),spare_g01_nand/B is floating)
+	$(call own_case,spares_functional,$(call spare_case,functional),spare_g00_mux/S is driven by [('u_logic'$(comma) 'Y')])
+	$(call own_case,spares_missing_group,$(call spare_case,missing_group),group g01 is missing from the DEF)
 
 # The checks on their bad inputs: each must fail, and for the reason given
 

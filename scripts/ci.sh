@@ -57,7 +57,8 @@ step synth_part make synth-part
 step place_part make ci-place-part
 step equiv_place_part make equiv-place-part
 step floorplan_part make check-floorplan-part check-floorplan-cases
-step own_check_cases make check-own-cases check-handoff-cases check-handoff-sdc-cases check-antenna-strict-case
+step own_check_cases make check-own-cases check-handoff-cases check-handoff-sdc-cases check-antenna-strict-case \
+	check-spares-cases
 
 # Early sign-off of both levels
 step synth_top make synth-top

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Small level with two spare groups, as a good case and as bad cases for scripts/checks/spares.py.
+
+    tests/cases/spares_case.py OUT VARIANT    (good, floating, functional, missing_group)
+
+Writes OUT/level.def, OUT/level.v, OUT/spares.tsv and OUT/spare_grid.txt.
+"""
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "scripts", "spares"))
+
+import group as spare  # noqa: E402
+
+PLAN = [("g00", 9.6, 7.56, "N", "clk"), ("g01", 9.6, 22.68, "N", "clk")]
+ROWS = 10
+SITES = 208
+
+
+def design(variant):
+    cells = spare.read_group(os.path.join(ROOT, "flow", "common", "spare_group.tsv"))
+    plan = [group for group in PLAN if not (variant == "missing_group" and group[0] == "g01")]
+
+    # Logic of the level: a clock buffer, a scan enable buffer, one register and a gate
+    instances = [
+        ("sg13g2_buf_8", "clkbuf_0_clk", {"A": "clk", "X": "clk_leaf"}, (60.0, 3.78)),
+        ("sg13g2_buf_2", "scan_en_buffer", {"A": "scan_en", "X": "scan_en_tree"}, (70.0, 3.78)),
+        ("sg13g2_nand2_1", "u_logic", {"A": "a", "B": "b", "Y": "func_d"}, (80.0, 3.78)),
+        ("sg13g2_sdfrbpq_1", "u_reg", {"CLK": "clk_leaf", "D": "func_d", "RESET_B": "rst_n", "SCE": "scan_en_tree",
+                                       "SCD": "scan_in[0]", "Q": "u_reg_q"}, (55.0, 11.34)),
+        ("sg13g2_buf_2", "u_out", {"A": "u_reg_q", "X": "y"}, (90.0, 3.78)),
+    ]
+
+    # Spares, chained after the register
+    chain = "u_reg_q"
+    for group in plan:
+        gname = group[0]
+        for name, (master, x, y, orient) in spare.cell_sites(group, cells).items():
+            cell = name[len(f"spare_{gname}_"):]
+            pins = dict(next(item[4] for item in cells if item[0] == cell))
+            connections = {}
+            for pin, source in pins.items():
+                if source == "clock":
+                    connections[pin] = "clk_leaf"
+                elif source == "scan_en":
+                    connections[pin] = "scan_en_tree"
+                elif source == "chain":
+                    connections[pin] = chain
+                else:
+                    connections[pin] = f"spare_{gname}_{source}_tie"
+            if master in spare.TIES:
+                connections[spare.TIES[master]] = f"{name}_tie"
+            if master.startswith("sg13g2_sdfrbpq"):
+                connections["Q"] = f"{name}_q"
+                chain = f"{name}_q"
+            instances.append((master, name, connections, (x, y), orient))
+    instances.append(("sg13g2_buf_2", "scan_out_buffer", {"A": chain, "X": "scan_out[0]"}, (90.0, 11.34)))
+
+    # The faults
+    if variant == "floating":
+        master, name, connections, *rest = next(item for item in instances if item[1] == "spare_g01_nand")
+        del connections["B"]
+    elif variant == "functional":
+        master, name, connections, *rest = next(item for item in instances if item[1] == "spare_g00_mux")
+        connections["S"] = "func_d"
+    return instances, plan
+
+
+def write(out, variant):
+    instances, plan = design(variant)
+    os.makedirs(out, exist_ok=True)
+
+    # Netlist
+    nets = sorted({net for _, _, connections, *_ in instances for net in connections.values()}
+                  - {"clk", "scan_en", "a", "b", "rst_n", "y", "scan_in[0]", "scan_out[0]"})
+    with open(os.path.join(out, "level.v"), "w") as stream:
+        stream.write("module level (clk, scan_en, a, b, rst_n, y, scan_in, scan_out);\n")
+        for port in ("clk", "scan_en", "a", "b", "rst_n"):
+            stream.write(f" input {port};\n")
+        stream.write(" output y;\n input [0:0] scan_in;\n output [0:0] scan_out;\n")
+        for net in nets:
+            stream.write(f" wire {net};\n")
+        for master, name, connections, *_ in instances:
+            pins = ",\n    ".join(f".{pin}({net})" for pin, net in connections.items())
+            stream.write(f" {master} {name} ({pins});\n")
+        stream.write("endmodule\n")
+
+    # DEF
+    with open(os.path.join(out, "level.def"), "w") as stream:
+        stream.write("VERSION 5.8 ;\nDESIGN level ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                     f"DIEAREA ( 0 0 ) ( {SITES * 480 + 19200} {ROWS * 3780 + 15120} ) ;\n")
+        for row in range(ROWS):
+            orient = "N" if row % 2 == 0 else "FS"
+            stream.write(f"ROW ROW_{row} CoreSite 9600 {7560 + row * 3780} {orient} DO {SITES} BY 1 STEP 480 0 ;\n")
+        stream.write(f"COMPONENTS {len(instances)} ;\n")
+        for master, name, _, (x, y), *orient in instances:
+            status = "FIXED" if name.startswith("spare_") else "PLACED"
+            stream.write(f"    - {name} {master} + {status} ( {round(x * 1000)} {round(y * 1000)} ) "
+                         f"{orient[0] if orient else 'N'} ;\n")
+        stream.write("END COMPONENTS\nEND DESIGN\n")
+
+    # Plan and grid
+    with open(os.path.join(out, "spares.tsv"), "w") as stream:
+        stream.write("# group\tx_um\ty_um\torient\tclock\n")
+        for item in PLAN:
+            stream.write("\t".join(str(value) for value in item) + "\n")
+    with open(os.path.join(out, "spare_grid.txt"), "w") as stream:
+        stream.write("distance_um 120\ngrid case clk 30 10 1 15 1 2\n")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3 or sys.argv[2] not in ("good", "floating", "functional", "missing_group"):
+        sys.exit(__doc__)
+    write(sys.argv[1], sys.argv[2])
