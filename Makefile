@@ -43,7 +43,7 @@ help:
 	@echo "make equiv-part     equivalence of the lpc_part netlist with its RTL"
 	@echo "make equiv-place-part  the same for its netlist after global placement"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
-	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and cell list of both levels"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare list and cell list of both levels"
 	@echo "make check-antenna-strict  the kit's antenna deck, made stricter at diodes, on the routed top"
 	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
 	@echo "make signoff        clean rebuild to GDS, sign-off of both levels and the own checks"
@@ -118,10 +118,11 @@ handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level)
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
 	$(level)_logical.v $(level)_routed.v $(level)_routed_pg.v \
 	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)) \
-	$(level)_pin_order.txt)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py)
+	$(level)_pin_order.txt $(level)_spares.tsv)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py)
 
 .PHONY: handoff
-handoff: $(PART_FINAL) $(TOP_FINAL) $(PART_SPEF) $(TOP_SPEF) $(PART_VIEWS) $(TOP_VIEWS) $(CELLS)/approved.txt handoff-sdc
+handoff: $(PART_FINAL) $(TOP_FINAL) $(PART_SPEF) $(TOP_SPEF) $(PART_VIEWS) $(TOP_VIEWS) $(CELLS)/approved.txt handoff-sdc \
+		handoff-spares
 	rm -rf $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level)/sdc && \
 		cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
@@ -132,14 +133,16 @@ handoff: $(PART_FINAL) $(TOP_FINAL) $(PART_SPEF) $(TOP_SPEF) $(PART_VIEWS) $(TOP
 			$(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
 		cp $(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc)) \
 			$(HANDOFF)/$(level)/sdc/ && \
-		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt &&) true
+		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt && \
+		cp $(HANDOFF_SPARES_DIR)/$(level)_spares.tsv $(HANDOFF)/$(level)/ &&) true
 	mkdir -p $(HANDOFF)/cells
 	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/cells/cell_list.py scripts/cells/liberty.py $(HANDOFF)/cells/
 	$(PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --run "$(HANDOFF_RUN)" \
 		--expect $(handoff_views) --out $(HANDOFF)/MANIFEST.tsv
 	@cat $(HANDOFF)/MANIFEST.tsv | cut -f1,2,4,5
 
-# The manifest on a bad hand-off: one view missing and one empty
+# The manifest on a bad hand-off (one view missing and one empty), and the
+# spare list of a level that holds only part of its planned spares
 HANDOFF_CASE = $(BUILD)/handoff_cases
 
 .PHONY: check-handoff-cases
@@ -155,6 +158,15 @@ check-handoff-cases:
 	@grep -qF "lpc_part/lpc_part_fast.lib is empty" $(HANDOFF_CASE)/bad.log
 	@test ! -e $(HANDOFF_CASE)/MANIFEST.tsv
 	@echo "check-handoff-cases: the bad hand-off fails as it must"
+	@if $(PYTHON) scripts/handoff/spares.py --level lpc_part --plan tests/cases/handoff_spares_plan.tsv \
+		--def tests/cases/handoff_spares_missing.def --netlist tests/cases/handoff_spares_missing.v \
+		--out $(HANDOFF_CASE)/spares.tsv > $(HANDOFF_CASE)/spares.log 2>&1; then \
+		echo "check-handoff-cases: the partial spare group passed but must fail"; exit 1; fi
+	@grep -qF "spare_g00_inv1 is planned but not in tests/cases/handoff_spares_missing.def" $(HANDOFF_CASE)/spares.log \
+		|| { echo "check-handoff-cases: the partial spare group failed for another reason"; \
+		cat $(HANDOFF_CASE)/spares.log; exit 1; }
+	@test ! -e $(HANDOFF_CASE)/spares.tsv
+	@echo "check-handoff-cases: the partial spare group fails as it must"
 
 # Clean rebuild of every level, the sign-off command and the own checks
 signoff:

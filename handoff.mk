@@ -130,3 +130,26 @@ check-handoff-sdc-cases:
 	$(call handoff_sdc_case,handoff_sdc_missing,$(HANDOFF_SDC_CASE) --corners slow_1p08V_125C \
 		--out $(HANDOFF_SDC_CASES)/handoff_sdc_missing.txt tests/cases/handoff_sdc_mode.tsv,\
 		ERROR no proof of lpc_part_func_slow_1p08V_125C.sdc for lpc_part func slow_1p08V_125C)
+
+# Spare-cell list of each level: every spare's site and what each of its pins
+# is joined to, read from the final DEF and the complete netlist alone
+
+HANDOFF_SPARES_DIR = $(BUILD)/handoff_spares
+HANDOFF_SPARE_LEVELS = lpc_part lpc_top
+HANDOFF_DEF_lpc_part ?= $(BUILD)/lpc_part/final.def
+HANDOFF_DEF_lpc_top ?= $(BUILD)/lpc_top/final.def
+HANDOFF_SPARE_LISTS = $(foreach level,$(HANDOFF_SPARE_LEVELS),$(HANDOFF_SPARES_DIR)/$(level)_spares.tsv)
+
+.PHONY: handoff-spares
+handoff-spares: $(HANDOFF_SPARE_LISTS)
+
+# $(1) level
+define handoff_spares_rule
+$(HANDOFF_SPARES_DIR)/$(1)_spares.tsv: $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) flow/common/spare_group.tsv \
+		flow/$(1)/spares.tsv scripts/handoff/spares.py scripts/spares/group.py scripts/checks/def_file.py \
+		scripts/cells/check_netlist.py
+	@$(PYTHON) scripts/handoff/spares.py --level $(1) --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF_NETLIST_$(1)) \
+		--lef $(handoff_lefs_$(1)) --out $$@
+endef
+
+$(foreach level,$(HANDOFF_SPARE_LEVELS),$(eval $(call handoff_spares_rule,$(level))))

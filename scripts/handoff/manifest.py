@@ -17,6 +17,7 @@ STEPS = [
     ("_logical.v", "layout, the router's final netlist without physical cells"),
     (".sdc", "standalone constraints written from the sign-off constraints"),
     ("_pin_order.txt", "committed pin order of the floorplan"),
+    ("_spares.tsv", "spare-cell list read from the final DEF and the complete netlist"),
     (".py", "committed cell-list script"),
     (".txt", "cell list derived from the installed Liberty"),
 ]
