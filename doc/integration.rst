@@ -202,10 +202,46 @@ host must assert both resets after leaving test mode. ``scan_en`` is the
 shift enable and the test enable of every clock gate. In shift both clocks
 run at 25 MHz and both resets are held high. The 20 chains are described
 in the interface document, section Scan. Chains 0 to 15 run inside the
-partitions (four each, 635 or 636 flops), chains 16 to 18 hold the top's
-``clk`` domain (825 flops each) and chain 19 its ``pclk`` domain (75
-flops). A shift through every chain of the routed netlists is simulated
-by ``make sim-scan-top``.
+partitions (four each, 645 or 646 flops), chains 16 to 18 hold the top's
+``clk`` domain (840 or 841 flops) and chain 19 its ``pclk`` domain (75
+flops). That is 12,920 flops, of which 206 are spare: 40 in each
+partition's chains and 46 in chains 16 to 18. A shift through every chain of the routed netlists is
+simulated by ``make sim-scan-top``.
+
+Spare cells
+-----------
+
+Both levels carry spare cells on their base layers, so that a logic fix
+found after the base masks are fixed can be made in the metal layers
+alone. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_4``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
+``sg13g2_or2_2``, ``sg13g2_xor2_1``, ``sg13g2_mux2_2``,
+``sg13g2_a21oi_2`` and ``sg13g2_o21ai_1``, two scan flip-flops
+``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo`` and one ``sg13g2_tiehi``,
+in two rows 40.32 um wide. Each partition has 20 groups over its
+standard-cell rows, so that every row is within 160 um of a spare of each
+master. The top has 23 groups, thirteen along the spine and ten in the
+hub, with every row within 250 um. ``make handoff`` writes the list of
+each level (``LEVEL_spares.tsv``: instance, master, place, orientation
+and the net on each pin).
+
+Every gate input and every flip-flop ``D`` is tied low, every
+``RESET_B`` high, each from a tie cell of its own group. Gate outputs are
+open. The spare flip-flops are clocked from ``clk`` through the clock
+tree, take ``scan_en``, and sit in the scan chains with the design's
+registers, so their ``Q`` drives the next scan input only.
+
+A metal-only change uses a spare by lifting its input pins off the tie
+net and joining them to the new nets, and by joining its output to the
+loads. A flip-flop keeps its clock, scan enable and chain neighbours, and
+its ``RESET_B`` moves to the reset net if the new register needs one.
+Such a change may alter Metal1 to Metal5 and Via1 to Via4 inside the
+block. It must leave every cell, the ``Activ``, ``GatPoly`` and
+implant layers, TopMetal1, TopMetal2 and their vias, the pins and the
+outline as they are. A change that needs a ``pclk`` register moves a spare
+flip-flop's clock pin to the nearest ``pclk`` leaf net of the hub's
+north-west corner, where the ``pclk`` registers are. The changed nets then
+need a new extraction and a new timing run at both corners.
 
 What was not run
 ----------------

@@ -30,3 +30,6 @@ top-signoff-3,lpc_top,make layout and sign-off (SIGNOFF PASS),+1.515,0.000,+0.02
 part-release-1,lpc_part,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.378,0.000,+0.030,0,0,323014,47a99a1
 top-release-1,lpc_top,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.515,0.000,+0.027,0,0,293388,47a99a1
 part-release-2,lpc_part,clean rebuild with the release bars (SIGNOFF FAIL: design; stopped),+1.378,0.000,+0.030,0,0,323014,21d0406
+part-spares-1,lpc_part,layout with spares (flow figures); sign-off errors: tie nets named as their tie cells,+1.435,0.000,+0.079,0,not run,326969,uncommitted before e278655
+part-spares-2,lpc_part,layout with spares and sign-off with --record (SIGNOFF PASS),+1.378,0.000,+0.060,0,0,326975,b8cf67b
+top-spares-2,lpc_top,layout with spares and sign-off with --record (SIGNOFF PASS),+1.252,0.000,+0.022,0,0,309121,b8cf67b
