@@ -176,12 +176,18 @@ TopMetal2 never applies inside the block.
 
 The specification allows 3% static drop per rail in all, shared as 2.0%
 inside each partition and 1.0% in the top. The sign-off runs feed each
-level at its own supply pins and measure at most 0.030% in the partition
-and 0.040% in the top, 0.069% together on ``VDD`` and 0.061% on ``VSS``
-(run ``release-1``). The chip's grid above the block is not included. The
+level at its own supply pins and measure at most 0.038% in the partition
+and 0.065% in the top, 0.103% together on ``VDD`` and 0.077% on ``VSS``
+(run ``release-1.1``). The chip's grid above the block is not included. The
 block's shares take the whole 3%, but its measured drop leaves about 2.9%
 per rail, which the chip's grid between its pads and the TopMetal2 straps
 may use.
+
+On the workload at 115.2 MHz and the typical corner the whole block draws
+114.0 mW: 24.4 mW in each partition, 16.4 mW in the top's own standard
+cells and 0.06 mW in its five SRAMs (run ``release-1.1``). The sign-off command's figure for
+``lpc_top`` is this whole-block figure, since it counts each partition with
+the power of the partition's own run.
 
 Clocks and resets
 -----------------

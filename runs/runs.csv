@@ -33,3 +33,5 @@ part-release-2,lpc_part,clean rebuild with the release bars (SIGNOFF FAIL: desig
 part-spares-1,lpc_part,layout with spares (flow figures); sign-off errors: tie nets named as their tie cells,+1.435,0.000,+0.079,0,not run,326969,uncommitted before e278655
 part-spares-2,lpc_part,layout with spares and sign-off with --record (SIGNOFF PASS),+1.378,0.000,+0.060,0,0,326975,b8cf67b
 top-spares-2,lpc_top,layout with spares and sign-off with --record (SIGNOFF PASS),+1.252,0.000,+0.022,0,0,309121,b8cf67b
+part-release-1.1,lpc_part,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.378,0.000,+0.060,0,0,326975,272d349
+top-release-1.1,lpc_top,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.252,0.000,+0.022,0,0,309121,272d349

@@ -96,8 +96,9 @@ own-checks`` on these layouts. In all there are 4 x 17,076 + 17,580 =
 85,884 placed cells, of which 1,751 are spare and 84,133 the design's
 (84,319 in release-1). The sign-off command's power figure for
 ``lpc_top`` is the whole block: it counts each ``lpc_part`` with the power
-of the partition's own run (24.40 mW, 97.66 mW for the four), so the top's
-own logic takes 114.02 - 97.66 = 16.4 mW. Release-1's 115.1 mW was the
+of the partition's own run (24.40 mW each) among its macros, whose figure of
+97.66 mW also holds the top's five SRAMs (0.06 mW), so the top's own
+standard cells take 114.02 - 97.66 = 16.4 mW. Release-1's 115.1 mW was the
 whole block in the same way, with 15.3 mW of the top's own.
 The top's own power rose by 1.1 mW, 0.8 mW of it in the clock tree, which
 now reaches the spine groups at both ends of the die, and the top's IR

@@ -13,64 +13,88 @@ partitions (`lpc_part`) and a top (`lpc_top`) with 17 SRAM macros.
 
 ![Routed top level: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 47a99a1. A
-clean checkout of that commit was rebuilt from an empty build folder with
-`SIGNOFF_FLAGS=--release make signoff` (run `release-1`), and the sign-off
-command gave SIGNOFF PASS with the release bars on `lpc_part` (31 passed)
-and on `lpc_top` (32 passed), with the outline goals and the figures of
-`runs/signoff.csv`. Every own check and simulation passed in the same run,
-and `make handoff` on that build wrote every view with its manifest
-(`runs/release_1.0.rst`).
+**Status: release 1.1, signed off.** Release 1.1 is commit 272d349. It
+adds spare cells on the base layers of both levels, ready for a metal-only
+fix. A clean checkout of that commit was rebuilt from an empty build folder
+with `SIGNOFF_FLAGS=--release make signoff` (run `release-1.1`), and the
+sign-off command gave SIGNOFF PASS with the release bars on `lpc_part`
+(31 passed) and on `lpc_top` (32 passed), with the outline goals and the
+figures of `runs/signoff.csv`. Every own check and simulation passed in the
+same run, `make check-spares` among them, and `make handoff` on that build
+wrote every view, the spare lists included, with its manifest
+(`runs/release_1.1.rst`). Release 1.0 (47a99a1) is the last release
+without spares.
 
 ## Targets and results
 
-Figures come from run `release-1` at commit 47a99a1: the sign-off command
-on each level and the project's own checks on the same layouts.
+Figures come from run `release-1.1` at commit 272d349: the sign-off command
+on each level and the project's own checks on the same layouts. Release
+1.0's figures are in `runs/release_1.0.rst`, and how the spares moved each
+figure is in `runs/spares.rst`.
 
 | Target | Specification | `lpc_part` | `lpc_top` | Source |
 | --- | --- | --- | --- | --- |
-| Main clock, setup at slow 1.08 V 125 C, 5% OCV, 260 ps | 8.68 ns, slack >= 0 | +1.378 ns | +1.515 ns | sign-off `slack` |
-| Hold, fast corner, 50 ps | slack >= 0 | +0.030 ns | +0.027 ns | sign-off `slack` |
-| Scan shift, 25 MHz, setup / hold | slack >= 0 | +30.75 / +0.039 ns | +7.36 / +0.100 ns | sign-off `slack` |
-| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +1.378 ns, hold +0.027 ns (whole die) | | `make check-flat-timing` |
+| Main clock, setup at slow 1.08 V 125 C, 5% OCV, 260 ps | 8.68 ns, slack >= 0 | +1.378 ns | +1.252 ns | sign-off `slack` |
+| Hold, fast corner, 50 ps | slack >= 0 | +0.060 ns | +0.022 ns | sign-off `slack` |
+| Scan shift, 25 MHz, setup / hold | slack >= 0 | +30.41 / +0.062 ns | +7.18 / +0.094 ns | sign-off `slack` |
+| Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +1.276 ns, hold +0.021 ns (whole die) | | `make check-flat-timing` |
 | APB clock | 50 MHz, asynchronous | | met (in slack) | sign-off `slack`, `crossings` |
 | Port budgets (samples, probe 3.5 ns; AXI 4.3 ns; APB 9 ns) | as written | 4.5 ns each side (plan) | as specified | sign-off `sdc` |
 | Outline (goal at RTL freeze) | <= 1,011,000 / 6,443,000 um2 | 1,010,661 um2 | 6,442,283 um2 | sign-off `goals` |
-| Placed cells | about 82,000 | 16,975 each | 16,419 own | 84,319 in all, sign-off `placement` |
+| Placed cells, spares among them | about 82,000 | 17,076 each (340 spare) | 17,580 own (391 spare) | 85,884 in all, 84,133 without the 1,751 spares; sign-off `placement` |
 | SRAM macros | 17 | 3 each | 5 | layouts |
-| Partition utilization (plan's definition) | 52% +- 2 | 52.3% | | `make check-utilization` |
+| Partition utilization (plan's definition) | 52% +- 2 | 52.9% (52.0% without spares) | | `make check-utilization` |
+| Spare cells against the plan (groups, masters, sites, ties, distance) | plan, section Spare cells | 20 groups, within 159.2 um of every row | 23 groups, within 245.0 um | `make check-spares` |
 | Plain channels between partitions | <= 25 um | | 20.16 um | `make check-channels` |
-| Static IR drop | 3% per rail (2.0% + 1.0%) | 0.030% | 0.040% (0.069% together) | sign-off `ir`, `make check-ir-share` |
-| Hold buffers | < 10% of cell area | 0.79% | 1.21% | `make check-hold-area` |
-| Instances outside the approved list, complete routed netlist | 0 | 0 of 45,677 (45 masters) | 0 of 103,859 (52 masters) | `make check-approved-cells` |
+| Static IR drop | 3% per rail (2.0% + 1.0%) | 0.038% | 0.065% (0.103% together) | sign-off `ir`, `make check-ir-share` |
+| Hold buffers | < 10% of cell area | 0.89% | 2.68% | `make check-hold-area` |
+| Instances outside the approved list, complete routed netlist | 0 | 0 of 45,592 | 0 of 104,310 | `make check-approved-cells` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | `make check-topmetal2` |
 | Antenna, kit's deck made stricter at diodes | no marker | | none in 31 rules | `make check-antenna-strict` |
 | Span records of one integration, 64 repeaters | 63 | 63 | 63 | bench `workload` |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.2% | sign-off `coverage` |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.2% | sign-off `coverage` (main bench) |
 | Mutants at the release draw, all / control | 85% / 70% | 90% / 85% | 100% / 90% | sign-off `mutants` (main bench only) |
 | DRC, LVS | no marker | clean | clean | sign-off `drc`, `lvs` |
-| Power on the workload | | 24.9 mW | 115.1 mW (own) | sign-off `power` |
+| Power on the workload | | 24.4 mW | 114.0 mW whole block, of which 16.4 mW is the top's own logic | sign-off `power` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 47a99a1. It hands `lpc_top` with its four `lpc_part`
-partitions to chip integration. `make handoff` collects, for each level, the
-GDS, the abstract, timing views and parasitics for the slow, typical and
-fast corners, the complete routed netlist with and without supply pins, the
-logical netlist, standalone constraints for each mode and corner and the
-pin order, with the approved cell list and its script. `MANIFEST.tsv` lists
-every file with its size, SHA-256, commit and run. The integration notes
-([doc/integration.rst](doc/integration.rst)) say what each view serves.
+Release 1.1 is commit 272d349. It hands over the same block as release 1.0,
+with spare cells on the base layers of both levels, so that a logic fix
+found after the base masks are fixed can be made in Metal1 to Metal5 and
+their vias alone. Each group holds two inverters, a buffer, 2-input NAND,
+NOR, AND, OR and XOR gates, a 2:1 mux, an AOI, an OAI and two scan
+flip-flops with reset, with its own tie cells (17 cells). Each partition has
+20 groups and the top 23, on grids over the standard-cell rows
+(implementation plan, section Spare cells). The spare flip-flops are on
+`clk` and in the scan chains, with their reset pins held inactive. Outline,
+pins and pin order are those of release 1.0.
 
-Closed in this release: every target of the table above at both levels,
-the outline goals, complete routed netlists for the cell count, flat timing
-and scan simulation, per-corner parasitics and views, the stricter antenna
-deck, and hand-off constraints that reproduce sign-off's worst slack within
-1 ps at every level, mode and corner (`make check-handoff-sdc`, 112 rows).
-Open items are listed below; none is a failing check. The commits after
-47a99a1 change documents and run records only, apart from a bench change
-that was taken out again (21d0406, reverted in 7ae1a09). CI (`.ci/run`)
-passed on ba8ab01: 15 passed, 0 failed, in 10 minutes.
+What changed from 1.0:
+
+- The flow places the groups, fixed, once the rows are cut and before
+  global placement; gates and ties are dont_touch (`flow/common/spares.tcl`).
+- `make check-spares`, in `make signoff`, holds both routed levels to the
+  plan, and its bad cases (a floating input, an input on functional logic,
+  a missing group) fail in CI.
+- `make handoff` adds `LEVEL_spares.tsv` for each level (instance, master,
+  place, orientation and what each pin is joined to), listed in
+  `MANIFEST.tsv`.
+- The integration notes describe the spares, how a metal-only change uses
+  them and the layers it may change, and the new chain lengths.
+- The power figures are named as the sign-off report gives them: the
+  `lpc_top` figure is the whole block (114.0 mW), of which the top's own
+  logic takes 16.4 mW (release 1.0: 115.1 mW and 15.3 mW).
+- Every layout figure moved a little (`runs/spares.rst`). The partition's
+  hold margin grew from +0.030 to +0.060 ns; the top's fell from +0.027 to
+  +0.022 ns and its hold buffers rose from 1.21% to 2.68%, both with their
+  causes recorded.
+
+Release 1.0 is commit 47a99a1, the last release without spares
+(`runs/release_1.0.rst`). The commits after 272d349 change documents and
+run records only. CI (`.ci/run`) passed on b8cf67b, which holds every flow,
+check and hand-off change of this release: 15 passed, 0 failed, in 10
+minutes.
 
 ## Closed and open
 
@@ -90,9 +114,10 @@ Closed:
   levels with per-corner parasitics, and the hand-off.
 - Sign-off of both levels with the release bars, and the project's own
   checks: flat timing, hold buffers, channels, TopMetal2 spacing, IR share,
-  approved cells on the complete netlists, utilization, the stricter antenna
-  deck, the hand-off constraints, the four-state run after reset and the
-  scan shift through all 20 chains.
+  approved cells on the complete netlists, utilization, spare cells, the
+  stricter antenna deck, the hand-off constraints, the four-state run after
+  reset and the scan shift through all 20 chains.
+- Spare cells on both levels, with their plan, check and hand-off lists.
 
 Open and known weaknesses:
 
@@ -108,10 +133,20 @@ Open and known weaknesses:
   held off. Two more survivors no legal input can show (a block start while
   the partition is busy, and a fetch register loaded on an idle cycle),
   reasoning in `runs/mutants.rst`.
-- Hold margins are thin: +0.027 ns at the top (the repeater table's write
-  data at the fast corner) and +0.030 ns in the partition. With the kit's
-  later revision of the cell Liberty (0.1.4 against the layout platform's
-  0.1.3) the flat run gives setup +1.051 ns and hold +0.015 ns.
+- Hold margins are thin: +0.022 ns at the top (history bank 1's write data
+  at the fast corner, +0.027 ns in release 1.0) and +0.060 ns in the
+  partition. The top's margin fell with the spares because the rebuilt
+  clock tree feeds that bank's clock pin from a later net
+  (`runs/spares.rst`); nothing was changed for it. With the kit's later
+  revision of the cell Liberty (0.1.4 against the layout platform's 0.1.3)
+  the flat run gave setup +1.051 ns and hold +0.015 ns on release 1.0's
+  layouts; that was not run again on release 1.1's.
+- The spares' distance figures are 160 um in the partition, against the
+  usual 150 um, and 250 um at the top, whose spine runs the whole 5.6 mm of
+  the die; 150 um there would take about 40 groups. The top's spare
+  flip-flops are all on `clk`: a fix that needs a `pclk` register must move
+  a spare's clock pin to a `pclk` leaf net. The spares cost the top 360 more
+  hold buffers (2.68% of its cell area) and 0.8 mW of clock power.
 - The strict antenna deck passed with no marker, but the highest ratio read
   with a lowered limit was 199.2 against 200 on a gate of the top's own
   logic (on the layout before per-corner views).
