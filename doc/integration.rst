@@ -61,6 +61,11 @@ the top's GDS already contains the partitions.
      - ``LEVEL_pin_order.txt``
      - Edge, layer and order of every pin, as the floorplan scripts read
        it.
+   * - Spare cells
+     - ``LEVEL_spares.tsv``
+     - Metal-only changes. Every spare cell with its master, group, place,
+       orientation and the net, driver or load count of each pin, written
+       from the final DEF and the complete netlist (see `Spare cells`_).
 
 The approved cell list, the list of barred cells and the script that
 derives both from the installed Liberty are in ``build/handoff/cells/``.
@@ -242,9 +247,10 @@ net and joining them to the new nets, and by joining its output to the
 loads. A flip-flop keeps its clock, scan enable and chain neighbours, and
 its ``RESET_B`` moves to the reset net if the new register needs one.
 Such a change may alter Metal1 to Metal5 and Via1 to Via4 inside the
-block. It must leave every cell, the ``Activ``, ``GatPoly`` and
-implant layers, TopMetal1, TopMetal2 and their vias, the pins and the
-outline as they are. A change that needs a ``pclk`` register moves a spare
+block. It must leave every cell, the ``Activ``, ``GatPoly`` and implant
+layers, the supply grid (its Metal5 straps in the partitions and over the
+SRAMs, TopMetal1, TopMetal2 and their vias), the pins and the outline as
+they are. A change that needs a ``pclk`` register moves a spare
 flip-flop's clock pin to the nearest ``pclk`` leaf net of the hub's
 north-west corner, where the ``pclk`` registers are. The changed nets then
 need a new extraction and a new timing run at both corners.

@@ -171,4 +171,5 @@ Landing checks
 ``.ci/run`` in a fresh clone of b8cf67b (the flow, check and hand-off
 changes of this release), with an empty ``HOME``, ended ``15 passed, 0
 failed`` in 10 minutes; the own-check step now also runs the spare-cell
-cases. The run on the commit that carries these records is in the README.
+cases. The same on fec4ff8, the commit that first carried these records,
+ended ``15 passed, 0 failed`` in 9 minutes.

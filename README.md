@@ -92,9 +92,10 @@ What changed from 1.0:
 
 Release 1.0 is commit 47a99a1, the last release without spares
 (`runs/release_1.0.rst`). The commits after 272d349 change documents and
-run records only. CI (`.ci/run`) passed on b8cf67b, which holds every flow,
-check and hand-off change of this release: 15 passed, 0 failed, in 10
-minutes.
+run records only. CI (`.ci/run`, in a fresh clone with an empty `HOME`)
+passed on b8cf67b, which holds every flow, check and hand-off change of
+this release, and on fec4ff8, the release records: 15 passed, 0 failed,
+in 10 and 9 minutes.
 
 ## Closed and open
 
