@@ -147,7 +147,11 @@ Open and known weaknesses:
   the die; 150 um there would take about 40 groups. The top's spare
   flip-flops are all on `clk`: a fix that needs a `pclk` register must move
   a spare's clock pin to a `pclk` leaf net. The spares cost the top 360 more
-  hold buffers (2.68% of its cell area) and 0.8 mW of clock power.
+  hold buffers (2.68% of its cell area) and 0.8 mW of clock power. No
+  metal-only change has been made with the spares yet, so their use is
+  described but not tried; `make check-spares` checks where and how they
+  are connected, and the scan shift checks the spare flip-flops in the
+  chains, but no run has tested the spare gates' function.
 - The strict antenna deck passed with no marker, but the highest ratio read
   with a lowered limit was 199.2 against 200 on a gate of the top's own
   logic (on the layout before per-corner views).
