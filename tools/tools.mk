@@ -4,11 +4,12 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 EQCHECK_WALL_S ?= 1800
 
-# synthesize: level, sources list, liberty files, black boxes, macro patterns for the cell check
+# synthesize: level, sources list, liberty files, black boxes, macro patterns for the cell check,
+# and the top module where the level's folder has another name
 define synthesize
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis: $(1)"
-	SYNTH_TOP=$(1) \
+	SYNTH_TOP=$(or $(6),$(1)) \
 	SYNTH_OUT=$(BUILD)/$(1)/synth \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(3)" \
@@ -17,7 +18,7 @@ define synthesize
 	SYNTH_BLACKBOX="$(4)" \
 	SYNTH_PARAMETERS="" \
 	SYNTH_FILES="$$(cat $(2))" \
-	SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_SDC=constraints/$(or $(6),$(1))_func.sdc \
 	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
@@ -40,6 +41,11 @@ $(BUILD)/lpc_part/synth.v: $(SYNTH_INPUTS) $(PART_SOURCES) $(PART_FILES) $(PART_
 
 $(BUILD)/lpc_top/synth.v: $(SYNTH_INPUTS) $(TOP_SOURCES) $(TOP_FILES) $(TOP_SDC) $(PART_VIEW_LIB)
 	$(call synthesize,lpc_top,$(TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part)
+
+# The top's changed RTL of the metal-only change, which its sign-off compares
+# the changed layout with
+$(BUILD)/lpc_top_eco/synth.v: $(SYNTH_INPUTS) $(ECO_TOP_SOURCES) $(ECO_SOURCE)/design.json $(TOP_SDC) $(PART_VIEW_LIB)
+	$(call synthesize,lpc_top_eco,$(ECO_TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part,lpc_top)
 
 # Equivalence of the partition netlist with its RTL. eqcheck refuses a path through a
 # symbolic link and inputs in its working folder, so it runs in the real folder with
