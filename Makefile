@@ -96,6 +96,7 @@ $(PART_SOURCES) $(TOP_SOURCES): FORCE
 -include antenna.mk
 -include sim.mk
 -include handoff.mk
+-include eco.mk
 include tools/tools.mk
 
 # Landing checks, as CI runs them

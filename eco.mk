@@ -1,0 +1,184 @@
+# Metal-only change of the top on release 1.1's routed base
+#
+# The base is the top that the committed RTL and flow build (make route-top),
+# and it must be release 1.1's: its GDS content and DEF digests are checked
+# against eco/base_1.1.tsv first. The change itself is a list of connections,
+# mapped onto the nearest spare cells by scripts/eco/allocate.py from the logic
+# in eco/overrun_clear.logic; flow/common/eco.tcl applies it to the routed base
+# and routes the touched nets again. The changed RTL is the committed RTL with
+# eco/overrun_clear.patch applied, in a copy under $(ECO_SOURCE).
+
+ECO = overrun_clear
+ECO_LEVEL = lpc_top_eco
+ECO_DIR = $(BUILD)/$(ECO_LEVEL)
+ECO_SOURCE = $(BUILD)/eco/src
+ECO_LOGIC = eco/$(ECO).logic
+ECO_LIST = eco/$(ECO).tsv
+ECO_SPARES = eco/$(ECO)_spares.tsv
+ECO_PATCH = eco/$(ECO).patch
+ECO_BASE = eco/base_1.1.tsv
+ECO_RESULTS = $(call layout_results,$(ECO_LEVEL))
+ECO_LOGS = $(call layout_logs,$(ECO_LEVEL))
+ECO_REPORTS = $(call layout_reports,$(ECO_LEVEL))
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(call layout_work,$(ECO_LEVEL)) \
+	NUM_CORES=$(LAYOUT_THREADS) $(ROUTER_SETTINGS)
+ECO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(TOP_LEFS))
+
+.PHONY: eco eco-base eco-list eco-source eco-route eco-views
+
+# The base must be release 1.1's top, byte for byte apart from the GDS dates
+eco-base: $(ECO_DIR)/base.txt
+
+$(ECO_DIR)/base.txt: $(TOP_FINAL) $(ECO_BASE) scripts/eco/gds_digest.py
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/eco/gds_digest.py $(BUILD)/lpc_top/final.gds > $@.new
+	sha256sum $(BUILD)/lpc_top/final.def | awk '{print $$1 "  " $$2}' >> $@.new
+	@awk -F'\t' '!/^#/ { print $$1, $$2 }' $(ECO_BASE) | while read -r file digest; do \
+		grep -q "^$$digest  $(BUILD)/lpc_top/$$file\b" $@.new \
+		|| { echo "eco-base: $(BUILD)/lpc_top/$$file is not release 1.1's (want $$digest)"; cat $@.new; exit 1; }; \
+	done
+	mv $@.new $@
+	@cat $@
+
+# The committed list must be what the allocator makes of the logic on this base
+eco-list: $(ECO_DIR)/$(ECO).tsv
+
+$(ECO_DIR)/$(ECO).tsv $(ECO_DIR)/$(ECO)_spares.tsv &: $(ECO_DIR)/base.txt $(ECO_LOGIC) scripts/eco/allocate.py \
+		flow/lpc_top/spares.tsv flow/common/spare_group.tsv $(ECO_LIST) $(ECO_SPARES)
+	$(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(BUILD)/lpc_top/final.def \
+		--netlist $(BUILD)/lpc_top/routed.v --lef $(ECO_LEFS) --plan flow/lpc_top/spares.tsv \
+		--group flow/common/spare_group.tsv --out $(ECO_DIR)/$(ECO).tsv.new --table $(ECO_DIR)/$(ECO)_spares.tsv.new
+	@cmp -s $(ECO_DIR)/$(ECO).tsv.new $(ECO_LIST) && cmp -s $(ECO_DIR)/$(ECO)_spares.tsv.new $(ECO_SPARES) \
+		|| { echo "eco-list: $(ECO_LIST) or $(ECO_SPARES) differs from the allocator's; run make eco-allocate"; exit 1; }
+	mv $(ECO_DIR)/$(ECO).tsv.new $(ECO_DIR)/$(ECO).tsv
+	mv $(ECO_DIR)/$(ECO)_spares.tsv.new $(ECO_DIR)/$(ECO)_spares.tsv
+
+# Writes the committed list afresh, after a change of the logic
+.PHONY: eco-allocate
+eco-allocate: $(ECO_DIR)/base.txt
+	$(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(BUILD)/lpc_top/final.def \
+		--netlist $(BUILD)/lpc_top/routed.v --lef $(ECO_LEFS) --plan flow/lpc_top/spares.tsv \
+		--group flow/common/spare_group.tsv --out $(ECO_LIST) --table $(ECO_SPARES)
+
+# The changed RTL, bench and model: a copy of the committed ones with the patch applied
+ECO_COPIED = rtl tb model tests design.json
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $(shell find rtl tb model tests -type f)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch -s < $(ECO_PATCH)
+	$(PYTHON) scripts/eco/design_json.py --root $(ECO_SOURCE) $(ECO_SOURCE)/design.json
+	mkdir -p $(ECO_SOURCE)/faults
+	$(foreach fault,$(wildcard tests/cases/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
+		$(fault) > $(ECO_SOURCE)/faults/$(notdir $(fault)) &&) true
+
+# Sources of the changed top, in the order that synthesis reads them
+ECO_TOP_SOURCES = $(ECO_DIR)/sources.txt
+
+$(ECO_TOP_SOURCES): $(ECO_SOURCE)/design.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(TOP_FILES)) > $@
+
+# Routed ECO, its final report and GDS
+ECO_FINAL = $(addprefix $(ECO_DIR)/,final.def final.gds final.v final.spef routed.v routed_pg.v)
+
+eco-route: $(ECO_FINAL) $(ECO_REPORTS)/6_summary.txt
+	@cat $(ECO_REPORTS)/6_summary.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/$(ECO).tsv flow/common/eco.tcl $(TOP_RESULTS)/6_final.odb
+	rm -rf $(call layout_work,$(ECO_LEVEL))
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_START=$(TOP_RESULTS)/6_final.odb ECO_LIST=$(CURDIR)/$(ECO_LIST) > /dev/null
+	@grep -E "^eco:|DRT-0199|Number of violations" $(ECO_LOGS)/6_0_eco.log | tail -3
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report > $(ECO_LOGS)/6_report_make.log 2>&1 || { tail $(ECO_LOGS)/6_report_make.log; exit 1; }
+	$(ECO_FLOW) do-gds > $(ECO_LOGS)/6_gds_make.log 2>&1 || { tail $(ECO_LOGS)/6_gds_make.log; exit 1; }
+	test -s $@
+
+$(ECO_FINAL) &: $(ECO_RESULTS)/6_final.gds
+	$(call layout_final,$(ECO_LEVEL))
+
+# Figures of the routed ECO, as for a routed level; the router's count and the
+# global route's overflow come from the ECO's own run
+$(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.gds flow/common/report_final.tcl
+	rm -f $(ECO_REPORTS)/6_summary*.txt
+	$(foreach mode,func shift,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
+		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/lpc_top_$(mode).sdc \
+		REPORT_FILE=$(ECO_REPORTS)/6_summary_$(mode).txt > /dev/null;)
+	test -s $(ECO_REPORTS)/6_summary_func.txt && test -s $(ECO_REPORTS)/6_summary_shift.txt
+	{ grep -h . $(ECO_REPORTS)/6_summary_func.txt; grep -v -e '^cells' -e '^spare_cells' $(ECO_REPORTS)/6_summary_shift.txt; \
+		grep 'DRT-0199' $(ECO_LOGS)/6_0_eco.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/'; \
+		grep '^Total' $(ECO_LOGS)/6_0_eco.log | tail -1 | awk '{print "global route overflow " $$NF}'; \
+	} > $(ECO_REPORTS)/6_summary.txt
+	grep -q '^router violations [0-9]' $(ECO_REPORTS)/6_summary.txt
+	grep -q '^global route overflow [0-9]' $(ECO_REPORTS)/6_summary.txt
+
+
+# Parasitics and timing views of the changed top, written as the base's are,
+# under the top's own name
+ECO_SPEF = $(foreach corner,slow typ fast,$(ECO_DIR)/spef/lpc_top_$(corner).spef)
+ECO_VIEWS = $(addprefix $(ECO_DIR)/views/,lpc_top.lef lpc_top_slow.lib lpc_top_typ.lib lpc_top_fast.lib)
+
+$(ECO_SPEF) &: $(ECO_DIR)/final.def flow/common/extract_corners.tcl
+	rm -rf $(ECO_DIR)/spef
+	mkdir -p $(ECO_DIR)/spef
+	EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(ECO_DIR)/final.def EXTRACT_RULES=$(EXTRACT_RULES) \
+		EXTRACT_SCALE="$(EXTRACT_SCALE)" EXTRACT_DIR=$(ECO_DIR)/spef EXTRACT_LEVEL=lpc_top \
+		$(EXTRACTOR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/common/extract_corners.tcl \
+		> $(ECO_DIR)/spef/extract.log 2>&1 || { tail $(ECO_DIR)/spef/extract.log; exit 1; }
+	$(foreach file,$(ECO_SPEF),test -s $(file) &&) true
+
+$(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF) flow/common/views.tcl constraints/lpc_top_func.sdc \
+		constraints/lpc_top_ports.sdc
+	rm -rf $(ECO_DIR)/views
+	mkdir -p $(ECO_DIR)/views/sdc
+	cp constraints/lpc_top_func.sdc $(ECO_DIR)/views/sdc/
+	grep -v '^set_driving_cell' constraints/lpc_top_ports.sdc > $(ECO_DIR)/views/sdc/lpc_top_ports.sdc
+	$(foreach corner,slow typ fast,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(ECO_DIR)/views \
+		VIEW_SPEF=$(CURDIR)/$(ECO_DIR)/spef/lpc_top_$(corner).spef VIEW_SDC=$(CURDIR)/$(ECO_DIR)/views/sdc/lpc_top_func.sdc \
+		> /dev/null && test -s $(ECO_DIR)/views/lpc_top_$(corner).lib;)
+	test -s $(ECO_DIR)/views/lpc_top.lef
+
+eco-views: $(ECO_VIEWS)
+
+# The supply grid is special wiring, which the frozen check's layers leave
+# out below TopMetal1: the change must leave it exactly as the base has it
+ECO_GRID_CHECK = $(PYTHON) scripts/eco/same_grid.py
+
+$(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(BUILD)/lpc_top/final.def scripts/eco/same_grid.py
+	$(ECO_GRID_CHECK) $(BUILD)/lpc_top/final.def $(ECO_DIR)/final.def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+eco: eco-route eco-views $(ECO_DIR)/grid.txt $(BUILD)/lpc_top_eco/synth.v
+
+# The ECO's own checks on their bad inputs: a moved supply stripe, a GDS cut
+# short, and logic that names a net the base lacks. The digest of two streams
+# that differ only in their dates must agree.
+ECO_CASES = $(BUILD)/eco_cases
+
+.PHONY: check-eco-cases
+check-eco-cases:
+	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
+	$(call own_case,eco_grid_moved,$(ECO_GRID_CHECK) tests/cases/eco_grid_start.def tests/cases/eco_grid_moved.def,\
+		special nets differ from the start: VDD)
+	$(PYTHON) tests/cases/eco_gds_case.py $(ECO_CASES)
+	$(call own_case,eco_gds_cut,$(PYTHON) scripts/eco/gds_digest.py $(ECO_CASES)/cut.gds,no ENDLIB record)
+	@test "$$($(PYTHON) scripts/eco/gds_digest.py $(ECO_CASES)/whole.gds | cut -d' ' -f1)" = \
+		"$$($(PYTHON) scripts/eco/gds_digest.py $(ECO_CASES)/whole_later.gds | cut -d' ' -f1)" \
+		|| { echo "check-eco-cases: the digest sees the dates"; exit 1; }
+	@echo "check-eco-cases: the digest leaves the dates out"
+	@printf 'eco_case\tand\t_no_such_net_ lo\n' > $(ECO_CASES)/unknown.logic
+	$(call own_case,eco_logic_unknown,$(PYTHON) scripts/eco/allocate.py --logic $(ECO_CASES)/unknown.logic \
+		--def tests/cases/eco_grid_start.def --netlist tests/cases/eco_logic_netlist.v \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --plan flow/lpc_top/spares.tsv --group flow/common/spare_group.tsv \
+		--out $(ECO_CASES)/unknown.tsv --table $(ECO_CASES)/unknown_spares.tsv,_no_such_net_ is neither a new net nor driven)
