@@ -108,8 +108,10 @@ ci:
 # as it stands. The flow merges a GDS afresh whenever it is called, which
 # would relay the top, so this target calls no layout step: run make layout
 # or make signoff first. The commit and run come from the make signoff run
-# that built the layouts, when there was one.
-HANDOFF = $(BUILD)/handoff
+# that built the layouts, when there was one. With TOP_BUILD=lpc_top_eco the
+# top is the metal-only change's, handed over with its masks, its connection
+# list and its change figures, in a folder of its own.
+HANDOFF = $(BUILD)/handoff$(TOP_TAG)
 HANDOFF_LEVELS = lpc_part lpc_top
 HANDOFF_COMMIT = $(shell cat $(BUILD)/commit.txt 2>/dev/null || \
 	{ git rev-parse --short HEAD; git diff --quiet HEAD || echo "with uncommitted changes"; } | paste -sd' ')
@@ -119,35 +121,46 @@ handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level)
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
 	$(level)_logical.v $(level)_routed.v $(level)_routed_pg.v \
 	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)) \
-	$(level)_pin_order.txt $(level)_spares.tsv)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py)
+	$(level)_pin_order.txt $(level)_spares.tsv)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py) \
+	$(if $(TOP_TAG),$(addprefix lpc_top/,lpc_top_masks.tsv lpc_top_changes.tsv eco/$(notdir $(TOP_ECO_LIST))))
+
+# The top's routed results and views
+handoff_top = $(addprefix $(BUILD)/$(TOP_BUILD)/,$(1))
+HANDOFF_TOP_FINAL = $(if $(TOP_TAG),$(call handoff_top,final.def final.gds final.v final.spef routed.v routed_pg.v),$(TOP_FINAL))
+HANDOFF_TOP_SPEF = $(if $(TOP_TAG),$(call handoff_top,$(foreach corner,slow typ fast,spef/lpc_top_$(corner).spef)),$(TOP_SPEF))
+HANDOFF_TOP_VIEWS = $(if $(TOP_TAG),$(call handoff_top,views/lpc_top.lef \
+	$(foreach corner,slow typ fast,views/lpc_top_$(corner).lib)),$(TOP_VIEWS))
 
 .PHONY: handoff
-handoff: $(PART_FINAL) $(TOP_FINAL) $(PART_SPEF) $(TOP_SPEF) $(PART_VIEWS) $(TOP_VIEWS) $(CELLS)/approved.txt handoff-sdc \
-		handoff-spares
+handoff: $(PART_FINAL) $(HANDOFF_TOP_FINAL) $(PART_SPEF) $(HANDOFF_TOP_SPEF) $(PART_VIEWS) $(HANDOFF_TOP_VIEWS) \
+		$(CELLS)/approved.txt handoff-sdc handoff-spares $(if $(TOP_TAG),handoff-masks handoff-changes)
 	rm -rf $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level)/sdc && \
-		cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-		cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level)_logical.v && \
-		cp $(BUILD)/$(level)/routed.v $(HANDOFF)/$(level)/$(level)_routed.v && \
-		cp $(BUILD)/$(level)/routed_pg.v $(HANDOFF)/$(level)/$(level)_routed_pg.v && \
-		cp $(BUILD)/$(level)/spef/$(level)_*.spef $(BUILD)/$(level)/views/$(level).lef \
-			$(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
+		cp $(BUILD)/$(call level_build,$(level))/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+		cp $(BUILD)/$(call level_build,$(level))/final.v $(HANDOFF)/$(level)/$(level)_logical.v && \
+		cp $(BUILD)/$(call level_build,$(level))/routed.v $(HANDOFF)/$(level)/$(level)_routed.v && \
+		cp $(BUILD)/$(call level_build,$(level))/routed_pg.v $(HANDOFF)/$(level)/$(level)_routed_pg.v && \
+		cp $(BUILD)/$(call level_build,$(level))/spef/$(level)_*.spef $(BUILD)/$(call level_build,$(level))/views/$(level).lef \
+			$(BUILD)/$(call level_build,$(level))/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
 		cp $(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc)) \
 			$(HANDOFF)/$(level)/sdc/ && \
 		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt && \
 		cp $(HANDOFF_SPARES_DIR)/$(level)_spares.tsv $(HANDOFF)/$(level)/ &&) true
+	$(if $(TOP_TAG),mkdir -p $(HANDOFF)/lpc_top/eco && cp $(TOP_ECO_LIST) $(HANDOFF)/lpc_top/eco/ && \
+		cp $(HANDOFF_MASKS_DIR)/lpc_top_masks.tsv $(HANDOFF_CHANGES) $(HANDOFF)/lpc_top/)
 	mkdir -p $(HANDOFF)/cells
 	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/cells/cell_list.py scripts/cells/liberty.py $(HANDOFF)/cells/
 	$(PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --run "$(HANDOFF_RUN)" \
 		--expect $(handoff_views) --out $(HANDOFF)/MANIFEST.tsv
 	@cat $(HANDOFF)/MANIFEST.tsv | cut -f1,2,4,5
 
-# The manifest on a bad hand-off (one view missing and one empty), and the
-# spare list of a level that holds only part of its planned spares
+# The manifest on a bad hand-off (one view missing and one empty), the
+# spare list of a level that holds only part of its planned spares, and the
+# mask comparison's cases (handoff.mk)
 HANDOFF_CASE = $(BUILD)/handoff_cases
 
 .PHONY: check-handoff-cases
-check-handoff-cases:
+check-handoff-cases: check-handoff-masks-cases
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/bad/lpc_part
 	@echo VERSION 5.8 > $(HANDOFF_CASE)/bad/lpc_part/lpc_part.lef
 	@touch $(HANDOFF_CASE)/bad/lpc_part/lpc_part_fast.lib

@@ -1,8 +1,19 @@
 # Physical and timing checks of our own, beside sign-off
 
+# The routed top that the checks, simulations and hand-off read, and its
+# sign-off report folder. TOP_BUILD=lpc_top_eco reads the metal-only change
+# instead, with the list of connections that it makes, and writes its reports
+# apart from the base's.
+TOP_BUILD ?= lpc_top
+TOP_SIGNOFF ?= $(TOP_BUILD)
+TOP_ECO_LIST ?= $(if $(filter lpc_top,$(TOP_BUILD)),,eco/overrun_clear.tsv)
+TOP_TAG = $(if $(filter lpc_top,$(TOP_BUILD)),,_$(notdir $(TOP_BUILD)))
+level_build = $(if $(filter lpc_top,$(1)),$(TOP_BUILD),$(1))
+level_signoff = $(if $(filter lpc_top,$(1)),$(TOP_SIGNOFF),$(1))
+
 CHECKS = $(BUILD)/checks
 CHECK_STAGE ?= final
-CHECK_REPORTS = $(CHECKS)/$(CHECK_STAGE)
+CHECK_REPORTS = $(CHECKS)/$(CHECK_STAGE)$(TOP_TAG)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TIMER ?= sta
 ESTIMATOR ?= openroad
@@ -26,10 +37,10 @@ TM2_SPACE_UM = 5
 # extracted from them (override FINAL_SPEF to read others). The
 # placed stage is for trials before routing: netlists and parasitics are
 # estimated from each level's placement, and the clocks are ideal.
-FINAL_SPEF ?= $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FINAL_SPEF ?= $(BUILD)/signoff/$(call level_signoff,$(1))/parasitics/$(2).spef
 ifeq ($(CHECK_STAGE),final)
-check_def = $(BUILD)/$(1)/final.def
-check_netlist = $(BUILD)/$(1)/routed.v
+check_def = $(BUILD)/$(call level_build,$(1))/final.def
+check_netlist = $(BUILD)/$(call level_build,$(1))/routed.v
 check_spef = $(call FINAL_SPEF,$(1),$(2))
 FLAT_CLOCKS = propagated
 FLAT_PARASITICS = extracted
@@ -147,8 +158,8 @@ TOPMETAL2_CHECK = $(CHECK_PYTHON) scripts/checks/topmetal2.py --layers $(KIT_LAY
 	--width $(TM2_WIDE_UM) --run $(TM2_RUN_UM) --space $(TM2_SPACE_UM)
 
 check-topmetal2:
-	$(call need,$(BUILD)/lpc_top/final.gds $(KIT_LAYERS))
-	$(call judged,$(CHECK_REPORTS)/topmetal2.txt,$(TOPMETAL2_CHECK) --gds $(BUILD)/lpc_top/final.gds)
+	$(call need,$(BUILD)/$(TOP_BUILD)/final.gds $(KIT_LAYERS))
+	$(call judged,$(CHECK_REPORTS)/topmetal2.txt,$(TOPMETAL2_CHECK) --gds $(BUILD)/$(TOP_BUILD)/final.gds)
 
 # Static IR drop of both levels from their sign-off reports
 
@@ -156,9 +167,9 @@ IR_SHARE_CHECK = $(PYTHON) scripts/checks/ir_share.py --part-limits signoff/lpc_
 	--top-limits signoff/lpc_top.limits.toml --total $(IR_TOTAL_PCT)
 
 check-ir-share:
-	$(call need,$(BUILD)/signoff/lpc_part/report.json $(BUILD)/signoff/lpc_top/report.json)
+	$(call need,$(BUILD)/signoff/lpc_part/report.json $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json)
 	$(call judged,$(CHECK_REPORTS)/ir_share.txt,$(IR_SHARE_CHECK) \
-		--part $(BUILD)/signoff/lpc_part/report.json --top $(BUILD)/signoff/lpc_top/report.json)
+		--part $(BUILD)/signoff/lpc_part/report.json --top $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json)
 
 # Approved cells in every level's netlist, with the count of masters: $(1)
 # level, $(2) netlist, $(3) DEF whose instances the netlist must all hold
@@ -196,28 +207,42 @@ SPARE_CHECK = $(CHECK_PYTHON) scripts/checks/spares.py
 spare_lefs = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(1))
 spare_inputs = --group flow/common/spare_group.tsv --plan flow/$(1)/spares.tsv --grid flow/$(1)/spare_grid.txt
 
+# The top's spares that a metal-only change takes into use are those on its
+# list; the partition has none in use
 check-spares:
-	$(call need,$(foreach level,$(LEVELS),$(call check_def,$(level)) $(call check_netlist,$(level))))
+	$(call need,$(foreach level,$(LEVELS),$(call check_def,$(level)) $(call check_netlist,$(level))) $(TOP_ECO_LIST))
 	$(call judged,$(CHECK_REPORTS)/spares.txt,status=0; \
 		$(SPARE_CHECK) --level lpc_part --def $(call check_def,lpc_part) --netlist $(call check_netlist,lpc_part) \
 			--lef $(call spare_lefs,$(PART_LEFS)) $(call spare_inputs,lpc_part) || status=1; \
 		$(SPARE_CHECK) --level lpc_top --def $(call check_def,lpc_top) --netlist $(call check_netlist,lpc_top) \
-			--lef $(call spare_lefs,$(TOP_LEFS)) $(call spare_inputs,lpc_top) || status=1; exit $$status)
+			--lef $(call spare_lefs,$(TOP_LEFS)) $(call spare_inputs,lpc_top) $(if $(TOP_ECO_LIST),--eco $(TOP_ECO_LIST)) \
+			|| status=1; exit $$status)
 
 # A small level with two groups passes, and fails with a floating input, an
-# input on functional logic, or a group missing
+# input on functional logic, or a group missing. With a change list, a spare
+# in use passes, and fails when the list leaves out a spare that is off its
+# ties or puts a pin on another net than the layout has.
 SPARE_CASES = $(CHECKS)/cases/spares
 spare_case = $(PYTHON) tests/cases/spares_case.py $(SPARE_CASES)/$(1) $(1) && $(SPARE_CHECK) --level case_$(1) \
 	--def $(SPARE_CASES)/$(1)/level.def --netlist $(SPARE_CASES)/$(1)/level.v --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	--group flow/common/spare_group.tsv --plan $(SPARE_CASES)/$(1)/spares.tsv --grid $(SPARE_CASES)/$(1)/spare_grid.txt
+	--group flow/common/spare_group.tsv --plan $(SPARE_CASES)/$(1)/spares.tsv --grid $(SPARE_CASES)/$(1)/spare_grid.txt \
+	$(if $(filter in_use unlisted eco_mismatch,$(1)),--eco $(SPARE_CASES)/$(1)/eco.tsv)
+
+spares_unlisted_fault = spare_g01_xor/A is driven by ['b'], not by spare_g01_lo1/L_LO, and the ECO list does not name it
+spares_eco_mismatch_fault = spare_g00_nand/B is on u_reg_q, but the ECO list puts it on func_d
 
 .PHONY: check-spares check-spares-cases
 check-spares-cases:
 	@mkdir -p $(SPARE_CASES)
 	$(call judged,$(SPARE_CASES)/good.log,$(call spare_case,good))
+	$(call judged,$(SPARE_CASES)/in_use.log,$(call spare_case,in_use))
+	@grep -qF "spare_g00_nand         sg13g2_nand2_2     A=a B=u_reg_q Y=eco_gate" $(SPARE_CASES)/in_use.log \
+		|| { echo "spares_in_use: the spare in use is not reported"; exit 1; }
 	$(call own_case,spares_floating,$(call spare_case,floating),spare_g01_nand/B is floating)
 	$(call own_case,spares_functional,$(call spare_case,functional),spare_g00_mux/S is driven by [('u_logic'$(comma) 'Y')])
 	$(call own_case,spares_missing_group,$(call spare_case,missing_group),group g01 is missing from the DEF)
+	$(call own_case,spares_unlisted,$(call spare_case,unlisted),$(spares_unlisted_fault))
+	$(call own_case,spares_eco_mismatch,$(call spare_case,eco_mismatch),$(spares_eco_mismatch_fault))
 
 # The checks on their bad inputs: each must fail, and for the reason given
 

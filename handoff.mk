@@ -1,6 +1,6 @@
 # Standalone constraints for chip integration, and their proof against sign-off
 
-HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc
+HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc$(TOP_TAG)
 HANDOFF_SDC_LEVELS = lpc_part lpc_top
 HANDOFF_SDC_MODES = func shift
 HANDOFF_SDC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -10,14 +10,15 @@ LATENCY_TIMER ?= openroad
 
 # Inputs: the hand-off's complete netlists and per-corner parasitics, each
 # easy to point elsewhere. HANDOFF_SPEF takes $(1) level, $(2) corner and $(3)
-# its short name (slow, typ, fast), and HANDOFF_PART_VIEW the short name.
+# its short name (slow, typ, fast), and HANDOFF_PART_VIEW the short name. The
+# top's come from TOP_BUILD and TOP_SIGNOFF (checks.mk).
 HANDOFF_NETLIST_lpc_part ?= $(BUILD)/lpc_part/routed.v
-HANDOFF_NETLIST_lpc_top ?= $(BUILD)/lpc_top/routed.v
-HANDOFF_SPEF ?= $(BUILD)/$(1)/spef/$(1)_$(3).spef
+HANDOFF_NETLIST_lpc_top ?= $(BUILD)/$(TOP_BUILD)/routed.v
+HANDOFF_SPEF ?= $(BUILD)/$(call level_build,$(1))/spef/$(1)_$(3).spef
 HANDOFF_PART_VIEW ?= $(BUILD)/lpc_part/views/lpc_part_$(1).lib
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_REPORT_lpc_part ?= $(HANDOFF_SIGNOFF)/lpc_part/report.json
-HANDOFF_REPORT_lpc_top ?= $(HANDOFF_SIGNOFF)/lpc_top/report.json
+HANDOFF_REPORT_lpc_top ?= $(HANDOFF_SIGNOFF)/$(TOP_SIGNOFF)/report.json
 
 # Libraries of a corner
 # The standard cells are the layout platform's copy, which the layout and
@@ -134,22 +135,76 @@ check-handoff-sdc-cases:
 # Spare-cell list of each level: every spare's site and what each of its pins
 # is joined to, read from the final DEF and the complete netlist alone
 
-HANDOFF_SPARES_DIR = $(BUILD)/handoff_spares
+HANDOFF_SPARES_DIR = $(BUILD)/handoff_spares$(TOP_TAG)
 HANDOFF_SPARE_LEVELS = lpc_part lpc_top
 HANDOFF_DEF_lpc_part ?= $(BUILD)/lpc_part/final.def
-HANDOFF_DEF_lpc_top ?= $(BUILD)/lpc_top/final.def
+HANDOFF_DEF_lpc_top ?= $(BUILD)/$(TOP_BUILD)/final.def
+HANDOFF_ECO_LIST_lpc_top = $(TOP_ECO_LIST)
 HANDOFF_SPARE_LISTS = $(foreach level,$(HANDOFF_SPARE_LEVELS),$(HANDOFF_SPARES_DIR)/$(level)_spares.tsv)
 
 .PHONY: handoff-spares
 handoff-spares: $(HANDOFF_SPARE_LISTS)
 
-# $(1) level
+# $(1) level. The top's list names the spares that a metal-only change uses
+# and the nets that they drive.
 define handoff_spares_rule
 $(HANDOFF_SPARES_DIR)/$(1)_spares.tsv: $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) flow/common/spare_group.tsv \
 		flow/$(1)/spares.tsv scripts/handoff/spares.py scripts/spares/group.py scripts/checks/def_file.py \
-		scripts/cells/check_netlist.py
+		scripts/cells/check_netlist.py $(HANDOFF_ECO_LIST_$(1))
 	@$(PYTHON) scripts/handoff/spares.py --level $(1) --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF_NETLIST_$(1)) \
-		--lef $(handoff_lefs_$(1)) --out $$@
+		--lef $(handoff_lefs_$(1)) $(if $(HANDOFF_ECO_LIST_$(1)),--eco $(HANDOFF_ECO_LIST_$(1))) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_SPARE_LEVELS),$(eval $(call handoff_spares_rule,$(level))))
+
+# Masks of the metal-only change: the changed top's GDS against the base's,
+# layer by layer. It fails where a layer other than Metal1 to Metal5 and Via1
+# to Via4 differs. The comparison always runs, since either GDS can be named.
+HANDOFF_MASKS_DIR = $(BUILD)/handoff_masks
+MASKS_BEFORE ?= $(BUILD)/lpc_top/final.gds
+MASKS_AFTER ?= $(BUILD)/$(TOP_BUILD)/final.gds
+MASK_DIFF = $(CHECK_PYTHON) scripts/handoff/mask_diff.py --layers $(KIT_LAYERS) --threads $(THREADS)
+
+.PHONY: handoff-masks handoff-changes check-handoff-masks-cases
+handoff-masks:
+	$(call need,$(MASKS_BEFORE) $(MASKS_AFTER) $(KIT_LAYERS))
+	@mkdir -p $(HANDOFF_MASKS_DIR)
+	$(MASK_DIFF) --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --out $(HANDOFF_MASKS_DIR)/lpc_top_masks.tsv
+
+# What the change did by the sign-off command's frozen check, and its LEF and
+# pin order against the base's
+HANDOFF_CHANGES = $(BUILD)/handoff_changes/lpc_top_changes.tsv
+
+handoff-changes:
+	@[ -n "$(TOP_ECO_LIST)" ] || { echo "$@: the top has no change list; set TOP_BUILD to the changed top"; exit 1; }
+	$(call need,$(BUILD)/signoff/$(TOP_SIGNOFF)/report.json $(TOP_ECO_LIST))
+	@mkdir -p $(dir $(HANDOFF_CHANGES))
+	$(PYTHON) scripts/handoff/eco_changes.py --report $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json --list $(TOP_ECO_LIST) \
+		--lef $(BUILD)/lpc_top/views/lpc_top.lef $(BUILD)/$(TOP_BUILD)/views/lpc_top.lef \
+		--def $(BUILD)/lpc_top/final.def $(BUILD)/$(TOP_BUILD)/final.def --out $(HANDOFF_CHANGES)
+
+# The comparison on two small layouts that tests/cases/mask_diff_case.py
+# writes: a change of Metal2 and Via1 passes, one that also moves a gate's
+# poly fails, and so does a GDS that is cut short
+MASK_CASES = $(HANDOFF_MASKS_DIR)/cases
+
+# $(1) case, $(2) changed GDS, $(3) text that the failure must print
+define mask_case
+	@if $(MASK_DIFF) --before $(MASK_CASES)/base.gds --after $(MASK_CASES)/$(2) --out $(MASK_CASES)/$(1).tsv \
+		> $(MASK_CASES)/$(1).log 2>&1; then echo "$(1) passed but must fail"; cat $(MASK_CASES)/$(1).log; exit 1; fi
+	@grep -qF "$(3)" $(MASK_CASES)/$(1).log || { echo "$(1) failed for another reason"; cat $(MASK_CASES)/$(1).log; exit 1; }
+	@echo "check-handoff-masks-cases: $(1) fails as it must"
+endef
+
+check-handoff-masks-cases:
+	@rm -rf $(MASK_CASES) && mkdir -p $(MASK_CASES)
+	$(CHECK_PYTHON) tests/cases/mask_diff_case.py $(MASK_CASES)
+	$(MASK_DIFF) --before $(MASK_CASES)/base.gds --after $(MASK_CASES)/metal.gds --out $(MASK_CASES)/metal.tsv \
+		> $(MASK_CASES)/metal.log 2>&1 || { cat $(MASK_CASES)/metal.log; exit 1; }
+	@grep -qP '^Metal2.drawing\t10/0\tmetal\t.*\tchanged$$' $(MASK_CASES)/metal.tsv \
+		&& grep -qP '^GatPoly.drawing\t5/0\tbase\t.*\tsame$$' $(MASK_CASES)/metal.tsv \
+		&& grep -qF "masks to order: Metal2, Via1" $(MASK_CASES)/metal.log \
+		|| { echo "masks_metal: the comparison is wrong"; cat $(MASK_CASES)/metal.log $(MASK_CASES)/metal.tsv; exit 1; }
+	@echo "check-handoff-masks-cases: a change of Metal2 and Via1 passes, and orders those masks"
+	$(call mask_case,masks_base,base_layer.gds,FAIL  mask_diff: base layers changed: GatPoly.drawing (5/0))
+	$(call mask_case,masks_unreadable,cut.gds,ERROR mask_diff: cannot read $(MASK_CASES)/cut.gds)

@@ -2,14 +2,14 @@
 
 include tools/sim.mk
 
-SIM_BUILD = $(BUILD)/sim
+SIM_BUILD = $(BUILD)/sim$(TOP_TAG)
 SIM_SEED ?= 1
 FOURSTATE_BLOCKS ?= 70
 
 # The complete routed netlists by default; any stitched netlist can stand in. They are
 # read as they stand, so route the levels first.
 SCAN_PART_NETLIST ?= $(BUILD)/lpc_part/routed.v
-SCAN_TOP_NETLIST ?= $(BUILD)/lpc_top/routed.v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/routed.v
 
 # Kit models
 SRAM_MODEL_DIR = $(KIT)/sg13g2_sram/verilog
@@ -31,6 +31,17 @@ TOP_CHAINS = --top lpc_top --chains 20 --clock 0-18=clk --clock 19=pclk
 RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SCAN_BENCH = tests/sim/scan_watch.sv
 
+# The four-state runs read the committed RTL, bench and the top's synthesized
+# netlist, or with TOP_BUILD=lpc_top_eco the metal-only change's patched copy
+# of the RTL and bench (make eco-source) and its netlist synthesized from that
+# copy. The bench reads the ID register, so it must be the changed one too.
+FOURSTATE_COPY = $(BUILD)/eco/src
+FOURSTATE_RTL_DIR ?= $(if $(TOP_TAG),$(FOURSTATE_COPY)/rtl,rtl)
+FOURSTATE_RTL ?= $(foreach folder,lib part top,$(sort $(wildcard $(FOURSTATE_RTL_DIR)/$(folder)/*.sv)))
+FOURSTATE_BENCH ?= $(if $(TOP_TAG),$(FOURSTATE_COPY)/tests/sim/fourstate_tb.sv,tests/sim/fourstate_tb.sv)
+FOURSTATE_TRACKED ?= $(if $(TOP_TAG),rtl tests eco,rtl)
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/synth.v
+
 # write_list: file, paths
 write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
@@ -38,14 +49,15 @@ write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
 # Four-state runs of the RTL and of both synthesized netlists
 sim-fourstate:
+	@[ -n "$(strip $(FOURSTATE_RTL))" ] || { echo "$@: no RTL in $(FOURSTATE_RTL_DIR)"; exit 1; }
 	@rm -rf $(SIM_BUILD)/fourstate_rtl $(SIM_BUILD)/fourstate_rtl.txt
-	@$(call write_list,$(SIM_BUILD)/fourstate_rtl/sources.f,$(ALL_SRAM_MODELS) $(RTL_FILES) tests/sim/fourstate_tb.sv)
+	@$(call write_list,$(SIM_BUILD)/fourstate_rtl/sources.f,$(ALL_SRAM_MODELS) $(FOURSTATE_RTL) $(FOURSTATE_BENCH))
 	$(call sim_run,Four-state run of lpc_top (RTL),$(SIM_BUILD)/fourstate_rtl,fourstate_tb,FOURSTATE PASS,\
-		+blocks=$(FOURSTATE_BLOCKS),--tracked rtl)
+		+blocks=$(FOURSTATE_BLOCKS),$(foreach folder,$(FOURSTATE_TRACKED),--tracked $(folder)))
 
-sim-fourstate-netlist: $(BUILD)/lpc_top/synth.v $(BUILD)/lpc_part/synth.v
+sim-fourstate-netlist: $(FOURSTATE_TOP_NETLIST) $(BUILD)/lpc_part/synth.v
 	@rm -rf $(SIM_BUILD)/fourstate_netlist $(SIM_BUILD)/fourstate_netlist.txt
-	@$(call write_list,$(SIM_BUILD)/fourstate_netlist/sources.f,$(ALL_SRAM_MODELS) $^ tests/sim/fourstate_tb.sv)
+	@$(call write_list,$(SIM_BUILD)/fourstate_netlist/sources.f,$(ALL_SRAM_MODELS) $^ $(FOURSTATE_BENCH))
 	$(call sim_run,Four-state run of lpc_top (synthesized netlists),$(SIM_BUILD)/fourstate_netlist,fourstate_tb,\
 		FOURSTATE PASS,+blocks=$(FOURSTATE_BLOCKS),$(foreach netlist,$^,--input $(netlist)))
 

@@ -241,6 +241,7 @@ def check_level(args):
     fixed = fixed_components(args.def_path)
     instances, ports, aliases = read_netlist(args.netlist)
     nets = Nets(instances, ports, aliases, directions)
+    changes = spare.read_connections(args.eco) if args.eco else []
 
     planned = {}
     for group in plan:
@@ -289,14 +290,21 @@ def check_level(args):
         elif instances[name][0] != master:
             failures.append(f"{name} is {instances[name][0]} in the netlist, planned {master}")
 
-    # Ties, clock, scan and open outputs
+    # Connections of the metal-only change: spares taken into use, and other cells' pins
+    in_use = check_changes(changes, planned, instances, nets, directions, failures)
+    if args.eco:
+        report_use(args, in_use, planned, changes)
+    unlisted = ", and the ECO list does not name it" if args.eco else ""
+
+    # Ties, clock, scan and open outputs. A pin that the change lists is on its
+    # new net, so its tie no longer feeds it.
     tie_loads = {}
     for group in plan:
         gname = group[0]
         for cell, master, _, _, pins in cells:
             name = spare.instance_name(gname, cell)
             for pin, source in pins.items():
-                if source not in spare.SPECIAL:
+                if source not in spare.SPECIAL and pin not in in_use.get(name, {}):
                     tie_loads.setdefault(spare.instance_name(gname, source), set()).add((name, pin))
     for group in plan:
         gname = group[0]
@@ -304,7 +312,7 @@ def check_level(args):
             name = spare.instance_name(gname, cell)
             if name not in instances:
                 continue
-            connections = instances[name][1]
+            listed = in_use.get(name, {})
             for pin, direction in sorted(directions.get(master, {}).items()):
                 net = nets.net(name, pin)
                 if direction != "OUTPUT" and pin not in pins:
@@ -314,11 +322,17 @@ def check_level(args):
                     if master in spare.TIES:
                         loads = set(nets.loads.get(net, [])) if net else set()
                         want = tie_loads.get(name, set())
-                        if net is None or loads != want or nets.port_of.get(net):
+                        if pin in listed:
+                            lost = sorted(want - loads)
+                            if lost:
+                                failures.append(f"{name}/{pin} no longer feeds {lost[:3]}")
+                        elif net is None or loads != want or nets.port_of.get(net):
                             extra = sorted(loads - want)
                             lost = sorted(want - loads)
                             failures.append(f"{name}/{pin} feeds other pins than planned: extra {extra[:3]}, "
                                             f"missing {lost[:3]}")
+                    elif pin in listed:
+                        pass
                     elif SCAN_FLOP.match(master):
                         faults = chain_loads(nets, net) if net else []
                         if faults:
@@ -326,9 +340,11 @@ def check_level(args):
                     elif net is not None and (nets.loads.get(net) or nets.port_of.get(net)):
                         failures.append(f"{name}/{pin} is not open: it feeds "
                                         f"{', '.join(f'{i}/{p}' for i, p in nets.loads.get(net, [])[:3])}"
-                                        f"{' a port' if nets.port_of.get(net) else ''}")
+                                        f"{' a port' if nets.port_of.get(net) else ''}{unlisted}")
                     continue
                 source = pins[pin]
+                if pin in listed and source not in spare.SPECIAL:
+                    continue
                 if net is None:
                     failures.append(f"{name}/{pin} is floating")
                     continue
@@ -348,7 +364,7 @@ def check_level(args):
                     tie_pin = spare.TIES[dict((c[0], c[1]) for c in cells)[source]]
                     if drivers != [(tie, tie_pin)] or inputs:
                         failures.append(f"{name}/{pin} is driven by {drivers or inputs or 'nothing'}, "
-                                        f"not by {tie}/{tie_pin}")
+                                        f"not by {tie}/{tie_pin}{unlisted}")
 
     # Distance from the rows to the nearest spare of each master
     placed = {}
@@ -370,6 +386,46 @@ def check_level(args):
     print(f"  largest distance from a row to the nearest spare of each master: {worst:.1f} um "
           f"(plan's figure {settings['distance_um']:.0f} um)")
     return failures, notes
+
+
+def check_changes(changes, planned, instances, nets, directions, failures):
+    """{spare: {pin: net}} of the listed spares; every listed pin must be on its listed net."""
+    in_use = {}
+    for instance, pin, want in changes:
+        if spare.NAME.match(instance):
+            if instance not in planned:
+                failures.append(f"{instance} is on the ECO list but is no planned spare")
+                continue
+            in_use.setdefault(instance, {})[pin] = want
+        if instance not in instances:
+            failures.append(f"{instance} is on the ECO list but not in the netlist")
+            continue
+        master, connections = instances[instance]
+        direction = directions.get(master, {}).get(pin)
+        if direction is None:
+            failures.append(f"{instance}/{pin} is on the ECO list, but {master} has no signal pin {pin}")
+            continue
+        net = nets.net(instance, pin)
+        if net is None:
+            failures.append(f"{instance}/{pin} is on no net; the ECO list puts it on {want}")
+        elif net != nets.find(want) and connections.get(pin) != want:
+            failures.append(f"{instance}/{pin} is on {net}, but the ECO list puts it on {want}")
+        elif direction != "OUTPUT":
+            drivers, inputs = nets.driver(net)
+            if not drivers and not inputs:
+                failures.append(f"{instance}/{pin} is on {net}, which nothing drives")
+    return in_use
+
+
+def report_use(args, in_use, planned, changes):
+    groups = sorted({spare.NAME.match(name).group(1) for name in in_use})
+    others = sum(1 for instance, _, _ in changes if not spare.NAME.match(instance))
+    print(f"  in use by {args.eco}: {len(in_use)} spares in {len(groups)} groups "
+          f"({', '.join(groups) or 'none'}), {len(changes) - others} of their pins, "
+          f"and {others} pins of other cells; {len(planned) - len(in_use)} spares on their ties")
+    for name in sorted(in_use, key=lambda item: (spare.NAME.match(item).group(1), item)):
+        pins = " ".join(f"{pin}={net}" for pin, net in sorted(in_use[name].items()))
+        print(f"    {name:22s} {planned[name][0]:18s} {pins}")
 
 
 def fixed_components(path):
@@ -400,6 +456,7 @@ def main():
     parser.add_argument("--group", required=True, help="flow/common/spare_group.tsv")
     parser.add_argument("--plan", required=True, help="flow/LEVEL/spares.tsv")
     parser.add_argument("--grid", required=True, help="flow/LEVEL/spare_grid.txt")
+    parser.add_argument("--eco", help="connections of a metal-only change (eco/NAME.tsv): the spares it takes into use")
     args = parser.parse_args()
     try:
         failures, _ = check_level(args)

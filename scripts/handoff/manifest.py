@@ -2,6 +2,7 @@
 """Write the hand-off manifest: every view with its size, checksum, commit and the step that made it."""
 
 import argparse
+import fnmatch
 import hashlib
 import sys
 from pathlib import Path
@@ -18,14 +19,20 @@ STEPS = [
     (".sdc", "standalone constraints written from the sign-off constraints"),
     ("_pin_order.txt", "committed pin order of the floorplan"),
     ("_spares.tsv", "spare-cell list read from the final DEF and the complete netlist"),
+    ("_masks.tsv", "layer-by-layer comparison of the GDS with the base release's: the masks that the change needs"),
+    ("_changes.tsv", "the sign-off frozen check's change figures, and the LEF and pin order against the base release"),
+    ("*/eco/*.tsv", "committed connection list of the metal-only change"),
     (".py", "committed cell-list script"),
     (".txt", "cell list derived from the installed Liberty"),
 ]
 
 
 def step(name):
+    for pattern, text in STEPS:
+        if pattern.startswith("*") and fnmatch.fnmatch(name, pattern):
+            return text
     for suffix, text in sorted(STEPS, key=lambda item: -len(item[0])):
-        if name.endswith(suffix):
+        if not suffix.startswith("*") and name.endswith(suffix):
             return text
     return None
 

@@ -195,3 +195,23 @@ def default_paths(root, level):
 
 
 NAME = re.compile(r"^spare_(g\d+)_(\w+)$")
+
+
+def read_connections(path):
+    """[(instance, pin, net)] of a metal-only change's list (eco/NAME.tsv), in file order."""
+    rows, seen = [], {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            words = [word.strip() for word in line.rstrip("\n").split("\t")]
+            if len(words) != 3 or not all(words):
+                raise PlanError(f"{path}:{number}: want instance, pin and net, tab separated")
+            key = (words[0], words[1])
+            if key in seen:
+                raise PlanError(f"{path}:{number}: {words[0]}/{words[1]} is listed again (line {seen[key]})")
+            seen[key] = number
+            rows.append(tuple(words))
+    if not rows:
+        raise PlanError(f"{path}: no connection")
+    return rows

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Small level with two spare groups, as a good case and as bad cases for scripts/checks/spares.py.
 
-    tests/cases/spares_case.py OUT VARIANT    (good, floating, functional, missing_group)
+    tests/cases/spares_case.py OUT VARIANT
 
-Writes OUT/level.def, OUT/level.v, OUT/spares.tsv and OUT/spare_grid.txt.
+Variants: good, floating, functional, missing_group; and with a metal-only
+change, in_use (good), unlisted and eco_mismatch. Writes OUT/level.def,
+OUT/level.v, OUT/spares.tsv and OUT/spare_grid.txt, and OUT/eco.tsv for the
+last three.
 """
 
 import os
@@ -18,6 +21,12 @@ import group as spare  # noqa: E402
 PLAN = [("g00", 9.6, 7.56, "N", "clk"), ("g01", 9.6, 22.68, "N", "clk")]
 ROWS = 10
 SITES = 208
+VARIANTS = ("good", "floating", "functional", "missing_group", "in_use", "unlisted", "eco_mismatch")
+
+# The change: spare_g00_nand gates the register's output with the port a,
+# and u_out takes the gate's output instead of the register's
+CHANGE = [("spare_g00_nand", "A", "a"), ("spare_g00_nand", "B", "u_reg_q"), ("spare_g00_nand", "Y", "eco_gate"),
+          ("u_out", "A", "eco_gate")]
 
 
 def design(variant):
@@ -66,7 +75,19 @@ def design(variant):
     elif variant == "functional":
         master, name, connections, *rest = next(item for item in instances if item[1] == "spare_g00_mux")
         connections["S"] = "func_d"
+    if variant in ("in_use", "unlisted", "eco_mismatch"):
+        for instance, pin, net in CHANGE:
+            next(item for item in instances if item[1] == instance)[2][pin] = net
+    if variant == "unlisted":
+        next(item for item in instances if item[1] == "spare_g01_xor")[2]["A"] = "b"
     return instances, plan
+
+
+def change_list(variant):
+    rows = list(CHANGE)
+    if variant == "eco_mismatch":
+        rows[1] = ("spare_g00_nand", "B", "func_d")
+    return rows
 
 
 def write(out, variant):
@@ -110,8 +131,15 @@ def write(out, variant):
     with open(os.path.join(out, "spare_grid.txt"), "w") as stream:
         stream.write("distance_um 120\ngrid case clk 30 10 1 15 1 2\n")
 
+    # Change list
+    if variant in ("in_use", "unlisted", "eco_mismatch"):
+        with open(os.path.join(out, "eco.tsv"), "w") as stream:
+            stream.write("# instance\tpin\tnet\n")
+            for row in change_list(variant):
+                stream.write("\t".join(row) + "\n")
+
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3 or sys.argv[2] not in ("good", "floating", "functional", "missing_group"):
+    if len(sys.argv) != 3 or sys.argv[2] not in VARIANTS:
         sys.exit(__doc__)
     write(sys.argv[1], sys.argv[2])
