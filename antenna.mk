@@ -15,10 +15,11 @@ ANTENNA_TIMEOUT_S ?= 10800
 ANTENNA_CHECK = $(ANTENNA_PYTHON) scripts/checks/antenna_strict.py \
 	--threads $(THREADS) --timeout $(ANTENNA_TIMEOUT_S)
 
-# One level's routed layout: $(1) level, $(2) report name
+# One level's routed layout: $(1) level, $(2) report name, $(3) its build
+# folder where that is not the level's own name
 define antenna_strict
 	@mkdir -p $(ANTENNA_REPORTS)
-	@$(ANTENNA_CHECK) --decks $(ANTENNA_DECKS) --gds $(BUILD)/$(1)/final.gds --top $(1) --work $(ANTENNA_REPORTS)/$(2) \
+	@$(ANTENNA_CHECK) --decks $(ANTENNA_DECKS) --gds $(BUILD)/$(or $(3),$(1))/final.gds --top $(1) --work $(ANTENNA_REPORTS)/$(2) \
 		--lyrdb $(ANTENNA_REPORTS)/$(2).lyrdb > $(ANTENNA_REPORTS)/$(2).txt 2>&1; \
 		status=$$?; cat $(ANTENNA_REPORTS)/$(2).txt; exit $$status
 endef
@@ -30,10 +31,14 @@ define antenna_case
 	@echo "check-antenna-strict-case: $(1) fails as it must"
 endef
 
-.PHONY: check-antenna-strict check-antenna-strict-part check-antenna-strict-case
+.PHONY: check-antenna-strict check-antenna-strict-eco check-antenna-strict-part check-antenna-strict-case
 
 check-antenna-strict:
 	$(call antenna_strict,lpc_top,antenna_strict)
+
+# The changed top of the metal-only change
+check-antenna-strict-eco:
+	$(call antenna_strict,lpc_top,antenna_strict_eco,lpc_top_eco)
 
 # The partition alone sees its pins open, so only the top run covers the nets across its edge
 check-antenna-strict-part:

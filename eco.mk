@@ -182,3 +182,22 @@ check-eco-cases:
 		--def tests/cases/eco_grid_start.def --netlist tests/cases/eco_logic_netlist.v \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --plan flow/lpc_top/spares.tsv --group flow/common/spare_group.tsv \
 		--out $(ECO_CASES)/unknown.tsv --table $(ECO_CASES)/unknown_spares.tsv,_no_such_net_ is neither a new net nor driven)
+
+# Every path through the change, worst setup and hold per net, in both modes at
+# the slow and fast corner, with sign-off's parasitics of the changed top
+ECO_PATHS = $(ECO_DIR)/paths
+ECO_SIGNOFF = $(BUILD)/signoff/$(ECO_LEVEL)
+eco_part_view = $(BUILD)/lpc_part/views/lpc_part_$(firstword $(subst _, ,$(1))).lib
+
+.PHONY: eco-paths
+eco-paths:
+	$(call need,$(ECO_DIR)/routed.v $(foreach corner,$(FLAT_CORNERS),$(ECO_SIGNOFF)/parasitics/$(corner).spef))
+	@rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		ECO_LIBS="$(call corner_libs,$(corner)) $(call eco_part_view,$(corner))" ECO_NETLIST=$(ECO_DIR)/routed.v \
+		ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$(corner).spef ECO_SDC=constraints/lpc_top_$(mode).sdc \
+		ECO_NETS=$(ECO_SPARES) ECO_REPORT=$(ECO_PATHS)/$(mode)_$(corner).tsv \
+		$(TIMER) -no_init -threads $(THREADS) -exit scripts/eco/eco_paths.tcl > $(ECO_PATHS)/$(mode)_$(corner).log 2>&1 \
+		|| tail -3 $(ECO_PATHS)/$(mode)_$(corner).log;))
+	$(call judged,$(ECO_PATHS)/paths.txt,$(PYTHON) scripts/eco/eco_paths.py \
+		$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_PATHS)/$(mode)_$(corner).tsv)))

@@ -599,6 +599,220 @@ check-spares`` tests all of this on the complete routed netlist and the
 final DEF (counts, masters, sites, orientation, ties, open outputs, clock,
 scan and reset connections, and the distance figure).
 
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 clears ``OVERRUN`` on a write and raises ``ID`` to revision 2
+(interface document, *Registers*). It is the first change after the base
+masks, so it is made in the top's signal metals alone, on release 1.1's
+routed ``lpc_top``. The partition keeps its 1.1 layout.
+
+*Release 1.1 stays buildable.* The committed RTL, bench, model and flow are
+release 1.1's, unchanged: ``make route-top`` builds 1.1's top exactly, and
+commit ``272d349`` still builds the whole release. The change to the RTL,
+bench and model is kept as ``eco/overrun_clear.patch``, which ``make
+eco-source`` applies to a copy under ``build/eco/src``. Before the change
+is made, ``make eco-base`` compares the rebuilt top with release 1.1's
+(``eco/base_1.1.tsv``: the DEF's SHA-256, and the GDS's with the stream's
+dates left out, by ``scripts/eco/gds_digest.py``), and stops if either
+differs.
+
+*Method.* The logic of the change is written by hand in the nets of 1.1's
+routed netlist (``eco/overrun_clear.logic``): each line is a new net and
+its function, or an existing pin that moves to a new net. We found the nets
+by tracing the cones of the changed registers, and the sign-off command's
+equivalence check proves the result against the changed RTL,
+resynthesized. ``scripts/eco/allocate.py`` maps each function onto spare
+cells, nearest first: of all lines not yet built, the one whose nearest
+free spare (or pair of spares, such as a NAND and an inverter for an AND)
+is closest to its placed ends goes next. Functions with only one way of
+being built go before the ANDs, and buffers go last, once their loads have
+places. Its output, ``eco/overrun_clear.tsv``, lists every pin that the
+change connects, and ``make eco-list`` fails if the committed list is not
+what the allocator makes on the rebuilt base.
+
+``flow/common/eco.tcl`` then runs on 1.1's routed database. It takes the
+dont_touch off the spares in use, moves each listed pin, destroys the wires
+of every net so touched, and routes them again with an incremental global
+route and the detailed router. It adds, moves, resizes and removes no cell,
+fill or diode: the router fixed its two antenna faults with layer jumpers.
+The flow's final report and GDS merge follow as for any routed level, and
+``make eco`` also writes the parasitics and timing views. The sign-off
+configuration ``signoff/lpc_top_eco.toml`` holds the changed top to the
+same limits, and its frozen check to 1.1's DEF: base layers, clock tree,
+ports, pins, pin order and outline, and the wiring on TopVia1 to
+TopMetal2. ``make eco`` checks that the supply grid's special wiring is
+that of the base (``scripts/eco/same_grid.py``).
+
+*The change.* In ``clk``, the register write that the bridge takes for
+``OVERRUN`` gives a low-active clear (one NAND and two buffers for its 16
+loads). Each count bit's next value is ANDed with it, and bit 0 takes the
+cut of the clear's own cycle instead. In ``pclk``, the refusal logic sees a
+read wherever a write goes to ``0x018``, which takes a decode of the
+address and a gated copy of ``pwrite`` in both polarities. ``ID`` bit 0
+leaves the ID word's load term and bit 1 joins it. The change took 37
+spare cells in five groups, and moved 20 pins of existing cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Master
+     - Drives
+     - Distance (um)
+   * - ``spare_g13_and``
+     - ``sg13g2_and2_2``
+     - ``eco_overrun_next14``
+     - 456.9
+   * - ``spare_g13_aoi``
+     - ``sg13g2_a21oi_2``
+     - ``eco_overrun_next12_part0``
+     - 469.3
+   * - ``spare_g13_buf``
+     - ``sg13g2_buf_4``
+     - ``eco_clear_n_high``
+     - 169.9
+   * - ``spare_g13_inv0``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next15``
+     - 427.1
+   * - ``spare_g13_inv1``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next12``
+     - 437.2
+   * - ``spare_g13_mux``
+     - ``sg13g2_mux2_2``
+     - ``eco_overrun_next8``
+     - 481.7
+   * - ``spare_g13_nand``
+     - ``sg13g2_nand2_2``
+     - ``eco_overrun_next15_part0``
+     - 434.7
+   * - ``spare_g13_nor``
+     - ``sg13g2_nor2_2``
+     - ``eco_overrun_next9``
+     - 456.9
+   * - ``spare_g13_oai``
+     - ``sg13g2_o21ai_1``
+     - ``eco_overrun_next9_part0``
+     - 482.4
+   * - ``spare_g15_and``
+     - ``sg13g2_and2_2``
+     - ``eco_overrun_next11``
+     - 56.0
+   * - ``spare_g15_aoi``
+     - ``sg13g2_a21oi_2``
+     - ``eco_overrun_next13_part0``
+     - 73.7
+   * - ``spare_g15_inv0``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next13``
+     - 39.6
+   * - ``spare_g15_inv1``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next10``
+     - 41.7
+   * - ``spare_g15_mux``
+     - ``sg13g2_mux2_2``
+     - ``eco_overrun_next0``
+     - 174.7
+   * - ``spare_g15_nand``
+     - ``sg13g2_nand2_2``
+     - ``eco_clear_n``
+     - 210.5
+   * - ``spare_g15_oai``
+     - ``sg13g2_o21ai_1``
+     - ``eco_overrun_next10_part0``
+     - 77.7
+   * - ``spare_g17_and``
+     - ``sg13g2_and2_2``
+     - ``eco_overrun_lower``
+     - 87.0
+   * - ``spare_g17_aoi``
+     - ``sg13g2_a21oi_2``
+     - ``eco_overrun_address_n``
+     - 26.4
+   * - ``spare_g17_inv0``
+     - ``sg13g2_inv_2``
+     - ``eco_refusal_write``
+     - 95.6
+   * - ``spare_g17_mux``
+     - ``sg13g2_mux2_2``
+     - ``eco_prdata_next0``
+     - 72.5
+   * - ``spare_g17_nand``
+     - ``sg13g2_nand2_2``
+     - ``eco_refusal_write_n``
+     - 78.8
+   * - ``spare_g17_nor``
+     - ``sg13g2_nor2_2``
+     - ``eco_overrun_upper``
+     - 62.7
+   * - ``spare_g17_oai``
+     - ``sg13g2_o21ai_1``
+     - ``eco_overrun_upper_n``
+     - 108.1
+   * - ``spare_g17_or``
+     - ``sg13g2_or2_2``
+     - ``eco_prdata_next1``
+     - 33.4
+   * - ``spare_g19_aoi``
+     - ``sg13g2_a21oi_2``
+     - ``eco_overrun_next2_part0``
+     - 740.5
+   * - ``spare_g19_inv0``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next3``
+     - 679.0
+   * - ``spare_g19_inv1``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next2``
+     - 708.3
+   * - ``spare_g19_nand``
+     - ``sg13g2_nand2_2``
+     - ``eco_overrun_next3_part0``
+     - 686.7
+   * - ``spare_g21_and``
+     - ``sg13g2_and2_2``
+     - ``eco_overrun_next6``
+     - 436.0
+   * - ``spare_g21_aoi``
+     - ``sg13g2_a21oi_2``
+     - ``eco_overrun_next4_part0``
+     - 442.0
+   * - ``spare_g21_buf``
+     - ``sg13g2_buf_4``
+     - ``eco_clear_n_low``
+     - 224.0
+   * - ``spare_g21_inv0``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next5``
+     - 407.2
+   * - ``spare_g21_inv1``
+     - ``sg13g2_inv_2``
+     - ``eco_overrun_next4``
+     - 409.8
+   * - ``spare_g21_mux``
+     - ``sg13g2_mux2_2``
+     - ``eco_overrun_next1``
+     - 471.2
+   * - ``spare_g21_nand``
+     - ``sg13g2_nand2_2``
+     - ``eco_overrun_next5_part0``
+     - 414.9
+   * - ``spare_g21_nor``
+     - ``sg13g2_nor2_2``
+     - ``eco_overrun_next7``
+     - 441.5
+   * - ``spare_g21_oai``
+     - ``sg13g2_o21ai_1``
+     - ``eco_overrun_next7_part0``
+     - 466.9
+
+The count bits' ANDs lie up to 740 um from their registers, because the
+two groups nearest ``record_out`` also serve the ``pclk`` logic and run out. Their paths had
+over 4 ns of slack in 1.1 and keep over 2.4 ns (run record *Release 1.2*).
+
 Power
 -----
 

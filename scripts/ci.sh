@@ -35,11 +35,16 @@ signoff_partial() {
     grep -q '"verdict": "\(PASS\|PARTIAL\)"' "$out/report.json"
 }
 
-# Function group of both levels, in the background
+# The changed RTL, bench and model of the metal-only change, patched into a copy
+step eco_source make eco-source
+
+# Function group of both levels and of the changed top, in the background
 (
     step signoff_top_function signoff_partial $BUILD/signoff/ci_top signoff/lpc_top.toml \
         --only lock,design,bench,mutants,coverage
     step signoff_part_function signoff_partial $BUILD/signoff/ci_part signoff/lpc_part.toml \
+        --only lock,design,bench,mutants,coverage
+    step signoff_eco_function signoff_partial $BUILD/signoff/ci_top_eco signoff/lpc_top_eco.toml \
         --only lock,design,bench,mutants,coverage
     echo "$passed $failed ${failures[*]:-}" > "$LOGS/function.count"
 ) &
@@ -49,6 +54,8 @@ function_group=$!
 step cells make cells check-cells
 step model_tests python3 -m pytest -q tests/model
 step model_xcheck bash tests/model_xcheck/run.sh
+step eco_model_tests python3 -m pytest -q $BUILD/eco/src/tests/model
+step eco_model_xcheck env XCHECK_WORK=$PWD/$BUILD/eco/model_xcheck bash $BUILD/eco/src/tests/model_xcheck/run.sh
 step part_fullscale bash tests/part_fullscale/run.sh
 step sim_fourstate make sim-fourstate
 
@@ -58,7 +65,7 @@ step place_part make ci-place-part
 step equiv_place_part make equiv-place-part
 step floorplan_part make check-floorplan-part check-floorplan-cases
 step own_check_cases make check-own-cases check-handoff-cases check-handoff-sdc-cases check-antenna-strict-case \
-	check-spares-cases
+	check-spares-cases check-eco-cases
 
 # Early sign-off of both levels
 step synth_top make synth-top
@@ -66,6 +73,9 @@ step early_part signoff_partial $BUILD/signoff/ci_part_early signoff/lpc_part.to
     --early $BUILD/lpc_part/flow/results/ihp-sg13g2/lpc_part/base/3_place.def
 step early_top signoff_partial $BUILD/signoff/ci_top_early signoff/lpc_top.toml \
     --early $BUILD/lpc_top/synth.v
+step synth_top_eco make $BUILD/lpc_top_eco/synth.v
+step early_top_eco signoff_partial $BUILD/signoff/ci_top_eco_early signoff/lpc_top_eco.toml \
+    --early $BUILD/lpc_top_eco/synth.v
 
 wait $function_group
 read -r f_passed f_failed f_names < "$LOGS/function.count" || { f_passed=0; f_failed=1; f_names=function_group; }
