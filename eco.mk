@@ -201,3 +201,16 @@ eco-paths:
 		|| tail -3 $(ECO_PATHS)/$(mode)_$(corner).log;))
 	$(call judged,$(ECO_PATHS)/paths.txt,$(PYTHON) scripts/eco/eco_paths.py \
 		$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_PATHS)/$(mode)_$(corner).tsv)))
+
+# Picture of the change for the run records: the hub's west half, from the
+# spine to the north edge, with the new nets highlighted
+ECO_PICTURE_AREA = 2150 230 2750 1135
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.def
+	@mkdir -p runs/img
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=runs/img/lpc_top_eco.png \
+		PICTURE_WIDTH=480 PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_NETS="eco_*" QT_QPA_PLATFORM=offscreen \
+		$(VIEWER) -no_init -no_splash -exit flow/common/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+		|| { tail $(ECO_LOGS)/eco_picture.log; exit 1; }
+	test -s runs/img/lpc_top_eco.png

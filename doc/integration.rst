@@ -64,8 +64,20 @@ the top's GDS already contains the partitions.
    * - Spare cells
      - ``LEVEL_spares.tsv``
      - Metal-only changes. Every spare cell with its master, group, place,
-       orientation and the net, driver or load count of each pin, written
-       from the final DEF and the complete netlist (see `Spare cells`_).
+       orientation, its use (``spare``, or the net that it now drives) and
+       the net, driver or load count of each pin, written from the final
+       DEF and the complete netlist (see `Spare cells`_).
+   * - Changed masks (top, from release 1.2)
+     - ``lpc_top_masks.tsv``
+     - The mask order of a metal-only change. Every GDS layer of the top
+       against release 1.1's, with its shape counts, the area that only one
+       of the two covers and ``changed`` or ``same``.
+   * - Change list (top, from release 1.2)
+     - ``lpc_top_changes.tsv``, ``eco/overrun_clear.tsv``
+     - What the metal-only change did: the sign-off command's counts of
+       cells added, removed, resized and moved and of nets rerouted, whether
+       the LEF and the pin order are those of 1.1, and every connection
+       that the change made.
 
 The approved cell list, the list of barred cells and the script that
 derives both from the installed Liberty are in ``build/handoff/cells/``.
@@ -254,6 +266,33 @@ they are. A change that needs a ``pclk`` register moves a spare
 flip-flop's clock pin to the nearest ``pclk`` leaf net of the hub's
 north-west corner, where the ``pclk`` registers are. The changed nets then
 need a new extraction and a new timing run at both corners.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two registers of the top, as a metal-only change on
+release 1.1's base layers. A write to ``OVERRUN`` (``0x018``) now completes
+with ``PSLVERR`` low and sets the overrun count to 0, whatever the data.
+Before, it failed as a write to a read-only register. A cut in the clock
+cycle of the clear is counted after it, so the count then reads 1. A
+packet header already formed keeps the count it was formed with, and the
+next header carries the count since the clear. Like any write, a write to
+``OVERRUN`` fails while ``rst_n`` or the table clear holds the main domain
+off, and then clears nothing. ``ID`` reads ``0x4C504302``: bits [31:8]
+stay ``0x4C5043`` ("LPC") and bits [7:0] are the revision, 2. Software
+that finds revision 1 must not write ``OVERRUN``, because release 1.1
+refuses the write. The interface document gives the full register map.
+
+Only the top changes, and only in its signal metals. The masks to order
+are Metal2, Metal3, Metal4 and Metal5 and Via1 to Via4; Metal1, TopMetal1,
+TopMetal2, their vias and every base layer are those of release 1.1
+(``lpc_top_masks.tsv``). The partition is release 1.1's. The top's LEF is
+byte for byte that of release 1.1, and its pins and pin order are
+unchanged, so the chip's floorplan and routing need nothing new. The
+timing views, parasitics, netlists and constraints of the top are written
+again from the changed layout, and must replace 1.1's. The top's spare
+list shows the 37 spares that the change took, each with the net that it
+now drives.
 
 What was not run
 ----------------
