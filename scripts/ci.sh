@@ -38,17 +38,23 @@ signoff_partial() {
 # The changed RTL, bench and model of the metal-only change, patched into a copy
 step eco_source make eco-source
 
-# Function group of both levels and of the changed top, in the background
+# Function group of both levels, and of the changed top beside them, in the background
 (
+    passed=0 failed=0 failures=()
     step signoff_top_function signoff_partial $BUILD/signoff/ci_top signoff/lpc_top.toml \
         --only lock,design,bench,mutants,coverage
     step signoff_part_function signoff_partial $BUILD/signoff/ci_part signoff/lpc_part.toml \
         --only lock,design,bench,mutants,coverage
-    step signoff_eco_function signoff_partial $BUILD/signoff/ci_top_eco signoff/lpc_top_eco.toml \
-        --only lock,design,bench,mutants,coverage
     echo "$passed $failed ${failures[*]:-}" > "$LOGS/function.count"
 ) &
 function_group=$!
+(
+    passed=0 failed=0 failures=()
+    step signoff_eco_function signoff_partial $BUILD/signoff/ci_top_eco signoff/lpc_top_eco.toml \
+        --only lock,design,bench,mutants,coverage
+    echo "$passed $failed ${failures[*]:-}" > "$LOGS/function_eco.count"
+) &
+function_eco=$!
 
 # Cell list, model and unit tests
 step cells make cells check-cells
@@ -77,11 +83,14 @@ step synth_top_eco make $BUILD/lpc_top_eco/synth.v
 step early_top_eco signoff_partial $BUILD/signoff/ci_top_eco_early signoff/lpc_top_eco.toml \
     --early $BUILD/lpc_top_eco/synth.v
 
-wait $function_group
-read -r f_passed f_failed f_names < "$LOGS/function.count" || { f_passed=0; f_failed=1; f_names=function_group; }
-passed=$((passed + f_passed))
-failed=$((failed + f_failed))
-[ -n "${f_names:-}" ] && failures+=($f_names)
+wait $function_group $function_eco
+for group in function function_eco; do
+    f_names=""
+    read -r f_passed f_failed f_names < "$LOGS/$group.count" || { f_passed=0; f_failed=1; f_names=$group; }
+    passed=$((passed + f_passed))
+    failed=$((failed + f_failed))
+    [ -n "${f_names:-}" ] && failures+=($f_names)
+done
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
