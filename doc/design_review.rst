@@ -188,3 +188,35 @@ Second set of cases
      - The top keeps one mark per repeater for the integration, set by
        any invalid segment in it and used at unwrap.
      - ``first`` (only the last block of an integration valid)
+
+Release 1.2
+-----------
+
+This case was found after release 1.1. Its fix changed the RTL after freeze
+and is carried into the layout as a metal-only ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - ``OVERRUN`` counted cut and skipped walks up to 0xFFFF, and only
+       ``rst_n`` cleared it. That reset also restarts the probe and the
+       history and clears the table, so to re-arm the count the host gave
+       up its integrations and every phase. Once the count saturated no
+       new overrun could be seen. A write to ``OVERRUN`` failed with
+       ``apb_pslverr``.
+     - medium
+     - A write to ``OVERRUN`` sets the count to 0 through the register
+       handshake. A cut in the clear's own ``clk`` cycle is counted after
+       it, and a header keeps the count of the cycle in which it was
+       formed. ``ID`` carries revision 0x02, so software can tell that the
+       count can be cleared (interface, *Shared resources and ordering*).
+     - ``overrun`` (clears after cuts, swept across a cut, under a held
+       header, and refused during ``rst_n`` and the table clear),
+       ``registers``

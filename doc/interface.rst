@@ -216,8 +216,8 @@ requires.
        first after ``rst_n``, and every integration counts, enabled or not.
    * -
      - [15:8]
-     - bits [7:0] of the overrun count, as it stands when the header is
-       first offered
+     - bits [7:0] of the overrun count in the cycle in which the header is
+       formed, the clk cycle before it is first offered
    * -
      - [7]
      - 0
@@ -332,8 +332,9 @@ Register access (APB3)
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504301
-     - Block identifier. Kept in the APB domain, so it answers while the
+     - 0x4C504302
+     - Block identifier: [31:8] the bytes "LPC" (0x4C5043), [7:0] the
+       revision (0x02). Kept in the APB domain, so it answers while the
        main domain is in reset.
    * - 0x004
      - ``CTRL``
@@ -365,9 +366,11 @@ Register access (APB3)
        changes at each boundary.
    * - 0x018
      - ``OVERRUN``
-     - RO
+     - RW
      - 0
-     - [15:0] walks cut or skipped, held at 0xFFFF.
+     - Read: [15:0] walks cut or skipped, held at 0xFFFF. Write: any data
+       sets the count to 0, as *Overrun count* under
+       `Shared resources and ordering`_ describes.
    * - 0x400 + 4r
      - ``DELAY[r]``
      - RW
@@ -380,6 +383,10 @@ Register access (APB3)
      - RO
      - 0
      - [23:0] unwrapped phase ``P``, [31] valid.
+
+Revision 0x01 of ``ID`` was the first release, in which ``OVERRUN`` is
+read-only and only ``rst_n`` clears it. Software reads the revision to
+tell whether a write can clear the count.
 
 Unused bits read 0, and writes to them are ignored. A transfer completes
 with ``apb_pslverr`` = 1 and no effect when: the address is unmapped or
@@ -418,6 +425,41 @@ every chip that a segment needs written before it is read.
 *Table clear.* After ``rst_n`` is released the main domain writes all 64
 table words to 0, which takes 64 cycles. Until then no integration result
 is unwrapped and APB accesses to main-domain registers fail as above.
+
+*Overrun count.* A write to ``OVERRUN`` sets the count to 0 whatever its
+data, so the host can re-arm the count without a reset, also once it has
+reached 0xFFFF. The write passes the handshake into ``clk`` like every
+main-domain write. The main domain performs it in one ``clk`` cycle some
+cycles after the transfer starts, and ``apb_pready`` follows the
+acknowledge. A read of ``OVERRUN`` takes the count at the same point of
+the handshake, so a read and a write that start at the same time meet the
+count in the same cycle. The count of a cycle is the value that a read in
+that cycle returns, before that cycle's cut or clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A cut (or skip) in the same ``clk`` cycle as the clear
+     - The cut is counted after the clear, so the count becomes 1.
+   * - A cut in an earlier cycle than the clear
+     - The count becomes 0.
+   * - A read in the cycle of a cut
+     - The read returns the count before the cut.
+   * - A header formed in the cycle of the clear, or a header that was
+       formed earlier and waits on ``m_axis_tready``
+     - The header keeps the count of the cycle in which it was formed. The
+       next header carries the count since the clear.
+   * - A write to ``OVERRUN`` while ``rst_n`` is asserted or the table
+       clear runs
+     - The transfer fails with ``apb_pslverr`` = 1 in its first access
+       cycle and clears nothing.
+
+For example, with a count of 5 the host writes ``OVERRUN`` while the header
+of integration 40 waits on ``m_axis_tready``, and the walk is then cut. The
+header still carries 5 and the abort beat follows it. Until the next cut,
+a read of ``OVERRUN`` and the header of the next packet give 1.
 
 Resets
 ------
