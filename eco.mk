@@ -66,14 +66,15 @@ ECO_COPIED = rtl tb model tests design.json
 
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $(shell find rtl tb model tests -type f)
+$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $(shell find rtl tb model tests -type f) \
+		$(wildcard eco/faults/*.patch)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch -s < $(ECO_PATCH)
 	$(PYTHON) scripts/eco/design_json.py --root $(ECO_SOURCE) $(ECO_SOURCE)/design.json
 	mkdir -p $(ECO_SOURCE)/faults
-	$(foreach fault,$(wildcard tests/cases/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
+	$(foreach fault,$(wildcard tests/cases/fault_*.patch eco/faults/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
 		$(fault) > $(ECO_SOURCE)/faults/$(notdir $(fault)) &&) true
 
 # Sources of the changed top, in the order that synthesis reads them
@@ -202,8 +203,8 @@ eco-paths:
 	$(call judged,$(ECO_PATHS)/paths.txt,$(PYTHON) scripts/eco/eco_paths.py \
 		$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_PATHS)/$(mode)_$(corner).tsv)))
 
-# Picture of the change for the run records: the hub's west half, from the
-# spine to the north edge, with the new nets highlighted
+# Pictures of the change for the run records: the hub's west half, from the
+# spine to the north edge, with the new nets highlighted, and the whole top
 ECO_PICTURE_AREA = 2150 230 2750 1135
 
 .PHONY: eco-picture
@@ -214,3 +215,4 @@ eco-picture: $(ECO_DIR)/final.def
 		$(VIEWER) -no_init -no_splash -exit flow/common/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
 		|| { tail $(ECO_LOGS)/eco_picture.log; exit 1; }
 	test -s runs/img/lpc_top_eco.png
+	$(call layout_picture,$(ECO_LEVEL),$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(ECO_DIR)/final.def,route)

@@ -139,6 +139,15 @@ fails = "bench"
 patch = "build/eco/src/faults/fault_lag_negate.patch"
 fails = "bench"
 
+# Faults of the change itself, which the default mutant draw does not reach
+[[fault]]
+patch = "build/eco/src/faults/fault_overrun_cut_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/src/faults/fault_overrun_no_clear.patch"
+fails = "bench"
+
 # Samples that arrive while scan_mode is 1 never reach the partitions' buffers
 [[extra_bench]]
 top = "lpc_top_scan_tb"
