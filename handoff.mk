@@ -172,10 +172,11 @@ handoff-masks:
 	$(MASK_DIFF) --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --out $(HANDOFF_MASKS_DIR)/lpc_top_masks.tsv
 
 # What the change did by the sign-off command's frozen check, and its LEF and
-# pin order against the base's
+# pin order against the base's. make layout writes no views of the base top,
+# so its LEF is written here when missing.
 HANDOFF_CHANGES = $(BUILD)/handoff_changes/lpc_top_changes.tsv
 
-handoff-changes:
+handoff-changes: $(TOP_VIEWS)
 	@[ -n "$(TOP_ECO_LIST)" ] || { echo "$@: the top has no change list; set TOP_BUILD to the changed top"; exit 1; }
 	$(call need,$(BUILD)/signoff/$(TOP_SIGNOFF)/report.json $(TOP_ECO_LIST))
 	@mkdir -p $(dir $(HANDOFF_CHANGES))
