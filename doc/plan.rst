@@ -809,9 +809,10 @@ spare cells in five groups, and moved 20 pins of existing cells:
      - ``eco_overrun_next7_part0``
      - 466.9
 
-The count bits' ANDs lie up to 740 um from their registers, because the
-two groups nearest ``record_out`` also serve the ``pclk`` logic and run out. Their paths had
-over 4 ns of slack in 1.1 and keep over 2.4 ns (run record *Release 1.2*).
+The count bits take three ANDs of g15, the group beside ``record_out``,
+and then those of g21, g13 and g19, 400 to 740 um away, because g17, the
+next nearest, is taken by the ``pclk`` logic. Their paths had over 4.2 ns
+of slack in 1.1 and keep over 2.4 ns (run record *Release 1.2*).
 
 Power
 -----

@@ -108,15 +108,26 @@ Paths through the change
 the slow and fast corner, on sign-off's parasitics. In run ``eco-1`` every
 path met. The tightest setup is +2.483 ns, from ``overrun[0]`` to
 ``overrun[2]``, whose AND lies 700 um away in group g19. The same
-registers had over 4.2 ns in 1.1. The tightest hold is +0.128 ns, from
-``apb_pwrite`` to ``hs_write``, which did not move. The full table is in
-*Release 1.2*.
+registers had over 4.2 ns in 1.1. That first table also held the
+existing nets that the spares read, whose tightest hold is +0.128 ns (from
+``apb_pwrite`` to ``hs_write``, a path that the change did not touch). The
+target now times only the nets that spares drive, whose tightest hold is
++0.315 ns. The full table is in *Release 1.2*.
+
+Run ``eco-record``
+------------------
+
+The sign-off command with ``--record`` on the same layout, once the bench
+of the patch was in (``build/eco/src`` from the patch as it stood, with the
+``overrun`` run): SIGNOFF PASS, 32 passed. It wrote the changed top's rows
+of ``runs/signoff.csv``. The bench's later edits in the patch did not move
+a recorded figure (run ``release-1.2``).
 
 What was not run
 ----------------
 
-The bench, coverage and mutants of the changed RTL were not run on these
-layouts; they are in the release run. The base check was seen to fail
+Run ``eco-1`` did not run the bench, coverage or mutants of the changed
+RTL; run ``eco-record`` and the release run did. The base check was seen to fail
 once, on the base's own DEF against a digest with one digit changed; its
 CI cases cover the grid comparison, a cut GDS and logic that names an
 unknown net.

@@ -146,6 +146,17 @@ its cycle's cut (``overrun <= '0``) fails both benches:
 A copy that ignores the clear fails run ``overrun`` at its first read
 after the clear (``read of 018 gave 00000003, expected 00000000``).
 
+Both copies are now faults of the changed top's sign-off configuration
+(``eco/faults/fault_overrun_cut_lost.patch`` and
+``fault_overrun_no_clear.patch``, applied to the patched copy). In a run
+with ``--only faults`` on the release 1.2 layouts, and again in run
+``release-1.2``, the sign-off command found that each fails the bench,
+beside the two older faults:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 752 s
+
 Results
 -------
 

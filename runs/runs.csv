@@ -36,3 +36,6 @@ top-spares-2,lpc_top,layout with spares and sign-off with --record (SIGNOFF PASS
 part-release-1.1,lpc_part,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.378,0.000,+0.060,0,0,326975,272d349
 top-release-1.1,lpc_top,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.252,0.000,+0.022,0,0,309121,272d349
 top-eco-1,lpc_top_eco,metal-only change on 1.1's base; sign-off of logic timing layout decks (23 passed),+1.253,0.000,+0.021,not reported (incremental),0,309121,543bafd
+top-eco-record,lpc_top_eco,sign-off with --record on the ECO layout (SIGNOFF PASS),+1.253,0.000,+0.021,not reported (incremental),0,309121,b98888c
+part-release-1.2,lpc_part,clean rebuild and sign-off with the release bars (SIGNOFF PASS),+1.378,0.000,+0.060,0,0,326975,b671c20
+top-release-1.2,lpc_top_eco,clean rebuild of 1.1's base and the metal-only change; sign-off with the release bars (SIGNOFF PASS),+1.253,0.000,+0.021,not reported (incremental),0,309121,b671c20

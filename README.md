@@ -11,55 +11,109 @@ host on a 32-bit AXI4-Stream. It is built in SystemVerilog for IHP SG13G2 at
 115.2 MHz on the foundry's approved cell list, as four identical hardened
 partitions (`lpc_part`) and a top (`lpc_top`) with 17 SRAM macros.
 
-![Routed top level: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
+![Routed top level of release 1.2: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_eco_route.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is commit 272d349. It
-adds spare cells on the base layers of both levels, ready for a metal-only
-fix. A clean checkout of that commit was rebuilt from an empty build folder
-with `SIGNOFF_FLAGS=--release make signoff` (run `release-1.1`), and the
-sign-off command gave SIGNOFF PASS with the release bars on `lpc_part`
-(31 passed) and on `lpc_top` (32 passed), with the outline goals and the
-figures of `runs/signoff.csv`. Every own check and simulation passed in the
-same run, `make check-spares` among them, and `make handoff` on that build
-wrote every view, the spare lists included, with its manifest
-(`runs/release_1.1.rst`). Release 1.0 (47a99a1) is the last release
-without spares.
+**Status: release 1.2, signed off.** Release 1.2 is commit b671c20. It
+makes the block's first metal-only change: a write to `OVERRUN` now clears
+the overrun count, and `ID` reads revision 2 (0x4C504302). The change is
+laid on release 1.1's routed top with 37 spare cells and new wiring in
+Metal2 to Metal5 and Via1 to Via4; no cell was added, moved, resized or
+removed, and the partition is release 1.1's. A clean checkout of that
+commit was rebuilt from an empty build folder with
+`SIGNOFF_FLAGS=--release make signoff` (run `release-1.2`): it rebuilt
+release 1.1's base, checked it against 1.1's digests, made the change, and
+the sign-off command gave SIGNOFF PASS with the release bars on `lpc_part`
+(31 passed) and on the changed top `lpc_top_eco` (33 passed), whose frozen
+check holds the base layers, clock tree, ports, pins, pin order and
+outline of 1.1. Every own check and simulation passed in the same run, on
+the changed top, and `make handoff TOP_BUILD=lpc_top_eco` wrote its views
+with the changed masks and the change list (`runs/release_1.2.rst`). Release 1.1 (272d349) is the last release before
+the change, and release 1.0 (47a99a1) the last without spares.
 
 ## Targets and results
 
-Figures come from run `release-1.1` at commit 272d349: the sign-off command
-on each level and the project's own checks on the same layouts. Release
-1.0's figures are in `runs/release_1.0.rst`, and how the spares moved each
-figure is in `runs/spares.rst`.
+Figures come from run `release-1.2` at commit b671c20: the sign-off command
+on each level and the project's own checks on the same layouts, with the
+changed top as `lpc_top`. Release 1.1's figures are in
+`runs/release_1.1.rst` and release 1.0's in `runs/release_1.0.rst`.
 
-| Target | Specification | `lpc_part` | `lpc_top` | Source |
+| Target | Specification | `lpc_part` | `lpc_top` (changed) | Source |
 | --- | --- | --- | --- | --- |
-| Main clock, setup at slow 1.08 V 125 C, 5% OCV, 260 ps | 8.68 ns, slack >= 0 | +1.378 ns | +1.252 ns | sign-off `slack` |
-| Hold, fast corner, 50 ps | slack >= 0 | +0.060 ns | +0.022 ns | sign-off `slack` |
+| Main clock, setup at slow 1.08 V 125 C, 5% OCV, 260 ps | 8.68 ns, slack >= 0 | +1.378 ns | +1.253 ns | sign-off `slack` |
+| Hold, fast corner, 50 ps | slack >= 0 | +0.060 ns | +0.021 ns | sign-off `slack` |
 | Scan shift, 25 MHz, setup / hold | slack >= 0 | +30.41 / +0.062 ns | +7.18 / +0.094 ns | sign-off `slack` |
 | Flat timing across the hierarchy, both modes, slow and fast | slack >= 0 | setup +1.276 ns, hold +0.021 ns (whole die) | | `make check-flat-timing` |
+| Paths through the metal-only change, both modes, slow and fast | slack >= 0 | | setup +2.483 ns, hold +0.315 ns (37 nets) | `make eco-paths` |
+| Metal-only change against release 1.1 | cells added, removed, resized, moved: 0 | | 0, 0, 0, 0; 86 nets rerouted | sign-off `frozen`, `goals` |
 | APB clock | 50 MHz, asynchronous | | met (in slack) | sign-off `slack`, `crossings` |
 | Port budgets (samples, probe 3.5 ns; AXI 4.3 ns; APB 9 ns) | as written | 4.5 ns each side (plan) | as specified | sign-off `sdc` |
 | Outline (goal at RTL freeze) | <= 1,011,000 / 6,443,000 um2 | 1,010,661 um2 | 6,442,283 um2 | sign-off `goals` |
-| Placed cells, spares among them | about 82,000 | 17,076 each (340 spare) | 17,580 own (391 spare) | 85,884 in all, 84,133 without the 1,751 spares; sign-off `placement` |
+| Placed cells, spares among them | about 82,000 | 17,076 each (340 spare) | 17,580 own (391 spare, 37 of them in use) | 85,884 in all; sign-off `placement` |
 | SRAM macros | 17 | 3 each | 5 | layouts |
 | Partition utilization (plan's definition) | 52% +- 2 | 52.9% (52.0% without spares) | | `make check-utilization` |
-| Spare cells against the plan (groups, masters, sites, ties, distance) | plan, section Spare cells | 20 groups, within 159.2 um of every row | 23 groups, within 245.0 um | `make check-spares` |
+| Spare cells against the plan and the change list | plan, section Spare cells | 20 groups, within 159.2 um of every row | 23 groups, within 245.0 um; 37 in use as listed | `make check-spares` |
 | Plain channels between partitions | <= 25 um | | 20.16 um | `make check-channels` |
 | Static IR drop | 3% per rail (2.0% + 1.0%) | 0.038% | 0.065% (0.103% together) | sign-off `ir`, `make check-ir-share` |
 | Hold buffers | < 10% of cell area | 0.89% | 2.68% | `make check-hold-area` |
 | Instances outside the approved list, complete routed netlist | 0 | 0 of 45,592 | 0 of 104,310 | `make check-approved-cells` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | `make check-topmetal2` |
-| Antenna, kit's deck made stricter at diodes | no marker | | none in 31 rules | `make check-antenna-strict` |
+| Antenna, kit's deck made stricter at diodes | no marker | | none in 31 rules | `make check-antenna-strict-eco` |
 | Span records of one integration, 64 repeaters | 63 | 63 | 63 | bench `workload` |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.2% | sign-off `coverage` (main bench) |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 97.2% | 99.2% / 98.4% | sign-off `coverage` (main bench) |
 | Mutants at the release draw, all / control | 85% / 70% | 90% / 85% | 100% / 90% | sign-off `mutants` (main bench only) |
 | DRC, LVS | no marker | clean | clean | sign-off `drc`, `lvs` |
 | Power on the workload | | 24.4 mW | 114.0 mW whole block, of which 16.4 mW is the top's own logic | sign-off `power` |
 
+## Release 1.2
+
+Release 1.2 is commit b671c20. It answers review finding R7: `OVERRUN`
+counted cut walks up to 0xFFFF and only `rst_n` cleared it, which also
+restarts the probe, the history and the table. Now a write to `OVERRUN`
+completes without error and sets the count to 0; a cut in the clear's own
+cycle is counted after it, a header keeps the count it was formed with,
+and a write while the main domain is held in reset fails as before
+(interface document, *Overrun count*). `ID` reads 0x4C504302, whose low
+byte is the revision, so software can tell whether the count can be
+cleared. This is the only RTL change since freeze (`runs/rtl_1.2.rst`).
+
+The change is a metal-only ECO on release 1.1's base (implementation plan,
+section *Metal-only change of release 1.2*):
+
+- The committed RTL, bench, model and flow stay release 1.1's, so `make
+  route-top` still builds 1.1's top. The RTL and test change is
+  `eco/overrun_clear.patch`, which `make eco-source` applies to a copy.
+- `make eco-base` checks the rebuilt top against release 1.1's DEF and GDS
+  digests (`eco/base_1.1.tsv`) before anything changes.
+- The logic is written in 1.1's nets (`eco/overrun_clear.logic`), and
+  `scripts/eco/allocate.py` maps it onto the nearest free spares
+  (`eco/overrun_clear.tsv`, 37 cells in five groups, 20 moved pins).
+  `flow/common/eco.tcl` reconnects them on the routed database and routes
+  the touched nets again; antennas were fixed by layer jumpers.
+- `signoff/lpc_top_eco.toml` holds the changed top to the same limits, with
+  a frozen check against 1.1's DEF and goals of no cell added, removed,
+  resized or moved. Its equivalence check compares the layout with the
+  changed RTL, resynthesized.
+- `make check-spares` takes the change list: spares on it may leave their
+  ties, and a spare off its ties but not on the list fails (a CI case).
+- `make handoff TOP_BUILD=lpc_top_eco` writes the changed top's views, the
+  masks that changed against 1.1 (`lpc_top_masks.tsv`: Metal2 to Metal5 and
+  Via1 to Via4; Metal1 and every base layer unchanged) and the change list
+  with the frozen check's figures. The top's LEF and pin order are those of
+  release 1.1.
+- The top's hold margin moved from +0.02155 to +0.02148 ns, on the same
+  path, because new wires beside three clock nets add 0.1 fF
+  (`runs/eco_1.2.rst`).
+
+Commits after b671c20 change documents, run records and the hand-off's
+change list, which now writes the base top's LEF before it compares it.
+CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on 2b33afb,
+which holds every flow, check and test of this release but the two faults
+of the change: 21 passed, 0 failed, in 13 minutes.
+
 ## Release 1.1
 
-Release 1.1 is commit 272d349. It hands over the same block as release 1.0,
+Release 1.1 is commit 272d349, the last release before the metal-only
+change. It hands over the same block as release 1.0,
 with spare cells on the base layers of both levels, so that a logic fix
 found after the base masks are fixed can be made in Metal1 to Metal5 and
 their vias alone. Each group holds two inverters, a buffer, 2-input NAND,
@@ -101,7 +155,10 @@ in 10 and 9 minutes.
 
 RTL freeze is declared at commit 96e4591, the last change to `rtl/`. Any
 later RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`. The die outlines at freeze are 1036.32 x 975.24 um for
+recorded in `runs/`. The one change since, release 1.2's `OVERRUN` clear
+(review finding R7, `runs/rtl_1.2.rst`), is kept as a patch,
+`eco/overrun_clear.patch`, so `rtl/` is still the frozen RTL and release
+1.1's. The die outlines at freeze are 1036.32 x 975.24 um for
 `lpc_part` and 5675.52 x 1135.10 um for `lpc_top` (5:1, the top's own rows
 about a fifth full, because the outline follows from the partitions, the
 SRAM column and the ratio). The specification's limits hold them as goals.
@@ -119,6 +176,9 @@ Closed:
   stricter antenna deck, the hand-off constraints, the four-state run after
   reset and the scan shift through all 20 chains.
 - Spare cells on both levels, with their plan, check and hand-off lists.
+- Release 1.2's metal-only change on release 1.1's base: the RTL and test
+  patch, the change from spares with its frozen check, paths, masks and
+  change list, and sign-off of the changed top with the release bars.
 
 Open and known weaknesses:
 
@@ -134,24 +194,44 @@ Open and known weaknesses:
   held off. Two more survivors no legal input can show (a block start while
   the partition is busy, and a fetch register loaded on an idle cycle),
   reasoning in `runs/mutants.rst`.
-- Hold margins are thin: +0.022 ns at the top (history bank 1's write data
-  at the fast corner, +0.027 ns in release 1.0) and +0.060 ns in the
-  partition. The top's margin fell with the spares because the rebuilt
-  clock tree feeds that bank's clock pin from a later net
-  (`runs/spares.rst`); nothing was changed for it. With the kit's later
-  revision of the cell Liberty (0.1.4 against the layout platform's 0.1.3)
-  the flat run gave setup +1.051 ns and hold +0.015 ns on release 1.0's
-  layouts; that was not run again on release 1.1's.
+- Hold margins are thin: +0.021 ns at the top (history bank 1's write data
+  at the fast corner; +0.022 ns in release 1.1 and +0.027 ns in release
+  1.0) and +0.060 ns in the partition. The top's margin fell with the
+  spares because the rebuilt clock tree feeds that bank's clock pin from a
+  later net (`runs/spares.rst`), and by 0.07 ps more with the metal-only
+  change, whose wires load three clock nets of that path by 0.1 fF
+  (`runs/eco_1.2.rst`); nothing was changed for either. With the kit's
+  later revision of the cell Liberty (0.1.4 against the layout platform's
+  0.1.3) the flat run gave setup +1.051 ns and hold +0.015 ns on release
+  1.0's layouts; that was not run again since.
 - The spares' distance figures are 160 um in the partition, against the
   usual 150 um, and 250 um at the top, whose spine runs the whole 5.6 mm of
   the die; 150 um there would take about 40 groups. The top's spare
   flip-flops are all on `clk`: a fix that needs a `pclk` register must move
   a spare's clock pin to a `pclk` leaf net. The spares cost the top 360 more
-  hold buffers (2.68% of its cell area) and 0.8 mW of clock power. No
-  metal-only change has been made with the spares yet, so their use is
-  described but not tried; `make check-spares` checks where and how they
-  are connected, and the scan shift checks the spare flip-flops in the
-  chains, but no run has tested the spare gates' function.
+  hold buffers (2.68% of its cell area) and 0.8 mW of clock power.
+- The metal-only change took 37 of the top's 391 spares. The count bits'
+  ANDs lie 400 to 740 um from their registers, because the group beside
+  `record_out` holds only a few and the next is taken by the `pclk` logic;
+  those paths kept +2.48 ns of the 4.2 ns they had. No spare flip-flop was
+  used, so a spare flip-flop's use is still untried.
+- The frozen check's `layers` lists TopVia1, TopMetal1, TopVia2 and
+  TopMetal2: the check holds the layers that it names unchanged, so the
+  signal metals, which the change must alter, are left out of it. The
+  supply grid's wiring on the lower metals is held by the project's own
+  comparison of the special nets (`scripts/eco/same_grid.py`), and the
+  mask comparison shows Metal1 and every base layer unchanged.
+- The bench shows a clear that lands in the cut's own cycle only through
+  the specification's rule that a read and a write of `OVERRUN` meet the
+  count at the same point of the handshake; the ports can't show the cycle
+  otherwise. A write refused while `rst_n` holds the main domain can't be
+  shown to clear nothing, since the count is 0 after that reset. No run
+  cuts an `OVERRUN` write with `presetn` (the `sweep` run does that for
+  `NREP`). The default mutant draw put no mutant into the clear logic. Two
+  faults of it (a clear that loses its cycle's cut, a write that clears
+  nothing) fail the bench; they are faults of the changed top's sign-off
+  configuration, and the release run found both caught
+  (`runs/rtl_1.2.rst`).
 - The strict antenna deck passed with no marker, but the highest ratio read
   with a lowered limit was 199.2 against 200 on a gate of the top's own
   logic (on the layout before per-corner views).
@@ -172,8 +252,10 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs the sign-off command's function group (lock, design, bench and
-mutants) on both levels, the approved cell list and its failure cases, the
+It runs the sign-off command's function group (lock, design, bench,
+mutants and coverage) on both levels and on the changed top of release 1.2
+(its patched copy of the RTL and bench), the changed model's tests and its
+cross-check with the changed RTL, the ECO's bad cases, the approved cell list and its failure cases, the
 reference model's tests, the cross-check of the RTL against the model, the
 full-scale partition run, synthesis of both levels, the partition through
 global placement with its checks, equivalence of that netlist with the RTL,
@@ -189,8 +271,10 @@ Other targets (`make help` lists them all):
 | `make layout` | every level to GDS, with the partition's views |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make sim-fourstate`, `make sim-scan-part`, `make sim-scan-top` | four-state run after reset, scan shift through every chain |
-| `make signoff` | a clean rebuild of every level, the sign-off command on each, and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make handoff` | the hand-off views of a routed build with their manifest (`build/handoff/`) |
+| `make eco` | release 1.2's metal-only change on the routed top: base check, spare allocation check, reconnection and routing, views, grid check, and the changed RTL resynthesized (`build/lpc_top_eco/`) |
+| `make eco-paths` | every path through the change, worst setup and hold per net, both modes, slow and fast |
+| `make signoff` | a clean rebuild of every level and of the change, the sign-off command on the partition and the changed top, and the own checks on the changed top (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make handoff` | the hand-off views of a routed build with their manifest (`build/handoff/`); with `TOP_BUILD=lpc_top_eco` those of release 1.2, with the changed masks and the change list (`build/handoff_lpc_top_eco/`) |
 | `make check-handoff-sdc` | the standalone hand-off constraints timed against the sign-off figures |
 | `make check-antenna-strict` | the kit's antenna deck, made stricter at diodes, on the routed top |
 
