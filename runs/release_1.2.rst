@@ -257,3 +257,4 @@ CI
 0 failed, in 13 minutes, with the changed top's function group, model
 tests, cross-check and bad cases among them. Commit b671c20 adds the two
 faults of the change to the sign-off configuration, which CI does not run.
+On aed2ab7, which holds these records: 21 passed, 0 failed, in 10 minutes.

@@ -19,16 +19,17 @@ the overrun count, and `ID` reads revision 2 (0x4C504302). The change is
 laid on release 1.1's routed top with 37 spare cells and new wiring in
 Metal2 to Metal5 and Via1 to Via4; no cell was added, moved, resized or
 removed, and the partition is release 1.1's. A clean checkout of that
-commit was rebuilt from an empty build folder with
-`SIGNOFF_FLAGS=--release make signoff` (run `release-1.2`): it rebuilt
-release 1.1's base, checked it against 1.1's digests, made the change, and
-the sign-off command gave SIGNOFF PASS with the release bars on `lpc_part`
-(31 passed) and on the changed top `lpc_top_eco` (33 passed), whose frozen
-check holds the base layers, clock tree, ports, pins, pin order and
-outline of 1.1. Every own check and simulation passed in the same run, on
-the changed top, and `make handoff TOP_BUILD=lpc_top_eco` wrote its views
-with the changed masks and the change list (`runs/release_1.2.rst`). Release 1.1 (272d349) is the last release before
-the change, and release 1.0 (47a99a1) the last without spares.
+commit was rebuilt from an empty build folder with `SIGNOFF_FLAGS=--release
+make signoff` (run `release-1.2`): it rebuilt release 1.1's base, checked
+it against 1.1's digests, made the change, and the sign-off command gave
+SIGNOFF PASS with the release bars on `lpc_part` (31 passed) and on the
+changed top `lpc_top_eco` (33 passed), whose frozen check holds the base
+layers, clock tree, ports, pins, pin order and outline of 1.1. Every own
+check and simulation passed in the same run, on the changed top, and `make
+handoff TOP_BUILD=lpc_top_eco` wrote its views with the changed masks and
+the change list (`runs/release_1.2.rst`). Release 1.1 (272d349) is the last
+release before the change, and release 1.0 (47a99a1) the last without
+spares.
 
 ## Targets and results
 
@@ -108,7 +109,8 @@ Commits after b671c20 change documents, run records and the hand-off's
 change list, which now writes the base top's LEF before it compares it.
 CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on 2b33afb,
 which holds every flow, check and test of this release but the two faults
-of the change: 21 passed, 0 failed, in 13 minutes.
+of the change, and on aed2ab7, the release records: 21 passed, 0 failed,
+in 13 and 10 minutes.
 
 ## Release 1.1
 
