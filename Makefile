@@ -46,7 +46,10 @@ help:
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare list and cell list of both levels"
 	@echo "make check-antenna-strict  the kit's antenna deck, made stricter at diodes, on the routed top"
 	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
-	@echo "make signoff        clean rebuild to GDS, sign-off of both levels and the own checks"
+	@echo "make eco            release 1.2's metal-only change on the routed top ($(BUILD)/lpc_top_eco)"
+	@echo "make eco-paths      every path through the change, worst setup and hold per net"
+	@echo "make signoff        clean rebuild to GDS and of the change, sign-off of the partition and the changed top, own checks"
+	@echo "With TOP_BUILD=lpc_top_eco the own checks, simulations and hand-off read the changed top"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
 cells: $(CELLS)/approved.txt
