@@ -106,7 +106,8 @@ section *Metal-only change of release 1.2*):
   (`runs/eco_1.2.rst`).
 
 Commits after b671c20 change documents, run records and the hand-off's
-change list, which now writes the base top's LEF before it compares it.
+change list, which now writes the base top's LEF before it compares it,
+and `make help`.
 CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on 2b33afb,
 which holds every flow, check and test of this release but the two faults
 of the change, and on aed2ab7, the release records: 21 passed, 0 failed,
