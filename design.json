@@ -70,7 +70,8 @@
       "+test=first",
       "+test=resets",
       "+test=sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",

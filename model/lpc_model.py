@@ -26,7 +26,8 @@ UNWRAP_BITS = 24
 SEQ_BITS = 14
 OVERRUN_MAX = 0xFFFF
 BOUNDARY_SAMPLES = 216
-ID_VALUE = 0x4C504301
+ID_VALUE = 0x4C504302
+ID_REVISION = ID_VALUE & 0xFF
 
 ATAN_TABLE = tuple(
     round(2**ANGLE_BITS * math.atan(2.0**-step) / (2 * math.pi)) for step in range(CORDIC_STEPS)
@@ -41,6 +42,46 @@ REG_INTSEQ = 0x014
 REG_OVERRUN = 0x018
 REG_DELAY = 0x400
 REG_PHASE = 0x800
+
+
+# Register access
+
+def access_fails(address, write, data=0, main_ready=True):
+    """True when a transfer completes with apb_pslverr = 1 and has no effect.
+
+    main_ready is False while rst_n or the table clear after it holds the
+    main domain off; only ID answers then.
+    """
+    if address % 4:
+        return True
+    if REG_DELAY <= address < REG_DELAY + 4 * REPEATERS:
+        refused = write and not DELAY_MIN <= data & 0x3FFFF <= DELAY_MAX
+    elif REG_PHASE <= address < REG_PHASE + 4 * REPEATERS:
+        refused = write
+    elif address in (REG_ID, REG_STATUS, REG_INTSEQ):
+        refused = write
+    elif address in (REG_NREP, REG_INTBLK):
+        refused = write and not 1 <= data & 0x7F <= 64
+    elif address in (REG_CTRL, REG_OVERRUN):
+        refused = False
+    else:
+        return True
+    return refused or (address != REG_ID and not main_ready)
+
+
+@dataclass
+class OverrunCount:
+    """OVERRUN as the main domain keeps it, one clk cycle per step."""
+
+    value: int = 0
+
+    def step(self, cut=False, clear=False):
+        # A cut in the cycle of a clear is counted after it
+        if clear:
+            self.value = int(cut)
+        elif cut:
+            self.value = min(self.value + 1, OVERRUN_MAX)
+        return self.value
 
 
 def to_signed(value, bits):
@@ -328,15 +369,30 @@ class Run:
         return [beat for integration in self.integrations for beat in integration.beats]
 
 
-def run_model(rx_i, rx_q, settings, host=None, lags=LAGS):
-    """Integrations in settings order; host maps an integration to the beats offered before its cut."""
+# Where a write to OVERRUN lands against an integration's walk: before its
+# header is formed, after the header is formed (the walk or its header still
+# under way), in the clk cycle of the walk's cut, or after the walk has ended.
+CLEAR_PLACES = ("before", "walk", "cut", "after")
+
+
+def run_model(rx_i, rx_q, settings, host=None, lags=LAGS, clears=None):
+    """Integrations in settings order; host maps an integration to the beats offered before its cut,
+    and clears maps an integration to the place of a clear of OVERRUN in its walk."""
     host = host or {}
+    clears = clears or {}
+    for number, place in clears.items():
+        if place not in CLEAR_PLACES:
+            raise ValueError(f"integration {number}: unknown place '{place}' of a clear")
+        if place in ("walk", "cut") and not (number < len(settings) and settings[number].enable):
+            raise ValueError(f"integration {number} has no walk for a clear to meet")
+        if place == "cut" and host.get(number) is None:
+            raise ValueError(f"integration {number}: a walk that is not cut has no cut for a clear to meet")
     rx_i = clip_samples(rx_i)
     rx_q = clip_samples(rx_q)
     chips = probe_chips(len(rx_i) // 2 + 1)
     starts = start_blocks(settings)
     table = [Entry()] * REPEATERS
-    overrun = 0
+    overrun = OverrunCount()
     integrations = []
 
     for number, in_force in enumerate(settings):
@@ -353,8 +409,13 @@ def run_model(rx_i, rx_q, settings, host=None, lags=LAGS):
             table[repeater] = unwrap(table[repeater], phase, in_use, invalid)
         record.table = list(table)
 
+        place = clears.get(number)
+        if place == "before":
+            overrun.step(clear=True)
         if in_force.enable:
-            whole = packet_beats(number, overrun, in_force.nrep, table)
+            whole = packet_beats(number, overrun.value, in_force.nrep, table)
+            if place == "walk":
+                overrun.step(clear=True)
             offered = host.get(number)
             if offered is None:
                 sent = whole
@@ -364,12 +425,14 @@ def run_model(rx_i, rx_q, settings, host=None, lags=LAGS):
                     raise ValueError(f"integration {number}: a walk of {len(whole)} beats cannot be cut after {offered}")
                 sent = whole[:offered] + ([(abort_beat(number), True)] if offered else [])
                 record.walk = f"cut after {offered}" if offered else "skipped"
-                overrun = min(overrun + 1, OVERRUN_MAX)
+                overrun.step(cut=True, clear=place == "cut")
             record.beats = [Beat(number, index, tdata, tlast) for index, (tdata, tlast) in enumerate(sent)]
+        if place == "after":
+            overrun.step(clear=True)
 
         integrations.append(record)
 
-    return Run(integrations, overrun)
+    return Run(integrations, overrun.value)
 
 
 # Scenarios
@@ -402,6 +465,7 @@ class Scenario:
     true_delays: list
     changes: dict
     tail_samples: int
+    clears: dict = field(default_factory=dict)
 
 
 def expand_scenario(spec):
@@ -451,7 +515,8 @@ def expand_scenario(spec):
             rx_q[index] = value_q
 
     host = {int(key): value for key, value in spec.get("host", {}).items()}
-    return Scenario(settings[:count], host, rx_i, rx_q, programmed, true_delays, changes, tail)
+    clears = {int(key): value for key, value in spec.get("clears", {}).items()}
+    return Scenario(settings[:count], host, rx_i, rx_q, programmed, true_delays, changes, tail, clears)
 
 
 def loopback_samples(draw, total, true_delays, amplitudes, phases, rates, noise):
@@ -475,7 +540,8 @@ def loopback_samples(draw, total, true_delays, amplitudes, phases, rates, noise)
 
 def run_scenario(spec):
     scenario = expand_scenario(spec)
-    return scenario, run_model(scenario.rx_i, scenario.rx_q, scenario.settings, scenario.host)
+    run = run_model(scenario.rx_i, scenario.rx_q, scenario.settings, scenario.host, clears=scenario.clears)
+    return scenario, run
 
 
 # Stimulus for a testbench
@@ -493,6 +559,10 @@ def register_writes(change):
 
 def stimulus(scenario, run, write_offset=300):
     """Register accesses with the sample index each waits for, and the reads' expected data."""
+    # A clear is placed against a walk, which is RTL timing that no sample
+    # count can give
+    if scenario.clears:
+        raise ValueError("clears of OVERRUN cannot be written as stimulus")
     settings = scenario.settings
     tail_settings = staged_settings(scenario.changes, len(settings) + 1)[-1]
     starts = start_blocks(settings + [tail_settings])

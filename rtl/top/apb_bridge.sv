@@ -24,6 +24,7 @@ module apb_bridge (
     input  logic [6:0]  force_intblk,
     input  logic [13:0] int_seq,
     input  logic [15:0] overrun,
+    output logic        overrun_clear,
 
     output logic        apb_req,
     output logic        apb_we,
@@ -157,6 +158,7 @@ module apb_bridge (
     assign cfg_nrep = nrep_inverted ^ 7'h40;
     assign cfg_intblk = intblk_inverted ^ 7'h40;
     assign reg_write = (state == ACCESS) && !is_table && write;
+    assign overrun_clear = reg_write && is_overrun;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -30,7 +30,7 @@ module apb_regs (
     output logic        hs_write
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4C50_4301;
+    localparam logic [31:0] ID_VALUE = 32'h4C50_4302;
 
     // Main domain state
     // These synchronizers have no reset, so that they show the main domain as
@@ -90,7 +90,7 @@ module apb_regs (
     assign is_phase = (apb_paddr[11:8] == 4'h8) && aligned;
 
     assign mapped = is_id || is_ctrl || is_nrep || is_intblk || is_status || is_intseq || is_overrun || is_delay || is_phase;
-    assign read_only = is_id || is_status || is_intseq || is_overrun || is_phase;
+    assign read_only = is_id || is_status || is_intseq || is_phase;
 
     // Write values out of range
     logic [6:0]  count_value;

@@ -419,6 +419,7 @@ module lpc_top (
     logic        cut_request;
     logic        cut_done;
     logic [15:0] overrun;
+    logic        overrun_clear;
 
     cordic u_cordic (
         .clk      (clk),
@@ -485,6 +486,7 @@ module lpc_top (
         .m_axis_tready (m_axis_tready),
         .m_axis_tdata  (m_axis_tdata),
         .m_axis_tlast  (m_axis_tlast),
+        .overrun_clear  (overrun_clear),
         .overrun       (overrun)
     );
 
@@ -537,6 +539,7 @@ module lpc_top (
         .force_intblk (force_intblk),
         .int_seq      (int_seq),
         .overrun      (overrun),
+        .overrun_clear (overrun_clear),
         .apb_req      (apb_req),
         .apb_we       (apb_we),
         .apb_addr     (apb_addr),

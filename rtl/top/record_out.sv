@@ -31,6 +31,7 @@ module record_out (
     output logic [31:0] m_axis_tdata,
     output logic        m_axis_tlast,
 
+    input  logic        overrun_clear,
     output logic [15:0] overrun
 );
 
@@ -210,10 +211,13 @@ module record_out (
         end
     end
 
-    // Walks cut or skipped, held at the top of the range
+    // Walks cut or skipped, held at the top of the range. A cut in the
+    // cycle of a clear is counted after it, so that no cut goes unseen.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun <= '0;
+        end else if (overrun_clear) begin
+            overrun <= {15'd0, cut};
         end else if (cut && overrun != 16'hFFFF) begin
             overrun <= overrun + 16'd1;
         end

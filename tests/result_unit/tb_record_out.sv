@@ -1,4 +1,4 @@
-// Span packets against the table, with a stalling host, cuts and skipped walks
+// Span packets against the table, with a stalling host, cuts, skipped walks and clears of the count
 `timescale 1ns / 1ps
 
 module tb_record_out;
@@ -24,6 +24,7 @@ module tb_record_out;
     logic        m_axis_tready = 1'b0;
     logic [31:0] m_axis_tdata;
     logic        m_axis_tlast;
+    logic        overrun_clear = 1'b0;
     logic [15:0] overrun;
     logic        busy = 1'b0;
     logic        unw_gnt;
@@ -93,6 +94,14 @@ module tb_record_out;
     bit    hammer = 1'b0;
     int    hammer_phase = 0;
 
+    // Cycle of a planned cut, and of a clear of the count
+    int    cut_cycle = -1;
+    int    clear_cycle = -1;
+
+    always @(posedge clk) begin
+        overrun_clear <= (cycle + 1 == clear_cycle);
+    end
+
     // In hammer mode each walk is cut in the cycle after its start, so it is skipped
     always @(posedge clk) begin
         walk_start <= 1'b0;
@@ -127,7 +136,7 @@ module tb_record_out;
     always @(posedge clk) begin
         if (hammer) begin
             cut_request <= (hammer_phase == 1);
-        end else if (cut_wanted && !cut_request) begin
+        end else if (cut_wanted && !cut_request && (cut_cycle < 0 || cycle + 1 == cut_cycle)) begin
             cut_request <= 1'b1;
             for (int n = 0; n < walks.size(); n++) begin
                 if (walks[n].cut_at < 0) begin
@@ -155,8 +164,15 @@ module tb_record_out;
     int          complete = 0;
     int          aborted = 0;
     int          skipped = 0;
+    logic [15:0] overrun_formed;
+    int          clear_in_forming = 0;
 
     initial held = 1'b0;
+
+    // The header carries the count of the cycle before its first offer
+    always @(posedge clk) begin
+        overrun_formed <= overrun;
+    end
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -203,9 +219,12 @@ module tb_record_out;
                 $display("ERROR: header of walk %0d offered after its cut", current.seq);
                 errors++;
             end
-            if (beat[15:8] != overrun[7:0] || beat[7] != 1'b0 || int'(beat[6:0]) != current.nrep) begin
-                $display("ERROR: header %h, overrun %h, N %0d", beat, overrun, current.nrep);
+            if (beat[15:8] != overrun_formed[7:0] || beat[7] != 1'b0 || int'(beat[6:0]) != current.nrep) begin
+                $display("ERROR: header %h, overrun %h, N %0d", beat, overrun_formed, current.nrep);
                 errors++;
+            end
+            if (overrun_formed != 16'd0 && overrun == 16'd0 && beat[15:8] != 8'd0) begin
+                clear_in_forming++;
             end
             if (m_axis_tlast != (current.nrep == 1)) begin
                 $display("ERROR: header tlast %0d with N %0d", m_axis_tlast, current.nrep);
@@ -282,6 +301,46 @@ module tb_record_out;
         wait_cycles(20);
         wait (!in_packet && !m_axis_tvalid);
         wait_cycles(5);
+    endtask
+
+    // A walk held by the host and cut 6 cycles later, with a clear of the
+    // count offset cycles from the cut
+    task automatic cut_with_clear(input int offset);
+        logic [15:0] previous;
+        logic [15:0] expected;
+        host_mode = 2;
+        start(1'b1, 6, next_seq());
+        wait_cycles(12);
+        previous = overrun;
+        cut_cycle = cycle + 6;
+        clear_cycle = cut_cycle + offset;
+        cut();
+        wait_cycles(4);
+        cut_cycle = -1;
+        clear_cycle = -1;
+        expected = (offset <= 0) ? 16'd1 : 16'd0;
+        if (overrun != expected) begin
+            $display("ERROR: clear %0d cycles from a cut left overrun %0d, expected %0d (was %0d)", offset, overrun,
+                     expected, previous);
+            errors++;
+        end
+        drain();
+        expected_overrun = int'(overrun);
+    endtask
+
+    // A clear issued offset cycles after a walk start, against the forming header
+    task automatic clear_near_header(input int offset);
+        host_mode = 2;
+        clear_cycle = cycle + 1 + offset;
+        start(1'b1, 6, next_seq());
+        wait_cycles(offset + 8);
+        clear_cycle = -1;
+        if (overrun != 16'd0) begin
+            $display("ERROR: overrun %0d after a clear with a header under way", overrun);
+            errors++;
+        end
+        expected_overrun = 0;
+        drain();
     endtask
 
     int seq = 16370;
@@ -371,6 +430,35 @@ module tb_record_out;
             errors++;
         end
 
+        // Clears from two cycles before a cut to two after: a cut in the
+        // cycle of the clear is counted after it
+        for (int offset = -2; offset <= 2; offset++) begin
+            for (int again = 0; again < 3; again++) begin
+                host_mode = 1;
+                start(1'b1, 3, next_seq());
+                wait_cycles(4);
+                cut();
+                drain();
+            end
+            cut_with_clear(offset);
+        end
+
+        // Clears around the cycle in which a header is formed
+        for (int offset = 0; offset < 6; offset++) begin
+            for (int again = 0; again < 2; again++) begin
+                host_mode = 2;
+                start(1'b1, 3, next_seq());
+                wait_cycles(4);
+                cut();
+                drain();
+            end
+            clear_near_header(offset);
+        end
+        if (clear_in_forming == 0) begin
+            $display("ERROR: no clear met a header in the cycle it was formed");
+            errors++;
+        end
+
         // Random walks, host and cuts
         for (int n = 0; n < 60; n++) begin
             host_mode = $urandom % 4;
@@ -406,6 +494,26 @@ module tb_record_out;
         fill_table();
         start(1'b1, 8, next_seq());
         drain();
+
+        // A clear brings the count back from saturation
+        clear_cycle = cycle + 3;
+        wait_cycles(4);
+        clear_cycle = -1;
+        if (overrun != 16'd0) begin
+            $display("ERROR: overrun %h after a clear at saturation", overrun);
+            errors++;
+        end
+        expected_overrun = 0;
+        host_mode = 2;
+        start(1'b1, 8, next_seq());
+        wait_cycles(10);
+        cut();
+        drain();
+        if (overrun != 16'd1) begin
+            $display("ERROR: overrun %0d after a clear and a cut", overrun);
+            errors++;
+        end
+
         // Reset in the middle of a held packet: the stream falls at once and the count clears
         host_mode = 2;
         start(1'b1, 64, next_seq());

@@ -54,6 +54,7 @@ module tb_result_path;
     logic         m_axis_tready = 1'b0;
     logic [31:0]  m_axis_tdata;
     logic         m_axis_tlast;
+    logic         overrun_clear = 1'b0;
     logic [15:0]  overrun;
     logic         busy = 1'b0;
 

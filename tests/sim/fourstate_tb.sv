@@ -188,7 +188,7 @@ module fourstate_tb;
 
     // Register reset values of the interface document, and the table after its clear
     task automatic check_reset_values();
-        expect_read(12'h000, 32'h4C50_4301);
+        expect_read(12'h000, 32'h4C50_4302);
         expect_read(12'h004, 32'h0000_0000);
         expect_read(12'h008, 32'h0000_0040);
         expect_read(12'h00C, 32'h0000_0040);
@@ -248,7 +248,7 @@ module fourstate_tb;
 
         // ID answers at once, main-domain registers after the table clear
         traffic = 1'b1;
-        expect_read(12'h000, 32'h4C50_4301);
+        expect_read(12'h000, 32'h4C50_4302);
         wait_main_ready(attempts);
         $display("MAIN READY after %0d polls at %0t", attempts, $time);
         check_reset_values();
@@ -264,6 +264,8 @@ module fourstate_tb;
         expect_read(12'h400, 32'h8000_0000);
         expect_write(12'h004, 32'd1);
         expect_read(12'h004, 32'd1);
+        expect_write(12'h018, 32'hFFFF_FFFF);
+        expect_read(12'h018, 32'h0000_0000);
 
         // Samples over the run's blocks
         repeat (blocks * 256 * SAMPLE_CYCLES) @(posedge clk);
@@ -275,7 +277,7 @@ module fourstate_tb;
         #(RESET_NS);
         rst_n = 1'b1;
         $display("RELEASE rst_n at %0t", $time);
-        expect_read(12'h000, 32'h4C50_4301);
+        expect_read(12'h000, 32'h4C50_4302);
         wait_main_ready(attempts);
         check_reset_values();
 
@@ -286,7 +288,7 @@ module fourstate_tb;
         #(RESET_NS);
         presetn = 1'b1;
         $display("RELEASE presetn at %0t", $time);
-        expect_read(12'h000, 32'h4C50_4301);
+        expect_read(12'h000, 32'h4C50_4302);
         expect_read(12'h008, 32'h0000_0040);
         repeat (64 * SAMPLE_CYCLES) @(posedge clk);
 

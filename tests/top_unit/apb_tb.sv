@@ -33,6 +33,7 @@ module apb_tb;
     logic [6:0]  force_intblk = 7'd64;
     logic [13:0] int_seq = 14'h1234;
     logic [15:0] overrun = 16'hBEEF;
+    logic        overrun_clear;
 
     logic        seg_req = 1'b0;
     logic        seg_we = 1'b0;
@@ -129,6 +130,7 @@ module apb_tb;
         .force_intblk (force_intblk),
         .int_seq      (int_seq),
         .overrun      (overrun),
+        .overrun_clear (overrun_clear),
         .apb_req      (apb_req),
         .apb_we       (apb_we),
         .apb_addr     (apb_addr),
@@ -228,6 +230,16 @@ module apb_tb;
     always @(posedge clk) begin
         if (apb_gnt) begin
             apb_grants++;
+        end
+    end
+
+    // Clears of OVERRUN, one clk cycle each
+    int overrun_clears = 0;
+    int clears_expected = 0;
+
+    always @(posedge clk) begin
+        if (overrun_clear !== 1'b0 && main_rst_n) begin
+            overrun_clears++;
         end
     end
 
@@ -381,7 +393,7 @@ module apb_tb;
 
     // Register map after reset
     task automatic check_reset_values();
-        read_ok(12'h000, 32'h4C50_4301);
+        read_ok(12'h000, 32'h4C50_4302);
         expect_equal("ID wait states", 32'(last_wait), 32'd0);
         read_ok(12'h004, 32'd0);
         read_ok(12'h008, 32'd64);
@@ -417,6 +429,7 @@ module apb_tb;
         // APB domain is out of its reset synchronizer
         repeat (3) @(posedge pclk);
         fails_at_once(1'b1, 12'h004, 32'd1);
+        fails_at_once(1'b1, 12'h018, 32'd0);
         wait_ready();
         check_reset_values();
 
@@ -453,7 +466,6 @@ module apb_tb;
         fails_at_once(1'b1, 12'h000, 32'd0);
         fails_at_once(1'b1, 12'h010, 32'd0);
         fails_at_once(1'b1, 12'h014, 32'd0);
-        fails_at_once(1'b1, 12'h018, 32'd0);
         fails_at_once(1'b1, 12'h81C, 32'd0);
         fails_at_once(1'b1, 12'h008, 32'd0);
         fails_at_once(1'b1, 12'h008, 32'd65);
@@ -467,6 +479,18 @@ module apb_tb;
         read_ok(12'h008, 32'd64);
         read_ok(12'h00C, 32'd64);
         read_ok(12'h40C, 32'd0);
+        expect_equal("clears before the first write of OVERRUN", 32'(overrun_clears), 32'd0);
+
+        // A write of OVERRUN, whatever its data, gives one clear and nothing else
+        write_ok(12'h018, 32'hFFFF_FFFF);
+        clears_expected++;
+        expect_equal("clears after a write of OVERRUN", 32'(overrun_clears), 32'(clears_expected));
+        write_ok(12'h018, 32'd0);
+        clears_expected++;
+        expect_equal("clears after a second write", 32'(overrun_clears), 32'(clears_expected));
+        read_ok(12'h018, 32'h0000_BEEF);
+        read_ok(12'h004, 32'd1);
+        read_ok(12'h008, 32'd64);
 
         // Delays: pending until moved into force by the segment reader
         write_ok(12'h414, 32'hFFFC_0000 | 32'd512);
@@ -514,8 +538,9 @@ module apb_tb;
                 seg_lock = 1'b0;
             end
         join
-        read_ok(12'h000, 32'h4C50_4301);
+        read_ok(12'h000, 32'h4C50_4302);
         fails_at_once(1'b0, 12'h478, 32'd0);
+        fails_at_once(1'b1, 12'h018, 32'd0);
         wait_ready();
         force_enable = 1'b0;
         force_nrep = 7'd64;
@@ -562,7 +587,7 @@ module apb_tb;
         read_ok(12'h4A0, 32'h8000_0000);
         promote(40);
         read_ok(12'h4A0, 32'd5555);
-        read_ok(12'h000, 32'h4C50_4301);
+        read_ok(12'h000, 32'h4C50_4302);
         read_ok(12'h004, 32'd1);
 
         // Both resets together in mid-transfer
@@ -650,6 +675,7 @@ module apb_tb;
 
         repeat (20) @(posedge clk);
         expect_equal("table accesses for APB", 32'(apb_grants), 32'(apb_table_transfers));
+        expect_equal("clears of OVERRUN", 32'(overrun_clears), 32'(clears_expected));
         $display("%0d checks", checks);
         if (errors == 0) begin
             $display("PASS apb_tb");
