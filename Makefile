@@ -24,8 +24,8 @@ PART_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 TOP_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/part/lpc_part.sv
 PART_SOURCES = $(BUILD)/lpc_part/sources.txt
 TOP_SOURCES = $(BUILD)/lpc_top/sources.txt
-PART_SDC = constraints/lpc_part_func.sdc constraints/lpc_part_shift.sdc constraints/lpc_part_ports.sdc
-TOP_SDC = constraints/lpc_top_func.sdc constraints/lpc_top_shift.sdc constraints/lpc_top_ports.sdc
+PART_SDC = $(addprefix constraints/lpc_part_,func.sdc func_g128.sdc func_common.sdc shift.sdc ports.sdc)
+TOP_SDC = $(addprefix constraints/lpc_top_,func.sdc func_g128.sdc func_common.sdc shift.sdc ports.sdc)
 
 # The top times its partitions by this view once the layout has written one
 PART_VIEW_LIB ?=

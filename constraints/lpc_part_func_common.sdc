@@ -1,7 +1,7 @@
-# lpc_part, functional mode
+# lpc_part, functional mode at either speed grade: clk_period is set by the grade's file
 
 # Clock
-create_clock -name clk -period 8.68 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

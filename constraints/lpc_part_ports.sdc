@@ -15,13 +15,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Spine inputs
-# Every input is launched by a top register and arrives 4.5 ns after the clock, including the
+# Every input is launched by a top register and arrives 4.0 ns after the clock, including the
 # synchronized reset, whose release is timed as recovery and removal
 set spine_inputs [get_ports {rst_n smp_* seg_* ctl_* scan_in*}]
-set_input_delay {*}$outside -max 4.5 $spine_inputs
+set_input_delay {*}$outside -max 4.0 $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 
 # Spine outputs
 set spine_outputs [get_ports {res_* scan_out*}]
-set_output_delay {*}$outside -max 4.5 $spine_outputs
+set_output_delay {*}$outside -max 4.0 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs

@@ -14,5 +14,5 @@ source [file join [file dirname [file normalize [info script]]] lpc_part_ports.s
 
 # Scan enable
 # It switches between shift and capture, so it is timed like the other spine inputs
-set_input_delay {*}$outside -max 4.5 [get_ports scan_en]
+set_input_delay {*}$outside -max 4.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

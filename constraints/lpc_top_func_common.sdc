@@ -1,7 +1,7 @@
-# lpc_top, functional mode
+# lpc_top, functional mode at either speed grade: clk_period is set by the grade's file
 
 # Clocks
-create_clock -name clk -period 8.68 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -11,6 +11,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+set crossing_bound $clk_period
 source [file join [file dirname [file normalize [info script]]] lpc_top_ports.sdc]
 
 # Scan ports
@@ -29,5 +30,5 @@ set_output_delay {*}$pclk_outside -min 0.0 $pclk_scan_out
 # rst_n and presetn are asserted asynchronously and released through a synchronizer in each
 # domain that reads them. Bound the raw pin to one clk period so that a release reaches every
 # first stage within a cycle, and drop the hold check, which the synchronizer makes meaningless.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

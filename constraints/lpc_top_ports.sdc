@@ -51,13 +51,13 @@ set pclk_scan_out [get_ports {scan_out[19]}]
 # Clock domain crossings
 # APB requests reach clk and their acknowledges reach pclk through two-flop synchronizers, and
 # the address, data and read data beside them are held while the handshake is busy. Bound every
-# register-to-register crossing to one functional clk period, in both modes, so that the held
+# register-to-register crossing to one functional clk period (crossing_bound), in both modes, so that the held
 # words settle before the synchronized strobe that qualifies them, and drop the hold check, which
 # has no meaning between unrelated clocks. Ports are left out because scan_en is timed against
 # both clocks in shift.
 set clk_registers [all_registers -clock clk]
 set pclk_registers [all_registers -clock pclk]
-set_max_delay 8.68 -ignore_clock_latency -from $clk_registers -to $pclk_registers
-set_max_delay 8.68 -ignore_clock_latency -from $pclk_registers -to $clk_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $clk_registers -to $pclk_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $pclk_registers -to $clk_registers
 set_false_path -hold -from $clk_registers -to $pclk_registers
 set_false_path -hold -from $pclk_registers -to $clk_registers

@@ -13,6 +13,8 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 
+# The crossings keep the functional bound of the faster grade, so one shift file serves both
+set crossing_bound 7.8125
 source [file join [file dirname [file normalize [info script]]] lpc_top_ports.sdc]
 
 # Scan ports

@@ -116,7 +116,7 @@ endef
 define layout_summary
 	rm -f $(call layout_reports,$(1))/6_summary*.txt
 	$(foreach mode,func shift,$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
-		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/$(1)_$(mode).sdc \
+		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/$(1)_$(mode)$(if $(filter func,$(mode)),_g128).sdc \
 		REPORT_FILE=$(call layout_reports,$(1))/6_summary_$(mode).txt > /dev/null;)
 	test -s $(call layout_reports,$(1))/6_summary_func.txt && test -s $(call layout_reports,$(1))/6_summary_shift.txt
 	{ grep -h . $(call layout_reports,$(1))/6_summary_func.txt; grep -v -e '^cells' -e '^spare_cells' $(call layout_reports,$(1))/6_summary_shift.txt; \
@@ -134,11 +134,11 @@ endef
 define layout_views
 	rm -rf $(BUILD)/$(1)/views
 	mkdir -p $(BUILD)/$(1)/views/sdc
-	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/views/sdc/
+	cp constraints/$(1)_func_g128.sdc constraints/$(1)_func_common.sdc $(BUILD)/$(1)/views/sdc/
 	grep -v '^set_driving_cell' constraints/$(1)_ports.sdc > $(BUILD)/$(1)/views/sdc/$(1)_ports.sdc
 	$(foreach corner,slow typ fast,$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
-		VIEW_SPEF=$(CURDIR)/$(BUILD)/$(1)/spef/$(1)_$(corner).spef VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/sdc/$(1)_func.sdc > /dev/null \
+		VIEW_SPEF=$(CURDIR)/$(BUILD)/$(1)/spef/$(1)_$(corner).spef VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/sdc/$(1)_func_g128.sdc > /dev/null \
 		&& test -s $(BUILD)/$(1)/views/$(1)_$(corner).lib;)
 	test -s $(BUILD)/$(1)/views/$(1).lef
 endef
@@ -219,8 +219,7 @@ $(PART_REPORTS)/6_summary.txt: $(PART_RESULTS)/6_final.gds flow/common/report_fi
 $(PART_SPEF) &: $(BUILD)/lpc_part/final.def flow/common/extract_corners.tcl
 	$(call layout_parasitics,lpc_part,$(PART_LEFS))
 
-$(PART_VIEWS) &: $(PART_RESULTS)/6_final.gds $(PART_SPEF) flow/common/views.tcl constraints/lpc_part_func.sdc \
-		constraints/lpc_part_ports.sdc
+$(PART_VIEWS) &: $(PART_RESULTS)/6_final.gds $(PART_SPEF) flow/common/views.tcl $(PART_SDC)
 	$(call layout_views,lpc_part)
 
 views-part: route-part
@@ -276,8 +275,7 @@ TOP_VIEWS = $(addprefix $(BUILD)/lpc_top/views/,lpc_top.lef lpc_top_slow.lib lpc
 $(TOP_SPEF) &: $(BUILD)/lpc_top/final.def flow/common/extract_corners.tcl
 	$(call layout_parasitics,lpc_top,$(TOP_LEFS))
 
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(TOP_SPEF) flow/common/views.tcl constraints/lpc_top_func.sdc \
-		constraints/lpc_top_ports.sdc
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(TOP_SPEF) flow/common/views.tcl $(TOP_SDC)
 	$(call layout_views,lpc_top)
 
 views-top: route-top

@@ -11,7 +11,7 @@ SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(LPC_ROOT)/build/lpc_part/synth.v
-export SDC_FILE = $(LPC_ROOT)/constraints/lpc_part_func.sdc
+export SDC_FILE = $(LPC_ROOT)/constraints/lpc_part_func_g128.sdc
 export LPC_SDC = $(LPC_FLOW)/lpc_part/layout.sdc
 
 # Libraries

@@ -12,7 +12,7 @@ PARTITION = $(LPC_ROOT)/build/lpc_part/views
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(LPC_ROOT)/build/lpc_top/synth.v
-export SDC_FILE = $(LPC_ROOT)/constraints/lpc_top_func.sdc
+export SDC_FILE = $(LPC_ROOT)/constraints/lpc_top_func_g128.sdc
 export LPC_SDC = $(LPC_FLOW)/lpc_top/layout.sdc
 
 # Libraries

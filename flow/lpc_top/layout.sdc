@@ -1,6 +1,6 @@
-# lpc_top constraints for the layout: the functional mode with the scan enable free
+# lpc_top constraints for the layout: the 128 MHz functional mode with the scan enable free
 
-source [file join [file dirname [file normalize [info script]]] ../../constraints/lpc_top_func.sdc]
+source [file join [file dirname [file normalize [info script]]] ../../constraints/lpc_top_func_g128.sdc]
 
 # Scan enable
 # Left free so that every scan input path gets hold repair. Its tree is held to
