@@ -18,7 +18,7 @@ define synthesize
 	SYNTH_BLACKBOX="$(4)" \
 	SYNTH_PARAMETERS="" \
 	SYNTH_FILES="$$(cat $(2))" \
-	SYNTH_SDC=constraints/$(or $(6),$(1))_func.sdc \
+	SYNTH_SDC=constraints/$(or $(6),$(1))_func_g128.sdc \
 	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
