@@ -1,11 +1,5 @@
-# Correlator partition, hardened once and placed four times
-include = "signoff/lpc_part.limits.toml"
-design = "designs/lpc_part.json"
-
-[files]
-synth = "build/lpc_part/synth.v"
-def = "build/lpc_part/final.def"
-gds = "build/lpc_part/final.gds"
+# Correlator partition at 115.2 MHz, hardened once and placed four times
+include = ["signoff/lpc_part.limits.toml", "signoff/lpc_part_common.toml"]
 
 [[mode]]
 name = "func"
@@ -14,44 +8,3 @@ sdc = ["constraints/lpc_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lpc_part_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The top's memories, which the partition's bench (the top's) simulates
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Chains are stitched after placement, so the netlist has wiring that the RTL lacks
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# Port budgets of the plan: every port is registered on both sides of the
-# boundary, and each side gets 4.5 ns of the cycle
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# A fault that the bench must catch in every copy of the partition
-[[fault]]
-patch = "tests/cases/fault_lag_negate.patch"
-fails = "bench"
-
-# The partition on its own pins, with scan_mode raised between functional
-# cycles to show that no SRAM of the partition is read or written
-[[extra_bench]]
-top = "lpc_part_scan_tb"
-files = ["tests/extra/lpc_part_scan_tb.sv"]
-plusargs = ["+test=scan"]

@@ -530,7 +530,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--targets", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
     parser.add_argument("--root", default=".")
     args = parser.parse_args()

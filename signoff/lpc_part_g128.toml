@@ -1,0 +1,10 @@
+# Correlator partition at 128 MHz (6.4 MS/s front-end), on the same layout as at 115.2 MHz
+include = ["signoff/lpc_part_g128.limits.toml", "signoff/lpc_part_common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpc_part_func_g128.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpc_part_shift.sdc"]
