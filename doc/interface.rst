@@ -19,7 +19,8 @@ Clocks and resets
    * - Port
      - Description
    * - ``clk``
-     - Main clock, 115.2 MHz (8.68 ns) in functional mode.
+     - Main clock in functional mode: 115.2 MHz (8.68 ns) or, at the
+       128 MHz grade, 128 MHz (7.8125 ns). Samples arrive at 1/20 of it.
    * - ``rst_n``
      - Main reset, active low, asserted asynchronously, released inside
        the block on ``clk``.
@@ -30,8 +31,9 @@ Clocks and resets
        the block on ``pclk``.
 
 Each reset must stay asserted for at least 160 ns (eight ``pclk`` periods,
-about 19 ``clk`` periods). That lets each domain's synchronizer see the
-other domain's reset and return the register handshake to idle. Both
+and 18.4 ``clk`` periods at 115.2 MHz or 20.5 at 128 MHz). That lets each
+domain's synchronizer see the other domain's reset and return the register
+handshake to idle. Both
 resets may be asserted together or alone, in any order.
 
 Sample input and probe output
@@ -120,6 +122,12 @@ as 0. A repeater's result is marked invalid when any block of its
 integration had an invalid segment. Delays that can be programmed lie in
 512 to 261,500, which keeps every chip that a segment needs inside the
 history of 131,072 chips.
+
+The cap is 45.40 ms of round trip at 5.76 MS/s and 40.86 ms at 6.4 MS/s,
+which is about 4,630 km and 4,170 km of cable (implementation plan,
+*Speed grades*). A write of a larger delay fails. Note that only bits
+[17:0] are checked and the rest are ignored, so software must refuse a
+delay of 262,144 (2^18) or more itself.
 
 With a true round-trip delay of ``D`` samples, the peak appears at lag
 ``D - d`` when ``d <= D <= d + LAGS - 1``.
@@ -283,8 +291,8 @@ records an integration already under way will give.
 
 After reset, integration 0 starts at block 0 with the reset values
 (disabled, ``INT_BLOCKS`` = 64), so the first settings written by the host
-apply from the integration that starts at block 64, about 2.84 ms after
-reset.
+apply from the integration that starts at block 64, about 327,680 cycles
+after reset (2.84 ms at 115.2 MHz, 2.56 ms at 128 MHz).
 
 Register access (APB3)
 ----------------------
@@ -423,8 +431,9 @@ in the same cycle waits one cycle. The delay's lower bound of 512 keeps
 every chip that a segment needs written before it is read.
 
 *Table clear.* After ``rst_n`` is released the main domain writes all 64
-table words to 0, which takes 64 cycles. Until then no integration result
-is unwrapped and APB accesses to main-domain registers fail as above.
+table words to 0, which takes 64 cycles (556 ns at 115.2 MHz, 500 ns at
+128 MHz). Until then no integration result is unwrapped and APB accesses
+to main-domain registers fail as above.
 
 *Overrun count.* A write to ``OVERRUN`` sets the count to 0 whatever its
 data, so the host can re-arm the count without a reset, also once it has

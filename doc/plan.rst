@@ -3,11 +3,11 @@ ALAMOSA-LPC implementation plan
 
 ALAMOSA-LPC is the repeater-loopback phase-sensing correlator of a
 submarine cable terminal's line-monitoring chip. One block serves one
-fiber pair and up to 64 repeaters, about 4,200 km of cable. It sends a
-PRBS-31 probe, correlates every received sample against the probe history
-at each repeater's round-trip delay over a window of ``LAGS`` lags, and
-after each integration reports the phase change between adjacent
-repeaters. What is seen at the ports and registers is in the interface
+fiber pair and up to 64 repeaters, about 4,200 km of cable (4,170 km at
+the 128 MHz grade, see `Speed grades`_). It sends a PRBS-31 probe,
+correlates every received sample against the probe history at each
+repeater's round-trip delay over a window of ``LAGS`` lags, and after each
+integration reports the phase change between adjacent repeaters. What is seen at the ports and registers is in the interface
 document (*ALAMOSA-LPC interface*). This plan covers how the block is
 built: levels, clocks, memories, the partition protocol, the timeline,
 the floorplan and the budgets behind them.
@@ -22,10 +22,10 @@ Main numbers
      - Value
      - Derivation
    * - ``clk``
-     - 115.2 MHz, 8.68 ns
-     - 20 x the sample rate
+     - 115.2 MHz, 8.68 ns, or 128 MHz, 7.8125 ns
+     - 20 x the sample rate, by speed grade
    * - Sample rate
-     - 5.76 MS/s
+     - 5.76 MS/s or 6.4 MS/s
      - one sample every 20 cycles
    * - Chip rate
      - one chip every 40 cycles
@@ -34,8 +34,8 @@ Main numbers
      - 256 samples, 5,120 cycles
      -
    * - Integration
-     - ``INT_BLOCKS`` = 1 to 64 blocks, 64 in service (2.84 ms)
-     - 64 x 5,120 x 8.68 ns
+     - ``INT_BLOCKS`` = 1 to 64 blocks, 64 in service (2.84 ms or 2.56 ms)
+     - 64 x 5,120 = 327,680 cycles
    * - Slot
      - ``LAGS`` swap cycles + 256 accumulate cycles = 288
      - ``LAGS`` = 32
@@ -46,14 +46,89 @@ Main numbers
      - 144 chips and a parity bit
      - (256 + ``LAGS``) / 2
    * - Probe history
-     - 131,072 chips, 45.5 ms
-     - 4 x 512 words x 64 chips; 4,200 km of fiber is about 41 ms round trip
+     - 131,072 chips, 262,144 samples
+     - 4 x 512 words x 64 chips; time and reach under `Speed grades`_
    * - Delay range
      - 512 to 261,500 samples
      - see `History budget`_
    * - Accumulator
      - 26 bits signed
      - 2,047 x 256 x 64 = 33,538,048 < 2^25
+
+Speed grades
+------------
+
+From release 2.0 the block comes in two speed grades, for a 5.76 MS/s and
+a 6.4 MS/s front-end. Both run the same layout at 20 cycles a sample, so
+every cycle count in this plan holds at both and only the times change.
+The layout is built against the 128 MHz constraints and signed off at both
+grades, as ``lpc_part`` and ``lpc_top`` at 115.2 MHz and as
+``lpc_part_g128`` and ``lpc_top_g128`` at 128 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - In cycles or samples
+     - 115.2 MHz grade
+     - 128 MHz grade
+   * - ``clk`` period
+     - 1 cycle
+     - 8.68 ns
+     - 7.8125 ns
+   * - Sample rate
+     - 20 cycles a sample
+     - 5.76 MS/s
+     - 6.4 MS/s
+   * - Probe chip rate
+     - 40 cycles a chip
+     - 2.88 Mchip/s
+     - 3.2 Mchip/s
+   * - Block
+     - 256 samples, 5,120 cycles
+     - 44.4 us
+     - 40.0 us
+   * - Partition busy time
+     - 4,608 cycles a block
+     - 40.0 us
+     - 36.0 us
+   * - Integration of 64 blocks
+     - 327,680 cycles
+     - 2.84 ms
+     - 2.56 ms
+   * - Shortest delay
+     - 512 samples
+     - 88.9 us, 9.1 km
+     - 80.0 us, 8.2 km
+   * - Delay cap
+     - 261,500 samples
+     - 45.40 ms, 4,630 km
+     - 40.86 ms, 4,170 km
+   * - Whole history
+     - 131,072 chips, 262,144 samples
+     - 45.51 ms, 4,640 km
+     - 40.96 ms, 4,180 km
+
+Delays are round trips. We convert them to cable length with a group index
+of about 1.47, which is about 4.9 us/km one way and 9.8 us/km for the
+round trip, and leave out the fixed latency of the terminal and of each
+repeater's loop-back. For example, at 6.4 MS/s the cap is 261,500 / 6.4
+MS/s = 40.86 ms, and 40.86 ms / 9.8 us/km = 4,170 km. At 5.76 MS/s it is
+261,500 / 5.76 MS/s = 45.40 ms, or 4,630 km.
+
+Reach is the 128 MHz grade's one loss. A repeater 4,200 km out is about
+41.2 ms away in round trip, which is 237,082 samples at 5.76 MS/s but
+263,424 at 6.4 MS/s, past the cap and past the 18-bit delay field. The cap
+follows from the history's depth in samples (`History budget`_), so it is
+the same at both grades, and a longer reach would need a larger history,
+which is a change of function. Nothing is changed for it in release 2.0.
+
+A repeater at the cap gets its first valid segment in block 1,022, the
+first whose ``t0 - d - 31`` is not negative, which starts 45.4 ms after
+reset at 115.2 MHz and 40.9 ms after it at 128 MHz. The reference model's
+test of the cap (``tests/model/test_delay_cap.py``) checks the cap against
+the history, the refusal of larger delays, this block and the figures of
+the table.
 
 Levels
 ------
@@ -358,17 +433,20 @@ Clocks, modes and resets
      - Mode ``shift``
    * - ``clk``
      - ``clk``
-     - 8.68 ns
+     - 8.68 ns (115.2 MHz grade), 7.8125 ns (128 MHz grade)
      - 40 ns
    * - ``pclk``
      - ``pclk``
      - 20 ns, asynchronous to ``clk``
      - 40 ns, asynchronous to ``clk``
 
-The SDC clock names equal the port names. Mode ``func`` holds
-``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` holds ``scan_mode`` at 1
-and leaves ``scan_en`` free, so shift and capture are both timed at
-25 MHz. The partition has only ``clk``. Setup uncertainty is 260 ps and
+The SDC clock names equal the port names. Each level has one functional
+constraints file per grade (``lpc_part_func.sdc`` and
+``lpc_part_func_g128.sdc``, and likewise for ``lpc_top``), which sets the
+period and reads a file common to both. Mode ``shift`` is the same at both
+grades. Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0. Mode
+``shift`` holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so shift
+and capture are both timed at 25 MHz. The partition has only ``clk``. Setup uncertainty is 260 ps and
 hold uncertainty 50 ps in both modes, with 5% on-chip variation on cells
 and nets, early and late.
 
@@ -387,7 +465,7 @@ APB side holds address, data and direction in registers without reset,
 raises a request level, and the main domain answers with an acknowledge
 level, each through two flops. The main domain's read data is held the
 same way. Both directions are bounded in the SDC by one ``clk`` period of
-data delay, with no hold check.
+data delay (8.68 or 7.8125 ns), with no hold check.
 
 Timing budgets
 --------------
@@ -396,24 +474,29 @@ Timing budgets
 is in the middle) in four edges: the pin register in ``rx_in``, one spine
 register for each side placed near its two partitions, the partition's
 input register, and the SRAM write. Each of the three register-to-register
-hops has a full cycle of 8.68 ns, less 260 ps of uncertainty and OCV, for
-about 1.2 mm of buffered wire, which needs about 1 ns. The fifth edge
-that the specification allows is spare. ``ctl_`` and ``seg_`` take the
-same path depth, so all partitions work in lockstep.
+hops has a full cycle (7.8125 ns at 128 MHz, 8.68 ns at 115.2 MHz), less
+260 ps of uncertainty and OCV, for about 1.2 mm of buffered wire, which
+needs about 1 ns. The fifth edge that the specification allows is spare.
+``ctl_`` and ``seg_`` take the same path depth, so all partitions work in
+lockstep.
 
 *Partition boundary.* Every partition port is registered on both sides.
-The partition SDC lets every input arrive 4.5 ns after the clock and
-requires every output 4.5 ns before it. That leaves 3.9 ns inside the
-partition after uncertainty, and 4.2 ns outside, where the top's spine
-and result registers sit. Flat timing across the hierarchy is the final
-check of these paths.
+The partition SDC lets every input arrive 4.0 ns after the clock and
+requires every output 4.0 ns before it, at both grades. At 7.8125 ns that
+leaves about 3.55 ns inside the partition after the 0.26 ns uncertainty,
+and about 3.7 ns outside, where the top's spine and result registers sit.
+At 8.68 ns the inside gets about 4.4 ns. Up to release 1.2 the budgets
+were 4.5 ns, which would leave only about 3.05 ns inside at 7.8125 ns.
+Flat timing across the hierarchy is the final check of these paths.
 
 *SRAM reads.* The 512-word SRAMs take 6.4 ns (history) and 6.6 ns
-(sample buffer) from clock to data at the slow corner. Of 8.68 ns, 260 ps
-of uncertainty, about 0.35 ns of OCV on the clock and data paths and the
-capturing flop's 0.2 ns setup leave about 1.2 ns of wire, so their read
-data goes straight into a register placed at the pins. Taking the SRAM
-clock about 0.5 ns early from the tree gives this path another 0.5 ns.
+(sample buffer) from clock to data at the slow corner. After the sample
+buffer's read, 260 ps of uncertainty, about 0.35 ns of OCV on the clock
+and data paths and the capturing flop's 0.2 ns setup, about 1.2 ns of an
+8.68 ns cycle is left for wire, and about 0.4 ns of a 7.8125 ns cycle.
+Their read data therefore goes straight into a register placed at the
+pins. Taking the SRAM clock about 0.5 ns early from the tree gives this
+path another 0.5 ns.
 
 *SRAM hold.* The SRAMs' data and address inputs need up to about 1.0 ns
 of hold at the slow corner. Driven from flops on the same tree they would
@@ -426,8 +509,8 @@ specification's 10%.
 *Accumulator.* Each cycle every accumulator takes a conditional negate of
 the 12-bit sample, a 26-bit add and a clear. The negate is a row of XOR
 gates with the carry-in of the adder. A 26-bit prefix adder is about 11
-levels of two-input gates, about 3 ns at the slow corner, well inside the
-cycle with the scan flop's penalty of about 0.18 ns.
+levels of two-input gates, about 3 ns at the slow corner, well inside
+either grade's cycle with the scan flop's penalty of about 0.18 ns.
 
 *Sample fan-out.* The registered sample read feeds 2 x ``LAGS`` = 64
 adders. It is kept as four register copies in the RTL, each feeding a
