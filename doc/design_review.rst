@@ -220,3 +220,83 @@ and is carried into the layout as a metal-only ECO.
      - ``overrun`` (clears after cuts, swept across a cut, under a held
        header, and refused during ``rst_n`` and the table clear),
        ``registers``
+
+Release 2.0
+-----------
+
+Release 2.0 adds a 128 MHz grade on a new base layout that carries
+release 1.2's change in its logic. R8 and R9 were found in release 1.2's
+records, and G1 to G4 in a review of the release 2.0 plan against the
+requirements, the locked limits and bench, and the project at release 1.2.
+Where the covering figure is not known yet, the last column names the run
+that will give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - Release 1.2's change lived only as a patch on release 1.1's
+       sources, so a resynthesis from ``rtl/`` for a new layout would
+       rebuild 1.1's function, with ``OVERRUN`` read-only and ``ID`` at
+       revision 1.
+     - high
+     - The whole patch is folded into the committed RTL, testbench,
+       model, tests and bench list, with the ninth bench run
+       ``overrun``.
+     - ``overrun``, and the faults ``fault_overrun_cut_lost`` and
+       ``fault_overrun_no_clear`` on the sources as committed, in
+       ``faults`` of run ``release-2.0``
+   * - R9
+     - The count bits' ANDs of release 1.2 took spares 400 to 740 um from
+       their registers, because the groups near ``record_out`` and the
+       register logic were few and the nearest was taken by the ``pclk``
+       logic.
+     - medium
+     - More spare groups near the register file, ``record_out`` and the
+       sequencer.
+     - ``make check-spares``, distance figure near the register logic, in
+       run ``release-2.0``
+   * - G1
+     - A repeater at 4,200 km is about 41.2 ms away in round trip, but the
+       delay cap of 261,500 samples is 40.86 ms at 6.4 MS/s (about
+       4,170 km), and the whole history 40.96 ms.
+     - high
+     - The reach of each grade is computed from the cap and stated as the
+       128 MHz grade's one loss (plan, *Speed grades*). Nothing is changed
+       to extend it, because that needs a larger history.
+     - model case at the cap, ``tests/model/test_delay_cap.py`` (reach
+       4,630 km at 5.76 MS/s and 4,170 km at 6.4 MS/s)
+   * - G2
+     - A copy of the top's configuration took the partition's ``levels``
+       result, power and IR drop from the 115.2 MHz run ``lpc_part``, so
+       the whole block's power at 128 MHz would come out about 10 mW low,
+       and ``levels`` could pass while the grade's partition fails.
+     - high
+     - ``lpc_top_g128`` takes the partition's report from the run
+       ``lpc_part_g128``, which goes first.
+     - ``levels`` and ``power`` of ``lpc_top`` and ``lpc_top_g128`` in run
+       ``release-2.0``
+   * - G3
+     - Once the lock holds release 2.0's bench and limits, ``make
+       signoff`` at b671c20 fails ``lock``, so release 1.2 can't pass
+       sign-off again at its own commit.
+     - medium
+     - Release 1.2 stays buildable as layouts and views at b671c20,
+       compared with its digests and manifest. Its sign-off stands on run
+       ``release-1.2``, and the README says why it can't be repeated.
+     - one rebuild at b671c20 (``runs/rebuild_1.2.rst``)
+   * - G4
+     - Folding in only the RTL, testbench, model and tests would drop the
+       run ``overrun`` from the bench list, and the change's two faults
+       lived only in the changed top's configuration.
+     - medium
+     - The whole patch is applied, and the two faults move to
+       ``tests/cases`` and into the fault list of the top's configuration
+       at both grades.
+     - ``faults`` in run ``release-2.0``
