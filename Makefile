@@ -46,10 +46,11 @@ help:
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare list and cell list of both levels"
 	@echo "make check-antenna-strict  the kit's antenna deck, made stricter at diodes, on the routed top"
 	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
-	@echo "make eco            release 1.2's metal-only change on the routed top ($(BUILD)/lpc_top_eco)"
-	@echo "make eco-paths      every path through the change, worst setup and hold per net"
-	@echo "make signoff        clean rebuild to GDS and of the change, sign-off of the partition and the changed top, own checks"
-	@echo "With TOP_BUILD=lpc_top_eco the own checks, simulations and hand-off read the changed top"
+	@echo "make eco ECO=NAME   metal-only change eco/NAME.logic on the routed top, checked against eco/base_REL.tsv ($(BUILD)/lpc_top_eco)"
+	@echo "make eco-allocate ECO=NAME  the change's spares and connections afresh (eco/NAME.tsv, eco/NAME_spares.tsv)"
+	@echo "make eco-paths ECO=NAME  every path through the change, worst setup and hold per net"
+	@echo "make signoff        clean rebuild of every level to GDS, the sign-off command and the own checks"
+	@echo "With TOP_BUILD=lpc_top_eco ECO=NAME the own checks, simulations and hand-off read the changed top"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
 cells: $(CELLS)/approved.txt
@@ -111,9 +112,9 @@ ci:
 # as it stands. The flow merges a GDS afresh whenever it is called, which
 # would relay the top, so this target calls no layout step: run make layout
 # or make signoff first. The commit and run come from the make signoff run
-# that built the layouts, when there was one. With TOP_BUILD=lpc_top_eco the
-# top is the metal-only change's, handed over with its masks, its connection
-# list and its change figures, in a folder of its own.
+# that built the layouts, when there was one. With TOP_BUILD=lpc_top_eco
+# ECO=NAME the top is that metal-only change's, handed over with its masks,
+# its connection list and its change figures, in a folder of its own.
 HANDOFF = $(BUILD)/handoff$(TOP_TAG)
 HANDOFF_LEVELS = lpc_part lpc_top
 HANDOFF_COMMIT = $(shell cat $(BUILD)/commit.txt 2>/dev/null || \

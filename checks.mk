@@ -1,12 +1,15 @@
 # Physical and timing checks of our own, beside sign-off
 
 # The routed top that the checks, simulations and hand-off read, and its
-# sign-off report folder. TOP_BUILD=lpc_top_eco reads the metal-only change
-# instead, with the list of connections that it makes, and writes its reports
-# apart from the base's.
+# sign-off report folder. A changed top (TOP_BUILD=lpc_top_eco ECO=NAME) is
+# read with the list of connections that its change makes, and its reports
+# are written apart from the base's.
 TOP_BUILD ?= lpc_top
 TOP_SIGNOFF ?= $(TOP_BUILD)
-TOP_ECO_LIST ?= $(if $(filter lpc_top,$(TOP_BUILD)),,eco/overrun_clear.tsv)
+TOP_ECO_LIST ?= $(if $(filter lpc_top,$(TOP_BUILD)),,eco/$(ECO).tsv)
+ifeq ($(strip $(TOP_ECO_LIST)),eco/.tsv)
+$(error TOP_BUILD=$(TOP_BUILD) is a changed top: name its change with ECO=NAME, or its list with TOP_ECO_LIST)
+endif
 TOP_TAG = $(if $(filter lpc_top,$(TOP_BUILD)),,_$(notdir $(TOP_BUILD)))
 level_build = $(if $(filter lpc_top,$(1)),$(TOP_BUILD),$(1))
 level_signoff = $(if $(filter lpc_top,$(1)),$(TOP_SIGNOFF),$(1))

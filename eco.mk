@@ -1,22 +1,46 @@
-# Metal-only change of the top on release 1.1's routed base
+# Metal-only change of the routed top
 #
-# The base is the top that the committed RTL and flow build (make route-top),
-# and it must be release 1.1's: its GDS content and DEF digests are checked
-# against eco/base_1.1.tsv first. The change itself is a list of connections,
-# mapped onto the nearest spare cells by scripts/eco/allocate.py from the logic
-# in eco/overrun_clear.logic; flow/common/eco.tcl applies it to the routed base
-# and routes the touched nets again. The changed RTL is the committed RTL with
-# eco/overrun_clear.patch applied, in a copy under $(ECO_SOURCE).
+# A change is made on the top that the committed RTL and flow build (make
+# route-top), with its spare cells and new wiring only. It is named on the
+# command line, as in make eco ECO=NAME, and kept in eco/ as these files:
+#
+#   NAME.logic       the new logic, written in the base top's nets
+#   NAME.patch       the RTL, bench and model change, if there is one
+#   NAME.tsv         the connections that the allocator makes of the logic
+#   NAME_spares.tsv  the spares that it takes, with the nets they drive
+#   base_REL.tsv     digests of release REL's routed top (final.gds, final.def)
+#
+# A line of the logic is either "NET FUNCTION INPUTS", a new net driven by
+# and, nand, nor, or, inv, buf, mux (A0 A1 S) or andnot (a and not b) of
+# existing or new nets, or "pin INSTANCE PIN NET", which moves a cell's pin
+# onto NET. An input named lo leaves that spare pin on its tie cell. New
+# nets are named eco_*, which the picture highlights.
+#
+# make eco first checks the rebuilt base against eco/base_REL.tsv, where REL
+# is ECO_BASE_RELEASE. The digests come from that release's run, the GDS one
+# from scripts/eco/gds_digest.py, because the stream dates differ in every
+# run. scripts/eco/allocate.py maps the logic onto the nearest free spares,
+# and its result must equal the committed list, which make eco-allocate
+# writes afresh after the logic changes. flow/common/eco.tcl then moves the
+# pins on the routed database and routes the touched nets again, in the flow
+# variant flow/lpc_top_eco, and the supply wiring is compared with the
+# base's. The patch is applied to a copy of the sources under build/eco/src.
+#
+# TOP_BUILD=lpc_top_eco ECO=NAME points the own checks, simulations and
+# hand-off at the changed top. check-spares and the spare list then take
+# NAME.tsv, and make handoff adds the mask comparison with the base
+# (handoff-masks) and the change list (handoff-changes).
 
-ECO = overrun_clear
+ECO ?=
+ECO_BASE_RELEASE ?= 2.0
 ECO_LEVEL = lpc_top_eco
 ECO_DIR = $(BUILD)/$(ECO_LEVEL)
 ECO_SOURCE = $(BUILD)/eco/src
 ECO_LOGIC = eco/$(ECO).logic
 ECO_LIST = eco/$(ECO).tsv
 ECO_SPARES = eco/$(ECO)_spares.tsv
-ECO_PATCH = eco/$(ECO).patch
-ECO_BASE = eco/base_1.1.tsv
+ECO_PATCH = $(wildcard eco/$(ECO).patch)
+ECO_BASE = eco/base_$(ECO_BASE_RELEASE).tsv
 ECO_RESULTS = $(call layout_results,$(ECO_LEVEL))
 ECO_LOGS = $(call layout_logs,$(ECO_LEVEL))
 ECO_REPORTS = $(call layout_reports,$(ECO_LEVEL))
@@ -25,18 +49,40 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_THREADS) $(ROUTER_SETTINGS)
 ECO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(TOP_LEFS))
 
-.PHONY: eco eco-base eco-list eco-source eco-route eco-views
+# Targets that work on one change stop before any build when none is named
+ECO_NAMED_TARGETS = eco eco-list eco-allocate eco-route eco-views eco-paths eco-picture
 
-# The base must be release 1.1's top, byte for byte apart from the GDS dates
+ifeq ($(strip $(ECO)),)
+ifneq ($(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)),)
+$(error no change named for $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)); run make $(firstword $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS))) ECO=NAME, with its logic in eco/NAME.logic)
+endif
+endif
+
+# Committed inputs that a change or its base lacks
+$(ECO_LOGIC):
+	@echo "eco: $@ is missing; write the change's logic in the base's nets"
+	@exit 1
+
+$(ECO_LIST) $(ECO_SPARES):
+	@echo "eco: $@ is missing; run make eco-allocate ECO=$(ECO) to write it"
+	@exit 1
+
+$(ECO_BASE):
+	@echo "eco-base: $@ is missing; it holds the digests of release $(ECO_BASE_RELEASE)'s routed top, from that release's run"
+	@exit 1
+
+.PHONY: eco eco-base eco-list eco-route eco-views
+
+# The base must be the release's top, byte for byte apart from the GDS dates
 eco-base: $(ECO_DIR)/base.txt
 
-$(ECO_DIR)/base.txt: $(TOP_FINAL) $(ECO_BASE) scripts/eco/gds_digest.py
+$(ECO_DIR)/base.txt: $(ECO_BASE) $(TOP_FINAL) scripts/eco/gds_digest.py
 	@mkdir -p $(ECO_DIR)
 	$(PYTHON) scripts/eco/gds_digest.py $(BUILD)/lpc_top/final.gds > $@.new
 	sha256sum $(BUILD)/lpc_top/final.def | awk '{print $$1 "  " $$2}' >> $@.new
 	@awk -F'\t' '!/^#/ { print $$1, $$2 }' $(ECO_BASE) | while read -r file digest; do \
 		grep -q "^$$digest  $(BUILD)/lpc_top/$$file\b" $@.new \
-		|| { echo "eco-base: $(BUILD)/lpc_top/$$file is not release 1.1's (want $$digest)"; cat $@.new; exit 1; }; \
+		|| { echo "eco-base: $(BUILD)/lpc_top/$$file is not release $(ECO_BASE_RELEASE)'s (want $$digest)"; cat $@.new; exit 1; }; \
 	done
 	mv $@.new $@
 	@cat $@
@@ -44,45 +90,39 @@ $(ECO_DIR)/base.txt: $(TOP_FINAL) $(ECO_BASE) scripts/eco/gds_digest.py
 # The committed list must be what the allocator makes of the logic on this base
 eco-list: $(ECO_DIR)/$(ECO).tsv
 
-$(ECO_DIR)/$(ECO).tsv $(ECO_DIR)/$(ECO)_spares.tsv &: $(ECO_DIR)/base.txt $(ECO_LOGIC) scripts/eco/allocate.py \
-		flow/lpc_top/spares.tsv flow/common/spare_group.tsv $(ECO_LIST) $(ECO_SPARES)
+$(ECO_DIR)/$(ECO).tsv $(ECO_DIR)/$(ECO)_spares.tsv &: $(ECO_LOGIC) $(ECO_LIST) $(ECO_SPARES) $(ECO_DIR)/base.txt \
+		scripts/eco/allocate.py flow/lpc_top/spares.tsv flow/common/spare_group.tsv
 	$(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(BUILD)/lpc_top/final.def \
 		--netlist $(BUILD)/lpc_top/routed.v --lef $(ECO_LEFS) --plan flow/lpc_top/spares.tsv \
 		--group flow/common/spare_group.tsv --out $(ECO_DIR)/$(ECO).tsv.new --table $(ECO_DIR)/$(ECO)_spares.tsv.new
 	@cmp -s $(ECO_DIR)/$(ECO).tsv.new $(ECO_LIST) && cmp -s $(ECO_DIR)/$(ECO)_spares.tsv.new $(ECO_SPARES) \
-		|| { echo "eco-list: $(ECO_LIST) or $(ECO_SPARES) differs from the allocator's; run make eco-allocate"; exit 1; }
+		|| { echo "eco-list: $(ECO_LIST) or $(ECO_SPARES) differs from the allocator's; run make eco-allocate ECO=$(ECO)"; exit 1; }
 	mv $(ECO_DIR)/$(ECO).tsv.new $(ECO_DIR)/$(ECO).tsv
 	mv $(ECO_DIR)/$(ECO)_spares.tsv.new $(ECO_DIR)/$(ECO)_spares.tsv
 
 # Writes the committed list afresh, after a change of the logic
 .PHONY: eco-allocate
-eco-allocate: $(ECO_DIR)/base.txt
+eco-allocate: $(ECO_LOGIC) $(ECO_DIR)/base.txt
 	$(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(BUILD)/lpc_top/final.def \
 		--netlist $(BUILD)/lpc_top/routed.v --lef $(ECO_LEFS) --plan flow/lpc_top/spares.tsv \
 		--group flow/common/spare_group.tsv --out $(ECO_LIST) --table $(ECO_SPARES)
 
-# The changed RTL, bench and model: a copy of the committed ones with the patch applied
+# The changed RTL, bench and model: a copy of the committed ones with the
+# patch applied. Its design.json and the faults of tests/cases are rewritten
+# to name the copy, so that the changed top's sign-off reads the changed bench.
 ECO_COPIED = rtl tb model tests design.json
 
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $(shell find rtl tb model tests -type f) \
-		$(wildcard eco/faults/*.patch)
+ifneq ($(ECO_PATCH),)
+$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $(shell find rtl tb model tests -type f)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch -s < $(ECO_PATCH)
 	$(PYTHON) scripts/eco/design_json.py --root $(ECO_SOURCE) $(ECO_SOURCE)/design.json
 	mkdir -p $(ECO_SOURCE)/faults
-	$(foreach fault,$(wildcard tests/cases/fault_*.patch eco/faults/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
+	$(foreach fault,$(wildcard tests/cases/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
 		$(fault) > $(ECO_SOURCE)/faults/$(notdir $(fault)) &&) true
-
-# Sources of the changed top, in the order that synthesis reads them
-ECO_TOP_SOURCES = $(ECO_DIR)/sources.txt
-
-$(ECO_TOP_SOURCES): $(ECO_SOURCE)/design.json
-	@mkdir -p $(@D)
-	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(TOP_FILES)) > $@
+endif
 
 # Routed ECO, its final report and GDS
 ECO_FINAL = $(addprefix $(ECO_DIR)/,final.def final.gds final.v final.spef routed.v routed_pg.v)
@@ -160,7 +200,7 @@ $(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(BUILD)/lpc_top/final.def scripts/eco
 	mv $@.new $@
 	@cat $@
 
-eco: eco-route eco-views $(ECO_DIR)/grid.txt $(BUILD)/lpc_top_eco/synth.v
+eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_SOURCE)/design.json)
 
 # The ECO's own checks on their bad inputs: a moved supply stripe, a GDS cut
 # short, and logic that names a net the base lacks. The digest of two streams
@@ -203,16 +243,19 @@ eco-paths:
 	$(call judged,$(ECO_PATHS)/paths.txt,$(PYTHON) scripts/eco/eco_paths.py \
 		$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_PATHS)/$(mode)_$(corner).tsv)))
 
-# Pictures of the change for the run records: the hub's west half, from the
-# spine to the north edge, with the new nets highlighted, and the whole top
-ECO_PICTURE_AREA = 2150 230 2750 1135
+# Pictures of the change for the run records: the part of the top that
+# holds it (ECO_PICTURE_AREA, x0 y0 x1 y1 in um), with the new nets
+# highlighted, and the whole top
+ECO_PICTURE_AREA ?=
+ECO_PICTURE = runs/img/eco_$(ECO).png
 
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/final.def
+	@[ -n "$(strip $(ECO_PICTURE_AREA))" ] || { echo "$@: set ECO_PICTURE_AREA to the area that holds the change"; exit 1; }
 	@mkdir -p runs/img
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=runs/img/lpc_top_eco.png \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE) \
 		PICTURE_WIDTH=480 PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_NETS="eco_*" QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) -no_init -no_splash -exit flow/common/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
 		|| { tail $(ECO_LOGS)/eco_picture.log; exit 1; }
-	test -s runs/img/lpc_top_eco.png
+	test -s $(ECO_PICTURE)
 	$(call layout_picture,$(ECO_LEVEL),$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(ECO_DIR)/final.def,route)

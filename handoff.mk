@@ -177,12 +177,12 @@ handoff-masks:
 HANDOFF_CHANGES = $(BUILD)/handoff_changes/lpc_top_changes.tsv
 
 handoff-changes: $(TOP_VIEWS)
-	@[ -n "$(TOP_ECO_LIST)" ] || { echo "$@: the top has no change list; set TOP_BUILD to the changed top"; exit 1; }
+	@[ -n "$(TOP_ECO_LIST)" ] || { echo "$@: the top has no change list; run make $@ TOP_BUILD=lpc_top_eco ECO=NAME"; exit 1; }
 	$(call need,$(BUILD)/signoff/$(TOP_SIGNOFF)/report.json $(TOP_ECO_LIST))
 	@mkdir -p $(dir $(HANDOFF_CHANGES))
 	$(PYTHON) scripts/handoff/eco_changes.py --report $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json --list $(TOP_ECO_LIST) \
 		--lef $(BUILD)/lpc_top/views/lpc_top.lef $(BUILD)/$(TOP_BUILD)/views/lpc_top.lef \
-		--def $(BUILD)/lpc_top/final.def $(BUILD)/$(TOP_BUILD)/final.def --out $(HANDOFF_CHANGES)
+		--def $(BUILD)/lpc_top/final.def $(BUILD)/$(TOP_BUILD)/final.def --base $(ECO_BASE_RELEASE) --out $(HANDOFF_CHANGES)
 
 # The comparison on two small layouts that tests/cases/mask_diff_case.py
 # writes: a change of Metal2 and Via1 passes, one that also moves a gate's

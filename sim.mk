@@ -32,8 +32,8 @@ RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $
 SCAN_BENCH = tests/sim/scan_watch.sv
 
 # The four-state runs read the committed RTL, bench and the top's synthesized
-# netlist, or with TOP_BUILD=lpc_top_eco the metal-only change's patched copy
-# of the RTL and bench (make eco-source) and its netlist synthesized from that
+# netlist, or on a changed top the copy of the RTL and bench that its patch
+# was applied to (make eco ECO=NAME) and a netlist synthesized from that
 # copy. The bench reads the ID register, so it must be the changed one too.
 FOURSTATE_COPY = $(BUILD)/eco/src
 FOURSTATE_RTL_DIR ?= $(if $(TOP_TAG),$(FOURSTATE_COPY)/rtl,rtl)

@@ -8,6 +8,105 @@ places one macro per fiber pair. ``make handoff`` collects its views in
 with its size, SHA-256, the commit and the run that built it. The target
 fails if a view is missing or empty.
 
+Release 2.0
+-----------
+
+Release 2.0 is one layout sold in two speed grades. Both run at 20 cycles
+a sample, and the function, register map and cycle behaviour are those of
+release 1.2. The layout is built against the 128 MHz constraints and
+signed off at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Front-end
+     - Sign-off configurations
+     - Reach (delay cap)
+   * - 115.2 MHz
+     - 8.68 ns
+     - 5.76 MS/s
+     - ``lpc_part``, ``lpc_top``
+     - 45.40 ms, about 4,630 km
+   * - 128 MHz
+     - 7.8125 ns
+     - 6.4 MS/s
+     - ``lpc_part_g128``, ``lpc_top_g128``
+     - 40.86 ms, about 4,170 km
+
+``pclk`` stays at 50 MHz and scan shift at 25 MHz in both grades. Reach is
+the 128 MHz grade's one loss. The delay cap of 261,500 samples is a
+shorter time at 6.4 MS/s, so a repeater beyond about 4,170 km can't be
+programmed there (implementation plan, *Speed grades*). The top's port
+budgets are the same in ns at both grades (samples and probe 3.5 ns,
+AXI4-Stream 4.3 ns, APB 9 ns), so at 128 MHz the chip's side of each
+``clk`` port has 0.87 ns less of the cycle.
+
+For the chip, the pins, the pin order, the outline, the supply straps, the
+register map and ``ID`` (0x4C504302) are those of release 1.2. What
+changed from 1.2:
+
+- Every mask. Release 2.0 is a new base layout, so none of release 1.1's
+  or 1.2's masks can be reused.
+- The ``OVERRUN`` clear is in the base logic, synthesized from the RTL,
+  instead of on spare cells.
+- The top's spare plan has more groups near the register file,
+  ``record_out`` and the sequencer.
+
+The hand-off carries standalone constraints for each grade, mode and
+corner. They are ``LEVEL_func_CORNER.sdc`` at 115.2 MHz,
+``LEVEL_func_g128_CORNER.sdc`` at 128 MHz and ``LEVEL_shift_CORNER.sdc``
+for scan shift, which is the same at both grades. The chip must time each grade with its own file.
+
+Timing and power at each grade come from run ``release-2.0``, in which the
+sign-off command checks each configuration and the project's own checks
+run on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115.2 MHz
+     - 128 MHz
+     - Source
+   * - ``lpc_part`` setup slack, slow corner
+     - FIGURE
+     - FIGURE
+     - sign-off ``slack``
+   * - ``lpc_part`` hold slack, fast corner
+     - FIGURE
+     - FIGURE
+     - sign-off ``slack``
+   * - ``lpc_top`` setup slack, slow corner
+     - FIGURE
+     - FIGURE
+     - sign-off ``slack``
+   * - ``lpc_top`` hold slack, fast corner
+     - FIGURE
+     - FIGURE
+     - sign-off ``slack``
+   * - Flat timing across the hierarchy, setup
+     - FIGURE
+     - FIGURE
+     - ``make check-flat-timing``
+   * - Flat timing across the hierarchy, hold
+     - FIGURE
+     - FIGURE
+     - ``make check-flat-timing``
+   * - Power of the whole block on the workload, typical corner
+     - FIGURE
+     - FIGURE
+     - sign-off ``power`` of ``lpc_top``
+   * - Power of the top's own logic
+     - FIGURE
+     - FIGURE
+     - sign-off ``power`` of ``lpc_top``
+   * - Static IR drop, partition and top together
+     - FIGURE
+     - FIGURE
+     - sign-off ``ir``, ``make check-ir-share``
+
 Views
 -----
 
@@ -270,29 +369,17 @@ need a new extraction and a new timing run at both corners.
 Release 1.2
 -----------
 
-Release 1.2 changes two registers of the top, as a metal-only change on
-release 1.1's base layers. A write to ``OVERRUN`` (``0x018``) now completes
-with ``PSLVERR`` low and sets the overrun count to 0, whatever the data.
-Before, it failed as a write to a read-only register. A cut in the clock
-cycle of the clear is counted after it, so the count then reads 1. A
-packet header already formed keeps the count it was formed with, and the
-next header carries the count since the clear. Like any write, a write to
-``OVERRUN`` fails while ``rst_n`` or the table clear holds the main domain
-off, and then clears nothing. ``ID`` reads ``0x4C504302``: bits [31:8]
-stay ``0x4C5043`` ("LPC") and bits [7:0] are the revision, 2. Software
-that finds revision 1 must not write ``OVERRUN``, because release 1.1
-refuses the write. The interface document gives the full register map.
+Release 1.2 (commit b671c20) made a write to ``OVERRUN`` (``0x018``) clear
+the overrun count and raised ``ID`` to revision 2 (``0x4C504302``). It was
+a metal-only change of release 1.1's top, in Metal2 to Metal5 and Via1 to
+Via4, beside release 1.1's partition. Release 2.0 keeps that behaviour
+(interface document, *Overrun count*). Software that finds revision 1
+must not write ``OVERRUN``, because release 1.1 refuses the write.
 
-Only the top changes, and only in its signal metals. The masks to order
-are Metal2, Metal3, Metal4 and Metal5 and Via1 to Via4; Metal1, TopMetal1,
-TopMetal2, their vias and every base layer are those of release 1.1
-(``lpc_top_masks.tsv``). The partition is release 1.1's. The top's LEF is
-byte for byte that of release 1.1, and its pins and pin order are
-unchanged, so the chip's floorplan and routing need nothing new. The
-timing views, parasitics, netlists and constraints of the top are written
-again from the changed layout, and must replace 1.1's. The top's spare
-list shows the 37 spares that the change took, each with the net that it
-now drives.
+Release 1.2 stays buildable from its commit, and its sign-off stands on run
+``release-1.2``. At that commit ``make signoff`` now fails the sign-off
+command's lock check, because the lock holds release 2.0's bench and
+limits.
 
 What was not run
 ----------------

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off's function group, the flow through global placement
-# of the partition, equivalence, early sign-off of both levels, the project's
-# own tests. Prints one line per step and a closing count.
+# of the partition, equivalence, early sign-off of both levels at both speed
+# grades, the project's own tests. Prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,10 +35,8 @@ signoff_partial() {
     grep -q '"verdict": "\(PASS\|PARTIAL\)"' "$out/report.json"
 }
 
-# The changed RTL, bench and model of the metal-only change, patched into a copy
-step eco_source make eco-source
-
-# Function group of both levels, and of the changed top beside them, in the background
+# Function group of both levels in the background. The two speed grades share
+# one RTL and bench, so it runs on the 115.2 MHz configurations only.
 (
     passed=0 failed=0 failures=()
     step signoff_top_function signoff_partial $BUILD/signoff/ci_top signoff/lpc_top.toml \
@@ -48,20 +46,11 @@ step eco_source make eco-source
     echo "$passed $failed ${failures[*]:-}" > "$LOGS/function.count"
 ) &
 function_group=$!
-(
-    passed=0 failed=0 failures=()
-    step signoff_eco_function signoff_partial $BUILD/signoff/ci_top_eco signoff/lpc_top_eco.toml \
-        --only lock,design,bench,mutants,coverage
-    echo "$passed $failed ${failures[*]:-}" > "$LOGS/function_eco.count"
-) &
-function_eco=$!
 
 # Cell list, model and unit tests
 step cells make cells check-cells
 step model_tests python3 -m pytest -q tests/model
 step model_xcheck bash tests/model_xcheck/run.sh
-step eco_model_tests python3 -m pytest -q $BUILD/eco/src/tests/model
-step eco_model_xcheck env XCHECK_WORK=$PWD/$BUILD/eco/model_xcheck bash $BUILD/eco/src/tests/model_xcheck/run.sh
 step part_fullscale bash tests/part_fullscale/run.sh
 step sim_fourstate make sim-fourstate
 
@@ -73,24 +62,22 @@ step floorplan_part make check-floorplan-part check-floorplan-cases
 step own_check_cases make check-own-cases check-handoff-cases check-handoff-sdc-cases check-antenna-strict-case \
 	check-spares-cases check-eco-cases
 
-# Early sign-off of both levels
+# Early sign-off of both levels at both grades, on one placement and one netlist
+PART_PLACED=$BUILD/lpc_part/flow/results/ihp-sg13g2/lpc_part/base/3_place.def
 step synth_top make synth-top
-step early_part signoff_partial $BUILD/signoff/ci_part_early signoff/lpc_part.toml \
-    --early $BUILD/lpc_part/flow/results/ihp-sg13g2/lpc_part/base/3_place.def
+step early_part signoff_partial $BUILD/signoff/ci_part_early signoff/lpc_part.toml --early $PART_PLACED
+step early_part_g128 signoff_partial $BUILD/signoff/ci_part_g128_early signoff/lpc_part_g128.toml --early $PART_PLACED
 step early_top signoff_partial $BUILD/signoff/ci_top_early signoff/lpc_top.toml \
     --early $BUILD/lpc_top/synth.v
-step synth_top_eco make $BUILD/lpc_top_eco/synth.v
-step early_top_eco signoff_partial $BUILD/signoff/ci_top_eco_early signoff/lpc_top_eco.toml \
-    --early $BUILD/lpc_top_eco/synth.v
+step early_top_g128 signoff_partial $BUILD/signoff/ci_top_g128_early signoff/lpc_top_g128.toml \
+    --early $BUILD/lpc_top/synth.v
 
-wait $function_group $function_eco
-for group in function function_eco; do
-    f_names=""
-    read -r f_passed f_failed f_names < "$LOGS/$group.count" || { f_passed=0; f_failed=1; f_names=$group; }
-    passed=$((passed + f_passed))
-    failed=$((failed + f_failed))
-    [ -n "${f_names:-}" ] && failures+=($f_names)
-done
+wait $function_group
+f_names=""
+read -r f_passed f_failed f_names < "$LOGS/function.count" || { f_passed=0; f_failed=1; f_names=function; }
+passed=$((passed + f_passed))
+failed=$((failed + f_failed))
+[ -n "${f_names:-}" ] && failures+=($f_names)
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
-# Metal-only change of lpc_top on release 1.1's routed base. It keeps the
-# base's settings under a name of its own, so that its results, logs and
-# reports stay apart from the base's.
+# Metal-only change of lpc_top on its routed base. It keeps the base's
+# settings under a name of its own, so that its results, logs and reports
+# stay apart from the base's.
 
 include $(dir $(DESIGN_CONFIG))../lpc_top/config.mk
 

@@ -1,155 +1,0 @@
-# Correlator top after the metal-only change of release 1.2 (OVERRUN clear,
-# ID revision 2), laid on release 1.1's routed base. The changed RTL, bench
-# and model are the committed ones with eco/overrun_clear.patch applied, in a
-# copy that make eco-source writes under build/eco/src.
-include = "signoff/lpc_top.limits.toml"
-design = "build/eco/src/design.json"
-patience = 4
-
-[files]
-synth = "build/lpc_top_eco/synth.v"
-def = "build/lpc_top_eco/final.def"
-gds = "build/lpc_top_eco/final.gds"
-
-# Only wiring may change: every cell of the base stays in its place, with
-# the clock tree, the ports, their pins and order, and the outline
-[frozen]
-start = "build/lpc_top/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on spare cells after the base masks of release 1.1"
-
-# The change's own targets: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lpc_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lpc_top_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "lpc_part"
-lef = "build/lpc_part/views/lpc_part.lef"
-gds = "build/lpc_part/final.gds"
-lib = { slow = "build/lpc_part/views/lpc_part_slow.lib", typical = "build/lpc_part/views/lpc_part_typ.lib", fast = "build/lpc_part/views/lpc_part_fast.lib" }
-
-# Drivers and loads of every port. The budget binds the ports that the
-# specification leaves to the project, and every port in mode shift, at the
-# tightest of the specification's budgets.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# Register handshake between pclk and clk: request, acknowledge, busy and the
-# table's ready state each pass two flops in the receiving domain
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.main_ack", "u_apb_bridge.main_busy", "u_apb_regs.hs_req", "u_rep_table.clear_count[6]"]
-reason = "four-phase request and acknowledge levels, the main side's busy level and the end of the table clear"
-
-# Address, data and direction of a request, held without reset while the
-# request level is high, and copied in clk once the synchronized request is seen
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.hs_write", "u_apb_regs.hs_wdata", "u_apb_regs.hs_addr"]
-to = ["u_apb_bridge.write", "u_apb_bridge.wdata", "u_apb_bridge.addr"]
-reason = "held request fields, taken in clk only after the synchronized request rises"
-
-# Read data, held without reset while the acknowledge level is high, and taken
-# in pclk once the synchronized acknowledge is seen
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.main_rdata"]
-to = ["u_apb_regs.apb_prdata"]
-reason = "held read data, taken in pclk only after the synchronized acknowledge rises"
-
-# Reset pins into their synchronizers, and the APB domain's reset state into
-# the main domain's synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_main_reset.held", "u_main_reset.meta"]
-modes = ["func"]
-reason = "asynchronous main reset, released through two flops on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.held", "u_apb_reset.meta"]
-modes = ["func"]
-reason = "asynchronous APB reset, released through two flops on pclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.held"]
-modes = ["func"]
-reason = "the APB domain's reset state, which the main domain reads through two flops"
-
-# APB3 slave ports that carry nothing that the register map uses
-[[allow]]
-what = "unread_input"
-names = ["apb_penable", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register has bits above 17, so writes to them are ignored; the slave takes a transfer from psel in its setup cycle and follows its own state, so penable adds nothing"
-
-# Faults that the bench must catch
-# The same faults, with their paths in the changed copy
-[[fault]]
-patch = "build/eco/src/faults/fault_cordic_angle.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_lag_negate.patch"
-fails = "bench"
-
-# Faults of the change itself, which the default mutant draw does not reach
-[[fault]]
-patch = "build/eco/src/faults/fault_overrun_cut_lost.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_overrun_no_clear.patch"
-fails = "bench"
-
-# Samples that arrive while scan_mode is 1 never reach the partitions' buffers
-[[extra_bench]]
-top = "lpc_top_scan_tb"
-files = ["build/eco/src/tb/lpc_ref_pkg.sv", "build/eco/src/tests/extra/lpc_top_scan_tb.sv"]
-plusargs = ["+test=scan"]
