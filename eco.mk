@@ -147,12 +147,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_FINAL) &: $(ECO_RESULTS)/6_final.gds
 	$(call layout_final,$(ECO_LEVEL))
 
-# Figures of the routed ECO, as for a routed level; the router's count and the
-# global route's overflow come from the ECO's own run
+# Figures of the routed ECO, as for a routed level, with the layout's
+# 128 MHz functional clock; the router's count and the global route's
+# overflow come from the ECO's own run
 $(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.gds flow/common/report_final.tcl
 	rm -f $(ECO_REPORTS)/6_summary*.txt
 	$(foreach mode,func shift,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
-		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/lpc_top_$(mode).sdc \
+		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/lpc_top_$(mode)$(if $(filter func,$(mode)),_g128).sdc \
 		REPORT_FILE=$(ECO_REPORTS)/6_summary_$(mode).txt > /dev/null;)
 	test -s $(ECO_REPORTS)/6_summary_func.txt && test -s $(ECO_REPORTS)/6_summary_shift.txt
 	{ grep -h . $(ECO_REPORTS)/6_summary_func.txt; grep -v -e '^cells' -e '^spare_cells' $(ECO_REPORTS)/6_summary_shift.txt; \
@@ -177,15 +178,14 @@ $(ECO_SPEF) &: $(ECO_DIR)/final.def flow/common/extract_corners.tcl
 		> $(ECO_DIR)/spef/extract.log 2>&1 || { tail $(ECO_DIR)/spef/extract.log; exit 1; }
 	$(foreach file,$(ECO_SPEF),test -s $(file) &&) true
 
-$(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF) flow/common/views.tcl constraints/lpc_top_func.sdc \
-		constraints/lpc_top_ports.sdc
+$(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF) flow/common/views.tcl $(TOP_SDC)
 	rm -rf $(ECO_DIR)/views
 	mkdir -p $(ECO_DIR)/views/sdc
-	cp constraints/lpc_top_func.sdc $(ECO_DIR)/views/sdc/
+	cp constraints/lpc_top_func_g128.sdc constraints/lpc_top_func_common.sdc $(ECO_DIR)/views/sdc/
 	grep -v '^set_driving_cell' constraints/lpc_top_ports.sdc > $(ECO_DIR)/views/sdc/lpc_top_ports.sdc
 	$(foreach corner,slow typ fast,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(ECO_DIR)/views \
-		VIEW_SPEF=$(CURDIR)/$(ECO_DIR)/spef/lpc_top_$(corner).spef VIEW_SDC=$(CURDIR)/$(ECO_DIR)/views/sdc/lpc_top_func.sdc \
+		VIEW_SPEF=$(CURDIR)/$(ECO_DIR)/spef/lpc_top_$(corner).spef VIEW_SDC=$(CURDIR)/$(ECO_DIR)/views/sdc/lpc_top_func_g128.sdc \
 		> /dev/null && test -s $(ECO_DIR)/views/lpc_top_$(corner).lib;)
 	test -s $(ECO_DIR)/views/lpc_top.lef
 
