@@ -222,7 +222,8 @@ check-spares:
 			|| status=1; exit $$status)
 
 # A small level with two groups passes, and fails with a floating input, an
-# input on functional logic, or a group missing. With a change list, a spare
+# input on functional logic, a group missing, its register logic out of the
+# spares' reach, or no register logic placed. With a change list, a spare
 # in use passes, and fails when the list leaves out a spare that is off its
 # ties or puts a pin on another net than the layout has.
 SPARE_CASES = $(CHECKS)/cases/spares
@@ -233,6 +234,8 @@ spare_case = $(PYTHON) tests/cases/spares_case.py $(SPARE_CASES)/$(1) $(1) && $(
 
 spares_unlisted_fault = spare_g01_xor/A is driven by ['b'], not by spare_g01_lo1/L_LO, and the ECO list does not name it
 spares_eco_mismatch_fault = spare_g00_nand/B is on u_reg_q, but the ECO list puts it on func_d
+spares_register_far_fault = register-logic cell u_regs.flag is 85.6 um from the nearest sg13g2_inv_2, over 40 um
+spares_register_none_fault = no placed standard cell of the register logic (u_regs) in the DEF
 
 .PHONY: check-spares check-spares-cases
 check-spares-cases:
@@ -244,6 +247,8 @@ check-spares-cases:
 	$(call own_case,spares_floating,$(call spare_case,floating),spare_g01_nand/B is floating)
 	$(call own_case,spares_functional,$(call spare_case,functional),spare_g00_mux/S is driven by [('u_logic'$(comma) 'Y')])
 	$(call own_case,spares_missing_group,$(call spare_case,missing_group),group g01 is missing from the DEF)
+	$(call own_case,spares_register_far,$(call spare_case,register_far),$(spares_register_far_fault))
+	$(call own_case,spares_register_none,$(call spare_case,register_none),$(spares_register_none_fault))
 	$(call own_case,spares_unlisted,$(call spare_case,unlisted),$(spares_unlisted_fault))
 	$(call own_case,spares_eco_mismatch,$(call spare_case,eco_mismatch),$(spares_eco_mismatch_fault))
 

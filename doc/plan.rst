@@ -569,8 +569,8 @@ Both levels carry spare cells on their base layers from release 1.1 on,
 so that a logic fix found after the base masks are fixed can be made in
 Metal1 to Metal5 and their vias alone. The cells, their sites and their
 ties are fixed by committed files: ``flow/common/spare_group.tsv`` (one
-group), ``flow/LEVEL/spare_grid.txt`` (the level's grid and distance
-figure) and ``flow/LEVEL/spares.tsv`` (the group sites, generated from the
+group), ``flow/LEVEL/spare_grid.txt`` (the level's grids and distance
+figures) and ``flow/LEVEL/spares.tsv`` (the group sites, generated from the
 floorplan by ``scripts/spares/plan.py``).
 
 *One group.* A control-logic fix most often needs an inversion, a gate on
@@ -656,18 +656,66 @@ nearest spare of each master.
      - 2.0% of 16,975
      - 159.2 um (figure 160 um)
    * - ``lpc_top``
-     - 23: thirteen along the spine, six in the hub's two strips, four in
-       the two channels between the history SRAM pairs
-     - 391
-     - 2.4% of 16,419
+     - 31: thirteen along the spine, six in the hub's two strips, four in
+       the two channels between the history SRAM pairs, eight among the
+       register logic
+     - 527
+     - 3.2% of 16,419
      - 245.0 um (figure 250 um)
 
 The partition meets the usual figure of about 150 um, within 10 um. The
 top's rows include the spine, which runs the whole 5.6 mm of the die with
 only pipeline registers on most of it; 150 um there would take about 40
-groups (4% of the top's cells), so the top's figure is 250 um, for 23
-groups. Over the whole block there are 4 x 340 + 391 = 1,751 spare cells,
-2.1% of release 1.0's 84,319.
+groups (4% of the top's cells), so the top's figure is 250 um, which the
+first 23 groups meet. Over the whole block there are 4 x 340 + 527 = 1,887
+spare cells, 2.2% of release 1.0's 84,319.
+
+*Register logic.* A change that software sees most often lands in the
+register file, the record output or the sequencer. Release 1.2's
+``OVERRUN`` change had to take gates 400 to 740 um from their registers
+(next section), so the top has eight more groups among that logic, and a
+second figure: every placed cell of ``u_apb_regs``, ``u_apb_bridge``,
+``u_record_out`` and ``u_sequencer`` must lie within 120 um of a spare of
+each master. Those are the cells whose names begin with one of these
+instances, which after synthesis are the registers and their tie cells. In
+release 1.2's layout (same floorplan) they sit in the hub's west strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cells
+     - Extent x, y (um)
+     - Centroid (um)
+     - Farthest from a spare, 23 / 31 groups (um)
+   * - ``u_apb_regs``
+     - 79
+     - 2,225 to 2,347, 958 to 1,117
+     - (2,277, 1,051)
+     - 128.5 / 106.8
+   * - ``u_apb_bridge``
+     - 97
+     - 2,205 to 2,345, 675 to 1,030
+     - (2,262, 890)
+     - 225.2 / 115.5
+   * - ``u_record_out``
+     - 251
+     - 2,272 to 2,509, 558 to 977
+     - (2,409, 765)
+     - 217.0 / 118.8
+   * - ``u_sequencer``
+     - 128
+     - 2,211 to 2,851, 142 to 917
+     - (2,307, 522)
+     - 191.6 / 118.6
+
+The strip's own three groups sit on its centre line, 370 um apart, so its
+edges and ``record_out``'s east side were up to 225 um from a spare. The
+new groups are three on ``record_out``'s east side, three on the strip's
+west edge and two where the sequencer's registers meet the spine. The
+distances with 31 groups are an estimate on release 1.2's placement. The
+figure on the 2.0 layout is the one that ``make check-spares`` measures on
+that layout, and there is none yet.
 
 *Flow.* ``flow/common/spares.tcl`` runs after the rows are cut, before the
 power grid and global placement, so that the placer works round the
@@ -680,7 +728,10 @@ dont_touch sink; their only output path is the scan chain. Fill goes round
 fixed cells, and antenna diodes are placed only in free sites. ``make
 check-spares`` tests all of this on the complete routed netlist and the
 final DEF (counts, masters, sites, orientation, ties, open outputs, clock,
-scan and reset connections, and the distance figure).
+scan and reset connections, and the distance figure). At the top it also
+reports the largest distance from a register-logic cell to the nearest
+spare of each master, and fails when that is over its figure or when the DEF
+holds no register-logic cell at all.
 
 Metal-only change of release 1.2
 --------------------------------

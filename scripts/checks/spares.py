@@ -385,7 +385,32 @@ def check_level(args):
         failures.append("the DEF has no rows")
     print(f"  largest distance from a row to the nearest spare of each master: {worst:.1f} um "
           f"(plan's figure {settings['distance_um']:.0f} um)")
+
+    # Distance from the register logic to the nearest spare of each master
+    if settings["register_logic"]:
+        check_register_logic(design, widths, placed, settings, failures)
     return failures, notes
+
+
+def check_register_logic(design, widths, placed, settings, failures):
+    units = settings["register_logic"]
+    figure = settings["register_distance_um"]
+    logic = spare.register_cells(design["components"], widths, units)
+    if not logic:
+        failures.append(f"no placed standard cell of the register logic ({', '.join(units)}) in the DEF")
+        print(f"  largest distance from the register logic to the nearest spare of each master: not measured "
+              f"(plan's figure {figure:.0f} um)")
+        return
+    reach = spare.register_reach(logic, placed)
+    worst = max((distance for distance, _ in reach.values()), default=0.0)
+    for master in sorted(reach):
+        distance, name = reach[master]
+        if distance > figure:
+            failures.append(f"register-logic cell {name} is {distance:.1f} um from the nearest {master}, "
+                            f"over {figure:.0f} um")
+    cells = f"{len(logic)} cell" if len(logic) == 1 else f"{len(logic)} cells"
+    print(f"  largest distance from the register logic to the nearest spare of each master: {worst:.1f} um "
+          f"(plan's figure {figure:.0f} um; {cells} of {', '.join(units)})")
 
 
 def check_changes(changes, planned, instances, nets, directions, failures):

@@ -164,8 +164,10 @@ def centres(plan, cells, widths):
 
 def read_limits(path):
     """Settings of a level's spare plan (flow/LEVEL/spare_grid.txt):
-    {'distance_um': float, 'snap_um': float, 'grids': [...]}"""
-    settings = {"distance_um": None, "snap_um": 60.0, "grids": []}
+    {'distance_um': float, 'snap_um': float, 'grids': [...],
+     'register_distance_um': float or None, 'register_logic': [instance, ...]}"""
+    settings = {"distance_um": None, "snap_um": 60.0, "grids": [], "register_distance_um": None,
+                "register_logic": []}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             line = line.split("#", 1)[0].strip()
@@ -176,6 +178,10 @@ def read_limits(path):
                 settings["distance_um"] = float(words[1])
             elif words[0] == "snap_um" and len(words) == 2:
                 settings["snap_um"] = float(words[1])
+            elif words[0] == "register_distance_um" and len(words) == 2:
+                settings["register_distance_um"] = float(words[1])
+            elif words[0] == "register_logic" and len(words) > 1:
+                settings["register_logic"] += words[1:]
             elif words[0] == "grid" and len(words) == 9:
                 name, clock = words[1], words[2]
                 x0, y0, dx, dy = (float(value) for value in words[3:7])
@@ -185,7 +191,30 @@ def read_limits(path):
                 raise PlanError(f"{path}:{number}: cannot read '{line}'")
     if settings["distance_um"] is None or not settings["grids"]:
         raise PlanError(f"{path}: needs distance_um and at least one grid")
+    if (settings["register_distance_um"] is None) != (not settings["register_logic"]):
+        raise PlanError(f"{path}: register_distance_um and register_logic go together")
     return settings
+
+
+def register_cells(components, widths, units):
+    """{name: (x, y)} centres of the placed standard cells whose names begin
+    with one of the instance names in units (u_record_out.state_reg, or with
+    a slash as the divider)."""
+    prefixes = tuple(unit + divider for unit in units for divider in "./")
+    found = {}
+    for name, (master, x, y, _) in components.items():
+        if x is not None and master in widths and name.startswith(prefixes):
+            found[name] = (x + widths[master] / 2, y + ROW_HEIGHT / 2)
+    return found
+
+
+def register_reach(logic, sites_by_master):
+    """{master: (distance, cell)}: the register-logic cell farthest from the
+    nearest spare of that master."""
+    names = sorted(logic)
+    reach = coverage([logic[name] for name in names], sites_by_master)
+    where = {point: name for name, point in logic.items()}
+    return {master: (distance, where[point]) for master, (distance, point) in reach.items()}
 
 
 def default_paths(root, level):

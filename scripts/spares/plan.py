@@ -10,6 +10,11 @@ figure, when a node finds no place within half a pitch, or when groups
 would overlap.
 
     scripts/spares/plan.py --def build/lpc_part/flow/results/.../2_floorplan.def --level lpc_part
+
+With --placed and a level that names its register logic, it also estimates
+the largest distance from those cells, as an earlier layout placed them, to
+the nearest planned spare of each master, and fails when that is over the
+level's register figure. The written plan does not depend on it.
 """
 
 import argparse
@@ -127,6 +132,7 @@ def main():
                                                       "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
     parser.add_argument("--out", help="plan to write (default flow/LEVEL/spares.tsv)")
     parser.add_argument("--dry", action="store_true", help="print only")
+    parser.add_argument("--placed", help="placed or routed DEF of an earlier layout, for the register-logic estimate")
     args = parser.parse_args()
 
     group_path, plan_path, grid_path = spare.default_paths(ROOT, args.level)
@@ -139,7 +145,14 @@ def main():
         spans = row_spans(design["rows"])
         origin = min(row[2] for row in design["rows"])
         plan = place(settings, spans, orientations(args.def_path), width, rows, origin)
-        reach = spare.coverage(spare.row_points(design["rows"]), spare.centres(plan, cells, widths))
+        sites = spare.centres(plan, cells, widths)
+        reach = spare.coverage(spare.row_points(design["rows"]), sites)
+        logic = {}
+        if args.placed and settings["register_logic"]:
+            logic = spare.register_cells(def_file.read(args.placed)["components"], widths,
+                                         settings["register_logic"])
+            if not logic:
+                raise spare.PlanError(f"{args.placed} has no standard cell of {' '.join(settings['register_logic'])}")
     except (spare.PlanError, def_file.DefError, OSError) as error:
         print(f"spare plan: FAIL: {error}")
         return 1
@@ -154,6 +167,17 @@ def main():
         print(f"  {master:20s} farthest row point ({px:8.2f}, {py:8.2f}) is {distance:6.1f} um from the nearest")
     verdict = "PASS" if worst <= settings["distance_um"] else "FAIL"
     print(f"spare plan {args.level}: largest distance {worst:.1f} um, limit {settings['distance_um']:.0f} um: {verdict}")
+    if logic:
+        register = spare.register_reach(logic, sites)
+        farthest = max(register, key=lambda master: register[master][0])
+        distance, name = register[farthest]
+        figure = settings["register_distance_um"]
+        passed = distance <= figure
+        print(f"spare plan {args.level}: register logic as placed in {args.placed} ({len(logic)} cells): "
+              f"largest distance {distance:.1f} um ({name} to the nearest {farthest}), "
+              f"figure {figure:.0f} um: {'PASS' if passed else 'FAIL'} (estimate)")
+        if not passed:
+            verdict = "FAIL"
     if args.dry:
         for item in plan:
             print("  ", *item)

@@ -3,8 +3,10 @@
 
     tests/cases/spares_case.py OUT VARIANT
 
-Variants: good, floating, functional, missing_group; and with a metal-only
-change, in_use (good), unlisted and eco_mismatch. Writes OUT/level.def,
+Variants: good, floating, functional, missing_group, register_far (the
+register logic out of the spares' reach) and register_none (no register
+logic placed); and with a metal-only change, in_use (good), unlisted and
+eco_mismatch. Writes OUT/level.def,
 OUT/level.v, OUT/spares.tsv and OUT/spare_grid.txt, and OUT/eco.tsv for the
 last three.
 """
@@ -21,7 +23,14 @@ import group as spare  # noqa: E402
 PLAN = [("g00", 9.6, 7.56, "N", "clk"), ("g01", 9.6, 22.68, "N", "clk")]
 ROWS = 10
 SITES = 208
-VARIANTS = ("good", "floating", "functional", "missing_group", "in_use", "unlisted", "eco_mismatch")
+VARIANTS = ("good", "floating", "functional", "missing_group", "register_far", "register_none", "in_use", "unlisted",
+            "eco_mismatch")
+
+# Register logic: one cell of u_regs, within 40 um of a spare of each master,
+# or at the east end of the top row, over 40 um from every spare
+REGISTER_FIGURE = 40
+REGISTER_NEAR = (30.0, 30.24)
+REGISTER_FAR = (95.04, 41.58)
 
 # The change: spare_g00_nand gates the register's output with the port a,
 # and u_out takes the gate's output instead of the register's
@@ -42,6 +51,9 @@ def design(variant):
                                        "SCD": "scan_in[0]", "Q": "u_reg_q"}, (55.0, 11.34)),
         ("sg13g2_buf_2", "u_out", {"A": "u_reg_q", "X": "y"}, (90.0, 3.78)),
     ]
+    if variant != "register_none":
+        instances.append(("sg13g2_inv_2", "u_regs.flag", {"A": "a", "Y": "regs_flag"},
+                          REGISTER_FAR if variant == "register_far" else REGISTER_NEAR))
 
     # Spares, chained after the register
     chain = "u_reg_q"
@@ -106,7 +118,8 @@ def write(out, variant):
             stream.write(f" wire {net};\n")
         for master, name, connections, *_ in instances:
             pins = ",\n    ".join(f".{pin}({net})" for pin, net in connections.items())
-            stream.write(f" {master} {name} ({pins});\n")
+            escaped = f"\\{name} " if "." in name else name
+            stream.write(f" {master} {escaped} ({pins});\n")
         stream.write("endmodule\n")
 
     # DEF
@@ -129,7 +142,8 @@ def write(out, variant):
         for item in PLAN:
             stream.write("\t".join(str(value) for value in item) + "\n")
     with open(os.path.join(out, "spare_grid.txt"), "w") as stream:
-        stream.write("distance_um 120\ngrid case clk 30 10 1 15 1 2\n")
+        stream.write(f"distance_um 120\nregister_distance_um {REGISTER_FIGURE}\nregister_logic u_regs\n"
+                     "grid case clk 30 10 1 15 1 2\n")
 
     # Change list
     if variant in ("in_use", "unlisted", "eco_mismatch"):
