@@ -40,6 +40,9 @@ TM2_SPACE_UM = 5
 # extracted from them (override FINAL_SPEF to read others). The
 # placed stage is for trials before routing: netlists and parasitics are
 # estimated from each level's placement, and the clocks are ideal.
+# Every mode reads the 115.2 MHz runs' parasitics, the 128 MHz functional
+# mode too: both grades' runs extract the one layout at the same corners, so
+# their parasitics are the same, and one set keeps all modes on the same wires.
 FINAL_SPEF ?= $(BUILD)/signoff/$(call level_signoff,$(1))/parasitics/$(2).spef
 ifeq ($(CHECK_STAGE),final)
 check_def = $(BUILD)/$(call level_build,$(1))/final.def
@@ -64,7 +67,6 @@ endif
 CHECK_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 	RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
-FLAT_MODES = func shift
 sram_corner_slow_1p08V_125C = slow_1p08V_125C
 sram_corner_fast_1p32V_m40C = fast_1p32V_m55C
 corner_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
@@ -81,6 +83,18 @@ define judged
 	@( $(2) ) > $(1) 2>&1; status=$$?; cat $(1); exit $$status
 endef
 
+# Speed grades by clk in MHz
+# Both are signed off on the one layout. The 128 MHz grade's sign-off
+# configurations, limits and functional SDC carry the suffix _g128, and its
+# runs still name their functional mode func.
+GRADES = 115 128
+grade_suffix_115 =
+grade_suffix_128 = _g128
+grade_title_115 = 115.2 MHz grade
+grade_title_128 = 128 MHz grade
+grade_signoff = $(call level_signoff,$(1))$(grade_suffix_$(2))
+grade_report = $(BUILD)/signoff/$(call grade_signoff,$(1),$(2))/report.json
+
 OWN_CHECKS = check-flat-timing check-hold-area check-channels check-topmetal2 check-ir-share \
 	check-approved-cells check-utilization check-spares
 
@@ -93,6 +107,9 @@ own-checks:
 	[ -z "$$failed" ] || { echo "own-checks failed:$$failed"; exit 1; }; echo "own-checks passed"
 
 # Flat timing
+
+# Each grade's functional SDC, and shift, which both grades share
+FLAT_MODES = func func_g128 shift
 
 # Netlist and parasitics of a placed level: $(1) level, $(2) its LEF files
 define estimate
@@ -164,15 +181,21 @@ check-topmetal2:
 	$(call need,$(BUILD)/$(TOP_BUILD)/final.gds $(KIT_LAYERS))
 	$(call judged,$(CHECK_REPORTS)/topmetal2.txt,$(TOPMETAL2_CHECK) --gds $(BUILD)/$(TOP_BUILD)/final.gds)
 
-# Static IR drop of both levels from their sign-off reports
+# Static IR drop of both levels from their sign-off reports, at each grade
+# against that grade's limits. Both grades are judged, each into its own
+# report, before the target fails.
 
-IR_SHARE_CHECK = $(PYTHON) scripts/checks/ir_share.py --part-limits signoff/lpc_part.limits.toml \
-	--top-limits signoff/lpc_top.limits.toml --total $(IR_TOTAL_PCT)
+IR_SHARE_CHECK = $(PYTHON) scripts/checks/ir_share.py --total $(IR_TOTAL_PCT)
+ir_limits = --part-limits signoff/lpc_part$(grade_suffix_$(1)).limits.toml \
+	--top-limits signoff/lpc_top$(grade_suffix_$(1)).limits.toml
+ir_share_report = $(CHECK_REPORTS)/ir_share$(grade_suffix_$(1)).txt
 
 check-ir-share:
-	$(call need,$(BUILD)/signoff/lpc_part/report.json $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json)
-	$(call judged,$(CHECK_REPORTS)/ir_share.txt,$(IR_SHARE_CHECK) \
-		--part $(BUILD)/signoff/lpc_part/report.json --top $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json)
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; $(foreach grade,$(GRADES),echo "== $(grade_title_$(grade))"; \
+		$(IR_SHARE_CHECK) $(call ir_limits,$(grade)) --part $(call grade_report,lpc_part,$(grade)) \
+			--top $(call grade_report,lpc_top,$(grade)) > $(call ir_share_report,$(grade)) 2>&1 || status=1; \
+		cat $(call ir_share_report,$(grade));) exit $$status
 
 # Approved cells in every level's netlist, with the count of masters: $(1)
 # level, $(2) netlist, $(3) DEF whose instances the netlist must all hold
@@ -282,8 +305,10 @@ check-own-cases: $(CELLS)/approved.txt $(CELLS)/cells.tsv
 		--config flow/lpc_top/config.mk --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef tests/cases/checks_channels_bad.lef \
 		--max $(CHANNEL_MAX_UM),FAIL  u_part2 west: widest 29.92 um)
 	$(call own_case,checks_topmetal2_bad,$(TOPMETAL2_CHECK) --gds tests/cases/checks_topmetal2_bad.txt,1 place where)
-	$(call own_case,checks_ir_bad,$(IR_SHARE_CHECK) --part tests/cases/checks_ir_part.json \
+	$(call own_case,checks_ir_bad,$(IR_SHARE_CHECK) $(call ir_limits,115) --part tests/cases/checks_ir_part.json \
 		--top tests/cases/checks_ir_top.json,FAIL  IR drop: VDD)
+	$(call own_case,checks_ir_missing,$(IR_SHARE_CHECK) $(call ir_limits,128) --part tests/cases/checks_ir_part.json \
+		--top tests/cases/checks_ir_missing.json,FAIL  IR drop: the check cannot run)
 	$(call own_case,checks_cells_bad,status=0; $(call cell_count,checks_cells_bad,tests/cases/cells_bad_netlist.v) \
 		exit $$status,checks_cells_bad: 3 cell masters)
 	$(call own_case,checks_cells_physical_bad,status=0; $(call cell_count,checks_cells_physical_bad,$(PHYSICAL_BAD).v,\

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-HEADER = re.compile(r"^mode (\S+) corner (\S+) clocks (\S+) parasitics (\S+)$")
+HEADER = re.compile(r"^mode (\S+) clk (\d+(?:\.\d+)?) corner (\S+) clocks (\S+) parasitics (\S+)$")
 PATH = re.compile(r"^(max|min) (\S+) (-?\d+\.\d+) (\S+) -> (\S+)$")
 CHECKS = {"max": "setup", "min": "hold"}
 
@@ -19,6 +19,7 @@ def main():
     args = parser.parse_args()
 
     faults, rows, estimated = [], [], False
+    periods, mode_faults = {}, {}
     for path in args.reports:
         try:
             lines = Path(path).read_text().splitlines()
@@ -29,7 +30,10 @@ def main():
         if not header:
             faults.append(f"{path}: no header line")
             continue
-        mode, corner, clocks, parasitics = header.groups()
+        mode, period, corner, clocks, parasitics = header.groups()
+        if periods.setdefault(mode, float(period)) != float(period):
+            faults.append(f"{mode} {corner}: clk period {period} ns, but {periods[mode]:g} ns at another corner")
+        first_fault = len(faults)
         if (clocks, parasitics) != ("propagated", "extracted"):
             estimated = True
             if args.final:
@@ -65,12 +69,16 @@ def main():
             crossing = len([group for seen_check, group in seen if seen_check == check and group != "all"])
             if crossing != args.partitions:
                 faults.append(f"{mode} {corner}: {CHECKS[check]} figures for {crossing} partitions, not {args.partitions}")
+        mode_faults[mode] = mode_faults.get(mode, 0) + len(faults) - first_fault
 
-    print(f"{'mode':6} {'corner':18} {'check':6} {'paths':8} {'slack ns':>9}  worst path")
+    print(f"{'mode':10} {'clk':>10} {'corner':18} {'check':6} {'paths':8} {'slack ns':>9}  worst path")
     for mode, corner, check, group, slack, path in rows:
-        print(f"{mode:6} {corner:18} {check:6} {group:8} {slack:>9.3f}  {path}")
+        print(f"{mode:10} {1000 / periods[mode]:>6.1f} MHz {corner:18} {check:6} {group:8} {slack:>9.3f}  {path}")
     if estimated and not args.final:
         print("NOTE  ideal clocks or estimated parasitics: these figures come from placement, not the final layout")
+    for mode, count in mode_faults.items():
+        verdict = f"FAIL  {mode}: {count} faults" if count else f"PASS  {mode}: no negative setup or hold slack"
+        print(f"{verdict} with clk at {1000 / periods[mode]:.1f} MHz ({periods[mode]:g} ns)")
     for fault in faults:
         print(f"FAIL  {fault}")
     if faults:

@@ -32,8 +32,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# The clk period names the speed grade in the report
+set period [format %g [get_property [get_clocks clk] period]]
 set report [open $::env(FLAT_REPORT) w]
-puts $report "mode $::env(FLAT_MODE) corner $::env(FLAT_CORNER) clocks $::env(FLAT_CLOCKS) parasitics $::env(FLAT_PARASITICS)"
+puts $report "mode $::env(FLAT_MODE) clk $period corner $::env(FLAT_CORNER) clocks $::env(FLAT_CLOCKS)\
+    parasitics $::env(FLAT_PARASITICS)"
 
 # Loaded nets without parasitics
 # Unused SRAM outputs and input bits drive nothing and have no wires, so they

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--total", type=float, required=True, help="percent of the supply on each rail")
     args = parser.parse_args()
 
+    print(f"partition: {args.part} against {args.part_limits}")
+    print(f"top: {args.top} against {args.top_limits}")
     try:
         part, top = drops(args.part, "lpc_part"), drops(args.top, "lpc_top")
         part_share, top_share = share(args.part_limits), share(args.top_limits)
