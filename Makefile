@@ -124,7 +124,7 @@ HANDOFF_CORNERS = slow typ fast
 handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level).gds $(level).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
 	$(level)_logical.v $(level)_routed.v $(level)_routed_pg.v \
-	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)) \
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)) \
 	$(level)_pin_order.txt $(level)_spares.tsv)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py) \
 	$(if $(TOP_TAG),$(addprefix lpc_top/,lpc_top_masks.tsv lpc_top_changes.tsv eco/$(notdir $(TOP_ECO_LIST))))
 
@@ -146,7 +146,7 @@ handoff: $(PART_FINAL) $(HANDOFF_TOP_FINAL) $(PART_SPEF) $(HANDOFF_TOP_SPEF) $(P
 		cp $(BUILD)/$(call level_build,$(level))/routed_pg.v $(HANDOFF)/$(level)/$(level)_routed_pg.v && \
 		cp $(BUILD)/$(call level_build,$(level))/spef/$(level)_*.spef $(BUILD)/$(call level_build,$(level))/views/$(level).lef \
 			$(BUILD)/$(call level_build,$(level))/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
-		cp $(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc)) \
+		cp $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc)) \
 			$(HANDOFF)/$(level)/sdc/ && \
 		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt && \
 		cp $(HANDOFF_SPARES_DIR)/$(level)_spares.tsv $(HANDOFF)/$(level)/ &&) true

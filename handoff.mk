@@ -2,7 +2,9 @@
 
 HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc$(TOP_TAG)
 HANDOFF_SDC_LEVELS = lpc_part lpc_top
-HANDOFF_SDC_MODES = func shift
+# One functional mode for each speed grade, named as its sign-off SDC, and
+# shift, which both grades share
+HANDOFF_SDC_MODES = func func_g128 shift
 HANDOFF_SDC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC_SETUP_CORNER = slow_1p08V_125C
 HANDOFF_SDC_HOLD_CORNER = fast_1p32V_m40C
@@ -10,15 +12,15 @@ LATENCY_TIMER ?= openroad
 
 # Inputs: the hand-off's complete netlists and per-corner parasitics, each
 # easy to point elsewhere. HANDOFF_SPEF takes $(1) level, $(2) corner and $(3)
-# its short name (slow, typ, fast), and HANDOFF_PART_VIEW the short name. The
-# top's come from TOP_BUILD and TOP_SIGNOFF (checks.mk).
+# its short name (slow, typ, fast), HANDOFF_PART_VIEW the short name, and
+# HANDOFF_REPORT $(1) level and $(2) grade (GRADES in checks.mk). The top's
+# come from TOP_BUILD and TOP_SIGNOFF.
 HANDOFF_NETLIST_lpc_part ?= $(BUILD)/lpc_part/routed.v
 HANDOFF_NETLIST_lpc_top ?= $(BUILD)/$(TOP_BUILD)/routed.v
 HANDOFF_SPEF ?= $(BUILD)/$(call level_build,$(1))/spef/$(1)_$(3).spef
 HANDOFF_PART_VIEW ?= $(BUILD)/lpc_part/views/lpc_part_$(1).lib
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_REPORT_lpc_part ?= $(HANDOFF_SIGNOFF)/lpc_part/report.json
-HANDOFF_REPORT_lpc_top ?= $(HANDOFF_SIGNOFF)/$(TOP_SIGNOFF)/report.json
+HANDOFF_REPORT ?= $(HANDOFF_SIGNOFF)/$(call grade_signoff,$(1),$(2))/report.json
 
 # Libraries of a corner
 # The standard cells are the layout platform's copy, which the layout and
@@ -38,7 +40,8 @@ handoff_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(2).lib \
 	$(foreach sram,$(handoff_srams_$(1)),$(HANDOFF_SRAM_LIBS)/$(sram)_$(call handoff_sram_corner,$(2)).lib) \
 	$(if $(filter lpc_top,$(1)),$(call HANDOFF_PART_VIEW,$(call handoff_short,$(2))))
 handoff_spef = $(call HANDOFF_SPEF,$(1),$(2),$(call handoff_short,$(2)))
-handoff_sources = constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc
+handoff_sources = constraints/$(1)_$(2).sdc $(if $(filter func%,$(2)),constraints/$(1)_func_common.sdc) \
+	constraints/$(1)_ports.sdc
 
 HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
 	$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc \
@@ -95,11 +98,23 @@ HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST_
 	|| tail -3 $(HANDOFF_SDC_DIR)/proof/$(basename $(4))_at_$(3).log;
 endef
 
-HANDOFF_SDC_PROOFS = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+# $(1) modes
+handoff_sdc_proofs = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(1),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 	$(HANDOFF_SDC_DIR)/proof/$(level)_$(mode)_at_$(corner).tsv \
 	$(HANDOFF_SDC_DIR)/proof/$(level)_$(mode)_$(corner)_at_$(corner).tsv)))
 HANDOFF_SDC_COMPARE = $(PYTHON) scripts/handoff/compare.py --constraints constraints \
 	--setup-corner $(HANDOFF_SDC_SETUP_CORNER) --hold-corner $(HANDOFF_SDC_HOLD_CORNER)
+
+# Each grade's files against that grade's sign-off reports, in a table of its
+# own: $(1) grade. The shift files serve both grades, so both prove them. A
+# grade's report names its functional mode func.
+handoff_grade_modes = func$(grade_suffix_$(1)) shift
+define handoff_compare
+$(HANDOFF_SDC_COMPARE) --levels $(HANDOFF_SDC_LEVELS) --modes $(call handoff_grade_modes,$(1)) \
+	$(if $(grade_suffix_$(1)),--signoff-mode func$(grade_suffix_$(1))=func) --corners $(HANDOFF_SDC_CORNERS) \
+	$(foreach level,$(HANDOFF_SDC_LEVELS),--report $(level)=$(call HANDOFF_REPORT,$(level),$(1))) \
+	--out $(HANDOFF_SDC_DIR)/compare$(grade_suffix_$(1)).txt $(call handoff_sdc_proofs,$(call handoff_grade_modes,$(1)))
+endef
 
 check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF_SDC_DIR)/proof
@@ -107,9 +122,8 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	@$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 		$(call handoff_proof,$(level),$(mode),$(corner),$(level)_$(mode).sdc) \
 		$(call handoff_proof,$(level),$(mode),$(corner),$(level)_$(mode)_$(corner).sdc))))
-	$(HANDOFF_SDC_COMPARE) --levels $(HANDOFF_SDC_LEVELS) --modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_SDC_CORNERS) \
-		$(foreach level,$(HANDOFF_SDC_LEVELS),--report $(level)=$(HANDOFF_REPORT_$(level))) \
-		--out $(HANDOFF_SDC_DIR)/compare.txt $(HANDOFF_SDC_PROOFS)
+	@status=0; $(foreach grade,$(GRADES),echo "== $(grade_title_$(grade))"; \
+		$(call handoff_compare,$(grade)) || status=1;) exit $$status
 
 # The comparison on its bad inputs: each must fail, and for the reason given
 
@@ -131,6 +145,10 @@ check-handoff-sdc-cases:
 	$(call handoff_sdc_case,handoff_sdc_missing,$(HANDOFF_SDC_CASE) --corners slow_1p08V_125C \
 		--out $(HANDOFF_SDC_CASES)/handoff_sdc_missing.txt tests/cases/handoff_sdc_mode.tsv,\
 		ERROR no proof of lpc_part_func_slow_1p08V_125C.sdc for lpc_part func slow_1p08V_125C)
+	$(call handoff_sdc_case,handoff_sdc_grade,$(HANDOFF_SDC_COMPARE) --levels lpc_part --modes func_g128 \
+		--signoff-mode func_g128=func --report lpc_part=tests/cases/handoff_sdc_report.json --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_grade.txt tests/cases/handoff_sdc_g128.tsv,\
+		ERROR lpc_part: the sign-off report was not made with lpc_part_func_g128.sdc)
 
 # Spare-cell list of each level: every spare's site and what each of its pins
 # is joined to, read from the final DEF and the complete netlist alone

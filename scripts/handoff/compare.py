@@ -15,6 +15,8 @@ CHECKS = {
 NO_PATH = {"pulse_width", "min_period"}
 ITEM = re.compile(r"^(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?) ns")
 PERIOD = re.compile(r"^\s*create_clock\s+-name\s+clk\s+-period\s+(\S+)", re.MULTILINE)
+SETTING = re.compile(r"^\s*set\s+(\w+)\s+(\S+)\s*$", re.MULTILINE)
+SOURCED = re.compile(r"^\s*source\s.*?([\w.-]+\.sdc)\]?\s*$", re.MULTILINE)
 SHARE = 0.02
 
 
@@ -58,12 +60,14 @@ def read_proof(path):
 
 
 def read_signoff(path):
-    """{(mode, corner): {"worst": {side: slack}, "checks": {check: slack}}} from a sign-off report."""
+    """Figures, {(mode, corner): {"worst": {side: slack}, "checks": {check: slack}}} and the names of the
+    input files of a sign-off report."""
     report = json.loads(Path(path).read_text())
     figures = report.get("figures")
     slack = report.get("checks", {}).get("slack")
-    if figures is None or slack is None:
-        raise ValueError(f"{path} has no figures or no slack check")
+    inputs = report.get("inputs")
+    if figures is None or slack is None or not inputs:
+        raise ValueError(f"{path} has no figures, no slack check or no list of inputs")
     found = {}
     for item in slack.get("items", []):
         parts = item.get("name", "").split("/")
@@ -78,15 +82,31 @@ def read_signoff(path):
         if not match:
             raise ValueError(f"{path}: {item['name']} gives no slack ({item.get('status')}: {item.get('text')})")
         found.setdefault((mode, corner), {"worst": {}, "checks": {}})["checks"][check] = float(match.group(1))
-    return figures, found
+    return figures, found, {Path(name).name for name in inputs}
 
 
 def period(constraints, level, mode):
+    """The clk period of a mode's sign-off SDC, following the files that it sources from the same folder."""
     path = Path(constraints) / f"{level}_{mode}.sdc"
-    match = PERIOD.search(path.read_text())
-    if not match:
-        raise ValueError(f"{path} creates no clk with a period")
-    return float(match.group(1))
+    settings, pending, seen = {}, [path], set()
+    while pending:
+        current = pending.pop(0)
+        if current in seen:
+            continue
+        seen.add(current)
+        text = current.read_text()
+        settings.update(SETTING.findall(text))
+        match = PERIOD.search(text)
+        if match:
+            value = match.group(1)
+            if value.startswith("$"):
+                value = settings.get(value[1:], value)
+            try:
+                return float(value)
+            except ValueError:
+                raise ValueError(f"{current}: the clk period {match.group(1)} is no number") from None
+        pending.extend(current.parent / name for name in SOURCED.findall(text))
+    raise ValueError(f"{path} creates no clk with a period")
 
 
 def main():
@@ -96,6 +116,8 @@ def main():
     parser.add_argument("--constraints", required=True, help="folder of the sign-off SDC, for the clk period of each mode")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--signoff-mode", action="append", default=[], metavar="MODE=NAME",
+                        help="name of a mode in the sign-off reports where it is not the mode's own")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--setup-corner", required=True, help="corner of the -max numbers in the mode's file")
     parser.add_argument("--hold-corner", required=True, help="corner of the -min numbers in the mode's file")
@@ -111,6 +133,7 @@ def main():
             reports[level] = read_signoff(path)
         except (OSError, ValueError) as error:
             errors.append(f"sign-off of {level}: {error}")
+    signoff_modes = dict(entry.partition("=")[::2] for entry in args.signoff_mode)
     proofs = {}
     for path in args.proofs:
         try:
@@ -127,17 +150,24 @@ def main():
         if level not in reports:
             errors.append(f"no sign-off report for {level}")
             continue
-        figures, items = reports[level]
+        figures, items, inputs = reports[level]
         for mode in args.modes:
             try:
                 tolerance = SHARE * period(args.constraints, level, mode)
             except (OSError, ValueError) as error:
                 errors.append(str(error))
                 continue
+            # A report of the other grade has the same mode names, so only its inputs tell the grades apart
+            source = f"{level}_{mode}.sdc"
+            if source not in inputs:
+                errors.append(f"{level}: the sign-off report was not made with {source}, so {mode} cannot be proven "
+                              f"against it")
+                continue
+            signoff_mode = signoff_modes.get(mode, mode)
             for corner in args.corners:
-                signoff = items.get((mode, corner), {"checks": {}})
+                signoff = items.get((signoff_mode, corner), {"checks": {}})
                 for side, word in SIDES.items():
-                    name = f"{word}_slack_{mode}_{corner}_ns"
+                    name = f"{word}_slack_{signoff_mode}_{corner}_ns"
                     if name not in figures:
                         errors.append(f"{level}: sign-off report has no figure {name}")
                         continue
@@ -191,6 +221,12 @@ def main():
              "sign-off's figures, the worst of every check on that side. The tolerance is 2% of the mode's clk",
              "period. The mode's file is judged for setup at its -max corner and for hold at its -min corner,",
              "and each corner's file at that corner.", ""]
+    for entry in args.report:
+        level, _, path = entry.partition("=")
+        lines.append(f"Sign-off of {level}: {path}")
+    for mode, name in signoff_modes.items():
+        lines.append(f"Mode {mode} is {name} in the sign-off reports")
+    lines.append("")
     for line in table:
         lines.append("  ".join(field.ljust(width) for field, width in zip(line, widths)) + "  " + line[-1])
     lines.append("")
