@@ -1,15 +1,11 @@
 #!/usr/bin/env bash
-# Full sign-off: a clean rebuild of every level to GDS, the metal-only change
-# of the top on that base, the sign-off command on the partition and then the
-# changed top, and the project's own checks and simulations on the changed top.
-# The design is signed off only when both levels say SIGNOFF PASS and every
-# own check passes. SIGNOFF_FLAGS=--release applies the release bars.
+# Clean rebuild of both levels, signed off at 115.2 MHz and 128 MHz on the one layout
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 LOGS=$BUILD/signoff_logs
-rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/lpc_top_eco "$BUILD"/eco "$BUILD"/signoff "$BUILD"/checks \
+rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/signoff "$BUILD"/checks \
     "$BUILD"/sim "$BUILD"/sim_* "$BUILD"/handoff "$BUILD"/handoff_* "$BUILD"/commit.txt "$BUILD"/run.txt
 mkdir -p "$LOGS"
 
@@ -33,33 +29,26 @@ else
     tail -20 "$LOGS/layout.log"
 fi
 
-if make eco > "$LOGS/eco.log" 2>&1; then
-    record PASS eco
-else
-    record FAIL eco
-    tail -20 "$LOGS/eco.log"
-fi
-
-# The checks read the changed top
-ECO=(TOP_BUILD=lpc_top_eco)
-
 # The strict antenna run on the routed top takes about 12 minutes on one core,
 # so it runs beside the sign-off command
-make check-antenna-strict-eco > "$LOGS/check-antenna-strict.log" 2>&1 &
+make check-antenna-strict > "$LOGS/check-antenna-strict.log" 2>&1 &
 antenna=$!
 
-for level in lpc_part lpc_top_eco; do
+# Each top takes its partition's power and levels result from the partition
+# run of the same grade, so both partitions go first. SIGNOFF_FLAGS=--release
+# applies the release bars.
+for level in lpc_part lpc_part_g128 lpc_top lpc_top_g128; do
     signoff run "signoff/$level.toml" ${SIGNOFF_FLAGS:-} > "$LOGS/$level.log" 2>&1
     verdict=$(tail -1 "$LOGS/$level.log")
-    echo "$verdict"
+    echo "$level: $verdict"
     case "$verdict" in
         "SIGNOFF PASS"*) record PASS "$level" ;;
         *) record OPEN "$level: $verdict" ;;
     esac
 done
 
-for target in own-checks eco-paths check-handoff-sdc sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top; do
-    if make "$target" "${ECO[@]}" > "$LOGS/$target.log" 2>&1; then
+for target in own-checks check-handoff-sdc sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top; do
+    if make "$target" > "$LOGS/$target.log" 2>&1; then
         record PASS "$target"
     else
         record FAIL "$target"
