@@ -656,24 +656,24 @@ nearest spare of each master.
      - 2.0% of 16,975
      - 159.2 um (figure 160 um)
    * - ``lpc_top``
-     - 31: thirteen along the spine, six in the hub's two strips, four in
-       the two channels between the history SRAM pairs, eight among the
+     - 34: thirteen along the spine, six in the hub's two strips, four in
+       the two channels between the history SRAM pairs, eleven among the
        register logic
-     - 527
-     - 3.2% of 16,419
+     - 578
+     - 3.5% of 16,572
      - 245.0 um (figure 250 um)
 
 The partition meets the usual figure of about 150 um, within 10 um. The
 top's rows include the spine, which runs the whole 5.6 mm of the die with
 only pipeline registers on most of it; 150 um there would take about 40
 groups (4% of the top's cells), so the top's figure is 250 um, which the
-first 23 groups meet. Over the whole block there are 4 x 340 + 527 = 1,887
-spare cells, 2.2% of release 1.0's 84,319.
+first 23 groups meet. Over the whole block there are 4 x 340 + 578 = 1,938
+spare cells, 2.3% of the 84,160 design cells.
 
 *Register logic.* A change that software sees most often lands in the
 register file, the record output or the sequencer. Release 1.2's
 ``OVERRUN`` change had to take gates 400 to 740 um from their registers
-(next section), so the top has eight more groups among that logic, and a
+(next section), so the top has eleven more groups among that logic, and a
 second figure: every placed cell of ``u_apb_regs``, ``u_apb_bridge``,
 ``u_record_out`` and ``u_sequencer`` must lie within 120 um of a spare of
 each master. Those are the cells whose names begin with one of these
@@ -711,11 +711,17 @@ release 1.2's layout (same floorplan) they sit in the hub's west strip:
 
 The strip's own three groups sit on its centre line, 370 um apart, so its
 edges and ``record_out``'s east side were up to 225 um from a spare. The
-new groups are three on ``record_out``'s east side, three on the strip's
-west edge and two where the sequencer's registers meet the spine. The
-distances with 31 groups are an estimate on release 1.2's placement. The
-figure on the 2.0 layout is the one that ``make check-spares`` measures on
-that layout, and there is none yet.
+first eight new groups are three on ``record_out``'s east side, three on
+the strip's west edge and two where the sequencer's registers meet the
+spine. The distances with 31 groups in the table are an estimate on
+release 1.2's placement. On the first 2.0 layout with them, ``make
+check-spares`` measured 134.8 um: the sequencer's block counters
+(around x 2,300, y 500) and ``slot_time`` (x 2,210, y 250) and
+``record_out``'s ``previous_phase`` (x 2,340, y 880) had settled between
+groups. One more group at each of those three places
+(``register_sequencer``, ``register_slot_time`` and
+``register_record_west``) gave 110.6 um on the next layout
+(``runs/speed_2.0.rst``).
 
 *Flow.* ``flow/common/spares.tcl`` runs after the rows are cut, before the
 power grid and global placement, so that the placer works round the
