@@ -668,7 +668,7 @@ top's rows include the spine, which runs the whole 5.6 mm of the die with
 only pipeline registers on most of it; 150 um there would take about 40
 groups (4% of the top's cells), so the top's figure is 250 um, which the
 first 23 groups meet. Over the whole block there are 4 x 340 + 578 = 1,938
-spare cells, 2.3% of the 84,160 design cells.
+spare cells, 2.2% of the 86,160 design cells of the first 2.0 layout.
 
 *Register logic.* A change that software sees most often lands in the
 register file, the record output or the sequencer. Release 1.2's
