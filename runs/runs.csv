@@ -43,6 +43,6 @@ g128-place-1,lpc_part,placed at 7.8125 ns,+0.313,0.000,-0.516,0,not run,not kept
 g128-place-1,lpc_top,placed at 7.8125 ns,-0.295,-0.595,-0.579,0,not run,not kept,feb3b86
 g128-route-1,lpc_part,routed at 7.8125 ns (flow figures),+0.842,0.000,+0.069,0,0,327162,feb3b86
 g128-route-1,lpc_top,routed at 7.8125 ns (flow figures),+0.697,0.000,+0.052,0,0,307497,feb3b86
-g128-part-signoff-1,lpc_part,sign-off at 115.2 MHz (SIGNOFF FAIL: record only),+1.744,0.000,+0.049,0,0,327170,feb3b86
+g128-part-signoff-1,lpc_part,sign-off at 115.2 MHz (SIGNOFF FAIL: record only),+1.744,0.000,+0.049,0,0,327170,f48c784
 g128-spares-1,lpc_top,routed with 31 spare groups (check-spares FAIL: 134.8 um),+0.493,0.000,+0.042,0,0,314488,7dbca2d
 g128-spares-2,lpc_top,routed with 34 spare groups (flow figures),+0.738,0.000,+0.044,0,0,309907,693c821
