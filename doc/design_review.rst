@@ -193,7 +193,8 @@ Release 1.2
 -----------
 
 This case was found after release 1.1. Its fix changed the RTL after freeze
-and is carried into the layout as a metal-only ECO.
+and was carried into release 1.2's layout as a metal-only ECO. From release
+2.0 it is part of the committed RTL and the base layout (R8).
 
 .. list-table::
    :header-rows: 1

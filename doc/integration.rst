@@ -131,7 +131,7 @@ the top's GDS already contains the partitions.
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Chip timing with the block as a cell. Each was written in a session
        with only its own corner loaded, from that corner's parasitics and
-       the functional constraints without port drivers.
+       the 128 MHz functional constraints without port drivers.
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - Timing the complete netlist. Extracted from the final layout with
@@ -154,8 +154,8 @@ the top's GDS already contains the partitions.
        and to the RTL.
    * - Constraints
      - ``sdc/LEVEL_MODE_CORNER.sdc``
-     - Standalone SDC for each mode (``func``, ``shift``) and corner, see
-       below.
+     - Standalone SDC for each mode (``func`` at 115.2 MHz, ``func_g128``
+       at 128 MHz, ``shift``) and corner, see below.
    * - Pin order
      - ``LEVEL_pin_order.txt``
      - Edge, layer and order of every pin, as the floorplan scripts read
@@ -166,17 +166,26 @@ the top's GDS already contains the partitions.
        orientation, its use (``spare``, or the net that it now drives) and
        the net, driver or load count of each pin, written from the final
        DEF and the complete netlist (see `Spare cells`_).
-   * - Changed masks (top, from release 1.2)
+
+A later metal-only change on the release 2.0 top is handed over with two
+more files and its connection list (``eco/NAME.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Serves
+   * - Changed masks
      - ``lpc_top_masks.tsv``
-     - The mask order of a metal-only change. Every GDS layer of the top
-       against release 1.1's, with its shape counts, the area that only one
-       of the two covers and ``changed`` or ``same``.
-   * - Change list (top, from release 1.2)
-     - ``lpc_top_changes.tsv``, ``eco/overrun_clear.tsv``
-     - What the metal-only change did: the sign-off command's counts of
-       cells added, removed, resized and moved and of nets rerouted, whether
-       the LEF and the pin order are those of 1.1, and every connection
-       that the change made.
+     - The mask order of the change. Every GDS layer of the top against
+       release 2.0's, with its shape counts, the area that only one of the
+       two covers and ``changed`` or ``same``.
+   * - Change list
+     - ``lpc_top_changes.tsv``
+     - What the change did: the sign-off command's counts of cells added,
+       removed, resized and moved and of nets rerouted, and whether the LEF
+       and the pin order are those of release 2.0.
 
 The approved cell list, the list of barred cells and the script that
 derives both from the installed Liberty are in ``build/handoff/cells/``.
@@ -189,8 +198,9 @@ at one register of the block, the one whose latency is nearest the mean of
 all its registers. Sign-off finds that register in the routed database,
 which a chip-level timer cannot do when it sees the block as a macro.
 ``make handoff-sdc`` therefore writes standalone constraints, and the
-hand-off carries one file for each level, mode and corner
-(``lpc_top_func_slow_1p08V_125C.sdc``). They are plain SDC and source
+hand-off carries one file for each level, mode and corner, with each
+speed grade's functional mode as a mode of its own
+(``lpc_top_func_g128_slow_1p08V_125C.sdc``). They are plain SDC and source
 nothing. Every budget is a number against the clock at the block's pin:
 for an input it is the budget plus the latency at that register, and for
 an output the budget minus it. The ``-max`` numbers take the late latency
@@ -200,11 +210,12 @@ carried over, and the clocks are propagated.
 
 Each file times the ports as sign-off does at its own corner only, because
 the tree's latency changes with the corner. A single file per mode would
-be wrong at the other corners by that change (about 0.7 ns for the
-partition between slow and fast), so none is handed over. The files are
-written again from the routed netlist and its parasitics after every
-layout. The latencies that they assume, early and late in ns at the
-register that sign-off counts from, are the same in both modes:
+be wrong at the other corners by that change (FIGURE ns for the partition
+between slow and fast), so none is handed over. The files are written
+again from the routed netlist and its parasitics after every layout. The
+latencies that they assume, early and late in ns at the register that
+sign-off counts from, are the same in every mode and at both grades,
+because both grades time one layout (run ``release-2.0``):
 
 .. list-table::
    :header-rows: 1
@@ -216,39 +227,44 @@ register that sign-off counts from, are the same in both modes:
      - fast_1p32V_m40C
    * - ``lpc_part``
      - ``clk``
-     - 1.241 / 1.371
-     - 0.794 / 0.877
-     - 0.541 / 0.598
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
    * - ``lpc_top``
      - ``clk``
-     - 2.070 / 2.288
-     - 1.311 / 1.449
-     - 0.880 / 0.973
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
    * - ``lpc_top``
      - ``pclk``
-     - 2.167 / 2.395
-     - 1.339 / 1.479
-     - 0.882 / 0.975
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
 
-For example, the AXI4-Stream outputs of ``lpc_top`` have a 4.3 ns budget,
-so the slow corner's file sets them to 4.3 - 2.288 = 2.012 ns for
-``-max`` and to 0 - 2.070 = -2.070 ns for ``-min``. The sample inputs get
-3.5 + 2.288 = 5.788 ns and 2.070 ns.
+For example, the AXI4-Stream outputs of ``lpc_top`` have a 4.3 ns budget.
+With an early latency E and a late latency L at the slow corner, that
+corner's file sets them to 4.3 - L for ``-max`` and to -E for ``-min``, and
+the sample inputs to 3.5 + L and E. The budgets are the same in ns at
+both grades, so the ``func`` and ``func_g128`` files differ only in the
+``clk`` period and in the crossing and reset bounds of one period.
 
 Timing the files as sign-off does needs the recovery and removal checks
 turned on, because the partition's ``rst_n`` is timed that way. The
 standard cells must be timed with the layout platform's Liberty, which the
-layout and sign-off read. The kit's own copy is a later revision that gives
-the partition about 0.3 ns less setup slack at the slow corner.
+layout and sign-off read. The kit's own copy is a later revision that gave
+the partition about 0.3 ns less setup slack at the slow corner on release
+1.0's layouts (run record *Parasitics and timing views by corner, complete
+routed netlists*).
 
 ``make check-handoff-sdc`` times every level, mode and corner with its
 file in a session that reads nothing but the complete netlist, that
 corner's Liberty and parasitics, and the file. It compares the worst
 slack, overall and for each check (setup, recovery, output setup, hold,
-removal, output hold), with the sign-off report. A row passes within 2% of
-the mode's ``clk`` period, which is 0.174 ns in the functional mode and
-0.8 ns in scan shift. In run ``release-1`` all 112 rows passed, and the
-largest difference was 1 ps:
+removal, output hold), with the sign-off report of the same grade. A row
+passes within 2% of the mode's ``clk`` period, which is 0.174 ns in
+``func``, 0.156 ns in ``func_g128`` and 0.8 ns in scan shift. In run
+``release-2.0``, FIGURE of FIGURE rows passed, and the largest difference
+was FIGURE:
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +273,23 @@ largest difference was 1 ps:
      - Setup at slow, sign-off / hand-off (ns)
      - Hold at fast, sign-off / hand-off (ns)
    * - ``lpc_part`` func
-     - 1.3783 / 1.3783
-     - 0.0303 / 0.0303
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
+   * - ``lpc_part`` func_g128
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
    * - ``lpc_part`` shift
-     - 30.7466 / 30.7469
-     - 0.0386 / 0.0389
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
    * - ``lpc_top`` func
-     - 1.5154 / 1.5154
-     - 0.0269 / 0.0269
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
+   * - ``lpc_top`` func_g128
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
    * - ``lpc_top`` shift
-     - 7.3643 / 7.3643
-     - 0.1001 / 0.0997
+     - FIGURE / FIGURE
+     - FIGURE / FIGURE
 
 Placement in the chip
 ---------------------
@@ -292,24 +314,24 @@ TopMetal2 never applies inside the block.
 
 The specification allows 3% static drop per rail in all, shared as 2.0%
 inside each partition and 1.0% in the top. The sign-off runs feed each
-level at its own supply pins and measure at most 0.038% in the partition
-and 0.065% in the top, 0.103% together on ``VDD`` and 0.077% on ``VSS``
-(run ``release-1.1``). The chip's grid above the block is not included. The
-block's shares take the whole 3%, but its measured drop leaves about 2.9%
-per rail, which the chip's grid between its pads and the TopMetal2 straps
-may use.
+level at its own supply pins, so their figures leave out the chip's grid
+above the block. The drop measured in the partition and the top together
+at each grade is in the table under `Release 2.0`_. The block's shares
+take the whole 3%, but what its measured drop leaves of 3% per rail may be
+used by the chip's grid between its pads and the TopMetal2 straps.
 
-On the workload at 115.2 MHz and the typical corner the whole block draws
-114.0 mW: 24.4 mW in each partition, 16.4 mW in the top's own standard
-cells and 0.06 mW in its five SRAMs (run ``release-1.1``). The sign-off command's figure for
-``lpc_top`` is this whole-block figure, since it counts each partition with
-the power of the partition's own run.
+The power in that table is taken on the workload at the typical corner.
+The sign-off command's figure for ``lpc_top`` covers the whole block,
+that is the four partitions, the top's own standard cells and its five
+SRAMs, because it counts each partition with the power of the same
+grade's partition run.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 115.2 MHz and ``pclk`` at 50 MHz, asynchronous to each
-other. Each reset must be held for at least 160 ns. ``rst_n`` and
+``clk`` runs at 115.2 MHz in the 115.2 MHz grade and at 128 MHz in the
+128 MHz grade. ``pclk`` runs at 50 MHz in both, asynchronous to ``clk``.
+Each reset must be held for at least 160 ns. ``rst_n`` and
 ``presetn`` may be asserted asynchronously and in any order. The front-end
 must send no sample in the first 4 cycles after ``rst_n`` is released.
 Each clock's tree is inside the block, and the timing views and the
@@ -324,11 +346,11 @@ host must assert both resets after leaving test mode. ``scan_en`` is the
 shift enable and the test enable of every clock gate. In shift both clocks
 run at 25 MHz and both resets are held high. The 20 chains are described
 in the interface document, section Scan. Chains 0 to 15 run inside the
-partitions (four each, 645 or 646 flops), chains 16 to 18 hold the top's
-``clk`` domain (840 or 841 flops) and chain 19 its ``pclk`` domain (75
-flops). That is 12,920 flops, of which 206 are spare: 40 in each
-partition's chains and 46 in chains 16 to 18. A shift through every chain of the routed netlists is
-simulated by ``make sim-scan-top``.
+partitions (four each, FIGURE flops), chains 16 to 18 hold the top's
+``clk`` domain (FIGURE flops) and chain 19 its ``pclk`` domain (FIGURE
+flops), in run ``release-2.0``. Of these flops 228 are spare, 40 in each
+partition's chains and 68 in chains 16 to 18. A shift through every chain
+of the routed netlists is simulated by ``make sim-scan-top``.
 
 Spare cells
 -----------
@@ -342,10 +364,13 @@ alone. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_4``,
 ``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo`` and one ``sg13g2_tiehi``,
 in two rows 40.32 um wide. Each partition has 20 groups over its
 standard-cell rows, so that every row is within 160 um of a spare of each
-master. The top has 23 groups, thirteen along the spine and ten in the
-hub, with every row within 250 um. ``make handoff`` writes the list of
-each level (``LEVEL_spares.tsv``: instance, master, place, orientation
-and the net on each pin).
+master. The top has 34 groups, thirteen along the spine, six in the
+hub's two strips, four in the channels between the history SRAM pairs and
+eleven among the register logic. Every row of the top is within 250 um of
+a spare of each master, and every cell of the register file, the APB
+bridge, ``record_out`` and the sequencer within 120 um. ``make
+handoff`` writes the list of each level (``LEVEL_spares.tsv``: instance,
+master, place, orientation and the net on each pin).
 
 Every gate input and every flip-flop ``D`` is tied low, every
 ``RESET_B`` high, each from a tie cell of its own group. Gate outputs are
@@ -364,7 +389,8 @@ SRAMs, TopMetal1, TopMetal2 and their vias), the pins and the outline as
 they are. A change that needs a ``pclk`` register moves a spare
 flip-flop's clock pin to the nearest ``pclk`` leaf net of the hub's
 north-west corner, where the ``pclk`` registers are. The changed nets then
-need a new extraction and a new timing run at both corners.
+need a new extraction and a new timing run at both corners and both
+grades.
 
 Release 1.2
 -----------

@@ -739,220 +739,138 @@ reports the largest distance from a register-logic cell to the nearest
 spare of each master, and fails when that is over its figure or when the DEF
 holds no register-logic cell at all.
 
-Metal-only change of release 1.2
---------------------------------
+Metal-only changes
+------------------
 
-Release 1.2 clears ``OVERRUN`` on a write and raises ``ID`` to revision 2
-(interface document, *Registers*). It is the first change after the base
-masks, so it is made in the top's signal metals alone, on release 1.1's
-routed ``lpc_top``. The partition keeps its 1.1 layout.
+Once the base masks of release 2.0 are made, a logic fix in the top can
+still be made in its signal metals alone, with the spare cells of the
+previous section. The stage works on the routed ``lpc_top`` only, and the
+partition keeps its base layout.
 
-*Release 1.1 stays buildable.* The committed RTL, bench, model and flow are
-release 1.1's, unchanged: ``make route-top`` builds 1.1's top exactly, and
-commit ``272d349`` still builds the whole release. The change to the RTL,
-bench and model is kept as ``eco/overrun_clear.patch``, which ``make
-eco-source`` applies to a copy under ``build/eco/src``. Before the change
-is made, ``make eco-base`` compares the rebuilt top with release 1.1's
-(``eco/base_1.1.tsv``: the DEF's SHA-256, and the GDS's with the stream's
-dates left out, by ``scripts/eco/gds_digest.py``), and stops if either
-differs.
+*Base.* The change starts from the top that the committed RTL and flow
+build (``make route-top``). Before anything is changed, ``make eco``
+compares that top with release 2.0's (``eco/base_2.0.tsv``, committed from
+run ``release-2.0``: the DEF's SHA-256, and the GDS's with the stream dates
+left out, by ``scripts/eco/gds_digest.py``) and stops if either differs. A
+change on a later base names it with ``ECO_BASE_RELEASE``.
 
-*Method.* The logic of the change is written by hand in the nets of 1.1's
-routed netlist (``eco/overrun_clear.logic``): each line is a new net and
-its function, or an existing pin that moves to a new net. We found the nets
-by tracing the cones of the changed registers, and the sign-off command's
-equivalence check proves the result against the changed RTL,
-resynthesized. ``scripts/eco/allocate.py`` maps each function onto spare
-cells, nearest first: of all lines not yet built, the one whose nearest
-free spare (or pair of spares, such as a NAND and an inverter for an AND)
-is closest to its placed ends goes next. Functions with only one way of
-being built go before the ANDs, and buffers go last, once their loads have
-places. Its output, ``eco/overrun_clear.tsv``, lists every pin that the
-change connects, and ``make eco-list`` fails if the committed list is not
-what the allocator makes on the rebuilt base.
+*Logic.* The change is written by hand in the nets of the base's routed
+netlist. Each line is a new net with its function (``and``, ``nand``,
+``nor``, ``or``, ``inv``, ``buf``, ``mux`` or ``andnot`` of existing or new
+nets), or an existing pin that moves onto a new net. We find the nets by
+tracing the cones of the registers that the RTL change touches, and name
+the new ones ``eco_*``. If the change alters what software or the chip
+sees, the RTL, bench, model and tests change goes into a patch, which
+``make eco`` applies to a copy under ``build/eco/src``. The committed
+sources then still build the base, and the sign-off command's equivalence
+check proves the changed layout against the copy's RTL, resynthesized.
+The synthesis rule for that copy left main with release 1.2's change, so
+the first change with a patch must add it again.
 
-``flow/common/eco.tcl`` then runs on 1.1's routed database. It takes the
-dont_touch off the spares in use, moves each listed pin, destroys the wires
-of every net so touched, and routes them again with an incremental global
-route and the detailed router. It adds, moves, resizes and removes no cell,
-fill or diode: the router fixed its two antenna faults with layer jumpers.
-The flow's final report and GDS merge follow as for any routed level, and
-``make eco`` also writes the parasitics and timing views. The sign-off
-configuration ``signoff/lpc_top_eco.toml`` holds the changed top to the
-same limits, and its frozen check to 1.1's DEF: base layers, clock tree,
-ports, pins, pin order and outline, and the wiring on TopVia1 to
-TopMetal2. ``make eco`` checks that the supply grid's special wiring is
-that of the base (``scripts/eco/same_grid.py``).
+*Allocation.* ``scripts/eco/allocate.py`` maps each function onto spare
+cells, nearest first. Of all the lines not yet built, the one whose
+nearest free spare (or pair of spares, such as a NAND and an inverter for
+an AND) is closest to its placed ends goes next. Functions that can be
+built only one way go before the ANDs, and buffers go last, once their
+loads have places. The allocator writes every connection of the change
+and the spares it takes with the nets they drive. Both lists are
+committed, and ``make eco`` fails if they are not what the allocator makes
+on the rebuilt base.
 
-*The change.* In ``clk``, the register write that the bridge takes for
-``OVERRUN`` gives a low-active clear (one NAND and two buffers for its 16
-loads). Each count bit's next value is ANDed with it, and bit 0 takes the
-cut of the clear's own cycle instead. In ``pclk``, the refusal logic sees a
-read wherever a write goes to ``0x018``, which takes a decode of the
-address and a gated copy of ``pwrite`` in both polarities. ``ID`` bit 0
-leaves the ID word's load term and bit 1 joins it. The change took 37
-spare cells in five groups, and moved 20 pins of existing cells:
+*ECO stage.* ``flow/common/eco.tcl`` runs on the base's routed database. It
+takes the dont_touch off the spares in use, moves each listed pin, removes
+the wires of every net so touched, and routes those nets again with an
+incremental global route and the detailed router. It adds, moves, resizes
+and removes no cell, fill or diode, so antenna faults on the new wires are
+fixed with layer jumpers. The final report, GDS merge, parasitics and
+timing views follow as for any routed level, against the 128 MHz
+functional constraints. ``make eco`` then checks that the special wiring
+of the supply grid is exactly the base's (``scripts/eco/same_grid.py``).
+
+*Sign-off.* The changed top has its own sign-off configuration with the
+top's limits. Its ``[frozen]`` table names the base's routed DEF and keeps
+the base layers, clock tree, ports, pins, pin order and outline, and the
+wiring on TopVia1 to TopMetal2. Its goals are no cell added, removed,
+resized or moved. The frozen check holds only the layers that it names, so
+the signal metals are left out of it and the grid comparison above covers
+the supply wiring on them. Because the base is signed off at both speed
+grades, so is the change. A change joins ``make signoff`` when it is made,
+so that a clean rebuild makes it again.
+
+*Hand-off.* ``make handoff TOP_BUILD=lpc_top_eco ECO=NAME`` writes the
+changed top's views with two more files. ``lpc_top_masks.tsv`` compares
+every GDS layer with the base's and fails where a layer other than Metal1
+to Metal5 and Via1 to Via4 differs. ``lpc_top_changes.tsv`` gives the
+frozen check's counts of cells added, removed, resized and moved and of
+nets rerouted, and whether the LEF and the pin order are the base's. The
+connection list goes with them.
+
+A change named ``NAME`` is made of these files:
 
 .. list-table::
    :header-rows: 1
 
-   * - Spare
-     - Master
-     - Drives
-     - Distance (um)
-   * - ``spare_g13_and``
-     - ``sg13g2_and2_2``
-     - ``eco_overrun_next14``
-     - 456.9
-   * - ``spare_g13_aoi``
-     - ``sg13g2_a21oi_2``
-     - ``eco_overrun_next12_part0``
-     - 469.3
-   * - ``spare_g13_buf``
-     - ``sg13g2_buf_4``
-     - ``eco_clear_n_high``
-     - 169.9
-   * - ``spare_g13_inv0``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next15``
-     - 427.1
-   * - ``spare_g13_inv1``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next12``
-     - 437.2
-   * - ``spare_g13_mux``
-     - ``sg13g2_mux2_2``
-     - ``eco_overrun_next8``
-     - 481.7
-   * - ``spare_g13_nand``
-     - ``sg13g2_nand2_2``
-     - ``eco_overrun_next15_part0``
-     - 434.7
-   * - ``spare_g13_nor``
-     - ``sg13g2_nor2_2``
-     - ``eco_overrun_next9``
-     - 456.9
-   * - ``spare_g13_oai``
-     - ``sg13g2_o21ai_1``
-     - ``eco_overrun_next9_part0``
-     - 482.4
-   * - ``spare_g15_and``
-     - ``sg13g2_and2_2``
-     - ``eco_overrun_next11``
-     - 56.0
-   * - ``spare_g15_aoi``
-     - ``sg13g2_a21oi_2``
-     - ``eco_overrun_next13_part0``
-     - 73.7
-   * - ``spare_g15_inv0``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next13``
-     - 39.6
-   * - ``spare_g15_inv1``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next10``
-     - 41.7
-   * - ``spare_g15_mux``
-     - ``sg13g2_mux2_2``
-     - ``eco_overrun_next0``
-     - 174.7
-   * - ``spare_g15_nand``
-     - ``sg13g2_nand2_2``
-     - ``eco_clear_n``
-     - 210.5
-   * - ``spare_g15_oai``
-     - ``sg13g2_o21ai_1``
-     - ``eco_overrun_next10_part0``
-     - 77.7
-   * - ``spare_g17_and``
-     - ``sg13g2_and2_2``
-     - ``eco_overrun_lower``
-     - 87.0
-   * - ``spare_g17_aoi``
-     - ``sg13g2_a21oi_2``
-     - ``eco_overrun_address_n``
-     - 26.4
-   * - ``spare_g17_inv0``
-     - ``sg13g2_inv_2``
-     - ``eco_refusal_write``
-     - 95.6
-   * - ``spare_g17_mux``
-     - ``sg13g2_mux2_2``
-     - ``eco_prdata_next0``
-     - 72.5
-   * - ``spare_g17_nand``
-     - ``sg13g2_nand2_2``
-     - ``eco_refusal_write_n``
-     - 78.8
-   * - ``spare_g17_nor``
-     - ``sg13g2_nor2_2``
-     - ``eco_overrun_upper``
-     - 62.7
-   * - ``spare_g17_oai``
-     - ``sg13g2_o21ai_1``
-     - ``eco_overrun_upper_n``
-     - 108.1
-   * - ``spare_g17_or``
-     - ``sg13g2_or2_2``
-     - ``eco_prdata_next1``
-     - 33.4
-   * - ``spare_g19_aoi``
-     - ``sg13g2_a21oi_2``
-     - ``eco_overrun_next2_part0``
-     - 740.5
-   * - ``spare_g19_inv0``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next3``
-     - 679.0
-   * - ``spare_g19_inv1``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next2``
-     - 708.3
-   * - ``spare_g19_nand``
-     - ``sg13g2_nand2_2``
-     - ``eco_overrun_next3_part0``
-     - 686.7
-   * - ``spare_g21_and``
-     - ``sg13g2_and2_2``
-     - ``eco_overrun_next6``
-     - 436.0
-   * - ``spare_g21_aoi``
-     - ``sg13g2_a21oi_2``
-     - ``eco_overrun_next4_part0``
-     - 442.0
-   * - ``spare_g21_buf``
-     - ``sg13g2_buf_4``
-     - ``eco_clear_n_low``
-     - 224.0
-   * - ``spare_g21_inv0``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next5``
-     - 407.2
-   * - ``spare_g21_inv1``
-     - ``sg13g2_inv_2``
-     - ``eco_overrun_next4``
-     - 409.8
-   * - ``spare_g21_mux``
-     - ``sg13g2_mux2_2``
-     - ``eco_overrun_next1``
-     - 471.2
-   * - ``spare_g21_nand``
-     - ``sg13g2_nand2_2``
-     - ``eco_overrun_next5_part0``
-     - 414.9
-   * - ``spare_g21_nor``
-     - ``sg13g2_nor2_2``
-     - ``eco_overrun_next7``
-     - 441.5
-   * - ``spare_g21_oai``
-     - ``sg13g2_o21ai_1``
-     - ``eco_overrun_next7_part0``
-     - 466.9
+   * - File
+     - Holds
+     - Written
+   * - ``eco/NAME.logic``
+     - the new logic in the base's nets
+     - by hand
+   * - ``eco/NAME.tsv``, ``eco/NAME_spares.tsv``
+     - every connection of the change, and the spares it takes
+     - by ``make eco-allocate ECO=NAME``, then committed
+   * - ``eco/NAME.patch``
+     - the RTL, bench, model and tests change
+     - by hand, when the function changes
+   * - ``signoff/lpc_top_eco.toml``
+     - the changed top's sign-off configuration with its ``[frozen]``
+       table and goals
+     - by hand
 
-The count bits take three ANDs of g15, the group beside ``record_out``,
-and then those of g21, g13 and g19, 400 to 740 um away, because g17, the
-next nearest, is taken by the ``pclk`` logic. Their paths had over 4.2 ns
-of slack in 1.1 and keep over 2.4 ns (run record *Release 1.2*).
+Every make target of the stage takes the change's name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco ECO=NAME``
+     - base check, list check, pin moves and routing, views, grid
+       comparison and the patched copy (``build/lpc_top_eco``)
+   * - ``make eco-allocate ECO=NAME``
+     - both lists afresh, after the logic has changed
+   * - ``make eco-paths ECO=NAME``
+     - every path through the change, worst setup and hold per net, in both
+       modes at the slow and fast corners
+   * - ``make eco-picture ECO=NAME``
+     - the change with its new nets highlighted, and the whole changed top
+   * - ``make check-spares TOP_BUILD=lpc_top_eco ECO=NAME``
+     - spares on the list may leave their ties, and a spare off its ties
+       that the list lacks fails
+   * - ``make handoff TOP_BUILD=lpc_top_eco ECO=NAME``
+     - the changed top's views, the mask comparison and the change list
+       (``build/handoff_lpc_top_eco``)
+
+With ``TOP_BUILD=lpc_top_eco ECO=NAME`` the own checks and the
+simulations also read the changed top, and ``make
+check-antenna-strict-eco`` runs the stricter antenna deck on it.
+
+*Release 1.2.* The one change made so far cleared ``OVERRUN`` on a write
+and raised ``ID`` to revision 2 (interface document, *Shared resources and
+ordering*), on release 1.1's routed top. It took 37 spares in five groups
+and moved 20 pins of existing cells, with new wiring in Metal2 to Metal5
+and Via1 to Via4. The count bits' ANDs had to take spares 400 to 740 um
+from their registers, because the group beside ``record_out`` could not
+hold them all and the next nearest was taken by the ``pclk`` logic. Those
+paths kept over 2.4 ns of slack. The development runs are in the run
+record *Metal-only change on release 1.1, first layouts* and the release
+run in *Release 1.2*. Release 2.0 carries the change in its base logic, so
+the change's files (``eco/overrun_clear.*``, ``eco/base_1.1.tsv`` and
+``signoff/lpc_top_eco.toml``) are found only at commit b671c20. Release
+1.2 still builds there, with routed DEFs byte-identical to run
+``release-1.2`` (run record *Release 1.2 rebuilt at its commit*). The
+spares that it took, with the nets they drive and their distances, are
+listed in ``eco/overrun_clear_spares.tsv`` at that commit.
 
 Power
 -----
