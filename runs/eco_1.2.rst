@@ -4,8 +4,9 @@ Metal-only change on release 1.1, first layouts
 Release 1.2 clears ``OVERRUN`` on a write and raises ``ID`` to revision 2
 (review finding R7; the RTL change and its bench are in *RTL change of
 release 1.2*). The change was made on release 1.1's routed ``lpc_top`` with
-spare cells and wiring alone, as the implementation plan describes
-(section *Metal-only change of release 1.2*). These are the development
+spare cells and wiring alone, as the implementation plan of release 1.2
+describes (section *Metal-only change of release 1.2*, at commit b671c20;
+from release 2.0 the plan's section *Metal-only changes*). These are the development
 runs; the release run is in *Release 1.2*.
 
 Start

@@ -135,8 +135,9 @@ Change list
    pin_order  unchanged from 1.1  line comparison of the PINS sections of the two final DEFs
 
 - Spares taken: 37 cells in groups g13, g15, g17, g19 and g21, each listed
-  with the net that it drives in the implementation plan (section
-  *Metal-only change of release 1.2*) and in ``eco/overrun_clear_spares.tsv``.
+  with the net that it drives in the implementation plan of release 1.2
+  (section *Metal-only change of release 1.2*) and in
+  ``eco/overrun_clear_spares.tsv``, both at commit b671c20.
 - Nets added: 37, one for each spare's output (``eco_*``), 10 of them
   inside a two-cell AND.
 - Pins moved: the ``D`` pins of ``u_record_out.overrun[0]`` to ``[15]`` and
