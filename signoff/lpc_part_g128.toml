@@ -8,3 +8,7 @@ sdc = ["constraints/lpc_part_func_g128.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lpc_part_shift.sdc"]
+
+# Power on the workload run at this grade's period
+[power]
+workload = "test=workload +period_ns=7.8125"

@@ -17,3 +17,7 @@ lef = "build/lpc_part/views/lpc_part.lef"
 gds = "build/lpc_part/final.gds"
 lib = { slow = "build/lpc_part/views/lpc_part_slow.lib", typical = "build/lpc_part/views/lpc_part_typ.lib", fast = "build/lpc_part/views/lpc_part_fast.lib" }
 report = "build/signoff/lpc_part_g128/report.json"
+
+# Power on the workload run at this grade's period
+[power]
+workload = "test=workload +period_ns=7.8125"
