@@ -122,6 +122,14 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $
 	mkdir -p $(ECO_SOURCE)/faults
 	$(foreach fault,$(wildcard tests/cases/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
 		$(fault) > $(ECO_SOURCE)/faults/$(notdir $(fault)) &&) true
+
+# Sources of the changed top in the order that synthesis reads them; its
+# netlist (tools/tools.mk) is what the change's sign-off proves the layout against
+ECO_TOP_SOURCES = $(ECO_DIR)/sources.txt
+
+$(ECO_TOP_SOURCES): $(ECO_SOURCE)/design.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(TOP_FILES)) > $@
 endif
 
 # Routed ECO, its final report and GDS
@@ -200,7 +208,7 @@ $(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(BUILD)/lpc_top/final.def scripts/eco
 	mv $@.new $@
 	@cat $@
 
-eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_SOURCE)/design.json)
+eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_SOURCE)/design.json $(ECO_DIR)/synth.v)
 
 # The ECO's own checks on their bad inputs: a moved supply stripe, a GDS cut
 # short, and logic that names a net the base lacks. The digest of two streams
