@@ -42,6 +42,13 @@ $(BUILD)/lpc_part/synth.v: $(SYNTH_INPUTS) $(PART_SOURCES) $(PART_FILES) $(PART_
 $(BUILD)/lpc_top/synth.v: $(SYNTH_INPUTS) $(TOP_SOURCES) $(TOP_FILES) $(TOP_SDC) $(PART_VIEW_LIB)
 	$(call synthesize,lpc_top,$(TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part)
 
+# The changed RTL of a metal-only change that brings a patch (eco.mk), which
+# its sign-off compares the changed layout with
+ifneq ($(ECO_PATCH),)
+$(ECO_DIR)/synth.v: $(SYNTH_INPUTS) $(ECO_TOP_SOURCES) $(ECO_SOURCE)/design.json $(TOP_SDC) $(PART_VIEW_LIB)
+	$(call synthesize,$(ECO_LEVEL),$(ECO_TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part,lpc_top)
+endif
+
 # Equivalence of the partition netlist with its RTL. eqcheck refuses a path through a
 # symbolic link and inputs in its working folder, so it runs in the real folder with
 # the inputs one level below. An x of the reference may take any value only where the
