@@ -763,9 +763,9 @@ the new ones ``eco_*``. If the change alters what software or the chip
 sees, the RTL, bench, model and tests change goes into a patch, which
 ``make eco`` applies to a copy under ``build/eco/src``. The committed
 sources then still build the base, and the sign-off command's equivalence
-check proves the changed layout against the copy's RTL, resynthesized.
-The synthesis rule for that copy left main with release 1.2's change, so
-the first change with a patch must add it again.
+check proves the changed layout against the copy's RTL, resynthesized
+(``build/lpc_top_eco/synth.v``, which ``make eco`` builds when the change
+has a patch).
 
 *Allocation.* ``scripts/eco/allocate.py`` maps each function onto spare
 cells, nearest first. Of all the lines not yet built, the one whose
