@@ -46,3 +46,8 @@ g128-route-1,lpc_top,routed at 7.8125 ns (flow figures),+0.697,0.000,+0.052,0,0,
 g128-part-signoff-1,lpc_part,sign-off at 115.2 MHz (SIGNOFF FAIL: record only),+1.744,0.000,+0.049,0,0,327170,f48c784
 g128-spares-1,lpc_top,routed with 31 spare groups (check-spares FAIL: 134.8 um),+0.493,0.000,+0.042,0,0,314488,7dbca2d
 g128-spares-2,lpc_top,routed with 34 spare groups (flow figures),+0.738,0.000,+0.044,0,0,309907,693c821
+g128-record,lpc_part,sign-off at 115.2 MHz with --record (SIGNOFF PASS),+1.744,0.000,+0.049,0,0,327167,460589d
+g128-record,lpc_part_g128,sign-off at 128 MHz (SIGNOFF FAIL: power and ir; workload at 8.68 ns),+0.877,0.000,+0.049,0,0,327167,460589d
+g128-record-2,lpc_part_g128,sign-off at 128 MHz with --record (SIGNOFF PASS),+0.877,0.000,+0.049,0,0,327167,2c3626d
+g128-record,lpc_top,sign-off at 115.2 MHz with --record (SIGNOFF PASS),+1.628,0.000,+0.020,0,0,312383,460589d
+g128-record,lpc_top_g128,sign-off at 128 MHz with --record (SIGNOFF PASS),+0.760,0.000,+0.020,0,0,312383,2c3626d

@@ -152,3 +152,58 @@ um from the nearest spare of some master. One group at each of those
 places fixed it. The hold cells rose to 3.92% in ``g128-spares-1`` and fell
 back to 2.85% in the next run with no change aimed at them; we did not
 look for the cause, since both are well under the 10% limit.
+
+Sign-off of the layout, with figures recorded
+---------------------------------------------
+
+Run ``g128-record``: ``SIGNOFF_FLAGS=--record make signoff`` on commit
+460589d, a clean rebuild of both levels. The routed DEFs were
+byte-identical to those of ``g128-spares-2`` (``c305279a...`` for the top,
+``60265cfc...`` for the partition).
+
+.. code-block:: text
+
+   lpc_part: SIGNOFF PASS lpc_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+   lpc_part_g128: SIGNOFF FAIL lpc_part_g128 (not signed off): 28 passed; failed: power, ir; ...
+   ERROR ir    error run: the workload's power is not known (period/clk: the workload test=workload
+               runs clk at 8.68 ns, and the mode func signs it off at 7.8125 ns; pass the bench that
+               period in power.workload)
+   lpc_top: SIGNOFF PASS lpc_top: 31 passed; not applicable: frozen, rebuilt, record
+   lpc_top_g128: SIGNOFF PASS lpc_top_g128: 31 passed; not applicable: frozen, rebuilt, record
+
+The power check runs the workload at the sign-off period, and the bench
+takes its period from the design's first clock, 8.68 ns. Both 128 MHz
+configurations now give the workload ``+period_ns=7.8125`` (2c3626d), and
+``lpc_part_g128`` was run again with ``--record`` before ``lpc_top_g128``
+read its report: SIGNOFF PASS, 30 passed, 26.49 mW against 23.87 mW at
+115.2 MHz. Every own check passed on this layout at both grades, and the
+hand-off constraints matched sign-off in 112 judged rows at each grade
+(largest difference 0.0008 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lpc_part`` 115.2 / 128 MHz
+     - ``lpc_top`` 115.2 / 128 MHz
+   * - Setup slack, slow
+     - +1.744 / +0.877 ns
+     - +1.628 / +0.760 ns
+   * - Hold slack, fast
+     - +0.049 ns
+     - +0.020 ns
+   * - Flat timing, setup / hold (whole die)
+     -
+     - +1.616 / +0.749 ns; +0.020 ns
+   * - Power on the workload
+     - 23.87 / 26.49 mW
+     - 111.9 / 124.2 mW whole block
+   * - Static IR drop, VSS, partition and top together
+     - 0.070% / 0.078%
+     -
+
+The worst setup path across the hierarchy is partition 0's chain end to
+``scan_out[1]`` in mode ``func``, the class that was short at the first
+placement. The top's own worst setup is in the CORDIC (``u_cordic.y[27]``
+to ``u_cordic.z[19]``), and its worst hold is history bank 2's write data
+(``A_DIN[57]``) at the fast corner, the same class as in 1.x.
