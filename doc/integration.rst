@@ -71,40 +71,40 @@ run on the same layout:
      - 128 MHz
      - Source
    * - ``lpc_part`` setup slack, slow corner
-     - FIGURE
-     - FIGURE
+     - 1.744 ns
+     - 0.877 ns
      - sign-off ``slack``
    * - ``lpc_part`` hold slack, fast corner
-     - FIGURE
-     - FIGURE
+     - 0.049 ns
+     - 0.049 ns
      - sign-off ``slack``
    * - ``lpc_top`` setup slack, slow corner
-     - FIGURE
-     - FIGURE
+     - 1.628 ns
+     - 0.760 ns
      - sign-off ``slack``
    * - ``lpc_top`` hold slack, fast corner
-     - FIGURE
-     - FIGURE
+     - 0.020 ns
+     - 0.020 ns
      - sign-off ``slack``
    * - Flat timing across the hierarchy, setup
-     - FIGURE
-     - FIGURE
+     - 1.616 ns
+     - 0.749 ns
      - ``make check-flat-timing``
    * - Flat timing across the hierarchy, hold
-     - FIGURE
-     - FIGURE
+     - 0.020 ns
+     - 0.020 ns
      - ``make check-flat-timing``
    * - Power of the whole block on the workload, typical corner
-     - FIGURE
-     - FIGURE
+     - 111.9 mW
+     - 124.2 mW
      - sign-off ``power`` of ``lpc_top``
    * - Power of the top's own logic
-     - FIGURE
-     - FIGURE
+     - 16.4 mW
+     - 18.2 mW
      - sign-off ``power`` of ``lpc_top``
    * - Static IR drop, partition and top together
-     - FIGURE
-     - FIGURE
+     - 0.070% (VSS)
+     - 0.078% (VSS)
      - sign-off ``ir``, ``make check-ir-share``
 
 Views
@@ -210,12 +210,13 @@ carried over, and the clocks are propagated.
 
 Each file times the ports as sign-off does at its own corner only, because
 the tree's latency changes with the corner. A single file per mode would
-be wrong at the other corners by that change (FIGURE ns for the partition
-between slow and fast), so none is handed over. The files are written
-again from the routed netlist and its parasitics after every layout. The
-latencies that they assume, early and late in ns at the register that
-sign-off counts from, are the same in every mode and at both grades,
-because both grades time one layout (run ``release-2.0``):
+be wrong at the other corners by that change (0.77 ns early and 0.85 ns
+late for the partition between slow and fast), so none is handed over.
+The files are written again from the routed netlist and its parasitics
+after every layout. The latencies that they assume, early and late in ns
+at the register that sign-off counts from, are the same in every mode and
+at both grades, because both grades time one layout (run
+``release-2.0``):
 
 .. list-table::
    :header-rows: 1
@@ -227,19 +228,19 @@ because both grades time one layout (run ``release-2.0``):
      - fast_1p32V_m40C
    * - ``lpc_part``
      - ``clk``
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 1.341 / 1.482
+     - 0.851 / 0.941
+     - 0.570 / 0.630
    * - ``lpc_top``
      - ``clk``
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 2.315 / 2.559
+     - 1.460 / 1.614
+     - 0.979 / 1.082
    * - ``lpc_top``
      - ``pclk``
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 2.387 / 2.639
+     - 1.474 / 1.629
+     - 0.972 / 1.074
 
 For example, the AXI4-Stream outputs of ``lpc_top`` have a 4.3 ns budget.
 With an early latency E and a late latency L at the slow corner, that
@@ -263,8 +264,8 @@ slack, overall and for each check (setup, recovery, output setup, hold,
 removal, output hold), with the sign-off report of the same grade. A row
 passes within 2% of the mode's ``clk`` period, which is 0.174 ns in
 ``func``, 0.156 ns in ``func_g128`` and 0.8 ns in scan shift. In run
-``release-2.0``, FIGURE of FIGURE rows passed, and the largest difference
-was FIGURE:
+``release-2.0``, 112 of 112 judged rows passed at each grade, and the
+largest difference was 0.8 ps:
 
 .. list-table::
    :header-rows: 1
@@ -273,23 +274,23 @@ was FIGURE:
      - Setup at slow, sign-off / hand-off (ns)
      - Hold at fast, sign-off / hand-off (ns)
    * - ``lpc_part`` func
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 1.7441 / 1.7441
+     - 0.0490 / 0.0490
    * - ``lpc_part`` func_g128
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 0.8766 / 0.8766
+     - 0.0490 / 0.0490
    * - ``lpc_part`` shift
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 31.5364 / 31.5366
+     - 0.0889 / 0.0889
    * - ``lpc_top`` func
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 1.6279 / 1.6279
+     - 0.0200 / 0.0200
    * - ``lpc_top`` func_g128
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 0.7604 / 0.7604
+     - 0.0200 / 0.0200
    * - ``lpc_top`` shift
-     - FIGURE / FIGURE
-     - FIGURE / FIGURE
+     - 6.3763 / 6.3763
+     - 0.0996 / 0.0998
 
 Placement in the chip
 ---------------------
@@ -346,8 +347,8 @@ host must assert both resets after leaving test mode. ``scan_en`` is the
 shift enable and the test enable of every clock gate. In shift both clocks
 run at 25 MHz and both resets are held high. The 20 chains are described
 in the interface document, section Scan. Chains 0 to 15 run inside the
-partitions (four each, FIGURE flops), chains 16 to 18 hold the top's
-``clk`` domain (FIGURE flops) and chain 19 its ``pclk`` domain (FIGURE
+partitions (four each, 645 or 646 flops), chains 16 to 18 hold the top's
+``clk`` domain (847 or 848 flops) and chain 19 its ``pclk`` domain (75
 flops), in run ``release-2.0``. Of these flops 228 are spare, 40 in each
 partition's chains and 68 in chains 16 to 18. A shift through every chain
 of the routed netlists is simulated by ``make sim-scan-top``.
