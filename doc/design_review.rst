@@ -229,8 +229,6 @@ Release 2.0 adds a 128 MHz grade on a new base layout that carries
 release 1.2's change in its logic. R8 and R9 were found in release 1.2's
 records, and G1 to G4 in a review of the release 2.0 plan against the
 requirements, the locked limits and bench, and the project at release 1.2.
-Where the covering figure is not known yet, the last column names the run
-that will give it.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +259,10 @@ that will give it.
      - medium
      - More spare groups near the register file, ``record_out`` and the
        sequencer.
-     - ``make check-spares``, distance figure near the register logic, in
-       run ``release-2.0``
+     - ``make check-spares``, distance figure near the register logic: 110.6
+       um against the plan's 120 um in run ``release-2.0`` (225 um on
+       release 1.2's placement with its 23 groups); 134.8 um with the first
+       eight new groups, in run ``g128-spares-1`` (``runs/speed_2.0.rst``)
    * - G1
      - A repeater at 4,200 km is about 41.2 ms away in round trip, but the
        delay cap of 261,500 samples is 40.86 ms at 6.4 MS/s (about
@@ -282,7 +282,8 @@ that will give it.
      - ``lpc_top_g128`` takes the partition's report from the run
        ``lpc_part_g128``, which goes first.
      - ``levels`` and ``power`` of ``lpc_top`` and ``lpc_top_g128`` in run
-       ``release-2.0``
+       ``release-2.0``: 111.9 mW at 115.2 MHz and 124.2 mW at 128 MHz
+       for the whole block
    * - G3
      - Once the lock holds release 2.0's bench and limits, ``make
        signoff`` at b671c20 fails ``lock``, so release 1.2 can't pass
