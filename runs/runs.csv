@@ -51,3 +51,7 @@ g128-record,lpc_part_g128,sign-off at 128 MHz (SIGNOFF FAIL: power and ir; workl
 g128-record-2,lpc_part_g128,sign-off at 128 MHz with --record (SIGNOFF PASS),+0.877,0.000,+0.049,0,0,327167,2c3626d
 g128-record,lpc_top,sign-off at 115.2 MHz with --record (SIGNOFF PASS),+1.628,0.000,+0.020,0,0,312383,460589d
 g128-record,lpc_top_g128,sign-off at 128 MHz with --record (SIGNOFF PASS),+0.760,0.000,+0.020,0,0,312383,2c3626d
+release-2.0,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS),+1.744,0.000,+0.049,0,0,327167,75a4817
+release-2.0,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS),+0.877,0.000,+0.049,0,0,327167,75a4817
+release-2.0,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS),+1.628,0.000,+0.020,0,0,312383,75a4817
+release-2.0,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS),+0.760,0.000,+0.020,0,0,312383,75a4817
