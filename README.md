@@ -130,11 +130,11 @@ while keeping 115.2 MHz, with one hardened block for both receivers.
 
 Run `release-2.0` took 141 minutes; its routed DEFs are byte-identical to
 the layouts on which `runs/signoff.csv` was recorded. CI (`.ci/run`, in a
-fresh clone with an empty `HOME`) passed on 2af6244, which holds every
-flow, check and test of this release: 17 passed, 0 failed, in 28 minutes
-beside the release run. Commits after 75a4817 change documents, run
-records, the review table, the ECO stage's rule for a changed top's
-synthesis and the base digests (`eco/base_2.0.tsv`).
+fresh clone with an empty `HOME`) passed on 2af6244 (28 minutes, beside
+the release run) and on 5d61a58, the release records (12 minutes): 17
+passed, 0 failed. Commits after 75a4817 change documents, run records, the
+review table, the ECO stage's rule for a changed top's synthesis and the
+base digests (`eco/base_2.0.tsv`).
 
 ## Earlier releases
 
