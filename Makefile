@@ -46,6 +46,8 @@ help:
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare list and cell list of both levels"
 	@echo "make check-antenna-strict  the kit's antenna deck, made stricter at diodes, on the routed top"
 	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
+	@echo "make power-breakdown  power by group, unit and clock gate of each sign-off run ($(BUILD)/checks/power/NAME.rst)"
+	@echo "make power-idle     idle power of both levels at both grades, the clocks running after reset"
 	@echo "make eco ECO=NAME   metal-only change eco/NAME.logic on the routed top, checked against eco/base_REL.tsv ($(BUILD)/lpc_top_eco)"
 	@echo "make eco-allocate ECO=NAME  the change's spares and connections afresh (eco/NAME.tsv, eco/NAME_spares.tsv)"
 	@echo "make eco-paths ECO=NAME  every path through the change, worst setup and hold per net"
@@ -101,6 +103,7 @@ $(PART_SOURCES) $(TOP_SOURCES): FORCE
 -include sim.mk
 -include handoff.mk
 -include eco.mk
+-include power.mk
 include tools/tools.mk
 
 # Landing checks, as CI runs them
