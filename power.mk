@@ -29,15 +29,13 @@ power-breakdown:
 	@mkdir -p $(POWER)
 	$(foreach run,$(POWER_RUNS),$(call power_breakdown,$(BUILD)/signoff/$(run),$(run),$(POWER)/$(run).rst))
 
-# The top's idle run reads the partition's idle run of the same grade, so the
-# partitions go first, and one sign-off run at a time.
+# The partitions go first, because the top's breakdown adds their idle power.
+# One sign-off run at a time.
 power-idle:
 	@mkdir -p $(POWER)
 	$(foreach run,$(IDLE_RUNS),$(call power_idle,$(run)))
 	$(foreach run,$(IDLE_RUNS),$(call power_breakdown,$(POWER_IDLE)/$(run),$(run),$(POWER)/$(run).rst))
-	@for run in $(IDLE_RUNS); do \
-		printf '%-20s %s mW\n' $$run "$$($(PYTHON) -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["figures"]["power_mw"], 3))' \
-			$(POWER_IDLE)/$$run/report.json)"; done
+	@for run in $(IDLE_RUNS); do printf '%s: ' $$run; grep -h '^power_mw' $(POWER)/$$run.rst; done
 
 check-power-cases:
 	$(call own_case,power_breakdown_bad,$(POWER_BREAKDOWN) $(CHECK_CASES) --netlist $(BUILD)/lpc_part/routed.v \
