@@ -11,3 +11,8 @@ SIM_OPTIONS = -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(THREADS) -
 sim_run = $(PYTHON) tools/sim_run.py --title "$(strip $(1))" --log $(strip $(2))/sim.log --report $(strip $(2)).txt \
 	--pass-line "$(strip $(4))" $(6) -- $(POPPY) sim $(SIM_OPTIONS) $(foreach model,$(CELL_MODELS),-v $(model)) \
 	$(foreach folder,$(7),+incdir+$(folder)) -f $(strip $(2))/sources.f --top $(strip $(3)) $(5)
+
+# sim_command: work folder (sources.f inside), top module, plusargs. The
+# caller runs and judges it.
+sim_command = $(POPPY) sim $(SIM_OPTIONS) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	-f $(strip $(1))/sources.f --top $(strip $(2)) $(3)
