@@ -45,7 +45,7 @@ FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/synth.v
 # write_list: file, paths
 write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
-.PHONY: sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top sim-cases
+.PHONY: sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top sim-cases check-gating
 
 # Four-state runs of the RTL and of both synthesized netlists
 sim-fourstate:
@@ -82,6 +82,18 @@ sim-scan-top:
 	$(call sim_run,Scan shift of lpc_top,$(SIM_BUILD)/scan_top,scan_top_tb,SCAN PASS,,\
 		--input $(SCAN_TOP_NETLIST) --input $(SCAN_PART_NETLIST) --attach $(SIM_BUILD)/scan_top/chains.txt,\
 		$(SIM_BUILD)/scan_top tests/sim)
+
+# Clock gate pulses on the main bench's workload run, counted by a monitor
+# bound into both levels and judged against the gate table
+GATING = $(SIM_BUILD)/gating
+GATING_BENCH = tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/gate_monitor.sv
+
+check-gating:
+	@rm -rf $(GATING) $(GATING).txt
+	@$(call write_list,$(GATING)/sources.f,$(ALL_SRAM_MODELS) $(RTL_FILES) $(GATING_BENCH))
+	$(PYTHON) scripts/power/gate_check.py --table doc/power_gates.csv \
+		--events doc/power_gate_events.csv --rtl rtl --log $(GATING)/sim.log \
+		--report $(GATING).txt -- $(call sim_command,$(GATING),lpc_tb,+test=workload)
 
 # Bad inputs, each of which must fail for the reason given
 SIM_CASES = $(SIM_BUILD)/cases
