@@ -46,3 +46,30 @@ fails = "bench"
 top = "lpc_part_scan_tb"
 files = ["tests/extra/lpc_part_scan_tb.sv"]
 plusargs = ["+test=scan"]
+
+# Clock gates held open. The bench sees only the ports, so the gating check
+# must name each one; the patches change every partition alike.
+[[fault]]
+patch = "tests/cases/fault_gate_shadow.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_seg.u_shadow_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_swap.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_store.u_swap_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_res.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_res_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_operand.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_smp.u_operand_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_bank.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_bank.g_gate[0].u_gate"

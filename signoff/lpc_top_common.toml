@@ -109,3 +109,40 @@ fails = "bench"
 top = "lpc_top_scan_tb"
 files = ["tb/lpc_ref_pkg.sv", "tests/extra/lpc_top_scan_tb.sv"]
 plusargs = ["+test=scan"]
+
+# Clock gates held open. The bench sees only the ports, so the gating check
+# must name each one; the result gates are held open in partition 0's path alone.
+[[fault]]
+patch = "tests/cases/fault_gate_in.patch"
+command = "make check-gating"
+says = "FAIL gen_result[0].u_in_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_data.patch"
+command = "make check-gating"
+says = "FAIL gen_result[0].u_peak_search.u_data_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_rotate.patch"
+command = "make check-gating"
+says = "FAIL u_cordic.u_rotate_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_work.patch"
+command = "make check-gating"
+says = "FAIL u_unwrap.u_work_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_fifo.patch"
+command = "make check-gating"
+says = "FAIL u_record_out.u_fifo_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_good.patch"
+command = "make check-gating"
+says = "FAIL u_seg_reader.u_good_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_read.patch"
+command = "make check-gating"
+says = "FAIL u_seg_reader.u_read_gate"
