@@ -5,6 +5,7 @@ module lag_store (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        load_en,
     input  logic        load_bank,
     input  logic [7:0]  load_addr,
@@ -23,7 +24,7 @@ module lag_store (
     logic [1:0]  bank_en;
     logic [1:0]  bank_we;
     logic [7:0]  bank_addr [2];
-    logic [51:0] write_data;
+    logic        read_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -31,7 +32,7 @@ module lag_store (
             bank_we <= '0;
             bank_addr[0] <= '0;
             bank_addr[1] <= '0;
-            write_data <= '0;
+            read_done <= 1'b0;
         end else begin
             for (int bank = 0; bank < 2; bank++) begin
                 if (store_en && store_bank == 1'(bank)) begin
@@ -44,9 +45,28 @@ module lag_store (
                     bank_addr[bank] <= load_addr;
                 end
             end
-            if (store_en) begin
-                write_data <= store_data;
-            end
+            read_done <= |(bank_en & ~bank_we);
+        end
+    end
+
+    // Swap registers
+    // Write data and read registers are clocked only in the swap's store
+    // cycles and in the cycle after each read.
+    logic        swap_clk;
+    logic [51:0] write_data;
+
+    lpc_clk_gate u_swap_gate (
+        .clk     (clk),
+        .en      (store_en | read_done),
+        .test_en (scan_en),
+        .gclk    (swap_clk)
+    );
+
+    always_ff @(posedge swap_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_data <= '0;
+        end else if (store_en) begin
+            write_data <= store_data;
         end
     end
 
@@ -67,7 +87,7 @@ module lag_store (
             .rdata     (read_data[bank])
         );
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge swap_clk or negedge rst_n) begin
             if (!rst_n) begin
                 loaded[bank] <= '0;
             end else begin

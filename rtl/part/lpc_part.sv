@@ -28,6 +28,7 @@ module lpc_part #(
 );
 
     // Input registers
+    // Sample and segment words are clocked only with their strobes.
     logic        smp_valid_q;
     logic [23:0] smp_data_q;
     logic        smp_first_q;
@@ -36,26 +37,54 @@ module lpc_part #(
     logic        ctl_start_q;
     logic        ctl_first_q;
     logic        ctl_last_q;
+    logic        smp_clk;
+    logic        seg_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             smp_valid_q <= 1'b0;
-            smp_data_q <= '0;
             smp_first_q <= 1'b0;
             seg_valid_q <= 1'b0;
-            seg_data_q <= '0;
             ctl_start_q <= 1'b0;
             ctl_first_q <= 1'b0;
             ctl_last_q <= 1'b0;
         end else begin
             smp_valid_q <= smp_valid;
-            smp_data_q <= smp_data;
             smp_first_q <= smp_first;
             seg_valid_q <= seg_valid;
-            seg_data_q <= seg_data;
             ctl_start_q <= ctl_start;
             ctl_first_q <= ctl_first;
             ctl_last_q <= ctl_last;
+        end
+    end
+
+    lpc_clk_gate u_smp_gate (
+        .clk     (clk),
+        .en      (smp_valid),
+        .test_en (scan_en),
+        .gclk    (smp_clk)
+    );
+
+    always_ff @(posedge smp_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            smp_data_q <= '0;
+        end else begin
+            smp_data_q <= smp_data;
+        end
+    end
+
+    lpc_clk_gate u_seg_gate (
+        .clk     (clk),
+        .en      (seg_valid),
+        .test_en (scan_en),
+        .gclk    (seg_clk)
+    );
+
+    always_ff @(posedge seg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seg_data_q <= '0;
+        end else begin
+            seg_data_q <= seg_data;
         end
     end
 
@@ -109,6 +138,7 @@ module lpc_part #(
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .smp_valid   (smp_valid_q),
         .smp_first   (smp_first_q),
         .smp_data    (smp_data_q),
@@ -126,6 +156,7 @@ module lpc_part #(
     ) u_seg (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .seg_valid (seg_valid_q),
         .seg_data  (seg_data_q),
         .copy_en   (copy_en),
@@ -156,6 +187,7 @@ module lpc_part #(
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
         .load_en    (load_en),
         .load_bank  (load_bank),
         .load_addr  (load_addr),
@@ -169,17 +201,31 @@ module lpc_part #(
     );
 
     // Output registers
+    // The result word is clocked only when a lag leaves on the result port.
+    logic res_clk;
+
+    lpc_clk_gate u_res_gate (
+        .clk     (clk),
+        .en      (result_en),
+        .test_en (scan_en),
+        .gclk    (res_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid <= 1'b0;
             res_last <= 1'b0;
-            res_data <= '0;
         end else begin
             res_valid <= result_en;
             res_last <= result_en & result_last;
-            if (result_en) begin
-                res_data <= bank_out;
-            end
+        end
+    end
+
+    always_ff @(posedge res_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_data <= '0;
+        end else if (result_en) begin
+            res_data <= bank_out;
         end
     end
 

@@ -10,6 +10,7 @@ module seg_shift #(
 ) (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
     input  logic            seg_valid,
     input  logic [15:0]     seg_data,
     input  logic            copy_en,
@@ -23,10 +24,18 @@ module seg_shift #(
     // Shadow register
     // After a whole segment, beat 0 has dropped out at the bottom into the
     // parity bit and chip c sits in bit c.
+    logic             shadow_clk;
     logic [CHIPS-1:0] shadow_chips;
     logic             shadow_parity;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lpc_clk_gate u_shadow_gate (
+        .clk     (clk),
+        .en      (seg_valid),
+        .test_en (scan_en),
+        .gclk    (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_chips <= '0;
             shadow_parity <= 1'b0;
@@ -70,8 +79,16 @@ module seg_shift #(
     // Working registers
     logic [AHEAD-1:0] chip_queue;
     logic             position_odd;
+    logic             window_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lpc_clk_gate u_window_gate (
+        .clk     (clk),
+        .en      (copy_en | shift_en),
+        .test_en (scan_en),
+        .gclk    (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             chip_sign <= '0;
             chip_queue <= '0;

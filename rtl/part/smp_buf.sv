@@ -5,6 +5,7 @@ module smp_buf (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_mode,
+    input  logic             scan_en,
     input  logic             smp_valid,
     input  logic             smp_first,
     input  logic [23:0]      smp_data,
@@ -71,11 +72,31 @@ module smp_buf (
         .rd_data   (read_data)
     );
 
-    // Read register, next to the SRAM
+    // Read register and operand copies
+    // They are clocked in the two cycles after each read and hold between
+    // slots and between blocks.
+    logic [1:0]  read_done;
+    logic        operand_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_done <= '0;
+        end else begin
+            read_done <= {read_done[0], read_en};
+        end
+    end
+
+    lpc_clk_gate u_operand_gate (
+        .clk     (clk),
+        .en      (|read_done),
+        .test_en (scan_en),
+        .gclk    (operand_clk)
+    );
+
     logic [11:0] sample_i;
     logic [11:0] sample_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_i <= '0;
             sample_q <= '0;
@@ -85,10 +106,9 @@ module smp_buf (
         end
     end
 
-    // Operand copies
     // Each copy feeds one quarter of the bank, which keeps every sample net
     // near 16 loads. Samples are clipped to -2047, so the negation fits.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_pos <= '0;
             sample_neg <= '0;

@@ -7,6 +7,7 @@
 module cordic (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_en,
 
     input  logic [3:0]   pk_valid,
     output logic [3:0]   pk_ready,
@@ -96,9 +97,31 @@ module cordic (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_served <= '0;
             running <= 1'b0;
             finished <= 1'b0;
+        end else if (accept) begin
+            running <= 1'b1;
+        end else if (running) begin
+            running <= (iteration != 4'd15);
+            finished <= (iteration == 4'd15);
+        end else if (finished && (!ph_valid || ph_ready)) begin
+            finished <= 1'b0;
+        end
+    end
+
+    // The rotation registers are clocked only while a peak waits or rotates
+    logic rotate_clk;
+
+    lpc_clk_gate u_rotate_gate (
+        .clk     (clk),
+        .en      (any_valid | running),
+        .test_en (test_en),
+        .gclk    (rotate_clk)
+    );
+
+    always_ff @(posedge rotate_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_served <= '0;
             iteration <= '0;
             x <= '0;
             y <= '0;
@@ -106,7 +129,6 @@ module cordic (
             rep <= '0;
         end else if (accept) begin
             last_served <= chosen;
-            running <= 1'b1;
             iteration <= '0;
             x <= start_x;
             y <= start_y;
@@ -123,10 +145,6 @@ module cordic (
                 z <= z + angle;
             end
             iteration <= iteration + 4'd1;
-            running <= (iteration != 4'd15);
-            finished <= (iteration == 4'd15);
-        end else if (finished && (!ph_valid || ph_ready)) begin
-            finished <= 1'b0;
         end
     end
 

@@ -75,6 +75,7 @@ module lpc_top (
     rx_in u_rx_in (
         .clk         (clk),
         .rst_n       (main_rst_n),
+        .test_en     (scan_en),
         .rx_valid    (rx_valid),
         .rx_i        (rx_i),
         .rx_q        (rx_q),
@@ -118,6 +119,7 @@ module lpc_top (
     ) u_sequencer (
         .clk            (clk),
         .rst_n          (main_rst_n),
+        .test_en        (scan_en),
         .smp_strobe     (smp_strobe),
         .block_begin    (block_begin),
         .sample_even    (sample_even),
@@ -154,6 +156,7 @@ module lpc_top (
     probe_gen u_probe_gen (
         .clk         (clk),
         .rst_n       (main_rst_n),
+        .test_en     (scan_en),
         .smp_strobe  (smp_strobe),
         .sample_even (sample_even),
         .probe_valid (probe_valid),
@@ -164,6 +167,7 @@ module lpc_top (
         .clk        (clk),
         .rst_n      (main_rst_n),
         .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
         .chip_valid (probe_valid),
         .chip       (probe_chip),
         .rd_en      (hist_rd_en),
@@ -211,6 +215,7 @@ module lpc_top (
         .clk         (clk),
         .rst_n       (main_rst_n),
         .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .seg_req     (seg_req),
         .seg_we      (seg_we),
         .seg_addr    (seg_addr),
@@ -377,16 +382,31 @@ module lpc_top (
         logic        in_valid;
         logic [51:0] in_data;
         logic        in_last;
+        logic        in_clk;
 
         always_ff @(posedge clk or negedge main_rst_n) begin
             if (!main_rst_n) begin
                 in_valid <= 1'b0;
-                in_data <= '0;
                 in_last <= 1'b0;
             end else begin
                 in_valid <= res_valid[part];
-                in_data <= res_data[part];
                 in_last <= res_last[part];
+            end
+        end
+
+        // The result word is clocked only while the partition sends lags
+        lpc_clk_gate u_in_gate (
+            .clk     (clk),
+            .en      (res_valid[part]),
+            .test_en (scan_en),
+            .gclk    (in_clk)
+        );
+
+        always_ff @(posedge in_clk or negedge main_rst_n) begin
+            if (!main_rst_n) begin
+                in_data <= '0;
+            end else begin
+                in_data <= res_data[part];
             end
         end
 
@@ -396,6 +416,7 @@ module lpc_top (
         ) u_peak_search (
             .clk       (clk),
             .rst_n     (main_rst_n),
+            .test_en   (scan_en),
             .res_valid (in_valid),
             .res_data  (in_data),
             .res_last  (in_last),
@@ -424,6 +445,7 @@ module lpc_top (
     cordic u_cordic (
         .clk      (clk),
         .rst_n    (main_rst_n),
+        .test_en  (scan_en),
         .pk_valid (pk_valid),
         .pk_ready (pk_ready),
         .pk_rep   (pk_rep),
@@ -438,6 +460,7 @@ module lpc_top (
     unwrap u_unwrap (
         .clk         (clk),
         .rst_n       (main_rst_n),
+        .test_en     (scan_en),
         .ph_valid    (ph_valid),
         .ph_ready    (ph_ready),
         .ph_rep      (ph_rep),
@@ -467,6 +490,7 @@ module lpc_top (
     record_out u_record_out (
         .clk           (clk),
         .rst_n         (main_rst_n),
+        .test_en       (scan_en),
         .walk_start    (walk_start),
         .walk_enable   (walk_enable),
         .walk_nrep     (walk_nrep),

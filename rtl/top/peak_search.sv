@@ -11,6 +11,7 @@ module peak_search #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_en,
 
     input  logic        res_valid,
     input  logic [51:0] res_data,
@@ -43,21 +44,35 @@ module peak_search #(
     assign larger = (abs_i > abs_q) ? abs_i : abs_q;
     assign smaller = (abs_i > abs_q) ? abs_q : abs_i;
 
+    // Magnitude and best-lag registers are clocked only while lags arrive
+    logic data_clk;
+
+    lpc_clk_gate u_data_gate (
+        .clk     (clk),
+        .en      (res_valid | mag_valid),
+        .test_en (test_en),
+        .gclk    (data_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mag_valid <= 1'b0;
             mag_last <= 1'b0;
-            magnitude <= '0;
-            mag_raw_i <= '0;
-            mag_raw_q <= '0;
         end else begin
             mag_valid <= res_valid;
             mag_last <= res_last;
-            if (res_valid) begin
-                magnitude <= larger + (smaller >> 1);
-                mag_raw_i <= in_i;
-                mag_raw_q <= in_q;
-            end
+        end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            magnitude <= '0;
+            mag_raw_i <= '0;
+            mag_raw_q <= '0;
+        end else if (res_valid) begin
+            magnitude <= larger + (smaller >> 1);
+            mag_raw_i <= in_i;
+            mag_raw_q <= in_q;
         end
     end
 
@@ -72,16 +87,20 @@ module peak_search #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             searching <= 1'b0;
+        end else if (mag_valid) begin
+            searching <= !mag_last;
+        end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
             best_mag <= '0;
             pk_i <= '0;
             pk_q <= '0;
-        end else if (mag_valid) begin
-            searching <= !mag_last;
-            if (take) begin
-                best_mag <= magnitude;
-                pk_i <= mag_raw_i;
-                pk_q <= mag_raw_q;
-            end
+        end else if (mag_valid && take) begin
+            best_mag <= magnitude;
+            pk_i <= mag_raw_i;
+            pk_q <= mag_raw_q;
         end
     end
 

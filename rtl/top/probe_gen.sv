@@ -3,6 +3,7 @@
 module probe_gen (
     input  logic clk,
     input  logic rst_n,
+    input  logic test_en,
 
     input  logic smp_strobe,
     input  logic sample_even,
@@ -15,11 +16,19 @@ module probe_gen (
     logic [30:0] state;
     logic        next_chip;
     logic        chip_due;
+    logic        chip_clk;
 
     assign next_chip = ~(state[30] ^ state[27]);
     assign chip_due = smp_strobe && sample_even;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lpc_clk_gate u_chip_gate (
+        .clk     (clk),
+        .en      (chip_due),
+        .test_en (test_en),
+        .gclk    (chip_clk)
+    );
+
+    always_ff @(posedge chip_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= '0;
         end else if (chip_due) begin

@@ -8,6 +8,7 @@ module probe_hist (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_mode,
+    input  logic         scan_en,
 
     input  logic         chip_valid,
     input  logic         chip,
@@ -24,20 +25,32 @@ module probe_hist (
     logic        write_go;
     logic [10:0] word_num;
 
+    logic        chip_clk;
+
     assign write_go = write_due && !rd_en;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lpc_clk_gate u_chip_gate (
+        .clk     (clk),
+        .en      (chip_valid),
+        .test_en (scan_en),
+        .gclk    (chip_clk)
+    );
+
+    always_ff @(posedge chip_clk or negedge rst_n) begin
         if (!rst_n) begin
             word <= '0;
             chip_count <= '0;
+        end else begin
+            word <= {chip, word[63:1]};
+            chip_count <= chip_count + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_due <= 1'b0;
             word_num <= '0;
         end else begin
-            if (chip_valid) begin
-                word <= {chip, word[63:1]};
-                chip_count <= chip_count + 6'd1;
-            end
-
             if (chip_valid && (chip_count == 6'd63)) begin
                 write_due <= 1'b1;
             end else if (write_go) begin

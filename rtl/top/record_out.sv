@@ -8,6 +8,7 @@
 module record_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_en,
 
     input  logic        walk_start,
     input  logic        walk_enable,
@@ -121,11 +122,28 @@ module record_out (
     assign send_span = walking && !cut_request && (stored != 3'd0) && (beat_rep != 7'd0) && out_free;
     assign pop = walking && !cut_request && (stored != 3'd0) && ((beat_rep == 7'd0) || out_free);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The word queue is clocked only when a word returns from the table
+    logic fifo_clk;
+
+    lpc_clk_gate u_fifo_gate (
+        .clk     (clk),
+        .en      (push),
+        .test_en (test_en),
+        .gclk    (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int entry = 0; entry < DEPTH; entry++) begin
                 fifo[entry] <= '0;
             end
+        end else if (push && !start && !cut) begin
+            fifo[write_pointer] <= {tbl_rdata[37], tbl_rdata[61:38]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_pointer <= '0;
             read_pointer <= '0;
             stored <= '0;
@@ -139,7 +157,6 @@ module record_out (
             beat_rep <= '0;
         end else begin
             if (push) begin
-                fifo[write_pointer] <= {tbl_rdata[37], tbl_rdata[61:38]};
                 write_pointer <= write_pointer + 2'd1;
             end
 

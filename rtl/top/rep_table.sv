@@ -9,6 +9,7 @@ module rep_table (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        seg_req,
     input  logic        seg_we,
@@ -191,8 +192,18 @@ module rep_table (
         end
     end
 
-    // Read data goes straight into a register, as for every SRAM here
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Read data goes straight into a register, as for every SRAM here, which
+    // is clocked only in the cycle after a read
+    logic read_clk;
+
+    lpc_clk_gate u_read_gate (
+        .clk     (clk),
+        .en      (|read_sent),
+        .test_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             tbl_rdata <= '0;
         end else begin

@@ -3,6 +3,7 @@
 module rx_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_en,
 
     input  logic        rx_valid,
     input  logic [11:0] rx_i,
@@ -51,28 +52,52 @@ module rx_in (
 
     // Spine registers, one set per side
     // The two sets hold equal values and must both be kept, because each is
-    // placed next to its own pair of partitions.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            west_valid <= 1'b0;
-            west_data <= '0;
-            west_first <= 1'b0;
-        end else begin
-            west_valid <= in_valid;
-            west_data <= sample;
-            west_first <= first;
-        end
-    end
+    // placed next to its own pair of partitions. A sample word is clocked with
+    // its strobe and once more to return the spine to zero.
+    logic west_clk;
+    logic east_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            west_valid <= 1'b0;
+            west_first <= 1'b0;
             east_valid <= 1'b0;
-            east_data <= '0;
             east_first <= 1'b0;
         end else begin
+            west_valid <= in_valid;
+            west_first <= first;
             east_valid <= in_valid;
-            east_data <= sample;
             east_first <= first;
+        end
+    end
+
+    lpc_clk_gate u_west_gate (
+        .clk     (clk),
+        .en      (in_valid | west_valid),
+        .test_en (test_en),
+        .gclk    (west_clk)
+    );
+
+    always_ff @(posedge west_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            west_data <= '0;
+        end else begin
+            west_data <= sample;
+        end
+    end
+
+    lpc_clk_gate u_east_gate (
+        .clk     (clk),
+        .en      (in_valid | east_valid),
+        .test_en (test_en),
+        .gclk    (east_clk)
+    );
+
+    always_ff @(posedge east_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            east_data <= '0;
+        end else begin
+            east_data <= sample;
         end
     end
 

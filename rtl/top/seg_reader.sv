@@ -229,7 +229,17 @@ module seg_reader #(
     assign a_rep = {slot, a_part};
     assign inv_mark = ~seg_good;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clocked only when a segment's validity is known, once a slot and partition
+    logic good_clk;
+
+    lpc_clk_gate u_good_gate (
+        .clk     (clk),
+        .en      (a_valid),
+        .test_en (scan_en),
+        .gclk    (good_clk)
+    );
+
+    always_ff @(posedge good_clk or negedge rst_n) begin
         if (!rst_n) begin
             seg_good <= '0;
         end else if (a_valid) begin
@@ -260,19 +270,34 @@ module seg_reader #(
     logic       b_parity;
     logic       b_invalid;
     logic [1:0] b_part;
+    logic       stage_clk;
+
+    // Stage B and C fields are clocked only while a segment passes
+    lpc_clk_gate u_stage_gate (
+        .clk     (clk),
+        .en      (a_valid | b_valid),
+        .test_en (scan_en),
+        .gclk    (stage_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hist_rd_en <= 1'b0;
-            hist_rd_addr <= '0;
             b_valid <= 1'b0;
+        end else begin
+            hist_rd_en <= a_valid && !a_invalid;
+            b_valid <= a_valid;
+        end
+    end
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_rd_addr <= '0;
             b_shift <= '0;
             b_parity <= 1'b0;
             b_invalid <= 1'b0;
             b_part <= '0;
         end else begin
-            hist_rd_en <= a_valid && !a_invalid;
-            b_valid <= a_valid;
             if (a_valid) begin
                 hist_rd_addr <= rows;
                 b_shift <= a_start[8:1];
@@ -293,12 +318,18 @@ module seg_reader #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             c_valid <= 1'b0;
+        end else begin
+            c_valid <= b_valid;
+        end
+    end
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
             c_shift <= '0;
             c_parity <= 1'b0;
             c_invalid <= 1'b0;
             c_part <= '0;
         end else begin
-            c_valid <= b_valid;
             if (b_valid) begin
                 c_shift <= b_shift;
                 c_parity <= b_parity;

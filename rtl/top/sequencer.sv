@@ -10,6 +10,7 @@ module sequencer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_en,
 
     input  logic        smp_strobe,
     output logic        block_begin,
@@ -48,14 +49,24 @@ module sequencer #(
     localparam int FETCH_AT = 8;
 
     // Sample position in the block
+    // Counters and block registers change only with a sample, so their clock
+    // runs on the strobe alone.
     logic [7:0] sample_pos;
     logic       block_done;
+    logic       sample_clk;
 
     assign block_done = smp_strobe && (sample_pos == 8'd255);
     assign block_begin = (sample_pos == 8'd0);
     assign sample_even = !sample_pos[0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lpc_clk_gate u_sample_gate (
+        .clk     (clk),
+        .en      (smp_strobe),
+        .test_en (test_en),
+        .gclk    (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_pos <= '0;
         end else if (smp_strobe) begin
@@ -70,10 +81,12 @@ module sequencer #(
     logic [6:0] intblk_inverted;
     logic       boundary;
 
+    logic       fetch_clk;
+
     assign force_nrep = nrep_inverted ^ 7'h40;
     assign force_intblk = intblk_inverted ^ 7'h40;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
         if (!rst_n) begin
             force_enable <= 1'b0;
             nrep_inverted <= '0;
@@ -97,7 +110,7 @@ module sequencer #(
     assign int_first = (block_in_int == 6'd0);
     assign int_last = ((7'(block_in_int) + 7'd1) == force_intblk);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             block_in_int <= '0;
             block_num <= '0;
@@ -140,16 +153,20 @@ module sequencer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ctx_valid <= 1'b0;
+        end else begin
+            ctx_valid <= block_done && int_last;
+        end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
             ctx_enable <= 1'b0;
             ctx_nrep <= '0;
             ctx_seq <= '0;
-        end else begin
-            ctx_valid <= block_done && int_last;
-            if (block_done && int_last) begin
-                ctx_enable <= force_enable;
-                ctx_nrep <= force_nrep;
-                ctx_seq <= int_seq;
-            end
+        end else if (block_done && int_last) begin
+            ctx_enable <= force_enable;
+            ctx_nrep <= force_nrep;
+            ctx_seq <= int_seq;
         end
     end
 
@@ -159,7 +176,7 @@ module sequencer #(
     logic       proc_first;
     logic       proc_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             proc_block <= '0;
             proc_old <= 1'b0;
@@ -183,6 +200,14 @@ module sequencer #(
     assign fetch_due = timer_run && (slot_time == 9'(FETCH_AT - 1));
     assign next_block = (slot_num == 4'd15);
     assign boundary = fetch_due && next_block && proc_last;
+
+    // Settings in force and the fetch fields change only on a fetch
+    lpc_clk_gate u_fetch_gate (
+        .clk     (clk),
+        .en      (fetch_due),
+        .test_en (test_en),
+        .gclk    (fetch_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -211,13 +236,19 @@ module sequencer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch <= 1'b0;
+        end else begin
+            fetch <= fetch_due;
+        end
+    end
+
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
+        if (!rst_n) begin
             fetch_slot <= '0;
             fetch_block <= '0;
             fetch_old <= 1'b0;
             fetch_first <= 1'b0;
             fetch_boundary <= 1'b0;
         end else begin
-            fetch <= fetch_due;
             if (fetch_due) begin
                 fetch_slot <= slot_num + 4'd1;
                 fetch_block <= next_block ? block_num : proc_block;

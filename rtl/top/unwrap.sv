@@ -7,6 +7,7 @@
 module unwrap (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_en,
 
     input  logic        ph_valid,
     output logic        ph_ready,
@@ -127,6 +128,58 @@ module unwrap (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (ph_valid) begin
+                        state <= HOLD;
+                    end
+                end
+                HOLD: begin
+                    if (cut_done) begin
+                        state <= READ;
+                    end
+                end
+                READ: begin
+                    if (unw_gnt) begin
+                        state <= WAIT;
+                    end
+                end
+                WAIT: begin
+                    if (unw_rvalid) begin
+                        state <= DELTA;
+                    end
+                end
+                DELTA: begin
+                    state <= SUM;
+                end
+                SUM: begin
+                    state <= WRITE;
+                end
+                WRITE: begin
+                    if (unw_gnt) begin
+                        state <= IDLE;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // The result registers are clocked only while a phase is taken or worked on
+    logic work_clk;
+
+    lpc_clk_gate u_work_gate (
+        .clk     (clk),
+        .en      (ph_valid | (state != IDLE)),
+        .test_en (test_en),
+        .gclk    (work_clk)
+    );
+
+    always_ff @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rep <= '0;
             phase <= '0;
             result_invalid <= 1'b0;
@@ -143,30 +196,19 @@ module unwrap (
                         rep <= ph_rep;
                         phase <= ph_phase;
                         result_invalid <= inv_mark[ph_rep];
-                        state <= HOLD;
                     end
                 end
                 HOLD: begin
                     in_force <= (contexts != 2'd0) && head_enable && ({1'b0, rep} < head_nrep);
-                    if (cut_done) begin
-                        state <= READ;
-                    end
-                end
-                READ: begin
-                    if (unw_gnt) begin
-                        state <= WAIT;
-                    end
                 end
                 WAIT: begin
                     if (unw_rvalid) begin
                         stored_valid <= tbl_rdata[37];
                         stored_phase <= tbl_rdata[61:38];
-                        state <= DELTA;
                     end
                 end
                 DELTA: begin
                     delta <= phase - stored_phase[15:0];
-                    state <= SUM;
                 end
                 SUM: begin
                     if (!in_force) begin
@@ -179,15 +221,8 @@ module unwrap (
                         new_phase <= stored_phase + {{8{delta[15]}}, delta};
                         new_valid <= 1'b1;
                     end
-                    state <= WRITE;
-                end
-                WRITE: begin
-                    if (unw_gnt) begin
-                        state <= IDLE;
-                    end
                 end
                 default: begin
-                    state <= IDLE;
                 end
             endcase
         end
