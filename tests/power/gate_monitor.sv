@@ -7,7 +7,7 @@
 module gate_monitor_part (
     input logic       clk,
     input logic       rst_n,
-    input logic [7:0] gclk,
+    input logic [8:0] gclk,
 
     input logic       block_start,
     input logic       ctl_first,
@@ -21,7 +21,7 @@ module gate_monitor_part (
     input logic       last_block
 );
 
-    localparam int GATES = 8;
+    localparam int GATES = 9;
 
     function automatic string gate_name(int gate);
         case (gate)
@@ -29,6 +29,7 @@ module gate_monitor_part (
             1: return "u_store.u_swap_gate";
             2: return "u_res_gate";
             3: return "u_smp.u_operand_gate";
+            8: return "u_seg.u_window_gate";
             default: return $sformatf("u_bank.g_gate[%0d].u_gate", gate - 4);
         endcase
     endfunction
@@ -133,16 +134,34 @@ module gate_monitor_top (
     input logic       fifo_gclk,
     input logic       good_gclk,
     input logic       read_gclk,
+    input logic       stage_gclk,
+    input logic       fetch_gclk,
+    input logic [3:0] seg_in_gclk,
+    input logic       west_gclk,
+    input logic       east_gclk,
+    input logic       sample_gclk,
+    input logic       probe_gclk,
+    input logic       pack_gclk,
+    input logic [3:0] smp_in_gclk,
+    input logic       table_gclk,
+
+    // Samples
+    input logic       rx_valid,
+    input logic       smp_strobe,
+    input logic       west_valid,
+    input logic       east_valid,
+    input logic       probe_valid,
 
     // Segment reader
     input logic       block_done,
     input logic       timer_run,
     input logic       fetch,
+    input logic       fetch_boundary,
     input logic       reader_idle,
-    input logic [1:0] reader_table,
     input logic [2:0] reader_stages,
     input logic [3:0] beat_count,
-    input logic       beat_valid,
+    input logic       beat_valid_q,
+    input logic [3:0] beat_valid,
 
     // Result path
     input logic [3:0] res_valid,
@@ -169,25 +188,43 @@ module gate_monitor_top (
     input logic [6:0] requested,
     input logic [2:0] outstanding,
     input logic       rec_req,
-    input logic       rec_rvalid
+    input logic       rec_rvalid,
+
+    // Repeater table
+    input logic       apb_req,
+    input logic       apb_we,
+    input logic       apb_gnt,
+    input logic [3:0] read_sent,
+    input logic [3:0] read_back
 );
 
+    localparam int GATES = 29;
+
     // Windows
+    logic samples_quiet;
     logic segments_quiet;
     logic results_quiet;
     logic walks_quiet;
+    logic table_quiet;
 
-    assign segments_quiet = !block_done && !timer_run && !fetch && reader_idle && (reader_table == '0)
-                            && (reader_stages == '0) && (beat_count == '0) && !beat_valid;
+    assign samples_quiet = !rx_valid && !smp_strobe && !west_valid && !east_valid && !probe_valid;
+    assign segments_quiet = !block_done && !timer_run && !fetch && reader_idle && (read_sent[0] == 1'b0)
+                            && (read_back[0] == 1'b0) && (reader_stages == '0) && (beat_count == '0)
+                            && !beat_valid_q && (beat_valid == '0);
     assign results_quiet = (res_valid == '0) && (in_valid == '0) && (mag_valid == '0) && (pk_valid == '0)
                            && !cordic_busy && !ph_valid && unwrap_idle && (contexts == '0) && !ctx_valid;
     assign walks_quiet = !(walk_start && walk_enable) && !pending && (outstanding == '0) && !rec_req && !rec_rvalid
                          && (!walking || (requested == nrep));
+    assign table_quiet = segments_quiet && results_quiet && walks_quiet && !apb_req && (read_sent == '0)
+                         && (read_back == '0);
 
-    // Events
+    // Events, each held at its window's last idle cycle
     longint cycles;
+    longint samples;
+    longint chips;
     longint blocks_ended;
     longint fetches;
+    longint boundary_walks;
     longint integrations;
     longint bursts [4];
     longint peaks;
@@ -196,26 +233,28 @@ module gate_monitor_top (
     longint walk_words;
     longint cut_walks;
     longint cut_words;
+    longint apb_reads;
 
+    longint samples_cycles;
+    longint samples_held [2];
     longint segments_cycles;
-    longint held_blocks_ended;
-    longint held_fetches;
+    longint segments_held [2];
     longint results_cycles;
-    longint held_integrations;
-    longint held_bursts [4];
-    longint held_peaks;
-    longint held_results;
+    longint results_held [3];
+    longint bursts_held [4];
     longint walks_cycles;
-    longint held_walks;
-    longint held_walk_words;
-    longint held_cut_walks;
-    longint held_cut_words;
+    longint walks_held [4];
+    longint table_cycles;
+    longint table_held [6];
 
     always @(negedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycles = 0;
+            samples = 0;
+            chips = 0;
             blocks_ended = 0;
             fetches = 0;
+            boundary_walks = 0;
             integrations = 0;
             peaks = 0;
             results = 0;
@@ -223,32 +262,40 @@ module gate_monitor_top (
             walk_words = 0;
             cut_walks = 0;
             cut_words = 0;
+            apb_reads = 0;
+            samples_cycles = 0;
             segments_cycles = 0;
-            held_blocks_ended = 0;
-            held_fetches = 0;
             results_cycles = 0;
-            held_integrations = 0;
-            held_peaks = 0;
-            held_results = 0;
             walks_cycles = 0;
-            held_walks = 0;
-            held_walk_words = 0;
-            held_cut_walks = 0;
-            held_cut_words = 0;
-            for (int part = 0; part < 4; part++) begin
-                bursts[part] = 0;
-                held_bursts[part] = 0;
-            end
+            table_cycles = 0;
+            samples_held = '{0, 0};
+            segments_held = '{0, 0};
+            results_held = '{0, 0, 0};
+            bursts = '{0, 0, 0, 0};
+            bursts_held = '{0, 0, 0, 0};
+            walks_held = '{0, 0, 0, 0};
+            table_held = '{0, 0, 0, 0, 0, 0};
         end else begin
             cycles = cycles + 1;
+
+            // Samples; the first after reset sits at position 0, so every
+            // second one is an even sample and carries a probe chip
+            if (rx_valid) begin
+                chips = chips + longint'(samples % 2 == 0);
+                samples = samples + 1;
+            end
+            if (samples_quiet) begin
+                samples_cycles = cycles;
+                samples_held = '{samples, chips};
+            end
 
             // Segment reader
             blocks_ended = blocks_ended + longint'(block_done);
             fetches = fetches + longint'(fetch);
+            boundary_walks = boundary_walks + longint'(fetch && fetch_boundary);
             if (segments_quiet) begin
                 segments_cycles = cycles;
-                held_blocks_ended = blocks_ended;
-                held_fetches = fetches;
+                segments_held = '{blocks_ended, fetches};
             end
 
             // Result path
@@ -260,10 +307,8 @@ module gate_monitor_top (
             results = results + longint'(unwrap_written);
             if (results_quiet) begin
                 results_cycles = cycles;
-                held_integrations = integrations;
-                held_bursts = bursts;
-                held_peaks = peaks;
-                held_results = results;
+                results_held = '{integrations, peaks, results};
+                bursts_held = bursts;
             end
 
             // Record walks; a walk of one repeater sends its header alone
@@ -279,25 +324,31 @@ module gate_monitor_top (
             end
             if (walks_quiet) begin
                 walks_cycles = cycles;
-                held_walks = walks;
-                held_walk_words = walk_words;
-                held_cut_walks = cut_walks;
-                held_cut_words = cut_words;
+                walks_held = '{walks, walk_words, cut_walks, cut_words};
+            end
+
+            // Table reads of the register interface
+            apb_reads = apb_reads + longint'(apb_req && apb_gnt && !apb_we);
+            if (table_quiet) begin
+                table_cycles = cycles;
+                table_held = '{fetches, boundary_walks, results, walk_words, cut_words, apb_reads};
             end
         end
     end
 
     // Pulses
-    logic [12:0] gclk;
-    logic [12:0] gate_quiet;
+    logic [GATES-1:0] gclk;
+    logic [GATES-1:0] gate_quiet;
 
-    assign gclk = {read_gclk, good_gclk, fifo_gclk, work_gclk, rotate_gclk, data_gclk, in_gclk};
-    assign gate_quiet = {{2{segments_quiet}}, walks_quiet, {10{results_quiet}}};
+    assign gclk = {table_gclk, smp_in_gclk, pack_gclk, probe_gclk, sample_gclk, east_gclk, west_gclk,
+                   seg_in_gclk, fetch_gclk, stage_gclk, read_gclk, good_gclk, fifo_gclk, work_gclk, rotate_gclk,
+                   data_gclk, in_gclk};
+    assign gate_quiet = {table_quiet, {9{samples_quiet}}, {8{segments_quiet}}, walks_quiet, {10{results_quiet}}};
 
-    longint pulses [13];
-    longint held [13];
+    longint pulses [GATES];
+    longint held [GATES];
 
-    for (genvar gate = 0; gate < 13; gate++) begin : g_gate
+    for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
         always @(posedge gclk[gate] or negedge rst_n) begin
             if (!rst_n) begin
                 pulses[gate] <= 0;
@@ -316,29 +367,48 @@ module gate_monitor_top (
     end
 
     // Report
-    function automatic string counts(int gate, longint window);
-        return $sformatf("pulses=%0d window=%0d run_pulses=%0d run_cycles=%0d", held[gate], window, pulses[gate], cycles);
+    function automatic void report(string name, int gate, longint window, string events);
+        $display("GATE %s pulses=%0d window=%0d run_pulses=%0d run_cycles=%0d %s",
+                 name, held[gate], window, pulses[gate], cycles, events);
     endfunction
 
     final begin
+        string samples_events;
+        string segments_events;
+        string results_events;
+        string walks_events;
+        string table_events;
+        samples_events = $sformatf("samples=%0d chips=%0d", samples_held[0], samples_held[1]);
+        segments_events = $sformatf("blocks_ended=%0d fetches=%0d", segments_held[0], segments_held[1]);
+        results_events = $sformatf("integrations=%0d peaks=%0d results=%0d",
+                                   results_held[0], results_held[1], results_held[2]);
+        walks_events = $sformatf("walks=%0d walk_words=%0d cut_walks=%0d cut_words=%0d",
+                                 walks_held[0], walks_held[1], walks_held[2], walks_held[3]);
+        table_events = $sformatf("fetches=%0d boundary_walks=%0d results=%0d walk_words=%0d cut_words=%0d apb_reads=%0d",
+                                 table_held[0], table_held[1], table_held[2], table_held[3], table_held[4],
+                                 table_held[5]);
+
         for (int part = 0; part < 4; part++) begin
-            $display("GATE gen_result[%0d].u_in_gate %s integrations=%0d bursts=%0d",
-                     part, counts(part, results_cycles), held_integrations, held_bursts[part]);
+            report($sformatf("gen_result[%0d].u_in_gate", part), part, results_cycles,
+                   $sformatf("%s bursts=%0d", results_events, bursts_held[part]));
+            report($sformatf("gen_result[%0d].u_peak_search.u_data_gate", part), 4 + part, results_cycles,
+                   $sformatf("%s bursts=%0d", results_events, bursts_held[part]));
+            report($sformatf("u_part%0d.u_seg_gate", part), 15 + part, segments_cycles, segments_events);
+            report($sformatf("u_part%0d.u_smp_gate", part), 24 + part, samples_cycles, samples_events);
         end
-        for (int part = 0; part < 4; part++) begin
-            $display("GATE gen_result[%0d].u_peak_search.u_data_gate %s integrations=%0d bursts=%0d",
-                     part, counts(4 + part, results_cycles), held_integrations, held_bursts[part]);
-        end
-        $display("GATE u_cordic.u_rotate_gate %s integrations=%0d peaks=%0d",
-                 counts(8, results_cycles), held_integrations, held_peaks);
-        $display("GATE u_unwrap.u_work_gate %s integrations=%0d results=%0d",
-                 counts(9, results_cycles), held_integrations, held_results);
-        $display("GATE u_record_out.u_fifo_gate %s walks=%0d walk_words=%0d cut_walks=%0d cut_words=%0d",
-                 counts(10, walks_cycles), held_walks, held_walk_words, held_cut_walks, held_cut_words);
-        $display("GATE u_seg_reader.u_good_gate %s blocks_ended=%0d fetches=%0d",
-                 counts(11, segments_cycles), held_blocks_ended, held_fetches);
-        $display("GATE u_seg_reader.u_read_gate %s blocks_ended=%0d fetches=%0d",
-                 counts(12, segments_cycles), held_blocks_ended, held_fetches);
+        report("u_cordic.u_rotate_gate", 8, results_cycles, results_events);
+        report("u_unwrap.u_work_gate", 9, results_cycles, results_events);
+        report("u_record_out.u_fifo_gate", 10, walks_cycles, walks_events);
+        report("u_seg_reader.u_good_gate", 11, segments_cycles, segments_events);
+        report("u_seg_reader.u_read_gate", 12, segments_cycles, segments_events);
+        report("u_seg_reader.u_stage_gate", 13, segments_cycles, segments_events);
+        report("u_sequencer.u_fetch_gate", 14, segments_cycles, segments_events);
+        report("u_rx_in.u_west_gate", 19, samples_cycles, samples_events);
+        report("u_rx_in.u_east_gate", 20, samples_cycles, samples_events);
+        report("u_sequencer.u_sample_gate", 21, samples_cycles, samples_events);
+        report("u_probe_gen.u_chip_gate", 22, samples_cycles, samples_events);
+        report("u_probe_hist.u_chip_gate", 23, samples_cycles, samples_events);
+        report("u_rep_table.u_read_gate", 28, table_cycles, table_events);
     end
 
 endmodule
@@ -346,7 +416,7 @@ endmodule
 bind lpc_part gate_monitor_part u_gate_monitor (
     .clk          (clk),
     .rst_n        (rst_n),
-    .gclk         ({u_bank.g_gate[3].u_gate.gclk, u_bank.g_gate[2].u_gate.gclk, u_bank.g_gate[1].u_gate.gclk,
+    .gclk         ({u_seg.u_window_gate.gclk, u_bank.g_gate[3].u_gate.gclk, u_bank.g_gate[2].u_gate.gclk, u_bank.g_gate[1].u_gate.gclk,
                     u_bank.g_gate[0].u_gate.gclk, u_smp.u_operand_gate.gclk, u_res_gate.gclk,
                     u_store.u_swap_gate.gclk, u_seg.u_shadow_gate.gclk}),
     .block_start  (u_ctl.block_start),
@@ -372,14 +442,32 @@ bind lpc_top gate_monitor_top u_gate_monitor (
     .fifo_gclk      (u_record_out.u_fifo_gate.gclk),
     .good_gclk      (u_seg_reader.u_good_gate.gclk),
     .read_gclk      (u_seg_reader.u_read_gate.gclk),
+    .stage_gclk     (u_seg_reader.u_stage_gate.gclk),
+    .fetch_gclk     (u_sequencer.u_fetch_gate.gclk),
+    .seg_in_gclk    ({u_part3.u_seg_gate.gclk, u_part2.u_seg_gate.gclk, u_part1.u_seg_gate.gclk,
+                      u_part0.u_seg_gate.gclk}),
+    .west_gclk      (u_rx_in.u_west_gate.gclk),
+    .east_gclk      (u_rx_in.u_east_gate.gclk),
+    .sample_gclk    (u_sequencer.u_sample_gate.gclk),
+    .probe_gclk     (u_probe_gen.u_chip_gate.gclk),
+    .pack_gclk      (u_probe_hist.u_chip_gate.gclk),
+    .smp_in_gclk    ({u_part3.u_smp_gate.gclk, u_part2.u_smp_gate.gclk, u_part1.u_smp_gate.gclk,
+                      u_part0.u_smp_gate.gclk}),
+    .table_gclk     (u_rep_table.u_read_gate.gclk),
+    .rx_valid       (rx_valid),
+    .smp_strobe     (smp_strobe),
+    .west_valid     (west_valid),
+    .east_valid     (east_valid),
+    .probe_valid    (probe_valid),
     .block_done     (u_sequencer.block_done),
     .timer_run      (u_sequencer.timer_run),
     .fetch          (fetch),
+    .fetch_boundary (fetch_boundary),
     .reader_idle    (u_seg_reader.state == 0),
-    .reader_table   ({u_rep_table.read_sent[0], u_rep_table.read_back[0]}),
     .reader_stages  ({u_seg_reader.a_valid, u_seg_reader.b_valid, u_seg_reader.c_valid}),
     .beat_count     (u_seg_reader.beat_count),
-    .beat_valid     (u_seg_reader.beat_valid_q),
+    .beat_valid_q   (u_seg_reader.beat_valid_q),
+    .beat_valid     (beat_valid),
     .res_valid      (res_valid),
     .res_last       (res_last),
     .in_valid       ({gen_result[3].in_valid, gen_result[2].in_valid, gen_result[1].in_valid, gen_result[0].in_valid}),
@@ -403,5 +491,10 @@ bind lpc_top gate_monitor_top u_gate_monitor (
     .requested      (u_record_out.requested),
     .outstanding    (u_record_out.outstanding),
     .rec_req        (u_record_out.rec_req),
-    .rec_rvalid     (u_record_out.rec_rvalid)
+    .rec_rvalid     (u_record_out.rec_rvalid),
+    .apb_req        (apb_req),
+    .apb_we         (apb_we),
+    .apb_gnt        (apb_gnt),
+    .read_sent      (u_rep_table.read_sent),
+    .read_back      (u_rep_table.read_back)
 );
