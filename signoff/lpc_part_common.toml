@@ -73,3 +73,18 @@ says = "FAIL u_part0.u_smp.u_operand_gate"
 patch = "tests/cases/fault_gate_bank.patch"
 command = "make check-gating"
 says = "FAIL u_part0.u_bank.g_gate[0].u_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_smp.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_smp_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_seg.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_seg_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_window.patch"
+command = "make check-gating"
+says = "FAIL u_part0.u_seg.u_window_gate"

@@ -146,3 +146,43 @@ says = "FAIL u_seg_reader.u_good_gate"
 patch = "tests/cases/fault_gate_read.patch"
 command = "make check-gating"
 says = "FAIL u_seg_reader.u_read_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_west.patch"
+command = "make check-gating"
+says = "FAIL u_rx_in.u_west_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_east.patch"
+command = "make check-gating"
+says = "FAIL u_rx_in.u_east_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_sample.patch"
+command = "make check-gating"
+says = "FAIL u_sequencer.u_sample_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_fetch.patch"
+command = "make check-gating"
+says = "FAIL u_sequencer.u_fetch_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_chip.patch"
+command = "make check-gating"
+says = "FAIL u_probe_gen.u_chip_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_pack.patch"
+command = "make check-gating"
+says = "FAIL u_probe_hist.u_chip_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_stage.patch"
+command = "make check-gating"
+says = "FAIL u_seg_reader.u_stage_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_table.patch"
+command = "make check-gating"
+says = "FAIL u_rep_table.u_read_gate"
