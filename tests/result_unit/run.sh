@@ -24,6 +24,7 @@ run_test() {
     done
     if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
         --top-module "tb_$name" --Mdir "$out/obj" -o "sim_$name" \
+        "$root/rtl/lib/lpc_clk_gate.sv" "$root/tests/top_unit/slgcp_model.sv" \
         $sources "$here/result_reference.sv" "$here/table_model.sv" "$here/tb_$name.sv" \
         > "$out/build.log" 2>&1; then
         tail -20 "$out/build.log"
@@ -40,10 +41,12 @@ run_test() {
 }
 
 lint() {
+    gate=$root/rtl/lib/lpc_clk_gate.sv
+    cell=$root/tests/top_unit/slgcp_model.sv
     for unit in $units; do
-        verilator --lint-only -Wall -Wno-UNUSEDSIGNAL "$root/rtl/top/$unit.sv" > "$work/lint_$unit.log" 2>&1 \
-            || { cat "$work/lint_$unit.log"; echo "FAIL lint $unit"; return 1; }
-        yosys -q -p "read_slang $root/rtl/top/$unit.sv; hierarchy -top $unit" > "$work/slang_$unit.log" 2>&1 \
+        verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module "$unit" -v "$gate" -v "$cell" "$root/rtl/top/$unit.sv" \
+            > "$work/lint_$unit.log" 2>&1 || { cat "$work/lint_$unit.log"; echo "FAIL lint $unit"; return 1; }
+        yosys -q -p "read_slang $gate $cell $root/rtl/top/$unit.sv; hierarchy -top $unit" > "$work/slang_$unit.log" 2>&1 \
             || { cat "$work/slang_$unit.log"; echo "FAIL read_slang $unit"; return 1; }
     done
     echo "PASS lint"

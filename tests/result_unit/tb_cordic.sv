@@ -8,6 +8,7 @@ module tb_cordic;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
+    logic         test_en = 1'b0;
     logic [3:0]   pk_valid = '0;
     logic [3:0]   pk_ready;
     logic [23:0]  pk_rep = '0;

@@ -10,6 +10,7 @@ module tb_peak_search;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        test_en = 1'b0;
     logic        res_valid = 1'b0;
     logic [51:0] res_data = '0;
     logic        res_last = 1'b0;
@@ -49,13 +50,18 @@ module tb_peak_search;
         want_rep.push_back(6'(4 * (results % 16) + PART));
         want_lag.push_back(best_lag);
         results++;
+
+        // Lags change 1 ns after the edge, since Verilator lets a register on
+        // a gated clock take a value that the testbench sets at that edge
         for (int l = 0; l < LAGS; l++) begin
             @(posedge clk);
+            #1;
             res_valid <= 1'b1;
             res_data <= {lag_i[l], lag_q[l]};
             res_last <= (l == LAGS - 1);
         end
         @(posedge clk);
+        #1;
         res_valid <= 1'b0;
         res_last <= 1'b0;
         res_data <= {$urandom, $urandom};

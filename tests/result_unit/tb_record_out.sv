@@ -5,6 +5,7 @@ module tb_record_out;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        test_en = 1'b0;
     logic        walk_start = 1'b0;
     logic        walk_enable = 1'b0;
     logic [6:0]  walk_nrep = '0;

@@ -10,6 +10,7 @@ module tb_result_path;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
+    logic         test_en = 1'b0;
     logic [3:0]   res_valid = '0;
     logic [51:0]  res_data [4];
     logic [3:0]   res_last = '0;
@@ -62,7 +63,7 @@ module tb_result_path;
 
     for (genvar p = 0; p < 4; p++) begin : g_part
         peak_search #(.PART(p), .LAGS(LAGS)) u_peak (
-            .clk, .rst_n,
+            .clk, .rst_n, .test_en,
             .res_valid(res_valid[p]), .res_data(res_data[p]), .res_last(res_last[p]),
             .pk_valid(pk_valid[p]), .pk_ready(pk_ready[p]), .pk_rep(pk_rep[6 * p +: 6]),
             .pk_i(pk_i[26 * p +: 26]), .pk_q(pk_q[26 * p +: 26])

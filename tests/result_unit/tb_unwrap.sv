@@ -7,6 +7,7 @@ module tb_unwrap;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        test_en = 1'b0;
     logic        ph_valid = 1'b0;
     logic        ph_ready;
     logic [5:0]  ph_rep = '0;
