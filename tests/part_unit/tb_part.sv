@@ -34,17 +34,38 @@ module tb_part;
 
     always #4.34 clk = ~clk;
 
+    // The partition sees its inputs 1 ns after the testbench sets them,
+    // because Verilator lets a register on a gated clock take a value that
+    // is set at its edge
+    logic        pin_smp_valid;
+    logic [23:0] pin_smp_data;
+    logic        pin_smp_first;
+    logic        pin_seg_valid;
+    logic [15:0] pin_seg_data;
+    logic        pin_ctl_start;
+    logic        pin_ctl_first;
+    logic        pin_ctl_last;
+
+    assign #1 pin_smp_valid = smp_valid;
+    assign #1 pin_smp_data = smp_data;
+    assign #1 pin_smp_first = smp_first;
+    assign #1 pin_seg_valid = seg_valid;
+    assign #1 pin_seg_data = seg_data;
+    assign #1 pin_ctl_start = ctl_start;
+    assign #1 pin_ctl_first = ctl_first;
+    assign #1 pin_ctl_last = ctl_last;
+
     lpc_part dut (
         .clk       (clk),
         .rst_n     (rst_n),
-        .smp_valid (smp_valid),
-        .smp_data  (smp_data),
-        .smp_first (smp_first),
-        .seg_valid (seg_valid),
-        .seg_data  (seg_data),
-        .ctl_start (ctl_start),
-        .ctl_first (ctl_first),
-        .ctl_last  (ctl_last),
+        .smp_valid (pin_smp_valid),
+        .smp_data  (pin_smp_data),
+        .smp_first (pin_smp_first),
+        .seg_valid (pin_seg_valid),
+        .seg_data  (pin_seg_data),
+        .ctl_start (pin_ctl_start),
+        .ctl_first (pin_ctl_first),
+        .ctl_last  (pin_ctl_last),
         .res_valid (res_valid),
         .res_data  (res_data),
         .res_last  (res_last),
