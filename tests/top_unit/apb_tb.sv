@@ -146,6 +146,7 @@ module apb_tb;
         .clk         (clk),
         .rst_n       (main_rst_n),
         .scan_mode   (1'b0),
+        .scan_en     (1'b0),
         .seg_req     (seg_req),
         .seg_we      (seg_we),
         .seg_addr    (seg_addr),

@@ -16,7 +16,7 @@ module seg_tb;
     int          jitter = 3;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     longint cycle = 0;
 
     always #4.34 clk = ~clk;
@@ -106,6 +106,7 @@ module seg_tb;
     rx_in u_rx_in (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_en     (1'b0),
         .rx_valid    (rx_valid),
         .rx_i        (rx_i),
         .rx_q        (rx_q),
@@ -124,6 +125,7 @@ module seg_tb;
     ) u_sequencer (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_en        (1'b0),
         .smp_strobe     (smp_strobe),
         .block_begin    (block_begin),
         .sample_even    (sample_even),
@@ -155,6 +157,7 @@ module seg_tb;
     probe_gen u_probe_gen (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_en     (1'b0),
         .smp_strobe  (smp_strobe),
         .sample_even (sample_even),
         .probe_valid (probe_valid),
@@ -165,6 +168,7 @@ module seg_tb;
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_mode  (1'b0),
+        .scan_en    (1'b0),
         .chip_valid (probe_valid),
         .chip       (probe_chip),
         .rd_en      (hist_rd_en),
@@ -176,6 +180,7 @@ module seg_tb;
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_mode   (1'b0),
+        .scan_en     (1'b0),
         .seg_req     (seg_req),
         .seg_we      (seg_we),
         .seg_addr    (seg_addr),
@@ -834,6 +839,10 @@ module seg_tb;
         cfg_intblk = 7'd2;
         reset_models();
         gap = 0;
+
+        // Registers on a gated clock see no clock edge in reset, so they
+        // are reset by the falling edge of rst_n alone
+        #1 rst_n = 1'b0;
         apply_reset(20);
 
         // Short integrations so that boundaries come often
