@@ -53,6 +53,7 @@ step model_tests python3 -m pytest -q tests/model
 step model_xcheck bash tests/model_xcheck/run.sh
 step part_fullscale bash tests/part_fullscale/run.sh
 step sim_fourstate make sim-fourstate
+step gating make check-gating
 
 # Partition flow through global placement, then its netlist against the RTL
 step synth_part make synth-part
