@@ -71,7 +71,10 @@ export PRE_RESIZE_TCL = $(LPC_FLOW)/common/port_buffers.tcl
 # The library's fanout limit of 8 binds the leaves too. A limit on the distance
 # between buffers took the tree from 7 levels to 19 and its latency from 1.3 to
 # 2.4 ns, so the tree builder spaces them itself.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Leaves aim at 130 ps of slow-corner slew, inside the 150 ps that sign-off
+# allows at the typical corner. At the builder's own aim of 84 ps a third of
+# the buffers were buf_8 and the tree took a fifth of the partition's power.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.13 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(LPC_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL = $(LPC_FLOW)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
