@@ -302,3 +302,75 @@ requirements, the locked limits and bench, and the project at release 1.2.
        ``tests/cases`` and into the fault list of the top's configuration
        at both grades.
      - ``faults`` in run ``release-2.0``
+
+Release 2.1
+-----------
+
+Release 2.1 recovers power on a new base layout with the function, pins
+and outline of release 2.0. P1 to P5 come from a review of the release
+2.1 plan against the requirements, the locked limits with their power
+goals, and the project at release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Layout work alone moved release 2.0's partition from 24.95 to
+       23.87 mW and the top's own power by 1.1 mW, about 3 mW for the
+       block and a quarter of the 11.9 mW to recover. Gating saves power
+       mostly in the tree and its wires, which a placement does not have.
+     - high
+     - Ideas are judged on routed layouts, after the tree, partition
+       first. The routed layout aims at about 97 mW and 108 mW, and the
+       tree's power is reported by itself.
+     - the power record (``runs/power_2.1.rst``): every figure is from a
+       routed layout, and development run ``power-a3`` gave 88.96 mW and
+       98.72 mW against the aims
+   * - P2
+     - A mutant that holds a new gate's enable high changes no port, so
+       the locked testbench can't see it, and the sign-off command
+       replaces it only when its proof decides in time.
+     - high
+     - ``make check-gating`` counts every gate's pulses on the workload
+       against the specification's table, with one fault per gated group.
+       Enable cones are a register or a few levels of decode. The mutants
+       ran at the RTL freeze.
+     - ``make check-gating`` and its 23 faults (``faults`` of both
+       levels); ``mutants`` at the freeze (85470a2): partition 90% and 85%,
+       top 100% and 85% by the main testbench alone. Of the two drawn
+       mutants on a gate enable, one was proved equivalent and one set
+       aside by the command's rule
+   * - P3
+     - The sign-off power figure counts no glitches, so work on the
+       adders' glitching could not lower it, and the chip's 100 mW is met
+       only without glitch power.
+     - medium
+     - Glitching is not a cause to work on. The specification and the
+       integration notes state that the figure leaves glitches out.
+     - plan, section *Power figures*; integration notes, section
+       *Release 2.1*
+   * - P4
+     - SRAM chip enables and held buses were planned, but the top's five
+       SRAMs draw about 0.06 mW, the partition already enables its SRAMs
+       only on used accesses, and the spine sits at zero between strobes.
+     - medium
+     - Enables are added only where the breakdown shows about 0.5 mW or
+       more. None did.
+     - breakdown of run ``release-2.0``: top SRAMs 0.062 mW, lag-store
+       SRAMs 0.138 mW a partition, sample buffer 2.618 mW on used reads
+       alone
+   * - P5
+     - With a goal missed after three attempts, ``--release`` fails the
+       tops, since it allows nothing open.
+     - medium
+     - Had a goal been missed, the partitions would pass with the release
+       bars and the tops run without them, giving SIGNOFF OPEN with only
+       the power goal in ``tb/pending``. Both goals were met, so the
+       release run keeps the release bars on all four configurations.
+     - run ``release-2.1``

@@ -883,3 +883,68 @@ straps over them. TopMetal2 lines over 5 um wide keep 5 um apart wherever
 they run side by side for over 50 um. The specification's 3% static drop
 is shared as 2.0% in the partition and 1.0% at the top, because the drops
 add.
+
+Clock gating
+------------
+
+Most of the block's power is in its clocks, not in its logic: in release
+2.0 the register clock pins and the trees that drive them took 85 of the
+112 mW on the workload, and most of those registers held their value on
+nine cycles in ten. Release 2.1 therefore puts every register group that
+is idle for most of the workload behind a clock gate. Each gate is an
+``lpc_clk_gate``, which wraps ``sg13g2_slgcp_1``, the one gating cell of the
+approved list. Its test enable is ``scan_en``, so every gated register
+shifts and captures in mode ``shift`` as before.
+
+We follow three rules for a gate's enable. It is a register, or a decode
+of few levels of registers (an input port counts, because the top drives
+it from a register), so that its setup to the gate holds at 7.8125 ns. It
+is true in every cycle in which a register of the group must load. And it
+may be true in more cycles, which costs power but never function, because
+every gated register keeps its own load condition in the RTL. Every
+register resets asynchronously, so a closed gate never blocks a reset.
+
+The lag bank's four gates date from release 1.0. The bank accumulates on
+every cycle of a slot and shifts during the swap, so its clock runs on
+4,608 of each block's 5,120 cycles and stops only between blocks.
+
+The table lists every gate, the registers behind it, its enable and the
+cycles in which its clock runs, with the count that the workload must give
+(``make check-gating`` counts each gate's pulses on the workload and
+compares them with this table). A window is a stretch of the workload in
+which the events of the formula can be counted exactly, and the events
+are those of the table after it.
+
+.. csv-table:: Clock gates
+   :file: power_gates.csv
+   :header-rows: 1
+   :widths: 20, 8, 20, 10, 30, 6, 12
+
+.. csv-table:: Windows and events of the gate counts
+   :file: power_gate_events.csv
+   :header-rows: 1
+   :widths: 12, 6, 10, 60
+
+The gates add no cycle that the ports or registers show. The sample still
+reaches every partition's buffer on the fourth edge after the pin, the
+scan chains keep their number and their 25 MHz, and no control output is
+unknown after reset in the four-state simulation. The SRAMs needed
+no new enables. Their chip enables were already asserted only on accesses
+whose data is used, the top's five SRAMs draw about 0.06 mW, and the sample
+spine returns to zero after each strobe.
+
+The clock tree is built from the gates down. The tree builder gives each
+gate a branch of its own below it and balances that branch against the
+ungated registers, so the buffers below a closed gate stop with it. The
+tree's power is reported by itself in the power record.
+
+Power figures
+-------------
+
+The power figure of sign-off is the whole block on the workload of the
+main testbench at the typical corner, the four partitions included. Its
+activity comes from a simulation without cell delays, so it leaves out
+glitches. The adders of the lag bank glitch, and their glitch power is not
+in any figure here. Idle power is our own figure: the clocks run after
+both resets, with no sample strobe, no host traffic and integration
+disabled.

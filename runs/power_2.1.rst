@@ -171,3 +171,174 @@ every cycle, for 1.17 mW. They are not counted in the register tables.
 Not checked here: glitch power (the workload runs without cell delays, as
 the sign-off notes), the partitions other than ``u_part0``, and the
 corners other than typical.
+
+Clock gates on the idle register groups
+----------------------------------------
+
+*Cause.* The breakdown above shows the block's power in register clock
+pins and trees, and most of those registers holding: 2,264 of the top's
+2,294 ungated registers and 630 of the partition's 877 change on fewer
+than one cycle in ten. A register that holds still draws about 4 uW at
+115.2 MHz through its clock pin, and its share of the tree about 2 uW.
+
+*Fix.* Every register group that is idle on most of the workload's cycles
+went behind an ``lpc_clk_gate`` whose enable is a register or a short
+decode of registers (plan, section *Clock gating*, with the table of
+gates, enables and the cycles in which each clock runs). We did it in two
+rounds, both judged on routed layouts of both levels. The first round
+(development run ``power-a1``, RTL not committed) took the largest groups:
+in the partition the segment shadow, the lag store's swap registers, the
+sample operand copies and the result word, and at the top the result path
+(result words, peak search, CORDIC, unwrap and the record queue) and the
+segment validity marks. The second round, commit 85470a2 (run
+``power-a2``), added the partition's sample and segment input words and
+its chip window, and at the top the sample spine, the sequencer's block
+and fetch fields, the probe state and word packer, the segment reader's
+stage fields and the table's read register. Each gate's enable was chosen
+so that the register's own load condition stays in the RTL. The main
+testbench passed on the RTL of each round with 63 span records.
+
+==================  ========  ========  ========  ========  =========  =========
+Run                 Part 115  Part 128  Top 115   Top 128   Block 115  Block 128
+==================  ========  ========  ========  ========  =========  =========
+``release-2.0``     23.866    26.491    16.439    18.231    111.903    124.194
+``power-a1``        22.109    24.541    9.588               98.02
+``power-a2``        21.176    23.504    7.894     8.740     92.60      102.76
+==================  ========  ========  ========  ========  =========  =========
+
+Figures are mW on the workload at the typical corner, from the sign-off
+command's power check (``--only power``) on each routed layout. The top's
+column is its own cells, and the block adds four partitions. ``power-a1``
+was not run at the top at 128 MHz.
+
+By unit in run ``power-a2`` at 115.2 MHz (``make power-breakdown``):
+
+================================  =========  ===========  ========  ========
+Partition unit                    Registers  Every cycle  2.0, mW   a2, mW
+================================  =========  ===========  ========  ========
+``u_bank`` (lag_bank)             1664       0            14.017    13.691
+``u_seg`` (seg_shift)             306        0            1.987     1.205
+``u_smp`` (smp_buf)               246        30           1.845     1.919
+``u_store`` (lag_store)           177        21           0.901     0.281
+Port registers and output ports   100        8            0.623     0.195
+``u_ctl`` (part_ctl)              51         51           0.280     0.313
+Clock tree above several units                            1.249     0.607
+================================  =========  ===========  ========  ========
+
+================================  =========  ===========  ========  ========
+Top unit                          Registers  Every cycle  2.0, mW   a2, mW
+================================  =========  ===========  ========  ========
+``gen_result[*]`` (peak_search)   896        64           5.230     0.418
+``u_seg_reader``                  561        181          1.722     1.073
+``u_record_out``                  251        151          1.471     0.913
+``u_unwrap``                      168        78           0.928     0.438
+``u_sequencer``                   128        22           0.646     0.150
+``u_rx_in``                       77         29           0.611     0.424
+``u_cordic``                      113        25           0.598     0.137
+``u_probe_hist``                  82         12           0.478     0.127
+``u_rep_table``                   80         18           0.449     0.141
+``u_probe_gen``                   33         2            0.169     0.023
+``u_apb_bridge``, no gate         84         84           0.441     0.478
+``u_apb_regs`` (pclk), no gate    73         73           0.202     0.223
+Clock tree above several units                            2.877     2.628
+================================  =========  ===========  ========  ========
+
+The partition's registers clocked every cycle fell from 877 to 110 and the
+top's from 2,294 to 743 (668 on ``clk``, 75 on ``pclk``). ``u_smp`` and
+``u_seg`` gained little in their own power, because the operand copies
+and the chip window are clocked on 79% of cycles; their gain is in the
+tree above them. ``u_smp``'s SRAM stays at 2.61 mW, all of it reads
+whose data the lag bank uses.
+
+Slack at 7.8125 ns, the flow's figures after routing (slow corner setup,
+fast corner hold): partition +0.811 / +0.085 ns in ``power-a1`` and
++0.726 / +0.087 ns in ``power-a2``; top +0.667 / +0.053 ns and +0.555 /
++0.043 ns.
+
+Clock tree from the gates down
+------------------------------
+
+*Cause.* After the gates, the tree was still a fifth of the partition
+(4.52 mW in ``power-a2``), and ``u_bank``'s branches alone 2.9 mW. Each
+gate already had its own branch below it: the bank's four gates drive 70
+to 77 buffers each and no ungated register, and the builder balances
+those branches against the rest. But the builder aimed its leaves at a
+slew of 84 ps at the slow corner (``LPN-0154``, the libraries' own pace),
+far sharper than the 150 ps that sign-off allows at the typical corner,
+and so built a third of its 466 buffers from ``buf_8``.
+
+*Fix.* We first only allowed ``buf_2`` in the tree's list (development
+run ``power-t1``): the builder used 16 of them and kept its 84 ps aim, and
+the partition stayed at 21.34 mW. We then gave the leaves an aim of 130
+ps at the slow corner (``-max_slew 0.13``, run ``power-t2``, d10ce42 at
+both levels): 428 buffers, 120 of them ``buf_2`` and 94 ``buf_8``, a
+largest register slew of 133 ps at the slow corner, and a tree latency of
+1.33 to 1.40 ns in place of 1.46 to 1.54.
+
+=====================================  ===========  ===========  ============
+Figure at 115.2 MHz                    ``power-a2`` ``power-t2`` ``power-a3``
+=====================================  ===========  ===========  ============
+Partition tree, mW                     4.522        3.892        3.892
+Partition, mW                          21.176       20.511       20.511
+Top tree, mW                           3.555                     2.637
+Top's own cells, mW                    7.894                     6.919
+Block, mW                              92.60                     88.96
+Block at 128 MHz, mW                   102.76                    98.72
+Partition setup / hold (flow), ns      +0.726 /                  +0.654 /
+                                       +0.087                    +0.052
+Top setup / hold (flow), ns            +0.555 /                  +0.840 /
+                                       +0.043                    +0.048
+=====================================  ===========  ===========  ============
+
+Run ``power-a3`` is main at d10ce42, both levels laid anew; its partition
+is byte-identical to ``power-t2``'s. The partition gave up 0.07 ns of setup
+slack and 0.035 ns of its fast-corner hold margin in the flow's figures;
+the top's margins did not shrink.
+
+At 128 MHz run ``power-a3`` gave 22.765 mW for the partition and 7.659 mW
+for the top's own cells, 98.72 mW for the block.
+
+Cell sizes
+----------
+
+*Cause looked for.* Cells larger than timing needs, off the critical
+paths. Logic and repair cells are 2.87 mW of the partition and 0.19 mW of
+the top after the two steps above, so this could only be small.
+
+*Try.* A hook after global routing (development run ``power-t3``, on
+``power-t2``'s partition) ran the repair's power recovery on every path
+with slack, keeping 0.3 ns of setup slack in hand. It removed 278 buffers,
+inserted 85, sized 70 cells down and rebuilt 45 cones of logic. The
+partition went from 20.511 to 20.506 mW, with setup at +0.644 ns and hold
+at +0.070 ns (flow figures at 7.8125 ns). The 5 uW is within the noise of
+a new layout, and rebuilt cones cost equivalence time, so the hook was not
+kept. The stock flow's own recovery step stops on this platform with two
+corners loaded (``STA-0103``, no scene named), which is why it was tried
+as our own hook. Its first power run, through a slip of ours, read
+``power-t2``'s layout and gave exactly 20.511 mW, and was repeated.
+
+Result at the RTL freeze
+------------------------
+
+The routed layout of run ``power-a3`` meets the aims of about 97 mW and
+108 mW, so the RTL freeze of release 2.1 is declared at 85470a2, with the
+tree setting of d10ce42. The mutants ran there at the release draw's rule
+of counting the main testbench alone (``--only mutants``, because the
+sign-off command refuses ``--release`` together with ``--only``):
+
+=========  ====================  ========================  =========
+Level      All / control         Survivors                 Bar
+=========  ====================  ========================  =========
+lpc_part   90% / 85%             96 (a block start while   85% / 70%
+                                 the partition is busy)
+lpc_top    100% / 85%            91, 110                   85% / 70%
+=========  ====================  ========================  =========
+
+Survivor 91 inverts the case match of unwrap's ``SUM`` step in the
+gated result registers; 110 inverts bit 1 of the CORDIC's round-robin
+pointer, which only changes the order in which the four partitions' peaks
+are rotated. Neither is a gate enable. Two drawn mutants sat on a gate
+enable: ``u_smp_gate.en`` stuck at 1 was set aside by the command's rule,
+and ``gen_result[1].u_peak_search`` with ``res_valid`` stuck at 1 in its
+gate's enable was proved equivalent. ``make check-gating`` catches every
+gate held open (23 faults, in the sign-off configurations of both levels).
