@@ -55,3 +55,12 @@ release-2.0,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release ba
 release-2.0,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS),+0.877,0.000,+0.049,0,0,327167,75a4817
 release-2.0,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS),+1.628,0.000,+0.020,0,0,312383,75a4817
 release-2.0,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS),+0.760,0.000,+0.020,0,0,312383,75a4817
+power-a1,lpc_part,routed with the first clock gates (flow figures at 7.8125 ns; power 22.109 mW),+0.811,0.000,+0.085,0,0,325835,uncommitted RTL on 914151b
+power-a1,lpc_top,routed with the first clock gates (flow figures at 7.8125 ns; own power 9.588 mW),+0.667,0.000,+0.053,0,0,318993,uncommitted RTL on 914151b
+power-a2,lpc_part,routed with every clock gate (flow figures; power 21.176 mW),+0.726,0.000,+0.087,0,0,324048,85470a2
+power-a2,lpc_top,routed with every clock gate (flow figures; own power 7.894 mW; one gcell edge over by one track),+0.555,0.000,+0.043,1,0,318220,85470a2
+power-t1,lpc_part,tree with buf_2 allowed (flow figures; power 21.338 mW),+0.702,0.000,+0.057,0,0,324647,85470a2 with a trial setting
+power-t2,lpc_part,tree leaves at a 130 ps slew aim (flow figures; power 20.511 mW),+0.654,0.000,+0.052,0,0,323616,85470a2 with d10ce42's setting
+power-t3,lpc_part,power recovery after global route (flow figures; power 20.506 mW; not kept),+0.644,0.000,+0.070,0,0,321341,85470a2 with a trial hook
+power-a3,lpc_top,tree leaves at a 130 ps slew aim (flow figures; own power 6.919 mW; one gcell edge over by one track),+0.840,0.000,+0.048,1,0,308873,d10ce42
+power-a4,lpc_top,35th spare group (flow figures),+0.825,0.000,+0.028,0,0,313140,uncommitted spare plan on 418dee1
