@@ -27,6 +27,23 @@ module lpc_part #(
     output logic [3:0]  scan_out
 );
 
+    // Clock gates stay open while the partition is in reset, so that every
+    // gated register sees clock edges with its reset asserted, in simulation
+    // from any start state as in silicon. The flag is a register, so the reset
+    // port reaches only reset pins.
+    logic reset_done;
+    logic gate_force;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
+        end
+    end
+
+    assign gate_force = scan_en | ~reset_done;
+
     // Input registers
     // Sample and segment words are clocked only with their strobes.
     logic        smp_valid_q;
@@ -61,7 +78,7 @@ module lpc_part #(
     lpc_clk_gate u_smp_gate (
         .clk     (clk),
         .en      (smp_valid),
-        .test_en (scan_en),
+        .test_en (gate_force),
         .gclk    (smp_clk)
     );
 
@@ -76,7 +93,7 @@ module lpc_part #(
     lpc_clk_gate u_seg_gate (
         .clk     (clk),
         .en      (seg_valid),
-        .test_en (scan_en),
+        .test_en (gate_force),
         .gclk    (seg_clk)
     );
 
@@ -138,7 +155,7 @@ module lpc_part #(
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_mode   (scan_mode),
-        .scan_en     (scan_en),
+        .scan_en     (gate_force),
         .smp_valid   (smp_valid_q),
         .smp_first   (smp_first_q),
         .smp_data    (smp_data_q),
@@ -156,7 +173,7 @@ module lpc_part #(
     ) u_seg (
         .clk       (clk),
         .rst_n     (rst_n),
-        .scan_en   (scan_en),
+        .scan_en   (gate_force),
         .seg_valid (seg_valid_q),
         .seg_data  (seg_data_q),
         .copy_en   (copy_en),
@@ -173,7 +190,7 @@ module lpc_part #(
     ) u_bank (
         .clk           (clk),
         .rst_n         (rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (gate_force),
         .swap_en       (swap_en),
         .accumulate_en (accumulate_en),
         .fill_data     (fill_data),
@@ -187,7 +204,7 @@ module lpc_part #(
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_mode  (scan_mode),
-        .scan_en    (scan_en),
+        .scan_en    (gate_force),
         .load_en    (load_en),
         .load_bank  (load_bank),
         .load_addr  (load_addr),
@@ -207,7 +224,7 @@ module lpc_part #(
     lpc_clk_gate u_res_gate (
         .clk     (clk),
         .en      (result_en),
-        .test_en (scan_en),
+        .test_en (gate_force),
         .gclk    (res_clk)
     );
 

@@ -61,6 +61,23 @@ module lpc_top (
         .rst_n_out (apb_rst_n)
     );
 
+    // Clock gates stay open while the main domain is in reset, so that every
+    // gated register sees clock edges with its reset asserted, in simulation
+    // from any start state as in silicon. The flag is a register, so the raw
+    // reset reaches only reset pins.
+    logic reset_done;
+    logic gate_force;
+
+    always_ff @(posedge clk or negedge main_rst_n) begin
+        if (!main_rst_n) begin
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
+        end
+    end
+
+    assign gate_force = scan_en | ~reset_done;
+
     // Samples
     logic        smp_strobe;
     logic        block_begin;
@@ -75,7 +92,7 @@ module lpc_top (
     rx_in u_rx_in (
         .clk         (clk),
         .rst_n       (main_rst_n),
-        .test_en     (scan_en),
+        .test_en     (gate_force),
         .rx_valid    (rx_valid),
         .rx_i        (rx_i),
         .rx_q        (rx_q),
@@ -119,7 +136,7 @@ module lpc_top (
     ) u_sequencer (
         .clk            (clk),
         .rst_n          (main_rst_n),
-        .test_en        (scan_en),
+        .test_en        (gate_force),
         .smp_strobe     (smp_strobe),
         .block_begin    (block_begin),
         .sample_even    (sample_even),
@@ -156,7 +173,7 @@ module lpc_top (
     probe_gen u_probe_gen (
         .clk         (clk),
         .rst_n       (main_rst_n),
-        .test_en     (scan_en),
+        .test_en     (gate_force),
         .smp_strobe  (smp_strobe),
         .sample_even (sample_even),
         .probe_valid (probe_valid),
@@ -167,7 +184,7 @@ module lpc_top (
         .clk        (clk),
         .rst_n      (main_rst_n),
         .scan_mode  (scan_mode),
-        .scan_en    (scan_en),
+        .scan_en    (gate_force),
         .chip_valid (probe_valid),
         .chip       (probe_chip),
         .rd_en      (hist_rd_en),
@@ -215,7 +232,7 @@ module lpc_top (
         .clk         (clk),
         .rst_n       (main_rst_n),
         .scan_mode   (scan_mode),
-        .scan_en     (scan_en),
+        .scan_en     (gate_force),
         .seg_req     (seg_req),
         .seg_we      (seg_we),
         .seg_addr    (seg_addr),
@@ -262,7 +279,7 @@ module lpc_top (
     ) u_seg_reader (
         .clk            (clk),
         .rst_n          (main_rst_n),
-        .scan_en        (scan_en),
+        .scan_en        (gate_force),
         .fetch          (fetch),
         .fetch_slot     (fetch_slot),
         .fetch_block    (fetch_block),
@@ -398,7 +415,7 @@ module lpc_top (
         lpc_clk_gate u_in_gate (
             .clk     (clk),
             .en      (res_valid[part]),
-            .test_en (scan_en),
+            .test_en (gate_force),
             .gclk    (in_clk)
         );
 
@@ -416,7 +433,7 @@ module lpc_top (
         ) u_peak_search (
             .clk       (clk),
             .rst_n     (main_rst_n),
-            .test_en   (scan_en),
+            .test_en   (gate_force),
             .res_valid (in_valid),
             .res_data  (in_data),
             .res_last  (in_last),
@@ -445,7 +462,7 @@ module lpc_top (
     cordic u_cordic (
         .clk      (clk),
         .rst_n    (main_rst_n),
-        .test_en  (scan_en),
+        .test_en  (gate_force),
         .pk_valid (pk_valid),
         .pk_ready (pk_ready),
         .pk_rep   (pk_rep),
@@ -460,7 +477,7 @@ module lpc_top (
     unwrap u_unwrap (
         .clk         (clk),
         .rst_n       (main_rst_n),
-        .test_en     (scan_en),
+        .test_en     (gate_force),
         .ph_valid    (ph_valid),
         .ph_ready    (ph_ready),
         .ph_rep      (ph_rep),
@@ -490,7 +507,7 @@ module lpc_top (
     record_out u_record_out (
         .clk           (clk),
         .rst_n         (main_rst_n),
-        .test_en       (scan_en),
+        .test_en       (gate_force),
         .walk_start    (walk_start),
         .walk_enable   (walk_enable),
         .walk_nrep     (walk_nrep),

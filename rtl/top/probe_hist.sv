@@ -40,7 +40,7 @@ module probe_hist (
         if (!rst_n) begin
             word <= '0;
             chip_count <= '0;
-        end else begin
+        end else if (chip_valid) begin
             word <= {chip, word[63:1]};
             chip_count <= chip_count + 6'd1;
         end
