@@ -413,9 +413,11 @@ module gate_monitor_top (
 
 endmodule
 
+// Counting starts once the reset flag is set, because every gate is held
+// open while its level is in reset and in the cycle after.
 bind lpc_part gate_monitor_part u_gate_monitor (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_done),
     .gclk         ({u_seg.u_window_gate.gclk, u_bank.g_gate[3].u_gate.gclk, u_bank.g_gate[2].u_gate.gclk, u_bank.g_gate[1].u_gate.gclk,
                     u_bank.g_gate[0].u_gate.gclk, u_smp.u_operand_gate.gclk, u_res_gate.gclk,
                     u_store.u_swap_gate.gclk, u_seg.u_shadow_gate.gclk}),
@@ -432,7 +434,7 @@ bind lpc_part gate_monitor_part u_gate_monitor (
 
 bind lpc_top gate_monitor_top u_gate_monitor (
     .clk            (clk),
-    .rst_n          (main_rst_n),
+    .rst_n          (reset_done),
     .in_gclk        ({gen_result[3].u_in_gate.gclk, gen_result[2].u_in_gate.gclk,
                       gen_result[1].u_in_gate.gclk, gen_result[0].u_in_gate.gclk}),
     .data_gclk      ({gen_result[3].u_peak_search.u_data_gate.gclk, gen_result[2].u_peak_search.u_data_gate.gclk,
