@@ -901,8 +901,20 @@ of few levels of registers (an input port counts, because the top drives
 it from a register), so that its setup to the gate holds at 7.8125 ns. It
 is true in every cycle in which a register of the group must load. And it
 may be true in more cycles, which costs power but never function, because
-every gated register keeps its own load condition in the RTL. Every
-register resets asynchronously, so a closed gate never blocks a reset.
+every gated register whose value matters keeps its own load condition in
+the RTL.
+
+Each level also holds all of its gates open while it is in reset and in
+the first cycle after. A register ``reset_done`` is cleared by the level's
+reset and set on the first clock edge after it, and every gate's test
+enable is ``scan_en | ~reset_done``. Every register resets asynchronously,
+so in silicon a closed gate would block no reset. But a simulation from an
+arbitrary start state (the sign-off's netlist runs, for one) resets a
+register only on a clock edge or a falling reset edge, and a gated
+register whose reset never falls would keep its start value. With the
+gates open, every gated register sees clock edges while its reset is
+asserted, as an ungated one does. The raw reset still reaches only reset
+pins, because the flag is a register.
 
 The lag bank's four gates date from release 1.0. The bank accumulates on
 every cycle of a slot and shifts during the swap, so its clock runs on
