@@ -656,24 +656,24 @@ nearest spare of each master.
      - 2.0% of 16,975
      - 159.2 um (figure 160 um)
    * - ``lpc_top``
-     - 35: thirteen along the spine, six in the hub's two strips, four in
-       the two channels between the history SRAM pairs, twelve among the
+     - 43: thirteen along the spine, six in the hub's two strips, four in
+       the two channels between the history SRAM pairs, twenty among the
        register logic
-     - 595
-     - 3.6% of 16,572
+     - 731
+     - 4.4% of 16,572
      - 245.0 um (figure 250 um)
 
 The partition meets the usual figure of about 150 um, within 10 um. The
 top's rows include the spine, which runs the whole 5.6 mm of the die with
 only pipeline registers on most of it; 150 um there would take about 40
 groups (4% of the top's cells), so the top's figure is 250 um, which the
-first 23 groups meet. Over the whole block there are 4 x 340 + 595 = 1,955
-spare cells, 2.3% of the 86,617 design cells of release 2.1's layout.
+first 23 groups meet. Over the whole block there are 4 x 340 + 731 = 2,091
+spare cells, 2.4% of the 85,988 design cells of release 2.1's layout.
 
 *Register logic.* A change that software sees most often lands in the
 register file, the record output or the sequencer. Release 1.2's
 ``OVERRUN`` change had to take gates 400 to 740 um from their registers
-(next section), so the top has twelve more groups among that logic, and a
+(next section), so the top has twenty more groups among that logic, and a
 second figure: every placed cell of ``u_apb_regs``, ``u_apb_bridge``,
 ``u_record_out`` and ``u_sequencer`` must lie within 120 um of a spare of
 each master. Those are the cells whose names begin with one of these
