@@ -34,6 +34,28 @@ proc balance_clock {clock reference} {
     set port [$block findBTerm $clock]
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {[[$port getBBox] xMin] / double($dbu)}] [expr {[[$port getBBox] yMin] / double($dbu)}]]
+
+    # The tree builder may leave more loads on the port's net than a cell may
+    # drive, and the first delay cell would take them all, so they are shared
+    # out over buffers first, neighbours together
+    set loads {}
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [iterm_xy $iterm] 0] [iterm_pin $iterm]]
+        }
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    if {$groups > 1} {
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set part [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 1}]
+            insert_buffer -load_pins $part -buffer_cell $::env(CLOCK_SPLIT_CELL) -buffer_name ${clock}_split \
+                -net_name ${clock}_split
+        }
+        puts "clock balance: the loads of $clock's port net shared out over $groups buffers"
+    }
+
     set mean [mean_rise_arrival $pins]
     set step 0.0
     set count 0

@@ -182,6 +182,11 @@ proc sram_clocks_attach {} {
         lassign $best cnet arrival length
         $input connect $cnet
         lappend chosen [list $name $iterm $cnet $length $mean [llength $registers]]
+
+        # A net that is now full takes no further SRAM pin
+        if {[llength [$cnet getITerms]] > 8} {
+            set candidates [lsearch -all -inline -not -index 0 $candidates $cnet]
+        }
     }
 
     # The upper tree levels can lie far from an SRAM, so long feeders get buffers

@@ -91,6 +91,7 @@ export SRAM_CLOCK_SCENE = slow
 # pclk's tree is padded to clk's latency, since the shift mode times scan_en against both
 export CLOCK_BALANCE = pclk clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_SPLIT_CELL = sg13g2_buf_8
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0.0
