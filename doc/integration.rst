@@ -8,6 +8,39 @@ places one macro per fiber pair. ``make handoff`` collects its views in
 with its size, SHA-256, the commit and the run that built it. The target
 fails if a view is missing or empty.
 
+Release 2.1
+-----------
+
+Release 2.1 is a drop-in replacement for release 2.0 that draws less
+power. The pins, the pin order, the outline, the supply straps, the
+register map, ``ID`` (0x4C504302) and every cycle that the ports show are
+those of release 2.0, at both grades, and the hand-off views and
+constraints have the same names and forms. What changed:
+
+- Every mask. Release 2.1 is a new base layout of both levels, so none of
+  release 2.0's masks can be reused.
+- Clock gates. Register groups that hold their value on most cycles sit
+  behind clock gates (``sg13g2_slgcp_1``, the approved list's one gating
+  cell): seven gates in each partition besides the lag bank's four, and
+  twenty at the top besides the segment reader's one (implementation plan, section *Clock gating*, which lists them
+  with the cycles in which each clock runs). Every gate passes the clock
+  while ``scan_en`` is high, so the scan chains shift and capture as before,
+  and while its level is in reset and in the cycle after it.
+- The clock trees aim at a sharper-than-needed edge no longer: their
+  leaves aim at 130 ps of slew at the slow corner, inside the 150 ps that
+  sign-off allows at the typical corner.
+- The top has 43 spare groups, twenty among the register logic, in place
+  of 34 (section `Spare cells`_).
+
+The power figures are the whole block on the workload of the main
+testbench at the typical corner, the four partitions included. Their
+activity comes from a simulation without cell delays, so glitch power is
+not in them. The lag bank's adders glitch, and the chip's power plan must
+allow for that itself. Idle power is the clocks running after both resets,
+with no sample strobe, no host traffic and integration disabled.
+
+@@FIGURES21@@
+
 Release 2.0
 -----------
 
@@ -365,9 +398,9 @@ alone. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_4``,
 ``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo`` and one ``sg13g2_tiehi``,
 in two rows 40.32 um wide. Each partition has 20 groups over its
 standard-cell rows, so that every row is within 160 um of a spare of each
-master. The top has 34 groups, thirteen along the spine, six in the
+master. The top has 43 groups, thirteen along the spine, six in the
 hub's two strips, four in the channels between the history SRAM pairs and
-eleven among the register logic. Every row of the top is within 250 um of
+twenty among the register logic and along the spine beside the hub. Every row of the top is within 250 um of
 a spare of each master, and every cell of the register file, the APB
 bridge, ``record_out`` and the sequencer within 120 um. ``make
 handoff`` writes the list of each level (``LEVEL_spares.tsv``: instance,

@@ -342,3 +342,54 @@ enable: ``u_smp_gate.en`` stuck at 1 was set aside by the command's rule,
 and ``gen_result[1].u_peak_search`` with ``res_valid`` stuck at 1 in its
 gate's enable was proved equivalent. ``make check-gating`` catches every
 gate held open (23 faults, in the sign-off configurations of both levels).
+
+Gates and reset
+---------------
+
+The first whole sign-off of the partition on the gated RTL (run
+``dev-2.1-a``, ``make signoff`` at 01c16c2, stopped after the partition)
+failed two checks that the development runs had not run:
+
+.. code-block:: text
+
+   FAIL  coverage     1 of 3 items passed, 292 s
+           fail lines: 87.192 % (at least 90), 177 of 203 covered; not rtl/part/lag_bank.sv:67, ...
+           fail branches: 82.5 % (at least 90), 66 of 80 covered; ...
+   FAIL  gatesim      0 of 2 items passed, 487 s
+           fail final/test=workload: fails from seed1, seed3: BENCH FAIL at 598.9 ns: probe chip 0 is 0, expected 1
+
+*Cause.* Both come from gated registers in reset. Every register resets
+asynchronously, but a simulation resets a register only when its block
+runs, on a clock edge or a falling reset edge. Each gate was closed in
+reset, because its enable comes from registers that reset to 0. From a
+random start in which the top's reset synchronizer already held its
+output low, the reset never fell, so the PRBS state behind
+``u_probe_gen.u_chip_gate`` kept its random value and the probe went
+wrong. The coverage run likewise never entered the reset arm of a gated
+register (release 2.0's ``lag_bank.sv:67`` was the one such arm then), and
+the explicit load conditions inside gated blocks never saw their false
+arm.
+
+*Fix* (e2e95b8). Each level has a register ``reset_done`` that its reset
+clears and the first clock edge sets, and every gate's test enable is
+``scan_en | ~reset_done``. In reset and in the cycle after it every gate is
+open, so each gated register sees clock edges with its reset asserted,
+and the cycle after reset reaches the false arms. The raw reset still
+reaches only reset pins (``crossings`` passed). The word packer of the
+probe history got its ``chip_valid`` condition back, since the extra edge
+after reset would otherwise shift it. The gate check now counts from
+``reset_done``, which leaves out the forced pulses.
+
+================================  =============  ==================
+Partition at 115.2 MHz            ``dev-2.1-a``  ``dev-2.1``
+================================  =============  ==================
+``coverage`` lines / branches     87.2% / 82.5%  100% / 98.8%
+``gatesim``, synthesized / final  fail / fail    pass / pass
+``mutants``, all / control        90% / 85%      86.7% / 85%
+================================  =============  ==================
+
+The redraw after the change brought one more survivor into the
+partition's draw: mutant 2, ``u_smp.sample_pos`` without its reset. The
+operand copies are loaded before the lag bank reads them, so no port shows
+it, and the command's proof did not decide it in time. It is a listed miss
+(README), and the partition's draw is at the release bar of 26 of 30.

@@ -64,3 +64,9 @@ power-t2,lpc_part,tree leaves at a 130 ps slew aim (flow figures; power 20.511 m
 power-t3,lpc_part,power recovery after global route (flow figures; power 20.506 mW; not kept),+0.644,0.000,+0.070,0,0,321341,85470a2 with a trial hook
 power-a3,lpc_top,tree leaves at a 130 ps slew aim (flow figures; own power 6.919 mW; one gcell edge over by one track),+0.840,0.000,+0.048,1,0,308873,d10ce42
 power-a4,lpc_top,35th spare group (flow figures),+0.825,0.000,+0.028,0,0,313140,uncommitted spare plan on 418dee1
+dev-2.1-a,lpc_part,make signoff at 01c16c2 with --record (SIGNOFF FAIL: coverage 87.2/82.5% and gatesim from random starts; stopped after the partition),+1.75,0.000,+0.04,0,0,324968,01c16c2
+dev-2.1,lpc_part,sign-off at 115.2 MHz with --record (SIGNOFF PASS),+1.754,0.000,+0.043,0,0,324968,bf173f9
+dev-2.1,lpc_part_g128,sign-off at 128 MHz with --record (SIGNOFF PASS),+0.886,0.000,+0.043,0,0,324968,bf173f9
+dev-2.1,lpc_top,sign-off at 115.2 MHz on e1bd24c's top (stopped: electrical fanout 10 and 9 on pclk's port net and one SRAM clock net),+1.27,0.000,+0.06,0,0,not read,e1bd24c
+dev-2.1,lpc_top,recorded figures at 115.2 MHz (--only; power 89.352 mW whole block),+1.267,0.000,+0.058,0,0,315689,0fb3bf9
+dev-2.1,lpc_top_g128,recorded figures at 128 MHz (--only; power 99.151 mW whole block),+0.399,0.000,+0.058,0,0,315689,0fb3bf9

@@ -1,59 +1,59 @@
 name,figure,value
 lpc_part,bench_cycles,363707
 lpc_part,bench_span_records,63
-lpc_part,cell_area_um2,327167
+lpc_part,cell_area_um2,324968
 lpc_part,core_area_um2,997252
 lpc_part,die_area_um2,1.01066e+06
 lpc_part,excepted_endpoints,0
 lpc_part,exceptions,4
-lpc_part,hold_slack_ns,0.048985
+lpc_part,hold_slack_ns,0.042628
 lpc_part,period_ns,8.68
-lpc_part,power_mw,23.866
-lpc_part,setup_slack_ns,1.74408
-lpc_part,synth_cells,14251
-lpc_part,timed_endpoints,15666
-lpc_part,wire_length_um,780723
+lpc_part,power_mw,20.6443
+lpc_part,setup_slack_ns,1.75361
+lpc_part,synth_cells,14295
+lpc_part,timed_endpoints,15720
+lpc_part,wire_length_um,797142
 lpc_part_g128,bench_cycles,363707
 lpc_part_g128,bench_span_records,63
-lpc_part_g128,cell_area_um2,327167
+lpc_part_g128,cell_area_um2,324968
 lpc_part_g128,core_area_um2,997252
 lpc_part_g128,die_area_um2,1.01066e+06
 lpc_part_g128,excepted_endpoints,0
 lpc_part_g128,exceptions,4
-lpc_part_g128,hold_slack_ns,0.048985
+lpc_part_g128,hold_slack_ns,0.042628
 lpc_part_g128,period_ns,7.8125
-lpc_part_g128,power_mw,26.4908
-lpc_part_g128,setup_slack_ns,0.876582
-lpc_part_g128,synth_cells,14251
-lpc_part_g128,timed_endpoints,15666
-lpc_part_g128,wire_length_um,780723
+lpc_part_g128,power_mw,22.9133
+lpc_part_g128,setup_slack_ns,0.88611
+lpc_part_g128,synth_cells,14295
+lpc_part_g128,timed_endpoints,15720
+lpc_part_g128,wire_length_um,797142
 lpc_top,bench_cycles,363707
 lpc_top,bench_span_records,63
-lpc_top,cell_area_um2,312383
+lpc_top,cell_area_um2,315689
 lpc_top,core_area_um2,6.32874e+06
 lpc_top,die_area_um2,6.44228e+06
 lpc_top,excepted_endpoints,274
 lpc_top,exceptions,11
-lpc_top,hold_slack_ns,0.020023
+lpc_top,hold_slack_ns,0.058396
 lpc_top,max_delays_ns,16.4925
 lpc_top,period_ns,8.68
-lpc_top,power_mw,111.903
-lpc_top,setup_slack_ns,1.62786
-lpc_top,synth_cells,12744
-lpc_top,timed_endpoints,16429
-lpc_top,wire_length_um,1.51988e+06
+lpc_top,power_mw,89.352
+lpc_top,setup_slack_ns,1.26661
+lpc_top,synth_cells,12761
+lpc_top,timed_endpoints,16568
+lpc_top,wire_length_um,1.56356e+06
 lpc_top_g128,bench_cycles,363707
 lpc_top_g128,bench_span_records,63
-lpc_top_g128,cell_area_um2,312383
+lpc_top_g128,cell_area_um2,315689
 lpc_top_g128,core_area_um2,6.32874e+06
 lpc_top_g128,die_area_um2,6.44228e+06
 lpc_top_g128,excepted_endpoints,274
 lpc_top_g128,exceptions,11
-lpc_top_g128,hold_slack_ns,0.020023
+lpc_top_g128,hold_slack_ns,0.058396
 lpc_top_g128,max_delays_ns,7.8125
 lpc_top_g128,period_ns,7.8125
-lpc_top_g128,power_mw,124.194
-lpc_top_g128,setup_slack_ns,0.760363
-lpc_top_g128,synth_cells,12744
-lpc_top_g128,timed_endpoints,16429
-lpc_top_g128,wire_length_um,1.51988e+06
+lpc_top_g128,power_mw,99.1513
+lpc_top_g128,setup_slack_ns,0.399111
+lpc_top_g128,synth_cells,12761
+lpc_top_g128,timed_endpoints,16568
+lpc_top_g128,wire_length_um,1.56356e+06
