@@ -32,7 +32,7 @@
 # (handoff-masks) and the change list (handoff-changes).
 
 ECO ?=
-ECO_BASE_RELEASE ?= 2.0
+ECO_BASE_RELEASE ?= 2.1
 ECO_LEVEL = lpc_top_eco
 ECO_DIR = $(BUILD)/$(ECO_LEVEL)
 ECO_SOURCE = $(BUILD)/eco/src
