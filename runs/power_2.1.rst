@@ -275,20 +275,20 @@ both levels): 428 buffers, 120 of them ``buf_2`` and 94 ``buf_8``, a
 largest register slew of 133 ps at the slow corner, and a tree latency of
 1.33 to 1.40 ns in place of 1.46 to 1.54.
 
-=====================================  ===========  ===========  ============
-Figure at 115.2 MHz                    ``power-a2`` ``power-t2`` ``power-a3``
-=====================================  ===========  ===========  ============
-Partition tree, mW                     4.522        3.892        3.892
-Partition, mW                          21.176       20.511       20.511
-Top tree, mW                           3.555                     2.637
-Top's own cells, mW                    7.894                     6.919
-Block, mW                              92.60                     88.96
-Block at 128 MHz, mW                   102.76                    98.72
-Partition setup / hold (flow), ns      +0.726 /                  +0.654 /
-                                       +0.087                    +0.052
-Top setup / hold (flow), ns            +0.555 /                  +0.840 /
-                                       +0.043                    +0.048
-=====================================  ===========  ===========  ============
+=====================================  ============  ============  ============
+Figure at 115.2 MHz                    ``power-a2``  ``power-t2``  ``power-a3``
+=====================================  ============  ============  ============
+Partition tree, mW                     4.522         3.892         3.892
+Partition, mW                          21.176        20.511        20.511
+Top tree, mW                           3.555                       2.637
+Top's own cells, mW                    7.894                       6.919
+Block, mW                              92.60                       88.96
+Block at 128 MHz, mW                   102.76                      98.72
+Partition setup, flow, ns              +0.726        +0.654        +0.654
+Partition hold, flow, ns               +0.087        +0.052        +0.052
+Top setup, flow, ns                    +0.555                      +0.840
+Top hold, flow, ns                     +0.043                      +0.048
+=====================================  ============  ============  ============
 
 Run ``power-a3`` is main at d10ce42, both levels laid anew; its partition
 is byte-identical to ``power-t2``'s. The partition gave up 0.07 ns of setup
@@ -393,3 +393,91 @@ partition's draw: mutant 2, ``u_smp.sample_pos`` without its reset. The
 operand copies are loaded before the lag bank reads them, so no port shows
 it, and the command's proof did not decide it in time. It is a listed miss
 (README), and the partition's draw is at the release bar of 26 of 30.
+
+Final layout
+------------
+
+Two more layout changes followed, neither aimed at power. The top's spare
+plan grew to 43 groups (e1bd24c), because the sequencer's spine registers
+moved between layouts and left register-logic cells up to 169.6 um from a
+spare against the plan's 120 um. And the top's clock fanout was brought
+back within the library's 8 (0fb3bf9). Run ``dev-2.1`` then signed off
+both partitions whole and gave the tops' recorded figures on the layout of
+0fb3bf9, which is the release's.
+
+=====================================  =========  =========
+Run ``dev-2.1``                        115.2 MHz  128 MHz
+=====================================  =========  =========
+``lpc_part``, mW                       20.644     22.913
+``lpc_top``, own cells, mW             6.775      7.498
+Whole block (``power_mw``), mW         89.352     99.151
+Locked goal, mW                        100.0      111.0
+Release 2.0 (``release-2.0``), mW      111.903    124.194
+Saved                                  20.2%      20.2%
+=====================================  =========  =========
+
+By group in the same run, at 115.2 MHz:
+
+===================================  ========  =======  =========  ===========
+Group                                Part      Top      Block      Block, 2.0
+===================================  ========  =======  =========  ===========
+Clock tree buffers and their wires   3.974     2.368    18.264     25.706
+Clock gates and their wires          0.037     0.039    0.187      0.078
+Registers, internal                  10.200    3.591    44.391     59.533
+Register outputs, switching          0.570     0.066    2.346      2.564
+Combinational, repair and tie cells  2.902     0.217    11.825     11.745
+SRAMs                                2.748     0.062    11.054     11.086
+Spare cells                          0.208     0.426    1.258      1.166
+Leakage                              0.005     0.006    0.026      0.026
+Total                                20.644    6.775    89.352     111.903
+===================================  ========  =======  =========  ===========
+
+The trees fell by 7.4 mW and the register clock pins by 15.1 mW, which is
+all of the saving. Logic and SRAMs are where they were, as the breakdown
+of 2.0 said they would be.
+
+Registers by clock in the same run (the gates' open shares are the same
+at 128 MHz):
+
+=================================================  =========  ===========
+Clock or gate                                      Registers  Clocked
+=================================================  =========  ===========
+Partition: ``clk``                                 111        every cycle
+Partition: ``u_bank.g_gate[0]`` to ``[3]``         416 each   88.7%
+Partition: ``u_smp.u_operand_gate``                216        79.2%
+Partition: ``u_seg.u_window_gate``                 161        78.9%
+Partition: ``u_store.u_swap_gate``                 156        10.2%
+Partition: ``u_smp_gate``                          24         5.0%
+Partition: ``u_seg.u_shadow_gate``                 145        3.1%
+Partition: ``u_seg_gate``                          16         3.1%
+Partition: ``u_res_gate``                          52         0.4%
+Top: ``clk``                                       669        every cycle
+Top: ``pclk``                                      75         every cycle
+Top: ``u_rx_in.u_west_gate``, ``u_east_gate``      24 each    10.0%
+Top: ``u_sequencer.u_sample_gate``                 60         5.0%
+Top: ``u_probe_gen``, ``u_probe_hist`` chip gates  31, 70     2.5%
+Top: ``u_seg_reader.u_stage_gate``                 60         2.5%
+Top: ``u_rep_table.u_read_gate``                   62         1.4%
+Top: ``u_seg_reader`` good and read gates          64, 256    1.2%
+Top: ``u_cordic.u_rotate_gate``                    88         1.0%
+Top: ``u_unwrap.u_work_gate``                      90         0.5%
+Top: ``gen_result[*]`` in and data gates           52, 156    0.4%
+Top: ``u_sequencer.u_fetch_gate``                  46         0.3%
+Top: ``u_record_out.u_fifo_gate``                  100        0.04%
+=================================================  =========  ===========
+
+Idle power on the same layouts (``make power-idle`` on run ``dev-2.1``'s
+build, our own figure; the top's run counts its own cells and the
+breakdown adds the four partitions' idle runs):
+
+=====================================  =========  =========
+Idle                                   115.2 MHz  128 MHz
+=====================================  =========  =========
+``lpc_part``, mW                       1.486      1.651
+``lpc_top``, own cells, mW             6.266      6.934
+Whole block, mW                        12.211     13.537
+Release 2.0, mW                        43.312     48.095
+=====================================  =========  =========
+
+Idle, the lag bank's gates stay shut, because no block starts, so the
+partition keeps only its ungated registers and the tree above the gates.

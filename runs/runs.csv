@@ -70,3 +70,7 @@ dev-2.1,lpc_part_g128,sign-off at 128 MHz with --record (SIGNOFF PASS),+0.886,0.
 dev-2.1,lpc_top,sign-off at 115.2 MHz on e1bd24c's top (stopped: electrical fanout 10 and 9 on pclk's port net and one SRAM clock net),+1.27,0.000,+0.06,0,0,not read,e1bd24c
 dev-2.1,lpc_top,recorded figures at 115.2 MHz (--only; power 89.352 mW whole block),+1.267,0.000,+0.058,0,0,315689,0fb3bf9
 dev-2.1,lpc_top_g128,recorded figures at 128 MHz (--only; power 99.151 mW whole block),+0.399,0.000,+0.058,0,0,315689,0fb3bf9
+release-2.1,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 20.644 mW),+1.754,0.000,+0.043,0,0,324968,38fe08c
+release-2.1,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 22.913 mW),+0.886,0.000,+0.043,0,0,324968,38fe08c
+release-2.1,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 89.352 mW whole block),+1.267,0.000,+0.058,0,0,315689,38fe08c
+release-2.1,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.151 mW whole block),+0.399,0.000,+0.058,0,0,315689,38fe08c
