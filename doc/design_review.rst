@@ -331,7 +331,8 @@ goals, and the project at release 2.0.
        tree's power is reported by itself.
      - the power record (``runs/power_2.1.rst``): every figure is from a
        routed layout, and development run ``power-a3`` gave 88.96 mW and
-       98.72 mW against the aims
+       98.72 mW against the aims; the release run gave 89.35 mW and
+       99.15 mW
    * - P2
      - A mutant that holds a new gate's enable high changes no port, so
        the locked testbench can't see it, and the sign-off command

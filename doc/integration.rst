@@ -39,7 +39,65 @@ not in them. The lag bank's adders glitch, and the chip's power plan must
 allow for that itself. Idle power is the clocks running after both resets,
 with no sample strobe, no host traffic and integration disabled.
 
-@@FIGURES21@@
+Timing and power at each grade come from run ``release-2.1``, in which the
+sign-off command checks each configuration and the project's own checks
+run on the same layout. The hold margins moved with the new trees: the
+top's fast-corner hold is +0.058 ns, where 2.0 had +0.020 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115.2 MHz
+     - 128 MHz
+     - Source
+   * - ``lpc_part`` setup slack, slow corner
+     - 1.754 ns
+     - 0.886 ns
+     - sign-off ``slack``
+   * - ``lpc_part`` hold slack, fast corner
+     - 0.043 ns
+     - 0.043 ns
+     - sign-off ``slack``
+   * - ``lpc_top`` setup slack, slow corner
+     - 1.267 ns
+     - 0.399 ns
+     - sign-off ``slack``
+   * - ``lpc_top`` hold slack, fast corner
+     - 0.058 ns
+     - 0.058 ns
+     - sign-off ``slack``
+   * - Flat timing across the hierarchy, setup
+     - 1.267 ns
+     - 0.400 ns
+     - ``make check-flat-timing``
+   * - Flat timing across the hierarchy, hold
+     - 0.043 ns
+     - 0.043 ns
+     - ``make check-flat-timing``
+   * - Power of the whole block on the workload, typical corner
+     - 89.4 mW (release 2.0: 111.9 mW)
+     - 99.2 mW (release 2.0: 124.2 mW)
+     - sign-off ``power`` of ``lpc_top``
+   * - Power of the top's own cells
+     - 6.8 mW
+     - 7.5 mW
+     - sign-off ``power`` of ``lpc_top``
+   * - Power of one partition
+     - 20.6 mW
+     - 22.9 mW
+     - sign-off ``power`` of ``lpc_part``
+   * - Idle power of the whole block (clocks only)
+     - 12.2 mW (release 2.0: 43.3 mW)
+     - 13.5 mW (release 2.0: 48.1 mW)
+     - ``make power-idle``
+   * - Static IR drop, partition and top together
+     - 0.115% (VDD)
+     - 0.127% (VDD)
+     - sign-off ``ir``, ``make check-ir-share``
+
+The idle figures were taken on the layouts of run ``dev-2.1``, which are
+byte-identical to the release run's.
 
 Release 2.0
 -----------
@@ -350,7 +408,7 @@ The specification allows 3% static drop per rail in all, shared as 2.0%
 inside each partition and 1.0% in the top. The sign-off runs feed each
 level at its own supply pins, so their figures leave out the chip's grid
 above the block. The drop measured in the partition and the top together
-at each grade is in the table under `Release 2.0`_. The block's shares
+at each grade is in the table under `Release 2.1`_. The block's shares
 take the whole 3%, but what its measured drop leaves of 3% per rail may be
 used by the chip's grid between its pads and the TopMetal2 straps.
 
@@ -377,13 +435,14 @@ Test
 ``scan_mode`` must be 0 in functional use. With ``scan_mode`` at 1 the
 reset pins drive the flops directly and every SRAM is disabled, so the
 host must assert both resets after leaving test mode. ``scan_en`` is the
-shift enable and the test enable of every clock gate. In shift both clocks
+shift enable and the test enable of every clock gate, so every gated
+register shifts and captures. In shift both clocks
 run at 25 MHz and both resets are held high. The 20 chains are described
 in the interface document, section Scan. Chains 0 to 15 run inside the
-partitions (four each, 645 or 646 flops), chains 16 to 18 hold the top's
-``clk`` domain (847 or 848 flops) and chain 19 its ``pclk`` domain (75
-flops), in run ``release-2.0``. Of these flops 228 are spare, 40 in each
-partition's chains and 68 in chains 16 to 18. A shift through every chain
+partitions (four each, 646 or 647 flops), chains 16 to 18 hold the top's
+``clk`` domain (854 flops each) and chain 19 its ``pclk`` domain (75
+flops), in run ``release-2.1``. Of these 12,977 flops 246 are spare, 40 in
+each partition's chains and 86 in chains 16 to 18. A shift through every chain
 of the routed netlists is simulated by ``make sim-scan-top``.
 
 Spare cells
@@ -459,3 +518,7 @@ with their figures. These were not run or are not covered:
 - A functional test of the SRAM enables under ``scan_mode`` in the main
   bench. The scan-mode benches of each level test them, but the sign-off
   command counts those outside a release only (README, open items).
+- Glitch power. The power figures come from a simulation without cell
+  delays, so the lag bank's adders' glitches are not in them.
+- Power at any corner but the typical one, and the activity of partitions
+  other than ``u_part0``, which stands for all four.

@@ -742,15 +742,15 @@ holds no register-logic cell at all.
 Metal-only changes
 ------------------
 
-Once the base masks of release 2.0 are made, a logic fix in the top can
+Once the base masks of release 2.1 are made, a logic fix in the top can
 still be made in its signal metals alone, with the spare cells of the
 previous section. The stage works on the routed ``lpc_top`` only, and the
 partition keeps its base layout.
 
 *Base.* The change starts from the top that the committed RTL and flow
 build (``make route-top``). Before anything is changed, ``make eco``
-compares that top with release 2.0's (``eco/base_2.0.tsv``, committed from
-run ``release-2.0``: the DEF's SHA-256, and the GDS's with the stream dates
+compares that top with release 2.1's (``eco/base_2.1.tsv``, committed from
+run ``release-2.1``: the DEF's SHA-256, and the GDS's with the stream dates
 left out, by ``scripts/eco/gds_digest.py``) and stops if either differs. A
 change on a later base names it with ``ECO_BASE_RELEASE``.
 
@@ -960,3 +960,34 @@ glitches. The adders of the lag bank glitch, and their glitch power is not
 in any figure here. Idle power is our own figure: the clocks run after
 both resets, with no sample strobe, no host traffic and integration
 disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner
+     - 115.2 MHz
+     - 128 MHz
+     - Release 2.0 at 115.2 / 128 MHz
+   * - Whole block on the workload (limit: goal)
+     - 89.4 mW (100.0 mW)
+     - 99.2 mW (111.0 mW)
+     - 111.9 / 124.2 mW
+   * - One partition on the workload
+     - 20.6 mW
+     - 22.9 mW
+     - 23.9 / 26.5 mW
+   * - The top's own cells on the workload
+     - 6.8 mW
+     - 7.5 mW
+     - 16.4 / 18.2 mW
+   * - Whole block idle
+     - 12.2 mW
+     - 13.5 mW
+     - 43.3 / 48.1 mW
+
+The figures are those of run ``release-2.1``, and the idle ones of run
+``dev-2.1`` on the same layouts. Most of the remaining power is needed:
+the lag bank clocks and adds on 4,608 of every 5,120 cycles (13.5 mW a
+partition with its tree), and the sample buffer reads a sample on every
+accumulate cycle (2.6 mW a partition). The power record of release 2.1
+breaks every figure down by group and unit.
