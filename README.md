@@ -139,8 +139,11 @@ fiber pair. It is a drop-in replacement for release 2.0.
 | `release-2.1` | 20.64 / 22.91 mW | 6.78 / 7.50 mW | 89.4 / 99.2 mW |
 
 Run `release-2.1` took 75 minutes; its routed DEFs are byte-identical to
-the layouts on which `runs/signoff.csv` was recorded. CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on
-e1bd24c, the spare plan before the fanout fix (16 minutes): 18 passed, 0 failed.
+the layouts on which `runs/signoff.csv` was recorded. CI (`.ci/run`, in a
+fresh clone with an empty `HOME`) passed on e1bd24c (16 minutes) and on
+cf6de32, the release records (13 minutes): 18 passed, 0 failed. Commits
+after 38fe08c change documents, run records and the ECO stage's base
+digests (`eco/base_2.1.tsv`).
 
 ## Earlier releases
 
