@@ -58,6 +58,27 @@ $(error no change named for $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)); run 
 endif
 endif
 
+# Both levels of the 64-repeater block must rebuild as release 2.1 routed
+# them, since the top's masks and its metal-only base are that release's
+BASE_DEFS ?= eco/defs_$(ECO_BASE_RELEASE).tsv
+
+define base_defs
+	@awk -F'\t' '!/^#/ && NF { print $$1, $$2 }' $(1) | { count=0; while read -r file digest; do \
+		count=$$((count + 1)); \
+		test -s $(BUILD)/$$file || { echo "check-base-defs: $(BUILD)/$$file is missing"; exit 1; }; \
+		actual=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
+		[ "$$actual" = "$$digest" ] || { echo "check-base-defs: $(BUILD)/$$file is not release $(ECO_BASE_RELEASE)'s ($$actual, want $$digest)"; exit 1; }; \
+		echo "check-base-defs: $(BUILD)/$$file is release $(ECO_BASE_RELEASE)'s"; \
+	done; [ $$count -gt 0 ] || { echo "check-base-defs: $(1) lists no DEF"; exit 1; }; }
+endef
+
+.PHONY: check-base-defs check-base-defs-case
+check-base-defs: $(BASE_DEFS)
+	$(call base_defs,$(BASE_DEFS))
+
+check-base-defs-case:
+	$(call own_case,eco_defs_bad,$(MAKE) --no-print-directory check-base-defs BASE_DEFS=tests/cases/eco_defs_bad.tsv,is not release)
+
 # Committed inputs that a change or its base lacks
 $(ECO_LOGIC):
 	@echo "eco: $@ is missing; write the change's logic in the base's nets"
@@ -216,7 +237,7 @@ eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_SOURCE)/des
 ECO_CASES = $(BUILD)/eco_cases
 
 .PHONY: check-eco-cases
-check-eco-cases:
+check-eco-cases: check-base-defs-case
 	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
 	$(call own_case,eco_grid_moved,$(ECO_GRID_CHECK) tests/cases/eco_grid_start.def tests/cases/eco_grid_moved.def,\
 		special nets differ from the start: VDD)
