@@ -375,3 +375,67 @@ goals, and the project at release 2.0.
        the power goal in ``tb/pending``. Both goals were met, so the
        release run keeps the release bars on all four configurations.
      - run ``release-2.1``
+
+Release 3.0
+-----------
+
+Release 3.0 adds the 32-repeater derivative ``lpc_top_r32`` around the
+same ``lpc_part``, beside the unchanged 64-repeater block. D1 to D3 come
+from a review of the release 3.0 plan against the requirements, the
+derivative's planned limits and the project at release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan parameterized the shared top units and let a changed
+       layout of the 64-repeater top become the new base. That top's
+       masks are release 2.1's, so once the derivative landed ``make
+       eco`` on main would stop at its base check, a moved base would
+       make every mask of a later fix new, and the 64-repeater hand-off
+       views would change.
+     - high
+     - Main rebuilds both 64-repeater routed DEFs byte-identical to run
+       ``release-2.1`` and passes ``make eco-base`` against release 2.1's
+       digests. A shared unit whose edit breaks that keeps its 2.1 text,
+       and the derivative gets its own module for it, with the reason in
+       the plan. The base does not move in this release (plan,
+       *32-repeater derivative*).
+     - ``make check-base-defs`` (both routed DEFs against
+       ``eco/defs_2.1.tsv``, from run ``release-2.1``) and ``make
+       eco-base`` on a clean rebuild of main
+   * - D2
+     - ``NREP`` reset to 64 and ``STATUS`` mirrored it. A host that writes
+       ``CTRL`` and the 32 delays but leaves ``NREP`` alone would run at
+       ``N`` = 64 and get 63 spans, 32 of them from table words that no
+       unwrap writes, and ``NREP`` would read back a value whose write is
+       refused. A goal of at least 31 span records would pass those 63.
+     - medium
+     - In the derivative ``NREP`` resets to 32 and ``STATUS`` to
+       0x00402000. ``DELAY[r]`` and ``PHASE[r]`` for ``r`` = 32 to 63 are
+       unmapped, and the clear still covers all 64 table words
+       (interface, *32-repeater derivative*). The span record goal is
+       exactly 31.
+     - ``registers`` and ``resets`` on the derivative (reset values,
+       counts of 0, 33 and 64 refused, repeaters 32 to 63 refused), and
+       ``goals`` of ``lpc_top_r32`` and ``lpc_top_r32_g128``
+       (``bench_span_records`` at least and at most 31)
+   * - D3
+     - The main testbench in the lock instantiated ``lpc_top`` with 20
+       scan chains, wrote ``NREP`` = 64, expected 63 spans, expected a
+       count of 33 to be accepted and 64 to be the reset value. A correct
+       derivative fails every one of these.
+     - medium
+     - The main testbench leaves the lock for this release. One source
+       serves both tops, with the level chosen at compile time (top,
+       repeater range, reset values, chain count, clear length), and the
+       64-repeater runs keep every check that they had.
+     - ``bench`` on all six configurations (``lpc_part``,
+       ``lpc_part_g128``, ``lpc_top``, ``lpc_top_g128``, ``lpc_top_r32``,
+       ``lpc_top_r32_g128``)
