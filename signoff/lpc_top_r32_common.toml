@@ -1,0 +1,112 @@
+# Correlator top of the 32-repeater derivative, shared by both speed grades: files, memories, ports, crossings, faults
+design = "designs/lpc_top_r32.json"
+patience = 4
+
+[files]
+synth = "build/lpc_top_r32/synth.v"
+def = "build/lpc_top_r32/final.def"
+gds = "build/lpc_top_r32/final.gds"
+
+# The history and the partition's lag store share the 256x64 master, so it
+# stands here once
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Drivers and loads of every port. The budget binds the ports that the
+# specification leaves to the project, and every port in mode shift, at the
+# tightest of the specification's budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Register handshake between pclk and clk: request, acknowledge, busy and the
+# table's ready state each pass two flops in the receiving domain. The table
+# clear still runs over all 64 words, so its count keeps bit 6.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.main_ack", "u_apb_bridge.main_busy", "u_apb_regs.hs_req", "u_rep_table.clear_count[6]"]
+reason = "four-phase request and acknowledge levels, the main side's busy level and the end of the table clear"
+
+# Address, data and direction of a request, held without reset while the
+# request level is high, and copied in clk once the synchronized request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hs_write", "u_apb_regs.hs_wdata", "u_apb_regs.hs_addr"]
+to = ["u_apb_bridge.write", "u_apb_bridge.wdata", "u_apb_bridge.addr"]
+reason = "held request fields, taken in clk only after the synchronized request rises"
+
+# Read data, held without reset while the acknowledge level is high, and taken
+# in pclk once the synchronized acknowledge is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.main_rdata"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "held read data, taken in pclk only after the synchronized acknowledge rises"
+
+# Reset pins into their synchronizers, and the APB domain's reset state into
+# the main domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.held", "u_main_reset.meta"]
+modes = ["func"]
+reason = "asynchronous main reset, released through two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.held", "u_apb_reset.meta"]
+modes = ["func"]
+reason = "asynchronous APB reset, released through two flops on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.held"]
+modes = ["func"]
+reason = "the APB domain's reset state, which the main domain reads through two flops"
+
+# APB3 slave ports that carry nothing that the register map uses
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits above 17, so writes to them are ignored; the slave takes a transfer from psel in its setup cycle and follows its own state, so penable adds nothing"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/cases/fault_cordic_angle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_lag_negate.patch"
+fails = "bench"
+
+# Faults of the OVERRUN clear, which the default mutant draw does not reach
+[[fault]]
+patch = "tests/cases/fault_overrun_cut_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_overrun_no_clear.patch"
+fails = "bench"
+
+# Samples that arrive while scan_mode is 1 never reach the partitions' buffers
+[[extra_bench]]
+top = "lpc_top_scan_tb"
+files = ["tb/lpc_ref_pkg.sv", "tests/extra/lpc_top_scan_tb.sv"]
+defines = ["LPC_R32"]
+plusargs = ["+test=scan"]
