@@ -10,7 +10,9 @@ repeater's round-trip delay over a window of ``LAGS`` lags, and after each
 integration reports the phase change between adjacent repeaters. What is seen at the ports and registers is in the interface
 document (*ALAMOSA-LPC interface*). This plan covers how the block is
 built: levels, clocks, memories, the partition protocol, the timeline,
-the floorplan and the budgets behind them.
+the floorplan and the budgets behind them. From release 3.0 a derivative
+for 32 repeaters, ``lpc_top_r32``, is built around the same partition
+(`32-repeater derivative`_).
 
 Main numbers
 ------------
@@ -148,6 +150,10 @@ Levels
      - ``lpc_part``
      - ``u_part0`` to ``u_part3``
      - 17,000 each
+   * - Derivative top
+     - ``lpc_top_r32``
+     - 1, around its own ``u_part0`` and ``u_part1``
+     - about 14,000 of its own
 
 Partition ``p`` serves the repeaters ``r`` with ``r mod 4 = p``, in slot
 ``s = r / 4``. ``LAGS`` is a parameter of ``lpc_part`` whose default is set
@@ -991,3 +997,371 @@ the lag bank clocks and adds on 4,608 of every 5,120 cycles (13.5 mW a
 partition with its tree), and the sample buffer reads a sample on every
 accumulate cycle (2.6 mW a partition). The power record of release 2.1
 breaks every figure down by group and unit.
+
+32-repeater derivative
+----------------------
+
+Regional cables are shorter and carry more fiber pairs, so their terminal
+chip wants a block for 32 repeaters and about 2,000 km at about half the
+area and power. ``lpc_top_r32`` is that block. It places two of the
+hardened ``lpc_part`` partitions, as they are, on either side of a hub
+with half the probe history, and keeps the function, register map, cycles,
+pins and budgets of ``lpc_top``. What differs at the ports and registers
+is in the interface document (*32-repeater derivative*), with the delay
+cap, the reach at both grades and the new reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``lpc_top``
+     - ``lpc_top_r32``
+   * - Partitions
+     - ``u_part0``, ``u_part1`` (MY), ``u_part2``, ``u_part3`` (R0)
+     - ``u_part0`` (MY, west), ``u_part1`` (R0, east)
+   * - Probe history
+     - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 6.4 ns read
+     - 4 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 5.15 to 5.29 ns read
+   * - Repeater table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``, 64 words in use
+     - the same macro, 32 of 64 words in use
+   * - SRAM macros
+     - 5 + 4 x 3 = 17
+     - 5 + 2 x 3 = 11
+   * - Peak searches
+     - 4, sharing the CORDIC
+     - 2, sharing the CORDIC
+   * - Die
+     - 5,675.52 x 1,135.10 um
+     - 3,300.00 x 1,135.10 um (at most 3,746,000 um2)
+   * - Hub width
+     - 1,470.72 um
+     - 1,208.16 um
+   * - Longest sample crossing
+     - about 2,830 um
+     - about 1,640 um
+   * - Scan chains
+     - 20
+     - 12
+   * - Top's own cells
+     - 17,477 placed in release 2.1
+     - about 14,000 placed (estimate), ceiling 28,000
+   * - Power goal, 115.2 / 128 MHz
+     - 100.0 / 111.0 mW
+     - 50.0 / 55.5 mW
+
+Units and parameters
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top units are those of ``lpc_top``. Three parameters size
+them, and their defaults give the 64-repeater block, so ``lpc_top``
+instantiates the units as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default (``lpc_top``)
+     - ``lpc_top_r32``
+     - Sizes
+   * - Partition count
+     - 4
+     - 2
+     - the partition buses and spine, the segment reader's turns, the
+       peak searches and the CORDIC's turns, the result numbering
+       ``r = Ps + p``
+   * - History address width
+     - 9 (512 words an SRAM)
+     - 8 (256 words an SRAM)
+     - the history wrapper and its macro, the word packer's address, the
+       segment reader's history address and its row wrap
+   * - Repeater count
+     - 64
+     - 32
+     - the register file's ranges, reset values and map, the invalid
+       marks, the boundary walk, the unwrap's results per integration and
+       the record walk
+
+``lpc_top_r32`` is a module and file of its own
+(``rtl/top/lpc_top_r32.sv``), so that each level has one top module, and
+it sets the three parameters and its ``ID``. ``LAGS`` stays a parameter
+of ``lpc_part`` only, never overridden.
+
+With a history address width of 8, word ``w`` is in SRAM ``w mod 4`` at
+address ``w / 4``, as before, and the segment's four words always lie in
+four different SRAMs, with the row wrapping modulo 256. The invalid mark
+does not depend on the depth. The boundary walk moves the pending delays
+of the 32 words in use, while the clear after reset still writes all 64
+words.
+
+What stays
+~~~~~~~~~~
+
+``lpc_part`` is release 2.1's: its RTL, scripts and layout, and the views
+that the derivative reads. The 64-repeater top is release 2.1's too,
+because its masks are made from that layout and a metal-only change on
+that silicon (`Metal-only changes`_) starts from the top that main
+rebuilds. So main must rebuild
+both routed DEFs of the 64-repeater block byte-identical to run
+``release-2.1`` (``make check-base-defs``, against ``eco/defs_2.1.tsv``)
+and pass ``make eco-base``. A new layout of that top would make every mask
+of a later fix new and change its hand-off views.
+
+A unit may gain a parameter only while this holds. A unit whose edit
+breaks it keeps its 2.1 text, and the derivative gets its own module for
+it, with the reason written here. The first sign of a break is a
+synthesized netlist of ``lpc_top`` or ``lpc_part`` that differs from
+release 2.1's, well before the routed DEF.
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+   north  APB over the west passage, AXI and scan over the east one
+          +-----------+----------------------------+-----------+
+          |  u_part0  | T |  4 x history (256x64)  |  u_part1  |
+          |   (MY)    | a |  two facing pairs      |   (R0)    |
+          |           | b |  rows below the column |           |
+          +-----------+----------------------------+-----------+
+          |          spine: sample, seg, ctl, res, scan        |
+   south  +------------- rx, probe, clk pins at centre --------+
+
+The short side stays 1,135.10 um, fixed by the same neighbors, with the
+core's margins of 9.6 um and 7.56 um, the spine of 143.64 um along the
+south edge and the partitions (1,036.32 x 975.24 um) above it. The die
+area goal of 3,746,000 um2 allows at most 3,300.15 um of length, and we
+take 3,300.00 um (3,745,830 um2). Less the two margins and two partitions
+that leaves a hub of 3,300.00 - 19.20 - 2 x 1,036.32 = 1,208.16 um.
+
+The hub needs about 1,070 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across the hub, west to east
+     - Width (um)
+   * - Strip between ``u_part0`` and the table, as in ``lpc_top``
+     - 20.16
+   * - Repeater table, upright (R90) at the hub's west edge
+     - 64.36
+   * - West passage, at least
+     - 100
+   * - History column
+     - 784.48
+   * - East passage, at least
+     - 100
+   * - Total
+     - 1,069.00
+
+That leaves 339.16 um between the table and the hub's east edge beside
+the column, about 309 um of rows outside the 10 um halos, which the two
+passages share. The column stacks the four 256x64 SRAMs (118.78 um high)
+as two facing pairs, each pair's pin edges across an 80 um read channel
+that holds the segment reader's read registers, and the pairs back to
+back 20 um apart: 4 x 118.78 + 2 x 80 + 20 = 655.12 um of the partitions'
+975.24 um. It sits against the hub's north edge as in ``lpc_top``, which
+leaves 320 um of rows below it for the segment reader and the result
+path. The table faces east into the west passage, as in ``lpc_top``.
+
+The hub's rows outside the macros and halos come to about 550,000 um2 and
+the spine to about 470,000 um2, against 316,096 um2 of own cells in
+``lpc_top``'s release 2.1 layout, so the derivative's rows are not
+crowded.
+
+There is no channel between partitions, since the hub separates them,
+and the strip beside the table is 20.16 um, within the 25 um of a plain
+channel. The spine runs the full length, as in ``lpc_top``. The longest
+sample crossing, from the pins at the centre (x = 1,650 um) to the far end
+of a partition, is about 1,640 um, against about 2,830 um in ``lpc_top``.
+The broadcast keeps its four edges (pin register, one spine register for
+each side, the partition's input register and the SRAM write), so the
+partitions see the cycle that they were signed off with.
+
+Pins
+~~~~
+
+The pin order is ``flow/lpc_top_r32/pins.txt``, in the form of
+``lpc_top``'s. Every signal pin is on Metal4 at a pitch of 1.44 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge and place
+     - Pins
+     - Span (um)
+   * - ``rx_valid``, ``rx_i``, ``rx_q``, ``clk``, ``rst_n``,
+       ``probe_valid``, ``probe_chip``
+     - south, centred on x = 1,650 um, in ``lpc_top``'s order
+     - 29
+     - 58.32
+   * - ``pclk``, ``presetn`` and the APB ports
+     - north, over the west passage
+     - 83
+     - 130.08
+   * - AXI4-Stream ports, then ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - north, over the east passage
+     - 61
+     - 92.40
+
+The spans count the 6 um gaps between sub-groups, as in ``lpc_top``,
+whose east group has 16 scan pins more and spans 115.44 um. No north pin
+may sit over the column, because its SRAMs close Metal2 to Metal4.
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``lpc_top``'s: Metal1 rails, TopMetal1 straps 3.28 um wide at
+a pitch of 50.16 um that stop at the partitions, TopMetal2 straps 4 um
+wide at a pitch of 48 um the full length as the supply pins, Metal5
+straps over the history SRAMs, and TopMetal1 straps over the upright
+table. Each partition joins from TopMetal2 through its TopMetal1 pins.
+The straps stay at 4 um, so TopMetal2's wide-line spacing rule never
+applies. The IR share is that of ``lpc_top``: 1.0% at the top and 2.0%
+in the partition, whose figure comes from the partition's own run. The
+top now carries the current of two partitions over a grid of the same
+pitch, so we expect its drop to stay below ``lpc_top``'s 0.085%.
+
+Clock trunk
+~~~~~~~~~~~
+
+``clk`` enters at the centre of the south edge, and the trunk runs west
+and east along the spine to each partition's ``clk`` pin. Both
+partitions face the hub, so their pin clusters are mirror images about
+the centre, with their hub-facing edges 604.08 um from it, and the two
+branches are equal. The tree
+builder balances them as it balances ``lpc_top``'s four, but no branch
+needs padding to a farther one. ``pclk``'s tree is padded to ``clk``'s
+latency, and the SRAM clocks are taken 0.5 ns early, both as in
+``lpc_top``.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has 12 chains, which never leave their clock domain.
+Chains 0 to 3 run in ``u_part0`` and 4 to 7 in ``u_part1``, each 646 or
+647 flops as in ``lpc_top``, and reach the top's ports through it. The
+top's ``clk`` registers are shared out over chains 8 to 10 and its
+``pclk`` registers form chain 11.
+
+Gate counts
+~~~~~~~~~~~
+
+The gates are release 2.1's, and the table under `Clock gating`_ holds
+for the derivative with two partitions and 32 repeaters. Each partition
+has its own 11 gates with unchanged counts, because it runs all 16 slots.
+The top keeps 17 of its 21: the input and peak search gates of
+``gen_result[2:3]`` go with their partitions. That makes 39 gate
+instances in the block against 65. These counts change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - ``lpc_top``
+     - ``lpc_top_r32``
+   * - ``u_seg_reader.u_good_gate``
+     - ``seg_good`` (32 flops)
+     - 64 * blocks_ended
+     - 32 * blocks_ended
+   * - ``u_seg_reader.u_read_gate``
+     - ``read_word`` (256 flops)
+     - 64 * blocks_ended
+     - 32 * blocks_ended
+   * - ``u_seg_reader.u_stage_gate``
+     - the stage fields
+     - 128 * blocks_ended
+     - 64 * blocks_ended
+   * - ``u_rep_table.u_read_gate``
+     - ``tbl_rdata`` (64 flops)
+     - 4 * fetches + 64 * boundary_walks + ...
+     - 2 * fetches + 32 * boundary_walks + ...
+
+The other terms of the table's read gate, and the CORDIC's and unwrap's
+bounds, are unchanged per peak and per result. The events count two
+partitions' results, 32 in each integration, and the unwrap drops an
+integration's context after its 32nd result.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The power goal is the chip's plan of 100.0 and 111.0 mW per fiber pair,
+scaled to the repeaters served. The partitions are release 2.1's layout,
+so their figures are known. The top's own cells drew 6.78 and 7.50 mW in
+``lpc_top``, about 6.3 and 6.9 mW of it idle clock power (the whole
+block's idle figure less four partitions'). The derivative loses two
+peak searches, half the segment traffic and 42% of the spine, but keeps
+most of its clocked registers, so we take 6 to 7 mW at 115.2 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, typical corner
+     - 115.2 MHz
+     - 128 MHz
+   * - Two partitions (run ``release-2.1``)
+     - 2 x 20.64 = 41.28 mW
+     - 2 x 22.91 = 45.82 mW
+   * - Top's own cells
+     - about 6 to 7 mW
+     - about 7.5 mW
+   * - Whole block
+     - about 47.3 to 48.3 mW
+     - about 53.3 mW
+   * - Goal
+     - 50.0 mW
+     - 55.5 mW
+
+Sign-off
+~~~~~~~~
+
+One layout serves both grades, built against 128 MHz as ``lpc_top``'s
+is. It is signed off as ``lpc_top_r32`` at 8.68 ns and as
+``lpc_top_r32_g128`` at 7.8125 ns, each reading its own grade's partition
+run (``lpc_part``, ``lpc_part_g128``). Its files are
+``designs/lpc_top_r32.json``, ``constraints/lpc_top_r32_func.sdc``,
+``constraints/lpc_top_r32_func_g128.sdc``,
+``constraints/lpc_top_r32_shift.sdc``, ``flow/lpc_top_r32/`` and the
+sign-off configurations ``signoff/lpc_top_r32*.toml``, and it builds in
+``build/lpc_top_r32/``. The goals are exactly 31 span records, the area
+and the power above.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The derivative's sign-off runs fill this table. Until then no figure is
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115.2 MHz
+     - 128 MHz
+   * - Whole block on the workload, typical corner (goal)
+     - not yet measured (50.0 mW)
+     - not yet measured (55.5 mW)
+   * - The top's own cells on the workload
+     - not yet measured
+     - not yet measured
+   * - Whole block idle
+     - not yet measured
+     - not yet measured
+   * - Setup slack, slow corner / hold slack, fast corner
+     - not yet measured
+     - not yet measured
+   * - Static IR drop, top and partition together
+     - not yet measured
+     - not yet measured
+   * - Die area (goal 3,746,000 um2)
+     - not yet measured
+     -
+   * - The top's own cells, synthesized / placed
+     - not yet measured
+     -
+   * - Flops in chains 8 to 10 and in chain 11
+     - not yet measured
+     -
