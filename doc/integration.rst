@@ -8,6 +8,79 @@ places one macro per fiber pair. ``make handoff`` collects its views in
 with its size, SHA-256, the commit and the run that built it. The target
 fails if a view is missing or empty.
 
+Release 3.0: 32-repeater derivative
+-----------------------------------
+
+Release 3.0 adds ``lpc_top_r32``, a second hard block for fiber pairs
+with up to 32 repeaters and about 2,000 km of cable. It contains two
+``lpc_part`` partitions and 11 SRAMs, and the chip places one such macro
+per fiber pair, as it does ``lpc_top``. The 64-repeater block is release
+2.1's, with the same masks and views.
+
+The derivative shares these with ``lpc_top``:
+
+- The partition. Both blocks hold release 2.1's ``lpc_part`` layout, and
+  its views serve flat timing of either.
+- The port names, the port budgets, the clocks, both resets with their
+  160 ns minimum and the cycles that the ports show. Only the scan ports
+  are narrower (``scan_in[11:0]``, ``scan_out[11:0]``).
+- The register map and its addresses. Software tells the blocks apart by
+  ``ID`` (0x4C504302 for ``lpc_top``, 0x4C504312 for the derivative, whose
+  product field [7:4] is 1). In the derivative ``NREP`` takes 1 to 32 and
+  resets to 32, ``DELAY[r]`` and ``PHASE[r]`` exist for ``r`` = 0 to 31
+  only, and the delay cap is lower (interface document, *32-repeater
+  derivative*, with the reach at each grade).
+- The speed grades, with sign-off configurations ``lpc_top_r32`` at
+  115.2 MHz and ``lpc_top_r32_g128`` at 128 MHz on one layout.
+- The supply, the strap form, the routing layers and the hand-off forms
+  under `Views`_ and `Constraints`_, with ``lpc_top_r32`` as the level.
+
+*Outline and pins.* The block is 3,300.00 x 1,135.10 um, long side east
+to west, with the same short side and the same edges as ``lpc_top``. The
+sample inputs, probe outputs, ``clk`` and ``rst_n`` sit at the centre of
+the south edge (x = 1,650 um). The APB group with ``pclk`` and
+``presetn`` sits on the north edge over the hub's west passage, and the
+AXI4-Stream and scan pins over its east passage. Every signal pin is on
+Metal4 at a pitch of 1.44 um, and the pin order is
+``flow/lpc_top_r32/pins.txt``.
+
+*Straps.* The supply pins are TopMetal2 straps, 4 um wide at a pitch of
+48 um, running the whole length as in ``lpc_top``. Chip signals may cross
+the block only on TopMetal2 between its straps.
+
+*Scan.* The 12 chains are 0 to 3 in ``u_part0`` and 4 to 7 in ``u_part1``
+(646 or 647 flops each, as in ``lpc_top``), 8 to 10 the top's ``clk``
+domain and 11 its ``pclk`` domain. Test use is otherwise as under
+`Test`_.
+
+*Power.* The figures are the whole block, both partitions included, on
+the workload at the typical corner, and leave glitches out as ``lpc_top``'s
+do. They come from the derivative's sign-off run, which fills this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115.2 MHz
+     - 128 MHz
+     - Source
+   * - Power of the whole block on the workload (goal)
+     - not yet measured (50.0 mW)
+     - not yet measured (55.5 mW)
+     - sign-off ``power`` of ``lpc_top_r32``
+   * - Power of the top's own cells
+     - not yet measured
+     - not yet measured
+     - sign-off ``power`` of ``lpc_top_r32``
+   * - Idle power of the whole block (clocks only)
+     - not yet measured
+     - not yet measured
+     - ``make power-idle``
+   * - Static IR drop, partition and top together
+     - not yet measured
+     - not yet measured
+     - sign-off ``ir``, ``make check-ir-share``
+
 Release 2.1
 -----------
 
