@@ -336,3 +336,79 @@ pictures: place-part place-top
 pictures-route: route-part route-top
 	$(call layout_picture,lpc_part,$(PART_LEFS),$(ROUTE_PICTURE_WIDTH),$(BUILD)/lpc_part/final.def,route)
 	$(call layout_picture,lpc_top,$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(BUILD)/lpc_top/final.def,route)
+
+# Derivative top
+
+R32_RESULTS = $(call layout_results,lpc_top_r32)
+R32_LOGS = $(call layout_logs,lpc_top_r32)
+R32_REPORTS = $(call layout_reports,lpc_top_r32)
+R32_SDC = $(wildcard constraints/lpc_top_r32_*.sdc)
+R32_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	$(BUILD)/lpc_part/views/lpc_part.lef
+
+# The derivative places the routed partition as it stands. Its views and GDS
+# are named by their full paths, which no rule of the partition matches, so a
+# missing view stops this level instead of laying out the partition again.
+# make views-part builds them on a clean checkout.
+R32_PARTITION = $(addprefix $(CURDIR)/$(BUILD)/lpc_part/,final.gds views/lpc_part.lef \
+	views/lpc_part_slow.lib views/lpc_part_typ.lib views/lpc_part_fast.lib)
+
+$(R32_RESULTS)/1_2_yosys.v: $(BUILD)/lpc_top_r32/synth.v $(BUILD)/cells/dont_use.txt $(R32_SDC) $(R32_PARTITION) \
+		$(call layout_settings,lpc_top_r32)
+	$(call layout_inputs,lpc_top_r32)
+
+$(R32_RESULTS)/2_floorplan.def: $(R32_RESULTS)/2_floorplan.odb
+	$(call layout_export,lpc_top_r32,2_floorplan)
+
+$(R32_RESULTS)/3_place.def: $(R32_RESULTS)/3_place.odb
+	$(call layout_export,lpc_top_r32,3_place)
+
+$(R32_REPORTS)/3_place_summary.txt: $(R32_RESULTS)/3_place.odb flow/common/report_place.tcl
+	$(call layout_report,lpc_top_r32)
+
+.PHONY: floorplan-r32 place-r32 route-r32 check-floorplan-r32 pictures-r32 pictures-route-r32
+
+floorplan-r32: $(R32_RESULTS)/1_2_yosys.v
+	$(call layout_flow,lpc_top_r32) floorplan
+	$(MAKE) --no-print-directory $(R32_RESULTS)/2_floorplan.def
+
+place-r32: floorplan-r32
+	$(call layout_flow,lpc_top_r32) place
+	$(MAKE) --no-print-directory $(R32_RESULTS)/3_place.def $(R32_REPORTS)/3_place_summary.txt
+	@cat $(R32_REPORTS)/3_place_summary.txt $(R32_REPORTS)/3_place_congestion.txt
+
+# Clock tree with the partitions' clock pins as sinks, antenna diodes at the
+# partitions, routing, fill, the final report and GDS. One layout serves both
+# grades, so the summary also times it at 115.2 MHz.
+R32_FINAL = $(addprefix $(BUILD)/lpc_top_r32/,final.def final.gds final.v final.spef routed.v routed_pg.v)
+
+route-r32: place-r32
+	$(call layout_flow,lpc_top_r32) finish
+	$(MAKE) --no-print-directory $(R32_FINAL) $(R32_REPORTS)/6_summary.txt $(R32_REPORTS)/6_summary_func_115.txt
+	@cat $(R32_REPORTS)/6_summary.txt
+	@grep -h '^func' $(R32_REPORTS)/6_summary_func_115.txt | sed 's/^func/func at 115.2 MHz/'
+
+$(R32_FINAL) &: $(R32_RESULTS)/6_final.gds
+	$(call layout_final,lpc_top_r32)
+
+$(R32_REPORTS)/6_summary.txt: $(R32_RESULTS)/6_final.gds flow/common/report_final.tcl
+	$(call layout_summary,lpc_top_r32)
+
+$(R32_REPORTS)/6_summary_func_115.txt: $(R32_RESULTS)/6_final.gds flow/common/report_final.tcl
+	rm -f $@
+	$(call layout_flow,lpc_top_r32) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
+		RUN_LOG_NAME_STEM=6_summary_func_115 REPORT_MODE=func REPORT_SDC=$(CURDIR)/constraints/lpc_top_r32_func.sdc \
+		REPORT_FILE=$@ > /dev/null
+	test -s $@
+
+check-floorplan-r32: place-r32
+	$(FLOORPLAN_CHECK) --level lpc_top_r32 --def $(R32_RESULTS)/3_place.def --lef $(R32_LEFS) \
+		--config flow/lpc_top_r32/config.mk --targets flow/lpc_top_r32/targets.toml
+
+# The die is about 2.9:1, so the pictures get twice the partition's width
+pictures-r32: place-r32
+	$(call layout_picture,lpc_top_r32,$(R32_LEFS),$(shell echo $$(( 2 * $(PICTURE_WIDTH) ))),$(R32_RESULTS)/3_place.def,place)
+
+pictures-route-r32: route-r32
+	$(call layout_picture,lpc_top_r32,$(R32_LEFS),$(shell echo $$(( 2 * $(PICTURE_WIDTH) ))),$(BUILD)/lpc_top_r32/final.def,route)
