@@ -378,6 +378,8 @@ def check_macros(report, design, masters, targets):
                     faults.append(f"{name} is {comp['orient']}, not {wanted}")
         if rule.get("facing_pairs"):
             faults.extend(facing_pairs(design, master, edge, placed, boxes, rule["min_channel_um"]))
+        if "min_passage_um" in rule:
+            faults.extend(passages(design, masters, rule["master"], boxes, rule["min_passage_um"]))
         if "max_gap_um" in rule:
             row = sorted(placed, key=lambda n: boxes[n][0])
             for left, right in zip(row, row[1:]):
@@ -423,6 +425,36 @@ def facing_pairs(design, master, edge, placed, boxes, minimum):
         paired.update((name, best[0]))
         if best[1] < minimum:
             faults.append(f"{best[1]:.1f} um between {name} and {best[0]}, under {minimum}")
+    return faults
+
+
+def passages(design, masters, master_name, boxes, minimum):
+    """Clear width beside the column that a master's instances form, west and east,
+    to the nearest other macro alongside it or to the die's edge."""
+    x0 = min(box[0] for box in boxes.values())
+    y0 = min(box[1] for box in boxes.values())
+    x1 = max(box[2] for box in boxes.values())
+    y1 = max(box[3] for box in boxes.values())
+    west, east = design["die"][0], design["die"][2]
+    for name, comp in design["components"].items():
+        master = masters.get(comp["master"])
+        if comp["master"] == master_name or master is None or master["class"] != "BLOCK":
+            continue
+        w, h = placed_size(master, comp["orient"])
+        box = (comp["x"], comp["y"], comp["x"] + w, comp["y"] + h)
+        if box[1] >= y1 or box[3] <= y0:
+            continue
+        if box[2] <= x0:
+            west = max(west, box[2])
+        elif box[0] >= x1:
+            east = min(east, box[0])
+        else:
+            return [f"{name} lies across the column of {master_name}"]
+    faults = []
+    for side, width in (("west", x0 - west), ("east", east - x1)):
+        print(f"INFO  passage {side} of the {master_name} column: {width:.2f} um")
+        if width < minimum:
+            faults.append(f"the {side} passage beside the {master_name} column is {width:.1f} um, under {minimum}")
     return faults
 
 
