@@ -3,7 +3,9 @@
 // its fields are copied, and the register or table access is done. The read
 // data is then held and the acknowledge raised until the request falls.
 
-module apb_bridge (
+module apb_bridge #(
+    parameter int NREP_RESET = 64
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -149,13 +151,15 @@ module apb_bridge (
     assign apb_lock = 1'b0;
 
     // Staged settings
-    // N and INT_BLOCKS are kept with bit 6 inverted, so that their reset
-    // value of 64 comes from cleared flops.
+    // N and INT_BLOCKS are kept XOR their reset values (NREP_RESET and 64),
+    // so that those values come from cleared flops.
+    localparam logic [6:0] NREP_FLIP = 7'(NREP_RESET);
+
     logic [6:0] nrep_inverted;
     logic [6:0] intblk_inverted;
     logic       reg_write;
 
-    assign cfg_nrep = nrep_inverted ^ 7'h40;
+    assign cfg_nrep = nrep_inverted ^ NREP_FLIP;
     assign cfg_intblk = intblk_inverted ^ 7'h40;
     assign reg_write = (state == ACCESS) && !is_table && write;
     assign overrun_clear = reg_write && is_overrun;
@@ -170,7 +174,7 @@ module apb_bridge (
                 cfg_enable <= wdata[0];
             end
             if (is_nrep) begin
-                nrep_inverted <= wdata[6:0] ^ 7'h40;
+                nrep_inverted <= wdata[6:0] ^ NREP_FLIP;
             end
             if (is_intblk) begin
                 intblk_inverted <= wdata[6:0] ^ 7'h40;

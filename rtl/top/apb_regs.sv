@@ -6,7 +6,11 @@
 // are loaded only while the main side is idle, so a reset of either domain can
 // cut a transfer but never change one.
 
-module apb_regs (
+module apb_regs #(
+    parameter logic [31:0] ID_VALUE = 32'h4C50_4302,
+    parameter int REPEATERS = 64,
+    parameter int DELAY_MAX = 261500
+) (
     input  logic        pclk,
     input  logic        rst_n,
 
@@ -29,8 +33,6 @@ module apb_regs (
     output logic [31:0] hs_wdata,
     output logic        hs_write
 );
-
-    localparam logic [31:0] ID_VALUE = 32'h4C50_4302;
 
     // Main domain state
     // These synchronizers have no reset, so that they show the main domain as
@@ -75,6 +77,7 @@ module apb_regs (
     logic       is_overrun;
     logic       is_delay;
     logic       is_phase;
+    logic       repeater_mapped;
     logic       mapped;
     logic       read_only;
 
@@ -86,8 +89,9 @@ module apb_regs (
     assign is_status = (apb_paddr == 12'h010);
     assign is_intseq = (apb_paddr == 12'h014);
     assign is_overrun = (apb_paddr == 12'h018);
-    assign is_delay = (apb_paddr[11:8] == 4'h4) && aligned;
-    assign is_phase = (apb_paddr[11:8] == 4'h8) && aligned;
+    assign repeater_mapped = (32'(apb_paddr[7:2]) < REPEATERS);
+    assign is_delay = (apb_paddr[11:8] == 4'h4) && aligned && repeater_mapped;
+    assign is_phase = (apb_paddr[11:8] == 4'h8) && aligned && repeater_mapped;
 
     assign mapped = is_id || is_ctrl || is_nrep || is_intblk || is_status || is_intseq || is_overrun || is_delay || is_phase;
     assign read_only = is_id || is_status || is_intseq || is_phase;
@@ -96,14 +100,17 @@ module apb_regs (
     logic [6:0]  count_value;
     logic [17:0] delay_value;
     logic        count_bad;
+    logic        nrep_over;
     logic        delay_bad;
     logic        value_bad;
 
     assign count_value = apb_pwdata[6:0];
     assign delay_value = apb_pwdata[17:0];
+    // NREP's own bound is an extra term that is constant 0 at 64 repeaters
     assign count_bad = (count_value == 7'd0) || (count_value > 7'd64);
-    assign delay_bad = (delay_value < 18'd512) || (delay_value > 18'd261500);
-    assign value_bad = apb_pwrite && (((is_nrep || is_intblk) && count_bad) || (is_delay && delay_bad));
+    assign nrep_over = (REPEATERS < 64) && (count_value > 7'(REPEATERS));
+    assign delay_bad = (delay_value < 18'd512) || (delay_value > 18'(DELAY_MAX));
+    assign value_bad = apb_pwrite && (((is_nrep || is_intblk) && count_bad) || (is_nrep && nrep_over) || (is_delay && delay_bad));
 
     // Outcome
     logic fail;

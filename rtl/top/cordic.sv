@@ -1,29 +1,33 @@
-// Vectoring CORDIC shared by the four peak searches.
+// Vectoring CORDIC shared by the peak searches, one per partition.
 // A peak is taken from the partitions in round-robin order, folded into the
 // right half plane, and rotated onto the x axis in 16 iterations, one per
 // cycle. The angle accumulated in z, rounded to 16 bits, is the phase of the
 // peak in units of 2^-16 turn, ready 18 cycles after the peak is taken.
 
-module cordic (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         test_en,
+module cordic #(
+    parameter int PARTS = 4,
+    localparam int PART_BITS = $clog2(PARTS),
+    localparam int REP_BITS = 4 + PART_BITS
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      test_en,
 
-    input  logic [3:0]   pk_valid,
-    output logic [3:0]   pk_ready,
-    input  logic [23:0]  pk_rep,
-    input  logic [103:0] pk_i,
-    input  logic [103:0] pk_q,
+    input  logic [PARTS-1:0]          pk_valid,
+    output logic [PARTS-1:0]          pk_ready,
+    input  logic [REP_BITS*PARTS-1:0] pk_rep,
+    input  logic [26*PARTS-1:0]       pk_i,
+    input  logic [26*PARTS-1:0]       pk_q,
 
-    output logic         ph_valid,
-    input  logic         ph_ready,
-    output logic [5:0]   ph_rep,
-    output logic [15:0]  ph_phase
+    output logic                      ph_valid,
+    input  logic                      ph_ready,
+    output logic [REP_BITS-1:0]       ph_rep,
+    output logic [15:0]               ph_phase
 );
 
     // Round-robin choice
-    logic [1:0] last_served;
-    logic [1:0] chosen;
+    logic [PART_BITS-1:0] last_served;
+    logic [PART_BITS-1:0] chosen;
     logic       any_valid;
     logic       running;
     logic       finished;
@@ -31,9 +35,9 @@ module cordic (
 
     always_comb begin
         chosen = last_served;
-        for (int step = 4; step >= 1; step--) begin
-            if (pk_valid[2'(last_served + 2'(step))]) begin
-                chosen = 2'(last_served + 2'(step));
+        for (int step = PARTS; step >= 1; step--) begin
+            if (pk_valid[PART_BITS'(last_served + PART_BITS'(step))]) begin
+                chosen = PART_BITS'(last_served + PART_BITS'(step));
             end
         end
     end
@@ -88,7 +92,7 @@ module cordic (
     logic signed [27:0] x;
     logic signed [27:0] y;
     logic        [19:0] z;
-    logic        [5:0]  rep;
+    logic [REP_BITS-1:0] rep;
     logic signed [27:0] x_shifted;
     logic signed [27:0] y_shifted;
 
@@ -133,7 +137,7 @@ module cordic (
             x <= start_x;
             y <= start_y;
             z <= start_z;
-            rep <= pk_rep[6 * chosen +: 6];
+            rep <= pk_rep[REP_BITS * chosen +: REP_BITS];
         end else if (running) begin
             if (y[27]) begin
                 x <= x - y_shifted;

@@ -7,7 +7,10 @@
 
 module peak_search #(
     parameter int PART = 0,
-    parameter int LAGS = 32
+    parameter int PARTS = 4,
+    parameter int LAGS = 32,
+    localparam int PART_BITS = $clog2(PARTS),
+    localparam int REP_BITS = 4 + PART_BITS
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -19,7 +22,7 @@ module peak_search #(
 
     output logic        pk_valid,
     input  logic        pk_ready,
-    output logic [5:0]  pk_rep,
+    output logic [REP_BITS-1:0] pk_rep,
     output logic [25:0] pk_i,
     output logic [25:0] pk_q
 );
@@ -112,7 +115,7 @@ module peak_search #(
             slot <= '0;
         end else if (mag_valid && mag_last) begin
             pk_valid <= 1'b1;
-            pk_rep <= {slot, 2'(PART)};
+            pk_rep <= {slot, PART_BITS'(PART)};
             slot <= slot + 4'd1;
         end else if (pk_ready) begin
             pk_valid <= 1'b0;

@@ -1,5 +1,5 @@
 // Segment reader.
-// For each fetch the four partitions are served in turn: the repeater's delay
+// For each fetch the partitions are served in turn: the repeater's delay
 // is read from the table, u0 = t0 - d - (LAGS - 1) gives the four history words
 // and the chip offset, and the segment leaves on the partition's own bus as the
 // start parity and nine beats of 16 chips, each aligned from the held words by
@@ -9,7 +9,11 @@
 // read-modify-writes that move every pending delay into force.
 
 module seg_reader #(
-    parameter int LAGS = 32
+    parameter int LAGS = 32,
+    parameter int PARTS = 4,
+    parameter int HIST_ADDR_BITS = 9,
+    localparam int PART_BITS = $clog2(PARTS),
+    localparam int REPEATERS = 16 * PARTS
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -33,13 +37,13 @@ module seg_reader #(
     input  logic [63:0]  tbl_rdata,
 
     output logic         hist_rd_en,
-    output logic [35:0]  hist_rd_addr,
+    output logic [4*HIST_ADDR_BITS-1:0] hist_rd_addr,
     input  logic [255:0] hist_rd_data,
 
-    output logic [3:0]   beat_valid,
-    output logic [63:0]  beat_data,
+    output logic [PARTS-1:0] beat_valid,
+    output logic [16*PARTS-1:0] beat_data,
 
-    output logic [63:0]  inv_mark
+    output logic [REPEATERS-1:0] inv_mark
 );
 
     // Table word fields
@@ -96,11 +100,11 @@ module seg_reader #(
     assign walk_read_req = (state == WALK) && !seg_rvalid && !walk_read[6] && (walk_outstanding < 2'(WALK_DEPTH));
 
     // Segment reads
-    logic [2:0] read_part;
+    logic [PART_BITS:0] read_part;
     logic [3:0] read_wait;
     logic       seg_read_req;
 
-    assign seg_read_req = (state == READ) && !read_part[2] && (read_wait == 4'd0);
+    assign seg_read_req = (state == READ) && !read_part[PART_BITS] && (read_wait == 4'd0);
 
     // Table port
     assign seg_req = walk_write_req || walk_read_req || seg_read_req;
@@ -108,7 +112,7 @@ module seg_reader #(
     assign seg_lock = walk_read_req;
 
     always_comb begin
-        seg_addr = {slot, read_part[1:0]};
+        seg_addr = 6'({slot, read_part[PART_BITS-1:0]});
         if (walk_write_req) begin
             seg_addr = walk_written[5:0];
         end else if (walk_read_req) begin
@@ -158,12 +162,12 @@ module seg_reader #(
                 end
                 READ: begin
                     if (read_granted) begin
-                        read_part <= read_part + 3'd1;
+                        read_part <= read_part + (PART_BITS + 1)'(1);
                         read_wait <= 4'(READ_SPACING - 1);
                     end else if (read_wait != 4'd0) begin
                         read_wait <= read_wait - 4'd1;
                     end
-                    if (read_part[2]) begin
+                    if (read_part[PART_BITS]) begin
                         state <= IDLE;
                     end
                 end
@@ -181,7 +185,7 @@ module seg_reader #(
     logic [19:0] start;
     logic        too_early;
     logic        too_short;
-    logic [1:0]  back_part;
+    logic [PART_BITS-1:0] back_part;
 
     assign delay_back = seg_rvalid && (state != WALK);
     assign delay = tbl_rdata[FORCE_LSB +: 18];
@@ -195,14 +199,14 @@ module seg_reader #(
         end else if (fetch) begin
             back_part <= '0;
         end else if (delay_back) begin
-            back_part <= back_part + 2'd1;
+            back_part <= back_part + PART_BITS'(1);
         end
     end
 
     logic        a_valid;
     logic [17:0] a_start;
     logic        a_invalid;
-    logic [1:0]  a_part;
+    logic [PART_BITS-1:0] a_part;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -223,8 +227,8 @@ module seg_reader #(
     // Invalid marks
     // Kept inverted so that every repeater comes out of reset marked, since
     // slot 0 of block 0 is never fetched.
-    logic [63:0] seg_good;
-    logic [5:0]  a_rep;
+    logic [REPEATERS-1:0] seg_good;
+    logic [4+PART_BITS-1:0] a_rep;
 
     assign a_rep = {slot, a_part};
     assign inv_mark = ~seg_good;
@@ -249,19 +253,20 @@ module seg_reader #(
 
     // Stage B: history addresses
     // Chip c = u0 / 2 lies in word c / 64, in SRAM (c / 64) mod 4. Banks below
-    // the first bank hold the words of the next address.
-    logic [8:0] first_row;
+    // the first bank hold the words of the next address, and the row wraps
+    // with the history.
+    logic [HIST_ADDR_BITS-1:0] first_row;
     logic [1:0] first_bank;
-    logic [8:0] next_row;
-    logic [35:0] rows;
+    logic [HIST_ADDR_BITS-1:0] next_row;
+    logic [4*HIST_ADDR_BITS-1:0] rows;
 
-    assign first_row = a_start[17:9];
+    assign first_row = a_start[HIST_ADDR_BITS+8:9];
     assign first_bank = a_start[8:7];
-    assign next_row = first_row + 9'd1;
+    assign next_row = first_row + HIST_ADDR_BITS'(1);
 
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            rows[9 * bank +: 9] = (2'(bank) < first_bank) ? next_row : first_row;
+            rows[HIST_ADDR_BITS * bank +: HIST_ADDR_BITS] = (2'(bank) < first_bank) ? next_row : first_row;
         end
     end
 
@@ -269,7 +274,7 @@ module seg_reader #(
     logic [7:0] b_shift;
     logic       b_parity;
     logic       b_invalid;
-    logic [1:0] b_part;
+    logic [PART_BITS-1:0] b_part;
     logic       stage_clk;
 
     // Stage B and C fields are clocked only while a segment passes
@@ -313,7 +318,7 @@ module seg_reader #(
     logic [7:0] c_shift;
     logic       c_parity;
     logic       c_invalid;
-    logic [1:0] c_part;
+    logic [PART_BITS-1:0] c_part;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -369,7 +374,7 @@ module seg_reader #(
     logic [3:0]  fine;
     logic        parity;
     logic        invalid;
-    logic [1:0]  part;
+    logic [PART_BITS-1:0] part;
     logic [31:0] window;
     logic [15:0] chips;
     logic [15:0] beat;
@@ -422,7 +427,7 @@ module seg_reader #(
     // partition
     logic        beat_valid_q;
     logic [15:0] beat_q;
-    logic [1:0]  part_q;
+    logic [PART_BITS-1:0] part_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -441,9 +446,9 @@ module seg_reader #(
             beat_valid <= '0;
             beat_data <= '0;
         end else begin
-            for (int index = 0; index < 4; index++) begin
-                beat_valid[index] <= beat_valid_q && (part_q == 2'(index));
-                beat_data[16 * index +: 16] <= (beat_valid_q && (part_q == 2'(index))) ? beat_q : 16'd0;
+            for (int index = 0; index < PARTS; index++) begin
+                beat_valid[index] <= beat_valid_q && (part_q == PART_BITS'(index));
+                beat_data[16 * index +: 16] <= (beat_valid_q && (part_q == PART_BITS'(index))) ? beat_q : 16'd0;
             end
         end
     end

@@ -6,7 +6,8 @@
 // integration boundary the staged settings move into force.
 
 module sequencer #(
-    parameter int LAGS = 32
+    parameter int LAGS = 32,
+    parameter int NREP_RESET = 64
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -75,15 +76,17 @@ module sequencer #(
     end
 
     // Settings in force
-    // N and INT_BLOCKS are kept with bit 6 inverted, so that their reset
-    // value of 64 comes from cleared flops.
+    // N and INT_BLOCKS are kept XOR their reset values (NREP_RESET and 64),
+    // so that those values come from cleared flops.
+    localparam logic [6:0] NREP_FLIP = 7'(NREP_RESET);
+
     logic [6:0] nrep_inverted;
     logic [6:0] intblk_inverted;
     logic       boundary;
 
     logic       fetch_clk;
 
-    assign force_nrep = nrep_inverted ^ 7'h40;
+    assign force_nrep = nrep_inverted ^ NREP_FLIP;
     assign force_intblk = intblk_inverted ^ 7'h40;
 
     always_ff @(posedge fetch_clk or negedge rst_n) begin
@@ -94,7 +97,7 @@ module sequencer #(
             int_seq <= '0;
         end else if (boundary) begin
             force_enable <= cfg_enable;
-            nrep_inverted <= cfg_nrep ^ 7'h40;
+            nrep_inverted <= cfg_nrep ^ NREP_FLIP;
             intblk_inverted <= cfg_intblk ^ 7'h40;
             int_seq <= int_seq + 14'd1;
         end

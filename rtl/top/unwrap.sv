@@ -1,24 +1,28 @@
 // Phase unwrap of each repeater's result into the repeater table.
 // A phase is taken from the CORDIC, the repeater's word is read, the new
 // unwrapped phase and valid bit are formed, and only those fields are
-// written back. Results are matched to their integration by counting 64 of
-// them per context, and the record walk is started after the 64th write.
+// written back. Results are matched to their integration by counting one
+// per repeater for each context, and the record walk is started after the
+// last of them is written.
 
-module unwrap (
+module unwrap #(
+    parameter int REPEATERS = 64,
+    localparam int REP_BITS = $clog2(REPEATERS)
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_en,
 
     input  logic        ph_valid,
     output logic        ph_ready,
-    input  logic [5:0]  ph_rep,
+    input  logic [REP_BITS-1:0] ph_rep,
     input  logic [15:0] ph_phase,
 
     input  logic        ctx_valid,
     input  logic        ctx_enable,
     input  logic [6:0]  ctx_nrep,
     input  logic [13:0] ctx_seq,
-    input  logic [63:0] inv_mark,
+    input  logic [REPEATERS-1:0] inv_mark,
 
     output logic        unw_req,
     output logic        unw_we,
@@ -58,12 +62,12 @@ module unwrap (
     logic [6:0]  tail_nrep;
     logic [13:0] tail_seq;
     logic [1:0]  contexts;
-    logic [5:0]  results;
+    logic [REP_BITS-1:0] results;
     logic        written;
     logic        pop;
 
     assign written = (state == WRITE) && unw_gnt;
-    assign pop = written && (contexts != 2'd0) && (results == 6'd63);
+    assign pop = written && (contexts != 2'd0) && (results == REP_BITS'(REPEATERS - 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -105,12 +109,12 @@ module unwrap (
         if (!rst_n) begin
             results <= '0;
         end else if (written && contexts != 2'd0) begin
-            results <= results + 6'd1;
+            results <= results + REP_BITS'(1);
         end
     end
 
     // Result in hand
-    logic [5:0]  rep;
+    logic [REP_BITS-1:0] rep;
     logic [15:0] phase;
     logic        result_invalid;
     logic        in_force;
@@ -199,7 +203,7 @@ module unwrap (
                     end
                 end
                 HOLD: begin
-                    in_force <= (contexts != 2'd0) && head_enable && ({1'b0, rep} < head_nrep);
+                    in_force <= (contexts != 2'd0) && head_enable && (7'(rep) < head_nrep);
                 end
                 WAIT: begin
                     if (unw_rvalid) begin
@@ -231,7 +235,7 @@ module unwrap (
     // Table port
     assign unw_req = (state == READ) || (state == WRITE);
     assign unw_we = (state == WRITE);
-    assign unw_addr = rep;
+    assign unw_addr = 6'(rep);
     assign unw_wdata = {2'b00, new_phase, new_valid, 37'd0};
     assign unw_wmask = {2'b00, {25{1'b1}}, 37'd0};
     assign unw_lock = 1'b0;
