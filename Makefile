@@ -18,14 +18,22 @@ CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 slow_srams = $(foreach sram,$(1),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 PART_SRAM_LIBS = $(call slow_srams,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist)
 TOP_SRAM_LIBS = $(call slow_srams,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist)
+R32_SRAM_LIBS = $(call slow_srams,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist)
 
 # Sources of each level
-PART_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
-TOP_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/part/lpc_part.sv
+# Files of the 32-repeater top end in _r32 and stay out of the 64-repeater levels,
+# whose source lists stay those of release 2.1
+LIB_FILES = $(sort $(filter-out %_r32.sv,$(wildcard rtl/lib/*.sv)))
+PART_FILES = $(LIB_FILES) $(sort $(wildcard rtl/part/*.sv))
+TOP_FILES = $(LIB_FILES) $(sort $(filter-out %_r32.sv,$(wildcard rtl/top/*.sv))) rtl/part/lpc_part.sv
+R32_FILES = $(sort $(filter-out rtl/lib/lpc_sram_hist.sv,$(wildcard rtl/lib/*.sv))) \
+	$(sort $(filter-out rtl/top/lpc_top.sv rtl/top/probe_hist.sv,$(wildcard rtl/top/*.sv))) rtl/part/lpc_part.sv
 PART_SOURCES = $(BUILD)/lpc_part/sources.txt
 TOP_SOURCES = $(BUILD)/lpc_top/sources.txt
+R32_SOURCES = $(BUILD)/lpc_top_r32/sources.txt
 PART_SDC = $(addprefix constraints/lpc_part_,func.sdc func_g128.sdc func_common.sdc shift.sdc ports.sdc)
 TOP_SDC = $(addprefix constraints/lpc_top_,func.sdc func_g128.sdc func_common.sdc shift.sdc ports.sdc)
+R32_CONSTRAINTS = $(addprefix constraints/lpc_top_r32_,func.sdc func_g128.sdc shift.sdc) $(TOP_SDC)
 
 # The top times its partitions by this view once the layout has written one
 PART_VIEW_LIB ?=
@@ -33,13 +41,14 @@ PART_VIEW_LIB ?=
 # Approved cells
 CELLS = $(BUILD)/cells
 
-.PHONY: help cells check-cells synth-part synth-top equiv-part equiv-place-part FORCE
+.PHONY: help cells check-cells synth-part synth-top synth-r32 equiv-part equiv-place-part FORCE
 
 help:
 	@echo "make cells          approved cell list from the installed Liberty ($(CELLS)/approved.txt, dont_use.txt)"
 	@echo "make check-cells    the cell list and netlist checks on their bad inputs in tests/cases"
 	@echo "make synth-part     synthesis of lpc_part ($(BUILD)/lpc_part/synth.v)"
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
+	@echo "make synth-r32      synthesis of the 32-repeater top lpc_top_r32, partitions as black boxes ($(BUILD)/lpc_top_r32/synth.v)"
 	@echo "make equiv-part     equivalence of the lpc_part netlist with its RTL"
 	@echo "make equiv-place-part  the same for its netlist after global placement"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
@@ -89,10 +98,13 @@ synth-part: $(BUILD)/lpc_part/synth.v
 
 synth-top: $(BUILD)/lpc_top/synth.v
 
+synth-r32: $(BUILD)/lpc_top_r32/synth.v
+
 # Each list changes only when a file joins or leaves its level
 $(PART_SOURCES): SOURCE_FILES = $(PART_FILES)
 $(TOP_SOURCES): SOURCE_FILES = $(TOP_FILES)
-$(PART_SOURCES) $(TOP_SOURCES): FORCE
+$(R32_SOURCES): SOURCE_FILES = $(R32_FILES)
+$(PART_SOURCES) $(TOP_SOURCES) $(R32_SOURCES): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SOURCE_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
