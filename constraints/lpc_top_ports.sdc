@@ -36,17 +36,23 @@ set_output_delay {*}$pclk_outside -max 9.0 [get_ports {apb_prdata[*] apb_pready 
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan chains by domain
-# Chains 0 to 18 shift on clk and chain 19 on pclk, so each end is timed against its own clock
+# The last chain shifts on pclk and all others on clk, so each end is timed against its own
+# clock. lpc_top has 20 chains, and the 32-repeater top sets scan_chains to 12 before it
+# sources this file.
+if {![info exists scan_chains]} {
+    set scan_chains 20
+}
+set pclk_chain [expr {$scan_chains - 1}]
 set clk_chains {}
 set clk_chain_outs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
     lappend clk_chains "scan_in\[$chain\]"
     lappend clk_chain_outs "scan_out\[$chain\]"
 }
 set clk_scan_in [get_ports $clk_chains]
 set clk_scan_out [get_ports $clk_chain_outs]
-set pclk_scan_in [get_ports {scan_in[19]}]
-set pclk_scan_out [get_ports {scan_out[19]}]
+set pclk_scan_in [get_ports "scan_in\[$pclk_chain\]"]
+set pclk_scan_out [get_ports "scan_out\[$pclk_chain\]"]
 
 # Clock domain crossings
 # APB requests reach clk and their acknowledges reach pclk through two-flop synchronizers, and
