@@ -42,6 +42,9 @@ $(BUILD)/lpc_part/synth.v: $(SYNTH_INPUTS) $(PART_SOURCES) $(PART_FILES) $(PART_
 $(BUILD)/lpc_top/synth.v: $(SYNTH_INPUTS) $(TOP_SOURCES) $(TOP_FILES) $(TOP_SDC) $(PART_VIEW_LIB)
 	$(call synthesize,lpc_top,$(TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part)
 
+$(BUILD)/lpc_top_r32/synth.v: $(SYNTH_INPUTS) $(R32_SOURCES) $(R32_FILES) $(R32_CONSTRAINTS) $(PART_VIEW_LIB)
+	$(call synthesize,lpc_top_r32,$(R32_SOURCES),$(CELLS)/scan_view.lib $(R32_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part)
+
 # The changed RTL of a metal-only change that brings a patch (eco.mk), which
 # its sign-off compares the changed layout with
 ifneq ($(ECO_PATCH),)
