@@ -26,7 +26,7 @@ sources() {
         apb_tb)
             echo "$rtl"/top/{rep_table,apb_regs,apb_bridge}.sv
             ;;
-        top_smoke_tb)
+        top_smoke_tb|top_r32_smoke_tb)
             echo "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
             echo "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v
             echo "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -82,7 +82,7 @@ mode=${1:-short}
 
 case $mode in
     short)
-        for bench in seg_tb apb_tb top_smoke_tb; do
+        for bench in seg_tb apb_tb top_smoke_tb top_r32_smoke_tb; do
             build "$repo/rtl" "$bench" "$work/$bench"
         done
         for seed in 1 2 3; do
@@ -92,6 +92,7 @@ case $mode in
             run "$work/apb_tb" apb_tb "$seed" && report "apb_tb seed $seed" pass || report "apb_tb seed $seed" fail
         done
         run "$work/top_smoke_tb" top_smoke_tb 1 && report "top_smoke_tb" pass || report "top_smoke_tb" fail
+        run "$work/top_r32_smoke_tb" top_r32_smoke_tb 1 && report "top_r32_smoke_tb" pass || report "top_r32_smoke_tb" fail
         ;;
     far)
         build "$repo/rtl" seg_tb "$work/seg_tb"
