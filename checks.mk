@@ -20,7 +20,19 @@ CHECK_REPORTS = $(CHECKS)/$(CHECK_STAGE)$(TOP_TAG)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TIMER ?= sta
 ESTIMATOR ?= openroad
-LEVELS = lpc_part lpc_top
+
+# Levels. The derivative top lpc_top_r32 places the same partition twice. A
+# metal-only change of lpc_top is checked without it, because the change
+# concerns the 64-repeater block alone.
+TOPS ?= lpc_top $(if $(TOP_TAG),,lpc_top_r32)
+LEVELS = lpc_part $(TOPS)
+level_lefs = $(level_lefs_$(1))
+level_lefs_lpc_part = $(PART_LEFS)
+level_lefs_lpc_top = $(TOP_LEFS)
+level_lefs_lpc_top_r32 = $(R32_LEFS)
+partitions_lpc_top = 4
+partitions_lpc_top_r32 = 2
+level_suffix = $(if $(filter lpc_top,$(1)),,_$(1))
 FLOORPLAN_CHECK ?= $(PYTHON) scripts/floorplan/check_floorplan.py
 
 comma := ,
@@ -131,28 +143,39 @@ $(CHECKS)/estimate/lpc_top.v $(CHECKS)/estimate/lpc_top.spef &: $(call PLACED_DE
 		scripts/checks/estimate_parasitics.tcl
 	$(call estimate,lpc_top,$(TOP_LEFS))
 
-# One timer session: $(1) mode, $(2) corner. A session that fails leaves no
-# report, which the judge then finds missing.
+$(CHECKS)/estimate/lpc_top_r32.v $(CHECKS)/estimate/lpc_top_r32.spef &: $(call PLACED_DEF,lpc_top_r32) \
+		scripts/checks/estimate_parasitics.tcl
+	$(call estimate,lpc_top_r32,$(R32_LEFS))
+
+# One timer session: $(1) top, $(2) mode, $(3) corner. A session that fails
+# leaves no report, which the judge then finds missing.
+flat_dir = $(CHECK_REPORTS)/flat$(call level_suffix,$(1))
+
 define flat_session
-FLAT_LIBS="$(call corner_libs,$(2))" \
-	FLAT_NETLISTS="$(call check_netlist,lpc_top) $(call check_netlist,lpc_part)" \
-	FLAT_TOP_SPEF=$(call check_spef,lpc_top,$(2)) FLAT_PART_SPEF=$(call check_spef,lpc_part,$(2)) \
-	FLAT_SDC=constraints/lpc_top_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT=$(CHECK_REPORTS)/flat/$(1)_$(2).txt \
+FLAT_LIBS="$(call corner_libs,$(3))" \
+	FLAT_NETLISTS="$(call check_netlist,$(1)) $(call check_netlist,lpc_part)" \
+	FLAT_TOP=$(1) FLAT_PARTITIONS=$(partitions_$(1)) \
+	FLAT_TOP_SPEF=$(call check_spef,$(1),$(3)) FLAT_PART_SPEF=$(call check_spef,lpc_part,$(3)) \
+	FLAT_SDC=constraints/$(1)_$(2).sdc FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT=$(call flat_dir,$(1))/$(2)_$(3).txt \
 	$(TIMER) -no_init -threads $(THREADS) -exit scripts/checks/flat_timing.tcl \
-	> $(CHECK_REPORTS)/flat/$(1)_$(2).log 2>&1 || tail -3 $(CHECK_REPORTS)/flat/$(1)_$(2).log;
+	> $(call flat_dir,$(1))/$(2)_$(3).log 2>&1 || tail -3 $(call flat_dir,$(1))/$(2)_$(3).log;
 endef
 
-FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_REPORTS)/flat/$(mode)_$(corner).txt))
+flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_dir,$(1))/$(mode)_$(corner).txt))
+flat_report = $(CHECK_REPORTS)/flat_timing$(call level_suffix,$(1)).txt
 
+# Every top is judged, each into its own report, before the target fails
 check-flat-timing: $(if $(filter placed,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(call check_spef,$(level))))
 	$(call need,$(foreach level,$(LEVELS),$(call check_netlist,$(level)) \
 		$(foreach corner,$(FLAT_CORNERS),$(call check_spef,$(level),$(corner)))))
-	@rm -rf $(CHECK_REPORTS)/flat
-	@mkdir -p $(CHECK_REPORTS)/flat
-	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
-	$(call judged,$(CHECK_REPORTS)/flat_timing.txt,$(PYTHON) scripts/checks/flat_judge.py --partitions 4 \
-		$(if $(filter final,$(CHECK_STAGE)),--final) $(FLAT_REPORTS))
+	@$(foreach top,$(TOPS),rm -rf $(call flat_dir,$(top)) && mkdir -p $(call flat_dir,$(top)) &&) true
+	@$(foreach top,$(TOPS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_session,$(top),$(mode),$(corner)))))
+	@status=0; $(foreach top,$(TOPS),echo "== $(top)"; \
+		$(PYTHON) scripts/checks/flat_judge.py --partitions $(partitions_$(top)) \
+			$(if $(filter final,$(CHECK_STAGE)),--final) $(call flat_reports,$(top)) > $(call flat_report,$(top)) 2>&1 \
+			|| status=1; cat $(call flat_report,$(top));) exit $$status
 
 # Hold cells
 
@@ -164,12 +187,15 @@ check-hold-area: $(CELLS)/cells.tsv
 		$(PYTHON) scripts/checks/hold_area.py --level $(level) --def $(call check_def,$(level)) \
 		--library $(CELLS)/cells.tsv $(CHECK_MACROS) --limit $(HOLD_LIMIT_PCT) || status=1;) exit $$status)
 
-# Plain channels beside the partitions
+# Plain channels beside the partitions. The derivative's hub lies between its
+# two partitions, so that level must show no channel between partitions.
+channels_between_lpc_top_r32 = --between 0
 
 check-channels:
-	$(call need,$(call check_def,lpc_top) $(TOP_LEFS))
-	$(call judged,$(CHECK_REPORTS)/channels.txt,$(PYTHON) scripts/checks/channels.py --def $(call check_def,lpc_top) \
-		--config flow/lpc_top/config.mk --lef $(TOP_LEFS) --max $(CHANNEL_MAX_UM))
+	$(call need,$(foreach top,$(TOPS),$(call check_def,$(top)) flow/$(top)/config.mk $(call level_lefs,$(top))))
+	$(call judged,$(CHECK_REPORTS)/channels.txt,status=0; $(foreach top,$(TOPS),echo "== $(top)"; \
+		$(PYTHON) scripts/checks/channels.py --def $(call check_def,$(top)) --config flow/$(top)/config.mk \
+			--lef $(call level_lefs,$(top)) --max $(CHANNEL_MAX_UM) $(channels_between_$(top)) || status=1;) exit $$status)
 
 # TopMetal2 spacing, on the top's layout only, since the partitions stop at TopMetal1
 
@@ -178,29 +204,30 @@ TOPMETAL2_CHECK = $(CHECK_PYTHON) scripts/checks/topmetal2.py --layers $(KIT_LAY
 	--width $(TM2_WIDE_UM) --run $(TM2_RUN_UM) --space $(TM2_SPACE_UM)
 
 check-topmetal2:
-	$(call need,$(BUILD)/$(TOP_BUILD)/final.gds $(KIT_LAYERS))
-	$(call judged,$(CHECK_REPORTS)/topmetal2.txt,$(TOPMETAL2_CHECK) --gds $(BUILD)/$(TOP_BUILD)/final.gds)
+	$(call need,$(foreach top,$(TOPS),$(BUILD)/$(call level_build,$(top))/final.gds) $(KIT_LAYERS))
+	$(call judged,$(CHECK_REPORTS)/topmetal2.txt,status=0; $(foreach top,$(TOPS),echo "== $(top)"; \
+		$(TOPMETAL2_CHECK) --gds $(BUILD)/$(call level_build,$(top))/final.gds || status=1;) exit $$status)
 
-# Static IR drop of both levels from their sign-off reports, at each grade
-# against that grade's limits. Both grades are judged, each into its own
-# report, before the target fails.
+# Static IR drop of the partition and each top from their sign-off reports,
+# at each grade against that grade's limits: $(1) grade, $(2) top. Every
+# top and grade is judged, each into its own report, before the target fails.
 
 IR_SHARE_CHECK = $(PYTHON) scripts/checks/ir_share.py --total $(IR_TOTAL_PCT)
 ir_limits = --part-limits signoff/lpc_part$(grade_suffix_$(1)).limits.toml \
-	--top-limits signoff/lpc_top$(grade_suffix_$(1)).limits.toml
-ir_share_report = $(CHECK_REPORTS)/ir_share$(grade_suffix_$(1)).txt
+	--top-limits signoff/$(or $(2),lpc_top)$(grade_suffix_$(1)).limits.toml
+ir_share_report = $(CHECK_REPORTS)/ir_share$(call level_suffix,$(2))$(grade_suffix_$(1)).txt
 
 check-ir-share:
 	@mkdir -p $(CHECK_REPORTS)
-	@status=0; $(foreach grade,$(GRADES),echo "== $(grade_title_$(grade))"; \
-		$(IR_SHARE_CHECK) $(call ir_limits,$(grade)) --part $(call grade_report,lpc_part,$(grade)) \
-			--top $(call grade_report,lpc_top,$(grade)) > $(call ir_share_report,$(grade)) 2>&1 || status=1; \
-		cat $(call ir_share_report,$(grade));) exit $$status
+	@status=0; $(foreach top,$(TOPS),$(foreach grade,$(GRADES),echo "== $(top), $(grade_title_$(grade))"; \
+		$(IR_SHARE_CHECK) $(call ir_limits,$(grade),$(top)) --part $(call grade_report,lpc_part,$(grade)) \
+			--top $(call grade_report,$(top),$(grade)) > $(call ir_share_report,$(grade),$(top)) 2>&1 || status=1; \
+		cat $(call ir_share_report,$(grade),$(top));)) exit $$status
 
 # Approved cells in every level's netlist, with the count of masters: $(1)
 # level, $(2) netlist, $(3) DEF whose instances the netlist must all hold
 define cell_count
-echo "$(1): $(2)"; $(NETLIST_CHECK) $(if $(filter lpc_top,$(1)),--macro lpc_part) $(if $(3),--def $(3)) $(2) \
+echo "$(1): $(2)"; $(NETLIST_CHECK) $(if $(filter lpc_top lpc_top_r32,$(1)),--macro lpc_part) $(if $(3),--def $(3)) $(2) \
 	> $(CHECKS)/$(1)_cells.log 2>&1 \
 	|| status=1; cat $(CHECKS)/$(1)_cells.log; \
 	awk -v level=$(1) '/^ +[0-9]+  [^ ]+$$/ { if ($$2 ~ /^(RM_IHPSG13_|lpc_part$$)/) macros++; else cells++ } \
@@ -237,12 +264,10 @@ spare_inputs = --group flow/common/spare_group.tsv --plan flow/$(1)/spares.tsv -
 # list; the partition has none in use
 check-spares:
 	$(call need,$(foreach level,$(LEVELS),$(call check_def,$(level)) $(call check_netlist,$(level))) $(TOP_ECO_LIST))
-	$(call judged,$(CHECK_REPORTS)/spares.txt,status=0; \
-		$(SPARE_CHECK) --level lpc_part --def $(call check_def,lpc_part) --netlist $(call check_netlist,lpc_part) \
-			--lef $(call spare_lefs,$(PART_LEFS)) $(call spare_inputs,lpc_part) || status=1; \
-		$(SPARE_CHECK) --level lpc_top --def $(call check_def,lpc_top) --netlist $(call check_netlist,lpc_top) \
-			--lef $(call spare_lefs,$(TOP_LEFS)) $(call spare_inputs,lpc_top) $(if $(TOP_ECO_LIST),--eco $(TOP_ECO_LIST)) \
-			|| status=1; exit $$status)
+	$(call judged,$(CHECK_REPORTS)/spares.txt,status=0; $(foreach level,$(LEVELS),\
+		$(SPARE_CHECK) --level $(level) --def $(call check_def,$(level)) --netlist $(call check_netlist,$(level)) \
+			--lef $(call spare_lefs,$(call level_lefs,$(level))) $(call spare_inputs,$(level)) \
+			$(if $(and $(filter lpc_top,$(level)),$(TOP_ECO_LIST)),--eco $(TOP_ECO_LIST)) || status=1;) exit $$status)
 
 # A small level with two groups passes, and fails with a floating input, an
 # input on functional logic, a group missing, its register logic out of the
@@ -318,3 +343,11 @@ check-own-cases: $(CELLS)/approved.txt $(CELLS)/cells.tsv
 	$(call own_case,checks_utilization_bad,$(MAKE) --no-print-directory check-utilization CHECK_STAGE=final \
 		check_def=tests/cases/floorplan_bad.def UTILIZATION_CONFIG=tests/cases/floorplan_bad.mk \
 		CHECK_REPORTS=$(CHECK_CASES)/utilization,FAIL  utilization:)
+	$(call own_case,checks_channels_between,$(PYTHON) scripts/checks/channels.py --def tests/cases/checks_channels_bad.def \
+		--config flow/lpc_top/config.mk --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef tests/cases/checks_channels_bad.lef \
+		--max $(CHANNEL_MAX_UM) --between 0,FAIL  channels between partitions: 2 (u_part0 and u_part1$(comma) u_part2 and u_part3))
+	$(call own_case,checks_flat_r32_bad,$(PYTHON) scripts/checks/flat_judge.py --final --partitions 2 \
+		tests/cases/checks_flat_bad.txt,hold figures for 3 partitions$(comma) not 2)
+	$(call own_case,checks_ir_r32_bad,$(IR_SHARE_CHECK) $(call ir_limits,128,lpc_top_r32) \
+		--part tests/cases/checks_ir_part.json --top tests/cases/checks_ir_top.json,FAIL  IR drop: VDD)
+	@grep -qF "signoff/lpc_top_r32_g128.limits.toml" $(CHECK_CASES)/checks_ir_r32_bad.log

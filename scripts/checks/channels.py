@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--config", required=True, help="the top's flow settings, for MACRO_PLACE_HALO")
     parser.add_argument("--partition", default="lpc_part", help="master of the partitions")
     parser.add_argument("--max", type=float, required=True, help="widest plain channel in um")
+    parser.add_argument("--between", type=int, help="channels between two partitions that the floorplan has")
     args = parser.parse_args()
 
     try:
@@ -97,6 +98,8 @@ def main():
     # keep-out cuts a row, not channels. A side that faces only the core edge
     # has no channel.
     failed = []
+    facing = set()
+    partition_names = {name for name, _ in partitions}
     for name, box in partitions:
         for side in ("west", "east"):
             others = [(other, obstacle) for other, obstacle in obstacles if other != name]
@@ -105,6 +108,7 @@ def main():
             bands = [nearest(box, side, others, low, high, core) + (low, high) for low, high in zip(cuts, cuts[1:])
                      if high - low >= row_height - 1e-3]
             inside = [band for band in bands if band[1] != "the core edge"]
+            facing.update(tuple(sorted((name, band[1]))) for band in inside if band[1] in partition_names)
             if not inside:
                 print(f"INFO  {name} {side}: on the core edge")
                 continue
@@ -119,8 +123,20 @@ def main():
             print(f"{verdict:5} {name} {side}: {text}")
             if verdict == "FAIL":
                 failed.append(f"{name} {side}")
+    # Channels between two partitions, each pair once
+    between_wrong = False
+    if args.between is not None:
+        pairs = ", ".join(f"{west} and {east}" for west, east in sorted(facing)) or "none"
+        if len(facing) != args.between:
+            print(f"FAIL  channels between partitions: {len(facing)} ({pairs}), where the floorplan has {args.between}")
+            between_wrong = True
+        elif not facing:
+            print("PASS  channels between partitions: none, since no partition faces another")
+        else:
+            print(f"PASS  channels between partitions: {len(facing)} ({pairs})")
     if failed:
         print(f"FAIL  channels: {', '.join(failed)} over {args.max:g} um")
+    if failed or between_wrong:
         return 1
     print(f"PASS  channels: every plain channel beside a partition is {args.max:g} um or less")
     return 0

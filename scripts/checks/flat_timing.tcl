@@ -1,4 +1,4 @@
-# Flat timing of the top with its partitions linked in, one mode and corner a session
+# Flat timing of a top with its partitions linked in, one mode and corner a session
 
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -6,14 +6,16 @@ foreach lib $::env(FLAT_LIBS) {
 foreach netlist $::env(FLAT_NETLISTS) {
     read_verilog $netlist
 }
-link_design lpc_top
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "lpc_top"}]
+set partition_count [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : 4}]
+link_design $top
 
 # Parasitics of each level
 # The netlists are complete, antenna diodes included, so every name in the
 # parasitics must be found. The judge fails on any that is not.
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == lpc_part" *] { get_full_name $cell }]]
-if {[llength $partitions] != 4} {
-    error "lpc_top holds [llength $partitions] lpc_part instances, not 4"
+if {[llength $partitions] != $partition_count} {
+    error "$top holds [llength $partitions] lpc_part instances, not $partition_count"
 }
 sta::redirect_string_begin
 read_spef $::env(FLAT_TOP_SPEF)
