@@ -13,7 +13,9 @@ import numpy as np
 
 LAGS = 32
 BLOCK_SAMPLES = 256
+WORD_CHIPS = 64
 REPEATERS = 64
+HISTORY_WORDS = 2048
 DELAY_MIN = 512
 DELAY_MAX = 261_500
 SAMPLE_MIN = -2047
@@ -27,7 +29,7 @@ SEQ_BITS = 14
 OVERRUN_MAX = 0xFFFF
 BOUNDARY_SAMPLES = 216
 ID_VALUE = 0x4C504302
-ID_REVISION = ID_VALUE & 0xFF
+ID_REVISION = ID_VALUE & 0xF
 
 ATAN_TABLE = tuple(
     round(2**ANGLE_BITS * math.atan(2.0**-step) / (2 * math.pi)) for step in range(CORDIC_STEPS)
@@ -44,23 +46,50 @@ REG_DELAY = 0x400
 REG_PHASE = 0x800
 
 
+@dataclass(frozen=True)
+class Level:
+    """What sets one top apart: repeaters served, history depth in words, delay cap and ID."""
+
+    name: str
+    repeaters: int = REPEATERS
+    history_words: int = HISTORY_WORDS
+    delay_max: int = DELAY_MAX
+    id_value: int = ID_VALUE
+
+    @property
+    def history_chips(self):
+        return self.history_words * WORD_CHIPS
+
+    @property
+    def id_product(self):
+        return (self.id_value >> 4) & 0xF
+
+
+LPC_TOP = Level("lpc_top")
+LPC_TOP_R32 = Level("lpc_top_r32", repeaters=32, history_words=1024, delay_max=130_400, id_value=0x4C504312)
+LEVELS = {level.name: level for level in (LPC_TOP, LPC_TOP_R32)}
+
+
 # Register access
 
-def access_fails(address, write, data=0, main_ready=True):
+def access_fails(address, write, data=0, main_ready=True, level=LPC_TOP):
     """True when a transfer completes with apb_pslverr = 1 and has no effect.
 
     main_ready is False while rst_n or the table clear after it holds the
-    main domain off; only ID answers then.
+    main domain off; only ID answers then. The per-repeater registers
+    beyond the level's repeaters are unmapped.
     """
     if address % 4:
         return True
-    if REG_DELAY <= address < REG_DELAY + 4 * REPEATERS:
-        refused = write and not DELAY_MIN <= data & 0x3FFFF <= DELAY_MAX
-    elif REG_PHASE <= address < REG_PHASE + 4 * REPEATERS:
+    if REG_DELAY <= address < REG_DELAY + 4 * level.repeaters:
+        refused = write and not DELAY_MIN <= data & 0x3FFFF <= level.delay_max
+    elif REG_PHASE <= address < REG_PHASE + 4 * level.repeaters:
         refused = write
     elif address in (REG_ID, REG_STATUS, REG_INTSEQ):
         refused = write
-    elif address in (REG_NREP, REG_INTBLK):
+    elif address == REG_NREP:
+        refused = write and not 1 <= data & 0x7F <= level.repeaters
+    elif address == REG_INTBLK:
         refused = write and not 1 <= data & 0x7F <= 64
     elif address in (REG_CTRL, REG_OVERRUN):
         refused = False
@@ -302,28 +331,35 @@ class Settings:
     nrep: int = REPEATERS
     intblk: int = 64
     delays: tuple = (0,) * REPEATERS
+    level: Level = LPC_TOP
+
+    @classmethod
+    def after_reset(cls, level=LPC_TOP):
+        """Reset values of a level: disabled, N at its full count, 64 blocks, no delays."""
+        return cls(nrep=level.repeaters, delays=(0,) * level.repeaters, level=level)
 
     def changed(self, change):
+        level = self.level
         delays = list(self.delays)
         for repeater, delay in change.get("delays", {}).items():
             repeater = int(repeater)
-            if not 0 <= repeater < REPEATERS or not DELAY_MIN <= delay <= DELAY_MAX:
+            if not 0 <= repeater < level.repeaters or not DELAY_MIN <= delay <= level.delay_max:
                 raise ValueError(f"delay {delay} for repeater {repeater} cannot be programmed")
             delays[repeater] = delay
         nrep = change.get("nrep", self.nrep)
         intblk = change.get("intblk", self.intblk)
-        if not 1 <= nrep <= 64 or not 1 <= intblk <= 64:
-            raise ValueError("N and INT_BLOCKS must lie in 1 to 64")
-        return Settings(bool(change.get("enable", self.enable)), nrep, intblk, tuple(delays))
+        if not 1 <= nrep <= level.repeaters or not 1 <= intblk <= 64:
+            raise ValueError(f"N must lie in 1 to {level.repeaters} and INT_BLOCKS in 1 to 64")
+        return Settings(bool(change.get("enable", self.enable)), nrep, intblk, tuple(delays), level)
 
     def status(self):
         return int(self.enable) | (self.nrep << 8) | (self.intblk << 16)
 
 
-def staged_settings(changes, count):
+def staged_settings(changes, count, level=LPC_TOP):
     """Settings in force for integrations 0 to count - 1; changes maps an integration to its writes."""
     settings = []
-    current = Settings()
+    current = Settings.after_reset(level)
     for integration in range(count):
         current = current.changed(changes.get(integration, {}))
         settings.append(current)
@@ -391,14 +427,15 @@ def run_model(rx_i, rx_q, settings, host=None, lags=LAGS, clears=None):
     rx_q = clip_samples(rx_q)
     chips = probe_chips(len(rx_i) // 2 + 1)
     starts = start_blocks(settings)
-    table = [Entry()] * REPEATERS
+    level = settings[0].level if settings else LPC_TOP
+    table = [Entry()] * level.repeaters
     overrun = OverrunCount()
     integrations = []
 
     for number, in_force in enumerate(settings):
         record = Integration(number, in_force, starts[number])
 
-        for repeater in range(REPEATERS):
+        for repeater in range(level.repeaters):
             acc_i, acc_q, invalid = correlate(
                 rx_i, rx_q, chips, starts[number], in_force.intblk, in_force.delays[repeater], lags
             )
@@ -466,11 +503,13 @@ class Scenario:
     changes: dict
     tail_samples: int
     clears: dict = field(default_factory=dict)
+    level: Level = LPC_TOP
 
 
 def expand_scenario(spec):
     """Settings, host outcomes and samples of a scenario description."""
     draw = Draw(spec.get("seed", 1))
+    level = LEVELS[spec.get("level", LPC_TOP.name)]
     layout = spec.get("repeaters", {})
     delay_min = layout.get("delay_min", DELAY_MIN)
     delay_max = layout.get("delay_max", 1500)
@@ -480,7 +519,7 @@ def expand_scenario(spec):
     phases = []
     rates = []
 
-    for repeater in range(REPEATERS):
+    for repeater in range(level.repeaters):
         # Alternate the parity so both sample phases of the segment are exercised.
         delay = delay_min + 2 * draw.integer(0, (delay_max - delay_min - 1) // 2) + repeater % 2
         programmed.append(delay)
@@ -499,7 +538,7 @@ def expand_scenario(spec):
         changes[change["integration"]] = entry
 
     count = spec["integrations"]
-    settings = staged_settings(changes, count + 1)
+    settings = staged_settings(changes, count + 1, level)
     starts = start_blocks(settings)
     tail = spec.get("tail_samples", BLOCK_SAMPLES + BLOCK_SAMPLES // 2)
     total = starts[count] * BLOCK_SAMPLES + tail
@@ -516,7 +555,7 @@ def expand_scenario(spec):
 
     host = {int(key): value for key, value in spec.get("host", {}).items()}
     clears = {int(key): value for key, value in spec.get("clears", {}).items()}
-    return Scenario(settings[:count], host, rx_i, rx_q, programmed, true_delays, changes, tail, clears)
+    return Scenario(settings[:count], host, rx_i, rx_q, programmed, true_delays, changes, tail, clears, level)
 
 
 def loopback_samples(draw, total, true_delays, amplitudes, phases, rates, noise):
@@ -564,7 +603,8 @@ def stimulus(scenario, run, write_offset=300):
     if scenario.clears:
         raise ValueError("clears of OVERRUN cannot be written as stimulus")
     settings = scenario.settings
-    tail_settings = staged_settings(scenario.changes, len(settings) + 1)[-1]
+    level = scenario.level
+    tail_settings = staged_settings(scenario.changes, len(settings) + 1, level)[-1]
     starts = start_blocks(settings + [tail_settings])
     accesses = []
 
@@ -586,13 +626,13 @@ def stimulus(scenario, run, write_offset=300):
     final = run.integrations[-1].table
     begin = starts[len(settings)] * BLOCK_SAMPLES + write_offset
     reads = [
-        (REG_ID, ID_VALUE),
+        (REG_ID, level.id_value),
         (REG_STATUS, tail_settings.status()),
         (REG_INTSEQ, len(settings) & 0x3FFF),
         (REG_OVERRUN, run.overrun),
     ]
     reads += [(REG_PHASE + 4 * repeater, (int(entry.valid) << 31) | entry.phase) for repeater, entry in enumerate(final)]
-    reads += [(REG_DELAY + 4 * repeater, tail_settings.delays[repeater]) for repeater in range(REPEATERS)]
+    reads += [(REG_DELAY + 4 * repeater, tail_settings.delays[repeater]) for repeater in range(level.repeaters)]
     for address, data in reads:
         accesses.append({"write": False, "address": address, "data": data, "sample": begin, "deadline": None})
     return accesses

@@ -113,3 +113,25 @@ def test_unparsed_line_fails(tmp_path):
     bad.write_text("0 0 80000005\n")
     with pytest.raises(ValueError):
         model.read_beats(bad)
+
+
+def test_derivative_packets_hold_31_spans():
+    spec = {
+        "level": "lpc_top_r32",
+        "seed": 5,
+        "integrations": 3,
+        "repeaters": {"delay_min": 512, "delay_max": 900},
+        "config": [{"integration": 0, "enable": 1, "intblk": 4, "delays": "programmed"}],
+    }
+    scenario, run = model.run_scenario(spec)
+    assert scenario.level is model.LPC_TOP_R32
+    assert len(scenario.programmed) == 32
+    for integration in run.integrations:
+        assert len(integration.table) == 32
+        header, *spans = integration.beats
+        assert header.tdata & 0x7F == 32
+        assert [(beat.tdata >> 24) & 0x3F for beat in spans] == list(range(1, 32))
+        assert [beat.tlast for beat in spans] == [False] * 30 + [True]
+    # Integration 0 needs chips from before reset, and the later ones are whole
+    assert all(beat.tdata >> 30 & 1 for beat in run.integrations[0].beats[1:])
+    assert not any(beat.tdata >> 30 & 1 for beat in run.integrations[2].beats[1:])

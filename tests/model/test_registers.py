@@ -111,3 +111,47 @@ def test_clears_are_not_written_as_stimulus(tmp_path):
     spec["clears"] = {"3": "after"}
     with pytest.raises(ValueError):
         model.write_stimulus(spec, tmp_path)
+
+
+# The 32-repeater derivative
+
+R32 = model.LPC_TOP_R32
+
+
+def test_derivative_id_fields():
+    assert R32.id_value == 0x4C504312
+    assert R32.id_value >> 8 == model.ID_VALUE >> 8
+    assert (R32.id_product, model.LPC_TOP.id_product) == (1, 0)
+    assert R32.id_value & 0xF == model.ID_REVISION
+
+
+def test_derivative_reset_values():
+    settings = model.Settings.after_reset(R32)
+    assert (settings.nrep, settings.intblk, len(settings.delays)) == (32, 64, 32)
+    assert settings.status() == 0x00402000
+    assert model.Settings().status() == 0x00404000
+
+
+@pytest.mark.parametrize("count, refused", [(0, True), (1, False), (32, False), (33, True), (64, True), (127, True)])
+def test_derivative_count_range(count, refused):
+    assert model.access_fails(model.REG_NREP, True, count, level=R32) == refused
+    # INT_BLOCKS keeps the range 1 to 64
+    assert model.access_fails(model.REG_INTBLK, True, count, level=R32) == (count in (0, 127))
+
+
+@pytest.mark.parametrize("repeater", [32, 47, 63])
+def test_derivative_unmapped_repeaters(repeater):
+    for base in (model.REG_DELAY, model.REG_PHASE):
+        assert model.access_fails(base + 4 * repeater, False, level=R32)
+        assert model.access_fails(base + 4 * repeater, True, 600, level=R32)
+        assert not model.access_fails(base + 4 * repeater, False)
+    assert not model.access_fails(model.REG_DELAY + 4 * 31, True, 600, level=R32)
+    assert not model.access_fails(model.REG_PHASE + 4 * 31, False, level=R32)
+
+
+def test_derivative_settings_refuse_what_the_registers_refuse():
+    with pytest.raises(ValueError):
+        model.Settings.after_reset(R32).changed({"nrep": 33})
+    with pytest.raises(ValueError):
+        model.Settings.after_reset(R32).changed({"delays": {32: 600}})
+    assert model.Settings.after_reset(R32).changed({"nrep": 32, "intblk": 64}).nrep == 32
