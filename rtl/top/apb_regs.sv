@@ -106,8 +106,10 @@ module apb_regs #(
 
     assign count_value = apb_pwdata[6:0];
     assign delay_value = apb_pwdata[17:0];
-    // NREP's own bound is an extra term that is constant 0 at 64 repeaters
     assign count_bad = (count_value == 7'd0) || (count_value > 7'd64);
+
+    // A smaller top's bound on NREP is a term of its own, constant 0 at 64
+    // repeaters, because folding it into count_bad changed lpc_top's netlist
     assign nrep_over = (REPEATERS < 64) && (count_value > 7'(REPEATERS));
     assign delay_bad = (delay_value < 18'd512) || (delay_value > 18'(DELAY_MAX));
     assign value_bad = apb_pwrite && (((is_nrep || is_intblk) && count_bad) || (is_nrep && nrep_over) || (is_delay && delay_bad));

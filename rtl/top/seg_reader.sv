@@ -204,7 +204,7 @@ module seg_reader #(
     end
 
     logic        a_valid;
-    logic [17:0] a_start;
+    logic [HIST_ADDR_BITS+8:0] a_start;
     logic        a_invalid;
     logic [PART_BITS-1:0] a_part;
 
@@ -217,7 +217,7 @@ module seg_reader #(
         end else begin
             a_valid <= delay_back;
             if (delay_back) begin
-                a_start <= start[17:0];
+                a_start <= start[HIST_ADDR_BITS+8:0];
                 a_invalid <= too_early || too_short;
                 a_part <= back_part;
             end
