@@ -7,8 +7,9 @@ round-trip delay. After each integration it measures the phase of every
 repeater's correlation peak, unwraps it, and sends the phase difference of
 each pair of adjacent repeaters (a span) to the host on an AXI4-Stream.
 This document gives everything that is visible at the ports and registers
-of ``lpc_top``. The reference model in ``model/lpc_model.py`` follows it
-bit for bit.
+of ``lpc_top``, and the differences of the 32-repeater derivative
+``lpc_top_r32`` in its own section at the end. The reference model in
+``model/lpc_model.py`` follows it bit for bit.
 
 Clocks and resets
 -----------------
@@ -341,9 +342,10 @@ Register access (APB3)
      - ``ID``
      - RO
      - 0x4C504302
-     - Block identifier: [31:8] the bytes "LPC" (0x4C5043), [7:0] the
-       revision (0x02). Kept in the APB domain, so it answers while the
-       main domain is in reset.
+     - Block identifier: [31:8] the bytes "LPC" (0x4C5043), [7:4] the
+       product (0 for this 64-repeater block), [3:0] the revision (2).
+       Kept in the APB domain, so it answers while the main domain is in
+       reset.
    * - 0x004
      - ``CTRL``
      - RW
@@ -392,9 +394,10 @@ Register access (APB3)
      - 0
      - [23:0] unwrapped phase ``P``, [31] valid.
 
-Revision 0x01 of ``ID`` was the first release, in which ``OVERRUN`` is
-read-only and only ``rst_n`` clears it. Software reads the revision to
-tell whether a write can clear the count.
+Revision 1 of ``ID`` (0x4C504301) was the first release, in which
+``OVERRUN`` is read-only and only ``rst_n`` clears it. Software reads the
+revision to tell whether a write can clear the count, and the product to
+tell the 64-repeater block from the 32-repeater derivative.
 
 Unused bits read 0, and writes to them are ignored. A transfer completes
 with ``apb_pslverr`` = 1 and no effect when: the address is unmapped or
@@ -531,3 +534,177 @@ Scan
 Chains 4p to 4p + 3 are in partition ``u_partp``, chains 16 to 18 hold
 the top's ``clk`` domain and chain 19 its ``pclk`` domain. In scan shift
 ``rst_n`` and ``presetn`` are held high, and both clocks run at 25 MHz.
+
+32-repeater derivative
+----------------------
+
+``lpc_top_r32`` serves up to 32 repeaters, about 2,000 km of cable, with
+two of the same ``lpc_part`` partitions and half the probe history. Its
+clocks, resets, ports, port names, budgets, register map, record formats
+and its timeline of blocks and integrations are those of ``lpc_top``,
+except for what this section gives. The only port change is the width
+of the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``lpc_top``
+     - ``lpc_top_r32``
+   * - Active repeaters ``N``
+     - 1 to 64
+     - 1 to 32
+   * - Partition and slot of repeater ``r``
+     - partition ``r mod 4``, slot ``r / 4``
+     - partition ``r mod 2``, slot ``r / 2``
+   * - Probe history
+     - 131,072 chips (2,048 words of 64)
+     - 65,536 chips (1,024 words of 64)
+   * - ``DELAY[r]`` range
+     - 512 to 261,500
+     - 512 to 130,400
+   * - Reach (115.2 / 128 MHz grade)
+     - 4,630 / 4,170 km
+     - 2,310 / 2,080 km
+   * - ``ID``
+     - 0x4C504302
+     - 0x4C504312
+   * - ``NREP`` reset value
+     - 64
+     - 32
+   * - ``STATUS`` reset value
+     - 0x00404000
+     - 0x00402000
+   * - ``DELAY[r]`` and ``PHASE[r]`` mapped
+     - ``r`` = 0 to 63
+     - ``r`` = 0 to 31
+   * - Span records per integration at full count
+     - 63
+     - 31
+   * - ``scan_in``, ``scan_out``
+     - 20 each
+     - 12 each
+
+*Partitions.* Partition ``p`` (``u_part0`` or ``u_part1``) serves the
+repeaters ``r`` with ``r mod 2 = p``, in slot ``s = r / 2``, so the result
+of slot ``s`` in partition ``p`` belongs to repeater ``2s + p``. Each
+partition still runs all 16 slots of every block, so the block timing, the
+boundary and the slot in which each result leaves are those of
+``lpc_top``. Repeaters 30 and 31 sit in slot 15 and leave in slot 0 of the
+next block, and the record walk starts after their unwrap.
+
+*History and delay cap.* The history holds 65,536 chips, 131,072 samples.
+Word ``w`` (chips ``64w`` to ``64w + 63``) is written at sample
+``128w + 126``, as in ``lpc_top``, and is overwritten when word
+``w + 1024`` is written, at sample ``128w + 131,198``. A block starting
+at ``t0`` needs its oldest chip ``floor(u0 / 2)``, with
+``u0 = t0 - d - 31``, whose word starts at sample ``u0 - 127`` or later.
+The block's latest fetch is slot 15's, at about sample ``t0 + 472``, so
+the word is still there when ``t0 - d - 158 + 131,198 > t0 + 472``, that
+is when ``d < 130,568``. The slot-0 fetch of the next block is later but
+needs chips 256 samples newer. As in ``lpc_top``, whose cap of 261,500
+lies 140 samples below its bound of 261,640, the cap is taken 140 samples
+below the bound and rounded down to a multiple of 100. That gives
+130,400, with 168 samples of margin. A write of ``DELAY[r]`` with [17:0]
+outside 512 to 130,400 fails as in ``lpc_top``, and software must still
+refuse a value of 2^18 or more itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Samples
+     - 115.2 MHz grade (5.76 MS/s)
+     - 128 MHz grade (6.4 MS/s)
+   * - Delay cap
+     - 130,400
+     - 22.64 ms, about 2,310 km
+     - 20.38 ms, about 2,080 km
+   * - Whole history
+     - 131,072
+     - 22.76 ms, about 2,320 km
+     - 20.48 ms, about 2,090 km
+   * - Start of the first valid block at the cap (block 510)
+     - 130,560
+     - 22.67 ms after reset
+     - 20.40 ms after reset
+
+A repeater at the cap gets its first valid segment in block 510, the first
+block whose ``t0 - d - 31`` is not negative.
+
+*Registers.* These rows replace those of ``lpc_top``. Every other
+register, its address and its reset value are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C504312
+     - [31:8] "LPC", [7:4] product 1 (the 32-repeater derivative), [3:0]
+       revision 2.
+   * - 0x008
+     - ``NREP``
+     - RW
+     - 32
+     - [6:0] active repeater count ``N``, 1 to 32. Staged.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x00402000
+     - Fields as in ``lpc_top``. The reset value holds ``N`` = 32 in
+       [14:8] and ``INT_BLOCKS`` = 64 in [22:16].
+   * - 0x400 + 4r, ``r`` = 0 to 31
+     - ``DELAY[r]``
+     - RW
+     - 0
+     - As in ``lpc_top``, with the range 512 to 130,400.
+   * - 0x800 + 4r, ``r`` = 0 to 31
+     - ``PHASE[r]``
+     - RO
+     - 0
+     - As in ``lpc_top``.
+
+Besides those of ``lpc_top``, these transfers fail with ``apb_pslverr``
+= 1 in their first access cycle and have no effect, and a read among them
+returns 0:
+
+- a write of ``NREP`` with [6:0] = 0 or 33 to 127,
+- any access to 0x480 to 0x4FC or 0x880 to 0x8FC (``DELAY[r]`` and
+  ``PHASE[r]`` for ``r`` = 32 to 63), which are unmapped.
+
+The reset value of ``NREP`` is the full count, as in ``lpc_top``. A host
+that enables integration and writes the 32 delays without writing
+``NREP`` therefore gets 31 span records per integration. ``INTBLK`` keeps
+its range of 1 to 64.
+
+*Table clear.* After ``rst_n`` is released the main domain clears all 64
+table words, although only 32 are in use, so the clear takes 64 cycles as
+in ``lpc_top``, and main-domain accesses fail for the same time.
+
+*Span records.* With ``N`` active repeaters an integration gives ``N - 1``
+span records, 31 at ``N`` = 32. The header's [6:0] holds 1 to 32 and a
+span's [29:24] holds 1 to 31.
+
+*Scan.* ``scan_in[11:0]`` and ``scan_out[11:0]`` carry 12 chains. As in
+``lpc_top``, no chain leaves its clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Hold
+   * - 0 to 3
+     - ``u_part0``
+   * - 4 to 7
+     - ``u_part1``
+   * - 8 to 10
+     - the top's ``clk`` domain
+   * - 11
+     - the top's ``pclk`` domain
