@@ -10,11 +10,13 @@ FOURSTATE_BLOCKS ?= 70
 # read as they stand, so route the levels first.
 SCAN_PART_NETLIST ?= $(BUILD)/lpc_part/routed.v
 SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/routed.v
+SCAN_R32_NETLIST ?= $(BUILD)/lpc_top_r32/routed.v
 
 # Kit models
 SRAM_MODEL_DIR = $(KIT)/sg13g2_sram/verilog
 PART_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+R32_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_CORES = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PART_SRAM_MODELS = $(SRAM_CORES) $(foreach sram,$(PART_SRAMS),$(SRAM_MODEL_DIR)/$(sram).v)
@@ -25,8 +27,14 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 SCAN_TRACE = $(PYTHON) scripts/sim/scan_chains.py --lib $(SLOW_LIB)
 PART_MACROS = $(foreach sram,$(PART_SRAMS),--macro $(SRAM_MODEL_DIR)/$(sram).v)
 ALL_MACROS = $(foreach sram,$(PART_SRAMS) $(TOP_SRAMS),--macro $(SRAM_MODEL_DIR)/$(sram).v)
+R32_MACROS = $(foreach sram,$(PART_SRAMS) $(R32_SRAMS),--macro $(SRAM_MODEL_DIR)/$(sram).v)
 PART_CHAINS = --top lpc_part --chains 4 --clock 0-3=clk
 TOP_CHAINS = --top lpc_top --chains 20 --clock 0-18=clk --clock 19=pclk
+R32_CHAINS = --top lpc_top_r32 --chains 12 --clock 0-10=clk --clock 11=pclk
+
+# The derivative's main bench and its level, as its sign-off runs it
+R32_DESIGN = designs/lpc_top_r32.json
+r32_bench = $(shell $(PYTHON) scripts/sim/bench_sources.py $(R32_DESIGN))
 
 RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SCAN_BENCH = tests/sim/scan_watch.sv
@@ -45,7 +53,8 @@ FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/synth.v
 # write_list: file, paths
 write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
-.PHONY: sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top sim-cases check-gating
+.PHONY: sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top sim-cases check-gating \
+	sim-fourstate-r32 sim-fourstate-netlist-r32 sim-scan-r32
 
 # Four-state runs of the RTL and of both synthesized netlists
 sim-fourstate:
@@ -61,6 +70,24 @@ sim-fourstate-netlist: $(FOURSTATE_TOP_NETLIST) $(BUILD)/lpc_part/synth.v
 	$(call sim_run,Four-state run of lpc_top (synthesized netlists),$(SIM_BUILD)/fourstate_netlist,fourstate_tb,\
 		FOURSTATE PASS,+blocks=$(FOURSTATE_BLOCKS),$(foreach netlist,$^,--input $(netlist)))
 
+# The same runs of the derivative, whose bench is chosen with LPC_R32. Its
+# RTL is the committed one, since a metal-only change concerns lpc_top alone.
+R32_FOURSTATE_RTL = $(foreach folder,lib part top,$(sort $(wildcard rtl/$(folder)/*.sv)))
+
+sim-fourstate-r32:
+	@rm -rf $(SIM_BUILD)/fourstate_r32_rtl $(SIM_BUILD)/fourstate_r32_rtl.txt
+	@$(call write_list,$(SIM_BUILD)/fourstate_r32_rtl/sources.f,+define+LPC_R32 $(ALL_SRAM_MODELS) \
+		$(R32_FOURSTATE_RTL) tests/sim/fourstate_tb.sv)
+	$(call sim_run,Four-state run of lpc_top_r32 (RTL),$(SIM_BUILD)/fourstate_r32_rtl,fourstate_tb,FOURSTATE PASS,\
+		+blocks=$(FOURSTATE_BLOCKS),--tracked rtl)
+
+sim-fourstate-netlist-r32: $(BUILD)/lpc_top_r32/synth.v $(BUILD)/lpc_part/synth.v
+	@rm -rf $(SIM_BUILD)/fourstate_r32_netlist $(SIM_BUILD)/fourstate_r32_netlist.txt
+	@$(call write_list,$(SIM_BUILD)/fourstate_r32_netlist/sources.f,+define+LPC_R32 $(ALL_SRAM_MODELS) $^ \
+		tests/sim/fourstate_tb.sv)
+	$(call sim_run,Four-state run of lpc_top_r32 (synthesized netlists),$(SIM_BUILD)/fourstate_r32_netlist,fourstate_tb,\
+		FOURSTATE PASS,+blocks=$(FOURSTATE_BLOCKS),$(foreach netlist,$^,--input $(netlist)))
+
 # Scan shift of each level's netlist, after tracing its chains
 sim-scan-part:
 	@rm -rf $(SIM_BUILD)/scan_part $(SIM_BUILD)/scan_part.txt
@@ -71,6 +98,17 @@ sim-scan-part:
 		$(SCAN_BENCH) tests/sim/scan_part_tb.sv)
 	$(call sim_run,Scan shift of lpc_part,$(SIM_BUILD)/scan_part,scan_part_tb,SCAN PASS,,\
 		--input $(SCAN_PART_NETLIST) --attach $(SIM_BUILD)/scan_part/chains.txt,$(SIM_BUILD)/scan_part tests/sim)
+
+sim-scan-r32:
+	@rm -rf $(SIM_BUILD)/scan_r32 $(SIM_BUILD)/scan_r32.txt
+	@mkdir -p $(SIM_BUILD)/scan_r32
+	$(SCAN_TRACE) $(R32_MACROS) $(R32_CHAINS) --report $(SIM_BUILD)/scan_r32/chains.txt \
+		--header $(SIM_BUILD)/scan_r32/chains.svh $(SCAN_R32_NETLIST) $(SCAN_PART_NETLIST)
+	@$(call write_list,$(SIM_BUILD)/scan_r32/sources.f,+define+LPC_R32 $(ALL_SRAM_MODELS) $(SCAN_R32_NETLIST) \
+		$(SCAN_PART_NETLIST) $(SCAN_BENCH) tests/sim/scan_watch_top.sv tests/sim/scan_top_tb.sv)
+	$(call sim_run,Scan shift of lpc_top_r32,$(SIM_BUILD)/scan_r32,scan_top_tb,SCAN PASS,,\
+		--input $(SCAN_R32_NETLIST) --input $(SCAN_PART_NETLIST) --attach $(SIM_BUILD)/scan_r32/chains.txt,\
+		$(SIM_BUILD)/scan_r32 tests/sim)
 
 sim-scan-top:
 	@rm -rf $(SIM_BUILD)/scan_top $(SIM_BUILD)/scan_top.txt
@@ -83,17 +121,24 @@ sim-scan-top:
 		--input $(SCAN_TOP_NETLIST) --input $(SCAN_PART_NETLIST) --attach $(SIM_BUILD)/scan_top/chains.txt,\
 		$(SIM_BUILD)/scan_top tests/sim)
 
-# Clock gate pulses on the main bench's workload run, counted by a monitor
-# bound into both levels and judged against the gate table
-GATING = $(SIM_BUILD)/gating
-GATING_BENCH = tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/gate_monitor.sv
+# Clock gate pulses on each top's workload run of its main bench, counted by
+# a monitor bound into the partition and the top and judged against the gate
+# table. Every top runs before the target fails, each into its own folder;
+# TOPS=lpc_top_r32 runs one.
+gating_dir = $(SIM_BUILD)/gating$(call level_suffix,$(1))
+gating_bench_lpc_top = tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/gate_monitor.sv
+gating_bench_lpc_top_r32 = $(r32_bench) tests/power/gate_monitor.sv tests/power/gate_bind_r32.sv
+gating_top_lpc_top = lpc_tb
+gating_top_lpc_top_r32 = $(shell $(PYTHON) scripts/sim/bench_sources.py --top $(R32_DESIGN))
 
 check-gating:
-	@rm -rf $(GATING) $(GATING).txt
-	@$(call write_list,$(GATING)/sources.f,$(ALL_SRAM_MODELS) $(RTL_FILES) $(GATING_BENCH))
-	$(PYTHON) scripts/power/gate_check.py --table doc/power_gates.csv \
-		--events doc/power_gate_events.csv --rtl rtl --log $(GATING)/sim.log \
-		--report $(GATING).txt -- $(call sim_command,$(GATING),lpc_tb,+test=workload)
+	@status=0; $(foreach top,$(TOPS),echo "== $(top)"; rm -rf $(call gating_dir,$(top)) $(call gating_dir,$(top)).txt; \
+		$(call write_list,$(call gating_dir,$(top))/sources.f,$(ALL_SRAM_MODELS) $(RTL_FILES) $(gating_bench_$(top))) \
+		&& $(PYTHON) scripts/power/gate_check.py --table doc/power_gates.csv --partitions $(partitions_$(top)) \
+			--events doc/power_gate_events.csv --rtl rtl --log $(call gating_dir,$(top))/sim.log \
+			--report $(call gating_dir,$(top)).txt \
+			-- $(call sim_command,$(call gating_dir,$(top)),$(or $(gating_top_$(top)),missing_bench),+test=workload) \
+		|| status=1;) exit $$status
 
 # Bad inputs, each of which must fail for the reason given
 SIM_CASES = $(SIM_BUILD)/cases
@@ -109,6 +154,7 @@ sim-cases: sim-scan-part
 	@rm -rf $(SIM_CASES)
 	@mkdir -p $(SIM_CASES)
 	$(foreach case,$(FOURSTATE_CASES),$(call fourstate_case,$(case))$(newline))
+	$(call fourstate_case,tlast_without_reset,_r32,+define+LPC_R32,lpc_top_r32)
 	$(foreach fault,$(SCAN_FAULTS),$(call scan_case,$(fault))$(newline))
 	@if $(SCAN_TRACE) $(PART_MACROS) $(PART_CHAINS) --report $(SIM_CASES)/break_chains.txt \
 		--header $(SIM_CASES)/break_chains.svh $(SIM_CASES)/scan_break/netlist.v > $(SIM_CASES)/break_chains.log 2>&1; \
@@ -123,16 +169,17 @@ define newline
 
 endef
 
-# fourstate_case: name of a patch in tests/cases, applied to a copy of rtl/
+# fourstate_case: name of a patch in tests/cases, applied to a copy of rtl/;
+# for another top, the case folder's suffix, the bench's define and the top
 define fourstate_case
-	rm -rf $(SIM_CASES)/fourstate_$(1)
-	mkdir -p $(SIM_CASES)/fourstate_$(1)
-	cp -r rtl $(SIM_CASES)/fourstate_$(1)/rtl
-	cd $(SIM_CASES)/fourstate_$(1) && patch -p1 --quiet < $(CURDIR)/tests/cases/sim_fourstate_$(1).patch
-	$(call write_list,$(SIM_CASES)/fourstate_$(1)/sources.f,$(ALL_SRAM_MODELS) \
-		$(addprefix $(SIM_CASES)/fourstate_$(1)/,$(RTL_FILES)) tests/sim/fourstate_tb.sv)
-	$(call sim_run,Four-state run of lpc_top with sim_fourstate_$(1).patch,$(SIM_CASES)/fourstate_$(1),fourstate_tb,\
-		FOURSTATE PASS,+blocks=2,--expect-failure "$(fourstate_expect_$(1))")
+	rm -rf $(SIM_CASES)/fourstate_$(1)$(2)
+	mkdir -p $(SIM_CASES)/fourstate_$(1)$(2)
+	cp -r rtl $(SIM_CASES)/fourstate_$(1)$(2)/rtl
+	cd $(SIM_CASES)/fourstate_$(1)$(2) && patch -p1 --quiet < $(CURDIR)/tests/cases/sim_fourstate_$(1).patch
+	$(call write_list,$(SIM_CASES)/fourstate_$(1)$(2)/sources.f,$(3) $(ALL_SRAM_MODELS) \
+		$(addprefix $(SIM_CASES)/fourstate_$(1)$(2)/,$(RTL_FILES)) tests/sim/fourstate_tb.sv)
+	$(call sim_run,Four-state run of $(or $(4),lpc_top) with sim_fourstate_$(1).patch,$(SIM_CASES)/fourstate_$(1)$(2),\
+		fourstate_tb,FOURSTATE PASS,+blocks=2,--expect-failure "$(fourstate_expect_$(1))")
 endef
 
 # scan_case: fault that tests/cases/sim_scan_faults.py puts into a copy of the

@@ -12,6 +12,7 @@ from pathlib import Path
 
 COLUMNS = ["gate", "module", "registers", "enable", "clock_runs", "window", "formula"]
 COUNTS = ["pulses", "window", "run_pulses", "run_cycles"]
+LEVEL_CONSTANTS = {"partitions"}
 GATE_LINE = re.compile(r"^GATE (\S+)((?: \w+=\d+)+)$")
 RANGE = re.compile(r"\[(\d+):(\d+)\]")
 CHOICE = re.compile(r"\{([^{}]*)\}")
@@ -23,16 +24,20 @@ class TableError(Exception):
     pass
 
 
-def expand(pattern):
-    """u_part{0,1}.g_gate[0:1].u_gate gives u_part0.g_gate[0].u_gate and the three others."""
+def expand(pattern, partitions):
+    """u_part{0,1}.g_gate[0:1].u_gate gives u_part0.g_gate[0].u_gate and the three others.
+    {P} and [P] run over the level's partitions, as u_part{P} and gen_result[P]."""
+    last = partitions - 1
+    pattern = pattern.replace("{P}", "{" + ",".join(str(index) for index in range(partitions)) + "}")
+    pattern = pattern.replace("[P]", f"[0:{last}]")
     choice = CHOICE.search(pattern)
     if choice:
         return [name for option in choice.group(1).split(",")
-                for name in expand(pattern[:choice.start()] + option.strip() + pattern[choice.end():])]
+                for name in expand(pattern[:choice.start()] + option.strip() + pattern[choice.end():], partitions)]
     span = RANGE.search(pattern)
     if span:
         return [name for index in range(int(span.group(1)), int(span.group(2)) + 1)
-                for name in expand(f"{pattern[:span.start()]}[{index}]{pattern[span.end():]}")]
+                for name in expand(f"{pattern[:span.start()]}[{index}]{pattern[span.end():]}", partitions)]
     return [pattern]
 
 
@@ -45,7 +50,7 @@ def check_expression(text, row):
     return compile(tree, "formula", "eval"), sorted({node.id for node in ast.walk(tree) if isinstance(node, ast.Name)})
 
 
-def read_table(path):
+def read_table(path, partitions):
     rows = []
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
@@ -59,27 +64,33 @@ def read_table(path):
                 raise TableError(f"{path} row {number}: a bound is written LOW .. HIGH")
             bounds = [check_expression(part, number) for part in parts]
             rows.append({"pattern": row["gate"], "formula": row["formula"], "bounds": bounds,
-                         "module": row["module"], "window": row["window"], "instances": expand(row["gate"])})
+                         "modules": row["module"].split(), "window": row["window"],
+                         "instances": expand(row["gate"], partitions)})
     return rows
 
 
 def read_events(path):
-    """Windows and the events counted in each."""
+    """Windows and the events counted in each, and the level's constants, which every window knows."""
     windows = {}
     events = {}
+    constants = set()
     with open(path, newline="") as handle:
         for number, row in enumerate(csv.DictReader(handle), 2):
             if row.get("kind") == "window":
                 windows[row["name"]] = set()
             elif row.get("kind") == "event":
                 events.setdefault(row.get("window"), set()).add(row["name"])
+            elif row.get("kind") == "level":
+                constants.add(row["name"])
             else:
-                raise TableError(f"{path} row {number}: kind must be window or event")
+                raise TableError(f"{path} row {number}: kind must be window, event or level")
+    if constants - LEVEL_CONSTANTS:
+        raise TableError(f"{path}: level constants {', '.join(sorted(constants - LEVEL_CONSTANTS))} are not known")
     for window, names in events.items():
         if window not in windows:
             raise TableError(f"{path}: events of an unknown window {window}")
         windows[window] = names
-    return windows
+    return {window: names | constants for window, names in windows.items()}
 
 
 def rtl_gates(folder):
@@ -110,6 +121,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--events", required=True, help="windows and events that the formulas name")
     parser.add_argument("--rtl", required=True, help="folder whose lpc_clk_gate instances the table must list")
+    parser.add_argument("--partitions", type=int, default=4, help="partitions of the top that the bench runs")
     parser.add_argument("--log", required=True, help="simulation log, written when a command is given")
     parser.add_argument("--pass-line", default="BENCH PASS")
     parser.add_argument("--report")
@@ -126,7 +138,7 @@ def main():
         lines.append(f"FAIL {text}")
 
     try:
-        table = read_table(args.table)
+        table = read_table(args.table, args.partitions)
         windows = read_events(args.events)
     except (OSError, TableError, SyntaxError) as error:
         print(f"gating: FAIL table: {error}")
@@ -145,7 +157,7 @@ def main():
             if instance in expected:
                 fail(f"{instance}: listed twice in {args.table}")
             expected[instance] = row
-    listed = {(row["module"], row["pattern"].rsplit(".", 1)[-1]) for row in table}
+    listed = {(module, row["pattern"].rsplit(".", 1)[-1]) for row in table for module in row["modules"]}
     try:
         gates = set(rtl_gates(args.rtl))
     except (OSError, TableError) as error:
@@ -205,11 +217,11 @@ def main():
             fail(f"{instance}: missing from the simulation's output")
             continue
         names = sorted({name for _, used in row["bounds"] for name in used})
-        unknown = [name for name in names if name not in values or name in COUNTS]
+        unknown = [name for name in names if name not in LEVEL_CONSTANTS and (name not in values or name in COUNTS)]
         if unknown:
             fail(f"{instance}: the monitor prints no {', '.join(unknown)}")
             continue
-        events = {name: values[name] for name in names}
+        events = {name: args.partitions if name == "partitions" else values[name] for name in names}
         limits = [eval(code, {"__builtins__": {}}, dict(events)) for code, _ in row["bounds"]]
         low, high = limits[0], limits[-1]
         pulses = values["pulses"]
@@ -226,7 +238,7 @@ def main():
             lines.append(f"pass {text}")
 
     verdict = "FAIL" if failures else "PASS"
-    summary = f"gating: {verdict}, {len(expected)} gates in the table, {len(failures)} failures"
+    summary = f"gating: {verdict}, {len(expected)} gates in the table for {args.partitions} partitions, {len(failures)} failures"
     for line in lines:
         print(f"gating: {line}")
     print(summary)

@@ -1,4 +1,4 @@
-// Clock gate pulses and the events that predict them, bound into lpc_part and lpc_top
+// Clock gate pulses and the events that predict them, bound into lpc_part and each top
 
 // Each count is held at the last cycle of its window in which the logic
 // behind the gate was idle, so that pulses and events cover the same work.
@@ -124,11 +124,13 @@ module gate_monitor_part (
 
 endmodule
 
-module gate_monitor_top (
-    input logic       clk,
-    input logic       rst_n,
-    input logic [3:0] in_gclk,
-    input logic [3:0] data_gclk,
+module gate_monitor_top #(
+    parameter int PARTS = 4
+) (
+    input logic             clk,
+    input logic             rst_n,
+    input logic [PARTS-1:0] in_gclk,
+    input logic [PARTS-1:0] data_gclk,
     input logic       rotate_gclk,
     input logic       work_gclk,
     input logic       fifo_gclk,
@@ -136,13 +138,13 @@ module gate_monitor_top (
     input logic       read_gclk,
     input logic       stage_gclk,
     input logic       fetch_gclk,
-    input logic [3:0] seg_in_gclk,
+    input logic [PARTS-1:0] seg_in_gclk,
     input logic       west_gclk,
     input logic       east_gclk,
     input logic       sample_gclk,
     input logic       probe_gclk,
     input logic       pack_gclk,
-    input logic [3:0] smp_in_gclk,
+    input logic [PARTS-1:0] smp_in_gclk,
     input logic       table_gclk,
 
     // Samples
@@ -161,14 +163,14 @@ module gate_monitor_top (
     input logic [2:0] reader_stages,
     input logic [3:0] beat_count,
     input logic       beat_valid_q,
-    input logic [3:0] beat_valid,
+    input logic [PARTS-1:0] beat_valid,
 
     // Result path
-    input logic [3:0] res_valid,
-    input logic [3:0] res_last,
-    input logic [3:0] in_valid,
-    input logic [3:0] mag_valid,
-    input logic [3:0] pk_valid,
+    input logic [PARTS-1:0] res_valid,
+    input logic [PARTS-1:0] res_last,
+    input logic [PARTS-1:0] in_valid,
+    input logic [PARTS-1:0] mag_valid,
+    input logic [PARTS-1:0] pk_valid,
     input logic       cordic_busy,
     input logic       ph_valid,
     input logic       unwrap_idle,
@@ -198,7 +200,15 @@ module gate_monitor_top (
     input logic [3:0] read_back
 );
 
-    localparam int GATES = 29;
+    // Gate numbers: the result path's, the segment reader's and sample side's
+    localparam int IN = 0;
+    localparam int DATA = PARTS;
+    localparam int ROTATE = 2 * PARTS;
+    localparam int SEG_IN = 2 * PARTS + 7;
+    localparam int WEST = 3 * PARTS + 7;
+    localparam int SMP_IN = 3 * PARTS + 12;
+    localparam int TABLE = 4 * PARTS + 12;
+    localparam int GATES = 4 * PARTS + 13;
 
     // Windows
     logic samples_quiet;
@@ -226,7 +236,7 @@ module gate_monitor_top (
     longint fetches;
     longint boundary_walks;
     longint integrations;
-    longint bursts [4];
+    longint bursts [PARTS];
     longint peaks;
     longint results;
     longint walks;
@@ -241,7 +251,7 @@ module gate_monitor_top (
     longint segments_held [2];
     longint results_cycles;
     longint results_held [3];
-    longint bursts_held [4];
+    longint bursts_held [PARTS];
     longint walks_cycles;
     longint walks_held [4];
     longint table_cycles;
@@ -271,8 +281,10 @@ module gate_monitor_top (
             samples_held = '{0, 0};
             segments_held = '{0, 0};
             results_held = '{0, 0, 0};
-            bursts = '{0, 0, 0, 0};
-            bursts_held = '{0, 0, 0, 0};
+            for (int part = 0; part < PARTS; part++) begin
+                bursts[part] = 0;
+                bursts_held[part] = 0;
+            end
             walks_held = '{0, 0, 0, 0};
             table_held = '{0, 0, 0, 0, 0, 0};
         end else begin
@@ -300,7 +312,7 @@ module gate_monitor_top (
 
             // Result path
             integrations = integrations + longint'(ctx_valid);
-            for (int part = 0; part < 4; part++) begin
+            for (int part = 0; part < PARTS; part++) begin
                 bursts[part] = bursts[part] + longint'(res_last[part]);
                 peaks = peaks + longint'(res_last[part]);
             end
@@ -343,7 +355,8 @@ module gate_monitor_top (
     assign gclk = {table_gclk, smp_in_gclk, pack_gclk, probe_gclk, sample_gclk, east_gclk, west_gclk,
                    seg_in_gclk, fetch_gclk, stage_gclk, read_gclk, good_gclk, fifo_gclk, work_gclk, rotate_gclk,
                    data_gclk, in_gclk};
-    assign gate_quiet = {table_quiet, {9{samples_quiet}}, {8{segments_quiet}}, walks_quiet, {10{results_quiet}}};
+    assign gate_quiet = {table_quiet, {(PARTS + 5){samples_quiet}}, {(PARTS + 4){segments_quiet}}, walks_quiet,
+                         {(2 * PARTS + 2){results_quiet}}};
 
     longint pulses [GATES];
     longint held [GATES];
@@ -388,27 +401,27 @@ module gate_monitor_top (
                                  table_held[0], table_held[1], table_held[2], table_held[3], table_held[4],
                                  table_held[5]);
 
-        for (int part = 0; part < 4; part++) begin
-            report($sformatf("gen_result[%0d].u_in_gate", part), part, results_cycles,
+        for (int part = 0; part < PARTS; part++) begin
+            report($sformatf("gen_result[%0d].u_in_gate", part), IN + part, results_cycles,
                    $sformatf("%s bursts=%0d", results_events, bursts_held[part]));
-            report($sformatf("gen_result[%0d].u_peak_search.u_data_gate", part), 4 + part, results_cycles,
+            report($sformatf("gen_result[%0d].u_peak_search.u_data_gate", part), DATA + part, results_cycles,
                    $sformatf("%s bursts=%0d", results_events, bursts_held[part]));
-            report($sformatf("u_part%0d.u_seg_gate", part), 15 + part, segments_cycles, segments_events);
-            report($sformatf("u_part%0d.u_smp_gate", part), 24 + part, samples_cycles, samples_events);
+            report($sformatf("u_part%0d.u_seg_gate", part), SEG_IN + part, segments_cycles, segments_events);
+            report($sformatf("u_part%0d.u_smp_gate", part), SMP_IN + part, samples_cycles, samples_events);
         end
-        report("u_cordic.u_rotate_gate", 8, results_cycles, results_events);
-        report("u_unwrap.u_work_gate", 9, results_cycles, results_events);
-        report("u_record_out.u_fifo_gate", 10, walks_cycles, walks_events);
-        report("u_seg_reader.u_good_gate", 11, segments_cycles, segments_events);
-        report("u_seg_reader.u_read_gate", 12, segments_cycles, segments_events);
-        report("u_seg_reader.u_stage_gate", 13, segments_cycles, segments_events);
-        report("u_sequencer.u_fetch_gate", 14, segments_cycles, segments_events);
-        report("u_rx_in.u_west_gate", 19, samples_cycles, samples_events);
-        report("u_rx_in.u_east_gate", 20, samples_cycles, samples_events);
-        report("u_sequencer.u_sample_gate", 21, samples_cycles, samples_events);
-        report("u_probe_gen.u_chip_gate", 22, samples_cycles, samples_events);
-        report("u_probe_hist.u_chip_gate", 23, samples_cycles, samples_events);
-        report("u_rep_table.u_read_gate", 28, table_cycles, table_events);
+        report("u_cordic.u_rotate_gate", ROTATE, results_cycles, results_events);
+        report("u_unwrap.u_work_gate", ROTATE + 1, results_cycles, results_events);
+        report("u_record_out.u_fifo_gate", ROTATE + 2, walks_cycles, walks_events);
+        report("u_seg_reader.u_good_gate", ROTATE + 3, segments_cycles, segments_events);
+        report("u_seg_reader.u_read_gate", ROTATE + 4, segments_cycles, segments_events);
+        report("u_seg_reader.u_stage_gate", ROTATE + 5, segments_cycles, segments_events);
+        report("u_sequencer.u_fetch_gate", ROTATE + 6, segments_cycles, segments_events);
+        report("u_rx_in.u_west_gate", WEST, samples_cycles, samples_events);
+        report("u_rx_in.u_east_gate", WEST + 1, samples_cycles, samples_events);
+        report("u_sequencer.u_sample_gate", WEST + 2, samples_cycles, samples_events);
+        report("u_probe_gen.u_chip_gate", WEST + 3, samples_cycles, samples_events);
+        report("u_probe_hist.u_chip_gate", WEST + 4, samples_cycles, samples_events);
+        report("u_rep_table.u_read_gate", TABLE, table_cycles, table_events);
     end
 
 endmodule

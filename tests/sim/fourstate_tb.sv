@@ -1,7 +1,20 @@
-// Four-state run of lpc_top from an all-X start: no control output may be unknown after reset
+// Four-state run of a top from an all-X start: no control output may be unknown after reset
 `timescale 1ns/1ps
 
 module fourstate_tb;
+
+    // The derivative is chosen at compile time with +define+LPC_R32
+`ifdef LPC_R32
+    localparam int CHAINS = 12;
+    localparam int REPEATERS = 32;
+    localparam logic [31:0] ID = 32'h4C50_4312;
+    localparam logic [31:0] STATUS = 32'h0040_2000;
+`else
+    localparam int CHAINS = 20;
+    localparam int REPEATERS = 64;
+    localparam logic [31:0] ID = 32'h4C50_4302;
+    localparam logic [31:0] STATUS = 32'h0040_4000;
+`endif
 
     localparam real CLK_NS = 8.68;
     localparam real PCLK_NS = 20.0;
@@ -35,10 +48,14 @@ module fourstate_tb;
     wire apb_pslverr;
     logic scan_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [19:0] scan_in = '0;
-    wire [19:0] scan_out;
+    logic [CHAINS-1:0] scan_in = '0;
+    wire [CHAINS-1:0] scan_out;
 
+`ifdef LPC_R32
+    lpc_top_r32 dut (
+`else
     lpc_top dut (
+`endif
         .clk           (clk),
         .rst_n         (rst_n),
         .pclk          (pclk),
@@ -161,6 +178,17 @@ module fourstate_tb;
         end
     endtask
 
+    // An unmapped address completes with pslverr and reads 0
+    task automatic expect_refused(input logic [11:0] address);
+        logic [31:0] value;
+        logic error;
+        apb_transfer(1'b0, address, 32'd0, value, error);
+        if (error !== 1'b1 || value !== 32'd0) begin
+            value_errors++;
+            $error("READ %h gave %h (pslverr %b), expected a refusal", address, value, error);
+        end
+    endtask
+
     task automatic expect_write(input logic [11:0] address, input logic [31:0] data);
         logic [31:0] value;
         logic error;
@@ -188,16 +216,20 @@ module fourstate_tb;
 
     // Register reset values of the interface document, and the table after its clear
     task automatic check_reset_values();
-        expect_read(12'h000, 32'h4C50_4302);
+        expect_read(12'h000, ID);
         expect_read(12'h004, 32'h0000_0000);
-        expect_read(12'h008, 32'h0000_0040);
+        expect_read(12'h008, 32'(REPEATERS));
         expect_read(12'h00C, 32'h0000_0040);
-        expect_read(12'h010, 32'h0040_4000);
+        expect_read(12'h010, STATUS);
         expect_read(12'h014, 32'h0000_0000);
         expect_read(12'h018, 32'h0000_0000);
-        for (int r = 0; r < 64; r++) begin
+        for (int r = 0; r < REPEATERS; r++) begin
             expect_read(12'h400 + 12'(4 * r), 32'h0000_0000);
             expect_read(12'h800 + 12'(4 * r), 32'h0000_0000);
+        end
+        for (int r = REPEATERS; r < 64; r++) begin
+            expect_refused(12'h400 + 12'(4 * r));
+            expect_refused(12'h800 + 12'(4 * r));
         end
     endtask
 
@@ -248,7 +280,7 @@ module fourstate_tb;
 
         // ID answers at once, main-domain registers after the table clear
         traffic = 1'b1;
-        expect_read(12'h000, 32'h4C50_4302);
+        expect_read(12'h000, ID);
         wait_main_ready(attempts);
         $display("MAIN READY after %0d polls at %0t", attempts, $time);
         check_reset_values();
@@ -277,7 +309,7 @@ module fourstate_tb;
         #(RESET_NS);
         rst_n = 1'b1;
         $display("RELEASE rst_n at %0t", $time);
-        expect_read(12'h000, 32'h4C50_4302);
+        expect_read(12'h000, ID);
         wait_main_ready(attempts);
         check_reset_values();
 
@@ -288,8 +320,8 @@ module fourstate_tb;
         #(RESET_NS);
         presetn = 1'b1;
         $display("RELEASE presetn at %0t", $time);
-        expect_read(12'h000, 32'h4C50_4302);
-        expect_read(12'h008, 32'h0000_0040);
+        expect_read(12'h000, ID);
+        expect_read(12'h008, 32'(REPEATERS));
         repeat (64 * SAMPLE_CYCLES) @(posedge clk);
 
         $display("CHECKED main %0d cycles, apb %0d cycles, %0d probe chips, %0d stream beats",

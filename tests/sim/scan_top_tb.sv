@@ -1,4 +1,4 @@
-// Scan shift of lpc_top through all twenty chains, from the routed netlists of the top and its partitions
+// Scan shift of a top through all its chains, from the routed netlists of the top and its partitions
 `timescale 1ns/1ps
 
 module scan_top_tb;
@@ -26,7 +26,12 @@ module scan_top_tb;
     wire apb_pready;
     wire apb_pslverr;
 
+    // The derivative is chosen at compile time with +define+LPC_R32
+`ifdef LPC_R32
+    lpc_top_r32 dut (
+`else
     lpc_top dut (
+`endif
         .clk           (clk),
         .rst_n         (rst_n),
         .pclk          (pclk),
