@@ -110,3 +110,82 @@ top = "lpc_top_scan_tb"
 files = ["tb/lpc_ref_pkg.sv", "tests/extra/lpc_top_scan_tb.sv"]
 defines = ["LPC_R32"]
 plusargs = ["+test=scan"]
+
+# Clock gates held open. The bench sees only the ports, so the gating check
+# must name each one, on the derivative's own run. The shared units take
+# lpc_top's patches; the top and its history packer have their own.
+
+[[fault]]
+patch = "tests/cases/fault_gate_in_r32.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL gen_result[0].u_in_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_data.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL gen_result[0].u_peak_search.u_data_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_rotate.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_cordic.u_rotate_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_work.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_unwrap.u_work_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_fifo.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_record_out.u_fifo_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_good.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_seg_reader.u_good_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_read.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_seg_reader.u_read_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_west.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_rx_in.u_west_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_east.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_rx_in.u_east_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_sample.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_sequencer.u_sample_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_fetch.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_sequencer.u_fetch_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_chip.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_probe_gen.u_chip_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_pack_r32.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_probe_hist.u_chip_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_stage.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_seg_reader.u_stage_gate"
+
+[[fault]]
+patch = "tests/cases/fault_gate_table.patch"
+command = "make check-gating TOPS=lpc_top_r32"
+says = "FAIL u_rep_table.u_read_gate"

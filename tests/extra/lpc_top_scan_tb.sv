@@ -7,8 +7,9 @@ module lpc_top_scan_tb;
   localparam real PCLK_NS = 20.0;
   localparam int SPACING = 20;
 
-  // Four repeaters, one in slot 0 of each partition, all on the same delay, so
-  // every partition sees the same samples and segments and every span is 0.
+  // Four repeaters, one in slot 0 of each partition of lpc_top and two in
+  // slots 0 and 1 of each in the derivative, all on the same delay, so every
+  // partition sees the same samples and segments and every span is 0.
   localparam int COUNT = 4;
   localparam int DELAY = 700;
   localparam int TRUE_DELAY = DELAY + 9;
@@ -54,10 +55,21 @@ module lpc_top_scan_tb;
   wire apb_pslverr;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  wire [19:0] scan_out;
+  // The derivative is chosen at compile time with +define+LPC_R32
+`ifdef LPC_R32
+  localparam int CHAINS = 12;
+`else
+  localparam int CHAINS = 20;
+`endif
 
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+`ifdef LPC_R32
+  lpc_top_r32 dut (
+`else
   lpc_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
