@@ -1053,9 +1053,10 @@ cap, the reach at both grades and the new reset values.
 Units and parameters
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivative's top units are those of ``lpc_top``. Three parameters size
+The derivative's top units are those of ``lpc_top``. Parameters size
 them, and their defaults give the 64-repeater block, so ``lpc_top``
-instantiates the units as before.
+instantiates the units as before and its synthesized netlist is release
+2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -1063,36 +1064,46 @@ instantiates the units as before.
    * - Parameter
      - Default (``lpc_top``)
      - ``lpc_top_r32``
-     - Sizes
+     - Taken by
    * - Partition count
      - 4
      - 2
-     - the partition buses and spine, the segment reader's turns, the
-       peak searches and the CORDIC's turns, the result numbering
-       ``r = Ps + p``
+     - ``seg_reader``, ``peak_search``, ``cordic``
    * - History address width
      - 9 (512 words an SRAM)
      - 8 (256 words an SRAM)
-     - the history wrapper and its macro, the word packer's address, the
-       segment reader's history address and its row wrap
+     - ``seg_reader``
    * - Repeater count
      - 64
      - 32
-     - the register file's ranges, reset values and map, the invalid
-       marks, the boundary walk, the unwrap's results per integration and
-       the record walk
+     - ``apb_regs`` (mapped registers, ``NREP`` range), ``unwrap``
+   * - ``NREP`` reset value
+     - 64
+     - 32
+     - ``sequencer``, ``apb_bridge``
+   * - Delay cap
+     - 261,500
+     - 130,400
+     - ``apb_regs``
+   * - ``ID`` value
+     - 0x4C504302
+     - 0x4C504312
+     - ``apb_regs``
 
 ``lpc_top_r32`` is a module and file of its own
 (``rtl/top/lpc_top_r32.sv``), so that each level has one top module, and
-it sets the three parameters and its ``ID``. ``LAGS`` stays a parameter
-of ``lpc_part`` only, never overridden.
+it sets these parameters. ``LAGS`` stays a parameter of ``lpc_part``
+only, never overridden.
 
-With a history address width of 8, word ``w`` is in SRAM ``w mod 4`` at
-address ``w / 4``, as before, and the segment's four words always lie in
+Two units are copies instead: ``probe_hist_r32`` and its SRAM wrapper
+``lpc_sram_hist_r32``. Choosing the history macro in a generate block of
+``probe_hist`` renamed ``lpc_top``'s SRAM instances (``genblk1``), which
+changed its netlist. In the copies word ``w`` is in SRAM ``w mod 4`` at
+address ``w / 4``, as before, so the segment's four words always lie in
 four different SRAMs, with the row wrapping modulo 256. The invalid mark
-does not depend on the depth. The boundary walk moves the pending delays
-of the 32 words in use, while the clear after reset still writes all 64
-words.
+does not depend on the depth. ``NREP``'s tighter bound in ``apb_regs`` is
+a term of its own, constant 0 at 64 repeaters, for the same reason. The
+boundary walk and the clear after reset still cover all 64 table words.
 
 What stays
 ~~~~~~~~~~
@@ -1154,20 +1165,25 @@ The hub needs about 1,070 um:
    * - Total
      - 1,069.00
 
-That leaves 339.16 um between the table and the hub's east edge beside
-the column, about 309 um of rows outside the 10 um halos, which the two
-passages share. The column stacks the four 256x64 SRAMs (118.78 um high)
-as two facing pairs, each pair's pin edges across an 80 um read channel
-that holds the segment reader's read registers, and the pairs back to
-back 20 um apart: 4 x 118.78 + 2 x 80 + 20 = 655.12 um of the partitions'
-975.24 um. It sits against the hub's north edge as in ``lpc_top``, which
-leaves 320 um of rows below it for the segment reader and the result
-path. The table faces east into the west passage, as in ``lpc_top``.
+That leaves 339.16 um between the table and the hub's east edge beside the
+column, about 309 um of rows outside the 10 um halos, which the two
+passages share. We place the column 170 um from the hub's east edge, which
+gives passages of 168.9 um (west, to the table) and 170.2 um (east, to
+``u_part1``) on the floorplan, against the 100 um that ``make
+check-floorplan-r32`` asks. The column stacks the four 256x64 SRAMs
+(118.78 um high) as two facing pairs, each pair's pin edges across an 80
+um read channel that holds the segment reader's read registers, and the
+pairs back to back 20 um apart: 4 x 118.78 + 2 x 80 + 20 = 655.12 um of
+the partitions' 975.24 um. It sits against the hub's north edge as in
+``lpc_top``, which leaves about 320 um of rows below it for the segment
+reader and the result path. The table faces east into the west passage, as
+in ``lpc_top``.
 
 The hub's rows outside the macros and halos come to about 550,000 um2 and
 the spine to about 470,000 um2, against 316,096 um2 of own cells in
 ``lpc_top``'s release 2.1 layout, so the derivative's rows are not
-crowded.
+crowded. The top carries spare groups of the form under `Spare cells`_,
+on the grids of ``flow/lpc_top_r32/spare_grid.txt``.
 
 There is no channel between partitions, since the hub separates them,
 and the strip beside the table is 20.16 um, within the 25 um of a plain
@@ -1197,12 +1213,12 @@ The pin order is ``flow/lpc_top_r32/pins.txt``, in the form of
      - 29
      - 58.32
    * - ``pclk``, ``presetn`` and the APB ports
-     - north, over the west passage
+     - north, over the west passage from x = 1,150 um
      - 83
      - 130.08
    * - AXI4-Stream ports, then ``scan_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-     - north, over the east passage
+     - north, over the east passage from x = 2,110 um
      - 61
      - 92.40
 
@@ -1228,13 +1244,12 @@ Clock trunk
 ~~~~~~~~~~~
 
 ``clk`` enters at the centre of the south edge, and the trunk runs west
-and east along the spine to each partition's ``clk`` pin. Both
-partitions face the hub, so their pin clusters are mirror images about
-the centre, with their hub-facing edges 604.08 um from it, and the two
-branches are equal. The tree
-builder balances them as it balances ``lpc_top``'s four, but no branch
-needs padding to a farther one. ``pclk``'s tree is padded to ``clk``'s
-latency, and the SRAM clocks are taken 0.5 ns early, both as in
+and east along the spine to each partition's ``clk`` pin. Both partitions
+face the hub, so their pin clusters are mirror images about the centre,
+with their hub-facing edges 604.08 um from it, and the two branches are
+equal. The tree builder balances them as it balances ``lpc_top``'s four,
+but no branch needs padding to a farther one. ``pclk``'s tree is padded to
+``clk``'s latency, and the SRAM clocks are taken 0.5 ns early, both as in
 ``lpc_top``.
 
 Scan chains
@@ -1278,7 +1293,7 @@ instances in the block against 65. These counts change:
    * - ``u_rep_table.u_read_gate``
      - ``tbl_rdata`` (64 flops)
      - 4 * fetches + 64 * boundary_walks + ...
-     - 2 * fetches + 32 * boundary_walks + ...
+     - 2 * fetches + 64 * boundary_walks + ...
 
 The other terms of the table's read gate, and the CORDIC's and unwrap's
 bounds, are unchanged per peak and per result. The events count two
