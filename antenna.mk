@@ -31,7 +31,8 @@ define antenna_case
 	@echo "check-antenna-strict-case: $(1) fails as it must"
 endef
 
-.PHONY: check-antenna-strict check-antenna-strict-eco check-antenna-strict-part check-antenna-strict-case
+.PHONY: check-antenna-strict check-antenna-strict-eco check-antenna-strict-part check-antenna-strict-r32 \
+	check-antenna-strict-case
 
 check-antenna-strict:
 	$(call antenna_strict,lpc_top,antenna_strict)
@@ -39,6 +40,10 @@ check-antenna-strict:
 # The changed top of the metal-only change
 check-antenna-strict-eco:
 	$(call antenna_strict,lpc_top,antenna_strict_eco,lpc_top_eco)
+
+# The derivative's routed top, with its two partitions
+check-antenna-strict-r32:
+	$(call antenna_strict,lpc_top_r32,antenna_strict_lpc_top_r32)
 
 # The partition alone sees its pins open, so only the top run covers the nets across its edge
 check-antenna-strict-part:

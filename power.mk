@@ -1,14 +1,15 @@
-# Power by group, unit and clock gate from each sign-off run, and the idle power of both levels
+# Power by group, unit and clock gate from each sign-off run, and the idle power of every level
 
 POWER = $(BUILD)/checks/power
 POWER_IDLE = $(BUILD)/power_idle
 POWER_BREAKDOWN = $(PYTHON) scripts/power/breakdown.py
-POWER_RUNS = lpc_part lpc_part_g128 lpc_top lpc_top_g128
-IDLE_RUNS = lpc_part_idle lpc_part_idle_g128 lpc_top_idle lpc_top_idle_g128
+POWER_RUNS = lpc_part lpc_part_g128 lpc_top lpc_top_g128 lpc_top_r32 lpc_top_r32_g128
+IDLE_RUNS = lpc_part_idle lpc_part_idle_g128 lpc_top_idle lpc_top_idle_g128 lpc_top_r32_idle lpc_top_r32_idle_g128
 
-# $(1) sign-off folder, $(2) configuration, $(3) output
-power_level = $(if $(findstring top,$(2)),lpc_top,lpc_part)
-power_block = $(if $(findstring top,$(2)),--block lpc_part=$(dir $(1))$(subst top,part,$(2)))
+# $(1) sign-off folder, $(2) configuration, $(3) output. Each top's breakdown
+# adds the partition run of its own grade, which the derivative shares with lpc_top.
+power_level = $(if $(findstring top_r32,$(2)),lpc_top_r32,$(if $(findstring top,$(2)),lpc_top,lpc_part))
+power_block = $(if $(findstring top,$(2)),--block lpc_part=$(dir $(1))$(subst top,part,$(subst _r32,,$(2))))
 define power_breakdown
 	$(POWER_BREAKDOWN) $(1) --netlist $(BUILD)/$(power_level)/routed.v $(power_block) --title "$(2)" > $(3).new
 	@mv $(3).new $(3)

@@ -32,10 +32,21 @@ module lpc_idle_tb;
   wire apb_pslverr;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  wire [19:0] scan_out;
+  // The derivative is chosen at compile time with +define+LPC_R32
+`ifdef LPC_R32
+  localparam int CHAINS = 12;
+`else
+  localparam int CHAINS = 20;
+`endif
 
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+`ifdef LPC_R32
+  lpc_top_r32 dut (
+`else
   lpc_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
