@@ -31,7 +31,7 @@ expect_count $history 4 "history SRAMs"
 lassign [master_size $history_master] history_width history_height
 set read_channel 80.0
 set back_gap 20.0
-set east_passage 170.0
+set east_passage 120.0
 set column_x [expr {$hub_x1 - $east_passage - $history_width}]
 set y [expr {$hub_y1 - $history_height}]
 foreach name $history orientation {R0 MX R0 MX} gap [list $read_channel $back_gap $read_channel 0] {
