@@ -1,7 +1,7 @@
 # Standalone constraints for chip integration, and their proof against sign-off
 
 HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc$(TOP_TAG)
-HANDOFF_SDC_LEVELS = lpc_part lpc_top
+HANDOFF_SDC_LEVELS = lpc_part $(TOPS)
 # One functional mode for each speed grade, named as its sign-off SDC, and
 # shift, which both grades share
 HANDOFF_SDC_MODES = func func_g128 shift
@@ -17,6 +17,7 @@ LATENCY_TIMER ?= openroad
 # come from TOP_BUILD and TOP_SIGNOFF.
 HANDOFF_NETLIST_lpc_part ?= $(BUILD)/lpc_part/routed.v
 HANDOFF_NETLIST_lpc_top ?= $(BUILD)/$(TOP_BUILD)/routed.v
+HANDOFF_NETLIST_lpc_top_r32 ?= $(BUILD)/lpc_top_r32/routed.v
 HANDOFF_SPEF ?= $(BUILD)/$(call level_build,$(1))/spef/$(1)_$(3).spef
 HANDOFF_PART_VIEW ?= $(BUILD)/lpc_part/views/lpc_part_$(1).lib
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -30,18 +31,23 @@ HANDOFF_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_SRAM_LIBS ?= $(KIT)/sg13g2_sram/lib
 handoff_srams_lpc_part = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 handoff_srams_lpc_top = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+handoff_srams_lpc_top_r32 = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 handoff_lefs_lpc_part = $(PART_LEFS)
 handoff_lefs_lpc_top = $(TOP_LEFS)
+handoff_lefs_lpc_top_r32 = $(R32_LEFS)
 handoff_short = $(firstword $(subst _, ,$(1)))
 handoff_sram_corner = $(if $(filter fast_1p32V_m40C,$(1)),fast_1p32V_m55C,$(1))
 
 # $(1) level, $(2) corner
 handoff_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(2).lib \
 	$(foreach sram,$(handoff_srams_$(1)),$(HANDOFF_SRAM_LIBS)/$(sram)_$(call handoff_sram_corner,$(2)).lib) \
-	$(if $(filter lpc_top,$(1)),$(call HANDOFF_PART_VIEW,$(call handoff_short,$(2))))
+	$(if $(filter lpc_top lpc_top_r32,$(1)),$(call HANDOFF_PART_VIEW,$(call handoff_short,$(2))))
 handoff_spef = $(call HANDOFF_SPEF,$(1),$(2),$(call handoff_short,$(2)))
-handoff_sources = constraints/$(1)_$(2).sdc $(if $(filter func%,$(2)),constraints/$(1)_func_common.sdc) \
-	constraints/$(1)_ports.sdc
+
+# The derivative's SDC read lpc_top's common and port files
+handoff_base = $(if $(filter lpc_top_r32,$(1)),lpc_top,$(1))
+handoff_sources = constraints/$(1)_$(2).sdc $(if $(filter func%,$(2)),constraints/$(call handoff_base,$(1))_func_common.sdc) \
+	constraints/$(call handoff_base,$(1))_ports.sdc
 
 HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
 	$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc \
@@ -154,9 +160,10 @@ check-handoff-sdc-cases:
 # is joined to, read from the final DEF and the complete netlist alone
 
 HANDOFF_SPARES_DIR = $(BUILD)/handoff_spares$(TOP_TAG)
-HANDOFF_SPARE_LEVELS = lpc_part lpc_top
+HANDOFF_SPARE_LEVELS = lpc_part $(TOPS)
 HANDOFF_DEF_lpc_part ?= $(BUILD)/lpc_part/final.def
 HANDOFF_DEF_lpc_top ?= $(BUILD)/$(TOP_BUILD)/final.def
+HANDOFF_DEF_lpc_top_r32 ?= $(BUILD)/lpc_top_r32/final.def
 HANDOFF_ECO_LIST_lpc_top = $(TOP_ECO_LIST)
 HANDOFF_SPARE_LISTS = $(foreach level,$(HANDOFF_SPARE_LEVELS),$(HANDOFF_SPARES_DIR)/$(level)_spares.tsv)
 
