@@ -155,6 +155,10 @@ check-handoff-sdc-cases:
 		--signoff-mode func_g128=func --report lpc_part=tests/cases/handoff_sdc_report.json --corners slow_1p08V_125C \
 		--out $(HANDOFF_SDC_CASES)/handoff_sdc_grade.txt tests/cases/handoff_sdc_g128.tsv,\
 		ERROR lpc_part: the sign-off report was not made with lpc_part_func_g128.sdc)
+	$(call handoff_sdc_case,handoff_sdc_r32_report,$(HANDOFF_SDC_COMPARE) --levels lpc_top_r32 --modes func \
+		--report lpc_top_r32=tests/cases/handoff_sdc_report.json --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_r32_report.txt tests/cases/handoff_sdc_mode.tsv,\
+		ERROR lpc_top_r32: the sign-off report was not made with lpc_top_r32_func.sdc)
 
 # Spare-cell list of each level: every spare's site and what each of its pins
 # is joined to, read from the final DEF and the complete netlist alone
