@@ -16,18 +16,18 @@ sources() {
     local bench=$2
     echo "$rtl"/lib/*.sv
     echo "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    echo "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
     echo "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v
     echo "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
     echo "$repo"/tests/top_unit/slgcp_model.sv
     case $bench in
         seg_tb)
-            echo "$rtl"/top/{rx_in,sequencer,probe_gen,probe_hist,rep_table,seg_reader}.sv
+            echo "$rtl"/top/{rx_in,sequencer,probe_gen,probe_hist,probe_hist_r32,rep_table,seg_reader}.sv
             ;;
         apb_tb)
             echo "$rtl"/top/{rep_table,apb_regs,apb_bridge}.sv
             ;;
         top_smoke_tb|top_r32_smoke_tb)
-            echo "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
             echo "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v
             echo "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
             echo "$rtl"/part/*.sv
@@ -37,16 +37,17 @@ sources() {
     echo "$repo/tests/top_unit/$bench.sv"
 }
 
-# build RTL_TREE BENCH DIR
+# build RTL_TREE BENCH DIR [VERILATOR OPTIONS...]
 build() {
     local rtl=$1
     local bench=$2
     local dir=$3
+    shift 3
     rm -rf "$dir"
     mkdir -p "$dir"
     # Random initial values, so that every bench also starts from an unknown state
     if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-        --assert --x-initial unique --x-assign unique \
+        --assert --x-initial unique --x-assign unique "$@" \
         --top-module "$bench" -Mdir "$dir" -o "$bench" \
         $(sources "$rtl" "$bench") > "$dir/build.log" 2>&1; then
         tail -20 "$dir/build.log"
@@ -85,8 +86,13 @@ case $mode in
         for bench in seg_tb apb_tb top_smoke_tb top_r32_smoke_tb; do
             build "$repo/rtl" "$bench" "$work/$bench"
         done
+        build "$repo/rtl" seg_tb "$work/seg_tb_r32" -DLPC_R32
         for seed in 1 2 3; do
             run "$work/seg_tb" seg_tb "$seed" +blocks=110 +resets=1 && report "seg_tb seed $seed" pass || report "seg_tb seed $seed" fail
+        done
+        for seed in 1 2 3; do
+            run "$work/seg_tb_r32" seg_tb "$seed" +blocks=110 +resets=1 && report "seg_tb (lpc_top_r32) seed $seed" pass \
+                || report "seg_tb (lpc_top_r32) seed $seed" fail
         done
         for seed in 1 2 3 4 5 6; do
             run "$work/apb_tb" apb_tb "$seed" && report "apb_tb seed $seed" pass || report "apb_tb seed $seed" fail
@@ -96,12 +102,21 @@ case $mode in
         ;;
     far)
         build "$repo/rtl" seg_tb "$work/seg_tb"
+        build "$repo/rtl" seg_tb "$work/seg_tb_r32" -DLPC_R32
         run "$work/seg_tb" seg_tb 7 +blocks=1100 +far=1 +resets=0 && report "seg_tb far delays" pass || report "seg_tb far delays" fail
+        run "$work/seg_tb_r32" seg_tb 7 +blocks=1100 +far=1 +resets=0 && report "seg_tb (lpc_top_r32) far delays" pass \
+            || report "seg_tb (lpc_top_r32) far delays" fail
         ;;
     mutants)
         for patch in "$repo"/tests/top_unit/cases/*.patch; do
             name=$(basename "$patch" .patch)
             bench=${name##*.}
+            options=()
+            # A case for seg_tb_r32 runs seg_tb as built for lpc_top_r32
+            if [ "$bench" = seg_tb_r32 ]; then
+                bench=seg_tb
+                options=(-DLPC_R32)
+            fi
             tree="$work/mutant/$name"
             rm -rf "$tree"
             mkdir -p "$tree"
@@ -111,7 +126,7 @@ case $mode in
                 report "mutant $name" "fail (patch does not apply)"
                 continue
             fi
-            if ! build "$tree/rtl" "$bench" "$tree/obj"; then
+            if ! build "$tree/rtl" "$bench" "$tree/obj" "${options[@]}"; then
                 report "mutant $name" "fail (does not build)"
                 continue
             fi

@@ -1,4 +1,5 @@
-// Unit test of the sample spine, sequencer, probe, history, table and segment reader
+// Unit test of the sample spine, sequencer, probe, history, table and segment reader,
+// sized as in lpc_top, or as in lpc_top_r32 when LPC_R32 is defined
 `timescale 1ns / 1ps
 
 module seg_tb;
@@ -6,7 +7,16 @@ module seg_tb;
     localparam int LAGS = 32;
     localparam int SLOT_CYCLES = 256 + LAGS;
     localparam int CHIPS = (256 + LAGS) / 2;
-    localparam int HISTORY = 131072;
+`ifdef LPC_R32
+    localparam int PARTS = 2;
+    localparam int HIST_ADDR_BITS = 8;
+    localparam int DELAY_MAX = 130400;
+`else
+    localparam int PARTS = 4;
+    localparam int HIST_ADDR_BITS = 9;
+    localparam int DELAY_MAX = 261500;
+`endif
+    localparam int REPEATERS = 16 * PARTS;
 
     // Run settings
     int unsigned blocks = 24;
@@ -30,7 +40,7 @@ module seg_tb;
     logic [11:0] rx_i = '0;
     logic [11:0] rx_q = '0;
     logic        cfg_enable = 1'b0;
-    logic [6:0]  cfg_nrep = 7'd64;
+    logic [6:0]  cfg_nrep = 7'(REPEATERS);
     logic [6:0]  cfg_intblk = 7'd64;
 
     // Table requesters driven by the bench
@@ -81,7 +91,7 @@ module seg_tb;
     logic         probe_valid;
     logic         probe_chip;
     logic         hist_rd_en;
-    logic [35:0]  hist_rd_addr;
+    logic [4*HIST_ADDR_BITS-1:0] hist_rd_addr;
     logic [255:0] hist_rd_data;
     logic         seg_req;
     logic         seg_we;
@@ -99,9 +109,9 @@ module seg_tb;
     logic         apb_rvalid;
     logic [63:0]  tbl_rdata;
     logic         table_ready;
-    logic [3:0]   beat_valid;
-    logic [63:0]  beat_data;
-    logic [63:0]  inv_mark;
+    logic [PARTS-1:0]     beat_valid;
+    logic [16*PARTS-1:0]  beat_data;
+    logic [REPEATERS-1:0] inv_mark;
 
     rx_in u_rx_in (
         .clk         (clk),
@@ -121,7 +131,8 @@ module seg_tb;
     );
 
     sequencer #(
-        .LAGS (LAGS)
+        .LAGS       (LAGS),
+        .NREP_RESET (REPEATERS)
     ) u_sequencer (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -164,7 +175,11 @@ module seg_tb;
         .probe_chip  (probe_chip)
     );
 
+`ifdef LPC_R32
+    probe_hist_r32 u_probe_hist (
+`else
     probe_hist u_probe_hist (
+`endif
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_mode  (1'b0),
@@ -218,7 +233,9 @@ module seg_tb;
     );
 
     seg_reader #(
-        .LAGS (LAGS)
+        .LAGS           (LAGS),
+        .PARTS          (PARTS),
+        .HIST_ADDR_BITS (HIST_ADDR_BITS)
     ) u_seg_reader (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -305,7 +322,7 @@ module seg_tb;
         bit     first;
     } fetch_t;
 
-    fetch_t fetches [4][$];
+    fetch_t fetches [PARTS][$];
 
     // Delays returned to the segment reader, per partition
     typedef struct {
@@ -313,7 +330,7 @@ module seg_tb;
         int   delay;
     } delay_t;
 
-    delay_t delays_read [4][$];
+    delay_t delays_read [PARTS][$];
 
     // Table model
     logic [63:0] table_model [64];
@@ -337,14 +354,16 @@ module seg_tb;
         block_count = 0;
         block_in_int = 0;
         in_force_enable = 0;
-        in_force_nrep = 64;
+        in_force_nrep = REPEATERS;
         in_force_intblk = 64;
         ref_seq = 0;
         sample_events.delete();
-        for (int part = 0; part < 4; part++) begin
+        for (int part = 0; part < PARTS; part++) begin
             fetches[part].delete();
             delays_read[part].delete();
-            read_expect[part].delete();
+        end
+        for (int who = 0; who < 4; who++) begin
+            read_expect[who].delete();
         end
         for (int rep = 0; rep < 64; rep++) begin
             table_model[rep] = '0;
@@ -459,7 +478,7 @@ module seg_tb;
                             end
                             entry.rep = int'(req_addr[0]);
                             entry.delay = int'(table_model[req_addr[0]][17:0]);
-                            delays_read[req_addr[0][1:0]].push_back(entry);
+                            delays_read[int'(req_addr[0]) % PARTS].push_back(entry);
                         end
                     end
                 end
@@ -478,7 +497,7 @@ module seg_tb;
         first = (block_in_int == 0);
         last = (block_in_int + 1 == in_force_intblk);
         for (int slot = 1; slot < 16; slot++) begin
-            for (int part = 0; part < 4; part++) begin
+            for (int part = 0; part < PARTS; part++) begin
                 fetch_t entry;
                 entry.window_open = t + 4 + SLOT_CYCLES * (slot - 1);
                 entry.window_close = t + 4 + SLOT_CYCLES * slot - 2;
@@ -488,7 +507,7 @@ module seg_tb;
                 fetches[part].push_back(entry);
             end
         end
-        for (int part = 0; part < 4; part++) begin
+        for (int part = 0; part < PARTS; part++) begin
             fetch_t entry;
             entry.window_open = t + 4 + SLOT_CYCLES * 15;
             entry.window_close = t + 4 + SLOT_CYCLES * 16 - 2;
@@ -606,9 +625,9 @@ module seg_tb;
     end
 
     // Segment checks
-    int          beat_count [4];
-    logic [15:0] beats [4][10];
-    longint      burst_start [4];
+    int          beat_count [PARTS];
+    logic [15:0] beats [PARTS][10];
+    longint      burst_start [PARTS];
 
     task automatic check_segment(input int part);
         fetch_t entry;
@@ -623,7 +642,7 @@ module seg_tb;
         end
         entry = fetches[part].pop_front();
         delay_entry = delays_read[part].pop_front();
-        rep = 4 * entry.slot + part;
+        rep = PARTS * entry.slot + part;
         if (delay_entry.rep != rep) begin
             fail($sformatf("partition %0d segment read repeater %0d, expected %0d", part, delay_entry.rep, rep));
         end
@@ -670,7 +689,7 @@ module seg_tb;
 
     always @(negedge clk) begin
         if (rst_n) begin
-            for (int part = 0; part < 4; part++) begin
+            for (int part = 0; part < PARTS; part++) begin
                 if (beat_valid[part]) begin
                     if (beat_count[part] == 0) begin
                         burst_start[part] = cycle;
@@ -692,7 +711,7 @@ module seg_tb;
                 end
             end
         end else begin
-            for (int part = 0; part < 4; part++) begin
+            for (int part = 0; part < PARTS; part++) begin
                 beat_count[part] = 0;
             end
         end
@@ -709,13 +728,13 @@ module seg_tb;
         if (!unw_req && choice < 20) begin
             unw_req = 1'b1;
             unw_we = 1'b0;
-            unw_addr = 6'($urandom);
+            unw_addr = 6'($urandom % REPEATERS);
             unw_lock = ($urandom_range(0, 3) == 0);
         end
         if (!apb_req && choice >= 990) begin
             apb_req = 1'b1;
             apb_we = ($urandom_range(0, 3) != 0);
-            apb_addr = 6'($urandom);
+            apb_addr = 6'($urandom % REPEATERS);
             apb_wdata = {27'd0, 1'b1, 18'($urandom_range(512, max_delay)), 18'd0};
             if ($urandom_range(0, 19) == 0) begin
                 apb_wdata[35:18] = 18'($urandom_range(1, 600));
@@ -724,7 +743,7 @@ module seg_tb;
         end
         if (!rec_req && choice >= 500 && choice < 510) begin
             rec_req = 1'b1;
-            rec_addr = 6'($urandom);
+            rec_addr = 6'($urandom % REPEATERS);
         end
     endtask
 
@@ -802,7 +821,7 @@ module seg_tb;
             read_seen = seg_gnt && !seg_we && !seg_lock;
             if ($urandom_range(0, 20000) == 0) begin
                 cfg_enable = 1'($urandom);
-                cfg_nrep = 7'($urandom_range(1, 64));
+                cfg_nrep = 7'($urandom_range(1, REPEATERS));
                 cfg_intblk = 7'($urandom_range(1, 4));
             end
         end
@@ -835,7 +854,7 @@ module seg_tb;
         void'($value$plusargs("resets=%d", resets));
         void'($value$plusargs("jitter=%d", jitter));
         void'($urandom(seed));
-        max_delay = far ? 261500 : 24000;
+        max_delay = far ? DELAY_MAX : 24000;
         cfg_intblk = 7'd2;
         reset_models();
         gap = 0;
