@@ -163,6 +163,12 @@ sim-cases: sim-scan-part
 		|| { echo "sim-cases: the chain trace failed on the broken chain for another reason"; \
 		cat $(SIM_CASES)/break_chains.log; exit 1; }
 	@echo "sim-cases: the chain trace rejects the broken chain as it must"
+	@if $(SCAN_TRACE) $(R32_MACROS) --top lpc_top_r32 --chains 12 --clock 0-11=clk --report $(SIM_CASES)/r32_clock.txt \
+		--header $(SIM_CASES)/r32_clock.svh $(SCAN_R32_NETLIST) $(SCAN_PART_NETLIST) > $(SIM_CASES)/r32_clock.log 2>&1; \
+		then echo "sim-cases: the derivative's chain trace passed chain 11 on clk"; exit 1; fi
+	@grep -q "^ERROR chain 11: flops on pclk, expected clk only" $(SIM_CASES)/r32_clock.txt \
+		|| { echo "sim-cases: the derivative's chain trace failed for another reason"; cat $(SIM_CASES)/r32_clock.log; exit 1; }
+	@echo "sim-cases: the derivative's chain trace rejects its APB chain on clk as it must"
 
 define newline
 
