@@ -31,6 +31,8 @@ expect_count $history 4 "history SRAMs"
 lassign [master_size $history_master] history_width history_height
 set read_channel 80.0
 set back_gap 20.0
+# The west passage takes the rest of the hub, about 219 um, because the table's
+# pins, the APB logic and the record walk fill it. At 169 um it overflowed.
 set east_passage 120.0
 set column_x [expr {$hub_x1 - $east_passage - $history_width}]
 set y [expr {$hub_y1 - $history_height}]
