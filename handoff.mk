@@ -238,3 +238,13 @@ check-handoff-masks-cases:
 	@echo "check-handoff-masks-cases: a change of Metal2 and Via1 passes, and orders those masks"
 	$(call mask_case,masks_base,base_layer.gds,FAIL  mask_diff: base layers changed: GatPoly.drawing (5/0))
 	$(call mask_case,masks_unreadable,cut.gds,ERROR mask_diff: cannot read $(MASK_CASES)/cut.gds)
+
+# The derivative's views in make handoff. The Makefile sets HANDOFF_LEVELS
+# after this file is read, so the list of levels is fixed here with override;
+# a metal-only change of lpc_top hands over without the derivative (TOPS).
+override HANDOFF_LEVELS = lpc_part $(TOPS)
+HANDOFF_R32 = $(if $(filter lpc_top_r32,$(TOPS)),$(addprefix $(BUILD)/lpc_top_r32/,final.def final.gds final.v \
+	routed.v routed_pg.v $(foreach corner,slow typ fast,spef/lpc_top_r32_$(corner).spef) \
+	views/lpc_top_r32.lef $(foreach corner,slow typ fast,views/lpc_top_r32_$(corner).lib)))
+
+handoff: $(HANDOFF_R32)
