@@ -70,7 +70,8 @@
       "+test=first",
       "+test=resets",
       "+test=sweep",
-      "+test=registers",
+      "+test=registers +random_start +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +random_start +verilator+rand+reset+2 +verilator+seed+1",
       "+test=overrun"
     ]
   },
