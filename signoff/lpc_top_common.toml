@@ -95,6 +95,13 @@ fails = "bench"
 patch = "tests/cases/fault_lag_negate.patch"
 fails = "bench"
 
+# The proof that unwrap's SUM case match mutant is equivalent at the ports
+# must fail once the valid bit in SUM reads an input that can change
+[[fault]]
+patch = "tests/cases/bench_proof_unwrap_input.patch"
+command = "tests/proofs/run.sh unwrap_sum_match"
+says = "FAIL  unwrap_sum_match"
+
 # Faults of the OVERRUN clear, which the default mutant draw does not reach
 [[fault]]
 patch = "tests/cases/fault_overrun_cut_lost.patch"
