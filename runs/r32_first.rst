@@ -154,3 +154,45 @@ Not run
 Equivalence of this netlist with its RTL, the sign-off early check on it,
 synthesis in shift mode, and any timing with the partition's timing view
 (``PART_VIEW_LIB`` was empty) or with a clock tree.
+
+First placement
+---------------
+
+The netlist above was placed and routed with ``make route-r32`` over
+release 2.1's routed partition (``runs/place_lpc_top_r32.rst`` and
+``runs/route_lpc_top_r32.rst`` give the floorplan and the runs). The count
+is taken on the second routed layout, with the clock tree, repair and hold
+cells in and fill, decap and antenna cells left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lpc_top`` (release 2.1)
+     - ``lpc_top_r32``
+   * - Synthesized standard cells
+     - 12,761
+     - 10,033
+   * - Routed cells, spares included
+     - 17,477
+     - 13,921
+   * - Spare cells
+     - 731
+     - 646
+   * - Routed cells without spares
+     - 16,746
+     - 13,275
+   * - Factor, routed without spares over synthesized
+     - 1.31
+     - 1.32
+   * - Cell area routed (um2)
+     - 313,185
+     - 247,907
+
+The derivative places 13,275 cells of its own, close to the 13,200 that
+lpc_top's factor predicted and within the plan's estimate of about
+14,000. With its spares it has 13,921, half of the sign-off ceiling of
+28,000. The routed layout meets 7.8125 ns with +0.644 ns in the flow and
++0.602 ns in sign-off, against synthesis's estimate of +0.004 ns. The
+repair after the clock tree sizes and buffers the paths on the layout's own
+wires, which synthesis only estimates.
