@@ -281,8 +281,8 @@ $(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(TOP_SPEF) flow/common/views.tcl $(T
 views-top: route-top
 	$(MAKE) --no-print-directory $(TOP_VIEWS)
 
-# Every routed result and view of both levels
-layout: synth-part synth-top views-part route-top
+# Every routed result and view of both 64-repeater levels, and the derivative
+layout: synth-part synth-top views-part route-top layout-r32
 
 # Floorplan targets of the placed levels
 
@@ -367,7 +367,7 @@ $(R32_RESULTS)/3_place.def: $(R32_RESULTS)/3_place.odb
 $(R32_REPORTS)/3_place_summary.txt: $(R32_RESULTS)/3_place.odb flow/common/report_place.tcl
 	$(call layout_report,lpc_top_r32)
 
-.PHONY: floorplan-r32 place-r32 route-r32 check-floorplan-r32 pictures-r32 pictures-route-r32
+.PHONY: floorplan-r32 place-r32 route-r32 layout-r32 check-floorplan-r32 pictures-r32 pictures-route-r32
 
 floorplan-r32: $(R32_RESULTS)/1_2_yosys.v
 	$(call layout_flow,lpc_top_r32) floorplan
@@ -401,6 +401,10 @@ $(R32_REPORTS)/6_summary_func_115.txt: $(R32_RESULTS)/6_final.gds flow/common/re
 		RUN_LOG_NAME_STEM=6_summary_func_115 REPORT_MODE=func REPORT_SDC=$(CURDIR)/constraints/lpc_top_r32_func.sdc \
 		REPORT_FILE=$@ > /dev/null
 	test -s $@
+
+# The derivative once the partition that it places is routed
+layout-r32: views-part synth-r32
+	$(MAKE) --no-print-directory route-r32
 
 check-floorplan-r32: place-r32
 	$(FLOORPLAN_CHECK) --level lpc_top_r32 --def $(R32_RESULTS)/3_place.def --lef $(R32_LEFS) \
