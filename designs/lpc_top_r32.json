@@ -1,0 +1,104 @@
+{
+  "top": "lpc_top_r32",
+  "files": [
+    "rtl/lib/lpc_clk_gate.sv",
+    "rtl/lib/lpc_rst_sync.sv",
+    "rtl/lib/lpc_sram_hist_r32.sv",
+    "rtl/lib/lpc_sram_lag.sv",
+    "rtl/lib/lpc_sram_smp.sv",
+    "rtl/lib/lpc_sram_table.sv",
+    "rtl/lib/lpc_sync2.sv",
+    "rtl/part/lag_bank.sv",
+    "rtl/part/lag_store.sv",
+    "rtl/part/lpc_part.sv",
+    "rtl/part/part_ctl.sv",
+    "rtl/part/seg_shift.sv",
+    "rtl/part/smp_buf.sv",
+    "rtl/top/apb_bridge.sv",
+    "rtl/top/apb_regs.sv",
+    "rtl/top/cordic.sv",
+    "rtl/top/lpc_top_r32.sv",
+    "rtl/top/peak_search.sv",
+    "rtl/top/probe_gen.sv",
+    "rtl/top/probe_hist_r32.sv",
+    "rtl/top/record_out.sv",
+    "rtl/top/rep_table.sv",
+    "rtl/top/rx_in.sv",
+    "rtl/top/seg_reader.sv",
+    "rtl/top/sequencer.sv",
+    "rtl/top/unwrap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lpc_tb",
+    "files": [
+      "tb/lpc_ref_pkg.sv",
+      "tb/lpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=boundary",
+      "+test=nrep",
+      "+test=backpressure",
+      "+test=first",
+      "+test=resets",
+      "+test=sweep",
+      "+test=registers +random_start +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +random_start +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=overrun"
+    ],
+    "defines": [
+      "LPC_R32"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lpc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "lpc_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lpc_top_r32/config.mk",
+    "sdc": [
+      "constraints/lpc_top_r32_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_span_records",
+    "claimed": 31
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
