@@ -1,0 +1,227 @@
+Derivative top clock tree and routing
+=====================================
+
+These runs took ``lpc_top_r32`` from its floorplan through scan stitching,
+the clock tree, routing, fill and GDS with ``make route-r32``, over release
+2.1's routed partition (its LEF and its slow, typical and fast views). The
+flow's figures are read on the extracted wires with the SDC's 5% derate and
+260 ps of setup uncertainty, in the functional mode at 7.8125 ns and at
+8.68 ns and in the shift mode. Inside the partitions the top is timed by
+their views only. The placement and the two floorplans are in the placement
+record.
+
+.. image:: img/lpc_top_r32_route.png
+   :alt: Routed derivative top: both partitions, the hub with the history
+         SRAMs and the repeater table, the spine wiring along the south edge
+
+Scan chains
+-----------
+
+Chains 8 to 10 hold the 2,018 registers of the ``clk`` domain, 76 spare
+flip-flops among them, and chain 11 the 75 of the ``pclk`` domain. They are
+stitched by location, with the seven synchronizers kept in pairs, as in
+``lpc_top``. The stitching joins each partition's ``scan_out[k]`` to the
+top's ``scan_out[4p + k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - Wire between registers (estimate)
+   * - 0 to 7
+     - ``clk``
+     - in ``u_part0`` and ``u_part1``
+     -
+   * - 8
+     - ``clk``
+     - 673
+     - 20.9 mm
+   * - 9
+     - ``clk``
+     - 672
+     - 18.7 mm
+   * - 10
+     - ``clk``
+     - 673
+     - 21.4 mm
+   * - 11
+     - ``pclk``
+     - 75
+     - 4.4 mm
+
+Clock trees
+-----------
+
+The settings are ``lpc_top``'s: leaves at 130 ps of slow-corner slew, eight
+sinks to a cluster, a skew bound of 150 ps, the SRAM clock pins taken 0.5 ns
+ahead of their registers and ``pclk`` padded to ``clk``'s latency. The trunk
+is the tree builder's own, from ``clk`` at the centre of the south edge. It
+takes each partition's clock pin as a sink with the insertion delay of its
+view, and the two pins come out 1 ps apart at the slow corner:
+
+.. code-block:: text
+
+   func slow clock clk registers 2018 mean 2.083
+   func slow clock pclk registers 75 mean 2.220
+   func slow clock pin u_part0/clk 0.585
+   func slow clock pin u_part1/clk 0.586
+   func fast clock pin u_part0/clk 0.251
+   func fast clock pin u_part1/clk 0.253
+
+The partitions face the hub as mirror images, so the two branches are
+equal and neither needs padding. In run 1 the pins lay 21 ps apart (0.487
+and 0.508 ns). The tree has 379 buffers on ``clk`` and 10 on ``pclk``, and
+eight delay cells in front of ``pclk``'s root take its registers to 2.203 ns
+against ``clk``'s 2.265 ns at the tree step.
+
+The SRAM clock pins hang on the ``clk`` tree as in ``lpc_top``. At the tree
+step:
+
+.. code-block:: text
+
+   sram clocks: u_probe_hist.gen_bank\[0\].u_hist.u_sram/A_CLK from clknet_2_0__f_clk (877 um), 1.664 ns against 2.207 ns at its 53 registers
+   sram clocks: u_probe_hist.gen_bank\[2\].u_hist.u_sram/A_CLK from clknet_leaf_6_clk (581 um), 1.807 ns against 2.209 ns at its 89 registers
+   sram clocks: u_rep_table.u_table.u_sram/A_CLK from clknet_leaf_6_clk (1149 um), 1.832 ns against 2.338 ns at its 46 registers
+
+On the extracted layout banks 0 and 1 are clocked at 1.496 ns, banks 2 and
+3 at 1.679 ns and the table at 1.692 ns, against 2.083 ns at the top's
+registers.
+
+Antenna diodes
+--------------
+
+Before global routing an ``sg13g2_antennanp`` is put beside each partition
+input and each gate that a partition drives, 224 in all. Global routing
+found 4 more violations and repaired them. After detailed routing the
+router found 50 and put 53 layer jumpers on those nets (``GRT-0302``), and
+``check_antennas`` finds none on the final layout.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+   * - Setup, worst slack at 7.8125 ns (func, slow / fast)
+     - +0.690 / +2.216 ns
+     - +0.644 / +2.158 ns
+   * - Hold, worst slack (func, slow / fast)
+     - +0.267 / +0.093 ns
+     - +0.242 / +0.094 ns
+   * - Setup, worst slack at 8.68 ns (func, slow)
+     - +1.558 ns
+     - +1.511 ns
+   * - Setup, worst slack (shift, slow / fast)
+     - +6.30 / +7.20 ns
+     - +6.02 / +7.08 ns
+   * - Hold, worst slack (shift, slow / fast)
+     - +0.310 / +0.098 ns
+     - +0.297 / +0.094 ns
+   * - Total negative slack
+     - 0
+     - 0
+   * - Global route overflow
+     - 1 (Metal2)
+     - 0
+   * - Router violations after detailed routing
+     - 0
+     - 0
+   * - Cells of the top's own (fill, decap and antenna cells not counted)
+     - 13,692 (357 spare)
+     - 13,921 (646 spare)
+   * - Cell area
+     - 244,039 um2
+     - 247,907 um2
+   * - Hold cells
+     - 696 cells, 8,829 um2, 3.62%
+     - 615 cells, 7,288 um2, 2.94%
+
+Run 2 is the layout that stands. A clean rebuild of it gave the same final
+DEF (same SHA-256). Its hold cells take 2.94% of the top's cell area,
+against the plan's 5% and the specification's 10%. The flow's worst setup
+path is a peak search's magnitude (``gen_result[0].in_data[27]`` to
+``u_peak_search.magnitude[25]``), all logic.
+
+Sign-off's slack and electrical groups on run 2, at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 128 MHz (7.8125 ns)
+     - 115.2 MHz (8.68 ns)
+   * - Setup, func, slow
+     - +0.602 ns
+     - +1.470 ns
+   * - Hold, func, fast
+     - +0.083 ns
+     - +0.083 ns
+   * - Setup / hold, shift
+     - +5.95 / +0.084 ns
+     - +5.95 / +0.084 ns
+   * - Electrical (slew, capacitance, fanout)
+     - 19 of 19 pass
+     - 19 of 19 pass
+
+Sign-off's worst setup path is ``m_axis_tready`` into the record walk's
+``requested[5]``, which runs from the AXI pins over the east passage to the
+record walk in the west passage. The worst hold path is the history word
+packer into bank 3's ``A_DIN[60]``. The 128 MHz configuration's placement,
+macros, grid, routing, antenna, clocks, sdc, constrained and corners groups
+also pass on run 2.
+
+The top's own power, idle at 128 MHz, is 5.94 mW (clock tree 2.10 mW), from
+the derivative's idle power configuration. With each partition counted at
+release 2.1's 22.9 mW on the workload, the static drop is 0.032% on VSS and
+0.030% on VDD against the top's share of 1.0%. Both figures are estimates,
+since the partitions' power was given by hand and the top ran idle.
+
+Sign-off's LVS passes on the GDS of run 2 (12 of 12 items, 4.5 minutes),
+with the partitions as black boxes that passed in release 2.1's sign-off
+run of ``lpc_part_g128`` and the SRAMs as the kit's. A first DRC run with
+the kit's main and extra rules (54 minutes) found no marker in the top's own
+area and 4,096 ``metal1_pin_Offgrid`` markers inside the two partitions, in
+two bands along their lag-store SRAMs' pin edges:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3231 s
+           fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+           (All features are on a drawing grid of 5 nm)' at (3117.29, 1035.30) in lpc_top_r32, ...
+
+That run named the partition's GDS in ``build/lpc_part``, whose digest is
+not the one in release 2.1's partition report (the two files differ only in
+their stream dates), so the partitions were checked inside instead of
+standing as black boxes, and the same run's LVS said so
+(``inside/lpc_part: nothing shows that this macro is clean``). The LVS
+above named release 2.1's partition GDS, whose digest the report holds.
+
+Every TopMetal2 strap is 4.0 um wide (47 merged shapes in the GDS), so no TopMetal2 line
+is wider than the 5 um from which the kit's spacing rule applies, and the
+project's TopMetal2 check passes on the GDS. Every cell of the routed
+netlist is on the approved list (79,404 with fill, decap and diodes).
+
+Runtime
+-------
+
+On 8 threads the clock tree step took 13 s, global routing 3 s, detailed
+routing 3 s and the GDS merge 6 s. A clean ``make route-r32`` from the
+netlist took under 2 minutes.
+
+Not run
+-------
+
+The whole sign-off was not run. The sign-off runs above used a copy of the
+derivative's configuration outside the project that names the idle design
+file, because ``designs/lpc_top_r32.json`` is not in the project yet, and
+for DRC, LVS and power it names release 2.1's partition report, because no
+partition sign-off run exists in this build yet. The
+main testbench does not build the derivative yet, so the workload power,
+the IR drop on it and the function and logic groups were not run. Flat
+timing across the partitions and the kit's stricter antenna deck were not
+run.
