@@ -342,7 +342,7 @@ pictures-route: route-part route-top
 R32_RESULTS = $(call layout_results,lpc_top_r32)
 R32_LOGS = $(call layout_logs,lpc_top_r32)
 R32_REPORTS = $(call layout_reports,lpc_top_r32)
-R32_SDC = $(wildcard constraints/lpc_top_r32_*.sdc)
+R32_SDC = $(R32_CONSTRAINTS)
 R32_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	$(BUILD)/lpc_part/views/lpc_part.lef
