@@ -181,10 +181,12 @@ release 2.1's 22.9 mW on the workload, the static drop is 0.032% on VSS and
 0.030% on VDD against the top's share of 1.0%. Both figures are estimates,
 since the partitions' power was given by hand and the top ran idle.
 
-Sign-off's LVS passes on the GDS of run 2 (12 of 12 items, 4.5 minutes),
-with the partitions as black boxes that passed in release 2.1's sign-off
-run of ``lpc_part_g128`` and the SRAMs as the kit's. A first DRC run with
-the kit's main and extra rules (54 minutes) found no marker in the top's own
+Sign-off's DRC, with the kit's main and extra rules, and its LVS pass on
+the GDS of run 2 (12 and 4.5 minutes), with the partitions as black boxes
+that passed in release 2.1's sign-off run of ``lpc_part_g128`` and the
+SRAMs as the kit's. Density was not checked. The kit's antenna deck, made
+stricter at diodes, finds no marker in its 31 rules on the same GDS (10
+minutes). A first DRC run (54 minutes) had found no marker in the top's own
 area and 4,096 ``metal1_pin_Offgrid`` markers inside the two partitions, in
 two bands along their lag-store SRAMs' pin edges:
 
@@ -198,13 +200,15 @@ That run named the partition's GDS in ``build/lpc_part``, whose digest is
 not the one in release 2.1's partition report (the two files differ only in
 their stream dates), so the partitions were checked inside instead of
 standing as black boxes, and the same run's LVS said so
-(``inside/lpc_part: nothing shows that this macro is clean``). The LVS
-above named release 2.1's partition GDS, whose digest the report holds.
+(``inside/lpc_part: nothing shows that this macro is clean``). The passing
+runs named release 2.1's partition GDS, whose digest the report holds. In
+``make signoff`` the partition's own run on its rebuilt GDS goes first.
 
-Every TopMetal2 strap is 4.0 um wide (47 merged shapes in the GDS), so no TopMetal2 line
-is wider than the 5 um from which the kit's spacing rule applies, and the
-project's TopMetal2 check passes on the GDS. Every cell of the routed
-netlist is on the approved list (79,404 with fill, decap and diodes).
+Every TopMetal2 strap is 4.0 um wide (47 merged shapes in the GDS), so no
+TopMetal2 line is wider than the 5 um from which the kit's spacing rule
+applies, and the project's TopMetal2 check passes on the GDS. Every cell
+of the routed netlist is on the approved list (79,404 with fill, decap and
+diodes).
 
 Runtime
 -------
@@ -220,8 +224,7 @@ The whole sign-off was not run. The sign-off runs above used a copy of the
 derivative's configuration outside the project that names the idle design
 file, because ``designs/lpc_top_r32.json`` is not in the project yet, and
 for DRC, LVS and power it names release 2.1's partition report, because no
-partition sign-off run exists in this build yet. The
-main testbench does not build the derivative yet, so the workload power,
-the IR drop on it and the function and logic groups were not run. Flat
-timing across the partitions and the kit's stricter antenna deck were not
-run.
+partition sign-off run exists in this build yet. The main testbench does
+not build the derivative yet, so the workload power, the IR drop on it and
+the function and logic groups were not run. Flat timing across the
+partitions was not run.
