@@ -64,15 +64,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=boundary",
-      "+test=nrep",
+      "+test=boundary +random_start +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=nrep +random_start +verilator+rand+reset+2 +verilator+seed+4",
       "+test=backpressure",
-      "+test=first",
-      "+test=resets",
+      "+test=first +random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+6",
       "+test=sweep",
       "+test=registers +random_start +verilator+rand+reset+2 +verilator+seed+2",
       "+test=random +random_start +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=scan"
     ],
     "defines": [
       "LPC_R32"
