@@ -175,11 +175,35 @@ packer into bank 3's ``A_DIN[60]``. The 128 MHz configuration's placement,
 macros, grid, routing, antenna, clocks, sdc, constrained and corners groups
 also pass on run 2.
 
-The top's own power, idle at 128 MHz, is 5.94 mW (clock tree 2.10 mW), from
-the derivative's idle power configuration. With each partition counted at
-release 2.1's 22.9 mW on the workload, the static drop is 0.032% on VSS and
-0.030% on VDD against the top's share of 1.0%. Both figures are estimates,
-since the partitions' power was given by hand and the top ran idle.
+Sign-off's power and IR groups on run 2, with the main testbench's
+workload at each grade's period and each partition counted with release
+2.1's own run of the same grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner
+     - 115.2 MHz
+     - 128 MHz
+   * - Whole block on the workload (goal)
+     - 46.99 mW (50.0)
+     - 52.14 mW (55.5)
+   * - Two partitions and the top's five SRAMs
+     - 41.34 mW
+     - 45.89 mW
+   * - The top's own cells
+     - 5.65 mW
+     - 6.25 mW
+   * - The top's clock tree
+     - 1.93 mW
+     - 2.14 mW
+   * - Static IR drop, worst rail (top's share 1.0%)
+     - 0.028%
+     - 0.032%
+
+The top's own cells draw 5.94 mW idle at 128 MHz (the derivative's idle
+power configuration), so most of their power is the clock, as in
+``lpc_top``.
 
 Sign-off's DRC, with the kit's main and extra rules, and its LVS pass on
 the GDS of run 2 (12 and 4.5 minutes), with the partitions as black boxes
@@ -220,11 +244,10 @@ netlist took under 2 minutes.
 Not run
 -------
 
-The whole sign-off was not run. The sign-off runs above used a copy of the
-derivative's configuration outside the project that names the idle design
-file, because ``designs/lpc_top_r32.json`` is not in the project yet, and
-for DRC, LVS and power it names release 2.1's partition report, because no
-partition sign-off run exists in this build yet. The main testbench does
-not build the derivative yet, so the workload power, the IR drop on it and
-the function and logic groups were not run. Flat timing across the
-partitions was not run.
+The whole sign-off was not run. Slack and electrical ran on the project's
+configurations. The other groups ran on a copy of them outside the project
+that names release 2.1's partition report and GDS, because no partition
+sign-off run exists in this build yet. The layout groups, DRC and LVS also
+named the idle design file, because ``designs/lpc_top_r32.json`` was not
+yet in the project when they ran. The function and logic groups, the levels check and
+flat timing across the partitions were not run.
