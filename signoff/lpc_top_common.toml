@@ -95,6 +95,16 @@ fails = "bench"
 patch = "tests/cases/fault_lag_negate.patch"
 fails = "bench"
 
+# Clock gates left closed in reset show only from a random start, and an SRAM
+# that ignores scan_mode only in the bench's scan run
+[[fault]]
+patch = "tests/cases/bench_gate_force_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_lag_bank_scan.patch"
+fails = "bench"
+
 # The proof that unwrap's SUM case match mutant is equivalent at the ports
 # must fail once the valid bit in SUM reads an input that can change
 [[fault]]
