@@ -130,12 +130,13 @@ endef
 # Timing views of a routed block, each corner in a session of its own with
 # that corner's parasitics. Their constraints are the functional mode's
 # without port drivers, which name the slow library and would be counted into
-# every arc.
+# every arc. $(2) names the level whose common and port files the level's
+# constraints read, where that is another level's.
 define layout_views
 	rm -rf $(BUILD)/$(1)/views
 	mkdir -p $(BUILD)/$(1)/views/sdc
-	cp constraints/$(1)_func_g128.sdc constraints/$(1)_func_common.sdc $(BUILD)/$(1)/views/sdc/
-	grep -v '^set_driving_cell' constraints/$(1)_ports.sdc > $(BUILD)/$(1)/views/sdc/$(1)_ports.sdc
+	cp constraints/$(1)_func_g128.sdc constraints/$(or $(2),$(1))_func_common.sdc $(BUILD)/$(1)/views/sdc/
+	grep -v '^set_driving_cell' constraints/$(or $(2),$(1))_ports.sdc > $(BUILD)/$(1)/views/sdc/$(or $(2),$(1))_ports.sdc
 	$(foreach corner,slow typ fast,$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
 		VIEW_SPEF=$(CURDIR)/$(BUILD)/$(1)/spef/$(1)_$(corner).spef VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/sdc/$(1)_func_g128.sdc > /dev/null \
@@ -401,6 +402,21 @@ $(R32_REPORTS)/6_summary_func_115.txt: $(R32_RESULTS)/6_final.gds flow/common/re
 		RUN_LOG_NAME_STEM=6_summary_func_115 REPORT_MODE=func REPORT_SDC=$(CURDIR)/constraints/lpc_top_r32_func.sdc \
 		REPORT_FILE=$@ > /dev/null
 	test -s $@
+
+# Parasitics and views of the routed derivative for chip integration, written
+# as the other levels' are, from lpc_top's common and port constraints
+R32_SPEF = $(foreach corner,slow typ fast,$(BUILD)/lpc_top_r32/spef/lpc_top_r32_$(corner).spef)
+R32_VIEWS = $(addprefix $(BUILD)/lpc_top_r32/views/,lpc_top_r32.lef lpc_top_r32_slow.lib lpc_top_r32_typ.lib lpc_top_r32_fast.lib)
+
+$(R32_SPEF) &: $(BUILD)/lpc_top_r32/final.def flow/common/extract_corners.tcl
+	$(call layout_parasitics,lpc_top_r32,$(R32_LEFS))
+
+$(R32_VIEWS) &: $(R32_RESULTS)/6_final.gds $(R32_SPEF) flow/common/views.tcl $(R32_SDC)
+	$(call layout_views,lpc_top_r32,lpc_top)
+
+.PHONY: views-r32
+views-r32: route-r32
+	$(MAKE) --no-print-directory $(R32_VIEWS)
 
 # The derivative once the partition that it places is routed
 layout-r32: views-part synth-r32
