@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function group, the flow through global placement
-# of the partition, equivalence, early sign-off of both levels at both speed
-# grades, the project's own tests. Prints one line per step and a closing count.
+# Landing checks: sign-off's function group of each top, the flow through global
+# placement of the partition, equivalence, early sign-off of every level at both
+# speed grades, the project's own tests. Prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,12 +47,21 @@ signoff_partial() {
 ) &
 function_group=$!
 
+# The derivative's function group beside it, on its own bench build
+(
+    passed=0 failed=0 failures=()
+    step signoff_r32_function signoff_partial $BUILD/signoff/ci_r32 signoff/lpc_top_r32.toml \
+        --only lock,design,bench,mutants,coverage
+    echo "$passed $failed ${failures[*]:-}" > "$LOGS/function_r32.count"
+) &
+function_r32_group=$!
+
 # Cell list, model and unit tests
 step cells make cells check-cells
 step model_tests python3 -m pytest -q tests/model
 step model_xcheck bash tests/model_xcheck/run.sh
 step part_fullscale bash tests/part_fullscale/run.sh
-step sim_fourstate make sim-fourstate
+step sim_fourstate make sim-fourstate sim-fourstate-r32
 step gating make check-gating
 
 # Partition flow through global placement, then its netlist against the RTL
@@ -72,13 +81,20 @@ step early_top signoff_partial $BUILD/signoff/ci_top_early signoff/lpc_top.toml 
     --early $BUILD/lpc_top/synth.v
 step early_top_g128 signoff_partial $BUILD/signoff/ci_top_g128_early signoff/lpc_top_g128.toml \
     --early $BUILD/lpc_top/synth.v
+step synth_r32 make synth-r32
+step early_r32 signoff_partial $BUILD/signoff/ci_r32_early signoff/lpc_top_r32.toml \
+    --early $BUILD/lpc_top_r32/synth.v
+step early_r32_g128 signoff_partial $BUILD/signoff/ci_r32_g128_early signoff/lpc_top_r32_g128.toml \
+    --early $BUILD/lpc_top_r32/synth.v
 
-wait $function_group
-f_names=""
-read -r f_passed f_failed f_names < "$LOGS/function.count" || { f_passed=0; f_failed=1; f_names=function; }
-passed=$((passed + f_passed))
-failed=$((failed + f_failed))
-[ -n "${f_names:-}" ] && failures+=($f_names)
+wait $function_group $function_r32_group
+for group in function function_r32; do
+    f_names=""
+    read -r f_passed f_failed f_names < "$LOGS/$group.count" || { f_passed=0; f_failed=1; f_names=$group; }
+    passed=$((passed + f_passed))
+    failed=$((failed + f_failed))
+    [ -n "${f_names:-}" ] && failures+=($f_names)
+done
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
