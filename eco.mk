@@ -76,8 +76,15 @@ endef
 check-base-defs: $(BASE_DEFS)
 	$(call base_defs,$(BASE_DEFS))
 
+# A DEF of another layout against the digests, in a build folder of its own,
+# so the case needs no routed level
+BASE_DEFS_CASE = $(BUILD)/eco_defs_case
+
 check-base-defs-case:
-	$(call own_case,eco_defs_bad,$(MAKE) --no-print-directory check-base-defs BASE_DEFS=tests/cases/eco_defs_bad.tsv,is not release)
+	@rm -rf $(BASE_DEFS_CASE) && mkdir -p $(BASE_DEFS_CASE)/lpc_part
+	@echo "DESIGN eco_defs_case ;" > $(BASE_DEFS_CASE)/lpc_part/final.def
+	$(call own_case,eco_defs_bad,$(MAKE) --no-print-directory check-base-defs BUILD=$(BASE_DEFS_CASE) \
+		BASE_DEFS=tests/cases/eco_defs_bad.tsv,$(BASE_DEFS_CASE)/lpc_part/final.def is not release)
 
 # Committed inputs that a change or its base lacks
 $(ECO_LOGIC):
