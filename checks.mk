@@ -108,11 +108,15 @@ grade_signoff = $(call level_signoff,$(1))$(grade_suffix_$(2))
 grade_report = $(BUILD)/signoff/$(call grade_signoff,$(1),$(2))/report.json
 
 OWN_CHECKS = check-flat-timing check-hold-area check-channels check-topmetal2 check-ir-share \
-	check-approved-cells check-utilization check-spares check-gating
+	check-approved-cells check-utilization check-spares check-gating check-proofs
 
 .PHONY: own-checks check-own-cases $(OWN_CHECKS)
 
 # Every check on the final layout; each one runs, and any failure fails the target
+# Proofs that a surviving mutant changes nothing at the ports (tests/proofs)
+check-proofs:
+	PROOF_WORK=$(abspath $(BUILD))/proofs sh tests/proofs/run.sh
+
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; done; \

@@ -52,7 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=boundary +random_start +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=nrep +random_start +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=backpressure",
+      "+test=first +random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=sweep",
+      "+test=registers +random_start +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +random_start +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=overrun",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

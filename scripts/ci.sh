@@ -63,6 +63,7 @@ step model_xcheck bash tests/model_xcheck/run.sh
 step part_fullscale bash tests/part_fullscale/run.sh
 step sim_fourstate make sim-fourstate sim-fourstate-r32
 step gating make check-gating
+step proofs make check-proofs
 
 # Partition flow through global placement, then its netlist against the RTL
 step synth_part make synth-part

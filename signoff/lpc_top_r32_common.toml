@@ -104,6 +104,16 @@ fails = "bench"
 patch = "tests/cases/fault_overrun_no_clear.patch"
 fails = "bench"
 
+# Clock gates left closed in reset show only from a random start, and an SRAM
+# that ignores scan_mode only in the bench's scan run
+[[fault]]
+patch = "tests/cases/bench_gate_force_reset_r32.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench_lag_bank_scan.patch"
+fails = "bench"
+
 # Samples that arrive while scan_mode is 1 never reach the partitions' buffers
 [[extra_bench]]
 top = "lpc_top_scan_tb"
