@@ -931,7 +931,10 @@ cycles in which its clock runs, with the count that the workload must give
 (``make check-gating`` counts each gate's pulses on the workload and
 compares them with this table). A window is a stretch of the workload in
 which the events of the formula can be counted exactly, and the events
-are those of the table after it.
+are those of the table after it. One table serves both tops: a row that
+names ``u_part{P}`` or ``gen_result[P]`` stands for each partition of the
+level, four in ``lpc_top`` and two in ``lpc_top_r32``, and the counts that
+depend on the partition or repeater count take the level's own.
 
 .. csv-table:: Clock gates
    :file: power_gates.csv
@@ -1167,10 +1170,13 @@ The hub needs about 1,070 um:
 
 That leaves 339.16 um between the table and the hub's east edge beside the
 column, about 309 um of rows outside the 10 um halos, which the two
-passages share. We place the column 170 um from the hub's east edge, which
-gives passages of 168.9 um (west, to the table) and 170.2 um (east, to
+passages share. We place the column 120 um from the hub's east edge, which
+gives passages of 218.84 um (west, to the table) and 120.32 um (east, to
 ``u_part1``) on the floorplan, against the 100 um that ``make
-check-floorplan-r32`` asks. The column stacks the four 256x64 SRAMs
+check-floorplan-r32`` asks. The west passage is the wider one because it
+holds the table's pins, the APB logic and the record walk. With equal
+passages of about 169 um the first layout overflowed one Metal2 track
+there (run record of the derivative's placement). The column stacks the four 256x64 SRAMs
 (118.78 um high) as two facing pairs, each pair's pin edges across an 80
 um read channel that holds the segment reader's read registers, and the
 pairs back to back 20 um apart: 4 x 118.78 + 2 x 80 + 20 = 655.12 um of
