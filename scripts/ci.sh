@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function group of each top, the flow through global
+# Landing checks: sign-off's function group of every level, the flow through global
 # placement of the partition, equivalence, early sign-off of every level at both
 # speed grades, the project's own tests. Prints one line per step and a closing count.
 set -u
@@ -35,26 +35,22 @@ signoff_partial() {
     grep -q '"verdict": "\(PASS\|PARTIAL\)"' "$out/report.json"
 }
 
-# Function group of both levels in the background. The two speed grades share
-# one RTL and bench, so it runs on the 115.2 MHz configurations only.
-(
+# Function group of every level in the background, each beside the others on
+# its own bench build. The two speed grades share one RTL and bench, so it
+# runs on the 115.2 MHz configurations only.
+function_group() {
+    local name=$1 config=$2
     passed=0 failed=0 failures=()
-    step signoff_top_function signoff_partial $BUILD/signoff/ci_top signoff/lpc_top.toml \
+    step "signoff_${name}_function" signoff_partial "$BUILD/signoff/ci_$name" "signoff/$config.toml" \
         --only lock,design,bench,mutants,coverage
-    step signoff_part_function signoff_partial $BUILD/signoff/ci_part signoff/lpc_part.toml \
-        --only lock,design,bench,mutants,coverage
-    echo "$passed $failed ${failures[*]:-}" > "$LOGS/function.count"
-) &
-function_group=$!
-
-# The derivative's function group beside it, on its own bench build
-(
-    passed=0 failed=0 failures=()
-    step signoff_r32_function signoff_partial $BUILD/signoff/ci_r32 signoff/lpc_top_r32.toml \
-        --only lock,design,bench,mutants,coverage
-    echo "$passed $failed ${failures[*]:-}" > "$LOGS/function_r32.count"
-) &
-function_r32_group=$!
+    echo "$passed $failed ${failures[*]:-}" > "$LOGS/function_$name.count"
+}
+function_group top lpc_top &
+function_top=$!
+function_group part lpc_part &
+function_part=$!
+function_group r32 lpc_top_r32 &
+function_r32=$!
 
 # Cell list, model and unit tests
 step cells make cells check-cells
@@ -88,8 +84,8 @@ step early_r32 signoff_partial $BUILD/signoff/ci_r32_early signoff/lpc_top_r32.t
 step early_r32_g128 signoff_partial $BUILD/signoff/ci_r32_g128_early signoff/lpc_top_r32_g128.toml \
     --early $BUILD/lpc_top_r32/synth.v
 
-wait $function_group $function_r32_group
-for group in function function_r32; do
+wait $function_top $function_part $function_r32
+for group in function_top function_part function_r32; do
     f_names=""
     read -r f_passed f_failed f_names < "$LOGS/$group.count" || { f_passed=0; f_failed=1; f_names=$group; }
     passed=$((passed + f_passed))
