@@ -57,3 +57,33 @@ lpc_top_g128,setup_slack_ns,0.399111
 lpc_top_g128,synth_cells,12761
 lpc_top_g128,timed_endpoints,16568
 lpc_top_g128,wire_length_um,1.56356e+06
+lpc_top_r32,bench_cycles,363631
+lpc_top_r32,bench_span_records,31
+lpc_top_r32,cell_area_um2,249153
+lpc_top_r32,core_area_um2,3.67082e+06
+lpc_top_r32,die_area_um2,3.74583e+06
+lpc_top_r32,excepted_endpoints,274
+lpc_top_r32,exceptions,11
+lpc_top_r32,hold_slack_ns,0.082907
+lpc_top_r32,max_delays_ns,16.4925
+lpc_top_r32,period_ns,8.68
+lpc_top_r32,power_mw,46.9901
+lpc_top_r32,setup_slack_ns,1.46972
+lpc_top_r32,synth_cells,10033
+lpc_top_r32,timed_endpoints,13096
+lpc_top_r32,wire_length_um,1.02148e+06
+lpc_top_r32_g128,bench_cycles,363631
+lpc_top_r32_g128,bench_span_records,31
+lpc_top_r32_g128,cell_area_um2,249153
+lpc_top_r32_g128,core_area_um2,3.67082e+06
+lpc_top_r32_g128,die_area_um2,3.74583e+06
+lpc_top_r32_g128,excepted_endpoints,274
+lpc_top_r32_g128,exceptions,11
+lpc_top_r32_g128,hold_slack_ns,0.082907
+lpc_top_r32_g128,max_delays_ns,7.8125
+lpc_top_r32_g128,period_ns,7.8125
+lpc_top_r32_g128,power_mw,52.1358
+lpc_top_r32_g128,setup_slack_ns,0.602223
+lpc_top_r32_g128,synth_cells,10033
+lpc_top_r32_g128,timed_endpoints,13096
+lpc_top_r32_g128,wire_length_um,1.02148e+06
