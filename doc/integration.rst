@@ -55,7 +55,8 @@ domain and 11 its ``pclk`` domain. Test use is otherwise as under
 
 *Power.* The figures are the whole block, both partitions included, on
 the workload at the typical corner, and leave glitches out as ``lpc_top``'s
-do. They come from the derivative's sign-off run, which fills this table.
+do. They come from the derivative's sign-off runs (``dev-3.0`` and
+``release-3.0``, on one layout) and from ``make power-idle``.
 
 .. list-table::
    :header-rows: 1
@@ -65,20 +66,20 @@ do. They come from the derivative's sign-off run, which fills this table.
      - 128 MHz
      - Source
    * - Power of the whole block on the workload (goal)
-     - not yet measured (50.0 mW)
-     - not yet measured (55.5 mW)
+     - 46.99 mW (50.0 mW)
+     - 52.14 mW (55.5 mW)
      - sign-off ``power`` of ``lpc_top_r32``
    * - Power of the top's own cells
-     - not yet measured
-     - not yet measured
+     - 5.65 mW
+     - 6.25 mW
      - sign-off ``power`` of ``lpc_top_r32``
    * - Idle power of the whole block (clocks only)
-     - not yet measured
-     - not yet measured
+     - 8.34 mW
+     - 9.24 mW
      - ``make power-idle``
-   * - Static IR drop, partition and top together
-     - not yet measured
-     - not yet measured
+   * - Static IR drop on VDD, partition and top together
+     - 0.057%
+     - 0.063%
      - sign-off ``ir``, ``make check-ir-share``
 
 Release 2.1

@@ -1353,8 +1353,10 @@ and the power above.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's sign-off runs fill this table. Until then no figure is
-measured.
+The figures come from the derivative's sign-off runs on its one layout
+(runs ``dev-3.0`` and ``release-3.0``, whose routed DEFs are identical),
+and idle power from ``make power-idle`` on the same layouts. Power leaves
+glitches out, as ``lpc_top``'s does.
 
 .. list-table::
    :header-rows: 1
@@ -1363,26 +1365,26 @@ measured.
      - 115.2 MHz
      - 128 MHz
    * - Whole block on the workload, typical corner (goal)
-     - not yet measured (50.0 mW)
-     - not yet measured (55.5 mW)
+     - 46.99 mW (50.0 mW)
+     - 52.14 mW (55.5 mW)
    * - The top's own cells on the workload
-     - not yet measured
-     - not yet measured
-   * - Whole block idle
-     - not yet measured
-     - not yet measured
+     - 5.65 mW
+     - 6.25 mW
+   * - Whole block idle (own cells 5.37 / 5.94 mW)
+     - 8.34 mW
+     - 9.24 mW
    * - Setup slack, slow corner / hold slack, fast corner
-     - not yet measured
-     - not yet measured
-   * - Static IR drop, top and partition together
-     - not yet measured
-     - not yet measured
+     - +1.470 / +0.083 ns
+     - +0.602 / +0.083 ns
+   * - Static IR drop on VDD, top and partition together
+     - 0.057%
+     - 0.063%
    * - Die area (goal 3,746,000 um2)
-     - not yet measured
+     - 3,745,830 um2
      -
-   * - The top's own cells, synthesized / placed
-     - not yet measured
+   * - The top's own cells, synthesized / placed (spares)
+     - 10,033 / 13,921 (646)
      -
    * - Flops in chains 8 to 10 and in chain 11
-     - not yet measured
+     - 2,018 (673, 672, 673) and 75
      -
