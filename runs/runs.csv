@@ -74,3 +74,15 @@ release-2.1,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release ba
 release-2.1,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 22.913 mW),+0.886,0.000,+0.043,0,0,324968,38fe08c
 release-2.1,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 89.352 mW whole block),+1.267,0.000,+0.058,0,0,315689,38fe08c
 release-2.1,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.151 mW whole block),+0.399,0.000,+0.058,0,0,315689,38fe08c
+r32-place-1,lpc_top_r32,placed,-0.270,not read,-0.600,0,not run,not read,ef0dac7
+r32-route-1,lpc_top_r32,routed (global route overflow 1 on Metal2 in the west passage),+0.690,0.000,+0.093,1,0,244039,ef0dac7
+r32-place-2,lpc_top_r32,placed,+0.191,not read,-0.560,0,not run,not read,e3d971d
+r32-route-2,lpc_top_r32,routed,+0.644,0.000,+0.094,0,0,247907,e3d971d
+dev-3.0,lpc_top_r32,recorded figures at 115.2 MHz (--only; power 46.990 mW whole block; lvs and levels need a whole partition run),+1.470,0.000,+0.083,0,not run,249153,5c404ac
+dev-3.0,lpc_top_r32_g128,recorded figures at 128 MHz (--only; power 52.136 mW whole block; lvs and levels need a whole partition run),+0.602,0.000,+0.083,0,not run,249153,5c404ac
+release-3.0,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 20.644 mW; DEF release 2.1's),+1.754,0.000,+0.043,0,0,324968,5c404ac
+release-3.0,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 22.913 mW),+0.886,0.000,+0.043,0,0,324968,5c404ac
+release-3.0,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 89.352 mW whole block; DEF release 2.1's),+1.267,0.000,+0.058,0,0,315689,5c404ac
+release-3.0,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.151 mW whole block),+0.399,0.000,+0.058,0,0,315689,5c404ac
+release-3.0,lpc_top_r32,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 46.990 mW whole block),+1.470,0.000,+0.083,0,0,249153,5c404ac
+release-3.0,lpc_top_r32_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 52.136 mW whole block),+0.602,0.000,+0.083,0,0,249153,5c404ac
