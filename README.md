@@ -1,95 +1,169 @@
 # ALAMOSA-LPC
 
 ALAMOSA-LPC is the repeater-loopback phase-sensing correlator of a submarine
-cable terminal's line-monitoring chip. One block serves one fiber pair and up
-to 64 repeaters. It sends a PRBS-31 probe to the modulator driver,
-correlates every received sample against a 131,072-chip probe history at
-each repeater's programmed round-trip delay over 32 lags, and after each
-integration of 64 blocks of 256 samples sends the unwrapped phase
-difference of every span between adjacent repeaters to the host on a
-32-bit AXI4-Stream. It is built in SystemVerilog for IHP SG13G2 on the
-foundry's approved cell list, as four identical hardened partitions
-(`lpc_part`) and a top (`lpc_top`) with 17 SRAM macros. One layout serves
-two speed grades: 115.2 MHz for a 5.76 MS/s front-end and 128 MHz for a
-6.4 MS/s front-end.
+cable terminal's line-monitoring chip. One block serves one fiber pair. It
+sends a PRBS-31 probe to the modulator driver, correlates every received
+sample against the probe history at each repeater's programmed round-trip
+delay over 32 lags, and after each integration of 64 blocks of 256 samples
+sends the unwrapped phase difference of every span between adjacent
+repeaters to the host on a 32-bit AXI4-Stream. It is built in
+SystemVerilog for IHP SG13G2 on the foundry's approved cell list, from one
+hardened partition (`lpc_part`, 16 repeaters, three SRAMs) and a top. Two
+products share that partition:
 
-![Routed top level of release 2.1: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
+- `lpc_top`, the main product: four partitions, 64 repeaters, about
+  4,200 km of cable, a 131,072-chip history, 17 SRAM macros;
+- `lpc_top_r32`, the derivative for regional cables: two partitions,
+  32 repeaters, about 2,000 km, a 65,536-chip history, 11 SRAM macros.
 
-**Status: release 2.1, signed off at both grades, power goals met.**
-Release 2.1 is commit 38fe08c. It is release 2.0 with clock gating: the
-same function, register map, cycles, `ID`, pins, pin order, outline and
-supply straps, on a new base layout of both levels with every mask new.
-The whole block draws 89.4 mW at 115.2 MHz and 99.2 mW at 128 MHz on the
-workload, against the chip's power plan of 100.0 mW and 111.0 mW, which
-the locked limits now hold as goals (release 2.0: 111.9 mW and 124.2 mW).
-A clean checkout of 38fe08c was rebuilt from an empty build folder with
-`SIGNOFF_FLAGS=--release make signoff` (run `release-2.1`), and the
-sign-off command gave SIGNOFF PASS with the release bars on `lpc_part`,
-`lpc_part_g128`, `lpc_top` and `lpc_top_g128`. Every own check and
-simulation passed in the same run, at both grades where they depend on
-one, and `make handoff` wrote its 48 views (`runs/release_2.1.rst`).
+One layout of each serves two speed grades: 115.2 MHz for a 5.76 MS/s
+front-end and 128 MHz for a 6.4 MS/s front-end.
 
-## Speed grades
+![Routed 64-repeater top of release 2.1: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
 
-The block runs at 20 clock cycles a sample at both grades, with the same
-function, register map and cycles (implementation plan, section *Speed
-grades*). Reach is the one difference: the delay register's cap of 261,500
-samples covers less cable at the faster sample rate.
+**Status: release 3.0, both products signed off at both grades.**
+Release 3.0 is commit 5c404ac. It adds the 32-repeater derivative
+`lpc_top_r32` and leaves the 64-repeater block as release 2.1 built it:
+both of its routed DEFs came out byte for byte as run `release-2.1`'s,
+and its top is still the base of a metal-only change. A clean checkout of
+5c404ac was rebuilt from an empty build folder with
+`SIGNOFF_FLAGS=--release make signoff` (run `release-3.0`), and the
+sign-off command gave SIGNOFF PASS with the release bars on all six
+configurations: `lpc_part`, `lpc_part_g128`, `lpc_top`, `lpc_top_g128`,
+`lpc_top_r32` and `lpc_top_r32_g128`. Every own check and simulation passed in the same run, on every level and
+at both grades where they depend on one. The derivative draws
+46.99 mW at 115.2 MHz and 52.14 mW at 128 MHz on the workload, against
+its goals of 50.0 and 55.5 mW, in 3,745,830 um2 (`runs/release_3.0.rst`).
+
+## Products and speed grades
+
+Both products run at 20 clock cycles a sample, with the same function,
+register map, port names, budgets and cycles; `ID` tells them apart
+(interface document, section *32-repeater derivative*). Reach is set by
+the delay register's cap, which each product derives from its history.
+
+| | `lpc_top` | `lpc_top_r32` |
+| --- | --- | --- |
+| Repeaters, partitions | 1 to 64, four | 1 to 32, two |
+| Probe history | 131,072 chips, four 512x64 SRAMs | 65,536 chips, four 256x64 SRAMs |
+| `ID`, `NREP` reset | 0x4C504302, 64 | 0x4C504312, 32 |
+| Delay cap | 261,500 samples | 130,400 samples |
+| Reach at 115.2 / 128 MHz | about 4,630 / 4,170 km | about 2,310 / 2,080 km |
+| Span records per integration at full count | 63 | 31 |
+| Scan chains | 20 | 12 |
+| Outline | 5,675.52 x 1,135.10 um | 3,300.00 x 1,135.10 um |
+| Sign-off configurations, 115.2 / 128 MHz | `lpc_top`, `lpc_top_g128` | `lpc_top_r32`, `lpc_top_r32_g128` |
+| Functional constraints | `constraints/lpc_top_func.sdc`, `_func_g128.sdc` | `constraints/lpc_top_r32_func.sdc`, `_func_g128.sdc` |
 
 | | 115.2 MHz grade | 128 MHz grade |
 | --- | --- | --- |
 | Clock period | 8.68 ns | 7.8125 ns |
 | Front-end sample rate, probe chip rate | 5.76 MS/s, 2.88 Mchip/s | 6.4 MS/s, 3.2 Mchip/s |
 | Integration of 64 blocks | 2.84 ms | 2.56 ms |
-| Delay cap (round trip), reach | 45.40 ms, about 4,630 km | 40.86 ms, about 4,170 km |
-| Sign-off configurations | `lpc_part`, `lpc_top` | `lpc_part_g128`, `lpc_top_g128` |
-| Functional constraints | `constraints/lpc_X_func.sdc` | `constraints/lpc_X_func_g128.sdc` |
 
-Both functional files set the period and read one common file, so the
-grades can't drift apart. Synthesis, placement, the tree, repair and
+Each grade's functional file sets the period and reads one common file,
+which the derivative's files read too, so neither the grades nor the
+products can drift apart. Synthesis, placement, the tree, repair and
 routing work against 128 MHz, and the 115.2 MHz sign-off reads the same
 layout with its own constraints.
 
 ## Targets and results
 
-Figures come from run `release-2.1` at commit 38fe08c: the sign-off command
+Figures come from run `release-3.0` at commit 5c404ac: the sign-off command
 on each level at each grade, and the project's own checks on the same
-layouts. Where a figure is the same at both grades (the layout's own), it is
-given once. Release 2.0's figures are in `runs/release_2.0.rst`.
+layouts. `lpc_part` and `lpc_top` are release 2.1's layouts, rebuilt byte
+for byte, so their layout figures are release 2.1's. Where a figure is the
+same at both grades (the layout's own), it is given once.
 
-| Target | Specification | `lpc_part` | `lpc_top` | Source |
-| --- | --- | --- | --- | --- |
-| Power of the whole block on the workload, typical corner, 115.2 MHz | <= 100.0 mW | 20.64 mW | 89.35 mW whole block, of which 6.78 mW is the top's own cells | sign-off `power`, `goals` |
-| Power of the whole block on the workload, typical corner, 128 MHz | <= 111.0 mW | 22.91 mW | 99.15 mW whole block, of which 7.50 mW is the top's own cells | sign-off `power`, `goals` (`lpc_top_g128` reads `lpc_part_g128`) |
-| Idle power (clocks only), 115.2 / 128 MHz | project's own figure | 1.49 / 1.65 mW | 12.21 / 13.54 mW whole block | `make power-idle` |
-| Clock gates against the specification's table | every gate's pulses as specified | 11 gates | 21 gates (65 instances in the block) | `make check-gating` |
-| Setup, slow 1.08 V 125 C, 5% OCV, 260 ps, at 8.68 ns | slack >= 0 | +1.754 ns | +1.267 ns | sign-off `slack` (`lpc_part`, `lpc_top`) |
-| Setup, as above, at 7.8125 ns | slack >= 0 | +0.886 ns | +0.399 ns | sign-off `slack` (`lpc_part_g128`, `lpc_top_g128`) |
-| Hold, fast corner, 50 ps, both grades | slack >= 0 | +0.043 ns | +0.058 ns | sign-off `slack` |
-| Scan shift, 25 MHz, setup / hold, both grades | slack >= 0 | +30.71 / +0.087 ns | +6.33 / +0.105 ns | sign-off `slack` |
-| Flat timing across the hierarchy, slow and fast | slack >= 0 | setup +1.267 ns at 8.68 ns, +0.400 ns at 7.8125 ns; hold +0.043 ns; shift +6.331 / +0.089 ns (whole die) | | `make check-flat-timing` |
-| APB clock | 50 MHz, asynchronous | | met (in slack) | sign-off `slack`, `crossings` |
-| Port budgets (samples, probe 3.5 ns; AXI 4.3 ns; APB 9 ns) | as written, both grades | 4.0 ns each side (plan) | as specified | sign-off `sdc` |
-| Outline (goal at RTL freeze) | <= 1,011,000 / 6,443,000 um2 | 1,010,661 um2 | 6,442,283 um2 | sign-off `goals`, both grades |
-| Placed cells, spares among them | about 82,000 | 17,677 each (340 spare) | 17,477 own (731 spare) | 88,185 in all; sign-off `placement` |
-| SRAM macros | 17 | 3 each | 5 | layouts |
-| Partition utilization (plan's definition) | 52% +- 2 | 52.6% | | `make check-utilization` |
-| Spare cells against the plan | plan, section Spare cells | 20 groups, within 159.2 um of every row | 43 groups, within 245.0 um of every row and 118.5 um of the register logic (figure 120 um) | `make check-spares` |
-| Plain channels between partitions | <= 25 um | | 20.16 um | `make check-channels` |
-| Static IR drop at 115.2 MHz | 3% per rail (2.0% + 1.0%) | 0.029% | 0.085% (0.115% together, VDD) | sign-off `ir`, `make check-ir-share` |
-| Static IR drop at 128 MHz | 3% per rail (2.0% + 1.0%) | 0.033% | 0.095% (0.127% together, VDD) | sign-off `ir`, `make check-ir-share` |
-| Hold buffers | < 10% of cell area | 0.87% | 2.95% | `make check-hold-area` |
-| Instances outside the approved list, complete routed netlist | 0 | 0 of 46,526 | 0 of 104,018 | `make check-approved-cells` |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | `make check-topmetal2` |
-| Antenna, kit's deck made stricter at diodes | no marker | | none in 31 rules | `make check-antenna-strict` |
-| Span records of one integration, 64 repeaters | 63 | 63 | 63 | bench `workload` |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 99.3% / 98.6% | sign-off `coverage` (main bench) |
-| Mutants at the release draw, all / control | 85% / 70% | 86.7% / 85% at both grades | 96.7% / 85% at both grades | sign-off `mutants` (main bench only) |
-| DRC, LVS, router | no marker | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| Target | Specification | `lpc_part` | `lpc_top` | `lpc_top_r32` | Source |
+| --- | --- | --- | --- | --- | --- |
+| Whole-block power on the workload, typical corner, 115.2 MHz | <= 100.0 mW (`lpc_top`), <= 50.0 mW (`lpc_top_r32`) | 20.64 mW | 89.35 mW, 6.78 mW of it own | 46.99 mW, 5.65 mW of it own | sign-off `power`, `goals` |
+| As above, 128 MHz | <= 111.0 mW, <= 55.5 mW | 22.91 mW | 99.15 mW, 7.50 mW own | 52.14 mW, 6.25 mW own | sign-off `power`, `goals` (each top reads its grade's partition run) |
+| Idle power (clocks only), 115.2 / 128 MHz | project's own figure | 1.49 / 1.65 mW | 12.21 / 13.54 mW | 8.34 / 9.24 mW | `make power-idle` |
+| Clock gates against the specification's table | every gate's pulses as specified | 11 gates | 65 instances | 39 instances | `make check-gating` |
+| Setup, slow 1.08 V 125 C, 5% OCV, 260 ps, at 8.68 ns | slack >= 0 | +1.754 ns | +1.267 ns | +1.470 ns | sign-off `slack` |
+| Setup, as above, at 7.8125 ns | slack >= 0 | +0.886 ns | +0.399 ns | +0.602 ns | sign-off `slack` (`_g128`) |
+| Hold, fast corner, 50 ps, both grades | slack >= 0 | +0.043 ns | +0.058 ns | +0.083 ns | sign-off `slack` |
+| Scan shift, 25 MHz, setup / hold | slack >= 0 | +30.71 / +0.087 ns | +6.33 / +0.105 ns | +5.95 / +0.084 ns | sign-off `slack` |
+| Flat timing across the hierarchy, setup at 8.68 / 7.8125 ns, hold | slack >= 0 | | +1.267 / +0.400 ns, +0.043 ns; shift +6.331 / +0.089 ns | +1.651 / +0.784 ns, +0.043 ns; shift +5.948 / +0.065 ns | `make check-flat-timing` |
+| Port budgets (samples, probe 3.5 ns; AXI 4.3 ns; APB 9 ns), APB at 50 MHz asynchronous | as written, both grades | 4.0 ns each side (plan) | as specified | as specified | sign-off `sdc`, `slack`, `crossings` |
+| Outline (goal) | <= 1,011,000 / 6,443,000 / 3,746,000 um2 | 1,010,661 um2 | 6,442,283 um2 | 3,745,830 um2 (3,300.00 x 1,135.10 um) | sign-off `goals` |
+| Placed cells of the level's own, spares among them | about 82,000 in the 64-repeater block | 17,677 each (340 spare) | 17,477 (731 spare) | 13,921 (646 spare), under the ceiling of 28,000 | layouts, sign-off `placement` |
+| SRAM macros | 17 / 11 | 3 each | 5 | 5 | layouts |
+| Partition utilization (plan's definition) | 52% +- 2 | 52.6% | | | `make check-utilization` |
+| Spare cells against the plan | plan, section *Spare cells* | 20 groups, 159.2 um from every row | 43 groups, 245.0 um from every row, 118.5 um from the register logic (figure 120 um) | 38 groups, 236.4 um from every row, 114.0 um from the register logic | `make check-spares` |
+| Plain channels between partitions | <= 25 um | | 20.16 um | none: the hub separates the partitions | `make check-channels` |
+| Static IR drop at 115.2 MHz, VDD | 3% (2.0% + 1.0%) | 0.029% | 0.085% (0.115% together) | 0.027% (0.057% together) | sign-off `ir`, `make check-ir-share` |
+| Static IR drop at 128 MHz, VDD | 3% (2.0% + 1.0%) | 0.033% | 0.095% (0.127% together) | 0.030% (0.063% together) | sign-off `ir`, `make check-ir-share` |
+| Hold buffers | < 10% of cell area | 0.87% | 2.95% | 2.92% | `make check-hold-area` |
+| Instances outside the approved list, complete routed netlist | 0 | 0 of 46,526 | 0 of 104,018 | 0 of 79,404 | `make check-approved-cells` |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | | no line over 5 um wide (4 um straps) | the same | `make check-topmetal2` |
+| Antenna, kit's deck made stricter at diodes | no marker | | none in 31 rules | none in 31 rules | `make check-antenna-strict`, `-r32` |
+| Span records of one integration at full count | 63 / exactly 31 | 63 | 63 | 31 | bench `workload`, sign-off `goals` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.0% | 99.4% / 98.6% | sign-off `coverage` (main bench) |
+| Mutants at the release draw, all / control | 85% / 70% | 96.7% / 95% at both grades | 100% / 85% at both grades | 96.7% / 85% at both grades | sign-off `mutants` (main bench only) |
+| DRC, LVS, router | no marker | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 answers the chip's power plan, which gives each block 100.0 mW
+Release 3.0 adds the 32-repeater derivative `lpc_top_r32` beside the
+64-repeater block, which stays release 2.1's (implementation plan,
+section *32-repeater derivative*; review findings D1 to D3).
+
+- **The 64-repeater block does not change.** Its masks are release 2.1's,
+  and a later metal-only change needs main to rebuild the same base. The
+  shared top units took parameters (partition count, repeater count,
+  history address width, `NREP`'s reset and bound, `ID`, delay cap) only
+  where `lpc_top`'s synthesized netlist stayed byte-identical to release
+  2.1's. The history packer and its SRAM wrapper could not, since choosing
+  the macro in a generate block renamed `lpc_top`'s SRAM instances, so the
+  derivative has its own `probe_hist_r32` and `lpc_sram_hist_r32`. `make
+  check-base-defs` holds both routed DEFs to run `release-2.1`'s digests
+  (`eco/defs_2.1.tsv`), and `make eco-base` holds the top to the metal-only
+  base (`eco/base_2.1.tsv`). Both passed in run `release-3.0`.
+- **The derivative.** Two partitions, `u_part0` mirrored west and
+  `u_part1` east of a 1,208 um hub, in a 3,300.00 x 1,135.10 um die. The
+  four 256x64 history SRAMs stand as two facing pairs across 81.6 um read
+  channels, the table upright at the hub's west edge, with passages of
+  218.8 and 120.3 um from the north pins to the spine, which runs the full
+  length. Both partitions' clock pins are 1 ps apart at the slow corner
+  (`runs/place_lpc_top_r32.rst`, `runs/route_lpc_top_r32.rst`, and
+  `runs/img/lpc_top_r32_route.png`). The first synthesis gave 10,033 cells
+  against `lpc_top`'s 12,761, and the layout 13,921 placed cells of its
+  own with 646 spares, which agrees with the plan's estimate of 14,000
+  (`runs/r32_first.rst`).
+- **One testbench for both tops.** The main bench left the lock in this
+  release. The define `LPC_R32` (in `designs/lpc_top_r32.json`) chooses
+  the top, the repeater range, the reset values, the chain count and the
+  clear length, and every 64-repeater run keeps its checks. The
+  derivative's runs show 31 span records, counts 33 and 64 refused,
+  `NREP` resetting to 32 with `STATUS` at 0x00402000, repeaters 32 to 63
+  refused, and the cap of 130,400 accepted with 130,401 refused.
+- **Release 2.1's open tests.** Six runs now start from a random register
+  state with the main reset held from time 0, which catches `~reset_done`
+  stuck at 0 (fault `bench_gate_force_reset`). A new scan run holds
+  `scan_mode` high in three windows of an integration and follows every
+  held-off SRAM access, which catches the scan-mode enable class in the
+  main bench. Unwrap's `SUM` case match mutant is proved equal at the
+  ports (`make check-proofs`, SBY with abc pdr). The partition's sign-off
+  bench now runs all eleven runs of the main bench, so its release draw
+  has a margin.
+
+| Run | Whole block 115.2 / 128 MHz | Top's own cells | Goal |
+| --- | --- | --- | --- |
+| `release-3.0`, `lpc_top` | 89.35 / 99.15 mW | 6.78 / 7.50 mW | 100.0 / 111.0 mW |
+| `release-3.0`, `lpc_top_r32` | 46.99 / 52.14 mW | 5.65 / 6.25 mW | 50.0 / 55.5 mW |
+
+Run `release-3.0` took 146 minutes. The derivative's routed DEF is the one
+on which its figures were recorded in `runs/signoff.csv` (run `dev-3.0`).
+CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on 5c404ac in 18 minutes: 23 passed, 0 failed. Commits after 5c404ac change only documents, run records and the derivative's base digests (`eco/base_r32_3.0.tsv`).
+
+## Release 2.1, the 64-repeater block as it stands
+
+Release 2.1 is commit 38fe08c, signed off in run `release-2.1` with the
+release bars on its four configurations, and the 64-repeater block of
+release 3.0 is its layout, byte for byte. Release 2.1 answers the chip's
+power plan, which gives each block 100.0 mW
 at 115.2 MHz and 111.0 mW at 128 MHz, since the chip has one block per
 fiber pair. It is a drop-in replacement for release 2.0.
 
@@ -138,12 +212,10 @@ fiber pair. It is a drop-in replacement for release 2.0.
 | `power-a3`, tree leaves at 130 ps | 20.51 / 22.77 mW | 6.92 / 7.66 mW | 89.0 / 98.7 mW |
 | `release-2.1` | 20.64 / 22.91 mW | 6.78 / 7.50 mW | 89.4 / 99.2 mW |
 
-Run `release-2.1` took 75 minutes; its routed DEFs are byte-identical to
-the layouts on which `runs/signoff.csv` was recorded. CI (`.ci/run`, in a
-fresh clone with an empty `HOME`) passed on e1bd24c (16 minutes) and on
-cf6de32, the release records (13 minutes): 18 passed, 0 failed. Commits
-after 38fe08c change documents, run records and the ECO stage's base
-digests (`eco/base_2.1.tsv`).
+Run `release-2.1` took 75 minutes (`runs/release_2.1.rst`). At 38fe08c the
+sign-off command's `lock` check would now fail, because that commit has no
+copy of the derivative's locked limits (read from the lock's rule, not
+run); the same layouts are signed off again in run `release-3.0`.
 
 ## Earlier releases
 
@@ -188,90 +260,95 @@ digests (`eco/base_2.1.tsv`).
 
 ## Closed and open
 
-RTL freeze of release 2.1 is declared at commit 85470a2, the clock gates,
-with the gates held open in reset added at e2e95b8 after the sign-off's
-netlist runs from random starts showed the need. The die outlines are
-those of release 1.0's freeze: 1036.32 x 975.24 um for `lpc_part` and
-5675.52 x 1135.10 um for `lpc_top` (5:1). The specification's limits hold
-them as goals at both grades, and the top's limits hold the power goals.
+RTL freeze of release 3.0 is declared at commit 28443f9, the last change
+of the RTL; the testbench, the proofs and the sign-off configurations
+changed after it, the RTL did not. The die outlines are held by the
+specification's limits as goals: 1036.32 x 975.24 um for `lpc_part`,
+5675.52 x 1135.10 um for `lpc_top` (5:1) and at most 3,300 x 1,135.10 um
+for `lpc_top_r32`, whose layout uses exactly that.
 
 Closed:
 
-- Specification with both speed grades and the clock gating, reference
-  model, RTL and self-checking testbench; every case of the review table
-  has its run (`doc/design_review.rst`, rows P1 to P5 for this release).
+- Specification of both products with both speed grades, reference model
+  with the history depth and repeater count as parameters, RTL and one
+  self-checking testbench for both tops; every case of the review table
+  has its run (`doc/design_review.rst`, rows D1 to D3 for this release).
 - Approved cell list, constraints by mode and grade, synthesis, scan (four
-  chains per partition and four at the top), clock trees, routing, GDS,
-  views of both levels with per-corner parasitics, and the hand-off.
-- Sign-off of both levels at both grades with the release bars, the power
-  goals among them, and the project's own checks: flat timing at both
-  grades, hold buffers, channels, TopMetal2 spacing, IR share at both
-  grades, approved cells on the complete netlists, utilization, spare
-  cells with the register-logic figure, the clock gates against their
-  table, the stricter antenna deck, the hand-off constraints of both
-  grades, the four-state run after reset and the scan shift through all
-  20 chains.
+  chains per partition, four at `lpc_top` and four at `lpc_top_r32`),
+  clock trees, routing, GDS, views of every level with per-corner
+  parasitics, and the hand-off.
+- Sign-off of all six configurations with the release bars, the power,
+  outline and span-record goals among them, and the project's own checks
+  on every level: flat timing at both grades, hold buffers, channels (none
+  between the derivative's partitions, which the check says), TopMetal2
+  spacing, IR share at both grades, approved cells on the complete
+  netlists, utilization, spare cells with the register-logic figure, the
+  clock gates against their table for both tops, the equivalence proof of
+  a mutant, the stricter antenna deck, the hand-off constraints of both
+  grades, the four-state run after reset and the scan shift through every
+  chain (20 and 12).
+- The 64-repeater block rebuilt byte-identical to release 2.1 and its top
+  still the base of a metal-only change.
 
 Open and known weaknesses:
 
-- At the release draw the sign-off command counts the main bench only.
-  In run `release-2.1` the partition's draw leaves seven survivors there:
-  five of the scan-mode and lag-store enable class that release 1.x and
-  2.0 also had (SRAM enables under `scan_mode`, lag-store enables forced
-  on), which only the scan-mode extra bench catches; a block start while
-  the partition is busy, which no legal input shows; and, new in 2.1,
-  `u_smp.sample_pos` without its reset, which no port shows because the
-  operand copies are loaded before the lag bank reads them. The top's draw
-  leaves four: the sample buffer's write enable under `scan_mode` (as in
-  2.0); bit 1 of the CORDIC's round-robin pointer inverted, which changes
-  only the order in which peaks are rotated; unwrap's `SUM` case match
-  inverted in the gated result registers, which the bench did not catch;
-  and `~reset_done` stuck at 0, which leaves the gates closed in reset and
-  shows only in a simulation from an arbitrary start, as the sign-off's
-  netlist runs are (`runs/power_2.1.rst`). None of the drawn mutants on a
-  gate's enable survived: one was proved equivalent and one set aside.
-  Better tests for the new survivors are not written; a port-only test of
-  the scan-mode class needs a reference for an integration whose SRAM
-  accesses a scan window held off.
-- The partition's draw is at the bar: 26 of 30 over all modules, with no
-  mutant to spare.
+- Mutant survivors at the release draw of run `release-3.0` (main bench
+  only), each with its reason:
+  - `lpc_part` (29 of 30, 19 of 20): `u_smp.sample_pos` without its
+    reset, which shows at the partition's own pins only if the first block
+    after reset is not marked first, which the top never sends, and at the
+    top's ports only in integration 0, which is always disabled; no proof
+    was made, since it needs the whole top with its SRAMs. A block start
+    while the partition is busy (`~running` stuck at 1), which breaks the
+    partition's input protocol, so no legal input shows it.
+  - `lpc_top` (30 of 30, 17 of 20): unwrap's `SUM` case match, proved equal
+    at the ports by our own proof (`make check-proofs`), which the sign-off
+    command does not read; bit 1 of the CORDIC's round-robin pointer, which
+    changes only the order in which peaks are rotated; the segment reader's
+    table-read spacing of 12 cycles in place of 10, whose segments still
+    arrive in time.
+  - `lpc_top_r32` (29 of 30, 17 of 20): `u_part0.res_last` without its reset, which
+    the top reads only together with `res_valid`, so no port shows it; and
+    the same three as `lpc_top`.
+- The random-start runs see the start state only where the simulator
+  keeps it into the held reset, about half of the seeds in a given build,
+  so the bench runs six seeds. The scan run's windows rest on a processing
+  start that the simulation shows (4 cycles after sample 255's strobe) and
+  the specification does not state.
+- The `SUM` proof shows that the mutant's valid bit equals the original's
+  in every write cycle. That the ports are then equal rests on the table
+  ignoring write data on a read, which is argued, not proved.
+- `lpc_top`'s eleven bench runs take about 24 s on a quiet machine and
+  took 43.6 s inside a sign-off beside other runs, over the 40 s that
+  the sign-off command asks of all runs together.
 - The gate check's CORDIC and unwrap rows are bounds, which catch a gate
-  held open but not a few extra cycles. The workload has no cut walk, so
-  the lower ends of the record queue's and the table read's ranges were
-  never exercised.
+  held open but not a few extra cycles. The workload has no cut walk.
 - The power figures leave out glitches, as the sign-off's activity comes
-  from a simulation without cell delays; the lag bank's adders glitch.
-  Only `u_part0`'s activity stands for the four partitions, and only the
-  typical corner is reported.
-- The register-logic spare figure (120 um) counts the cells that keep their
-  unit's name after synthesis, registers and ties, and its margin on this
-  layout is 1.5 um. The sequencer's spine registers moved by up to
-  1,000 um between layouts, so a later layout may need the plan's groups
-  moved again. The top's spares are 4.4% of its cells and draw 0.43 mW.
-- 668 of the top's registers on `clk` are still clocked every cycle (the
-  record output's stream and walk registers, the APB bridge, the rest of
-  the segment reader and unwrap), about 3.3 mW with their tree. No goal
-  needed them.
-- Hold margins are thin: +0.058 ns at the top and +0.043 ns in the
-  partition at the fast corner.
-- The reach of the 128 MHz grade is about 4,170 km, short of the 4,200 km
-  that the requirements give for the block's service. That is the grade's
-  one stated loss (implementation plan, section *Speed grades*).
-- The ECO stage's base check was run on release 2.1's base, but no change
-  has been made on it. A 2.x change must bring its own sign-off
-  configuration at both grades, with a [frozen] table against 2.1's top.
+  from a simulation without cell delays. One partition's activity stands
+  for all of a top's partitions, and only the typical corner is reported.
+- The register-logic spare figure (120 um) has 1.5 um of margin on
+  `lpc_top` and 6 um on `lpc_top_r32`. `lpc_top`'s spares are 4.4% of its
+  cells and draw 0.43 mW.
+- 668 of `lpc_top`'s registers on `clk` are still clocked every cycle,
+  about 3.3 mW with their tree. No goal needed them.
+- Hold margins are thin: +0.043 ns in the partition, +0.058 ns at
+  `lpc_top` and +0.083 ns at `lpc_top_r32` at the fast corner.
+- The reach of `lpc_top`'s 128 MHz grade is about 4,170 km, short of the
+  4,200 km that the requirements give; the derivative's is about 2,080 km
+  against its plan's 2,000 km.
+- No metal-only change has been made on release 2.1's base, nor on the
+  derivative's (`eco/base_r32_3.0.tsv`).
 - The sign-off command refuses `--release` with `--only`, so the mutants
-  at the RTL freeze ran without the release bars; the notes of that run
-  give the main bench's share, which is what the release bars judge.
+  of the development runs ran without the release bars.
 - The sign-off command feeds the IR analysis at each level's own supply
   pins, so the drop figures leave out the chip's grid above the block.
 - The hand-off constraints reproduce sign-off at each corner only with that
   corner's file; pulse width, slew and capacitance are not compared.
-- Integration 0 after reset runs on the reset values (64 blocks, disabled),
-  so every bench run spends about 330,000 cycles before its first
-  configured integration.
-- `tb/pending` is empty, which narrows the locked row `*`, and no locked limit was found to
-  misstate the requirements.
+- Integration 0 after reset runs on the reset values (64 blocks,
+  disabled), so every bench run spends about 330,000 cycles before its
+  first configured integration.
+- `tb/pending` is empty, and no locked limit was found to misstate the
+  requirements.
 
 ## Building and testing
 
@@ -280,32 +357,37 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's function group (lock, design, bench,
-mutants and coverage) on both levels once, since the two grades share one
-RTL and bench; the approved cell list and its failure cases; the reference
-model's tests and the cross-check of the RTL against the model; the
-full-scale partition run; the four-state run after reset; the clock gate
-check; synthesis of both levels; the partition through global placement with its checks and
-the equivalence of that netlist with the RTL; the floorplan check; the bad
+mutants and coverage) on `lpc_part`, `lpc_top` and `lpc_top_r32` side by
+side, once each, since the two grades share one RTL and bench; the
+approved cell list and its failure cases; the reference model's tests and
+the cross-check of the RTL against the model; the full-scale partition
+run; the four-state run after reset of both tops; the clock gate check of
+both tops; the equivalence proof of a mutant; synthesis of every level;
+the partition through global placement with its checks and the
+equivalence of that netlist with the RTL; the floorplan check; the bad
 cases of every own check, the hand-off and the metal-only change's tools;
-and early sign-off of both levels at both grades. It ends with a line
+and early sign-off of every level at both grades. It ends with a line
 `N passed, N failed`.
 
 Other targets (`make help` lists them all):
 
 | Target | What it does |
 | --- | --- |
-| `make synth-part`, `make synth-top` | synthesis of each level (`build/LEVEL/synth.v`) |
-| `make place-part`, `make place-top` | floorplan and placement |
+| `make synth-part`, `make synth-top`, `make synth-r32` | synthesis of each level (`build/LEVEL/synth.v`) |
+| `make place-part`, `make place-top`, `make place-r32` | floorplan and placement |
 | `make layout` | every level to GDS, with the partition's views |
-| `make own-checks` | the project's own checks of the targets that sign-off does not measure, at both grades where they depend on one |
-| `make sim-fourstate`, `make sim-scan-part`, `make sim-scan-top` | four-state run after reset, scan shift through every chain |
-| `make signoff` | a clean rebuild of both levels, the sign-off command on `lpc_part`, `lpc_part_g128`, `lpc_top` and `lpc_top_g128` in that order, and every own check and simulation (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make views-r32` | the derivative's parasitics and timing views (`make handoff` builds every level's) |
+| `make check-base-defs`, `make eco-base` | both 64-repeater routed DEFs against release 2.1's, and the top against the metal-only base |
+| `make own-checks` | the project's own checks of the targets that sign-off does not measure, on every level, at both grades where they depend on one |
+| `make sim-fourstate`, `make sim-scan-part`, `make sim-scan-top` | four-state run after reset, scan shift through every chain (`-r32` for the derivative) |
+| `make signoff` | a clean rebuild of every level, the base check of the 64-repeater block, the sign-off command on `lpc_part`, `lpc_part_g128`, `lpc_top`, `lpc_top_g128`, `lpc_top_r32` and `lpc_top_r32_g128` in that order, and every own check and simulation (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | the hand-off views of a routed build with their manifest (`build/handoff/`) |
 | `make check-handoff-sdc` | the standalone hand-off constraints of each grade and mode timed against that grade's sign-off |
-| `make check-antenna-strict` | the kit's antenna deck, made stricter at diodes, on the routed top |
-| `make check-gating` | the workload on the RTL with every clock gate's pulses counted against the specification's table |
+| `make check-antenna-strict`, `make check-antenna-strict-r32` | the kit's antenna deck, made stricter at diodes, on each routed top |
+| `make check-gating` | the workload of each top on the RTL with every clock gate's pulses counted against the specification's table |
+| `make check-proofs` | the proofs that a surviving mutant changes nothing at the ports (`tests/proofs/`) |
 | `make power-breakdown` | power of each sign-off run by group, unit and clock gate (`build/checks/power/`) |
-| `make power-idle` | idle power of both levels at both grades, from power-only sign-off runs of an idle testbench |
+| `make power-idle` | idle power of every level at both grades, from power-only sign-off runs of an idle testbench |
 | `make eco ECO=NAME` | a later metal-only change on release 2.1's routed top (implementation plan, section *Metal-only changes*) |
 
 `build/` is where everything is made. Nothing in it is committed.
@@ -327,13 +409,16 @@ The project needs these installed tools:
 
 - [doc/plan.rst](doc/plan.rst): the plan, with the speed grades, partition
   protocol, budgets, clocking, floorplan, spare cells, metal-only changes,
-  clock gating and power.
+  clock gating, power and the 32-repeater derivative.
 - [doc/interface.rst](doc/interface.rst): ports, registers, records and
   ordering rules, fully enough to verify from.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
 - [doc/integration.rst](doc/integration.rst): the hand-off views and what
   chip integration needs to know at each grade.
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run
-  that decided something; release 2.1's power work is in
+  that decided something; release 3.0 is in `runs/release_3.0.rst`, the
+  derivative's first synthesis, placement and routing in
+  `runs/r32_first.rst`, `runs/place_lpc_top_r32.rst` and
+  `runs/route_lpc_top_r32.rst`, and release 2.1's power work in
   `runs/power_2.1.rst`.
 - [model/](model/README.rst): the bit-exact reference model.
