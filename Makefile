@@ -48,7 +48,6 @@ help:
 	@echo "make check-cells    the cell list and netlist checks on their bad inputs in tests/cases"
 	@echo "make synth-part     synthesis of lpc_part ($(BUILD)/lpc_part/synth.v)"
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
-	@echo "make synth-r32      synthesis of the 32-repeater lpc_top_r32, partitions as black boxes ($(BUILD)/lpc_top_r32/synth.v)"
 	@echo "make layout         every level to GDS: lpc_part with its views, lpc_top and lpc_top_r32 (place-r32, route-r32, views-r32 alone)"
 	@echo "make check-base-defs  both 64-repeater routed DEFs against release 2.1's digests (eco/defs_2.1.tsv)"
 	@echo "make synth-r32      synthesis of the 32-repeater top lpc_top_r32, partitions as black boxes ($(BUILD)/lpc_top_r32/synth.v)"
