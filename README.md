@@ -156,7 +156,7 @@ section *32-repeater derivative*; review findings D1 to D3).
 
 Run `release-3.0` took 146 minutes. The derivative's routed DEF is the one
 on which its figures were recorded in `runs/signoff.csv` (run `dev-3.0`).
-CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on 5c404ac in 18 minutes: 23 passed, 0 failed. Commits after 5c404ac change only documents, run records, the text of `make help` and the derivative's base digests (`eco/base_r32_3.0.tsv`).
+CI (`.ci/run`, in a fresh clone with an empty `HOME`) passed on 5c404ac in 18 minutes and on de0b464, the release records, in 15 minutes: 23 passed, 0 failed each time. Commits after 5c404ac change only documents, run records, the text of `make help` and the derivative's base digests (`eco/base_r32_3.0.tsv`).
 
 ## Release 2.1, the 64-repeater block as it stands
 
