@@ -50,6 +50,7 @@ help:
 	@echo "make synth-top      synthesis of lpc_top, partitions as black boxes ($(BUILD)/lpc_top/synth.v)"
 	@echo "make layout         every level to GDS: lpc_part with its views, lpc_top and lpc_top_r32 (place-r32, route-r32, views-r32 alone)"
 	@echo "make check-base-defs  both 64-repeater routed DEFs against release 2.1's digests (eco/defs_2.1.tsv)"
+	@echo "make eco-base-r32   the derivative's routed DEF and GDS against release 3.0's digests (eco/base_r32_3.0.tsv)"
 	@echo "make synth-r32      synthesis of the 32-repeater top lpc_top_r32, partitions as black boxes ($(BUILD)/lpc_top_r32/synth.v)"
 	@echo "make equiv-part     equivalence of the lpc_part netlist with its RTL"
 	@echo "make equiv-place-part  the same for its netlist after global placement"

@@ -115,6 +115,41 @@ $(ECO_DIR)/base.txt: $(ECO_BASE) $(TOP_FINAL) scripts/eco/gds_digest.py
 	mv $@.new $@
 	@cat $@
 
+# The derivative's routed top must stay release 3.0's as well, DEF and GDS,
+# since a later metal-only change of it starts from that base: $(1) folder
+# of the routed derivative, $(2) digests, $(3) result
+R32_BASE ?= eco/base_r32_3.0.tsv
+
+define base_r32
+	@mkdir -p $(dir $(3))
+	$(PYTHON) scripts/eco/gds_digest.py $(1)/final.gds > $(3).new
+	sha256sum $(1)/final.def | awk '{print $$1 "  " $$2}' >> $(3).new
+	@awk -F'\t' '!/^#/ && NF { print $$1, $$2 }' $(2) | { count=0; while read -r file digest; do \
+		count=$$((count + 1)); \
+		grep -q "^$$digest  $(1)/$$file\b" $(3).new \
+		|| { echo "eco-base-r32: $(1)/$$file is not release 3.0's (want $$digest)"; cat $(3).new; exit 1; }; \
+	done; [ $$count -eq 2 ] || { echo "eco-base-r32: $(2) lists $$count files, not final.gds and final.def"; exit 1; }; }
+	mv $(3).new $(3)
+	@cat $(3)
+endef
+
+.PHONY: eco-base-r32 eco-base-r32-case
+eco-base-r32: $(R32_BASE) $(BUILD)/lpc_top_r32/final.gds $(BUILD)/lpc_top_r32/final.def scripts/eco/gds_digest.py
+	$(call base_r32,$(BUILD)/lpc_top_r32,$(R32_BASE),$(BUILD)/checks/base_r32.txt)
+
+# A small stream and DEF that the release's digests must refuse
+eco-base-r32-case:
+	@rm -rf $(ECO_CASES)/r32 && mkdir -p $(ECO_CASES)/r32
+	$(PYTHON) tests/cases/eco_gds_case.py $(ECO_CASES)/r32
+	@cp $(ECO_CASES)/r32/whole.gds $(ECO_CASES)/r32/final.gds
+	@echo "DESIGN eco_base_r32_case ;" > $(ECO_CASES)/r32/final.def
+	$(call own_case,eco_base_r32_bad,$(MAKE) --no-print-directory eco-base-r32-judge R32_CASE=$(ECO_CASES)/r32,\
+		$(ECO_CASES)/r32/final.gds is not release 3.0's)
+
+.PHONY: eco-base-r32-judge
+eco-base-r32-judge:
+	$(call base_r32,$(R32_CASE),$(R32_BASE),$(R32_CASE)/base.txt)
+
 # The committed list must be what the allocator makes of the logic on this base
 eco-list: $(ECO_DIR)/$(ECO).tsv
 
@@ -244,7 +279,7 @@ eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_SOURCE)/des
 ECO_CASES = $(BUILD)/eco_cases
 
 .PHONY: check-eco-cases
-check-eco-cases: check-base-defs-case
+check-eco-cases: check-base-defs-case eco-base-r32-case
 	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
 	$(call own_case,eco_grid_moved,$(ECO_GRID_CHECK) tests/cases/eco_grid_start.def tests/cases/eco_grid_moved.def,\
 		special nets differ from the start: VDD)

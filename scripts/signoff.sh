@@ -30,8 +30,9 @@ else
 fi
 
 # The 64-repeater block is release 2.1's: both routed DEFs byte for byte, and
-# the top as the base of a metal-only change
-for target in check-base-defs eco-base; do
+# the top as the base of a metal-only change. The derivative's routed top is
+# release 3.0's, DEF and GDS.
+for target in check-base-defs eco-base eco-base-r32; do
     if make "$target" > "$LOGS/$target.log" 2>&1; then
         record PASS "$target"
     else
