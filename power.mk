@@ -41,3 +41,42 @@ power-idle:
 check-power-cases:
 	$(call own_case,power_breakdown_bad,$(POWER_BREAKDOWN) $(CHECK_CASES) --netlist $(BUILD)/lpc_part/routed.v \
 		--instances tests/cases/power_breakdown_bad.tsv,power_breakdown_bad.tsv:4: 5 fields where the header has 6)
+	$(call own_case,supply_sessions,$(SUPPLY_TABLE) --signoff tests/cases/supply_sessions \
+		--sessions tests/cases/supply_sessions,supply_sessions/lpc_part/typ_1p20V_25C.txt:3: unparsed line)
+
+# Supply current and power of every level at the typical, fast and slow corners,
+# with sign-off's workload activity and parasitics of each configuration. The
+# typical session repeats sign-off's own figure, which the table script holds
+# it to, so that the same session at the other corners can be trusted.
+SUPPLY = $(BUILD)/power_supply
+SUPPLY_TABLE = $(PYTHON) scripts/power/supply_table.py
+SUPPLY_CORNERS = typ_1p20V_25C fast_1p32V_m40C slow_1p08V_125C
+sram_corner_typ_1p20V_25C = typ_1p20V_25C
+supply_view_typ_1p20V_25C = typ
+supply_view_fast_1p32V_m40C = fast
+supply_view_slow_1p08V_125C = slow
+supply_level = $(if $(findstring top_r32,$(1)),lpc_top_r32,$(if $(findstring top,$(1)),lpc_top,lpc_part))
+supply_block_lib = $(if $(findstring top,$(1)),$(BUILD)/lpc_part/views/lpc_part_$(supply_view_$(2)).lib)
+
+# $(1) configuration, $(2) corner. A session that fails leaves no report,
+# which the table script then finds missing.
+define supply_session
+	@mkdir -p $(SUPPLY)/$(1) && rm -f $(SUPPLY)/$(1)/$(2).txt
+	SUPPLY_LIBS="$(call corner_libs,$(2)) $(call supply_block_lib,$(1),$(2))" \
+	SUPPLY_NETLIST=$(BUILD)/$(call supply_level,$(1))/routed.v SUPPLY_TOP=$(call supply_level,$(1)) \
+	SUPPLY_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(2).spef SUPPLY_PORTS=$(BUILD)/signoff/$(1)/power/ports.sdc \
+	SUPPLY_ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl SUPPLY_CORNER=$(2) \
+	SUPPLY_REPORT=$(SUPPLY)/$(1)/$(2).txt \
+		$(TIMER) -no_init -threads $(THREADS) -exit scripts/power/supply_corner.tcl \
+		> $(SUPPLY)/$(1)/$(2).log 2>&1 || { tail $(SUPPLY)/$(1)/$(2).log; exit 1; }
+
+endef
+
+.PHONY: power-supply
+
+power-supply:
+	@mkdir -p $(POWER) && rm -f $(POWER)/supply.rst
+	$(foreach run,$(POWER_RUNS),$(foreach corner,$(SUPPLY_CORNERS),$(call supply_session,$(run),$(corner))))
+	$(SUPPLY_TABLE) --signoff $(BUILD)/signoff --sessions $(SUPPLY) > $(POWER)/supply.rst.new
+	@mv $(POWER)/supply.rst.new $(POWER)/supply.rst
+	@echo "power-supply: $(POWER)/supply.rst"
