@@ -119,6 +119,7 @@ $(PART_SOURCES) $(TOP_SOURCES) $(R32_SOURCES): FORCE
 -include handoff.mk
 -include eco.mk
 -include power.mk
+-include em.mk
 include tools/tools.mk
 
 # Landing checks, as CI runs them

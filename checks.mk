@@ -108,7 +108,7 @@ grade_signoff = $(call level_signoff,$(1))$(grade_suffix_$(2))
 grade_report = $(BUILD)/signoff/$(call grade_signoff,$(1),$(2))/report.json
 
 OWN_CHECKS = check-flat-timing check-hold-area check-channels check-topmetal2 check-ir-share \
-	check-approved-cells check-utilization check-spares check-gating check-proofs
+	check-approved-cells check-utilization check-spares check-gating check-proofs check-em
 
 .PHONY: own-checks check-own-cases $(OWN_CHECKS)
 

@@ -67,7 +67,7 @@ step place_part make ci-place-part
 step equiv_place_part make equiv-place-part
 step floorplan_part make check-floorplan-part check-floorplan-cases
 step own_check_cases make check-own-cases check-handoff-cases check-handoff-sdc-cases check-antenna-strict-case \
-	check-spares-cases check-eco-cases check-power-cases
+	check-spares-cases check-eco-cases check-power-cases check-em-cases
 
 # Early sign-off of both levels at both grades, on one placement and one netlist
 PART_PLACED=$BUILD/lpc_part/flow/results/ihp-sg13g2/lpc_part/base/3_place.def
