@@ -8,8 +8,9 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${PROOF_WORK:-$root/build/proofs}
 limit=${PROOF_SECONDS:-600}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
-names=${*:-unwrap_sum_match}
+names=${*:-unwrap_sum_match part_res_last_reset}
 status=0
 for name in $names; do
     dir=$work/$name
