@@ -63,7 +63,8 @@ check-em:
 # The judge on its bad inputs: a strap narrowed below its current, a limit
 # cut below the worst current, a layer with no limit, a clock net with no
 # activity, a session that did not finish, a missing and a corrupt report,
-# and a session without its settings
+# a session without its settings, and a clock net whose whole charge is
+# over the limit of its narrowest wire (its via on Metal1 is no Metal1 wire)
 EM_CASES = $(CHECK_CASES)/em
 EM_CASE_JUDGE = $(EM_JUDGE) --def /dev/null --volts $(EM_VOLTS) --nets VDD
 em_grid_case = $(EM_CASE_JUDGE) --level $(1) --dir $(2) --tech-lef $(or $(3),$(EM_TECH_LEF)) --skip-signals
@@ -79,6 +80,9 @@ check-em-cases:
 	$(call own_case,em_no_limit,$(call em_grid_case,em_no_limit,tests/cases/em_grid,$(EM_CASES)/no_limit.lef),layer Via4 has no DCCURRENTDENSITY AVERAGE)
 	$(call own_case,em_clock_idle,$(EM_CASE_JUDGE) --level em_clock_idle --dir tests/cases/em_clock_idle \
 		--tech-lef $(EM_TECH_LEF),clock net clknet_leaf_3_clk has no activity)
+	$(call own_case,em_clock_heavy,$(EM_CASE_JUDGE) --level em_clock_heavy --dir tests/cases/em_clock_heavy \
+		--tech-lef $(EM_TECH_LEF) --def tests/cases/em_clock_heavy/level.def,OVER   2.5485  Metal2    clock clknet_0_clk)
+	@! grep -q " Metal1 " $(CHECK_CASES)/em_clock_heavy.log || { echo "em_clock_heavy: a via alone was taken as a Metal1 wire"; exit 1; }
 	@cp -r tests/cases/em_grid $(EM_CASES)/unfinished && rm $(EM_CASES)/unfinished/done
 	$(call own_case,em_unfinished,$(call em_grid_case,em_unfinished,$(EM_CASES)/unfinished),did not finish (no done mark))
 	@cp -r tests/cases/em_grid $(EM_CASES)/missing && rm $(EM_CASES)/missing/VDD.current.csv

@@ -341,7 +341,16 @@ def read_def_routing(path, wanted):
                     current["rule"] = words[words.index("NONDEFAULTRULE") + 1]
                 for index, word in enumerate(words[:-1]):
                     if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                        current["layers"].add(words[index + 1])
+                        # A via alone on a point is no wire of its bottom
+                        # layer: the layer counts where the path has two
+                        # points or a patch
+                        statement = words[index + 2:]
+                        for stop in ("NEW", ";"):
+                            if stop in statement:
+                                statement = statement[:statement.index(stop)]
+                        points = statement[:statement.index("RECT")] if "RECT" in statement else statement
+                        if points.count("(") >= 2 or "RECT" in statement:
+                            current["layers"].add(words[index + 1])
                 for word in words:
                     if word in via_cuts or via_cut_of(word):
                         current["vias"].add(word)
