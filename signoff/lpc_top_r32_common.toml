@@ -104,6 +104,13 @@ fails = "bench"
 patch = "tests/cases/fault_overrun_no_clear.patch"
 fails = "bench"
 
+# The proof that partition 0's result flag needs no reset must fail once the
+# peak search takes the flag without its valid bit
+[[fault]]
+patch = "tests/cases/bench_proof_res_last_valid.patch"
+command = "tests/proofs/run.sh part_res_last_reset"
+says = "FAIL  part_res_last_reset"
+
 # Clock gates left closed in reset show only from a random start, and an SRAM
 # that ignores scan_mode only in the bench's scan run
 [[fault]]
