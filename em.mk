@@ -37,7 +37,7 @@ endef
 
 # Both grades of a level side by side
 define em_level
-{ $(call em_session,$(1),115) & $(call em_session,$(1),128) & wait; };
+{ $(foreach grade,$(GRADES),$(call em_session,$(1),$(grade)) &) wait; };
 endef
 
 define em_judged
@@ -53,6 +53,7 @@ endef
 # The partition first, whose power the tops take; every configuration is
 # judged before the target fails
 check-em:
+	@[ "$(CHECK_STAGE)" = final ] || { echo "check-em reads the routed layouts and their sign-off runs: CHECK_STAGE=final"; exit 1; }
 	$(call need,$(EM_TECH_LEF) $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call em_inputs,$(level),$(grade)))))
 	@rm -rf $(EM_REPORTS) && mkdir -p $(EM_REPORTS) $(EM_WORK)
 	@start=$$(date +%s); $(foreach level,$(LEVELS),$(call em_level,$(level))) \

@@ -18,10 +18,7 @@ foreach lef [need_env EM_LEFS] { read_lef $lef }
 foreach lib [need_env EM_LIBS] { read_liberty $lib }
 read_def [need_env EM_DEF]
 read_sdc [need_env EM_SDC]
-set spef [need_env EM_SPEF]
-sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-read_spef $spef
-sta::set_path_divider /
+read_spef [need_env EM_SPEF]
 set_propagated_clock [all_clocks]
 
 # Workload activity, which applies itself to every pin and port it names and
@@ -30,7 +27,6 @@ namespace eval ::so {}
 source [need_env EM_ACTIVITY]
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # Supply voltage of the fast corner
 foreach net [$block getNets] {
