@@ -11,11 +11,12 @@ at ``lpc_top`` and 128 MHz, at 0.75 of its limit. All figures are estimates,
 because the derating rests on an assumed exponent and activation energy
 (below), and because the SRAMs' fast view is their -55 C one.
 
-The check ran on commit 1ec0e93, on the build of ``make signoff`` of 5c404ac
+The check ran on commit 36e84f7, on the build of ``make signoff`` of 5c404ac
 (release 3.0). Release 3.1 rebuilds the same layout, since every routed DEF
-stays byte-identical. It took 3 minutes 11 seconds of wall time, of which
-154 seconds were the six layout sessions (two side by side, four threads
-each).
+stays byte-identical. It took 3 minutes 3 seconds of wall time, of which
+143 seconds were the six layout sessions (two side by side, four threads
+each). Two earlier runs on 1ec0e93 took 3 minutes 11 and 3 minutes 9
+seconds with the same reports.
 
 Method
 ------
