@@ -15,8 +15,16 @@ The check ran on commit 36e84f7, on the build of ``make signoff`` of 5c404ac
 (release 3.0). Release 3.1 rebuilds the same layout, since every routed DEF
 stays byte-identical. It took 3 minutes 3 seconds of wall time, of which
 143 seconds were the six layout sessions (two side by side, four threads
-each). Two earlier runs on 1ec0e93 took 3 minutes 11 and 3 minutes 9
-seconds with the same reports.
+each). Two earlier runs, before the last two changes, took 3 minutes 11
+and 3 minutes 9 seconds with the same reports.
+
+The first run failed ``lpc_top`` at both grades on signal nets, with
+``clknet_leaf_5_clk`` at 1.28 and 1.42 of the Metal1 limit of a 0.16 um
+wire. The judge had taken the Metal1 of a via that lands on a cell pin
+(``NEW Metal1 ( x y ) Via1_XY`` in the DEF) as a Metal1 wire of the net.
+These clock nets have no Metal1 wire, so their narrowest wire is 0.2 um on
+Metal2 to Metal5, and the Via1 landing is judged as one cut. With that fixed
+the net is at 0.57, and ``check-em-cases`` holds the case.
 
 Method
 ------
