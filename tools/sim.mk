@@ -16,3 +16,9 @@ sim_run = $(PYTHON) tools/sim_run.py --title "$(strip $(1))" --log $(strip $(2))
 # caller runs and judges it.
 sim_command = $(POPPY) sim $(SIM_OPTIONS) $(foreach model,$(CELL_MODELS),-v $(model)) \
 	-f $(strip $(1))/sources.f --top $(strip $(2)) $(3)
+
+# sim_activity: work folder (sources.f inside), top module, plusargs, SAIF
+# file, scope, start of the window in ps. The window runs to the end of the
+# run. The caller runs and judges it.
+sim_activity = $(call sim_command,$(1),$(2),$(3)) --activity $(strip $(4)) --activity-scope $(strip $(5)) \
+	--activity-from $(strip $(6))
