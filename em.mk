@@ -21,11 +21,21 @@ em_inputs = $(call check_def,$(1)) $(call level_lefs,$(1)) $(call em_libs,$(1)) 
 	$(call em_run,$(1),$(2))/parasitics/$(EM_CORNER).spef $(call em_run,$(1),$(2))/activity/activity.tcl \
 	$(call em_run,$(1),$(2))/parasitics/slow_1p08V_125C.spef
 
+# A top's solver would draw each partition's current at the middle of every
+# supply pin, one node a pin shape, and so crowd it onto the straps near the
+# partition's centre. The tops therefore read a copy of the partition's LEF
+# whose supply pins are cut into pieces of about 12 um, a quarter of the
+# TopMetal2 strap pitch, so that the current is drawn along the whole pin.
+EM_PIN_PIECE_UM = 12
+EM_PARTITION_LEF = $(EM_WORK)/lpc_part_pieces.lef
+em_lefs = $(if $(filter lpc_part,$(1)),$(call level_lefs,$(1)),\
+	$(patsubst %/lpc_part/views/lpc_part.lef,$(EM_PARTITION_LEF),$(call level_lefs,$(1))))
+
 # One session; a top reads the power of its grade's partition session
 define em_session
 ( rm -rf $(call em_dir,$(1),$(2)) && mkdir -p $(call em_dir,$(1),$(2)) && \
 	EM_OUT=$(call em_dir,$(1),$(2)) EM_VOLTS=$(EM_VOLTS) EM_NETS="$(EM_NETS)" \
-	EM_LEFS="$(call level_lefs,$(1))" EM_LIBS="$(call em_libs,$(1))" EM_DEF=$(call check_def,$(1)) \
+	EM_LEFS="$(call em_lefs,$(1))" EM_LIBS="$(call em_libs,$(1))" EM_DEF=$(call check_def,$(1)) \
 	EM_SDC=constraints/$(1)_func$(grade_suffix_$(2)).sdc \
 	EM_SPEF=$(call em_run,$(1),$(2))/parasitics/$(EM_CORNER).spef \
 	EM_ACTIVITY=$(call em_run,$(1),$(2))/activity/activity.tcl \
@@ -56,12 +66,15 @@ check-em:
 	@[ "$(CHECK_STAGE)" = final ] || { echo "check-em reads the routed layouts and their sign-off runs: CHECK_STAGE=final"; exit 1; }
 	$(call need,$(EM_TECH_LEF) $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call em_inputs,$(level),$(grade)))))
 	@rm -rf $(EM_REPORTS) && mkdir -p $(EM_REPORTS) $(EM_WORK)
+	$(PYTHON) scripts/checks/em_split_pins.py $(BUILD)/lpc_part/views/lpc_part.lef --step $(EM_PIN_PIECE_UM) \
+		--out $(EM_PARTITION_LEF)
 	@start=$$(date +%s); $(foreach level,$(LEVELS),$(call em_level,$(level))) \
 		echo "sessions took $$(( $$(date +%s) - start )) s" > $(EM_REPORTS)/time.txt
 	@status=0; $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call em_judged,$(level),$(grade)))) \
 		cat $(EM_REPORTS)/time.txt; exit $$status
 
-# The judge on its bad inputs: a strap narrowed below its current, a limit
+# The judge on its bad inputs: a strap narrowed below its current, a strap
+# whose vias draw more than it carries when fed at one point, a limit
 # cut below the worst current, a layer with no limit, a clock net with no
 # activity, a session that did not finish, a missing and a corrupt report,
 # a session without its settings, and a clock net whose whole charge is
@@ -76,6 +89,7 @@ check-em-cases:
 	$(call own_case,em_strap_narrow,$(call em_grid_case,em_strap_narrow,tests/cases/em_strap_narrow),width 0.600 um: 0.5000 mA of 0.3978 mA)
 	@awk '/^LAYER Metal5/ { metal5 = 1 } /^END Metal5/ { metal5 = 0 } \
 		metal5 && /DCCURRENTDENSITY/ { sub(/AVERAGE [0-9.]+/, "AVERAGE 0.5") } { print }' $(EM_TECH_LEF) > $(EM_CASES)/limit_cut.lef
+	$(call own_case,em_strap_feed,$(call em_grid_case,em_strap_feed,tests/cases/em_strap_feed),fed at one point: 0.5000 mA of 0.3978 mA)
 	$(call own_case,em_limit_cut,$(call em_grid_case,em_limit_cut,tests/cases/em_grid,$(EM_CASES)/limit_cut.lef),width 2.400 um: 0.5000 mA of 0.3978 mA)
 	@awk '/^LAYER Via4/ { via4 = 1 } /^END Via4/ { via4 = 0 } !(via4 && /DCCURRENTDENSITY/)' $(EM_TECH_LEF) > $(EM_CASES)/no_limit.lef
 	$(call own_case,em_no_limit,$(call em_grid_case,em_no_limit,tests/cases/em_grid,$(EM_CASES)/no_limit.lef),layer Via4 has no DCCURRENTDENSITY AVERAGE)
@@ -90,4 +104,6 @@ check-em-cases:
 	$(call own_case,em_missing,$(call em_grid_case,em_missing,$(EM_CASES)/missing),VDD.current.csv: No such file)
 	@cp -r tests/cases/em_grid $(EM_CASES)/corrupt && echo "Metal5,10.0000,11.2000,Metal5,50.0000,11.2000,-nan(ind)x" >> $(EM_CASES)/corrupt/VDD.current.csv
 	$(call own_case,em_corrupt,$(call em_grid_case,em_corrupt,$(EM_CASES)/corrupt),VDD.current.csv:6: cannot read '-nan(ind)x')
+	$(call own_case,em_pins_none,$(PYTHON) scripts/checks/em_split_pins.py $(EM_TECH_LEF) --step $(EM_PIN_PIECE_UM) \
+		--out $(EM_CASES)/pieces.lef,no supply pin rectangle to cut)
 	$(call own_case,em_session_unset,EM_OUT=$(EM_CASES)/session $(EM_SOLVER) -no_init -no_splash -exit scripts/checks/em.tcl,EM_VOLTS is not set)

@@ -22,6 +22,7 @@ CUT_BETWEEN = {("Metal1", "Metal2"): "Via1", ("Metal2", "Metal3"): "Via2", ("Met
                ("TopMetal1", "TopMetal2"): "TopVia2"}
 VIA_SEARCH_UM = 1.5
 SNAP_UM = 0.011
+STRAP_REACH_UM = 5.0
 
 
 class Failure(Exception):
@@ -191,6 +192,74 @@ def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+def feed_straps(rows, net, units, path):
+    """The net's wires on its highest layer, joined where they continue one another."""
+    top = None
+    boxes = []
+    for number, row in enumerate(rows, start=2):
+        if row[0] != net or row[1] != "wire":
+            continue
+        box = [to_float(path, number, value) / units for value in row[3:7]]
+        rank = ROUTING_ORDER.index(row[2]) if row[2] in ROUTING_ORDER else -1
+        if top is None or rank > ROUTING_ORDER.index(top):
+            top = row[2]
+            boxes = []
+        if row[2] == top:
+            boxes.append(box)
+    straps = []
+    for box in sorted(boxes):
+        for strap in straps:
+            across_x = abs(strap[0] - box[0]) < SNAP_UM and abs(strap[2] - box[2]) < SNAP_UM
+            across_y = abs(strap[1] - box[1]) < SNAP_UM and abs(strap[3] - box[3]) < SNAP_UM
+            if across_x and box[1] <= strap[3] + SNAP_UM and strap[1] <= box[3] + SNAP_UM:
+                strap[1], strap[3] = min(strap[1], box[1]), max(strap[3], box[3])
+                break
+            if across_y and box[0] <= strap[2] + SNAP_UM and strap[0] <= box[2] + SNAP_UM:
+                strap[0], strap[2] = min(strap[0], box[0]), max(strap[2], box[2])
+                break
+        else:
+            straps.append(list(box))
+    return top, straps
+
+
+def judge_straps(net, top, straps, pieces, tech, factor, group, summary):
+    """Bound on the straps of the highest layer, which the solver holds at the supply.
+
+    Each strap is taken to be fed at one point only, so that the current that
+    its vias draw all passes its narrowest place.
+    """
+    below = ROUTING_ORDER[ROUTING_ORDER.index(top) - 1]
+    cut = CUT_BETWEEN[(below, top)]
+    drawn = [0.0] * len(straps)
+    total = 0.0
+    loose = 0.0
+    for kind, layer, ax, ay, bx, by, amps, _ in pieces:
+        if kind != "via" or layer != cut:
+            continue
+        total += amps
+        # The solver puts a via's node on its own grid, up to a few um off
+        # the strap, so a via belongs to the nearest strap within reach
+        distance, index = min((math.hypot(max(strap[0] - ax, 0.0, ax - strap[2]),
+                                          max(strap[1] - ay, 0.0, ay - strap[3])), index)
+                              for index, strap in enumerate(straps))
+        if distance <= STRAP_REACH_UM:
+            drawn[index] += amps
+        else:
+            loose += amps
+    if total == 0.0:
+        raise Failure(f"{net}: no {cut} resistor below the {top} straps")
+    if loose > 0.01 * total:
+        raise Failure(f"{net}: {loose * 1e3:.3f} mA of {cut} current lies under no {top} strap")
+    for strap, amps in zip(straps, drawn):
+        width = min(strap[2] - strap[0], strap[3] - strap[1])
+        limit = limit_ma(tech, top, width_um=width) * factor
+        group.add(top, amps * 1e3 / limit,
+                  f"{net} {top} strap ({strap[0]:.2f}, {strap[1]:.2f}) to ({strap[2]:.2f}, {strap[3]:.2f}) "
+                  f"width {width:.3f} um, fed at one point: {amps * 1e3:.4f} mA of {limit:.4f} mA")
+    summary.append(f"{net}: {len(straps)} {top} straps draw {total * 1e3:.3f} mA through {cut}, "
+                   f"at most {max(drawn) * 1e3:.3f} mA on one strap")
+
+
 def judge_grid(args, tech, factor, instances, groups, summary):
     shapes_path = f"{args.dir}/supply_shapes.tsv"
     shape_rows = read_csv_rows(shapes_path, ["net", "kind", "layer", "x0", "y0", "x1", "y1", "cuts"])
@@ -258,6 +327,10 @@ def judge_grid(args, tech, factor, instances, groups, summary):
                     if inside(box, ax, ay):
                         feed_group.add(layer, ratio, f"{name}: {text}")
                         feed_amps[name] += amps
+        top, straps = feed_straps(shape_rows, net, args.units, shapes_path)
+        strap_title = f"supply straps of {top}, each fed at one point (bound)"
+        judge_straps(net, top, straps, pieces, tech, factor,
+                     groups.setdefault(strap_title, Worst(strap_title)), summary)
         for layer, count in sorted(unmatched.items()):
             print(f"note: {net}: {count} {layer} pieces matched no shape of the net, judged at "
                   f"{'one cut' if tech[layer]['type'] == 'CUT' else 'minimum width'}")
