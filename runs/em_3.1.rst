@@ -11,12 +11,12 @@ at ``lpc_top`` and 128 MHz, at 0.75 of its limit. All figures are estimates,
 because the derating rests on an assumed exponent and activation energy
 (below), and because the SRAMs' fast view is their -55 C one.
 
-The check ran on commit 36e84f7, on the build of ``make signoff`` of 5c404ac
-(release 3.0). Release 3.1 rebuilds the same layout, since every routed DEF
-stays byte-identical. It took 3 minutes 3 seconds of wall time, of which
-143 seconds were the six layout sessions (two side by side, four threads
-each). Two earlier runs, before the last two changes, took 3 minutes 11
-and 3 minutes 9 seconds with the same reports.
+The figures here are from ``make check-em`` at commit 557c9ad, on the build
+of ``make signoff`` of 5c404ac (release 3.0). Release 3.1 rebuilds the same
+layout, since every routed DEF stays byte-identical. It took 2 minutes 40
+seconds of wall time, of which 140 seconds were the six layout sessions (two
+side by side, four threads each). Earlier runs at 36e84f7 and before took 3
+minutes 3 to 3 minutes 11 seconds.
 
 The first run failed ``lpc_top`` at both grades on signal nets, with
 ``clknet_leaf_5_clk`` at 1.28 and 1.42 of the Metal1 limit of a 0.16 um
@@ -51,8 +51,11 @@ pieces on the pins carry no current of their own (see *Not analysed*).
 
 At a top, each partition instance is a black box. It is given the
 partition's own fast-corner workload power from the partition session of
-the same grade, and the solver spreads that current over the nodes of the
-partition's TopMetal1 pin shapes. The judge sums the current of every
+the same grade. The solver draws a block's current at one node in the
+middle of each of its pin shapes, so the tops read a copy of the partition's
+LEF whose supply pins are cut into pieces of about 12 um, a quarter of the
+TopMetal2 strap pitch, and the partition's current is drawn evenly along
+its 21 pins of each net. The judge sums the current of every
 TopVia2 resistor over each partition. In all four top sessions this sum is
 the partition's current to within 0.02%, on both nets (19.156 mA at
 115.2 MHz and 21.260 mA at 128 MHz per partition). So the whole partition
@@ -83,6 +86,15 @@ cuts give exactly 1,708 resistors each, and 2,031 TopVia1 arrays give 2,031.
 So the solver models an array as one resistor, and its current is divided
 over the array's cuts. The larger Via4 arrays over the SRAMs (45 cuts) have
 two resistors each, so each resistor is taken to carry half of the cuts.
+
+The solver holds the pins of a net at the supply, so the partition's
+TopMetal1 pins and the tops' TopMetal2 straps carry no current of their own
+in its results. For those the judge takes a bound: each pin or strap is fed
+at one point only, so that all the current that the vias under it draw
+passes its narrowest place. A via belongs to the nearest strap within 5 um,
+because the solver puts a via's node on its own grid, up to about 2 um off
+the strap. The vias under the straps must carry the level's whole current
+(at most 1% of it may lie under no strap), or the check fails.
 
 Pieces that lie on no shape of the net are the solver's own pieces on the
 LEF pin shapes of cells and macros (Metal1 of the cells, Metal4 of the SRAMs,
@@ -207,10 +219,10 @@ passes.
    * - TopMetal1
      - 0 (pins)
      - 0 (pins)
-     - 0.065
-     - 0.072
-     - 0.065
-     - 0.072
+     - 0.004
+     - 0.004
+     - 0.003
+     - 0.004
    * - TopMetal2
      -
      -
@@ -235,10 +247,10 @@ passes.
    * - TopVia2
      -
      -
-     - 0.035
-     - 0.039
-     - 0.035
-     - 0.039
+     - 0.008
+     - 0.009
+     - 0.007
+     - 0.008
    * - SRAM pin vias (Via4)
      - 0.005
      - 0.005
@@ -249,10 +261,17 @@ passes.
    * - Partition feed (TopVia2)
      -
      -
-     - 0.035
-     - 0.039
-     - 0.035
-     - 0.039
+     - 0.007
+     - 0.008
+     - 0.007
+     - 0.008
+   * - Pins and straps held at the supply, each fed at one point (bound)
+     - 0.069
+     - 0.077
+     - 0.196
+     - 0.217
+     - 0.106
+     - 0.118
 
 .. list-table:: Signal nets (every routed layer and via layer has the same worst net)
    :header-rows: 1
@@ -305,16 +324,18 @@ Where the worst pieces lie, at 128 MHz (the 115.2 MHz places are the same):
                      u_smp.u_sram.u_sram: VDD Via4 (471.00, 205.62) 22.5 cuts: 0.0154 mA of 2.9834 mA
    lpc_top_g128      VDD Metal1 (2589.62, 426.59) to (2589.88, 427.14) width 0.160 um: 0.0398 mA of 0.0530 mA
                      VSS Metal1 (2216.09, 453.60) to (2216.35, 453.60) width 0.440 um: 0.0815 mA of 0.1459 mA
-                     VDD TopMetal1 (23.28, 638.82) to (23.28, 647.56) width 1.640 um: 0.5884 mA of 8.1546 mA
-                     u_part0: VSS TopVia2 (29.84, 638.82) 2 cuts: 0.2587 mA of 6.6297 mA
+                     VDD TopMetal2 strap (9.60, 885.56) to (5665.92, 889.56) width 4.000 um, fed at one point: 4.6088 mA of 21.2151 mA
+                     u_part0: VDD TopVia2 (23.28, 215.56) 2 cuts: 0.0507 mA of 6.6297 mA
    lpc_top_r32_g128  VSS Metal1 (1558.26, 332.64) to (1558.37, 332.33) width 0.160 um: 0.0339 mA of 0.0530 mA
-                     VDD TopMetal1 (23.28, 638.82) to (23.28, 647.56) width 1.640 um: 0.5884 mA of 8.1546 mA
+                     VDD TopMetal2 strap (9.60, 357.56) to (3290.40, 361.56) width 4.000 um, fed at one point: 2.4921 mA of 21.2151 mA
                      u_probe_hist.gen_bank[3].u_hist.u_sram: VDD Via4 (1377.42, 475.74) 30 cuts: 0.0019 mA of 3.9778 mA
 
 The worst Metal1 piece on a rail (0.44 um) is at 0.559, at ``lpc_top`` and 128 MHz.
-The solver's figures agree with release 3.0's typical sign-off runs, which
-saw 0.476 mA on TopMetal1, 0.046 mA per via resistor and 0.071 mA on Metal1
-at 1.2 V. At 1.32 V and the fast corner we see 0.588, 0.053 and 0.082 mA.
+Inside the grid the solver's figures agree with release 3.0's typical
+sign-off runs, which saw 0.046 mA per via resistor and 0.071 mA on Metal1 at
+1.2 V, where we see 0.053 and 0.082 mA at 1.32 V and the fast corner. The
+sign-off runs' 0.476 mA on TopMetal1 at the tops came from the partition's
+current drawn at the middle of its pins, which we no longer do (below).
 
 With other derating assumptions the worst ratios of each configuration would
 be:
@@ -364,22 +385,53 @@ and sees each fail for its reason: a Metal5 strap narrowed to 0.6 um under
 Via4's limit removed, a clock net without activity, a clock net of 2 pF at
 128 MHz (whose via onto a Metal1 pin must not count as a Metal1 wire), a
 session without its done mark, a missing and a corrupt current file, and a
-session started without its settings. A good case passes. A failing session,
+session started without its settings, a Metal5 strap of 0.6 um whose five
+vias draw 0.5 mA when it is fed at one point, and a LEF without supply pins
+to cut. A good case passes. A failing session,
 a time-out (20 minutes each) or a missing report fails the target after all
 six configurations are judged.
+
+Pins and straps fed at one point
+--------------------------------
+
+The first run of the strap bound failed ``lpc_top_g128``. Its middle VSS
+strap at y = 639.6 um drew 21.9 mA against 21.2 mA, 1.03 of its limit,
+while the straps near the die's edges drew under 1 mA. The currents fell off
+from the partitions' centre line on both sides, which showed that the solver
+drew each partition's current at the middle of its pins. In silicon it is
+drawn along the pins at the partition's TopVia1 drops, which the
+partition's own session shows spread over all its 21 pins (the busiest pin
+draws 1.24 times the mean). With the pins cut into 12 um pieces the straps
+of ``lpc_top_g128`` draw 4.2 to 4.6 mA each, apart from the three edge
+straps beyond the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lpc_top_g128``
+     - Pins drawn at their middles
+     - Pins cut into 12 um pieces
+   * - Busiest TopMetal2 strap, fed at one point
+     - 21.9 mA, 1.03
+     - 4.6 mA, 0.217
+   * - Worst partition feed via (TopVia2)
+     - 0.259 mA, 0.039
+     - 0.051 mA, 0.008
+   * - Worst TopMetal1 piece on a partition pin
+     - 0.588 mA, 0.072
+     - 0.071 mA, 0.004
+
+The bound of a strap fed at one point is what the chip's grid must not do
+worse than. A chip that feeds each TopMetal2 strap at one point or more
+keeps every strap of both tops below 0.22 of its derated limit.
 
 Not analysed
 ------------
 
-- The TopMetal2 straps at the tops and the TopMetal1 pins of the partition
-  are held at the supply by the solver, so their own current along the strap
-  is not computed. A rough bound: the 128 MHz ``lpc_top`` draws 92 mA, which
-  is 4.0 mA for each of its 23 VDD straps, against 21.2 mA for a 4 um
-  TopMetal2 strap. That is an estimate, and it depends on how the chip feeds
-  the straps.
-- At a top, the partition's current is spread over its pin shapes by the
-  solver, not drawn at the partition's own TopVia1 drops. The partition's
-  own run covers those drops with its pins held at the supply.
+- At a top, the partition's current is drawn evenly along its pins, not at
+  the partition's own TopVia1 drops with their uneven share. The busiest
+  pin of the partition draws 1.24 times the mean, which would put the worst
+  strap of ``lpc_top_g128`` near 0.27.
 - Signal nets beyond the clock trees and the 500 nets of most switched
   charge per level. Their charge is below the 500th net's.
 - RMS and peak currents, since the kit gives no limit for them.
