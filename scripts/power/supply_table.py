@@ -122,6 +122,80 @@ def grade_figures(signoff, sessions, suffix):
     return rows, checks
 
 
+# Per-instance figures from the netlist runs
+
+BLOCK_CYCLES = 5120
+SIMULATED = {"lpc_top": 4, "lpc_top_r32": 2}
+PERIODS = {"": 8.68, "_g128": 7.8125}
+
+
+def read_end(path):
+    text = need(path).read_text()
+    if "BENCH PASS" not in text:
+        raise Failure(f"{path}: no BENCH PASS")
+    ends = re.findall(r"^SUPPLY END ([0-9.]+) ns$", text, re.MULTILINE)
+    if len(ends) != 1:
+        raise Failure(f"{path}: {len(ends)} end markers, not one")
+    return float(ends[0])
+
+
+def read_instances(path, expected_seconds):
+    """Each simulated instance's own power in W by component, less any hardened block inside it."""
+    instances = {}
+    seconds = None
+    with open(need(path)) as report:
+        for line_number, line in enumerate(report, 1):
+            words = line.split()
+            if len(words) == 4 and words[0] == "corner" and words[2] == "window_s":
+                seconds = number(words[3], path, line_number)
+            elif len(words) == 11 and words[0] == "instance" and words[2] == "pins" \
+                    and words[4] == "without_activity" and words[6] == "total_w":
+                pins = int(number(words[3], path, line_number))
+                unannotated = int(number(words[5], path, line_number))
+                if pins == 0 or unannotated > UNANNOTATED_SHARE * pins:
+                    raise Failure(f"{path}:{line_number}: {unannotated} of {pins} pins without activity")
+                instance = words[1].rsplit("/", 1)[-1]
+                instances[instance] = [number(word, path, line_number) for word in words[7:]]
+            elif len(words) == 6 and words[0] == "block" and instances:
+                block = [number(word, path, line_number) for word in words[2:]]
+                instances[instance] = [whole - part for whole, part in zip(instances[instance], block)]
+            else:
+                raise Failure(f"{path}:{line_number}: unparsed line")
+    if seconds is None:
+        raise Failure(f"{path}: no corner line")
+    if abs(seconds - expected_seconds) > 1e-3 * expected_seconds:
+        raise Failure(f"{path}: a window of {seconds * 1e6:.1f} us where {expected_seconds * 1e6:.1f} us was wanted")
+    return instances
+
+
+def partition_figures(build, sessions, suffix, blocks):
+    """Rows of one grade: level, instance, typical and fast power in mW."""
+    period = PERIODS[suffix]
+    window = blocks * BLOCK_CYCLES * period * 1e-9
+    rows = []
+    for level, count in SIMULATED.items():
+        folder = sessions / f"sim_{level}{suffix}"
+        saif = need(folder / "activity.saif")
+        for netlist in (build / level / "routed.v", build / "lpc_part" / "routed.v"):
+            if need(netlist).stat().st_mtime > saif.stat().st_mtime:
+                raise Failure(f"{netlist} is newer than {saif}: run the simulation again")
+        if read_end(folder / "netlist" / "sim.log") != read_end(folder / "rtl" / "sim.log"):
+            raise Failure(f"{folder}: the netlist run and the RTL run end apart, so the window is not the one wanted")
+        typical = read_instances(folder / f"{TYPICAL}.txt", window)
+        fast = read_instances(folder / f"{FAST}.txt", window)
+        names = [f"u_part{index}" for index in range(count)]
+        if sorted(typical) != names or sorted(fast) != names:
+            raise Failure(f"{folder}: instances {', '.join(sorted(typical))} where {level} has {', '.join(names)}")
+        for name in names:
+            rows.append((level, name, typical[name][3] * 1e3, fast[name][3] * 1e3))
+        own_typical = read_instances(folder / f"top_{TYPICAL}.txt", window)
+        own_fast = read_instances(folder / f"top_{FAST}.txt", window)
+        if list(own_typical) != ["dut"] or list(own_fast) != ["dut"]:
+            raise Failure(f"{folder}: the top's sessions name {', '.join(own_typical)}, not dut")
+        rows.append((level, "own cells", own_typical["dut"][3] * 1e3, own_fast["dut"][3] * 1e3))
+    return rows
+
+
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -134,7 +208,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, type=Path, help="folder of the sign-off runs")
     parser.add_argument("--sessions", required=True, type=Path, help="folder of the corner sessions")
+    parser.add_argument("--partitions", action="store_true",
+                        help="each partition instance from the netlist runs, in place of the levels")
+    parser.add_argument("--build", type=Path, default=Path("build"), help="folder of the routed levels")
+    parser.add_argument("--blocks", type=int, default=6, help="blocks in the netlist runs' window")
     arguments = parser.parse_args()
+    if arguments.partitions:
+        return partitions_main(arguments)
 
     try:
         grades = [(title, *grade_figures(arguments.signoff, arguments.sessions, suffix))
@@ -169,6 +249,53 @@ def main():
                 for config, expected, measured, session in checks]
         out += table(["Configuration", "Sign-off (mW)", "Session (mW)", "Difference",
                       "Pins without activity"], body)
+        out.append("")
+    print("\n".join(out))
+    return 0
+
+
+def partitions_main(arguments):
+    try:
+        grades = []
+        for suffix, title in GRADES:
+            rows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks)
+            one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}")
+            wholes = {level + suffix: read_signoff_power(arguments.signoff / (level + suffix)) for level in SIMULATED}
+            grades.append((title, suffix, rows, one, wholes))
+    except (Failure, OSError) as failure:
+        print(f"power-supply: {failure}", file=sys.stderr)
+        return 1
+
+    typical_volts, fast_volts = voltage(TYPICAL), voltage(FAST)
+    out = ["Partition power by instance", "===========================", ""]
+    out.append(f"Each partition instance's power from its own nets' activity in a netlist run of the main "
+               f"bench's workload on its top, over the run's last {arguments.blocks} blocks, all in enabled "
+               "integrations. Sign-off counts every instance at one figure, that of lpc_part's own run.")
+    out.append("")
+    for title, suffix, rows, one, wholes in grades:
+        out += [title, "-" * len(title), ""]
+        body = [[level, name, f"{typical:.2f}", f"{one:.2f}", f"{(typical - one) / one:+.1%}",
+                 f"{typical / typical_volts:.2f}", f"{fast:.2f}", f"{fast / fast_volts:.2f}"]
+                for level, name, typical, fast in rows if name != "own cells"]
+        out += table(["Top", "Instance", "Typical (mW)", "Sign-off (mW)", "Difference", "Typical (mA)",
+                      "Fast (mW)", "Fast (mA)"], body)
+        out.append("")
+        out.append("The whole block with each instance's own figure and the top's own cells from the same "
+                   "window, against sign-off's sum:")
+        out.append("")
+        body = []
+        for level, count in SIMULATED.items():
+            whole = wholes[level + suffix]
+            own_signoff = whole - count * one
+            own = next(row for row in rows if row[0] == level and row[1] == "own cells")
+            typical = sum(row[2] for row in rows if row[0] == level)
+            fast = sum(row[3] for row in rows if row[0] == level)
+            body.append([level, f"{own_signoff:.2f}", f"{whole:.2f}", f"{own[2]:.2f}", f"{typical:.2f}",
+                         f"{(typical - whole) / whole:+.1%}", f"{typical / typical_volts:.2f}", f"{fast:.2f}",
+                         f"{fast / fast_volts:.2f}"])
+        out += table(["Top", "Own, sign-off (mW)", "Whole, sign-off (mW)", "Own, window (mW)",
+                      "Whole, window (mW)", "Difference", "Whole, window (mA)", "Whole fast, window (mW)",
+                      "Whole fast, window (mA)"], body)
         out.append("")
     print("\n".join(out))
     return 0
