@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Supply current and power of every level and the whole block at the typical, fast and slow corners."""
+"""Supply current and power of every level, the whole block and each partition instance, by corner."""
 
 import argparse
 import json
@@ -125,7 +125,6 @@ def grade_figures(signoff, sessions, suffix):
 # Per-instance figures from the netlist runs
 
 BLOCK_CYCLES = 5120
-SIMULATED = {"lpc_top": 4, "lpc_top_r32": 2}
 PERIODS = {"": 8.68, "_g128": 7.8125}
 
 
@@ -173,7 +172,7 @@ def partition_figures(build, sessions, suffix, blocks):
     period = PERIODS[suffix]
     window = blocks * BLOCK_CYCLES * period * 1e-9
     rows = []
-    for level, count in SIMULATED.items():
+    for level, count in PARTITIONS.items():
         folder = sessions / f"sim_{level}{suffix}"
         saif = need(folder / "activity.saif")
         for netlist in (build / level / "routed.v", build / "lpc_part" / "routed.v"):
@@ -260,7 +259,7 @@ def partitions_main(arguments):
         for suffix, title in GRADES:
             rows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks)
             one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}")
-            wholes = {level + suffix: read_signoff_power(arguments.signoff / (level + suffix)) for level in SIMULATED}
+            wholes = {level + suffix: read_signoff_power(arguments.signoff / (level + suffix)) for level in PARTITIONS}
             grades.append((title, suffix, rows, one, wholes))
     except (Failure, OSError) as failure:
         print(f"power-supply: {failure}", file=sys.stderr)
@@ -284,7 +283,7 @@ def partitions_main(arguments):
                    "window, against sign-off's sum:")
         out.append("")
         body = []
-        for level, count in SIMULATED.items():
+        for level, count in PARTITIONS.items():
             whole = wholes[level + suffix]
             own_signoff = whole - count * one
             own = next(row for row in rows if row[0] == level and row[1] == "own cells")
