@@ -43,6 +43,8 @@ check-power-cases:
 		--instances tests/cases/power_breakdown_bad.tsv,power_breakdown_bad.tsv:4: 5 fields where the header has 6)
 	$(call own_case,supply_sessions,$(SUPPLY_TABLE) --signoff tests/cases/supply_sessions \
 		--sessions tests/cases/supply_sessions,supply_sessions/lpc_part/typ_1p20V_25C.txt:3: unparsed line)
+	$(call own_case,supply_window_short,$(SUPPLY_WINDOW) tests/cases/supply_window_short.log --period 8.68 \
+		--blocks $(SUPPLY_BLOCKS),the run is shorter than $(SUPPLY_BLOCKS) blocks)
 
 # Supply current and power of every level at the typical, fast and slow corners,
 # with sign-off's workload activity and parasitics of each configuration. The
