@@ -428,6 +428,13 @@ keeps every strap of both tops below 0.22 of its derated limit.
 Not analysed
 ------------
 
+- The activity is sign-off's, over the whole workload, whose first 64
+  blocks are the disabled integration 0. In steady traffic each partition
+  draws about 6% more (power record of release 3.1), so every grid current
+  of ``lpc_top`` scales by about 1.06. The worst piece would then be at
+  0.80 and the busiest strap at 0.23. The clock nets do not change, since a
+  clock toggles twice a cycle in every window.
+
 - At a top, the partition's current is drawn evenly along its pins, not at
   the partition's own TopVia1 drops with their uneven share. The busiest
   pin of the partition draws 1.24 times the mean, which would put the worst

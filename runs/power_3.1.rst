@@ -295,6 +295,6 @@ What was not run
   figures count glitch power.
 * The SRAMs' fast view is at -55 C, not -40 C.
 * No figure of the idle block or of scan shift was made here.
-* ``make power-supply-partitions`` has no bad-input case. The case in
-  ``check-power-cases`` feeds a cut session report to the level table,
-  and no case feeds the code that reads the partition sessions.
+* ``check-power-cases`` feeds a cut session report to the level table and
+  a workload shorter than six blocks to the window script (both must fail).
+  No case feeds the code that reads the partition sessions.
