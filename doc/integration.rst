@@ -8,6 +8,68 @@ places one macro per fiber pair. ``make handoff`` collects its views in
 with its size, SHA-256, the commit and the run that built it. The target
 fails if a view is missing or empty.
 
+Release 3.1: supply current and current density
+-----------------------------------------------
+
+Release 3.1 changes no mask, view, pin or register of either block. It
+adds the figures that the chip's supply designers need and the current
+density of every level.
+
+*Supply current.* Plan each block's supply with the steady fast-corner
+figure. The typical figure is the one that sign-off holds to the power
+goals, but its activity spans the whole workload, including the disabled
+integration 0, and steady traffic draws about 6% more. Current is power
+over the corner's supply. Both supplies carry the same current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block, grade
+     - Typical 1.20 V (sign-off)
+     - Steady, typical 1.20 V
+     - Steady, fast 1.32 V -40 C
+     - Leakage, slow 1.08 V 125 C
+   * - ``lpc_top``, 115.2 MHz
+     - 74.5 mA (89.35 mW)
+     - 78.9 mA (94.69 mW)
+     - 88.1 mA (116.2 mW)
+     - 0.11 mA (0.12 mW)
+   * - ``lpc_top``, 128 MHz
+     - 82.6 mA (99.15 mW)
+     - 87.6 mA (105.2 mW)
+     - 97.8 mA (129.1 mW)
+     - 0.11 mA (0.12 mW)
+   * - ``lpc_top_r32``, 115.2 MHz
+     - 39.2 mA (46.99 mW)
+     - 40.8 mA (48.95 mW)
+     - 45.5 mA (60.1 mW)
+     - 0.06 mA (0.07 mW)
+   * - ``lpc_top_r32``, 128 MHz
+     - 43.5 mA (52.14 mW)
+     - 45.3 mA (54.37 mW)
+     - 50.6 mA (66.7 mW)
+     - 0.06 mA (0.07 mW)
+
+Each partition draws 17.2 / 19.1 mA at the typical corner with sign-off's
+activity (115.2 / 128 MHz) and 20.4 / 22.6 mA at the fast corner in
+steady traffic. The four partitions of ``lpc_top`` draw within 0.1% of
+each other, as do the derivative's two. The figures leave out glitch
+power, and the SRAMs' fast view is their -55 C one. They come from
+``make power-supply`` and ``make power-supply-partitions`` on the layouts
+of run ``release-3.0``, which release 3.1 rebuilds byte for byte (power
+record of release 3.1).
+
+*Feeding the straps.* Every TopMetal2 strap of either block must be fed
+by the chip's grid at one point or more. Fed at a single point, the
+busiest strap of ``lpc_top`` at 128 MHz carries 4.6 mA, 0.22 of its
+limit derated to 25 years at 125 C (0.23 in steady traffic).
+``make check-em`` holds the grid, the clock trees and the busiest nets of
+every level to the kit's DC current-density limits, derated to 25 years
+at 125 C with currents of the fast corner. The worst ratio is 0.75 in
+``lpc_top``, 0.64 in ``lpc_top_r32`` and 0.53 in ``lpc_part``, all at
+128 MHz, and every figure rests on an assumed derating (run record
+*Electromigration, release 3.1*).
+
 Release 3.0: 32-repeater derivative
 -----------------------------------
 

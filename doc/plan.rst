@@ -1001,6 +1001,107 @@ partition with its tree), and the sample buffer reads a sample on every
 accumulate cycle (2.6 mW a partition). The power record of release 2.1
 breaks every figure down by group and unit.
 
+Current density and supply
+--------------------------
+
+The block must last 25 years in a terminal that cannot be repaired, so
+every level is also held to the kit's current-density limits, and the
+chip's supply designers get each level's worst-case current. Neither
+changes the layout: both are figures of the routed levels.
+
+The kit gives DC limits for each metal and cut layer in its technology LEF
+and in its process specification (*SG13G2 Process Specification*, section
+*Maximum Current Densities*). They hold for fewer than 0.01% failures in 11
+years at 105 C. We derate them to 25 years at 125 C with Black's equation,
+with a current exponent of 2 and an activation energy of 0.9 eV, which the
+kit does not give. The factor is 0.33, so a Metal2 wire of 0.2 um may carry
+0.13 mA on average and a Via1 cut 0.13 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Kit's limit
+     - Derated to 25 years at 125 C
+   * - Metal1
+     - 1 mA/um
+     - 0.33 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.66 mA/um
+   * - TopMetal1, TopMetal2
+     - 15, 16 mA/um
+     - 4.97, 5.30 mA/um
+   * - Via1 to Via4, TopVia1, TopVia2
+     - 0.4, 1.4, 10 mA a cut
+     - 0.13, 0.46, 3.31 mA a cut
+
+Currents are taken at the fast corner at 1.32 V, the highest current that
+the kit's corners give, and held against the limits at 125 C, the slow
+corner's junction temperature. No operating point has both at once, so the
+pair bounds every real one. ``make check-em`` solves the supply grid of
+each level at both grades with the workload's power and judges every wire
+piece and via of it, the SRAMs' supply vias and, at the tops, the
+TopVia2 vias into every partition's TopMetal1 pins. The partition's pins
+and the tops' straps are where the grid is fed, so each of them is also
+judged as if fed at one point only. Every net of the clock trees and the
+500 nets of most switched charge of each level are bounded by their whole
+charge: capacitance times supply times half the toggle rate, against the
+narrowest wire and one cut. A current that reverses wears a line less than
+a DC current of the same average, so this is conservative.
+
+The worst ratio of current to the derated limit is 0.75, a Metal1 piece
+between a cell's supply pin and its rail at ``lpc_top`` and 128 MHz. The
+busiest clock net, a leaf of ``lpc_top`` with 446 fF, is at 0.57, and the
+busiest TopMetal2 strap, if the chip feeds it at one point, at 0.22
+(run record *Electromigration, release 3.1*). With an exponent of 1 in
+place of 2 the Metal1 pieces and the largest clock nets would be over
+their limits, which is why every figure here is an estimate.
+
+For the supply, the power goals of sign-off stay the typical corner on the
+workload. The chip also needs the worst case, which is the fast corner at
+1.32 V, and the leakage when hot. ``make power-supply`` gives every level
+at the three corners with sign-off's activity, and ``make
+power-supply-partitions`` measures each partition instance from its own
+nets in a netlist run of each top's workload, where sign-off counts one
+partition's figure for all. The instances of one top agree within 0.1%,
+so one partition does stand for all. But sign-off's activity spans the
+whole workload, whose first 64 blocks are the disabled integration 0, and
+in steady traffic each partition draws about 6% more (4.5% in the
+derivative). The chip should plan with the steady fast-corner figures.
+
+.. list-table:: Whole block, typical corner (sign-off) and steady traffic
+   :header-rows: 1
+
+   * - Block, grade
+     - Sign-off, typical
+     - Steady, typical
+     - Steady, fast corner 1.32 V
+     - Leakage, slow 1.08 V 125 C
+   * - ``lpc_top``, 115.2 MHz
+     - 89.35 mW, 74.5 mA
+     - 94.69 mW, 78.9 mA
+     - 116.2 mW, 88.1 mA
+     - 0.12 mW
+   * - ``lpc_top``, 128 MHz
+     - 99.15 mW, 82.6 mA
+     - 105.17 mW, 87.6 mA
+     - 129.1 mW, 97.8 mA
+     - 0.12 mW
+   * - ``lpc_top_r32``, 115.2 MHz
+     - 46.99 mW, 39.2 mA
+     - 48.95 mW, 40.8 mA
+     - 60.1 mW, 45.5 mA
+     - 0.07 mW
+   * - ``lpc_top_r32``, 128 MHz
+     - 52.14 mW, 43.5 mA
+     - 54.37 mW, 45.3 mA
+     - 66.7 mW, 50.6 mA
+     - 0.07 mW
+
+The steady figures stay under the power goals, but the margin of the
+derivative at 128 MHz is 2.0% (power record of release 3.1).
+
 32-repeater derivative
 ----------------------
 
