@@ -439,3 +439,55 @@ derivative's planned limits and the project at release 2.1.
      - ``bench`` on all six configurations (``lpc_part``,
        ``lpc_part_g128``, ``lpc_top``, ``lpc_top_g128``, ``lpc_top_r32``,
        ``lpc_top_r32_g128``)
+
+Release 3.1
+-----------
+
+Release 3.1 adds current density and the supply figures on the layouts of
+release 3.0 and changes no function, pin or layout. E1 and E2 were left
+open by release 3.0; E3 was found while the check was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``lpc_top``'s eleven bench runs took 43.6 s of processor time in a
+       loaded sign-off, against the 40 s that the sign-off command asks
+       of all runs together. Gatesim and mutants repeat those runs.
+     - low
+     - The main bench drives its inputs at the falling edge of ``clk`` in
+       one process per cycle and wakes its sample waits once a sample, so
+       the simulator takes one time step less per cycle. Every run keeps
+       its stimulus, its checks and its printed figures.
+     - ``bench``, ``mutants`` and ``faults`` of run ``release-3.1``; the
+       same runs side by side before and after (38.1 s against 31.0 s)
+   * - E2
+     - The derivative's survivor ``u_part0.res_last`` without its reset
+       was argued to be invisible, not shown. After a reset released by
+       ``scan_mode`` the flag can be 1 while ``res_valid`` is 0.
+     - low
+     - A proof that a second peak search fed with the mutant's flag
+       equals the original at every output from reset (tests/proofs,
+       ``part_res_last_reset``, abc pdr). The step from the peak search to
+       the ports is argued in the proofs' README.
+     - ``make check-proofs`` in CI and in ``make signoff``, and the
+       derivative's sign-off fault ``bench_proof_res_last_valid``, which
+       the proof must fail
+   * - E3
+     - At a top the grid solver drew each partition's current at the
+       middle of its supply pins, so the middle TopMetal2 strap of
+       ``lpc_top`` at 128 MHz took 21.9 mA of the block's 92 mA, 1.03 of
+       its derated limit if fed at one point, while edge straps took
+       under 1 mA.
+     - medium
+     - The tops' sessions read a copy of the partition's LEF whose supply
+       pins are cut into 12 um pieces, so the current is drawn along the
+       pins. The busiest strap then takes 4.6 mA, 0.22 of its limit.
+     - ``make check-em`` (strap bound on every level at both grades) and
+       its case ``em_strap_feed``
