@@ -86,3 +86,9 @@ release-3.0,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bar
 release-3.0,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.151 mW whole block),+0.399,0.000,+0.058,0,0,315689,5c404ac
 release-3.0,lpc_top_r32,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 46.990 mW whole block),+1.470,0.000,+0.083,0,0,249153,5c404ac
 release-3.0,lpc_top_r32_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 52.136 mW whole block),+0.602,0.000,+0.083,0,0,249153,5c404ac
+release-3.1,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 20.644 mW; DEF release 2.1's; check-em worst 0.474),+1.754,0.000,+0.043,0,0,324968,afb3553
+release-3.1,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 22.902 mW; check-em worst 0.527),+0.886,0.000,+0.043,0,0,324968,afb3553
+release-3.1,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 89.352 mW whole block; DEF release 2.1's; check-em worst 0.676),+1.267,0.000,+0.058,0,0,315689,afb3553
+release-3.1,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.106 mW whole block; check-em worst 0.751),+0.399,0.000,+0.058,0,0,315689,afb3553
+release-3.1,lpc_top_r32,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 46.990 mW whole block; DEF release 3.0's; check-em worst 0.575),+1.470,0.000,+0.083,0,0,249153,afb3553
+release-3.1,lpc_top_r32_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 52.113 mW whole block; check-em worst 0.639),+0.602,0.000,+0.083,0,0,249153,afb3553

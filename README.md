@@ -21,19 +21,21 @@ front-end and 128 MHz for a 6.4 MS/s front-end.
 
 ![Routed 64-repeater top of release 2.1: four partitions, the hub with the history SRAMs and repeater table, and the spine along the south edge](runs/img/lpc_top_route.png)
 
-**Status: release 3.0, both products signed off at both grades.**
-Release 3.0 is commit 5c404ac. It adds the 32-repeater derivative
-`lpc_top_r32` and leaves the 64-repeater block as release 2.1 built it:
-both of its routed DEFs came out byte for byte as run `release-2.1`'s,
-and its top is still the base of a metal-only change. A clean checkout of
-5c404ac was rebuilt from an empty build folder with
-`SIGNOFF_FLAGS=--release make signoff` (run `release-3.0`), and the
-sign-off command gave SIGNOFF PASS with the release bars on all six
-configurations: `lpc_part`, `lpc_part_g128`, `lpc_top`, `lpc_top_g128`,
-`lpc_top_r32` and `lpc_top_r32_g128`. Every own check and simulation passed in the same run, on every level and
-at both grades where they depend on one. The derivative draws
-46.99 mW at 115.2 MHz and 52.14 mW at 128 MHz on the workload, against
-its goals of 50.0 and 55.5 mW, in 3,745,830 um2 (`runs/release_3.0.rst`).
+**Status: release 3.1, both products signed off at both grades.**
+Release 3.1 is commit afb3553. It adds the current density of every level
+and the supply figures that chip integration needs, on the layouts of
+release 3.0, which it rebuilds byte for byte: no function, pin, outline,
+limit or mask changed. A clean checkout of afb3553 was rebuilt from an
+empty build folder with `SIGNOFF_FLAGS=--release make signoff` (run
+`release-3.1`, 130 minutes). The sign-off command gave SIGNOFF PASS
+with the release bars on all six configurations (`lpc_part`,
+`lpc_part_g128`, `lpc_top`, `lpc_top_g128`, `lpc_top_r32`,
+`lpc_top_r32_g128`), and every own check passed, `make check-em` on every
+level at both grades among them. The worst current density is 0.75 of the
+kit's DC limit derated to 25 years at 125 C, an estimate that rests on an
+assumed derating (`runs/em_3.1.rst`). In steady traffic the 64-repeater
+block draws 97.8 mA at the fast corner and 128 MHz, the derivative
+50.6 mA (`runs/power_3.1.rst`).
 
 ## Products and speed grades
 
@@ -69,10 +71,13 @@ layout with its own constraints.
 
 ## Targets and results
 
-Figures come from run `release-3.0` at commit 5c404ac: the sign-off command
+Figures come from run `release-3.1` at commit afb3553: the sign-off command
 on each level at each grade, and the project's own checks on the same
-layouts. `lpc_part` and `lpc_top` are release 2.1's layouts, rebuilt byte
-for byte, so their layout figures are release 2.1's. Where a figure is the
+layouts. `lpc_part` and `lpc_top` are release 2.1's layouts and
+`lpc_top_r32` release 3.0's, rebuilt byte for byte, so their layout
+figures are those releases'. The supply figures come from `make
+power-supply` and `make power-supply-partitions` on the layouts of run
+`release-3.0`, the same DEFs, at commit f3e829c. Where a figure is the
 same at both grades (the layout's own), it is given once.
 
 | Target | Specification | `lpc_part` | `lpc_top` | `lpc_top_r32` | Source |
@@ -103,10 +108,58 @@ same at both grades (the layout's own), it is given once.
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.0% | 99.4% / 98.6% | sign-off `coverage` (main bench) |
 | Mutants at the release draw, all / control | 85% / 70% | 96.7% / 95% at both grades | 100% / 85% at both grades | 96.7% / 85% at both grades | sign-off `mutants` (main bench only) |
 | DRC, LVS, router | no marker | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| Current density, worst ratio of the fast-corner current to the DC limit derated to 25 years at 125 C, at 115.2 / 128 MHz (project's own figure, an estimate) | <= 1 on every wire piece, via and strap | 0.47 / 0.53 | 0.68 / 0.75 | 0.57 / 0.64 | `make check-em` |
+| As above, clock trees and the 500 busiest nets | <= 1 | 0.33 / 0.37 | 0.51 / 0.57 | 0.44 / 0.49 | `make check-em` |
+| Supply current at the fast corner, 1.32 V, whole block, 115.2 / 128 MHz (project's own figure) | for the chip's supply plan | 19.2 / 21.3 mA (one partition) | 82.9 / 92.0 mA; 88.1 / 97.8 mA in steady traffic | 43.6 / 48.4 mA; 45.5 / 50.6 mA in steady traffic | `make power-supply`, `make power-supply-partitions` |
+
+## Release 3.1
+
+Release 3.1 measures what a chip team needs before it takes a block for
+25 years of service in a terminal that cannot be repaired: current density
+and the worst-case supply current (implementation plan, section *Current
+density and supply*; review rows E1 to E3).
+
+- **Current density.** `make check-em` solves the supply grid of every
+  level at both grades at the fast corner (1.32 V) with the workload's
+  power, and judges every wire piece and via against the kit's DC limits
+  derated to 25 years at 125 C with Black's equation (n = 2, Ea = 0.9 eV,
+  which the kit does not give). It also judges the SRAMs' supply vias, the
+  TopVia2 vias into every partition, each pin and strap as if fed at one
+  point, every clock net and the 500 nets of most switched charge. Nothing
+  is over its limit: the worst is a Metal1 piece at 0.75, the busiest clock
+  net 0.57, the busiest strap 0.22. The check's first strap bound failed
+  `lpc_top_g128` at 1.03, because the solver drew each partition's
+  current at the middles of its pins; drawn along the pins, as in silicon,
+  the strap is at 0.22 (`runs/em_3.1.rst`). No layout changed, so no DEF
+  got new digests.
+- **Supply figures.** Every level and whole block at the typical corner
+  (sign-off's), the fast corner and as hot leakage, and each partition
+  instance from its own nets in netlist runs of both tops' workload. The
+  instances of a top agree within 0.1%. They draw 6% (derivative 4.5%)
+  more than sign-off's one-partition figure, because sign-off's activity
+  spans the whole workload, most of it the disabled integration 0. The
+  whole blocks then draw 94.7 / 105.2 mW and 49.0 / 54.4 mW in steady
+  traffic, under their goals of 100.0 / 111.0 and 50.0 / 55.5 mW
+  (`runs/power_3.1.rst`, integration notes, *Release 3.1*).
+- **Release 3.0's open items.** The main bench drives its inputs at the
+  falling edge of `clk` in one process per cycle, which takes one
+  simulator time step out of every cycle: `lpc_top`'s eleven runs took
+  31.0 s of processor time in place of 38.1 s side by side on one loaded
+  machine, every run printing what it printed before. The derivative's
+  survivor `u_part0.res_last` without its reset is now proved invisible
+  at the peak search's outputs (`make check-proofs`), with a sign-off
+  fault that the proof must fail.
+- **Base checks.** `make check-base-defs` and `make eco-base` hold the
+  64-repeater block to release 2.1, and the new `make eco-base-r32` holds
+  the derivative's routed DEF and GDS to release 3.0's digests
+  (`eco/base_r32_3.0.tsv`). All three passed in run `release-3.1`.
+
+Run `release-3.1` took 130 minutes (`runs/release_3.1.rst`). Commits after afb3553 change only documents, run records and the tools README.
 
 ## Release 3.0
 
-Release 3.0 adds the 32-repeater derivative `lpc_top_r32` beside the
+Release 3.0 is commit 5c404ac, signed off in run `release-3.0` with the
+release bars on all six configurations. It adds the 32-repeater derivative `lpc_top_r32` beside the
 64-repeater block, which stays release 2.1's (implementation plan,
 section *32-repeater derivative*; review findings D1 to D3).
 
@@ -262,7 +315,7 @@ run); the same layouts are signed off again in run `release-3.0`.
 
 RTL freeze of release 3.0 is declared at commit 28443f9, the last change
 of the RTL; the testbench, the proofs and the sign-off configurations
-changed after it, the RTL did not. The die outlines are held by the
+changed after it, the RTL did not, and release 3.1 changed no RTL. The die outlines are held by the
 specification's limits as goals: 1036.32 x 975.24 um for `lpc_part`,
 5675.52 x 1135.10 um for `lpc_top` (5:1) and at most 3,300 x 1,135.10 um
 for `lpc_top_r32`, whose layout uses exactly that.
@@ -272,7 +325,8 @@ Closed:
 - Specification of both products with both speed grades, reference model
   with the history depth and repeater count as parameters, RTL and one
   self-checking testbench for both tops; every case of the review table
-  has its run (`doc/design_review.rst`, rows D1 to D3 for this release).
+  has its run (`doc/design_review.rst`, rows D1 to D3 for release 3.0 and
+  E1 to E3 for release 3.1).
 - Approved cell list, constraints by mode and grade, synthesis, scan (four
   chains per partition, four at `lpc_top` and four at `lpc_top_r32`),
   clock trees, routing, GDS, views of every level with per-corner
@@ -288,7 +342,11 @@ Closed:
   grades, the four-state run after reset and the scan shift through every
   chain (20 and 12).
 - The 64-repeater block rebuilt byte-identical to release 2.1 and its top
-  still the base of a metal-only change.
+  still the base of a metal-only change; the derivative rebuilt
+  byte-identical to release 3.0.
+- Current density of every level at both grades (`make check-em`), and
+  the supply current of every level and block at three corners, with each
+  partition instance measured from its own activity.
 
 Open and known weaknesses:
 
@@ -307,9 +365,10 @@ Open and known weaknesses:
     changes only the order in which peaks are rotated; the segment reader's
     table-read spacing of 12 cycles in place of 10, whose segments still
     arrive in time.
-  - `lpc_top_r32` (29 of 30, 17 of 20): `u_part0.res_last` without its reset, which
-    the top reads only together with `res_valid`, so no port shows it; and
-    the same three as `lpc_top`.
+  - `lpc_top_r32` (29 of 30, 17 of 20): `u_part0.res_last` without its
+    reset, which our own proof shows invisible at the outputs of the peak
+    search that reads it (`make check-proofs`; the step from there to the
+    ports is argued); and the same three as `lpc_top`.
 - The random-start runs see the start state only where the simulator
   keeps it into the held reset, about half of the seeds in a given build,
   so the bench runs six seeds. The scan run's windows rest on a processing
@@ -318,14 +377,30 @@ Open and known weaknesses:
 - The `SUM` proof shows that the mutant's valid bit equals the original's
   in every write cycle. That the ports are then equal rests on the table
   ignoring write data on a read, which is argued, not proved.
-- `lpc_top`'s eleven bench runs take about 24 s on a quiet machine and
-  took 43.6 s inside a sign-off beside other runs, over the 40 s that
-  the sign-off command asks of all runs together.
+- `lpc_top`'s eleven bench runs took 43.6 s of processor time inside a
+  loaded sign-off of release 3.0, over the 40 s that the sign-off command
+  asks of all runs together. The bench now takes 18% less (31.0 s against
+  38.1 s side by side under one load), which puts that case near 36 s,
+  a thin margin. Most of the cycles are integration 0, which the
+  specification requires after every reset.
 - The gate check's CORDIC and unwrap rows are bounds, which catch a gate
   held open but not a few extra cycles. The workload has no cut walk.
 - The power figures leave out glitches, as the sign-off's activity comes
-  from a simulation without cell delays. One partition's activity stands
-  for all of a top's partitions, and only the typical corner is reported.
+  from a simulation without cell delays. Sign-off's activity spans the
+  whole workload, most of it the disabled integration 0, so its power
+  goals are judged about 6% below steady traffic. In steady traffic the
+  derivative's margin at 128 MHz is 2.0% (54.37 against 55.5 mW). The
+  partition's typical session leaves 320 of its 63,425 pins without
+  activity (SRAM read data and scan data pins) for a reason not found,
+  though its figure is within 0.15% of sign-off's. No fast, hot corner
+  exists in the platform's Liberty.
+- Current density rests on an assumed derating (n = 2, Ea = 0.9 eV): with
+  n = 1 the Metal1 pieces of every level and the largest clock nets would
+  be over their limits. The kit gives no RMS or peak limits. At the tops
+  the partition's current is drawn evenly along its pins, not at its own
+  TopVia1 drops, whose busiest pin draws 1.24 times the mean. Signal nets
+  beyond the clock trees and the 500 busiest per level are not judged, nor
+  scan shift.
 - The register-logic spare figure (120 um) has 1.5 um of margin on
   `lpc_top` and 6 um on `lpc_top_r32`. `lpc_top`'s spares are 4.4% of its
   cells and draw 0.43 mW.
@@ -378,9 +453,12 @@ Other targets (`make help` lists them all):
 | `make layout` | every level to GDS, with the partition's views |
 | `make views-r32` | the derivative's parasitics and timing views (`make handoff` builds every level's) |
 | `make check-base-defs`, `make eco-base` | both 64-repeater routed DEFs against release 2.1's, and the top against the metal-only base |
+| `make eco-base-r32` | the derivative's routed DEF and GDS against release 3.0's digests |
+| `make check-em` | current density of the grid, the clock trees and the busiest nets of every level at both grades (`build/checks/final/em/`) |
+| `make power-supply`, `make power-supply-partitions` | supply current and power of every level at three corners, and each partition instance from netlist runs of both tops' workload (`build/checks/power/`) |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure, on every level, at both grades where they depend on one |
 | `make sim-fourstate`, `make sim-scan-part`, `make sim-scan-top` | four-state run after reset, scan shift through every chain (`-r32` for the derivative) |
-| `make signoff` | a clean rebuild of every level, the base check of the 64-repeater block, the sign-off command on `lpc_part`, `lpc_part_g128`, `lpc_top`, `lpc_top_g128`, `lpc_top_r32` and `lpc_top_r32_g128` in that order, and every own check and simulation (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | a clean rebuild of every level, the base checks of both products, the sign-off command on `lpc_part`, `lpc_part_g128`, `lpc_top`, `lpc_top_g128`, `lpc_top_r32` and `lpc_top_r32_g128` in that order, and every own check and simulation (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | the hand-off views of a routed build with their manifest (`build/handoff/`) |
 | `make check-handoff-sdc` | the standalone hand-off constraints of each grade and mode timed against that grade's sign-off |
 | `make check-antenna-strict`, `make check-antenna-strict-r32` | the kit's antenna deck, made stricter at diodes, on each routed top |
@@ -409,14 +487,17 @@ The project needs these installed tools:
 
 - [doc/plan.rst](doc/plan.rst): the plan, with the speed grades, partition
   protocol, budgets, clocking, floorplan, spare cells, metal-only changes,
-  clock gating, power and the 32-repeater derivative.
+  clock gating, power, current density and supply, and the 32-repeater
+  derivative.
 - [doc/interface.rst](doc/interface.rst): ports, registers, records and
   ordering rules, fully enough to verify from.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
 - [doc/integration.rst](doc/integration.rst): the hand-off views and what
   chip integration needs to know at each grade.
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run
-  that decided something; release 3.0 is in `runs/release_3.0.rst`, the
+  that decided something; release 3.1 is in `runs/release_3.1.rst`, with
+  `runs/em_3.1.rst` and `runs/power_3.1.rst`; release 3.0 is in
+  `runs/release_3.0.rst`, the
   derivative's first synthesis, placement and routing in
   `runs/r32_first.rst`, `runs/place_lpc_top_r32.rst` and
   `runs/route_lpc_top_r32.rst`, and release 2.1's power work in
