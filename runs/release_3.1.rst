@@ -138,5 +138,10 @@ Not run
 
 ``make power-supply-partitions`` did not run on this build. Its figures
 come from release 3.0's build at f3e829c, which holds the same routed
-DEFs and netlists (``runs/power_3.1.rst``). ``make power-supply`` and
-``make handoff`` ran on this build after the run.
+DEFs and netlists (``runs/power_3.1.rst``). ``make handoff`` ran on this
+build after the run (70 views with their manifest, 16 s), and so did
+``make power-supply`` (2 minutes 32 seconds). Its 115.2 MHz figures equal
+those of release 3.0's build, and its 128 MHz ones lie 0.05% lower with the
+bench's new drive edge (``lpc_top`` 91.91 against 91.96 mA at the fast
+corner, the derivative 48.34 against 48.36 mA). The documents quote
+release 3.0's build, where both tables come from one build.
