@@ -77,13 +77,14 @@ layouts. `lpc_part` and `lpc_top` are release 2.1's layouts and
 `lpc_top_r32` release 3.0's, rebuilt byte for byte, so their layout
 figures are those releases'. The supply figures come from `make
 power-supply` and `make power-supply-partitions` on the layouts of run
-`release-3.0`, the same DEFs, at commit f3e829c. Where a figure is the
+`release-3.0`, the same DEFs, at commit f3e829c, and the idle power from
+`make power-idle` on that build in release 3.0. Where a figure is the
 same at both grades (the layout's own), it is given once.
 
 | Target | Specification | `lpc_part` | `lpc_top` | `lpc_top_r32` | Source |
 | --- | --- | --- | --- | --- | --- |
-| Whole-block power on the workload, typical corner, 115.2 MHz | <= 100.0 mW (`lpc_top`), <= 50.0 mW (`lpc_top_r32`) | 20.64 mW | 89.35 mW, 6.78 mW of it own | 46.99 mW, 5.65 mW of it own | sign-off `power`, `goals` |
-| As above, 128 MHz | <= 111.0 mW, <= 55.5 mW | 22.91 mW | 99.15 mW, 7.50 mW own | 52.14 mW, 6.25 mW own | sign-off `power`, `goals` (each top reads its grade's partition run) |
+| Whole-block power on the workload, typical corner, 115.2 MHz | <= 100.0 mW (`lpc_top`), <= 50.0 mW (`lpc_top_r32`) | 20.64 mW | 89.35 mW, 6.78 mW of it the top's own | 46.99 mW, 5.70 mW of it the top's own | sign-off `power`, `goals` |
+| As above, 128 MHz | <= 111.0 mW, <= 55.5 mW | 22.90 mW | 99.11 mW, 7.50 mW own | 52.11 mW, 6.31 mW own | sign-off `power`, `goals` (each top reads its grade's partition run; the top's own is the whole block less its partitions, its SRAMs included) |
 | Idle power (clocks only), 115.2 / 128 MHz | project's own figure | 1.49 / 1.65 mW | 12.21 / 13.54 mW | 8.34 / 9.24 mW | `make power-idle` |
 | Clock gates against the specification's table | every gate's pulses as specified | 11 gates | 65 instances | 39 instances | `make check-gating` |
 | Setup, slow 1.08 V 125 C, 5% OCV, 260 ps, at 8.68 ns | slack >= 0 | +1.754 ns | +1.267 ns | +1.470 ns | sign-off `slack` |
