@@ -155,7 +155,11 @@ density and supply*; review rows E1 to E3).
   the derivative's routed DEF and GDS to release 3.0's digests
   (`eco/base_r32_3.0.tsv`). All three passed in run `release-3.1`.
 
-Run `release-3.1` took 130 minutes (`runs/release_3.1.rst`). Commits after afb3553 change only documents, run records and the tools README.
+Run `release-3.1` took 130 minutes (`runs/release_3.1.rst`). CI (`.ci/run`,
+in a fresh clone with an empty `HOME`) passed on 176f31a, before the
+release commit, in 15 minutes and on e00a446, the release records, in 13
+minutes: 23 passed, 0 failed each time. Commits after afb3553 change only
+documents, run records and the tools README.
 
 ## Release 3.0
 
