@@ -1,0 +1,331 @@
+ALAMOSA-LPC release notes
+=========================
+
+Every release of the block is one commit, rebuilt from a clean clone into
+an empty build folder with ``SIGNOFF_FLAGS=--release make signoff`` and
+signed off with the release bars in that run. The 1.x releases are the
+64-repeater block ``lpc_top`` at 115.2 MHz. Release 2.0 added the 128 MHz
+grade on one new layout, release 2.1 is the layout that the 64-repeater
+block keeps today, and release 3.0 added the 32-repeater derivative
+``lpc_top_r32`` beside it. The run record of each release is
+``runs/release_X.Y.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Sign-off run
+     - Change
+     - Built from main today
+   * - 3.1
+     - afb3553
+     - ``release-3.1``
+     - current density and supply figures, no layout change
+     - yes, every layout is 2.1's or 3.0's
+   * - 3.0
+     - 5c404ac
+     - ``release-3.0``
+     - 32-repeater derivative ``lpc_top_r32``
+     - yes, ``make eco-base-r32``
+   * - 2.1
+     - 38fe08c
+     - ``release-2.1``
+     - power: clock gates, slower tree leaves
+     - yes, ``make check-base-defs`` and ``make eco-base``
+   * - 2.0
+     - 75a4817
+     - ``release-2.0``
+     - 128 MHz grade on a new base layout
+     - no, rebuilt at its commit
+   * - 1.2
+     - b671c20
+     - ``release-1.2``
+     - metal-only change: ``OVERRUN`` clear, ``ID`` revision 2
+     - no, rebuilt at its commit
+   * - 1.1
+     - 272d349
+     - ``release-1.1``
+     - spare cells on the base layers
+     - no
+   * - 1.0
+     - 47a99a1
+     - ``release-1``
+     - first signed-off release
+     - no
+
+Release 3.1
+-----------
+
+Release 3.1 measures what a chip team needs before it puts the block into
+25 years of service: the current density of every level and the
+worst-case supply current (implementation plan, section *Current density
+and supply*; review rows E1 to E3). No function, pin, outline, limit or
+mask changed.
+
+- ``make check-em`` solves the supply grid of every level at both grades
+  at the fast corner with the workload's power, and holds every wire
+  piece and via to the kit's DC limits derated to 25 years at 125 C. It
+  also judges the SRAMs' supply vias, the TopVia2 vias into each
+  partition, every pin and strap fed at one point, the clock nets and the
+  500 nets of most switched charge. The first strap bound failed
+  ``lpc_top_g128`` at 1.03, because the solver drew each partition's
+  current at the middles of its pins. Drawn along the pins, as in
+  silicon, that strap is at 0.22 (``runs/em_3.1.rst``).
+- ``make power-supply`` and ``make power-supply-partitions`` give the
+  supply current of every level and block at three corners, and each
+  partition instance from its own activity in netlist runs of both tops
+  (``runs/power_3.1.rst``).
+- The main bench drives its inputs at the falling edge of ``clk`` in one
+  process per cycle, so ``lpc_top``'s eleven runs take 31.0 s of
+  processor time in place of 38.1 s under one load.
+- The derivative's survivor ``u_part0.res_last`` without its reset is
+  proved invisible at the peak search's outputs (``make check-proofs``),
+  with a sign-off fault that the proof must fail.
+- ``make eco-base-r32`` holds the derivative's routed DEF and GDS to
+  release 3.0's digests (``eco/base_r32_3.0.tsv``).
+
+Run ``release-3.1`` took 130 minutes and gave SIGNOFF PASS on all six
+configurations, with every own check passing and every routed DEF equal
+to its release's. The worst current density is 0.75 of the derated limit
+(``lpc_top``, 128 MHz), an estimate that rests on an assumed derating. In
+steady traffic at the fast corner and 128 MHz the 64-repeater block draws
+97.8 mA and the derivative 50.6 mA. At the typical corner in steady
+traffic the whole blocks draw 94.7 / 105.2 mW and 49.0 / 54.4 mW, under
+their goals of 100.0 / 111.0 and 50.0 / 55.5 mW. CI passed on 176f31a in
+15 minutes and on e00a446, the release records, in 13 minutes (23 passed,
+0 failed each time).
+
+Main builds release 3.1 as it stands, because release 3.1 changed no
+layout. Its three routed DEFs are release 2.1's and release 3.0's, and
+``make check-base-defs``, ``make eco-base`` and ``make eco-base-r32``
+hold them to those releases' digests.
+
+Release 3.0
+-----------
+
+Release 3.0 adds ``lpc_top_r32``, a 32-repeater block for regional cables
+with two partitions, 11 SRAMs and a 65,536-chip history, beside the
+64-repeater block, which stays release 2.1's (implementation plan,
+section *32-repeater derivative*; review rows D1 to D3).
+
+- The shared top units took parameters (partition count, repeater count,
+  history address width, ``NREP``'s reset and bound, ``ID``, delay cap)
+  only where ``lpc_top``'s synthesized netlist stayed byte-identical to
+  release 2.1's. The history packer and its SRAM wrapper could not,
+  because choosing the macro in a generate block renamed ``lpc_top``'s
+  SRAM instances, so the derivative has its own ``probe_hist_r32`` and
+  ``lpc_sram_hist_r32``.
+- The derivative is 3,300.00 x 1,135.10 um, with ``u_part0`` mirrored
+  west and ``u_part1`` east of a 1,208 um hub. The four 256x64 history
+  SRAMs stand as two facing pairs across 81.6 um read channels
+  (``runs/place_lpc_top_r32.rst``, ``runs/route_lpc_top_r32.rst``). Its
+  first synthesis gave 10,033 cells against ``lpc_top``'s 12,761
+  (``runs/r32_first.rst``).
+- One testbench serves both tops. The define ``LPC_R32`` chooses the top,
+  the repeater range, the reset values, the chain count and the clear
+  length. The derivative's runs show 31 span records, counts of 33 and 64
+  refused, ``NREP`` resetting to 32, repeaters 32 to 63 refused and the
+  cap of 130,400 accepted with 130,401 refused.
+- Release 2.1's open tests were answered: six runs start from a random
+  register state, a scan run holds ``scan_mode`` high in three windows of
+  an integration, and unwrap's ``SUM`` match mutant is proved equal at the
+  ports. The partition's sign-off bench runs all eleven runs of the main
+  bench.
+
+RTL freeze is at 28443f9. Run ``release-3.0`` took 146 minutes and gave
+SIGNOFF PASS on all six configurations. ``make handoff`` wrote 70 views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lpc_top_r32`` / ``_g128``
+   * - Power of the whole block on the workload (goal)
+     - 46.99 / 52.14 mW (50.0 / 55.5 mW)
+   * - Setup slack at the slow corner, hold slack at the fast corner
+     - +1.470 / +0.602 ns, +0.083 ns
+   * - Outline (goal)
+     - 3,745,830 um2 (3,746,000 um2)
+   * - Span records, coverage, mutants at the release draw
+     - 31, 99.4% / 98.6%, 96.7% / 85%
+
+CI passed on 5c404ac in 18 minutes and on de0b464 in 15 minutes (23
+passed, 0 failed each time). Main rebuilds the derivative's routed DEF
+and GDS byte for byte, which ``make eco-base-r32`` checks against
+``eco/base_r32_3.0.tsv``. That layout is the base of a later metal-only
+change of the derivative.
+
+Release 2.1
+-----------
+
+Release 2.1 answers the chip's power plan, which gives each block
+100.0 mW at 115.2 MHz and 111.0 mW at 128 MHz. It is a drop-in
+replacement for release 2.0 with a new base layout of both levels.
+
+- Release 2.0's power was first split by group, unit and register
+  (``make power-breakdown``, ``runs/power_2.1.rst``). Register clock pins
+  and clock trees were 85 of the 112 mW, and most of those registers held
+  their value.
+- Clock gates: seven in each partition besides the lag bank's four, and
+  twenty at the top besides the segment reader's one, each open while
+  ``scan_en`` is high and while its level is in reset. ``make
+  check-gating`` counts every gate's pulses on the workload against the
+  specification's table.
+- The trees' leaves aim at 130 ps of slew at the slow corner in place of
+  the builder's own 84 ps. The partition's tree fell from 4.52 to
+  3.89 mW. Power recovery off the critical paths saved 5 uW and was not
+  kept.
+- The top has 43 spare groups in place of 34.
+
+RTL freeze is at 85470a2, with the gates' reset handling added at
+e2e95b8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``lpc_part``, 115.2 / 128 MHz
+     - Top's own cells
+     - Whole block
+   * - ``release-2.0``
+     - 23.87 / 26.49 mW
+     - 16.44 / 18.23 mW
+     - 111.9 / 124.2 mW
+   * - ``power-a2``, clock gates
+     - 21.18 / 23.50 mW
+     - 7.89 / 8.74 mW
+     - 92.6 / 102.8 mW
+   * - ``power-a3``, tree leaves at 130 ps
+     - 20.51 / 22.77 mW
+     - 6.92 / 7.66 mW
+     - 89.0 / 98.7 mW
+   * - ``release-2.1``
+     - 20.64 / 22.91 mW
+     - 6.78 / 7.50 mW
+     - 89.4 / 99.2 mW
+
+Run ``release-2.1`` took 75 minutes and gave SIGNOFF PASS on ``lpc_part``,
+``lpc_part_g128``, ``lpc_top`` and ``lpc_top_g128``. Setup slack at the
+slow corner is +1.754 / +0.886 ns in the partition and +1.267 / +0.399 ns
+at the top, hold slack at the fast corner +0.043 and +0.058 ns. ``make
+handoff`` wrote 48 views.
+
+Main rebuilds both routed DEFs byte for byte. ``make check-base-defs``
+holds them to ``eco/defs_2.1.tsv`` and ``make eco-base`` holds the top to
+the metal-only base ``eco/base_2.1.tsv``. The same layouts were signed
+off again in runs ``release-3.0`` and ``release-3.1``. At 38fe08c the
+sign-off command's ``lock`` check would now fail, because that commit has
+no copy of the derivative's locked limits. This was read from the lock's
+rule and not run.
+
+Release 2.0
+-----------
+
+Release 2.0 is one layout sold in two speed grades, 115.2 MHz and
+128 MHz, built against the 128 MHz constraints (implementation plan,
+section *Speed grades*; ``runs/speed_2.0.rst``). Release 1.2's
+``OVERRUN`` clear was folded into the RTL at cf900ea, so the function is
+release 1.2's and every mask is new. The top's spare plan gained groups
+near the register file, ``record_out`` and the sequencer.
+
+Run ``release-2.0`` took 141 minutes and gave SIGNOFF PASS on
+``lpc_part``, ``lpc_part_g128``, ``lpc_top`` and ``lpc_top_g128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115.2 MHz
+     - 128 MHz
+   * - Setup slack at the slow corner, ``lpc_part`` / ``lpc_top``
+     - +1.744 / +1.628 ns
+     - +0.877 / +0.760 ns
+   * - Hold slack at the fast corner, ``lpc_part`` / ``lpc_top``
+     - +0.049 / +0.020 ns
+     - +0.049 / +0.020 ns
+   * - Power of the whole block on the workload
+     - 111.9 mW
+     - 124.2 mW
+
+Main no longer builds release 2.0's layouts. They were rebuilt once at
+75a4817 in run ``rebuild-2.0``, with routed DEFs byte-identical to the
+release run's and hand-off views equal but for stream dates
+(``runs/rebuild_2.0.rst``). ``make signoff`` at that commit now fails the
+``lock`` check, because the lock holds release 2.1's power goals, which
+111.9 and 124.2 mW would not meet anyway.
+
+.. code-block:: sh
+
+   git checkout 75a4817
+   make layout
+   make handoff
+
+Release 1.2
+-----------
+
+Release 1.2 makes a write to ``OVERRUN`` clear the overrun count and
+raises ``ID`` to revision 2 (0x4C504302). It is a metal-only change of
+release 1.1's routed top, beside release 1.1's partition, made with 37
+spare cells for 27 nets (``runs/rtl_1.2.rst``, ``runs/eco_1.2.rst``). It
+rerouted 86 nets and changed Metal2 to Metal5 and Via1 to Via4. No cell
+was added, removed, resized or moved, and no base layer changed.
+
+Run ``release-1.2`` took 35 minutes and gave SIGNOFF PASS on ``lpc_part``
+and on the changed top ``lpc_top_eco``, whose frozen check found the base
+layers, clock tree, ports, pins, outline and TopVia1 to TopMetal2
+unchanged. The top's setup slack is
++1.253 ns and its hold slack +0.021 ns. The worst paths through the change
+have +2.483 ns of setup and +0.315 ns of hold slack.
+
+Main no longer builds release 1.1's top or the change on it, because
+release 2.0 folded the change into the sources and laid a new base. The
+layouts and views still build at b671c20 and were shown byte-identical to
+the release run's, but for stream dates and the change list's verdict
+line, in run ``rebuild-1.2`` (``runs/rebuild_1.2.rst``). ``make signoff``
+at that commit now fails the ``lock`` check, because the lock holds later
+bench and limits.
+
+.. code-block:: sh
+
+   git checkout b671c20
+   make layout
+   make eco
+   make handoff
+   signoff run signoff/lpc_top_eco.toml --only frozen
+   make handoff TOP_BUILD=lpc_top_eco
+
+Release 1.1
+-----------
+
+Release 1.1 places spare cells on the base layers of both levels: 20
+groups of 340 cells in the partition and 23 groups of 391 cells at the
+top, each with its own tie cells (``runs/spares.rst``). The hand-off lists
+every spare with its master, place and nets.
+
+Run ``release-1.1`` took 32 minutes and gave SIGNOFF PASS on ``lpc_part``
+and ``lpc_top``. The top's setup slack fell from +1.515 to +1.252 ns and
+its hold slack from +0.027 to +0.022 ns, with hold buffers at 2.68% of its
+cell area. The whole block drew 114.0 mW on the workload.
+
+Main no longer builds release 1.1's layouts. ``make layout`` at b671c20,
+release 1.2's commit, rebuilds its partition and top, and ``make eco``
+there checks the top against release 1.1's digests.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off release: ``lpc_part`` and ``lpc_top``
+at 115.2 MHz, without spare cells.
+
+Run ``release-1`` took 36 minutes and gave SIGNOFF PASS on both levels.
+Setup slack at the slow corner was +1.378 ns in the partition and
++1.515 ns at the top, hold slack +0.030 and +0.027 ns. The partition had
+16,975 placed cells and drew 24.9 mW. At the release draw six mutants
+survived that only the scan-mode benches catch, besides two that no legal
+input can show. A scan run with a watch
+inside the SRAM macros was tried in run ``release-2`` and failed the
+``design`` check, which does not let a bench reach inside the design, so
+it was taken out again.
+
+Main no longer builds release 1.0's layouts.
