@@ -20,20 +20,25 @@ import spares as spare_check  # noqa: E402
 INVERTERS = [[("inv0", {"A": "prev"})], [("inv1", {"A": "prev"})], [("nor", {"A": "prev", "B": "lo"})]]
 NANDS = [[("nand", {"A": "a", "B": "b"})], [("aoi", {"A1": "a", "A2": "b", "B1": "lo"})],
          [("oai", {"A1": "a", "A2": "lo", "B1": "b"})]]
+# A flip-flop takes its data and its reset; its clock and scan pins stay on
+# the tree and the chain that they were placed on.
 WAYS = {
     "and": [[("and", {"A": "a", "B": "b"})], [("mux", {"A0": "lo", "A1": "a", "S": "b"})]]
     + [first + second for first in NANDS for second in INVERTERS],
     "nand": NANDS,
-    "nor": [[("nor", {"A": "a", "B": "b"})]],
+    "nor": [[("nor", {"A": "a", "B": "b"})], [("or", {"A": "a", "B": "b"}), ("inv0", {"A": "prev"})],
+            [("or", {"A": "a", "B": "b"}), ("inv1", {"A": "prev"})]],
     "or": [[("or", {"A": "a", "B": "b"})]],
     "inv": [[("inv0", {"A": "a"})], [("inv1", {"A": "a"})], [("nor", {"A": "a", "B": "lo"})]],
     "buf": [[("buf", {"A": "a"})]],
     "mux": [[("mux", {"A0": "a", "A1": "b", "S": "c"})]],
-    "andnot": [[("mux", {"A0": "a", "A1": "lo", "S": "b"})]],
+    "andnot": [[("mux", {"A0": "a", "A1": "lo", "S": "b"})], [("inv0", {"A": "a"}), ("nor", {"A": "prev", "B": "b"})],
+               [("inv1", {"A": "a"}), ("nor", {"A": "prev", "B": "b"})]],
+    "ff": [[("ff0", {"D": "a", "RESET_B": "b"})], [("ff1", {"D": "a", "RESET_B": "b"})]],
 }
-ARITY = {"and": 2, "nand": 2, "nor": 2, "or": 2, "inv": 1, "buf": 1, "mux": 3, "andnot": 2}
+ARITY = {"and": 2, "nand": 2, "nor": 2, "or": 2, "inv": 1, "buf": 1, "mux": 3, "andnot": 2, "ff": 2}
 OUTPUTS = {"inv0": "Y", "inv1": "Y", "buf": "X", "nand": "Y", "nor": "Y", "and": "X", "or": "X", "xor": "X",
-           "mux": "X", "aoi": "Y", "oai": "Y"}
+           "mux": "X", "aoi": "Y", "oai": "Y", "ff0": "Q", "ff1": "Q"}
 EXTRA_CELL_UM = 10.0
 PASS = {"and": 1, "buf": 2}
 
