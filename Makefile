@@ -63,11 +63,12 @@ help:
 	@echo "make power-supply   supply current and power of every level and block at the typical, fast and slow corners ($(BUILD)/checks/power/supply.rst)"
 	@echo "make power-supply-partitions  each partition instance's power from its own activity in netlist runs of both tops' workload"
 	@echo "make check-em       current density of the grid, the clock trees and the busiest nets of every level at both grades"
-	@echo "make eco ECO=NAME   metal-only change eco/NAME.logic on the routed top, checked against eco/base_REL.tsv ($(BUILD)/lpc_top_eco)"
-	@echo "make eco-allocate ECO=NAME  the change's spares and connections afresh (eco/NAME.tsv, eco/NAME_spares.tsv)"
+	@echo "make eco ECO=NAME   metal-only change eco/NAME.logic on the routed lpc_top, checked against eco/base_2.1.tsv ($(BUILD)/lpc_top_eco)"
+	@echo "make eco ECO=NAME ECO_PRODUCT=lpc_top_r32  the same on the derivative, eco/NAME_r32.logic against eco/base_r32_3.0.tsv ($(BUILD)/lpc_top_r32_eco)"
+	@echo "make eco-allocate ECO=NAME  the change's spares and connections afresh (eco/NAME.tsv, eco/NAME_spares.tsv; _r32 for the derivative)"
 	@echo "make eco-paths ECO=NAME  every path through the change, worst setup and hold per net"
 	@echo "make signoff        clean rebuild of every level to GDS, the sign-off command and the own checks"
-	@echo "With TOP_BUILD=lpc_top_eco ECO=NAME the own checks, simulations and hand-off read the changed top"
+	@echo "With TOP_BUILD=lpc_top_eco ECO=NAME (or lpc_top_r32_eco) the own checks, simulations and hand-off read that changed top"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
 
 cells: $(CELLS)/approved.txt

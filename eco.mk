@@ -1,14 +1,19 @@
-# Metal-only change of the routed top
+# Metal-only change of a routed top
 #
-# A change is made on the top that the committed RTL and flow build (make
-# route-top), with its spare cells and new wiring only. It is named on the
-# command line, as in make eco ECO=NAME, and kept in eco/ as these files:
+# A change is made on a product's routed top, as the committed RTL and flow
+# build it, with its spare cells and new wiring only. Both products take
+# changes: lpc_top on release 2.1's base and the derivative lpc_top_r32 on
+# release 3.0's. The change is named on the command line and the product
+# chosen with ECO_PRODUCT (lpc_top by default), as in
+# make eco ECO=NAME ECO_PRODUCT=lpc_top_r32. It is kept in eco/ as these
+# files, where SUFFIX is empty for lpc_top and _r32 for the derivative:
 #
-#   NAME.logic       the new logic, written in the base top's nets
-#   NAME.patch       the RTL, bench and model change, if there is one
-#   NAME.tsv         the connections that the allocator makes of the logic
-#   NAME_spares.tsv  the spares that it takes, with the nets they drive
-#   base_REL.tsv     digests of release REL's routed top (final.gds, final.def)
+#   NAME.patch              the RTL, bench and model change, one for both products
+#   NAMESUFFIX.logic        the new logic, written in that base top's nets
+#   NAMESUFFIX.tsv          the connections that the allocator makes of the logic
+#   NAMESUFFIX_spares.tsv   the spares that it takes, with the nets they drive
+#   base_REL.tsv            digests of lpc_top's base release REL (final.gds, final.def)
+#   base_r32_REL.tsv        the same of the derivative's base
 #
 # A line of the logic is either "NET FUNCTION INPUTS", a new net driven by
 # and, nand, nor, or, inv, buf, mux (A0 A1 S) or andnot (a and not b) of
@@ -16,38 +21,58 @@
 # onto NET. An input named lo leaves that spare pin on its tie cell. New
 # nets are named eco_*, which the picture highlights.
 #
-# make eco first checks the rebuilt base against eco/base_REL.tsv, where REL
-# is ECO_BASE_RELEASE. The digests come from that release's run, the GDS one
-# from scripts/eco/gds_digest.py, because the stream dates differ in every
-# run. scripts/eco/allocate.py maps the logic onto the nearest free spares,
-# and its result must equal the committed list, which make eco-allocate
-# writes afresh after the logic changes. flow/common/eco.tcl then moves the
-# pins on the routed database and routes the touched nets again, in the flow
-# variant flow/lpc_top_eco, and the supply wiring is compared with the
-# base's. The patch is applied to a copy of the sources under build/eco/src.
+# make eco first checks the rebuilt base against its digests, of release
+# ECO_BASE_RELEASE (2.1 for lpc_top, 3.0 for the derivative). The GDS digest
+# comes from scripts/eco/gds_digest.py, because the stream dates differ in
+# every run. scripts/eco/allocate.py maps the logic onto the nearest free
+# spares of the product's plan, and its result must equal the committed
+# list, which make eco-allocate writes afresh after the logic changes.
+# flow/common/eco.tcl then moves the pins on the base's routed database and
+# routes the touched nets again, in the flow variant flow/PRODUCT_eco, and
+# the supply wiring is compared with the base's. The result goes to
+# build/PRODUCT_eco. The patch is applied to a copy of the sources under
+# build/eco/src, which both products read.
 #
-# TOP_BUILD=lpc_top_eco ECO=NAME points the own checks, simulations and
-# hand-off at the changed top. check-spares and the spare list then take
-# NAME.tsv, and make handoff adds the mask comparison with the base
-# (handoff-masks) and the change list (handoff-changes).
+# TOP_BUILD=PRODUCT_eco ECO=NAME points the own checks, simulations and
+# hand-off at that changed top (checks.mk). check-spares and the spare list
+# then take its connection list, and make handoff adds the mask comparison
+# with the base (handoff-masks) and the change list (handoff-changes).
 
 ECO ?=
-ECO_BASE_RELEASE ?= 2.1
-ECO_LEVEL = lpc_top_eco
+ECO_PRODUCT ?= lpc_top
+ifeq ($(filter lpc_top lpc_top_r32,$(ECO_PRODUCT)),)
+$(error ECO_PRODUCT is lpc_top or lpc_top_r32, not $(ECO_PRODUCT))
+endif
+
+# Each product's base release, the suffix of its change files and its digests
+eco_release_lpc_top = 2.1
+eco_release_lpc_top_r32 = 3.0
+eco_suffix_lpc_top =
+eco_suffix_lpc_top_r32 = _r32
+eco_digests_lpc_top = eco/base_$(1).tsv
+eco_digests_lpc_top_r32 = eco/base_r32_$(1).tsv
+
+ECO_BASE_RELEASE ?= $(eco_release_$(ECO_PRODUCT))
+ECO_LEVEL = $(ECO_PRODUCT)_eco
 ECO_DIR = $(BUILD)/$(ECO_LEVEL)
+ECO_BASE_DIR = $(BUILD)/$(ECO_PRODUCT)
+ECO_BASE_RESULTS = $(call layout_results,$(ECO_PRODUCT))
 ECO_SOURCE = $(BUILD)/eco/src
-ECO_LOGIC = eco/$(ECO).logic
-ECO_LIST = eco/$(ECO).tsv
-ECO_SPARES = eco/$(ECO)_spares.tsv
+ECO_NAME = $(ECO)$(eco_suffix_$(ECO_PRODUCT))
+ECO_LOGIC = eco/$(ECO_NAME).logic
+ECO_LIST = eco/$(ECO_NAME).tsv
+ECO_SPARES = eco/$(ECO_NAME)_spares.tsv
 ECO_PATCH = $(wildcard eco/$(ECO).patch)
-ECO_BASE = eco/base_$(ECO_BASE_RELEASE).tsv
+ECO_BASE = $(call eco_digests_$(ECO_PRODUCT),$(ECO_BASE_RELEASE))
+ECO_PLAN = flow/$(ECO_PRODUCT)/spares.tsv
 ECO_RESULTS = $(call layout_results,$(ECO_LEVEL))
 ECO_LOGS = $(call layout_logs,$(ECO_LEVEL))
 ECO_REPORTS = $(call layout_reports,$(ECO_LEVEL))
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(call layout_work,$(ECO_LEVEL)) \
 	NUM_CORES=$(LAYOUT_THREADS) $(ROUTER_SETTINGS)
-ECO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(TOP_LEFS))
+ECO_TOP_LEFS = $(level_lefs_$(ECO_PRODUCT))
+ECO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(ECO_TOP_LEFS))
 
 # Targets that work on one change stop before any build when none is named
 ECO_NAMED_TARGETS = eco eco-list eco-allocate eco-route eco-views eco-paths eco-picture
@@ -60,15 +85,16 @@ endif
 
 # Both levels of the 64-repeater block must rebuild as release 2.1 routed
 # them, since the top's masks and its metal-only base are that release's
-BASE_DEFS ?= eco/defs_$(ECO_BASE_RELEASE).tsv
+BASE_DEFS_RELEASE = 2.1
+BASE_DEFS ?= eco/defs_$(BASE_DEFS_RELEASE).tsv
 
 define base_defs
 	@awk -F'\t' '!/^#/ && NF { print $$1, $$2 }' $(1) | { count=0; while read -r file digest; do \
 		count=$$((count + 1)); \
 		test -s $(BUILD)/$$file || { echo "check-base-defs: $(BUILD)/$$file is missing"; exit 1; }; \
 		actual=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
-		[ "$$actual" = "$$digest" ] || { echo "check-base-defs: $(BUILD)/$$file is not release $(ECO_BASE_RELEASE)'s ($$actual, want $$digest)"; exit 1; }; \
-		echo "check-base-defs: $(BUILD)/$$file is release $(ECO_BASE_RELEASE)'s"; \
+		[ "$$actual" = "$$digest" ] || { echo "check-base-defs: $(BUILD)/$$file is not release $(BASE_DEFS_RELEASE)'s ($$actual, want $$digest)"; exit 1; }; \
+		echo "check-base-defs: $(BUILD)/$$file is release $(BASE_DEFS_RELEASE)'s"; \
 	done; [ $$count -gt 0 ] || { echo "check-base-defs: $(1) lists no DEF"; exit 1; }; }
 endef
 
@@ -96,29 +122,35 @@ $(ECO_LIST) $(ECO_SPARES):
 	@exit 1
 
 $(ECO_BASE):
-	@echo "eco-base: $@ is missing; it holds the digests of release $(ECO_BASE_RELEASE)'s routed top, from that release's run"
+	@echo "eco-base: $@ is missing; it holds the digests of release $(ECO_BASE_RELEASE)'s routed $(ECO_PRODUCT), from that release's run"
 	@exit 1
 
 .PHONY: eco eco-base eco-list eco-route eco-views
 
-# The base must be the release's top, byte for byte apart from the GDS dates
-eco-base: $(ECO_DIR)/base.txt
+# The base must be the release's top, byte for byte apart from the GDS dates.
+# make eco-base checks lpc_top and make eco-base-r32 the derivative, whatever
+# the product; make eco checks the product's own.
+TOP_ECO_RELEASE = $(if $(filter lpc_top,$(ECO_PRODUCT)),$(ECO_BASE_RELEASE),$(eco_release_lpc_top))
+TOP_ECO_BASE = $(call eco_digests_lpc_top,$(TOP_ECO_RELEASE))
 
-$(ECO_DIR)/base.txt: $(ECO_BASE) $(TOP_FINAL) scripts/eco/gds_digest.py
-	@mkdir -p $(ECO_DIR)
+eco-base: $(BUILD)/lpc_top_eco/base.txt
+
+$(BUILD)/lpc_top_eco/base.txt: $(TOP_ECO_BASE) $(TOP_FINAL) scripts/eco/gds_digest.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco/gds_digest.py $(BUILD)/lpc_top/final.gds > $@.new
 	sha256sum $(BUILD)/lpc_top/final.def | awk '{print $$1 "  " $$2}' >> $@.new
-	@awk -F'\t' '!/^#/ { print $$1, $$2 }' $(ECO_BASE) | while read -r file digest; do \
+	@awk -F'\t' '!/^#/ { print $$1, $$2 }' $(TOP_ECO_BASE) | while read -r file digest; do \
 		grep -q "^$$digest  $(BUILD)/lpc_top/$$file\b" $@.new \
-		|| { echo "eco-base: $(BUILD)/lpc_top/$$file is not release $(ECO_BASE_RELEASE)'s (want $$digest)"; cat $@.new; exit 1; }; \
+		|| { echo "eco-base: $(BUILD)/lpc_top/$$file is not release $(TOP_ECO_RELEASE)'s (want $$digest)"; cat $@.new; exit 1; }; \
 	done
 	mv $@.new $@
 	@cat $@
 
 # The derivative's routed top must stay release 3.0's as well, DEF and GDS,
-# since a later metal-only change of it starts from that base: $(1) folder
-# of the routed derivative, $(2) digests, $(3) result
-R32_BASE ?= eco/base_r32_3.0.tsv
+# since its metal-only change starts from that base: $(1) folder of the
+# routed derivative, $(2) digests, $(3) result
+R32_ECO_RELEASE = $(if $(filter lpc_top_r32,$(ECO_PRODUCT)),$(ECO_BASE_RELEASE),$(eco_release_lpc_top_r32))
+R32_BASE ?= $(call eco_digests_lpc_top_r32,$(R32_ECO_RELEASE))
 
 define base_r32
 	@mkdir -p $(dir $(3))
@@ -127,7 +159,7 @@ define base_r32
 	@awk -F'\t' '!/^#/ && NF { print $$1, $$2 }' $(2) | { count=0; while read -r file digest; do \
 		count=$$((count + 1)); \
 		grep -q "^$$digest  $(1)/$$file\b" $(3).new \
-		|| { echo "eco-base-r32: $(1)/$$file is not release 3.0's (want $$digest)"; cat $(3).new; exit 1; }; \
+		|| { echo "eco-base-r32: $(1)/$$file is not release $(R32_ECO_RELEASE)'s (want $$digest)"; cat $(3).new; exit 1; }; \
 	done; [ $$count -eq 2 ] || { echo "eco-base-r32: $(2) lists $$count files, not final.gds and final.def"; exit 1; }; }
 	mv $(3).new $(3)
 	@cat $(3)
@@ -136,6 +168,10 @@ endef
 .PHONY: eco-base-r32 eco-base-r32-case
 eco-base-r32: $(R32_BASE) $(BUILD)/lpc_top_r32/final.gds $(BUILD)/lpc_top_r32/final.def scripts/eco/gds_digest.py
 	$(call base_r32,$(BUILD)/lpc_top_r32,$(R32_BASE),$(BUILD)/checks/base_r32.txt)
+
+$(BUILD)/lpc_top_r32_eco/base.txt: $(R32_BASE) $(BUILD)/lpc_top_r32/final.gds $(BUILD)/lpc_top_r32/final.def \
+		scripts/eco/gds_digest.py
+	$(call base_r32,$(BUILD)/lpc_top_r32,$(R32_BASE),$@)
 
 # A small stream and DEF that the release's digests must refuse
 eco-base-r32-case:
@@ -151,48 +187,53 @@ eco-base-r32-judge:
 	$(call base_r32,$(R32_CASE),$(R32_BASE),$(R32_CASE)/base.txt)
 
 # The committed list must be what the allocator makes of the logic on this base
-eco-list: $(ECO_DIR)/$(ECO).tsv
+ECO_ALLOCATE = $(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(ECO_BASE_DIR)/final.def \
+	--netlist $(ECO_BASE_DIR)/routed.v --lef $(ECO_LEFS) --plan $(ECO_PLAN) --group flow/common/spare_group.tsv
 
-$(ECO_DIR)/$(ECO).tsv $(ECO_DIR)/$(ECO)_spares.tsv &: $(ECO_LOGIC) $(ECO_LIST) $(ECO_SPARES) $(ECO_DIR)/base.txt \
-		scripts/eco/allocate.py flow/lpc_top/spares.tsv flow/common/spare_group.tsv
-	$(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(BUILD)/lpc_top/final.def \
-		--netlist $(BUILD)/lpc_top/routed.v --lef $(ECO_LEFS) --plan flow/lpc_top/spares.tsv \
-		--group flow/common/spare_group.tsv --out $(ECO_DIR)/$(ECO).tsv.new --table $(ECO_DIR)/$(ECO)_spares.tsv.new
-	@cmp -s $(ECO_DIR)/$(ECO).tsv.new $(ECO_LIST) && cmp -s $(ECO_DIR)/$(ECO)_spares.tsv.new $(ECO_SPARES) \
-		|| { echo "eco-list: $(ECO_LIST) or $(ECO_SPARES) differs from the allocator's; run make eco-allocate ECO=$(ECO)"; exit 1; }
-	mv $(ECO_DIR)/$(ECO).tsv.new $(ECO_DIR)/$(ECO).tsv
-	mv $(ECO_DIR)/$(ECO)_spares.tsv.new $(ECO_DIR)/$(ECO)_spares.tsv
+eco-list: $(ECO_DIR)/$(ECO_NAME).tsv
+
+$(ECO_DIR)/$(ECO_NAME).tsv $(ECO_DIR)/$(ECO_NAME)_spares.tsv &: $(ECO_LOGIC) $(ECO_LIST) $(ECO_SPARES) $(ECO_DIR)/base.txt \
+		scripts/eco/allocate.py $(ECO_PLAN) flow/common/spare_group.tsv
+	$(ECO_ALLOCATE) --out $(ECO_DIR)/$(ECO_NAME).tsv.new --table $(ECO_DIR)/$(ECO_NAME)_spares.tsv.new
+	@cmp -s $(ECO_DIR)/$(ECO_NAME).tsv.new $(ECO_LIST) && cmp -s $(ECO_DIR)/$(ECO_NAME)_spares.tsv.new $(ECO_SPARES) \
+		|| { echo "eco-list: $(ECO_LIST) or $(ECO_SPARES) differs from the allocator's; run make eco-allocate ECO=$(ECO) ECO_PRODUCT=$(ECO_PRODUCT)"; exit 1; }
+	mv $(ECO_DIR)/$(ECO_NAME).tsv.new $(ECO_DIR)/$(ECO_NAME).tsv
+	mv $(ECO_DIR)/$(ECO_NAME)_spares.tsv.new $(ECO_DIR)/$(ECO_NAME)_spares.tsv
 
 # Writes the committed list afresh, after a change of the logic
 .PHONY: eco-allocate
 eco-allocate: $(ECO_LOGIC) $(ECO_DIR)/base.txt
-	$(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(BUILD)/lpc_top/final.def \
-		--netlist $(BUILD)/lpc_top/routed.v --lef $(ECO_LEFS) --plan flow/lpc_top/spares.tsv \
-		--group flow/common/spare_group.tsv --out $(ECO_LIST) --table $(ECO_SPARES)
+	$(ECO_ALLOCATE) --out $(ECO_LIST) --table $(ECO_SPARES)
 
 # The changed RTL, bench and model: a copy of the committed ones with the
-# patch applied. Its design.json and the faults of tests/cases are rewritten
-# to name the copy, so that the changed top's sign-off reads the changed bench.
-ECO_COPIED = rtl tb model tests design.json
+# patch applied, which both products read. The design descriptions and the
+# faults of tests/cases are rewritten to name the copy, so that the changed
+# tops' sign-off reads the changed bench.
+ECO_COPIED = rtl tb model tests design.json designs
+ECO_DESIGNS = $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/lpc_top_r32.json
+ECO_FAULTS = $(wildcard tests/cases/fault_*.patch tests/cases/bench_*.patch)
 
 ifneq ($(ECO_PATCH),)
-$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json scripts/eco/design_json.py $(shell find rtl tb model tests -type f)
+$(ECO_DESIGNS) &: $(ECO_PATCH) design.json designs/lpc_top_r32.json scripts/eco/design_json.py \
+		$(shell find rtl tb model tests -type f)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch -s < $(ECO_PATCH)
-	$(PYTHON) scripts/eco/design_json.py --root $(ECO_SOURCE) $(ECO_SOURCE)/design.json
+	$(foreach design,$(ECO_DESIGNS),$(PYTHON) scripts/eco/design_json.py --root $(ECO_SOURCE) $(design) &&) true
 	mkdir -p $(ECO_SOURCE)/faults
-	$(foreach fault,$(wildcard tests/cases/fault_*.patch),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
+	$(foreach fault,$(ECO_FAULTS),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
 		$(fault) > $(ECO_SOURCE)/faults/$(notdir $(fault)) &&) true
 
 # Sources of the changed top in the order that synthesis reads them; its
 # netlist (tools/tools.mk) is what the change's sign-off proves the layout against
 ECO_TOP_SOURCES = $(ECO_DIR)/sources.txt
+eco_files_lpc_top = $(TOP_FILES)
+eco_files_lpc_top_r32 = $(R32_FILES)
 
-$(ECO_TOP_SOURCES): $(ECO_SOURCE)/design.json
+$(ECO_TOP_SOURCES): $(ECO_DESIGNS)
 	@mkdir -p $(@D)
-	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(TOP_FILES)) > $@
+	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(eco_files_$(ECO_PRODUCT))) > $@
 endif
 
 # Routed ECO, its final report and GDS
@@ -201,12 +242,12 @@ ECO_FINAL = $(addprefix $(ECO_DIR)/,final.def final.gds final.v final.spef route
 eco-route: $(ECO_FINAL) $(ECO_REPORTS)/6_summary.txt
 	@cat $(ECO_REPORTS)/6_summary.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/$(ECO).tsv flow/common/eco.tcl $(TOP_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/$(ECO_NAME).tsv flow/common/eco.tcl $(ECO_BASE_RESULTS)/6_final.odb
 	rm -rf $(call layout_work,$(ECO_LEVEL))
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_START=$(TOP_RESULTS)/6_final.odb ECO_LIST=$(CURDIR)/$(ECO_LIST) > /dev/null
+		ECO_START=$(ECO_BASE_RESULTS)/6_final.odb ECO_LIST=$(CURDIR)/$(ECO_LIST) > /dev/null
 	@grep -E "^eco:|DRT-0199|Number of violations" $(ECO_LOGS)/6_0_eco.log | tail -3
 	test -s $@
 
@@ -224,7 +265,7 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/6_final.gds
 $(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.gds flow/common/report_final.tcl
 	rm -f $(ECO_REPORTS)/6_summary*.txt
 	$(foreach mode,func shift,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
-		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/lpc_top_$(mode)$(if $(filter func,$(mode)),_g128).sdc \
+		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/$(ECO_PRODUCT)_$(mode)$(if $(filter func,$(mode)),_g128).sdc \
 		REPORT_FILE=$(ECO_REPORTS)/6_summary_$(mode).txt > /dev/null;)
 	test -s $(ECO_REPORTS)/6_summary_func.txt && test -s $(ECO_REPORTS)/6_summary_shift.txt
 	{ grep -h . $(ECO_REPORTS)/6_summary_func.txt; grep -v -e '^cells' -e '^spare_cells' $(ECO_REPORTS)/6_summary_shift.txt; \
@@ -236,29 +277,33 @@ $(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.gds flow/common/report_fina
 
 
 # Parasitics and timing views of the changed top, written as the base's are,
-# under the top's own name
-ECO_SPEF = $(foreach corner,slow typ fast,$(ECO_DIR)/spef/lpc_top_$(corner).spef)
-ECO_VIEWS = $(addprefix $(ECO_DIR)/views/,lpc_top.lef lpc_top_slow.lib lpc_top_typ.lib lpc_top_fast.lib)
+# under the top's own name. The derivative's constraints read lpc_top's
+# common and port files.
+ECO_SPEF = $(foreach corner,slow typ fast,$(ECO_DIR)/spef/$(ECO_PRODUCT)_$(corner).spef)
+ECO_VIEWS = $(addprefix $(ECO_DIR)/views/$(ECO_PRODUCT),.lef _slow.lib _typ.lib _fast.lib)
+eco_sdc_lpc_top = $(TOP_SDC)
+eco_sdc_lpc_top_r32 = $(R32_CONSTRAINTS)
 
 $(ECO_SPEF) &: $(ECO_DIR)/final.def flow/common/extract_corners.tcl
 	rm -rf $(ECO_DIR)/spef
 	mkdir -p $(ECO_DIR)/spef
-	EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(ECO_DIR)/final.def EXTRACT_RULES=$(EXTRACT_RULES) \
-		EXTRACT_SCALE="$(EXTRACT_SCALE)" EXTRACT_DIR=$(ECO_DIR)/spef EXTRACT_LEVEL=lpc_top \
+	EXTRACT_LEFS="$(ECO_TOP_LEFS)" EXTRACT_DEF=$(ECO_DIR)/final.def EXTRACT_RULES=$(EXTRACT_RULES) \
+		EXTRACT_SCALE="$(EXTRACT_SCALE)" EXTRACT_DIR=$(ECO_DIR)/spef EXTRACT_LEVEL=$(ECO_PRODUCT) \
 		$(EXTRACTOR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/common/extract_corners.tcl \
 		> $(ECO_DIR)/spef/extract.log 2>&1 || { tail $(ECO_DIR)/spef/extract.log; exit 1; }
 	$(foreach file,$(ECO_SPEF),test -s $(file) &&) true
 
-$(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF) flow/common/views.tcl $(TOP_SDC)
+$(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF) flow/common/views.tcl $(eco_sdc_$(ECO_PRODUCT))
 	rm -rf $(ECO_DIR)/views
 	mkdir -p $(ECO_DIR)/views/sdc
-	cp constraints/lpc_top_func_g128.sdc constraints/lpc_top_func_common.sdc $(ECO_DIR)/views/sdc/
+	cp constraints/$(ECO_PRODUCT)_func_g128.sdc constraints/lpc_top_func_common.sdc $(ECO_DIR)/views/sdc/
 	grep -v '^set_driving_cell' constraints/lpc_top_ports.sdc > $(ECO_DIR)/views/sdc/lpc_top_ports.sdc
 	$(foreach corner,slow typ fast,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/$(ECO_DIR)/views \
-		VIEW_SPEF=$(CURDIR)/$(ECO_DIR)/spef/lpc_top_$(corner).spef VIEW_SDC=$(CURDIR)/$(ECO_DIR)/views/sdc/lpc_top_func_g128.sdc \
-		> /dev/null && test -s $(ECO_DIR)/views/lpc_top_$(corner).lib;)
-	test -s $(ECO_DIR)/views/lpc_top.lef
+		VIEW_SPEF=$(CURDIR)/$(ECO_DIR)/spef/$(ECO_PRODUCT)_$(corner).spef \
+		VIEW_SDC=$(CURDIR)/$(ECO_DIR)/views/sdc/$(ECO_PRODUCT)_func_g128.sdc \
+		> /dev/null && test -s $(ECO_DIR)/views/$(ECO_PRODUCT)_$(corner).lib;)
+	test -s $(ECO_DIR)/views/$(ECO_PRODUCT).lef
 
 eco-views: $(ECO_VIEWS)
 
@@ -266,12 +311,12 @@ eco-views: $(ECO_VIEWS)
 # out below TopMetal1: the change must leave it exactly as the base has it
 ECO_GRID_CHECK = $(PYTHON) scripts/eco/same_grid.py
 
-$(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(BUILD)/lpc_top/final.def scripts/eco/same_grid.py
-	$(ECO_GRID_CHECK) $(BUILD)/lpc_top/final.def $(ECO_DIR)/final.def > $@.new || { cat $@.new; exit 1; }
+$(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco/same_grid.py
+	$(ECO_GRID_CHECK) $(ECO_BASE_DIR)/final.def $(ECO_DIR)/final.def > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
 
-eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_SOURCE)/design.json $(ECO_DIR)/synth.v)
+eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_DESIGNS) $(ECO_DIR)/synth.v)
 
 # The ECO's own checks on their bad inputs: a moved supply stripe, a GDS cut
 # short, and logic that names a net the base lacks. The digest of two streams
@@ -307,8 +352,8 @@ eco-paths:
 	@rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 		ECO_LIBS="$(call corner_libs,$(corner)) $(call eco_part_view,$(corner))" ECO_NETLIST=$(ECO_DIR)/routed.v \
-		ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$(corner).spef ECO_SDC=constraints/lpc_top_$(mode).sdc \
-		ECO_NETS=$(ECO_SPARES) ECO_REPORT=$(ECO_PATHS)/$(mode)_$(corner).tsv \
+		ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$(corner).spef ECO_SDC=constraints/$(ECO_PRODUCT)_$(mode).sdc \
+		ECO_TOP=$(ECO_PRODUCT) ECO_NETS=$(ECO_SPARES) ECO_REPORT=$(ECO_PATHS)/$(mode)_$(corner).tsv \
 		$(TIMER) -no_init -threads $(THREADS) -exit scripts/eco/eco_paths.tcl > $(ECO_PATHS)/$(mode)_$(corner).log 2>&1 \
 		|| tail -3 $(ECO_PATHS)/$(mode)_$(corner).log;))
 	$(call judged,$(ECO_PATHS)/paths.txt,$(PYTHON) scripts/eco/eco_paths.py \
@@ -318,15 +363,18 @@ eco-paths:
 # holds it (ECO_PICTURE_AREA, x0 y0 x1 y1 in um), with the new nets
 # highlighted, and the whole top
 ECO_PICTURE_AREA ?=
-ECO_PICTURE = runs/img/eco_$(ECO).png
+ECO_PICTURE = runs/img/eco_$(ECO_NAME).png
+eco_picture_width_lpc_top = 3
+eco_picture_width_lpc_top_r32 = 2
 
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/final.def
 	@[ -n "$(strip $(ECO_PICTURE_AREA))" ] || { echo "$@: set ECO_PICTURE_AREA to the area that holds the change"; exit 1; }
 	@mkdir -p runs/img
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE) \
+	PICTURE_LEFS="$(ECO_TOP_LEFS)" PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE) \
 		PICTURE_WIDTH=480 PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_NETS="eco_*" QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) -no_init -no_splash -exit flow/common/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
 		|| { tail $(ECO_LOGS)/eco_picture.log; exit 1; }
 	test -s $(ECO_PICTURE)
-	$(call layout_picture,$(ECO_LEVEL),$(TOP_LEFS),$(shell echo $$(( 3 * $(PICTURE_WIDTH) ))),$(ECO_DIR)/final.def,route)
+	$(call layout_picture,$(ECO_LEVEL),$(ECO_TOP_LEFS),$(shell echo $$(( $(eco_picture_width_$(ECO_PRODUCT)) * $(PICTURE_WIDTH) ))),\
+		$(ECO_DIR)/final.def,route)

@@ -6,7 +6,7 @@ foreach lib $::env(ECO_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(ECO_NETLIST)
-link_design lpc_top
+link_design $::env(ECO_TOP)
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
