@@ -46,10 +46,15 @@ $(BUILD)/lpc_top_r32/synth.v: $(SYNTH_INPUTS) $(R32_SOURCES) $(R32_FILES) $(R32_
 	$(call synthesize,lpc_top_r32,$(R32_SOURCES),$(CELLS)/scan_view.lib $(R32_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part)
 
 # The changed RTL of a metal-only change that brings a patch (eco.mk), which
-# its sign-off compares the changed layout with
+# its sign-off compares the changed layout with, for the product that
+# ECO_PRODUCT names
+eco_synth_libs_lpc_top = $(TOP_SRAM_LIBS)
+eco_synth_libs_lpc_top_r32 = $(R32_SRAM_LIBS)
+
 ifneq ($(ECO_PATCH),)
-$(ECO_DIR)/synth.v: $(SYNTH_INPUTS) $(ECO_TOP_SOURCES) $(ECO_SOURCE)/design.json $(TOP_SDC) $(PART_VIEW_LIB)
-	$(call synthesize,$(ECO_LEVEL),$(ECO_TOP_SOURCES),$(CELLS)/scan_view.lib $(TOP_SRAM_LIBS) $(PART_VIEW_LIB),lpc_part,RM_IHPSG13_* lpc_part,lpc_top)
+$(ECO_DIR)/synth.v: $(SYNTH_INPUTS) $(ECO_TOP_SOURCES) $(ECO_DESIGNS) $(eco_sdc_$(ECO_PRODUCT)) $(PART_VIEW_LIB)
+	$(call synthesize,$(ECO_LEVEL),$(ECO_TOP_SOURCES),$(CELLS)/scan_view.lib $(eco_synth_libs_$(ECO_PRODUCT)) $(PART_VIEW_LIB),\
+		lpc_part,RM_IHPSG13_* lpc_part,$(ECO_PRODUCT))
 endif
 
 # Equivalence of the partition netlist with its RTL. eqcheck refuses a path through a
