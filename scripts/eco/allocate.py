@@ -136,7 +136,7 @@ def main():
     # way goes next. Functions with one way come before AND, which has many, and
     # buffers last, once their loads have places.
     connections = [(line[1], line[2], line[3]) for line in logic if line[0] == "pin"]
-    table, taken = [], {}
+    table, taken, renamed = [], {}, {}
     waiting = [line for line in logic if line[0] == "net"]
     while waiting:
         best = None
@@ -176,11 +176,20 @@ def main():
                 if source == "lo":
                     continue
                 connections.append((instance, pin, previous if source == "prev" else values[source]))
-            connections.append((instance, OUTPUTS[cell], output))
+
+            # A spare flip-flop's output stays on its net, which carries the
+            # scan chain on to the next register: the new net takes that name
+            if cell.startswith("ff"):
+                output = instances[instance][1][OUTPUTS[cell]]
+                renamed[net] = output
+            else:
+                connections.append((instance, OUTPUTS[cell], output))
             x, y = places[instance]
             table.append((instance, cells[cell], function, output, abs(x - anchor[0]) + abs(y - anchor[1])))
             previous = output
         taken[net] = places[spare.instance_name(group, way[-1][0])]
+
+    connections = [(instance, pin, renamed.get(net, net)) for instance, pin, net in connections]
 
     generator = "scripts/eco/allocate.py"
     with open(args.out, "w") as stream:
