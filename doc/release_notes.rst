@@ -109,19 +109,24 @@ with two partitions, 11 SRAMs and a 65,536-chip history, beside the
 64-repeater block, which stays release 2.1's (implementation plan,
 section *32-repeater derivative*; review rows D1 to D3).
 
-- The shared top units took parameters (partition count, repeater count,
-  history address width, ``NREP``'s reset and bound, ``ID``, delay cap)
-  only where ``lpc_top``'s synthesized netlist stayed byte-identical to
+- The top units of both products took parameters (partition count,
+  repeater count, history address width, ``NREP``'s reset and bound,
+  ``ID``, delay cap) only where ``lpc_top``'s synthesized netlist stayed byte-identical to
   release 2.1's. The history packer and its SRAM wrapper could not,
   because choosing the macro in a generate block renamed ``lpc_top``'s
   SRAM instances, so the derivative has its own ``probe_hist_r32`` and
   ``lpc_sram_hist_r32``.
 - The derivative is 3,300.00 x 1,135.10 um, with ``u_part0`` mirrored
   west and ``u_part1`` east of a 1,208 um hub. The four 256x64 history
-  SRAMs stand as two facing pairs across 81.6 um read channels
+  SRAMs stand as two facing pairs across 81.6 um read channels, with
+  passages of 218.8 and 120.3 um from the north pins to the spine
   (``runs/place_lpc_top_r32.rst``, ``runs/route_lpc_top_r32.rst``). Its
   first synthesis gave 10,033 cells against ``lpc_top``'s 12,761
-  (``runs/r32_first.rst``).
+  (``runs/r32_first.rst``), and the layout has 13,921 placed cells of its
+  own, 646 of them spare.
+- Software tells the products apart by ``ID`` (0x4C504302 for
+  ``lpc_top``, 0x4C504312 for the derivative). The derivative's ``NREP``
+  takes 1 to 32 and resets to 32, and its delay cap is 130,400 samples.
 - One testbench serves both tops. The define ``LPC_R32`` chooses the top,
   the repeater range, the reset values, the chain count and the clear
   length. The derivative's runs show 31 span records, counts of 33 and 64
@@ -222,9 +227,12 @@ rule and not run.
 Release 2.0
 -----------
 
-Release 2.0 is one layout sold in two speed grades, 115.2 MHz and
-128 MHz, built against the 128 MHz constraints (implementation plan,
-section *Speed grades*; ``runs/speed_2.0.rst``). Release 1.2's
+Release 2.0 is one layout sold in two speed grades, 115.2 MHz for a
+5.76 MS/s front-end and 128 MHz for a 6.4 MS/s front-end, built against
+the 128 MHz constraints (implementation plan, section *Speed grades*;
+``runs/speed_2.0.rst``). Both run at 20 cycles a sample. The delay cap of
+261,500 samples gives a reach of about 4,630 km at 115.2 MHz and
+4,170 km at 128 MHz. Release 1.2's
 ``OVERRUN`` clear was folded into the RTL at cf900ea, so the function is
 release 1.2's and every mask is new. The top's spare plan gained groups
 near the register file, ``record_out`` and the sequencer.
