@@ -229,7 +229,7 @@ requires.
        formed, the clk cycle before it is first offered
    * -
      - [7]
-     - 0
+     - clip flag of the integration (see `Clip flag`_)
    * -
      - [6:0]
      - ``N`` of the integration (1 to 64)
@@ -268,6 +268,39 @@ integration. Either way the overrun count rises by one. A walk begins
 only after the previous packet's last beat has been accepted. So the host
 sees a complete packet, a packet that ends in an abort beat, or a gap in
 the sequence numbers, and no span record ever mixes two integrations.
+
+Clip flag
+---------
+
+The receiver front-end's converter clips when a repeater's loopback is
+strong, and a correlation over clipped samples biases the phase. The header
+therefore tells the host which integrations saw a full-scale input. The
+clip flag of an integration is 1 when at least one of its samples had
+``rx_i`` or ``rx_q`` at either end of the 12-bit range, +2047 or -2048. The
+input is taken as it arrives, before the clip of -2048 to -2047 described
+under `Sample input and probe output`_. An input of -2047 does not set the
+flag, nor does any other value.
+
+The samples of an integration are those of its blocks. For an integration
+whose first block is ``k`` and whose ``INT_BLOCKS`` in force is ``B``, they
+are samples ``256k`` to ``256(k + B) - 1``. For example, with
+``INT_BLOCKS`` = 2 from block 64, integration 1 holds samples 16,384 to
+16,895. A full-scale input in sample 16,384 or 16,895 sets its flag, and one
+in sample 16,383 or 16,896 sets only the flag of the integration before or
+after it.
+
+The flag is complete once the integration's last sample has been received,
+which is before the integration's header is formed. The header carries the
+flag of its own integration, and keeps it while it waits on
+``m_axis_tready``, whatever later integrations bring. A disabled
+integration has a flag too, which no packet carries. Span and abort beats
+are not changed by the flag. ``rst_n`` clears the flag with the rest of
+the main domain. Since samples are numbered again from 0 after it, the
+first integration after a reset counts only samples received after the
+release.
+
+Blocks of ``ID`` revisions 1 and 2 send 0 in header bit [7], so software
+reads the revision before it takes the bit as the flag.
 
 Staging
 -------
@@ -341,9 +374,9 @@ Register access (APB3)
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504302
+     - 0x4C504303
      - Block identifier: [31:8] the bytes "LPC" (0x4C5043), [7:4] the
-       product (0 for this 64-repeater block), [3:0] the revision (2).
+       product (0 for this 64-repeater block), [3:0] the revision (3).
        Kept in the APB domain, so it answers while the main domain is in
        reset.
    * - 0x004
@@ -394,10 +427,32 @@ Register access (APB3)
      - 0
      - [23:0] unwrapped phase ``P``, [31] valid.
 
-Revision 1 of ``ID`` (0x4C504301) was the first release, in which
-``OVERRUN`` is read-only and only ``rst_n`` clears it. Software reads the
-revision to tell whether a write can clear the count, and the product to
-tell the 64-repeater block from the 32-repeater derivative.
+Software reads the product to tell the 64-repeater block from the
+32-repeater derivative, and the revision to tell what the block offers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``lpc_top``
+     - ``lpc_top_r32``
+     - Adds
+   * - 1
+     - 0x4C504301
+     -
+     - First release. ``OVERRUN`` is read-only and only ``rst_n`` clears
+       it.
+   * - 2
+     - 0x4C504302
+     - 0x4C504312
+     - A write to ``OVERRUN`` clears the count.
+   * - 3
+     - 0x4C504303
+     - 0x4C504313
+     - The clip flag in header bit [7] (see `Clip flag`_).
+
+Revision 3 is a change of the metal layers of revision 2's layouts, and
+every other register, port and cycle is as in revision 2.
 
 Unused bits read 0, and writes to them are ignored. A transfer completes
 with ``apb_pslverr`` = 1 and no effect when: the address is unmapped or
@@ -483,7 +538,8 @@ Resets
      - Effect
    * - ``rst_n`` asserted
      - Every main-domain register returns to its reset value, including
-       the staged settings and the sample and integration counts.
+       the staged settings, the sample and integration counts and the clip
+       flags.
        ``probe_valid`` and ``m_axis_tvalid`` fall at once, and a packet in
        progress is lost. After release the table is cleared and the probe
        and history start again from chip 0, so every segment is invalid
@@ -567,8 +623,8 @@ of the scan ports.
      - 4,630 / 4,170 km
      - 2,310 / 2,080 km
    * - ``ID``
-     - 0x4C504302
-     - 0x4C504312
+     - 0x4C504303
+     - 0x4C504313
    * - ``NREP`` reset value
      - 64
      - 32
@@ -646,9 +702,9 @@ register, its address and its reset value are unchanged.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504312
+     - 0x4C504313
      - [31:8] "LPC", [7:4] product 1 (the 32-repeater derivative), [3:0]
-       revision 2.
+       revision 3.
    * - 0x008
      - ``NREP``
      - RW
