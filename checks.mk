@@ -1,18 +1,20 @@
 # Physical and timing checks of our own, beside sign-off
 
 # The routed top that the checks, simulations and hand-off read, and its
-# sign-off report folder. A changed top (TOP_BUILD=lpc_top_eco ECO=NAME) is
-# read with the list of connections that its change makes, and its reports
-# are written apart from the base's.
+# sign-off report folder. A changed top of either product (TOP_BUILD=lpc_top_eco
+# or lpc_top_r32_eco, with ECO=NAME) is read alone with the list of
+# connections that its change makes, and its reports are written apart from
+# the base's. CHANGED_TOP is the product whose top it is.
 TOP_BUILD ?= lpc_top
 TOP_SIGNOFF ?= $(TOP_BUILD)
-TOP_ECO_LIST ?= $(if $(filter lpc_top,$(TOP_BUILD)),,eco/$(ECO).tsv)
-ifeq ($(strip $(TOP_ECO_LIST)),eco/.tsv)
+TOP_TAG = $(if $(filter lpc_top,$(TOP_BUILD)),,_$(notdir $(TOP_BUILD)))
+CHANGED_TOP = $(if $(TOP_TAG),$(if $(filter lpc_top_r32%,$(notdir $(TOP_BUILD))),lpc_top_r32,lpc_top))
+TOP_ECO_LIST ?= $(if $(TOP_TAG),eco/$(ECO)$(if $(filter lpc_top_r32,$(CHANGED_TOP)),_r32).tsv)
+ifneq ($(filter eco/.tsv eco/_r32.tsv,$(strip $(TOP_ECO_LIST))),)
 $(error TOP_BUILD=$(TOP_BUILD) is a changed top: name its change with ECO=NAME, or its list with TOP_ECO_LIST)
 endif
-TOP_TAG = $(if $(filter lpc_top,$(TOP_BUILD)),,_$(notdir $(TOP_BUILD)))
-level_build = $(if $(filter lpc_top,$(1)),$(TOP_BUILD),$(1))
-level_signoff = $(if $(filter lpc_top,$(1)),$(TOP_SIGNOFF),$(1))
+level_build = $(if $(filter $(or $(CHANGED_TOP),lpc_top),$(1)),$(TOP_BUILD),$(1))
+level_signoff = $(if $(filter $(or $(CHANGED_TOP),lpc_top),$(1)),$(TOP_SIGNOFF),$(1))
 
 CHECKS = $(BUILD)/checks
 CHECK_STAGE ?= final
@@ -22,9 +24,9 @@ TIMER ?= sta
 ESTIMATOR ?= openroad
 
 # Levels. The derivative top lpc_top_r32 places the same partition twice. A
-# metal-only change of lpc_top is checked without it, because the change
-# concerns the 64-repeater block alone.
-TOPS ?= lpc_top $(if $(TOP_TAG),,lpc_top_r32)
+# changed top is checked with the partition alone, since the other product's
+# base has its own run.
+TOPS ?= $(or $(CHANGED_TOP),lpc_top lpc_top_r32)
 LEVELS = lpc_part $(TOPS)
 level_lefs = $(level_lefs_$(1))
 level_lefs_lpc_part = $(PART_LEFS)
@@ -264,28 +266,32 @@ SPARE_CHECK = $(CHECK_PYTHON) scripts/checks/spares.py
 spare_lefs = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(1))
 spare_inputs = --group flow/common/spare_group.tsv --plan flow/$(1)/spares.tsv --grid flow/$(1)/spare_grid.txt
 
-# The top's spares that a metal-only change takes into use are those on its
-# list; the partition has none in use
+# The changed top's spares that a metal-only change takes into use are those
+# on its list; the partition has none in use
 check-spares:
 	$(call need,$(foreach level,$(LEVELS),$(call check_def,$(level)) $(call check_netlist,$(level))) $(TOP_ECO_LIST))
 	$(call judged,$(CHECK_REPORTS)/spares.txt,status=0; $(foreach level,$(LEVELS),\
 		$(SPARE_CHECK) --level $(level) --def $(call check_def,$(level)) --netlist $(call check_netlist,$(level)) \
 			--lef $(call spare_lefs,$(call level_lefs,$(level))) $(call spare_inputs,$(level)) \
-			$(if $(and $(filter lpc_top,$(level)),$(TOP_ECO_LIST)),--eco $(TOP_ECO_LIST)) || status=1;) exit $$status)
+			$(if $(and $(filter $(CHANGED_TOP),$(level)),$(TOP_ECO_LIST)),--eco $(TOP_ECO_LIST)) || status=1;) exit $$status)
 
 # A small level with two groups passes, and fails with a floating input, an
 # input on functional logic, a group missing, its register logic out of the
 # spares' reach, or no register logic placed. With a change list, a spare
 # in use passes, and fails when the list leaves out a spare that is off its
-# ties or puts a pin on another net than the layout has.
+# ties or puts a pin on another net than the layout has. A spare flip-flop in
+# use passes, and fails when its output feeds a pin that the list leaves out;
+# the derivative's kind of change, with such a flop, fails on a spare off
+# its ties that the list leaves out.
 SPARE_CASES = $(CHECKS)/cases/spares
 spare_case = $(PYTHON) tests/cases/spares_case.py $(SPARE_CASES)/$(1) $(1) && $(SPARE_CHECK) --level case_$(1) \
 	--def $(SPARE_CASES)/$(1)/level.def --netlist $(SPARE_CASES)/$(1)/level.v --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	--group flow/common/spare_group.tsv --plan $(SPARE_CASES)/$(1)/spares.tsv --grid $(SPARE_CASES)/$(1)/spare_grid.txt \
-	$(if $(filter in_use unlisted eco_mismatch,$(1)),--eco $(SPARE_CASES)/$(1)/eco.tsv)
+	$(if $(filter in_use unlisted eco_mismatch flop_in_use flop_unlisted r32_unlisted,$(1)),--eco $(SPARE_CASES)/$(1)/eco.tsv)
 
 spares_unlisted_fault = spare_g01_xor/A is driven by ['b'], not by spare_g01_lo1/L_LO, and the ECO list does not name it
 spares_eco_mismatch_fault = spare_g00_nand/B is on u_reg_q, but the ECO list puts it on func_d
+spares_flop_unlisted_fault = spare_g00_ff0/Q feeds more than the scan chain and the pins that the ECO list puts on it: port y
 spares_register_far_fault = register-logic cell u_regs.flag is 85.6 um from the nearest sg13g2_inv_2, over 40 um
 spares_register_none_fault = no placed standard cell of the register logic (u_regs) in the DEF
 
@@ -303,6 +309,11 @@ check-spares-cases:
 	$(call own_case,spares_register_none,$(call spare_case,register_none),$(spares_register_none_fault))
 	$(call own_case,spares_unlisted,$(call spare_case,unlisted),$(spares_unlisted_fault))
 	$(call own_case,spares_eco_mismatch,$(call spare_case,eco_mismatch),$(spares_eco_mismatch_fault))
+	$(call judged,$(SPARE_CASES)/flop_in_use.log,$(call spare_case,flop_in_use))
+	@grep -qF "spare_g00_ff0          sg13g2_sdfrbpq_1   D=eco_next Q=spare_g00_ff0_q RESET_B=rst_n" $(SPARE_CASES)/flop_in_use.log \
+		|| { echo "spares_flop_in_use: the flip-flop in use is not reported"; exit 1; }
+	$(call own_case,spares_flop_unlisted,$(call spare_case,flop_unlisted),$(spares_flop_unlisted_fault))
+	$(call own_case,spares_r32_unlisted,$(call spare_case,r32_unlisted),$(spares_unlisted_fault))
 
 # The checks on their bad inputs: each must fail, and for the reason given
 

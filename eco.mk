@@ -39,7 +39,7 @@
 # with the base (handoff-masks) and the change list (handoff-changes).
 
 ECO ?=
-ECO_PRODUCT ?= lpc_top
+ECO_PRODUCT ?= $(or $(CHANGED_TOP),lpc_top)
 ifeq ($(filter lpc_top lpc_top_r32,$(ECO_PRODUCT)),)
 $(error ECO_PRODUCT is lpc_top or lpc_top_r32, not $(ECO_PRODUCT))
 endif

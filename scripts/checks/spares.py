@@ -205,8 +205,8 @@ def chain_source(nets, net, limit=64):
     return False
 
 
-def chain_loads(nets, net, limit=64):
-    """Faults of a net that may feed only scan inputs, through buffers, and scan output ports."""
+def chain_loads(nets, net, allowed=frozenset(), limit=64):
+    """Faults of a net that may feed only scan inputs, through buffers, scan output ports and the allowed pins."""
     faults, pending, seen = [], [net], set()
     while pending:
         net = pending.pop()
@@ -218,7 +218,7 @@ def chain_loads(nets, net, limit=64):
                 faults.append(f"port {port}")
         for instance, pin in nets.loads.get(net, []):
             master, connections = nets.instances[instance]
-            if SCAN_FLOP.match(master) and pin == "SCD":
+            if SCAN_FLOP.match(master) and pin == "SCD" or (instance, pin) in allowed:
                 continue
             if PASSING.match(master) and "X" in connections:
                 pending.append(nets.find(connections["X"]))
@@ -293,7 +293,7 @@ def check_level(args):
     # Connections of the metal-only change: spares taken into use, and other cells' pins
     in_use = check_changes(changes, planned, instances, nets, directions, failures)
     if args.eco:
-        report_use(args, in_use, planned, changes)
+        report_use(args, in_use, planned, changes, nets)
     unlisted = ", and the ECO list does not name it" if args.eco else ""
 
     # Ties, clock, scan and open outputs. A pin that the change lists is on its
@@ -334,9 +334,15 @@ def check_level(args):
                     elif pin in listed:
                         pass
                     elif SCAN_FLOP.match(master):
-                        faults = chain_loads(nets, net) if net else []
+                        # A flop in use keeps its place in the chain, and its
+                        # output also feeds the pins that the list puts on it
+                        allowed = {(instance, load) for instance, load, want in changes
+                                   if listed and net is not None and nets.find(want) == net}
+                        faults = chain_loads(nets, net, allowed) if net else []
                         if faults:
-                            failures.append(f"{name}/{pin} feeds more than the scan chain: {', '.join(faults[:3])}")
+                            failures.append(f"{name}/{pin} feeds more than the scan chain"
+                                            f"{' and the pins that the ECO list puts on it' if listed else ''}: "
+                                            f"{', '.join(faults[:3])}")
                     elif net is not None and (nets.loads.get(net) or nets.port_of.get(net)):
                         failures.append(f"{name}/{pin} is not open: it feeds "
                                         f"{', '.join(f'{i}/{p}' for i, p in nets.loads.get(net, [])[:3])}"
@@ -442,14 +448,17 @@ def check_changes(changes, planned, instances, nets, directions, failures):
     return in_use
 
 
-def report_use(args, in_use, planned, changes):
+def report_use(args, in_use, planned, changes, nets):
     groups = sorted({spare.NAME.match(name).group(1) for name in in_use})
     others = sum(1 for instance, _, _ in changes if not spare.NAME.match(instance))
     print(f"  in use by {args.eco}: {len(in_use)} spares in {len(groups)} groups "
           f"({', '.join(groups) or 'none'}), {len(changes) - others} of their pins, "
           f"and {others} pins of other cells; {len(planned) - len(in_use)} spares on their ties")
     for name in sorted(in_use, key=lambda item: (spare.NAME.match(item).group(1), item)):
-        pins = " ".join(f"{pin}={net}" for pin, net in sorted(in_use[name].items()))
+        used = dict(in_use[name])
+        if SCAN_FLOP.match(planned[name][0]) and "Q" not in used:
+            used["Q"] = nets.net(name, "Q") or "open"
+        pins = " ".join(f"{pin}={net}" for pin, net in sorted(used.items()))
         print(f"    {name:22s} {planned[name][0]:18s} {pins}")
 
 

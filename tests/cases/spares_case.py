@@ -5,10 +5,13 @@
 
 Variants: good, floating, functional, missing_group, register_far (the
 register logic out of the spares' reach) and register_none (no register
-logic placed); and with a metal-only change, in_use (good), unlisted and
-eco_mismatch. Writes OUT/level.def,
-OUT/level.v, OUT/spares.tsv and OUT/spare_grid.txt, and OUT/eco.tsv for the
-last three.
+logic placed); with a metal-only change, in_use (good), unlisted and
+eco_mismatch; and with a change that takes a spare flip-flop into use, as
+both products' clip flag does, flop_in_use (good), flop_unlisted (the
+flop's output also feeds a pin that the list leaves out) and r32_unlisted
+(a spare off its ties that the list leaves out, beside the flop). Writes
+OUT/level.def, OUT/level.v, OUT/spares.tsv and OUT/spare_grid.txt, and
+OUT/eco.tsv for the change variants.
 """
 
 import os
@@ -24,7 +27,8 @@ PLAN = [("g00", 9.6, 7.56, "N", "clk"), ("g01", 9.6, 22.68, "N", "clk")]
 ROWS = 10
 SITES = 208
 VARIANTS = ("good", "floating", "functional", "missing_group", "register_far", "register_none", "in_use", "unlisted",
-            "eco_mismatch")
+            "eco_mismatch", "flop_in_use", "flop_unlisted", "r32_unlisted")
+FLOP_VARIANTS = ("flop_in_use", "flop_unlisted", "r32_unlisted")
 
 # Register logic: one cell of u_regs, within 40 um of a spare of each master,
 # or at the east end of the top row, over 40 um from every spare
@@ -36,6 +40,12 @@ REGISTER_FAR = (95.04, 41.58)
 # and u_out takes the gate's output instead of the register's
 CHANGE = [("spare_g00_nand", "A", "a"), ("spare_g00_nand", "B", "u_reg_q"), ("spare_g00_nand", "Y", "eco_gate"),
           ("u_out", "A", "eco_gate")]
+
+# A new register on spare_g00_ff0: its data and reset move, its clock and
+# scan pins stay, and its output keeps its chain net while the OR reads it
+FLOP_CHANGE = [("spare_g00_and", "A", "a"), ("spare_g00_and", "B", "b"), ("spare_g00_and", "X", "eco_next"),
+               ("spare_g00_ff0", "D", "eco_next"), ("spare_g00_ff0", "RESET_B", "rst_n"),
+               ("spare_g00_or", "A", "spare_g00_ff0_q"), ("spare_g00_or", "B", "a"), ("spare_g00_or", "X", "eco_flag")]
 
 
 def design(variant):
@@ -90,13 +100,18 @@ def design(variant):
     if variant in ("in_use", "unlisted", "eco_mismatch"):
         for instance, pin, net in CHANGE:
             next(item for item in instances if item[1] == instance)[2][pin] = net
-    if variant == "unlisted":
+    if variant in FLOP_VARIANTS:
+        for instance, pin, net in FLOP_CHANGE:
+            next(item for item in instances if item[1] == instance)[2][pin] = net
+    if variant == "flop_unlisted":
+        next(item for item in instances if item[1] == "u_out")[2]["A"] = "spare_g00_ff0_q"
+    if variant in ("unlisted", "r32_unlisted"):
         next(item for item in instances if item[1] == "spare_g01_xor")[2]["A"] = "b"
     return instances, plan
 
 
 def change_list(variant):
-    rows = list(CHANGE)
+    rows = list(FLOP_CHANGE if variant in FLOP_VARIANTS else CHANGE)
     if variant == "eco_mismatch":
         rows[1] = ("spare_g00_nand", "B", "func_d")
     return rows
@@ -146,7 +161,7 @@ def write(out, variant):
                      "grid case clk 30 10 1 15 1 2\n")
 
     # Change list
-    if variant in ("in_use", "unlisted", "eco_mismatch"):
+    if variant in ("in_use", "unlisted", "eco_mismatch") + FLOP_VARIANTS:
         with open(os.path.join(out, "eco.tsv"), "w") as stream:
             stream.write("# instance\tpin\tnet\n")
             for row in change_list(variant):
