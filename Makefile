@@ -55,7 +55,7 @@ help:
 	@echo "make equiv-part     equivalence of the lpc_part netlist with its RTL"
 	@echo "make equiv-place-part  the same for its netlist after global placement"
 	@echo "make ci             the landing checks that CI runs (about 20 minutes)"
-	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare list and cell list of both levels"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare list and cell list of every level; with TOP_BUILD=PRODUCT_eco ECO=NAME a changed top with its masks against its base and its change list"
 	@echo "make check-antenna-strict  the kit's antenna deck, made stricter at diodes, on the routed top"
 	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
 	@echo "make power-breakdown  power by group, unit and clock gate of each sign-off run ($(BUILD)/checks/power/NAME.rst)"
@@ -67,6 +67,8 @@ help:
 	@echo "make eco ECO=NAME ECO_PRODUCT=lpc_top_r32  the same on the derivative, eco/NAME_r32.logic against eco/base_r32_3.0.tsv ($(BUILD)/lpc_top_r32_eco)"
 	@echo "make eco-allocate ECO=NAME  the change's spares and connections afresh (eco/NAME.tsv, eco/NAME_spares.tsv; _r32 for the derivative)"
 	@echo "make eco-paths ECO=NAME  every path through the change, worst setup and hold per net"
+	@echo "make eco-source ECO=NAME  the patched copy of the RTL, bench and model alone ($(BUILD)/eco/src), which CI's changed-top bench runs read"
+	@echo "make check-antenna-strict-changed TOP_BUILD=PRODUCT_eco ECO=NAME  the strict antenna deck on a changed top"
 	@echo "make signoff        clean rebuild of every level to GDS, the sign-off command and the own checks"
 	@echo "With TOP_BUILD=lpc_top_eco ECO=NAME (or lpc_top_r32_eco) the own checks, simulations and hand-off read that changed top"
 	@echo "Variables: THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) PART_VIEW_LIB=$(PART_VIEW_LIB)"
@@ -131,15 +133,15 @@ include tools/tools.mk
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of both levels for chip integration, from the routed build
+# Hand-off views of every level for chip integration, from the routed build
 # as it stands. The flow merges a GDS afresh whenever it is called, which
 # would relay the top, so this target calls no layout step: run make layout
 # or make signoff first. The commit and run come from the make signoff run
-# that built the layouts, when there was one. With TOP_BUILD=lpc_top_eco
-# ECO=NAME the top is that metal-only change's, handed over with its masks,
-# its connection list and its change figures, in a folder of its own.
+# that built the layouts, when there was one. With TOP_BUILD=PRODUCT_eco
+# ECO=NAME the top is that product's metal-only change, handed over with the
+# partition, its masks, its connection list and its change figures, in a
+# folder of its own.
 HANDOFF = $(BUILD)/handoff$(TOP_TAG)
-HANDOFF_LEVELS = lpc_part lpc_top
 HANDOFF_COMMIT = $(shell cat $(BUILD)/commit.txt 2>/dev/null || \
 	{ git rev-parse --short HEAD; git diff --quiet HEAD || echo "with uncommitted changes"; } | paste -sd' ')
 HANDOFF_RUN = $(shell cat $(BUILD)/run.txt 2>/dev/null || echo make handoff)
@@ -149,17 +151,10 @@ handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level)
 	$(level)_logical.v $(level)_routed.v $(level)_routed_pg.v \
 	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)) \
 	$(level)_pin_order.txt $(level)_spares.tsv)) $(addprefix cells/,approved.txt dont_use.txt cell_list.py liberty.py) \
-	$(if $(TOP_TAG),$(addprefix lpc_top/,lpc_top_masks.tsv lpc_top_changes.tsv eco/$(notdir $(TOP_ECO_LIST))))
-
-# The top's routed results and views
-handoff_top = $(addprefix $(BUILD)/$(TOP_BUILD)/,$(1))
-HANDOFF_TOP_FINAL = $(if $(TOP_TAG),$(call handoff_top,final.def final.gds final.v final.spef routed.v routed_pg.v),$(TOP_FINAL))
-HANDOFF_TOP_SPEF = $(if $(TOP_TAG),$(call handoff_top,$(foreach corner,slow typ fast,spef/lpc_top_$(corner).spef)),$(TOP_SPEF))
-HANDOFF_TOP_VIEWS = $(if $(TOP_TAG),$(call handoff_top,views/lpc_top.lef \
-	$(foreach corner,slow typ fast,views/lpc_top_$(corner).lib)),$(TOP_VIEWS))
+	$(if $(TOP_TAG),$(addprefix $(CHANGED_TOP)/,$(CHANGED_TOP)_masks.tsv $(CHANGED_TOP)_changes.tsv eco/$(notdir $(TOP_ECO_LIST))))
 
 .PHONY: handoff
-handoff: $(PART_FINAL) $(HANDOFF_TOP_FINAL) $(PART_SPEF) $(HANDOFF_TOP_SPEF) $(PART_VIEWS) $(HANDOFF_TOP_VIEWS) \
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) \
 		$(CELLS)/approved.txt handoff-sdc handoff-spares $(if $(TOP_TAG),handoff-masks handoff-changes)
 	rm -rf $(HANDOFF)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level)/sdc && \
@@ -173,13 +168,14 @@ handoff: $(PART_FINAL) $(HANDOFF_TOP_FINAL) $(PART_SPEF) $(HANDOFF_TOP_SPEF) $(P
 			$(HANDOFF)/$(level)/sdc/ && \
 		cp flow/$(level)/pins.txt $(HANDOFF)/$(level)/$(level)_pin_order.txt && \
 		cp $(HANDOFF_SPARES_DIR)/$(level)_spares.tsv $(HANDOFF)/$(level)/ &&) true
-	$(if $(TOP_TAG),mkdir -p $(HANDOFF)/lpc_top/eco && cp $(TOP_ECO_LIST) $(HANDOFF)/lpc_top/eco/ && \
-		cp $(HANDOFF_MASKS_DIR)/lpc_top_masks.tsv $(HANDOFF_CHANGES) $(HANDOFF)/lpc_top/)
+	$(if $(TOP_TAG),mkdir -p $(HANDOFF)/$(CHANGED_TOP)/eco && cp $(TOP_ECO_LIST) $(HANDOFF)/$(CHANGED_TOP)/eco/ && \
+		cp $(HANDOFF_MASKS_DIR)/$(CHANGED_TOP)_masks.tsv $(HANDOFF_CHANGES) $(HANDOFF)/$(CHANGED_TOP)/)
 	mkdir -p $(HANDOFF)/cells
 	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/cells/cell_list.py scripts/cells/liberty.py $(HANDOFF)/cells/
 	$(PYTHON) scripts/handoff/manifest.py --folder $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --run "$(HANDOFF_RUN)" \
 		--expect $(handoff_views) --out $(HANDOFF)/MANIFEST.tsv
 	@cat $(HANDOFF)/MANIFEST.tsv | cut -f1,2,4,5
+	$(if $(TOP_TAG),@grep -E '^(lef|pin_order)\s' $(HANDOFF_CHANGES) | cut -f1$(comma)2 | sed 's/^/$(CHANGED_TOP) /')
 
 # The manifest on a bad hand-off (one view missing and one empty), the
 # spare list of a level that holds only part of its planned spares, and the

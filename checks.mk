@@ -115,9 +115,17 @@ OWN_CHECKS = check-flat-timing check-hold-area check-channels check-topmetal2 ch
 .PHONY: own-checks check-own-cases $(OWN_CHECKS)
 
 # Every check on the final layout; each one runs, and any failure fails the target
-# Proofs that a surviving mutant changes nothing at the ports (tests/proofs)
+# Proofs that a surviving mutant changes nothing at the ports (tests/proofs),
+# on a changed top those of the patched copy
 check-proofs:
-	PROOF_WORK=$(abspath $(BUILD))/proofs sh tests/proofs/run.sh
+	PROOF_WORK=$(abspath $(BUILD))/proofs$(TOP_TAG) sh $(if $(TOP_TAG),$(FOURSTATE_COPY)/)tests/proofs/run.sh
+
+# The kit's antenna deck, made stricter at diodes, on a changed top of either
+# product (antenna.mk runs the bases)
+.PHONY: check-antenna-strict-changed
+check-antenna-strict-changed:
+	@[ -n "$(TOP_TAG)" ] || { echo "$@: name a changed top with TOP_BUILD=PRODUCT_eco ECO=NAME"; exit 1; }
+	$(call antenna_strict,$(CHANGED_TOP),antenna_strict$(TOP_TAG),$(TOP_BUILD))
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

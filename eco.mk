@@ -75,7 +75,7 @@ ECO_TOP_LEFS = $(level_lefs_$(ECO_PRODUCT))
 ECO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(ECO_TOP_LEFS))
 
 # Targets that work on one change stop before any build when none is named
-ECO_NAMED_TARGETS = eco eco-list eco-allocate eco-route eco-views eco-paths eco-picture
+ECO_NAMED_TARGETS = eco eco-source eco-list eco-allocate eco-route eco-views eco-paths eco-picture
 
 ifeq ($(strip $(ECO)),)
 ifneq ($(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)),)
@@ -234,7 +234,15 @@ eco_files_lpc_top_r32 = $(R32_FILES)
 $(ECO_TOP_SOURCES): $(ECO_DESIGNS)
 	@mkdir -p $(@D)
 	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(eco_files_$(ECO_PRODUCT))) > $@
+else
+$(ECO_DESIGNS):
+	@echo "eco-source: eco/$(ECO).patch is missing, so there is no changed RTL or bench to copy"
+	@exit 1
 endif
+
+# The patched copy alone, which the changed tops' bench runs need
+.PHONY: eco-source
+eco-source: $(ECO_DESIGNS)
 
 # Routed ECO, its final report and GDS
 ECO_FINAL = $(addprefix $(ECO_DIR)/,final.def final.gds final.v final.spef routed.v routed_pg.v)
@@ -307,8 +315,8 @@ $(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF) flow/common/views.tcl $(e
 
 eco-views: $(ECO_VIEWS)
 
-# The supply grid is special wiring, which the frozen check's layers leave
-# out below TopMetal1: the change must leave it exactly as the base has it
+# The supply grid is special wiring, which the change must leave exactly as
+# the base has it
 ECO_GRID_CHECK = $(PYTHON) scripts/eco/same_grid.py
 
 $(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco/same_grid.py

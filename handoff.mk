@@ -13,11 +13,11 @@ LATENCY_TIMER ?= openroad
 # Inputs: the hand-off's complete netlists and per-corner parasitics, each
 # easy to point elsewhere. HANDOFF_SPEF takes $(1) level, $(2) corner and $(3)
 # its short name (slow, typ, fast), HANDOFF_PART_VIEW the short name, and
-# HANDOFF_REPORT $(1) level and $(2) grade (GRADES in checks.mk). The top's
-# come from TOP_BUILD and TOP_SIGNOFF.
+# HANDOFF_REPORT $(1) level and $(2) grade (GRADES in checks.mk). A changed
+# top's come from TOP_BUILD and TOP_SIGNOFF.
 HANDOFF_NETLIST_lpc_part ?= $(BUILD)/lpc_part/routed.v
-HANDOFF_NETLIST_lpc_top ?= $(BUILD)/$(TOP_BUILD)/routed.v
-HANDOFF_NETLIST_lpc_top_r32 ?= $(BUILD)/lpc_top_r32/routed.v
+HANDOFF_NETLIST_lpc_top ?= $(BUILD)/$(call level_build,lpc_top)/routed.v
+HANDOFF_NETLIST_lpc_top_r32 ?= $(BUILD)/$(call level_build,lpc_top_r32)/routed.v
 HANDOFF_SPEF ?= $(BUILD)/$(call level_build,$(1))/spef/$(1)_$(3).spef
 HANDOFF_PART_VIEW ?= $(BUILD)/lpc_part/views/lpc_part_$(1).lib
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -166,9 +166,9 @@ check-handoff-sdc-cases:
 HANDOFF_SPARES_DIR = $(BUILD)/handoff_spares$(TOP_TAG)
 HANDOFF_SPARE_LEVELS = lpc_part $(TOPS)
 HANDOFF_DEF_lpc_part ?= $(BUILD)/lpc_part/final.def
-HANDOFF_DEF_lpc_top ?= $(BUILD)/$(TOP_BUILD)/final.def
-HANDOFF_DEF_lpc_top_r32 ?= $(BUILD)/lpc_top_r32/final.def
-HANDOFF_ECO_LIST_lpc_top = $(TOP_ECO_LIST)
+HANDOFF_DEF_lpc_top ?= $(BUILD)/$(call level_build,lpc_top)/final.def
+HANDOFF_DEF_lpc_top_r32 ?= $(BUILD)/$(call level_build,lpc_top_r32)/final.def
+handoff_eco_list = $(if $(filter $(CHANGED_TOP),$(1)),$(TOP_ECO_LIST))
 HANDOFF_SPARE_LISTS = $(foreach level,$(HANDOFF_SPARE_LEVELS),$(HANDOFF_SPARES_DIR)/$(level)_spares.tsv)
 
 .PHONY: handoff-spares
@@ -179,18 +179,20 @@ handoff-spares: $(HANDOFF_SPARE_LISTS)
 define handoff_spares_rule
 $(HANDOFF_SPARES_DIR)/$(1)_spares.tsv: $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) flow/common/spare_group.tsv \
 		flow/$(1)/spares.tsv scripts/handoff/spares.py scripts/spares/group.py scripts/checks/def_file.py \
-		scripts/cells/check_netlist.py $(HANDOFF_ECO_LIST_$(1))
+		scripts/cells/check_netlist.py $(call handoff_eco_list,$(1))
 	@$(PYTHON) scripts/handoff/spares.py --level $(1) --def $(HANDOFF_DEF_$(1)) --netlist $(HANDOFF_NETLIST_$(1)) \
-		--lef $(handoff_lefs_$(1)) $(if $(HANDOFF_ECO_LIST_$(1)),--eco $(HANDOFF_ECO_LIST_$(1))) --out $$@
+		--lef $(handoff_lefs_$(1)) $(if $(call handoff_eco_list,$(1)),--eco $(call handoff_eco_list,$(1))) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_SPARE_LEVELS),$(eval $(call handoff_spares_rule,$(level))))
 
-# Masks of the metal-only change: the changed top's GDS against the base's,
-# layer by layer. It fails where a layer other than Metal1 to Metal5 and Via1
-# to Via4 differs. The comparison always runs, since either GDS can be named.
+# Masks of the metal-only change: the changed top's GDS against its base's,
+# layer by layer, into a list per product. It fails where a layer other than
+# Metal1 to Metal5 and Via1 to Via4 differs. The comparison always runs,
+# since either GDS can be named.
 HANDOFF_MASKS_DIR = $(BUILD)/handoff_masks
-MASKS_BEFORE ?= $(BUILD)/lpc_top/final.gds
+MASKS_TOP = $(or $(CHANGED_TOP),lpc_top)
+MASKS_BEFORE ?= $(BUILD)/$(MASKS_TOP)/final.gds
 MASKS_AFTER ?= $(BUILD)/$(TOP_BUILD)/final.gds
 MASK_DIFF = $(CHECK_PYTHON) scripts/handoff/mask_diff.py --layers $(KIT_LAYERS) --threads $(THREADS)
 
@@ -198,20 +200,22 @@ MASK_DIFF = $(CHECK_PYTHON) scripts/handoff/mask_diff.py --layers $(KIT_LAYERS) 
 handoff-masks:
 	$(call need,$(MASKS_BEFORE) $(MASKS_AFTER) $(KIT_LAYERS))
 	@mkdir -p $(HANDOFF_MASKS_DIR)
-	$(MASK_DIFF) --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --out $(HANDOFF_MASKS_DIR)/lpc_top_masks.tsv
+	$(MASK_DIFF) --before $(MASKS_BEFORE) --after $(MASKS_AFTER) --out $(HANDOFF_MASKS_DIR)/$(MASKS_TOP)_masks.tsv
 
 # What the change did by the sign-off command's frozen check, and its LEF and
-# pin order against the base's. make layout writes no views of the base top,
-# so its LEF is written here when missing.
-HANDOFF_CHANGES = $(BUILD)/handoff_changes/lpc_top_changes.tsv
+# pin order against the base's. make layout writes no views of the base tops,
+# so the base's LEF is written here when missing.
+HANDOFF_CHANGES = $(BUILD)/handoff_changes/$(MASKS_TOP)_changes.tsv
+handoff_base_views_lpc_top = $(TOP_VIEWS)
+handoff_base_views_lpc_top_r32 = $(R32_VIEWS)
 
-handoff-changes: $(TOP_VIEWS)
-	@[ -n "$(TOP_ECO_LIST)" ] || { echo "$@: the top has no change list; run make $@ TOP_BUILD=lpc_top_eco ECO=NAME"; exit 1; }
+handoff-changes: $(handoff_base_views_$(MASKS_TOP))
+	@[ -n "$(TOP_ECO_LIST)" ] || { echo "$@: the top has no change list; run make $@ TOP_BUILD=PRODUCT_eco ECO=NAME"; exit 1; }
 	$(call need,$(BUILD)/signoff/$(TOP_SIGNOFF)/report.json $(TOP_ECO_LIST))
 	@mkdir -p $(dir $(HANDOFF_CHANGES))
 	$(PYTHON) scripts/handoff/eco_changes.py --report $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json --list $(TOP_ECO_LIST) \
-		--lef $(BUILD)/lpc_top/views/lpc_top.lef $(BUILD)/$(TOP_BUILD)/views/lpc_top.lef \
-		--def $(BUILD)/lpc_top/final.def $(BUILD)/$(TOP_BUILD)/final.def --base $(ECO_BASE_RELEASE) --out $(HANDOFF_CHANGES)
+		--lef $(BUILD)/$(MASKS_TOP)/views/$(MASKS_TOP).lef $(BUILD)/$(TOP_BUILD)/views/$(MASKS_TOP).lef \
+		--def $(BUILD)/$(MASKS_TOP)/final.def $(BUILD)/$(TOP_BUILD)/final.def --base $(ECO_BASE_RELEASE) --out $(HANDOFF_CHANGES)
 
 # The comparison on two small layouts that tests/cases/mask_diff_case.py
 # writes: a change of Metal2 and Via1 passes, one that also moves a gate's
@@ -239,12 +243,10 @@ check-handoff-masks-cases:
 	$(call mask_case,masks_base,base_layer.gds,FAIL  mask_diff: base layers changed: GatPoly.drawing (5/0))
 	$(call mask_case,masks_unreadable,cut.gds,ERROR mask_diff: cannot read $(MASK_CASES)/cut.gds)
 
-# The derivative's views in make handoff. The Makefile sets HANDOFF_LEVELS
-# after this file is read, so the list of levels is fixed here with override;
-# a metal-only change of lpc_top hands over without the derivative (TOPS).
-override HANDOFF_LEVELS = lpc_part $(TOPS)
-HANDOFF_R32 = $(if $(filter lpc_top_r32,$(TOPS)),$(addprefix $(BUILD)/lpc_top_r32/,final.def final.gds final.v \
-	routed.v routed_pg.v $(foreach corner,slow typ fast,spef/lpc_top_r32_$(corner).spef) \
-	views/lpc_top_r32.lef $(foreach corner,slow typ fast,views/lpc_top_r32_$(corner).lib)))
-
-handoff: $(HANDOFF_R32)
+# Levels of make handoff: every level of the base, or a changed top with
+# the partition alone (TOPS), and the routed results and views that each
+# hands over from its build folder
+HANDOFF_LEVELS = lpc_part $(TOPS)
+handoff_inputs = $(addprefix $(BUILD)/$(call level_build,$(1))/,final.def final.gds final.v final.spef routed.v \
+	routed_pg.v $(foreach corner,slow typ fast,spef/$(1)_$(corner).spef) \
+	views/$(1).lef $(foreach corner,slow typ fast,views/$(1)_$(corner).lib))

@@ -9,8 +9,8 @@ FOURSTATE_BLOCKS ?= 70
 # The complete routed netlists by default; any stitched netlist can stand in. They are
 # read as they stand, so route the levels first.
 SCAN_PART_NETLIST ?= $(BUILD)/lpc_part/routed.v
-SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/routed.v
-SCAN_R32_NETLIST ?= $(BUILD)/lpc_top_r32/routed.v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(call level_build,lpc_top)/routed.v
+SCAN_R32_NETLIST ?= $(BUILD)/$(call level_build,lpc_top_r32)/routed.v
 
 # Kit models
 SRAM_MODEL_DIR = $(KIT)/sg13g2_sram/verilog
@@ -40,15 +40,17 @@ RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $
 SCAN_BENCH = tests/sim/scan_watch.sv
 
 # The four-state runs read the committed RTL, bench and the top's synthesized
-# netlist, or on a changed top the copy of the RTL and bench that its patch
-# was applied to (make eco ECO=NAME) and a netlist synthesized from that
-# copy. The bench reads the ID register, so it must be the changed one too.
+# netlist, or on a changed top of either product the copy of the RTL and
+# bench that its patch was applied to (make eco ECO=NAME) and a netlist
+# synthesized from that copy. The bench reads the ID register, so it must be
+# the changed one too.
 FOURSTATE_COPY = $(BUILD)/eco/src
 FOURSTATE_RTL_DIR ?= $(if $(TOP_TAG),$(FOURSTATE_COPY)/rtl,rtl)
 FOURSTATE_RTL ?= $(foreach folder,lib part top,$(sort $(wildcard $(FOURSTATE_RTL_DIR)/$(folder)/*.sv)))
 FOURSTATE_BENCH ?= $(if $(TOP_TAG),$(FOURSTATE_COPY)/tests/sim/fourstate_tb.sv,tests/sim/fourstate_tb.sv)
 FOURSTATE_TRACKED ?= $(if $(TOP_TAG),rtl tests eco,rtl)
-FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(TOP_BUILD)/synth.v
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(call level_build,lpc_top)/synth.v
+FOURSTATE_R32_NETLIST ?= $(BUILD)/$(call level_build,lpc_top_r32)/synth.v
 
 # write_list: file, paths
 write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
@@ -70,21 +72,19 @@ sim-fourstate-netlist: $(FOURSTATE_TOP_NETLIST) $(BUILD)/lpc_part/synth.v
 	$(call sim_run,Four-state run of lpc_top (synthesized netlists),$(SIM_BUILD)/fourstate_netlist,fourstate_tb,\
 		FOURSTATE PASS,+blocks=$(FOURSTATE_BLOCKS),$(foreach netlist,$^,--input $(netlist)))
 
-# The same runs of the derivative, whose bench is chosen with LPC_R32. Its
-# RTL is the committed one, since a metal-only change concerns lpc_top alone.
-R32_FOURSTATE_RTL = $(foreach folder,lib part top,$(sort $(wildcard rtl/$(folder)/*.sv)))
-
+# The same runs of the derivative, whose bench is chosen with LPC_R32
 sim-fourstate-r32:
+	@[ -n "$(strip $(FOURSTATE_RTL))" ] || { echo "$@: no RTL in $(FOURSTATE_RTL_DIR)"; exit 1; }
 	@rm -rf $(SIM_BUILD)/fourstate_r32_rtl $(SIM_BUILD)/fourstate_r32_rtl.txt
 	@$(call write_list,$(SIM_BUILD)/fourstate_r32_rtl/sources.f,+define+LPC_R32 $(ALL_SRAM_MODELS) \
-		$(R32_FOURSTATE_RTL) tests/sim/fourstate_tb.sv)
+		$(FOURSTATE_RTL) $(FOURSTATE_BENCH))
 	$(call sim_run,Four-state run of lpc_top_r32 (RTL),$(SIM_BUILD)/fourstate_r32_rtl,fourstate_tb,FOURSTATE PASS,\
-		+blocks=$(FOURSTATE_BLOCKS),--tracked rtl)
+		+blocks=$(FOURSTATE_BLOCKS),$(foreach folder,$(FOURSTATE_TRACKED),--tracked $(folder)))
 
-sim-fourstate-netlist-r32: $(BUILD)/lpc_top_r32/synth.v $(BUILD)/lpc_part/synth.v
+sim-fourstate-netlist-r32: $(FOURSTATE_R32_NETLIST) $(BUILD)/lpc_part/synth.v
 	@rm -rf $(SIM_BUILD)/fourstate_r32_netlist $(SIM_BUILD)/fourstate_r32_netlist.txt
 	@$(call write_list,$(SIM_BUILD)/fourstate_r32_netlist/sources.f,+define+LPC_R32 $(ALL_SRAM_MODELS) $^ \
-		tests/sim/fourstate_tb.sv)
+		$(FOURSTATE_BENCH))
 	$(call sim_run,Four-state run of lpc_top_r32 (synthesized netlists),$(SIM_BUILD)/fourstate_r32_netlist,fourstate_tb,\
 		FOURSTATE PASS,+blocks=$(FOURSTATE_BLOCKS),$(foreach netlist,$^,--input $(netlist)))
 
@@ -124,18 +124,24 @@ sim-scan-top:
 # Clock gate pulses on each top's workload run of its main bench, counted by
 # a monitor bound into the partition and the top and judged against the gate
 # table. Every top runs before the target fails, each into its own folder;
-# TOPS=lpc_top_r32 runs one.
+# TOPS=lpc_top_r32 runs one. A changed top (TOP_BUILD=PRODUCT_eco) runs the
+# patched copy of the RTL and bench.
 gating_dir = $(SIM_BUILD)/gating$(call level_suffix,$(1))
-gating_bench_lpc_top = tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/gate_monitor.sv
-gating_bench_lpc_top_r32 = $(r32_bench) tests/power/gate_monitor.sv tests/power/gate_bind_r32.sv
+GATING_SOURCE = $(if $(TOP_TAG),$(FOURSTATE_COPY)/)
+GATING_RTL = $(if $(TOP_TAG),$(foreach folder,lib part top,$(sort $(wildcard $(FOURSTATE_COPY)/rtl/$(folder)/*.sv))),$(RTL_FILES))
+GATING_R32_DESIGN = $(GATING_SOURCE)$(R32_DESIGN)
+gating_bench_lpc_top = $(addprefix $(GATING_SOURCE),tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/gate_monitor.sv)
+gating_bench_lpc_top_r32 = $(shell $(PYTHON) scripts/sim/bench_sources.py $(GATING_R32_DESIGN)) \
+	$(addprefix $(GATING_SOURCE),tests/power/gate_monitor.sv tests/power/gate_bind_r32.sv)
 gating_top_lpc_top = lpc_tb
-gating_top_lpc_top_r32 = $(shell $(PYTHON) scripts/sim/bench_sources.py --top $(R32_DESIGN))
+gating_top_lpc_top_r32 = $(shell $(PYTHON) scripts/sim/bench_sources.py --top $(GATING_R32_DESIGN))
 
 check-gating:
+	@[ -n "$(strip $(GATING_RTL))" ] || { echo "$@: no RTL in $(GATING_SOURCE)rtl"; exit 1; }
 	@status=0; $(foreach top,$(TOPS),echo "== $(top)"; rm -rf $(call gating_dir,$(top)) $(call gating_dir,$(top)).txt; \
-		$(call write_list,$(call gating_dir,$(top))/sources.f,$(ALL_SRAM_MODELS) $(RTL_FILES) $(gating_bench_$(top))) \
+		$(call write_list,$(call gating_dir,$(top))/sources.f,$(ALL_SRAM_MODELS) $(GATING_RTL) $(gating_bench_$(top))) \
 		&& $(PYTHON) scripts/power/gate_check.py --table doc/power_gates.csv --partitions $(partitions_$(top)) \
-			--events doc/power_gate_events.csv --rtl rtl --log $(call gating_dir,$(top))/sim.log \
+			--events doc/power_gate_events.csv --rtl $(GATING_SOURCE)rtl --log $(call gating_dir,$(top))/sim.log \
 			--report $(call gating_dir,$(top)).txt \
 			-- $(call sim_command,$(call gating_dir,$(top)),$(or $(gating_top_$(top)),missing_bench),+test=workload) \
 		|| status=1;) exit $$status
