@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Clean rebuild of every level, each signed off at 115.2 MHz and 128 MHz on its one layout
+# Clean rebuild of every level and release 3.2's metal-only change on both products' bases, signed off at 115.2 MHz and 128 MHz
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
+ECO=${ECO:-clip_flag}
 LOGS=$BUILD/signoff_logs
-rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/lpc_top_r32 "$BUILD"/lpc_top_eco "$BUILD"/signoff "$BUILD"/checks \
-    "$BUILD"/sim "$BUILD"/sim_* "$BUILD"/handoff "$BUILD"/handoff_* "$BUILD"/commit.txt "$BUILD"/run.txt
+rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/lpc_top_r32 "$BUILD"/lpc_top_eco "$BUILD"/lpc_top_r32_eco "$BUILD"/eco \
+    "$BUILD"/signoff "$BUILD"/checks "$BUILD"/sim "$BUILD"/sim_* "$BUILD"/proofs* "$BUILD"/handoff "$BUILD"/handoff_* \
+    "$BUILD"/commit.txt "$BUILD"/run.txt
 mkdir -p "$LOGS"
 
 # Commit and run that the hand-off names
@@ -22,36 +24,47 @@ record() {
     [ "$1" = PASS ] || status=1
 }
 
-if make layout > "$LOGS/layout.log" 2>&1; then
-    record PASS layout
-else
-    record FAIL layout
-    tail -20 "$LOGS/layout.log"
-fi
+# One make target into its own log: $1 log name, the rest make's arguments
+step() {
+    local name=$1
+    shift
+    if make "$@" > "$LOGS/$name.log" 2>&1; then
+        record PASS "$name"
+    else
+        record FAIL "$name"
+        tail -10 "$LOGS/$name.log"
+    fi
+}
+
+step layout layout
 
 # The 64-repeater block is release 2.1's: both routed DEFs byte for byte, and
-# the top as the base of a metal-only change. The derivative's routed top is
-# release 3.0's, DEF and GDS.
+# its top as the base of the metal-only change. The derivative's routed top
+# is release 3.0's, DEF and GDS. The unchanged tops stand on run release-3.1
+# and these digests, so they are not signed off again.
 for target in check-base-defs eco-base eco-base-r32; do
-    if make "$target" > "$LOGS/$target.log" 2>&1; then
-        record PASS "$target"
-    else
-        record FAIL "$target"
-        tail -10 "$LOGS/$target.log"
-    fi
+    step "$target" "$target"
 done
 
-# The strict antenna runs on the routed tops take 8 to 12 minutes each on one
-# core, so they run beside the sign-off command
-make check-antenna-strict > "$LOGS/check-antenna-strict.log" 2>&1 &
-antenna=$!
-make check-antenna-strict-r32 > "$LOGS/check-antenna-strict-r32.log" 2>&1 &
-antenna_r32=$!
+# The change on each product's base
+products="lpc_top lpc_top_r32"
+for product in $products; do
+    step "eco_$product" eco ECO="$ECO" ECO_PRODUCT="$product"
+done
+
+# The strict antenna runs on the changed tops take 8 to 12 minutes each on
+# one core, so they run beside the sign-off command
+antenna=()
+for product in $products; do
+    make check-antenna-strict-changed TOP_BUILD="${product}_eco" ECO="$ECO" \
+        > "$LOGS/check-antenna-strict_${product}_eco.log" 2>&1 &
+    antenna+=("check-antenna-strict_${product}_eco $!")
+done
 
 # Each top takes its partition's power and levels result from the partition
 # run of the same grade, so both partitions go first. SIGNOFF_FLAGS=--release
 # applies the release bars.
-for level in lpc_part lpc_part_g128 lpc_top lpc_top_g128 lpc_top_r32 lpc_top_r32_g128; do
+for level in lpc_part lpc_part_g128 lpc_top_eco lpc_top_eco_g128 lpc_top_r32_eco lpc_top_r32_eco_g128; do
     signoff run "signoff/$level.toml" ${SIGNOFF_FLAGS:-} > "$LOGS/$level.log" 2>&1
     verdict=$(tail -1 "$LOGS/$level.log")
     echo "$level: $verdict"
@@ -61,17 +74,19 @@ for level in lpc_part lpc_part_g128 lpc_top lpc_top_g128 lpc_top_r32 lpc_top_r32
     esac
 done
 
-for target in own-checks check-handoff-sdc sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top \
-        sim-fourstate-r32 sim-fourstate-netlist-r32 sim-scan-r32; do
-    if make "$target" > "$LOGS/$target.log" 2>&1; then
-        record PASS "$target"
-    else
-        record FAIL "$target"
-        tail -10 "$LOGS/$target.log"
-    fi
+# Own checks, simulations and hand-off of each changed top, with the
+# partition beside it
+for product in $products; do
+    case $product in
+        lpc_top) sims="sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top" ;;
+        *) sims="sim-fourstate-r32 sim-fourstate-netlist-r32 sim-scan-r32" ;;
+    esac
+    for target in own-checks check-handoff-sdc $sims eco-paths handoff; do
+        step "${target}_${product}_eco" "$target" TOP_BUILD="${product}_eco" ECO="$ECO"
+    done
 done
 
-for job in "check-antenna-strict $antenna" "check-antenna-strict-r32 $antenna_r32"; do
+for job in "${antenna[@]}"; do
     set -- $job
     if wait "$2"; then
         record PASS "$1"
