@@ -374,6 +374,7 @@ ECO_PICTURE_AREA ?=
 ECO_PICTURE = runs/img/eco_$(ECO_NAME).png
 eco_picture_width_lpc_top = 3
 eco_picture_width_lpc_top_r32 = 2
+ECO_PICTURE_WIDTH = $(shell echo $$(( $(eco_picture_width_$(ECO_PRODUCT)) * $(PICTURE_WIDTH) )))
 
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/final.def
@@ -384,5 +385,4 @@ eco-picture: $(ECO_DIR)/final.def
 		$(VIEWER) -no_init -no_splash -exit flow/common/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
 		|| { tail $(ECO_LOGS)/eco_picture.log; exit 1; }
 	test -s $(ECO_PICTURE)
-	$(call layout_picture,$(ECO_LEVEL),$(ECO_TOP_LEFS),$(shell echo $$(( $(eco_picture_width_$(ECO_PRODUCT)) * $(PICTURE_WIDTH) ))),\
-		$(ECO_DIR)/final.def,route)
+	$(call layout_picture,$(ECO_LEVEL),$(ECO_TOP_LEFS),$(ECO_PICTURE_WIDTH),$(ECO_DIR)/final.def,route)
