@@ -133,6 +133,20 @@ fails = "bench"
 patch = "build/eco/src/faults/fault_overrun_no_clear.patch"
 fails = "bench"
 
+# Faults of the clip flag itself: its restart at the end of an integration
+# lost, the header taking the other parity's flag, and -2047 taken as full scale
+[[fault]]
+patch = "build/eco/src/faults/fault_clip_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/src/faults/fault_clip_parity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/src/faults/fault_clip_near.patch"
+fails = "bench"
+
 # The proof that partition 0's result flag needs no reset must fail once the
 # peak search takes the flag without its valid bit
 [[fault]]
