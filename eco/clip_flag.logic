@@ -36,25 +36,28 @@ eco_qmax	nor	eco_qmax_low_n eco_qmax_high_n
 # and bits 10 to 1 are clear (I), and _07392_ is Q at -2048 with the strobe
 eco_imin	nor	_07409_ u_rx_in.in_i[0]
 
-# Full scale in a sample (smp_clip)
+# Full scale in a sample (smp_clip). net1640 is the strobe inverted, taken
+# because the strobe's own register drives the eight loads that its Liberty
+# allows.
 eco_full_i	or	eco_imax eco_imin
 eco_full_iq	or	eco_full_i eco_qmax
-eco_full_valid	and	eco_full_iq u_rx_in.in_valid
+eco_full_valid	andnot	eco_full_iq net1640
 eco_smp_clip	or	eco_full_valid _07392_
 
 # Integration's flag (clip_any), restarted by ctx_valid, which follows the
-# integration's last sample. Reset from the tree that resets ctx_valid.
+# integration's last sample. Each register takes a reset buffer of the
+# main reset tree beside it with loads to spare (at most 8 a net).
 eco_any_keep	andnot	eco_clip_any u_sequencer.ctx_valid
 eco_any_next	or	eco_smp_clip eco_any_keep
-eco_clip_any	ff	eco_any_next net4285
+eco_clip_any	ff	eco_any_next net3339
 
 # Flags of the last two integrations by sequence parity (int_clip)
 eco_write_even	andnot	u_sequencer.ctx_valid u_sequencer.ctx_seq[0]
 eco_write_odd	and	u_sequencer.ctx_valid u_sequencer.ctx_seq[0]
 eco_even_next	mux	eco_clip_even eco_clip_any eco_write_even
 eco_odd_next	mux	eco_clip_odd eco_clip_any eco_write_odd
-eco_clip_even	ff	eco_even_next net3375
-eco_clip_odd	ff	eco_odd_next net3375
+eco_clip_even	ff	eco_even_next net3303
+eco_clip_odd	ff	eco_odd_next net3205
 
 # Header bit 7: the flag of the header's integration, loaded with the header
 # (_01539_ is record_out's start; the bit's own logic gives 0 then)

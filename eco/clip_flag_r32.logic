@@ -45,23 +45,25 @@ eco_full_iq	or	eco_full_i eco_full_q
 eco_smp_clip	and	eco_full_iq u_rx_in.in_valid
 
 # Integration's flag (clip_any), restarted by ctx_valid, which follows the
-# integration's last sample. Reset from the tree that resets ctx_valid.
+# integration's last sample. Each register takes a reset buffer of the
+# main reset tree beside it with loads to spare (at most 8 a net).
 eco_any_keep	andnot	eco_clip_any u_sequencer.ctx_valid
 eco_any_next	or	eco_smp_clip eco_any_keep
-eco_clip_any	ff	eco_any_next net2910
+eco_clip_any	ff	eco_any_next net2956
 
 # Flags of the last two integrations by sequence parity (int_clip)
 eco_write_even	andnot	u_sequencer.ctx_valid u_sequencer.ctx_seq[0]
 eco_write_odd	and	u_sequencer.ctx_valid u_sequencer.ctx_seq[0]
 eco_even_next	mux	eco_clip_even eco_clip_any eco_write_even
 eco_odd_next	mux	eco_clip_odd eco_clip_any eco_write_odd
-eco_clip_even	ff	eco_even_next net2870
-eco_clip_odd	ff	eco_odd_next net2870
+eco_clip_even	ff	eco_even_next net2884
+eco_clip_odd	ff	eco_odd_next net2916
 
 # Header bit 7: the flag of the header's integration, loaded with the header
-# (net1981 is record_out's start; the bit's own logic gives 0 then)
+# (_00926_ is record_out's start inverted, whose buffered copy drives eight
+# loads already; the bit's own logic gives 0 at the start)
 eco_header_clip	mux	eco_clip_even eco_clip_odd u_record_out.pending_seq[0]
-eco_header_set	and	net1981 eco_header_clip
+eco_header_set	andnot	eco_header_clip _00926_
 eco_tdata7_next	or	_01054_ eco_header_set
 pin	u_record_out.m_axis_tdata[7]$_DFFE_PP0P_	D	eco_tdata7_next
 
