@@ -780,6 +780,19 @@ index 94ca141..15837d8 100644
  1 1 01ff90af 0  # span r 1 diff -28497
  1 2 02001389 0  # span r 2 diff 5001
  1 3 03ffb0f1 0  # span r 3 diff -20239
+diff --git a/tests/extra/lpc_top_scan_tb.sv b/tests/extra/lpc_top_scan_tb.sv
+index 7516431..da152e3 100644
+--- a/tests/extra/lpc_top_scan_tb.sv
++++ b/tests/extra/lpc_top_scan_tb.sv
+@@ -217,7 +217,7 @@ module lpc_top_scan_tb;
+       expect_phase[index] = p;
+       $display("integration %0d: peak lag %0d, I %0d, Q %0d, P %h", index, lag, acc_i[lag], acc_q[lag], p);
+ 
+-      expect_beat.push_back(header_beat(index, 0, COUNT));
++      expect_beat.push_back(header_beat(index, 0, 1'b0, COUNT));
+       expect_last.push_back(1'b0);
+       for (int r = 1; r < COUNT; r++) begin
+         expect_beat.push_back(span_beat(r, 1'b0, 24'd0));
 diff --git a/tests/model/test_clip.py b/tests/model/test_clip.py
 new file mode 100644
 index 0000000..a5c0f8b
