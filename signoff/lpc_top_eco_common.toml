@@ -11,12 +11,15 @@ def = "build/lpc_top_eco/final.def"
 gds = "build/lpc_top_eco/final.gds"
 
 # Only wiring may change: every cell of the base stays in its place, with
-# the clock tree, the ports, their pins and order, and the outline
+# the clock tree, the ports, their pins and order, and the outline. The
+# signal metals keep every net's wiring but those that the change rewires,
+# listed from the first routed layouts.
 [frozen]
 start = "build/lpc_top/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "a metal-only change on spare cells after the base masks of release 2.1"
+except = ["eco_*", "spare_*_tie", "u_rx_in.in_i", "u_rx_in.in_q", "_01470_", "_01539_", "_01676_", "_04920_", "_04951_", "_07392_", "_07409_", "_08717_", "_08719_", "gen_result[1].in_data[38]", "net1640", "net3205", "net3303", "net3339", "scan_14080_Q", "scan_14403_Q", "scan_14405_Q", "u_record_out.pending_seq[0]", "u_sequencer.ctx_seq[0]", "u_sequencer.ctx_valid"]
+reason = "a metal-only change on spare cells after the base masks of release 2.1; the signal metals may change only on the nets that the change rewires: its new nets (eco_*), the spares' tie nets that check-spares holds to the list, the existing nets that gain or lose a pin, and _01470_, _04920_, _04951_ and gen_result[1].in_data[38], which the router moved to make room"
 
 # The change's own targets: no cell added, removed, resized or moved
 [[goal]]
