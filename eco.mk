@@ -222,8 +222,9 @@ $(ECO_DESIGNS) &: $(ECO_PATCH) design.json designs/lpc_top_r32.json scripts/eco/
 	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch -s < $(ECO_PATCH)
 	$(foreach design,$(ECO_DESIGNS),$(PYTHON) scripts/eco/design_json.py --root $(ECO_SOURCE) $(design) &&) true
 	mkdir -p $(ECO_SOURCE)/faults
-	$(foreach fault,$(ECO_FAULTS),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
+	@$(foreach fault,$(ECO_FAULTS),sed -E -e 's#^(---|\+\+\+) ([ab])/#\1 \2/$(ECO_SOURCE)/#' \
 		$(fault) > $(ECO_SOURCE)/faults/$(notdir $(fault)) &&) true
+	@echo "eco: $(words $(ECO_FAULTS)) faults rewritten to the copy in $(ECO_SOURCE)/faults"
 
 # Sources of the changed top in the order that synthesis reads them; its
 # netlist (tools/tools.mk) is what the change's sign-off proves the layout against
