@@ -213,8 +213,16 @@ ECO_COPIED = rtl tb model tests design.json designs
 ECO_DESIGNS = $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/lpc_top_r32.json
 ECO_FAULTS = $(wildcard tests/cases/fault_*.patch tests/cases/bench_*.patch)
 
+# The copy is remade when another change's patch is named
+ECO_PATCH_NAME = $(BUILD)/eco/patch.txt
+
 ifneq ($(ECO_PATCH),)
-$(ECO_DESIGNS) &: $(ECO_PATCH) design.json designs/lpc_top_r32.json scripts/eco/design_json.py \
+$(ECO_PATCH_NAME): FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_PATCH)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DESIGNS) &: $(ECO_PATCH) $(ECO_PATCH_NAME) design.json designs/lpc_top_r32.json scripts/eco/design_json.py \
 		$(shell find rtl tb model tests -type f)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -235,15 +243,12 @@ eco_files_lpc_top_r32 = $(R32_FILES)
 $(ECO_TOP_SOURCES): $(ECO_DESIGNS)
 	@mkdir -p $(@D)
 	printf '%s\n' $(addprefix $(ECO_SOURCE)/,$(eco_files_$(ECO_PRODUCT))) > $@
-else
-$(ECO_DESIGNS):
-	@echo "eco-source: eco/$(ECO).patch is missing, so there is no changed RTL or bench to copy"
-	@exit 1
 endif
 
 # The patched copy alone, which the changed tops' bench runs need
 .PHONY: eco-source
-eco-source: $(ECO_DESIGNS)
+eco-source: $(if $(ECO_PATCH),$(ECO_DESIGNS))
+	@[ -n "$(ECO_PATCH)" ] || { echo "eco-source: eco/$(ECO).patch is missing, so there is no changed RTL or bench to copy"; exit 1; }
 
 # Routed ECO, its final report and GDS
 ECO_FINAL = $(addprefix $(ECO_DIR)/,final.def final.gds final.v final.spef routed.v routed_pg.v)
