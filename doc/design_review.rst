@@ -491,3 +491,72 @@ open by release 3.0; E3 was found while the check was built.
        pins. The busiest strap then takes 4.6 mA, 0.22 of its limit.
      - ``make check-em`` (strap bound on every level at both grades) and
        its case ``em_strap_feed``
+
+Release 3.2
+-----------
+
+Release 3.2 adds the clip flag in the packet header and ``ID`` revision 3
+as a metal-only change on both products' base masks. Each row is a hazard
+that the change met while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare flip-flop's output net carries its scan chain on to the
+       next register. The first routed change moved each used flop's Q
+       onto a new net, which left three chain inputs undriven.
+     - high
+     - The allocator keeps a spare flop's output on its own net and gives
+       the register that net's name, so the flop stays in its chain and
+       also feeds the new logic.
+     - ``make check-spares`` on both changed tops (a used flop may feed
+       only its chain and the pins that the list names), and the scan runs
+       through every chain on both changed tops
+   * - M2
+     - The first layouts took each spare register's reset from the buffer
+       of a neighbouring register and the strobe from its own register, so
+       two reset buffers of each top drove 9 and 10 loads and
+       ``lpc_top``'s strobe 9, against the Liberty's fanout limit of 8.
+     - medium
+     - Each register takes a reset buffer beside it with loads to spare,
+       ``lpc_top`` takes the strobe inverted from a buffer with room, and
+       the derivative takes record_out's start from the OR that its start
+       buffers copy. No net of the change drives more than 8 loads.
+     - ``electrical`` of the four changed configurations
+   * - M3
+     - The command's ``[frozen]`` layers hold every net's wiring on the
+       named layers. With the signal metals named, a metal-only change
+       fails on every net that it must rewire.
+     - medium
+     - The signal metals stay named, and ``except`` lists the nets that
+       the change rewires, with the reason: the new nets, the spares'
+       tie nets, the existing nets that gain or lose a pin and the
+       neighbours that the router moved. Every other net keeps its wiring.
+     - ``frozen`` of the four changed configurations
+   * - M4
+     - The flag of integration s is kept by the parity of its sequence
+       number and is overwritten when integration s + 2 ends. A header of
+       s formed after that would carry the wrong flag.
+     - medium
+     - The first result of integration s + 1 cuts a walk of s that has
+       not started, about 4,770 cycles before s + 2 ends at
+       ``INT_BLOCKS`` = 1, so no header of s is formed after its flag is
+       overwritten. The RTL says so where the flags are kept.
+     - the bench's ``overrun`` run (one-block integrations, a flagged
+       header held on ``m_axis_tready`` while the walk is cut and a later
+       integration rewrites the other slot) on both products
+   * - M5
+     - The bench's header function gained the flag, and the scan bench of
+       ``lpc_top``, which calls it too, no longer built, so coverage and
+       mutants of the changed tops could not run.
+     - low
+     - The scan bench passes the flag (0, since its samples stay below
+       full scale) in the same patch.
+     - ``coverage`` and ``mutants`` of the changed configurations

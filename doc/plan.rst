@@ -748,40 +748,47 @@ holds no register-logic cell at all.
 Metal-only changes
 ------------------
 
-Once the base masks of release 2.1 are made, a logic fix in the top can
-still be made in its signal metals alone, with the spare cells of the
-previous section. The stage works on the routed ``lpc_top`` only, and the
-partition keeps its base layout.
+Once a product's base masks are made, a logic fix in its top can still be
+made in the signal metals alone, with the spare cells of the previous
+section. The stage works on a routed top, ``lpc_top`` on release 2.1's
+base or ``lpc_top_r32`` on release 3.0's, chosen with ``ECO_PRODUCT``
+(``lpc_top`` by default). The partition keeps its base layout.
 
 *Base.* The change starts from the top that the committed RTL and flow
-build (``make route-top``). Before anything is changed, ``make eco``
-compares that top with release 2.1's (``eco/base_2.1.tsv``, committed from
-run ``release-2.1``: the DEF's SHA-256, and the GDS's with the stream dates
-left out, by ``scripts/eco/gds_digest.py``) and stops if either differs. A
-change on a later base names it with ``ECO_BASE_RELEASE``.
+build. Before anything is changed, ``make eco`` compares that top with its
+release's digests (``eco/base_2.1.tsv`` from run ``release-2.1``,
+``eco/base_r32_3.0.tsv`` from run ``release-3.0``: the DEF's SHA-256, and
+the GDS's with the stream dates left out, by ``scripts/eco/gds_digest.py``)
+and stops if either differs.
 
 *Logic.* The change is written by hand in the nets of the base's routed
-netlist. Each line is a new net with its function (``and``, ``nand``,
-``nor``, ``or``, ``inv``, ``buf``, ``mux`` or ``andnot`` of existing or new
-nets), or an existing pin that moves onto a new net. We find the nets by
+netlist, one logic file for each product, since the two netlists name
+their nets differently. Each line is a new net with its function (``and``,
+``nand``, ``nor``, ``or``, ``inv``, ``buf``, ``mux`` or ``andnot`` of
+existing or new nets), a new register (``ff`` with its data and its reset
+net), or an existing pin that moves onto a new net. We find the nets by
 tracing the cones of the registers that the RTL change touches, and name
-the new ones ``eco_*``. If the change alters what software or the chip
-sees, the RTL, bench, model and tests change goes into a patch, which
-``make eco`` applies to a copy under ``build/eco/src``. The committed
-sources then still build the base, and the sign-off command's equivalence
-check proves the changed layout against the copy's RTL, resynthesized
-(``build/lpc_top_eco/synth.v``, which ``make eco`` builds when the change
-has a patch).
+the new ones ``eco_*``. A spare flip-flop keeps its clock on the tree and
+its scan pins on the chain it was stitched into, and its output net keeps
+its name, because that net carries the chain on to the next register. Its
+reset is taken from a buffer of the main reset tree beside it that drives
+fewer than the eight loads that the cells' Liberty allows. If the change
+alters what software or the chip sees, the RTL, bench, model and tests
+change goes into one patch for both products, which ``make eco`` applies
+to a copy under ``build/eco/src``. The committed sources then still build
+the bases, and the sign-off command's equivalence check proves each
+changed layout against the copy's RTL, resynthesized
+(``build/lpc_top_eco/synth.v`` and ``build/lpc_top_r32_eco/synth.v``).
 
-*Allocation.* ``scripts/eco/allocate.py`` maps each function onto spare
-cells, nearest first. Of all the lines not yet built, the one whose
-nearest free spare (or pair of spares, such as a NAND and an inverter for
-an AND) is closest to its placed ends goes next. Functions that can be
-built only one way go before the ANDs, and buffers go last, once their
-loads have places. The allocator writes every connection of the change
-and the spares it takes with the nets they drive. Both lists are
-committed, and ``make eco`` fails if they are not what the allocator makes
-on the rebuilt base.
+*Allocation.* ``scripts/eco/allocate.py`` maps each function onto the
+product's spare cells, nearest first. Of all the lines not yet built, the
+one whose nearest free spare (or pair of spares, such as a NAND and an
+inverter for an AND) is closest to its placed ends goes next. Functions
+that can be built only one way go before the ANDs, and buffers go last,
+once their loads have places. The allocator writes every connection of
+the change and the spares it takes with the nets they drive. Both lists
+are committed, and ``make eco`` fails if they are not what the allocator
+makes on the rebuilt base.
 
 *ECO stage.* ``flow/common/eco.tcl`` runs on the base's routed database. It
 takes the dont_touch off the spares in use, moves each listed pin, removes
@@ -793,23 +800,28 @@ timing views follow as for any routed level, against the 128 MHz
 functional constraints. ``make eco`` then checks that the special wiring
 of the supply grid is exactly the base's (``scripts/eco/same_grid.py``).
 
-*Sign-off.* The changed top has its own sign-off configuration with the
-top's limits. Its ``[frozen]`` table names the base's routed DEF and keeps
-the base layers, clock tree, ports, pins, pin order and outline, and the
-wiring on TopVia1 to TopMetal2. Its goals are no cell added, removed,
-resized or moved. The frozen check holds only the layers that it names, so
-the signal metals are left out of it and the grid comparison above covers
-the supply wiring on them. Because the base is signed off at both speed
-grades, so is the change. A change joins ``make signoff`` when it is made,
-so that a clean rebuild makes it again.
+*Sign-off.* Each changed top has a configuration at each speed grade
+(``signoff/lpc_top_eco.toml``, ``lpc_top_eco_g128.toml``,
+``lpc_top_r32_eco.toml`` and ``lpc_top_r32_eco_g128.toml``) on its base's
+locked limits. Its ``[frozen]`` table names the base's routed DEF and keeps
+the base layers, clock tree, ports, pins, pin order and outline. Its
+``layers`` are the signal metals and their vias, Metal1 to Metal5 and Via1
+to Via4, which the command holds unchanged net by net. The nets that the
+change must rewire are listed under ``except`` with their reason: the new
+nets, the existing nets that gain or lose a pin, and the few neighbours
+that the router moved to make room. Every other net keeps its wiring
+exactly. The supply wiring on every layer is covered by the grid
+comparison above, and TopMetal1 and TopMetal2 carry only supply wiring.
+The goals are no cell added, removed, resized or moved. A change joins
+``make signoff`` when it is made, so that a clean rebuild makes it again.
 
-*Hand-off.* ``make handoff TOP_BUILD=lpc_top_eco ECO=NAME`` writes the
-changed top's views with two more files. ``lpc_top_masks.tsv`` compares
-every GDS layer with the base's and fails where a layer other than Metal1
-to Metal5 and Via1 to Via4 differs. ``lpc_top_changes.tsv`` gives the
-frozen check's counts of cells added, removed, resized and moved and of
-nets rerouted, and whether the LEF and the pin order are the base's. The
-connection list goes with them.
+*Hand-off.* ``make handoff TOP_BUILD=lpc_top_eco ECO=NAME`` (or
+``lpc_top_r32_eco``) writes the changed top's views with two more files.
+``lpc_top_masks.tsv`` compares every GDS layer with the base's and fails
+where a layer other than Metal1 to Metal5 and Via1 to Via4 differs.
+``lpc_top_changes.tsv`` gives the frozen check's counts of cells added,
+removed, resized and moved and of nets rerouted, and whether the LEF and
+the pin order are the base's. The connection list goes with them.
 
 A change named ``NAME`` is made of these files:
 
@@ -819,21 +831,22 @@ A change named ``NAME`` is made of these files:
    * - File
      - Holds
      - Written
-   * - ``eco/NAME.logic``
-     - the new logic in the base's nets
+   * - ``eco/NAME.logic``, ``eco/NAME_r32.logic``
+     - the new logic in each base's nets
      - by hand
-   * - ``eco/NAME.tsv``, ``eco/NAME_spares.tsv``
+   * - ``eco/NAME.tsv``, ``eco/NAME_spares.tsv`` (and ``_r32``)
      - every connection of the change, and the spares it takes
      - by ``make eco-allocate ECO=NAME``, then committed
    * - ``eco/NAME.patch``
-     - the RTL, bench, model and tests change
+     - the RTL, bench, model and tests change of both products
      - by hand, when the function changes
-   * - ``signoff/lpc_top_eco.toml``
-     - the changed top's sign-off configuration with its ``[frozen]``
+   * - ``signoff/lpc_top_eco*.toml``, ``signoff/lpc_top_r32_eco*.toml``
+     - each changed top's sign-off configurations with their ``[frozen]``
        table and goals
      - by hand
 
-Every make target of the stage takes the change's name:
+Every make target of the stage takes the change's name, and
+``ECO_PRODUCT=lpc_top_r32`` for the derivative:
 
 .. list-table::
    :header-rows: 1
@@ -842,7 +855,8 @@ Every make target of the stage takes the change's name:
      - What it does
    * - ``make eco ECO=NAME``
      - base check, list check, pin moves and routing, views, grid
-       comparison and the patched copy (``build/lpc_top_eco``)
+       comparison and the patched copy (``build/lpc_top_eco`` or
+       ``build/lpc_top_r32_eco``)
    * - ``make eco-allocate ECO=NAME``
      - both lists afresh, after the logic has changed
    * - ``make eco-paths ECO=NAME``
@@ -855,11 +869,17 @@ Every make target of the stage takes the change's name:
        that the list lacks fails
    * - ``make handoff TOP_BUILD=lpc_top_eco ECO=NAME``
      - the changed top's views, the mask comparison and the change list
-       (``build/handoff_lpc_top_eco``)
 
-With ``TOP_BUILD=lpc_top_eco ECO=NAME`` the own checks and the
-simulations also read the changed top, and ``make
-check-antenna-strict-eco`` runs the stricter antenna deck on it.
+With ``TOP_BUILD=lpc_top_eco ECO=NAME`` (or ``lpc_top_r32_eco``) the own
+checks and the simulations also read the changed top.
+
+*Release 3.2.* The clip flag in the packet header and ``ID`` revision 3
+(interface document, *Span records* and *Clip flag*) were made on both products as the
+change ``clip_flag``. Each top took 46 spares, three of them flip-flops,
+and moved two pins of existing cells (header bit 7's and ``ID`` bit 0's
+register inputs). The spares taken, the paths through the change and the
+frozen check's figures are in the run record *Metal-only change clip_flag
+on both products*.
 
 *Release 1.2.* The one change made so far cleared ``OVERRUN`` on a write
 and raised ``ID`` to revision 2 (interface document, *Shared resources and
