@@ -42,6 +42,36 @@ lpc_top,setup_slack_ns,1.26661
 lpc_top,synth_cells,12761
 lpc_top,timed_endpoints,16568
 lpc_top,wire_length_um,1.56356e+06
+lpc_top_eco,bench_cycles,363707
+lpc_top_eco,bench_span_records,63
+lpc_top_eco,cell_area_um2,315689
+lpc_top_eco,core_area_um2,6.32874e+06
+lpc_top_eco,die_area_um2,6.44228e+06
+lpc_top_eco,excepted_endpoints,274
+lpc_top_eco,exceptions,11
+lpc_top_eco,hold_slack_ns,0.05915
+lpc_top_eco,max_delays_ns,16.4925
+lpc_top_eco,period_ns,8.68
+lpc_top_eco,power_mw,89.4144
+lpc_top_eco,setup_slack_ns,1.26452
+lpc_top_eco,synth_cells,12798
+lpc_top_eco,timed_endpoints,16577
+lpc_top_eco,wire_length_um,1.57926e+06
+lpc_top_eco_g128,bench_cycles,363707
+lpc_top_eco_g128,bench_span_records,63
+lpc_top_eco_g128,cell_area_um2,315689
+lpc_top_eco_g128,core_area_um2,6.32874e+06
+lpc_top_eco_g128,die_area_um2,6.44228e+06
+lpc_top_eco_g128,excepted_endpoints,274
+lpc_top_eco_g128,exceptions,11
+lpc_top_eco_g128,hold_slack_ns,0.05915
+lpc_top_eco_g128,max_delays_ns,7.8125
+lpc_top_eco_g128,period_ns,7.8125
+lpc_top_eco_g128,power_mw,99.1752
+lpc_top_eco_g128,setup_slack_ns,0.397016
+lpc_top_eco_g128,synth_cells,12798
+lpc_top_eco_g128,timed_endpoints,16577
+lpc_top_eco_g128,wire_length_um,1.57926e+06
 lpc_top_g128,bench_cycles,363707
 lpc_top_g128,bench_span_records,63
 lpc_top_g128,cell_area_um2,315689
@@ -72,6 +102,36 @@ lpc_top_r32,setup_slack_ns,1.46972
 lpc_top_r32,synth_cells,10033
 lpc_top_r32,timed_endpoints,13096
 lpc_top_r32,wire_length_um,1.02148e+06
+lpc_top_r32_eco,bench_cycles,363631
+lpc_top_r32_eco,bench_span_records,31
+lpc_top_r32_eco,cell_area_um2,249153
+lpc_top_r32_eco,core_area_um2,3.67082e+06
+lpc_top_r32_eco,die_area_um2,3.74583e+06
+lpc_top_r32_eco,excepted_endpoints,274
+lpc_top_r32_eco,exceptions,11
+lpc_top_r32_eco,hold_slack_ns,0.082906
+lpc_top_r32_eco,max_delays_ns,16.4925
+lpc_top_r32_eco,period_ns,8.68
+lpc_top_r32_eco,power_mw,47.0353
+lpc_top_r32_eco,setup_slack_ns,1.39179
+lpc_top_r32_eco,synth_cells,10007
+lpc_top_r32_eco,timed_endpoints,13105
+lpc_top_r32_eco,wire_length_um,1.0331e+06
+lpc_top_r32_eco_g128,bench_cycles,363631
+lpc_top_r32_eco_g128,bench_span_records,31
+lpc_top_r32_eco_g128,cell_area_um2,249153
+lpc_top_r32_eco_g128,core_area_um2,3.67082e+06
+lpc_top_r32_eco_g128,die_area_um2,3.74583e+06
+lpc_top_r32_eco_g128,excepted_endpoints,274
+lpc_top_r32_eco_g128,exceptions,11
+lpc_top_r32_eco_g128,hold_slack_ns,0.082906
+lpc_top_r32_eco_g128,max_delays_ns,7.8125
+lpc_top_r32_eco_g128,period_ns,7.8125
+lpc_top_r32_eco_g128,power_mw,52.1633
+lpc_top_r32_eco_g128,setup_slack_ns,0.524286
+lpc_top_r32_eco_g128,synth_cells,10007
+lpc_top_r32_eco_g128,timed_endpoints,13105
+lpc_top_r32_eco_g128,wire_length_um,1.0331e+06
 lpc_top_r32_g128,bench_cycles,363631
 lpc_top_r32_g128,bench_span_records,31
 lpc_top_r32_g128,cell_area_um2,249153
