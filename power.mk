@@ -45,13 +45,42 @@ check-power-cases:
 		--sessions tests/cases/supply_sessions,supply_sessions/lpc_part/typ_1p20V_25C.txt:3: unparsed line)
 	$(call own_case,supply_window_short,$(SUPPLY_WINDOW) tests/cases/supply_window_short.log --period 8.68 \
 		--blocks $(SUPPLY_BLOCKS),the run is shorter than $(SUPPLY_BLOCKS) blocks)
+	@rm -rf $(SUPPLY_CASE_RUN) && mkdir -p $(SUPPLY_CASE_RUN)
+	@ln -s $(abspath $(BUILD))/signoff/lpc_top_r32 $(SUPPLY_CASE_RUN)/lpc_top_r32_eco
+	$(call own_case,supply_wrong_run,$(SUPPLY_TABLE) --partitions --signoff $(BUILD)/signoff --build $(BUILD) \
+		--sessions $(SUPPLY_CASE_RUN) --top lpc_top_r32_eco \
+		--top-signoff '$(SUPPLY_CASE_RUN)/%',a run of lpc_top_r32$(comma) not lpc_top_r32_eco)
+	@rm -rf $(SUPPLY_CASE_LAYOUT) && mkdir -p $(SUPPLY_CASE_LAYOUT)/lpc_top_r32
+	@ln -s $(abspath $(BUILD))/lpc_part $(SUPPLY_CASE_LAYOUT)/lpc_part
+	@ln -s $(abspath $(BUILD))/lpc_top/final.def $(SUPPLY_CASE_LAYOUT)/lpc_top_r32/final.def
+	$(call own_case,supply_other_layout,$(SUPPLY_TABLE) --partitions --signoff $(BUILD)/signoff \
+		--build $(SUPPLY_CASE_LAYOUT) --sessions $(SUPPLY_CASE_LAYOUT) \
+		--top lpc_top_r32,the run read another build/lpc_top_r32/final.def)
+
+# The derivative's base run taken for its changed top's, and a build whose
+# derivative DEF is lpc_top's
+SUPPLY_CASE_RUN = $(CHECK_CASES)/supply_wrong_run
+SUPPLY_CASE_LAYOUT = $(CHECK_CASES)/supply_other_layout
 
 # Supply current and power of every level at the typical, fast and slow corners,
 # with sign-off's workload activity and parasitics of each configuration. The
 # typical session repeats sign-off's own figure, which the table script holds
 # it to, so that the same session at the other corners can be trusted.
-SUPPLY = $(BUILD)/power_supply
 SUPPLY_TABLE = $(PYTHON) scripts/power/supply_table.py
+
+# A changed top (TOP_BUILD=PRODUCT_eco ECO=NAME) is measured alone, with the
+# partition, from its routed netlist, the patched copy of the RTL and bench
+# and the sign-off runs of its own configurations. SUPPLY_SIGNOFF names a
+# top's sign-off folder, with % for the configuration. The reports of a
+# changed top stay in its own supply folder.
+SUPPLY_SIGNOFF ?= $(BUILD)/signoff/%
+SUPPLY = $(BUILD)/power_supply$(if $(TOP_TAG),_eco)
+SUPPLY_REPORTS = $(if $(TOP_TAG),$(SUPPLY),$(POWER))
+SUPPLY_TOPS = $(if $(TOP_TAG),$(notdir $(TOP_BUILD)),lpc_top lpc_top_r32)
+SUPPLY_RUNS = lpc_part lpc_part_g128 $(foreach top,$(SUPPLY_TOPS),$(top) $(top)_g128)
+supply_signoff = $(if $(findstring top,$(1)),$(subst %,$(1),$(SUPPLY_SIGNOFF)),$(BUILD)/signoff/$(1))
+supply_netlist = $(BUILD)/$(call level_build,$(call supply_level,$(1)))/routed.v
+SUPPLY_TABLE_TOPS = --top-signoff '$(SUPPLY_SIGNOFF)' $(if $(TOP_TAG),--top $(notdir $(TOP_BUILD)))
 SUPPLY_CORNERS = typ_1p20V_25C fast_1p32V_m40C slow_1p08V_125C
 sram_corner_typ_1p20V_25C = typ_1p20V_25C
 supply_view_typ_1p20V_25C = typ
@@ -65,9 +94,9 @@ supply_block_lib = $(if $(findstring top,$(1)),$(BUILD)/lpc_part/views/lpc_part_
 define supply_session
 	@mkdir -p $(SUPPLY)/$(1) && rm -f $(SUPPLY)/$(1)/$(2).txt
 	SUPPLY_LIBS="$(call corner_libs,$(2)) $(call supply_block_lib,$(1),$(2))" \
-	SUPPLY_NETLIST=$(BUILD)/$(call supply_level,$(1))/routed.v SUPPLY_TOP=$(call supply_level,$(1)) \
-	SUPPLY_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(2).spef SUPPLY_PORTS=$(BUILD)/signoff/$(1)/power/ports.sdc \
-	SUPPLY_ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl SUPPLY_CORNER=$(2) \
+	SUPPLY_NETLIST=$(call supply_netlist,$(1)) SUPPLY_TOP=$(call supply_level,$(1)) \
+	SUPPLY_SPEF=$(call supply_signoff,$(1))/parasitics/$(2).spef SUPPLY_PORTS=$(call supply_signoff,$(1))/power/ports.sdc \
+	SUPPLY_ACTIVITY=$(call supply_signoff,$(1))/activity/activity.tcl SUPPLY_CORNER=$(2) \
 	SUPPLY_REPORT=$(SUPPLY)/$(1)/$(2).txt \
 		$(TIMER) -no_init -threads $(THREADS) -exit scripts/power/supply_corner.tcl \
 		> $(SUPPLY)/$(1)/$(2).log 2>&1 || { tail $(SUPPLY)/$(1)/$(2).log; exit 1; }
@@ -76,38 +105,50 @@ endef
 
 .PHONY: power-supply
 
+SUPPLY_LEVELS_REPORT = $(SUPPLY_REPORTS)/supply$(TOP_TAG).rst
+
 power-supply:
-	@mkdir -p $(POWER) && rm -f $(POWER)/supply.rst
-	$(foreach run,$(POWER_RUNS),$(foreach corner,$(SUPPLY_CORNERS),$(call supply_session,$(run),$(corner))))
-	$(SUPPLY_TABLE) --signoff $(BUILD)/signoff --sessions $(SUPPLY) > $(POWER)/supply.rst.new
-	@mv $(POWER)/supply.rst.new $(POWER)/supply.rst
-	@echo "power-supply: $(POWER)/supply.rst"
+	@mkdir -p $(SUPPLY_REPORTS) && rm -f $(SUPPLY_LEVELS_REPORT)
+	$(foreach run,$(SUPPLY_RUNS),$(foreach corner,$(SUPPLY_CORNERS),$(call supply_session,$(run),$(corner))))
+	$(SUPPLY_TABLE) --signoff $(BUILD)/signoff --sessions $(SUPPLY) --build $(BUILD) $(SUPPLY_TABLE_TOPS) \
+		> $(SUPPLY_LEVELS_REPORT).new
+	@mv $(SUPPLY_LEVELS_REPORT).new $(SUPPLY_LEVELS_REPORT)
+	@echo "power-supply: $(SUPPLY_LEVELS_REPORT)"
 
 # Each partition instance's own activity on the workload of each top, from a
 # netlist run of the main bench with the routed netlists. The window is the
 # run's last six blocks, all in enabled integrations: an RTL run of the same
 # bench finds where the run ends, since both runs end on the same cycle.
 SUPPLY_BLOCKS = 6
-SUPPLY_SIMS = lpc_top lpc_top_g128 lpc_top_r32 lpc_top_r32_g128
+SUPPLY_SIMS = $(foreach top,$(SUPPLY_TOPS),$(top) $(top)_g128)
 SUPPLY_PART_CORNERS = typ_1p20V_25C fast_1p32V_m40C
 SUPPLY_WINDOW = $(PYTHON) scripts/power/supply_window.py
 supply_period = $(if $(findstring _g128,$(1)),7.8125,8.68)
 supply_define = $(if $(findstring r32,$(1)),+define+LPC_R32)
 supply_part_run = lpc_part$(if $(findstring _g128,$(1)),_g128)
 supply_scopes = $(foreach index,$(wordlist 1,$(partitions_$(call supply_level,$(1))),0 1 2 3),lpc_tb/dut/u_part$(index))
-SUPPLY_BENCH = tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/supply_end.sv
+
+# A changed top runs the patched copy, which make eco-source ECO=NAME writes.
+# It is read as it stands, since other runs read it too, and the reverse
+# patch must apply to it, so that a copy of another change is refused.
+SUPPLY_SOURCE = $(if $(TOP_TAG),$(ECO_SOURCE)/)
+SUPPLY_RTL = $(if $(TOP_TAG),$(foreach folder,lib part top,$(sort $(wildcard $(ECO_SOURCE)/rtl/$(folder)/*.sv))),$(RTL_FILES))
+SUPPLY_BENCH = $(addprefix $(SUPPLY_SOURCE),tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/supply_end.sv)
+SUPPLY_PATCH = $(if $(TOP_TAG),eco/$(ECO).patch)
 
 # The routed netlists are not prerequisites, so that make never starts a
 # layout run from here. The table script fails on a netlist newer than the
 # activity.
-$(SUPPLY)/sim_%/activity.saif: $(SUPPLY_BENCH) scripts/power/supply_window.py
-	$(call need,$(BUILD)/$(call supply_level,$*)/routed.v $(BUILD)/lpc_part/routed.v)
+$(SUPPLY)/sim_%/activity.saif: $(SUPPLY_BENCH) $(SUPPLY_PATCH) scripts/power/supply_window.py
+	$(call need,$(call supply_netlist,$*) $(BUILD)/lpc_part/routed.v)
+	$(if $(SUPPLY_PATCH),@patch -p1 -R --dry-run -s -f -d $(ECO_SOURCE) < $(SUPPLY_PATCH) > /dev/null \
+		|| { echo "$@: $(ECO_SOURCE) is not the copy patched with $(SUPPLY_PATCH); run make eco-source ECO=$(ECO)"; exit 1; })
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/netlist
-	@$(call write_list,$(@D)/rtl/sources.f,$(call supply_define,$*) $(ALL_SRAM_MODELS) $(RTL_FILES) $(SUPPLY_BENCH))
+	@$(call write_list,$(@D)/rtl/sources.f,$(call supply_define,$*) $(ALL_SRAM_MODELS) $(SUPPLY_RTL) $(SUPPLY_BENCH))
 	$(call sim_command,$(@D)/rtl,lpc_tb,+test=workload +period_ns=$(call supply_period,$*)) \
 		> $(@D)/rtl/sim.log 2>&1 || { tail $(@D)/rtl/sim.log; exit 1; }
 	@$(call write_list,$(@D)/netlist/sources.f,$(call supply_define,$*) $(ALL_SRAM_MODELS) \
-		$(BUILD)/$(call supply_level,$*)/routed.v $(BUILD)/lpc_part/routed.v $(SUPPLY_BENCH))
+		$(call supply_netlist,$*) $(BUILD)/lpc_part/routed.v $(SUPPLY_BENCH))
 	start=$$($(SUPPLY_WINDOW) $(@D)/rtl/sim.log --period $(call supply_period,$*) --blocks $(SUPPLY_BLOCKS)) \
 		&& $(call sim_activity,$(@D)/netlist,lpc_tb,+test=workload +period_ns=$(call supply_period,$*),$@.new,\
 			lpc_tb.dut,$$start) > $(@D)/netlist/sim.log 2>&1 || { tail $(@D)/netlist/sim.log; exit 1; }
@@ -118,8 +159,8 @@ $(SUPPLY)/sim_%/activity.saif: $(SUPPLY_BENCH) scripts/power/supply_window.py
 define supply_saif_session
 	@rm -f $(6)
 	SUPPLY_LIBS="$(call corner_libs,$(2)) $(call supply_block_lib,$(3),$(2))" \
-	SUPPLY_NETLIST=$(BUILD)/$(3)/routed.v SUPPLY_TOP=$(3) \
-	SUPPLY_SPEF=$(BUILD)/signoff/$(4)/parasitics/$(2).spef SUPPLY_PORTS=$(BUILD)/signoff/$(4)/power/ports.sdc \
+	SUPPLY_NETLIST=$(call supply_netlist,$(3)) SUPPLY_TOP=$(3) \
+	SUPPLY_SPEF=$(call supply_signoff,$(4))/parasitics/$(2).spef SUPPLY_PORTS=$(call supply_signoff,$(4))/power/ports.sdc \
 	SUPPLY_SAIF=$(SUPPLY)/sim_$(1)/activity.saif SUPPLY_SCOPES="$(5)" SUPPLY_CORNER=$(2) SUPPLY_REPORT=$(6) \
 		$(TIMER) -no_init -threads $(THREADS) -exit scripts/power/supply_saif.tcl \
 		> $(basename $(6)).log 2>&1 || { tail $(basename $(6)).log; exit 1; }
@@ -134,11 +175,13 @@ supply_top_session = $(call supply_saif_session,$(1),$(2),$(call supply_level,$(
 
 .PHONY: power-supply-partitions
 
+SUPPLY_PARTITIONS_REPORT = $(SUPPLY_REPORTS)/supply_partitions$(TOP_TAG).rst
+
 power-supply-partitions: $(foreach run,$(SUPPLY_SIMS),$(SUPPLY)/sim_$(run)/activity.saif)
-	@mkdir -p $(POWER) && rm -f $(POWER)/supply_partitions.rst
+	@mkdir -p $(SUPPLY_REPORTS) && rm -f $(SUPPLY_PARTITIONS_REPORT)
 	$(foreach run,$(SUPPLY_SIMS),$(foreach corner,$(SUPPLY_PART_CORNERS),\
 		$(call supply_partition_session,$(run),$(corner))$(call supply_top_session,$(run),$(corner))))
-	$(SUPPLY_TABLE) --signoff $(BUILD)/signoff --sessions $(SUPPLY) --partitions --build $(BUILD) --blocks $(SUPPLY_BLOCKS) \
-		> $(POWER)/supply_partitions.rst.new
-	@mv $(POWER)/supply_partitions.rst.new $(POWER)/supply_partitions.rst
-	@echo "power-supply-partitions: $(POWER)/supply_partitions.rst"
+	$(SUPPLY_TABLE) --signoff $(BUILD)/signoff --sessions $(SUPPLY) $(SUPPLY_TABLE_TOPS) --partitions --build $(BUILD) \
+		--blocks $(SUPPLY_BLOCKS) > $(SUPPLY_PARTITIONS_REPORT).new
+	@mv $(SUPPLY_PARTITIONS_REPORT).new $(SUPPLY_PARTITIONS_REPORT)
+	@echo "power-supply-partitions: $(SUPPLY_PARTITIONS_REPORT)"

@@ -2,6 +2,7 @@
 """Supply current and power of every level, the whole block and each partition instance, by corner."""
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -69,12 +70,43 @@ def read_session(path):
     return session
 
 
-def read_signoff_power(folder):
+def read_signoff_power(folder, config, build):
+    """Sign-off's power figure of one configuration, from a run of that
+    configuration on the layouts and partition runs now in the build."""
     path = need(folder / "report.json")
     try:
-        return float(json.loads(path.read_text())["figures"]["power_mw"])
+        report = json.loads(path.read_text())
+        power = float(report["figures"]["power_mw"])
+        name, inputs = report["name"], dict(report["inputs"])
     except (ValueError, KeyError, TypeError):
-        raise Failure(f"{path}: no power_mw figure")
+        raise Failure(f"{path}: no power_mw figure, name or inputs")
+    if name != config:
+        raise Failure(f"{path}: a run of {name}, not {config}")
+
+    # The sessions read the build's routed netlists, so the run must have
+    # judged the same layouts
+    layouts = [key for key in inputs if key.endswith("/final.def")]
+    if not layouts:
+        raise Failure(f"{path}: no routed layout among the run's inputs")
+    for key in layouts + [key for key in inputs if key.startswith("build/signoff/")]:
+        if not key.startswith("build/"):
+            raise Failure(f"{path}: input {key} lies outside the build")
+        local = need(build / key[len("build/"):])
+        if hashlib.sha256(local.read_bytes()).hexdigest() != inputs[key]:
+            raise Failure(f"{path}: the run read another {key} than {local}")
+    return power
+
+
+def level_of(top):
+    """The product whose top a build is: lpc_top_r32_eco is lpc_top_r32's."""
+    for level in sorted(PARTITIONS, key=len, reverse=True):
+        if top == level or top.startswith(level + "_"):
+            return level
+    raise Failure(f"{top}: not a top of {' or '.join(PARTITIONS)}")
+
+
+def top_signoff(pattern, config):
+    return Path(pattern.replace("%", config))
 
 
 def own_power(session, level, path):
@@ -88,17 +120,19 @@ def own_power(session, level, path):
     return own
 
 
-def grade_figures(signoff, sessions, suffix):
+def grade_figures(signoff, sessions, suffix, tops, pattern, build):
     """Rows of one grade: name, then mW at the typical corner, the fast corner and the slow corner's leakage."""
     part_config = "lpc_part" + suffix
     part = {corner: read_session(sessions / part_config / f"{corner}.txt") for corner in CORNERS}
-    part_signoff = read_signoff_power(signoff / part_config)
+    part_signoff = read_signoff_power(signoff / part_config, part_config, build)
     checks = [(part_config, part_signoff, part[TYPICAL]["total"][3] * 1e3, part[TYPICAL])]
     rows = [("lpc_part, one partition", part_signoff, part[FAST]["total"][3] * 1e3,
              part[SLOW]["total"][2] * 1e3)]
 
-    for level, count in PARTITIONS.items():
-        config = level + suffix
+    for top in tops:
+        level = level_of(top)
+        count = PARTITIONS[level]
+        config = top + suffix
         own = {}
         for corner in CORNERS:
             path = sessions / config / f"{corner}.txt"
@@ -108,11 +142,11 @@ def grade_figures(signoff, sessions, suffix):
             own[corner] = own_power(session, level, path)
             if corner == TYPICAL:
                 typical_session = session
-        whole_signoff = read_signoff_power(signoff / config)
+        whole_signoff = read_signoff_power(top_signoff(pattern, config), config, build)
         own_signoff = whole_signoff - count * part_signoff
         checks.append((config, own_signoff, own[TYPICAL][3] * 1e3, typical_session))
-        rows.append((f"{level}, own cells", own_signoff, own[FAST][3] * 1e3, own[SLOW][2] * 1e3))
-        rows.append((f"{level}, whole block ({count} partitions)", whole_signoff,
+        rows.append((f"{top}, own cells", own_signoff, own[FAST][3] * 1e3, own[SLOW][2] * 1e3))
+        rows.append((f"{top}, whole block ({count} partitions)", whole_signoff,
                      (own[FAST][3] + count * part[FAST]["total"][3]) * 1e3,
                      (own[SLOW][2] + count * part[SLOW]["total"][2]) * 1e3))
 
@@ -167,15 +201,16 @@ def read_instances(path, expected_seconds):
     return instances
 
 
-def partition_figures(build, sessions, suffix, blocks):
-    """Rows of one grade: level, instance, typical and fast power in mW."""
+def partition_figures(build, sessions, suffix, blocks, tops):
+    """Rows of one grade: top, instance, typical and fast power in mW."""
     period = PERIODS[suffix]
     window = blocks * BLOCK_CYCLES * period * 1e-9
     rows = []
-    for level, count in PARTITIONS.items():
-        folder = sessions / f"sim_{level}{suffix}"
+    for top in tops:
+        count = PARTITIONS[level_of(top)]
+        folder = sessions / f"sim_{top}{suffix}"
         saif = need(folder / "activity.saif")
-        for netlist in (build / level / "routed.v", build / "lpc_part" / "routed.v"):
+        for netlist in (build / top / "routed.v", build / "lpc_part" / "routed.v"):
             if need(netlist).stat().st_mtime > saif.stat().st_mtime:
                 raise Failure(f"{netlist} is newer than {saif}: run the simulation again")
         if read_end(folder / "netlist" / "sim.log") != read_end(folder / "rtl" / "sim.log"):
@@ -184,14 +219,14 @@ def partition_figures(build, sessions, suffix, blocks):
         fast = read_instances(folder / f"{FAST}.txt", window)
         names = [f"u_part{index}" for index in range(count)]
         if sorted(typical) != names or sorted(fast) != names:
-            raise Failure(f"{folder}: instances {', '.join(sorted(typical))} where {level} has {', '.join(names)}")
+            raise Failure(f"{folder}: instances {', '.join(sorted(typical))} where {top} has {', '.join(names)}")
         for name in names:
-            rows.append((level, name, typical[name][3] * 1e3, fast[name][3] * 1e3))
+            rows.append((top, name, typical[name][3] * 1e3, fast[name][3] * 1e3))
         own_typical = read_instances(folder / f"top_{TYPICAL}.txt", window)
         own_fast = read_instances(folder / f"top_{FAST}.txt", window)
         if list(own_typical) != ["dut"] or list(own_fast) != ["dut"]:
             raise Failure(f"{folder}: the top's sessions name {', '.join(own_typical)}, not dut")
-        rows.append((level, "own cells", own_typical["dut"][3] * 1e3, own_fast["dut"][3] * 1e3))
+        rows.append((top, "own cells", own_typical["dut"][3] * 1e3, own_fast["dut"][3] * 1e3))
     return rows
 
 
@@ -211,12 +246,19 @@ def main():
                         help="each partition instance from the netlist runs, in place of the levels")
     parser.add_argument("--build", type=Path, default=Path("build"), help="folder of the routed levels")
     parser.add_argument("--blocks", type=int, default=6, help="blocks in the netlist runs' window")
+    parser.add_argument("--top", action="append", dest="tops",
+                        help="routed top in --build, lpc_top and lpc_top_r32 when none is given")
+    parser.add_argument("--top-signoff", help="sign-off folder of a top's configuration, with %% for its name "
+                        "(default: the configuration's folder in --signoff)")
     arguments = parser.parse_args()
+    arguments.tops = arguments.tops or list(PARTITIONS)
+    arguments.top_signoff = arguments.top_signoff or str(arguments.signoff / "%")
     if arguments.partitions:
         return partitions_main(arguments)
 
     try:
-        grades = [(title, *grade_figures(arguments.signoff, arguments.sessions, suffix))
+        grades = [(title, *grade_figures(arguments.signoff, arguments.sessions, suffix, arguments.tops,
+                                         arguments.top_signoff, arguments.build))
                   for suffix, title in GRADES]
     except (Failure, OSError) as failure:
         print(f"power-supply: {failure}", file=sys.stderr)
@@ -257,9 +299,11 @@ def partitions_main(arguments):
     try:
         grades = []
         for suffix, title in GRADES:
-            rows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks)
-            one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}")
-            wholes = {level + suffix: read_signoff_power(arguments.signoff / (level + suffix)) for level in PARTITIONS}
+            one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}", f"lpc_part{suffix}", arguments.build)
+            wholes = {top + suffix: read_signoff_power(top_signoff(arguments.top_signoff, top + suffix), top + suffix,
+                                                       arguments.build)
+                      for top in arguments.tops}
+            rows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks, arguments.tops)
             grades.append((title, suffix, rows, one, wholes))
     except (Failure, OSError) as failure:
         print(f"power-supply: {failure}", file=sys.stderr)
@@ -283,13 +327,14 @@ def partitions_main(arguments):
                    "window, against sign-off's sum:")
         out.append("")
         body = []
-        for level, count in PARTITIONS.items():
-            whole = wholes[level + suffix]
+        for top in arguments.tops:
+            count = PARTITIONS[level_of(top)]
+            whole = wholes[top + suffix]
             own_signoff = whole - count * one
-            own = next(row for row in rows if row[0] == level and row[1] == "own cells")
-            typical = sum(row[2] for row in rows if row[0] == level)
-            fast = sum(row[3] for row in rows if row[0] == level)
-            body.append([level, f"{own_signoff:.2f}", f"{whole:.2f}", f"{own[2]:.2f}", f"{typical:.2f}",
+            own = next(row for row in rows if row[0] == top and row[1] == "own cells")
+            typical = sum(row[2] for row in rows if row[0] == top)
+            fast = sum(row[3] for row in rows if row[0] == top)
+            body.append([top, f"{own_signoff:.2f}", f"{whole:.2f}", f"{own[2]:.2f}", f"{typical:.2f}",
                          f"{(typical - whole) / whole:+.1%}", f"{typical / typical_volts:.2f}", f"{fast:.2f}",
                          f"{fast / fast_volts:.2f}"])
         out += table(["Top", "Own, sign-off (mW)", "Whole, sign-off (mW)", "Own, window (mW)",
