@@ -45,22 +45,25 @@ check-power-cases:
 		--sessions tests/cases/supply_sessions,supply_sessions/lpc_part/typ_1p20V_25C.txt:3: unparsed line)
 	$(call own_case,supply_window_short,$(SUPPLY_WINDOW) tests/cases/supply_window_short.log --period 8.68 \
 		--blocks $(SUPPLY_BLOCKS),the run is shorter than $(SUPPLY_BLOCKS) blocks)
-	@rm -rf $(SUPPLY_CASE_RUN) && mkdir -p $(SUPPLY_CASE_RUN)
-	@ln -s $(abspath $(BUILD))/signoff/lpc_top_r32 $(SUPPLY_CASE_RUN)/lpc_top_r32_eco
-	$(call own_case,supply_wrong_run,$(SUPPLY_TABLE) --partitions --signoff $(BUILD)/signoff --build $(BUILD) \
-		--sessions $(SUPPLY_CASE_RUN) --top lpc_top_r32_eco \
+	@rm -rf $(SUPPLY_CASE_RUN) && mkdir -p $(SUPPLY_CASE_RUN)/lpc_top_r32_eco
+	@printf '%s\n' '{"name": "lpc_top_r32", "figures": {"power_mw": 47.0}, "inputs": {}}' \
+		> $(SUPPLY_CASE_RUN)/lpc_top_r32_eco/report.json
+	$(call own_case,supply_wrong_run,$(SUPPLY_TABLE) --partitions --signoff $(SUPPLY_CASE_RUN) \
+		--sessions $(SUPPLY_CASE_RUN) --build $(SUPPLY_CASE_RUN) --top lpc_top_r32_eco \
 		--top-signoff '$(SUPPLY_CASE_RUN)/%',a run of lpc_top_r32$(comma) not lpc_top_r32_eco)
 	@rm -rf $(SUPPLY_CASE_LAYOUT) && mkdir -p $(SUPPLY_CASE_LAYOUT)/lpc_top_r32
-	@ln -s $(abspath $(BUILD))/lpc_part $(SUPPLY_CASE_LAYOUT)/lpc_part
-	@ln -s $(abspath $(BUILD))/lpc_top/final.def $(SUPPLY_CASE_LAYOUT)/lpc_top_r32/final.def
-	$(call own_case,supply_other_layout,$(SUPPLY_TABLE) --partitions --signoff $(BUILD)/signoff \
-		--build $(SUPPLY_CASE_LAYOUT) --sessions $(SUPPLY_CASE_LAYOUT) \
-		--top lpc_top_r32,the run read another build/lpc_top_r32/final.def)
+	@printf '%s\n' 'DESIGN lpc_top_r32 ;' > $(SUPPLY_CASE_LAYOUT)/lpc_top_r32/final.def
+	@printf '%s\n' '{"name": "lpc_top_r32", "figures": {"power_mw": 47.0}, "inputs": {"build/lpc_top_r32/final.def": "$(SUPPLY_CASE_DIGEST)"}}' \
+		> $(SUPPLY_CASE_LAYOUT)/lpc_top_r32/report.json
+	$(call own_case,supply_other_layout,$(SUPPLY_TABLE) --partitions --signoff $(SUPPLY_CASE_LAYOUT) \
+		--sessions $(SUPPLY_CASE_LAYOUT) --build $(SUPPLY_CASE_LAYOUT) --top lpc_top_r32,\
+		the run read another build/lpc_top_r32/final.def)
 
-# The derivative's base run taken for its changed top's, and a build whose
-# derivative DEF is lpc_top's
+# A report of the derivative's base run given as its changed top's, and a
+# report of a layout other than the DEF in the build
 SUPPLY_CASE_RUN = $(CHECK_CASES)/supply_wrong_run
 SUPPLY_CASE_LAYOUT = $(CHECK_CASES)/supply_other_layout
+SUPPLY_CASE_DIGEST = 0000000000000000000000000000000000000000000000000000000000000000
 
 # Supply current and power of every level at the typical, fast and slow corners,
 # with sign-off's workload activity and parasitics of each configuration. The
@@ -76,11 +79,11 @@ SUPPLY_TABLE = $(PYTHON) scripts/power/supply_table.py
 SUPPLY_SIGNOFF ?= $(BUILD)/signoff/%
 SUPPLY = $(BUILD)/power_supply$(if $(TOP_TAG),_eco)
 SUPPLY_REPORTS = $(if $(TOP_TAG),$(SUPPLY),$(POWER))
-SUPPLY_TOPS = $(if $(TOP_TAG),$(notdir $(TOP_BUILD)),lpc_top lpc_top_r32)
+SUPPLY_TOPS ?= $(if $(TOP_TAG),$(notdir $(TOP_BUILD)),lpc_top lpc_top_r32)
 SUPPLY_RUNS = lpc_part lpc_part_g128 $(foreach top,$(SUPPLY_TOPS),$(top) $(top)_g128)
 supply_signoff = $(if $(findstring top,$(1)),$(subst %,$(1),$(SUPPLY_SIGNOFF)),$(BUILD)/signoff/$(1))
 supply_netlist = $(BUILD)/$(call level_build,$(call supply_level,$(1)))/routed.v
-SUPPLY_TABLE_TOPS = --top-signoff '$(SUPPLY_SIGNOFF)' $(if $(TOP_TAG),--top $(notdir $(TOP_BUILD)))
+SUPPLY_TABLE_TOPS = --top-signoff '$(SUPPLY_SIGNOFF)' $(foreach top,$(SUPPLY_TOPS),--top $(top))
 SUPPLY_CORNERS = typ_1p20V_25C fast_1p32V_m40C slow_1p08V_125C
 sram_corner_typ_1p20V_25C = typ_1p20V_25C
 supply_view_typ_1p20V_25C = typ

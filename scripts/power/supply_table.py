@@ -299,10 +299,10 @@ def partitions_main(arguments):
     try:
         grades = []
         for suffix, title in GRADES:
-            one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}", f"lpc_part{suffix}", arguments.build)
             wholes = {top + suffix: read_signoff_power(top_signoff(arguments.top_signoff, top + suffix), top + suffix,
                                                        arguments.build)
                       for top in arguments.tops}
+            one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}", f"lpc_part{suffix}", arguments.build)
             rows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks, arguments.tops)
             grades.append((title, suffix, rows, one, wholes))
     except (Failure, OSError) as failure:
