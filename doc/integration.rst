@@ -8,6 +8,54 @@ places one macro per fiber pair. ``make handoff`` collects its views in
 with its size, SHA-256, the commit and the run that built it. The target
 fails if a view is missing or empty.
 
+Release 3.2: clip flag and ID revision 3
+----------------------------------------
+
+Release 3.2 is a metal-only change of both blocks on their base masks.
+``lpc_top`` keeps the base layers of release 2.1 and ``lpc_top_r32`` those
+of release 3.0, with the same pins, pin order, outline and LEF. Software
+sees two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 3.1
+     - Release 3.2
+   * - Header bit [7]
+     - 0
+     - clip flag of the packet's integration (interface document, *Clip
+       flag*)
+   * - ``ID``, ``lpc_top``
+     - 0x4C504302
+     - 0x4C504303
+   * - ``ID``, ``lpc_top_r32``
+     - 0x4C504312
+     - 0x4C504313
+
+Software reads ``ID`` before it takes header bit 7 as the flag, because the
+bit is 0 in revisions 1 and 2.
+
+*Masks.* Both blocks change Metal2 to Metal5 and Via1 to Via4, eight masks
+each. Every other layer, Metal1, TopMetal1 and TopMetal2 included, is the
+base's. The hand-off lists the layers of each block against its base
+(``lpc_top_masks.tsv``) and the change's connections.
+
+*Spares in use.* Each block now uses 46 of its spare cells, three of them
+flip-flops that stay in their scan chains, and rewires two pins of
+existing cells. The cells are listed with their function and the net they
+drive in ``eco/clip_flag_spares.tsv`` (``lpc_top``, 15 of its 43 groups)
+and ``eco/clip_flag_r32_spares.tsv`` (``lpc_top_r32``, 14 of its 38
+groups). A later metal-only change must take other spares.
+
+*Timing and power.* Setup slack at 128 MHz is 0.397 ns for ``lpc_top`` and
+0.524 ns for ``lpc_top_r32`` (release 3.1: 0.399 and 0.602), and hold
+slack 0.059 and 0.083 ns (0.058 and 0.083). Power at 128 MHz rises by
+0.07 and 0.05 mW to 99.18 and 52.16 mW. The supply figures of release 3.1
+still hold within those amounts. Figures from the sign-off records of the
+changed configurations (run record *Metal-only change clip_flag on both
+products*).
+
 Release 3.1: supply current and current density
 -----------------------------------------------
 
