@@ -74,14 +74,14 @@ Where the change's power goes
 The partitions draw exactly what they drew in the base. The whole step is in
 the top's own cells, in the window as in sign-off's activity:
 
-===================  ============  ============  ============  ============
-Own cells, typical   Window 3.1    Window 3.2    Sign-off 3.1  Sign-off 3.2
-===================  ============  ============  ============  ============
-``lpc_top``, 115     7.17          7.23          6.77          6.84
-``lpc_top``, 128     7.93          8.00          7.50          7.57
-``lpc_top_r32``, 115 5.84          5.88          5.70          5.75
-``lpc_top_r32``, 128 6.46          6.51          6.31          6.36
-===================  ============  ============  ============  ============
+=====================  ============  ============  ============  ============
+Own cells, typical     Window 3.1    Window 3.2    Sign-off 3.1  Sign-off 3.2
+=====================  ============  ============  ============  ============
+``lpc_top``, 115       7.17          7.23          6.77          6.84
+``lpc_top``, 128       7.93          8.00          7.50          7.57
+``lpc_top_r32``, 115   5.84          5.88          5.70          5.75
+``lpc_top_r32``, 128   6.46          6.51          6.31          6.36
+=====================  ============  ============  ============  ============
 
 That is 0.05 to 0.07 mW, under 1% of the top's own power. In the typical
 session of the derivative at 128 MHz, almost all of it is switching power
