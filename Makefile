@@ -62,6 +62,7 @@ help:
 	@echo "make power-idle     idle power of both levels at both grades, the clocks running after reset"
 	@echo "make power-supply   supply current and power of every level and block at the typical, fast and slow corners ($(BUILD)/checks/power/supply.rst)"
 	@echo "make power-supply-partitions  each partition instance's power from its own activity in netlist runs of both tops' workload"
+	@echo "With TOP_BUILD=lpc_top_eco or lpc_top_r32_eco ECO=NAME both read the changed top, its patched sources and SUPPLY_SIGNOFF's runs"
 	@echo "make check-em       current density of the grid, the clock trees and the busiest nets of every level at both grades"
 	@echo "make eco ECO=NAME   metal-only change eco/NAME.logic on the routed lpc_top, checked against eco/base_2.1.tsv ($(BUILD)/lpc_top_eco)"
 	@echo "make eco ECO=NAME ECO_PRODUCT=lpc_top_r32  the same on the derivative, eco/NAME_r32.logic against eco/base_r32_3.0.tsv ($(BUILD)/lpc_top_r32_eco)"
