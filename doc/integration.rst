@@ -51,10 +51,14 @@ groups). A later metal-only change must take other spares.
 *Timing and power.* Setup slack at 128 MHz is 0.397 ns for ``lpc_top`` and
 0.524 ns for ``lpc_top_r32`` (release 3.1: 0.399 and 0.602), and hold
 slack 0.059 and 0.083 ns (0.058 and 0.083). Power at 128 MHz rises by
-0.07 and 0.05 mW to 99.18 and 52.16 mW. The supply figures of release 3.1
-still hold within those amounts. Figures from the sign-off records of the
-changed configurations (run record *Metal-only change clip_flag on both
-products*).
+0.07 and 0.05 mW to 99.18 and 52.16 mW, all of it in the tops' own cells.
+In steady traffic at 128 MHz the derivative draws 54.42 mW, 1.95% under its
+55.5 mW goal, and 50.60 mA at the fast corner, and ``lpc_top`` 105.24 mW and
+97.86 mA. Every supply figure of release 3.1 rises by under 0.1%. Figures
+from the sign-off records of the changed configurations (run record
+*Metal-only change clip_flag on both products*) and ``make power-supply``
+and ``make power-supply-partitions`` on the changed tops (power record of
+release 3.2).
 
 Release 3.1: supply current and current density
 -----------------------------------------------
