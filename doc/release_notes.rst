@@ -7,7 +7,8 @@ signed off with the release bars in that run. The 1.x releases are the
 64-repeater block ``lpc_top`` at 115.2 MHz. Release 2.0 added the 128 MHz
 grade on one new layout, release 2.1 is the layout that the 64-repeater
 block keeps today, and release 3.0 added the 32-repeater derivative
-``lpc_top_r32`` beside it. The run record of each release is
+``lpc_top_r32`` beside it. Release 3.2 changed both tops in their signal
+metals only. The run record of each release is
 ``runs/release_X.Y.rst``.
 
 .. list-table::
@@ -18,6 +19,11 @@ block keeps today, and release 3.0 added the 32-repeater derivative
      - Sign-off run
      - Change
      - Built from main today
+   * - 3.2
+     - 74cf372
+     - ``release-3.2``
+     - metal-only change on both tops: clip flag, ``ID`` revision 3
+     - yes, ``make eco ECO=clip_flag`` on each base
    * - 3.1
      - afb3553
      - ``release-3.1``
@@ -53,6 +59,23 @@ block keeps today, and release 3.0 added the 32-repeater derivative
      - ``release-1``
      - first signed-off release
      - no
+
+Release 3.2
+-----------
+
+Release 3.2 sets header bit [7] to the integration's clip flag and raises
+``ID`` to revision 3 (0x4C504303 and 0x4C504313), as a metal-only change
+named ``clip_flag`` on both products. The RTL, bench and model change is
+``eco/clip_flag.patch``, which ``make eco`` applies to a copy, so main's
+sources still build the bases. Each top took 46 spares, three of them
+flip-flops that stay in their scan chains, and changes Metal2 to Metal5
+and Via1 to Via4. Run ``release-3.2`` at 74cf372 rebuilt both bases byte
+for byte, made the change on each and gave SIGNOFF PASS with the release
+bars on ``lpc_part``, ``lpc_part_g128`` and the four changed tops, with
+every own check on both changed tops. The base tops stand on run
+``release-3.1``. At 128 MHz the changed tops have +0.397 and +0.524 ns of
+setup slack and draw 99.18 and 52.16 mW (run records *Metal-only change
+clip_flag on both products* and *Release 3.2*).
 
 Release 3.1
 -----------

@@ -92,3 +92,9 @@ release-3.1,lpc_top,clean rebuild and sign-off at 115.2 MHz with the release bar
 release-3.1,lpc_top_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.106 mW whole block; check-em worst 0.751),+0.399,0.000,+0.058,0,0,315689,afb3553
 release-3.1,lpc_top_r32,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 46.990 mW whole block; DEF release 3.0's; check-em worst 0.575),+1.470,0.000,+0.083,0,0,249153,afb3553
 release-3.1,lpc_top_r32_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 52.113 mW whole block; check-em worst 0.639),+0.602,0.000,+0.083,0,0,249153,afb3553
+release-3.2,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 20.644 mW; DEF release 2.1's),+1.754,0.000,+0.043,0,0,324968,74cf372
+release-3.2,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 22.902 mW; DEF release 2.1's),+0.886,0.000,+0.043,0,0,324968,74cf372
+release-3.2,lpc_top_eco,clean rebuild with the metal-only change clip_flag on its base and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 89.414 mW whole block; frozen 0 cells changed; 120 nets rerouted),+1.265,0.000,+0.059,0,0,315689,74cf372
+release-3.2,lpc_top_eco_g128,clean rebuild with the metal-only change clip_flag on its base and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.175 mW whole block; frozen 0 cells changed; 120 nets rerouted),+0.397,0.000,+0.059,0,0,315689,74cf372
+release-3.2,lpc_top_r32_eco,clean rebuild with the metal-only change clip_flag on its base and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 47.035 mW whole block; frozen 0 cells changed; 117 nets rerouted),+1.392,0.000,+0.083,0,0,249153,74cf372
+release-3.2,lpc_top_r32_eco_g128,clean rebuild with the metal-only change clip_flag on its base and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 52.163 mW whole block; frozen 0 cells changed; 117 nets rerouted),+0.524,0.000,+0.083,0,0,249153,74cf372

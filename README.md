@@ -20,25 +20,44 @@ One layout of each serves two speed grades, 115.2 MHz (8.68 ns) and
 
 ## Release 3.2
 
-Release 3.2 is in progress: a metal-only change on the base masks of both
-products that adds a clip flag to the packet header and makes `ID`
-revision 3.
+Release 3.2 is commit 74cf372. It adds the clip flag in header bit [7] and
+makes `ID` revision 3 (0x4C504303 and 0x4C504313) as a metal-only change
+on both products' base masks: `lpc_top` keeps release 2.1's base layers
+and `lpc_top_r32` release 3.0's, with the same pins, pin order, outline
+and LEF. Each top took 46 spare cells, three of them flip-flops, and
+changes Metal2 to Metal5 and Via1 to Via4. `lpc_part` is unchanged.
+
+In run `release-3.2` a clean checkout was rebuilt from an empty build
+folder with `SIGNOFF_FLAGS=--release make signoff`. Both bases came out
+byte for byte (`check-base-defs`, `make eco-base`, `make eco-base-r32`),
+the change was made on each, and the run gave SIGNOFF PASS with the
+release bars on `lpc_part`, `lpc_part_g128` and the four changed tops
+(`lpc_top_eco`, `lpc_top_eco_g128`, `lpc_top_r32_eco`,
+`lpc_top_r32_eco_g128`), each with its frozen check. The unchanged base
+tops were not signed off again: they stand on run `release-3.1` and on
+their digests, which the run checked.
+
+CI (`.ci/run`, which now also runs the patched bench on both changed
+tops) passed on f0c4bbf with 26 passed, 0 failed, in 25 minutes beside
+the release run, over its 20-minute aim; it was not timed alone. Commits
+after 74cf372 change only documents, run records, the supply targets of
+the changed tops and make help.
+
+| Changed top | Setup 8.68 / 7.8125 ns | Hold | Power 115.2 / 128 MHz | Coverage, lines / branches | Mutants, all / control |
+| --- | --- | --- | --- | --- | --- |
+| `lpc_top_eco` | +1.265 / +0.397 ns | +0.059 ns | 89.41 / 99.18 mW | 99.4% / 99.0% | 100% / 85% |
+| `lpc_top_r32_eco` | +1.392 / +0.524 ns | +0.083 ns | 47.04 / 52.16 mW | 99.4% / 98.6% | 96.7% / 85% |
 
 ## Release 3.1
 
-Release 3.1 is commit afb3553, and both products are signed off at both
-grades. It adds the current density of every level and the supply figures
-that chip integration needs, on release 3.0's layouts, rebuilt byte for
-byte. In run `release-3.1` a clean checkout was rebuilt from an empty
-build folder with `SIGNOFF_FLAGS=--release make signoff` in 130 minutes.
-It gave SIGNOFF PASS with the release bars on all six configurations and
-passed every own check. CI passed on e00a446, the release records (23
-passed, 0 failed). Commits from afb3553 to 30296c3 change only documents,
-run records and the tools README.
+Release 3.1 is commit afb3553. It added the current density of every
+level and the supply figures, on release 3.0's layouts. Run
+`release-3.1` gave SIGNOFF PASS with the release bars on all six base
+configurations in 130 minutes, and the base tops' sign-off stands on it.
 
 ## Targets and results
 
-Figures come from run `release-3.1` at afb3553. The supply figures were
+Figures come from run `release-3.1` at afb3553 and are those of the base tops, whose layouts release 3.2 keeps. The changed tops' figures from run `release-3.2` are in the table of release 3.2 above, and every one of them meets its target. The supply figures were
 taken at f3e829c on the layouts of run `release-3.0`, the same DEFs, and
 the idle power in release 3.0. Each top reads its own grade's partition
 run, and the top's own power is the whole block less its partitions. A
@@ -78,10 +97,12 @@ source without `make` is a check of the sign-off command.
 
 ## Closed and open
 
-RTL freeze is at 28443f9 (release 3.0). Closed are the specification,
-model, RTL and testbench with a run for every review row, every level to
-GDS and views, sign-off of all six configurations with every own check,
-the base checks, and the current density and supply figures.
+RTL freeze is at 28443f9 (release 3.0), and release 3.2 changes the RTL
+only through `eco/clip_flag.patch`. Closed are the specification, model,
+RTL and testbench with a run for every review row, every level to GDS and
+views, sign-off of the partition and both changed tops at both grades
+with every own check, the base checks, the base tops' sign-off in release
+3.1, and the current density and supply figures.
 
 Open and known weaknesses:
 
@@ -128,7 +149,18 @@ Open and known weaknesses:
 - Hold margins are thin (+0.043 ns in `lpc_part`).
 - `lpc_top`'s reach at 128 MHz is about 4,170 km, short of the
   4,200 km required. The derivative's is about 2,080 km against 2,000.
-- No metal-only change on either base has been signed off.
+- Release 3.2's change:
+  - The derivative's setup margin fell by 0.078 ns at both grades, on
+    `m_axis_tready` through record_out's start OR, which the change loads
+    once more. Taking the start from its buffered copy was not tried.
+  - The frozen check's list of rewired nets was read off the released
+    layouts. A new route of the change that moves other neighbours needs
+    the list again.
+  - The flags of two integrations are kept by sequence parity, which rests
+    on a header being formed or dropped about 4,770 cycles before the
+    flag two integrations later is complete. The bench covers the case
+    with one-block integrations; it is not proved.
+  - Each top has 46 fewer free spares for a later change.
 - The sign-off command refuses `--release` with `--only`, so development
   runs drew mutants without the release bars.
 - IR drop is fed at each level's own pins, without the chip's grid.
@@ -146,7 +178,7 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's function group on all three levels, the
-cell list, the model against the RTL, the
+bench on both changed tops with the patched sources, the cell list, the model against the RTL, the
 four-state and gate checks, synthesis of every level, the partition
 through global placement with its equivalence proof, the bad cases of
 every own check, and early sign-off of every level at both grades. It
@@ -160,9 +192,10 @@ ends with `N passed, N failed`.
 | `make own-checks` | the targets that sign-off does not measure |
 | `make power-supply`, `power-idle` | supply current and idle power |
 | `make sim-fourstate`, `sim-scan-part`, `sim-scan-top` | four-state run and scan shift (`-r32` for the derivative) |
-| `make signoff` | clean rebuild and sign-off of all six configurations (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | clean rebuild, both bases checked, the change made on each, sign-off of the partition and the four changed tops (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | hand-off views with their manifest (`build/handoff/`) |
-| `make eco ECO=NAME` | a metal-only change on a routed base top |
+| `make eco ECO=NAME` | a metal-only change on a routed base top (`ECO_PRODUCT=lpc_top_r32` for the derivative) |
+| `make handoff TOP_BUILD=lpc_top_eco ECO=NAME` | a changed top's views, the masks that differ from its base and the change list (`lpc_top_r32_eco` for the derivative) |
 
 `make help` lists the rest. Nothing in `build/` is committed.
 
@@ -185,8 +218,10 @@ ends with `N passed, N failed`.
 - [doc/design_review.rst](doc/design_review.rst): the review table.
 - [doc/integration.rst](doc/integration.rst): hand-off views and what chip
   integration needs at each grade.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 3.1,
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 3.2,
   with commits, runs, figures and how each is built today.
+- [eco/](eco/): the change `clip_flag` of release 3.2, its patch, the
+  logic and spare lists of each product, and the bases' digests.
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each
   run that decided something, `runs/release_X.Y.rst` for each release.
 - [model/](model/README.rst): the bit-exact reference model.
