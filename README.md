@@ -48,6 +48,14 @@ the changed tops and make help.
 | `lpc_top_eco` | +1.265 / +0.397 ns | +0.059 ns | 89.41 / 99.18 mW | 99.4% / 99.0% | 100% / 85% |
 | `lpc_top_r32_eco` | +1.392 / +0.524 ns | +0.083 ns | 47.04 / 52.16 mW | 99.4% / 98.6% | 96.7% / 85% |
 
+| Own check, changed top | `lpc_top_eco` | `lpc_top_r32_eco` |
+| --- | --- | --- |
+| Flat timing, setup 8.68 / 7.8125 ns, hold; shift | +1.265 / +0.398, +0.043; +6.330 / +0.089 ns | +1.574 / +0.706, +0.043; +5.947 / +0.065 ns |
+| IR drop with the partition, VDD, 115.2 / 128 MHz (3%) | 0.115% / 0.127% | 0.057% / 0.063% |
+| Current density, worst, 115.2 / 128 MHz (estimate, <= 1) | 0.68 / 0.75 | 0.58 / 0.64 |
+| Hold buffers, approved cells, spares, strict antenna | 2.95%, 0 outside, 0 faults, no marker | 2.92%, 0 outside, 0 faults, no marker |
+| Steady traffic at 128 MHz, typical (goal 111.0 / 55.5 mW) | 105.24 mW | 54.42 mW (1.95% margin) |
+
 ## Release 3.1
 
 Release 3.1 is commit afb3553. It added the current density of every
@@ -57,7 +65,9 @@ configurations in 130 minutes, and the base tops' sign-off stands on it.
 
 ## Targets and results
 
-Figures come from run `release-3.1` at afb3553 and are those of the base tops, whose layouts release 3.2 keeps. The changed tops' figures from run `release-3.2` are in the table of release 3.2 above, and every one of them meets its target. The supply figures were
+Figures come from run `release-3.1` at afb3553 and are those of the
+base tops, whose base layers release 3.2 keeps. The changed tops'
+figures from run `release-3.2` are in the tables of release 3.2 above. The supply figures were
 taken at f3e829c on the layouts of run `release-3.0`, the same DEFs, and
 the idle power in release 3.0. Each top reads its own grade's partition
 run, and the top's own power is the whole block less its partitions. A
