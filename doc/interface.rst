@@ -374,9 +374,9 @@ Register access (APB3)
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504303
+     - 0x4C504304
      - Block identifier: [31:8] the bytes "LPC" (0x4C5043), [7:4] the
-       product (0 for this 64-repeater block), [3:0] the revision (3).
+       product (0 for this 64-repeater block), [3:0] the revision (4).
        Kept in the APB domain, so it answers while the main domain is in
        reset.
    * - 0x004
@@ -450,9 +450,16 @@ Software reads the product to tell the 64-repeater block from the
      - 0x4C504303
      - 0x4C504313
      - The clip flag in header bit [7] (see `Clip flag`_).
+   * - 4
+     - 0x4C504304
+     - 0x4C504314
+     - Nothing.
 
 Revision 3 is a change of the metal layers of revision 2's layouts, and
-every other register, port and cycle is as in revision 2.
+every other register, port and cycle is as in revision 2. Revision 4 adds
+no function to revision 3. It is a new layout of the same design, and its
+``ID`` differs only so that software and production test can tell the
+masks apart.
 
 Unused bits read 0, and writes to them are ignored. A transfer completes
 with ``apb_pslverr`` = 1 and no effect when: the address is unmapped or
@@ -623,8 +630,8 @@ of the scan ports.
      - 4,630 / 4,170 km
      - 2,310 / 2,080 km
    * - ``ID``
-     - 0x4C504303
-     - 0x4C504313
+     - 0x4C504304
+     - 0x4C504314
    * - ``NREP`` reset value
      - 64
      - 32
@@ -702,9 +709,9 @@ register, its address and its reset value are unchanged.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504313
+     - 0x4C504314
      - [31:8] "LPC", [7:4] product 1 (the 32-repeater derivative), [3:0]
-       revision 3.
+       revision 4.
    * - 0x008
      - ``NREP``
      - RW

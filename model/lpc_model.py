@@ -19,6 +19,7 @@ HISTORY_WORDS = 2048
 DELAY_MIN = 512
 DELAY_MAX = 261_500
 SAMPLE_MIN = -2047
+FULL_SCALE = (-2048, 2047)
 ACC_BITS = 26
 CORDIC_STEPS = 16
 CORDIC_BITS = 28
@@ -28,7 +29,7 @@ UNWRAP_BITS = 24
 SEQ_BITS = 14
 OVERRUN_MAX = 0xFFFF
 BOUNDARY_SAMPLES = 216
-ID_VALUE = 0x4C504302
+ID_VALUE = 0x4C504304
 ID_REVISION = ID_VALUE & 0xF
 
 ATAN_TABLE = tuple(
@@ -66,7 +67,7 @@ class Level:
 
 
 LPC_TOP = Level("lpc_top")
-LPC_TOP_R32 = Level("lpc_top_r32", repeaters=32, history_words=1024, delay_max=130_400, id_value=0x4C504312)
+LPC_TOP_R32 = Level("lpc_top_r32", repeaters=32, history_words=1024, delay_max=130_400, id_value=0x4C504314)
 LEVELS = {level.name: level for level in (LPC_TOP, LPC_TOP_R32)}
 
 
@@ -116,6 +117,12 @@ class OverrunCount:
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def clip_flag(rx_i, rx_q, first_block, blocks):
+    """Clip flag of an integration: an input of its blocks at -2048 or +2047, on I or Q, before clip_samples."""
+    span = slice(first_block * BLOCK_SAMPLES, (first_block + blocks) * BLOCK_SAMPLES)
+    return bool(np.isin(rx_i[span], FULL_SCALE).any() or np.isin(rx_q[span], FULL_SCALE).any())
 
 
 def clip_samples(values):
@@ -230,8 +237,9 @@ def unwrap(entry, phase, in_use, result_invalid):
 
 # Records
 
-def header_beat(seq, overrun, nrep):
-    return (0b10 << 30) | ((seq & 0x3FFF) << 16) | ((min(overrun, OVERRUN_MAX) & 0xFF) << 8) | (nrep & 0x7F)
+def header_beat(seq, overrun, nrep, clip=False):
+    overrun_bits = (min(overrun, OVERRUN_MAX) & 0xFF) << 8
+    return (0b10 << 30) | ((seq & 0x3FFF) << 16) | overrun_bits | (int(clip) << 7) | (nrep & 0x7F)
 
 
 def span_beat(far, flagged, difference):
@@ -242,9 +250,9 @@ def abort_beat(seq):
     return (0b11 << 30) | ((seq & 0x3FFF) << 16)
 
 
-def packet_beats(seq, overrun, nrep, table):
+def packet_beats(seq, overrun, nrep, table, clip=False):
     """Beats of a whole packet as (tdata, tlast) pairs."""
-    beats = [(header_beat(seq, overrun, nrep), nrep == 1)]
+    beats = [(header_beat(seq, overrun, nrep, clip), nrep == 1)]
     for far in range(1, nrep):
         flagged = not (table[far].valid and table[far - 1].valid)
         difference = (table[far].phase - table[far - 1].phase) & 0xFFFFFF
@@ -257,7 +265,7 @@ def describe_beat(tdata):
     if kind == 0b10:
         text = f"header seq {(tdata >> 16) & 0x3FFF} overrun {(tdata >> 8) & 0xFF} N {tdata & 0x7F}"
         if tdata & 0x80:
-            text += " (bit 7 set)"
+            text += " clipped"
         return text
     if kind == 0b11:
         text = f"abort seq {(tdata >> 16) & 0x3FFF}"
@@ -390,6 +398,7 @@ class Integration:
     number: int
     settings: Settings
     first_block: int
+    clip: bool = False
     results: list = field(default_factory=list)
     table: list = field(default_factory=list)
     beats: list = field(default_factory=list)
@@ -423,8 +432,10 @@ def run_model(rx_i, rx_q, settings, host=None, lags=LAGS, clears=None):
             raise ValueError(f"integration {number} has no walk for a clear to meet")
         if place == "cut" and host.get(number) is None:
             raise ValueError(f"integration {number}: a walk that is not cut has no cut for a clear to meet")
-    rx_i = clip_samples(rx_i)
-    rx_q = clip_samples(rx_q)
+    raw_i = np.asarray(rx_i, dtype=np.int64)
+    raw_q = np.asarray(rx_q, dtype=np.int64)
+    rx_i = clip_samples(raw_i)
+    rx_q = clip_samples(raw_q)
     chips = probe_chips(len(rx_i) // 2 + 1)
     starts = start_blocks(settings)
     level = settings[0].level if settings else LPC_TOP
@@ -433,7 +444,8 @@ def run_model(rx_i, rx_q, settings, host=None, lags=LAGS, clears=None):
     integrations = []
 
     for number, in_force in enumerate(settings):
-        record = Integration(number, in_force, starts[number])
+        clip = clip_flag(raw_i, raw_q, starts[number], in_force.intblk)
+        record = Integration(number, in_force, starts[number], clip)
 
         for repeater in range(level.repeaters):
             acc_i, acc_q, invalid = correlate(
@@ -450,7 +462,7 @@ def run_model(rx_i, rx_q, settings, host=None, lags=LAGS, clears=None):
         if place == "before":
             overrun.step(clear=True)
         if in_force.enable:
-            whole = packet_beats(number, overrun.value, in_force.nrep, table)
+            whole = packet_beats(number, overrun.value, in_force.nrep, table, clip)
             if place == "walk":
                 overrun.step(clear=True)
             offered = host.get(number)
@@ -696,7 +708,7 @@ def write_expected(out, run):
         out.write(
             f"# integration {integration.number}: enable {int(integration.settings.enable)} "
             f"N {integration.settings.nrep} INT_BLOCKS {integration.settings.intblk} "
-            f"first block {integration.first_block}, walk {integration.walk}\n"
+            f"first block {integration.first_block}, clip {int(integration.clip)}, walk {integration.walk}\n"
         )
         for beat in integration.beats:
             out.write(f"{beat.line()}  # {describe_beat(beat.tdata)}\n")

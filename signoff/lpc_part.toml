@@ -8,3 +8,8 @@ sdc = ["constraints/lpc_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lpc_part_shift.sdc"]
+
+# Power on the workload over steady traffic: the enabled integrations, from
+# the first block of integration 1, which the workload prints, to the run's end
+[power]
+from_ns = "steady_start_ns"

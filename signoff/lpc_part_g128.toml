@@ -9,6 +9,9 @@ sdc = ["constraints/lpc_part_func_g128.sdc"]
 name = "shift"
 sdc = ["constraints/lpc_part_shift.sdc"]
 
-# Power on the workload run at this grade's period
+# Power on the workload run at this grade's period, over steady traffic:
+# the enabled integrations, from the first block of integration 1, which
+# the workload prints, to the run's end
 [power]
 workload = "test=workload +period_ns=7.8125"
+from_ns = "steady_start_ns"

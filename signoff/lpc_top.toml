@@ -17,3 +17,8 @@ lef = "build/lpc_part/views/lpc_part.lef"
 gds = "build/lpc_part/final.gds"
 lib = { slow = "build/lpc_part/views/lpc_part_slow.lib", typical = "build/lpc_part/views/lpc_part_typ.lib", fast = "build/lpc_part/views/lpc_part_fast.lib" }
 report = "build/signoff/lpc_part/report.json"
+
+# Power on the workload over steady traffic: the enabled integrations, from
+# the first block of integration 1, which the workload prints, to the run's end
+[power]
+from_ns = "steady_start_ns"

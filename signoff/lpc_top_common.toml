@@ -121,6 +121,20 @@ fails = "bench"
 patch = "tests/cases/fault_overrun_no_clear.patch"
 fails = "bench"
 
+# Faults of the clip flag: its restart at the end of an integration lost,
+# the header taking the other parity's flag, and -2047 taken as full scale
+[[fault]]
+patch = "tests/cases/fault_clip_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_clip_parity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_clip_near.patch"
+fails = "bench"
+
 # Samples that arrive while scan_mode is 1 never reach the partitions' buffers
 [[extra_bench]]
 top = "lpc_top_scan_tb"

@@ -18,6 +18,9 @@ gds = "build/lpc_part/final.gds"
 lib = { slow = "build/lpc_part/views/lpc_part_slow.lib", typical = "build/lpc_part/views/lpc_part_typ.lib", fast = "build/lpc_part/views/lpc_part_fast.lib" }
 report = "build/signoff/lpc_part_g128/report.json"
 
-# Power on the workload run at this grade's period
+# Power on the workload run at this grade's period, over steady traffic:
+# the enabled integrations, from the first block of integration 1, which
+# the workload prints, to the run's end
 [power]
 workload = "test=workload +period_ns=7.8125"
+from_ns = "steady_start_ns"

@@ -104,6 +104,20 @@ fails = "bench"
 patch = "tests/cases/fault_overrun_no_clear.patch"
 fails = "bench"
 
+# Faults of the clip flag: its restart at the end of an integration lost,
+# the header taking the other parity's flag, and -2047 taken as full scale
+[[fault]]
+patch = "tests/cases/fault_clip_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_clip_parity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_clip_near.patch"
+fails = "bench"
+
 # The proof that partition 0's result flag needs no reset must fail once the
 # peak search takes the flag without its valid bit
 [[fault]]

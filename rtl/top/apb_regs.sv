@@ -7,7 +7,7 @@
 // cut a transfer but never change one.
 
 module apb_regs #(
-    parameter logic [31:0] ID_VALUE = 32'h4C50_4302,
+    parameter logic [31:0] ID_VALUE = 32'h4C50_4304,
     parameter int REPEATERS = 64,
     parameter int DELAY_MAX = 261500
 ) (

@@ -80,6 +80,7 @@ module lpc_top (
 
     // Samples
     logic        smp_strobe;
+    logic        smp_clip;
     logic        block_begin;
     logic        sample_even;
     logic        west_valid;
@@ -98,6 +99,7 @@ module lpc_top (
         .rx_q        (rx_q),
         .block_begin (block_begin),
         .smp_strobe  (smp_strobe),
+        .smp_clip    (smp_clip),
         .west_valid  (west_valid),
         .west_data   (west_data),
         .west_first  (west_first),
@@ -126,6 +128,7 @@ module lpc_top (
     logic        ctx_enable;
     logic [6:0]  ctx_nrep;
     logic [13:0] ctx_seq;
+    logic [1:0]  int_clip;
     logic        force_enable;
     logic [6:0]  force_nrep;
     logic [6:0]  force_intblk;
@@ -138,6 +141,7 @@ module lpc_top (
         .rst_n          (main_rst_n),
         .test_en        (gate_force),
         .smp_strobe     (smp_strobe),
+        .smp_clip       (smp_clip),
         .block_begin    (block_begin),
         .sample_even    (sample_even),
         .cfg_enable     (cfg_enable),
@@ -159,6 +163,7 @@ module lpc_top (
         .ctx_enable     (ctx_enable),
         .ctx_nrep       (ctx_nrep),
         .ctx_seq        (ctx_seq),
+        .int_clip       (int_clip),
         .force_enable   (force_enable),
         .force_nrep     (force_nrep),
         .force_intblk   (force_intblk),
@@ -512,6 +517,7 @@ module lpc_top (
         .walk_enable   (walk_enable),
         .walk_nrep     (walk_nrep),
         .walk_seq      (walk_seq),
+        .int_clip      (int_clip),
         .cut_request   (cut_request),
         .cut_done      (cut_done),
         .rec_req       (rec_req),

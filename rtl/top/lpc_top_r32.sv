@@ -47,7 +47,7 @@ module lpc_top_r32 (
     localparam int REPEATERS = 16 * PARTS;
     localparam int REP_BITS = $clog2(REPEATERS);
     localparam int HIST_ADDR_BITS = 8;
-    localparam logic [31:0] ID_VALUE = 32'h4C50_4312;
+    localparam logic [31:0] ID_VALUE = 32'h4C50_4314;
     localparam int DELAY_MAX = 130400;
 
     // Chains are stitched after placement
@@ -90,6 +90,7 @@ module lpc_top_r32 (
 
     // Samples
     logic        smp_strobe;
+    logic        smp_clip;
     logic        block_begin;
     logic        sample_even;
     logic        west_valid;
@@ -108,6 +109,7 @@ module lpc_top_r32 (
         .rx_q        (rx_q),
         .block_begin (block_begin),
         .smp_strobe  (smp_strobe),
+        .smp_clip    (smp_clip),
         .west_valid  (west_valid),
         .west_data   (west_data),
         .west_first  (west_first),
@@ -136,6 +138,7 @@ module lpc_top_r32 (
     logic        ctx_enable;
     logic [6:0]  ctx_nrep;
     logic [13:0] ctx_seq;
+    logic [1:0]  int_clip;
     logic        force_enable;
     logic [6:0]  force_nrep;
     logic [6:0]  force_intblk;
@@ -149,6 +152,7 @@ module lpc_top_r32 (
         .rst_n          (main_rst_n),
         .test_en        (gate_force),
         .smp_strobe     (smp_strobe),
+        .smp_clip       (smp_clip),
         .block_begin    (block_begin),
         .sample_even    (sample_even),
         .cfg_enable     (cfg_enable),
@@ -170,6 +174,7 @@ module lpc_top_r32 (
         .ctx_enable     (ctx_enable),
         .ctx_nrep       (ctx_nrep),
         .ctx_seq        (ctx_seq),
+        .int_clip       (int_clip),
         .force_enable   (force_enable),
         .force_nrep     (force_nrep),
         .force_intblk   (force_intblk),
@@ -490,6 +495,7 @@ module lpc_top_r32 (
         .walk_enable   (walk_enable),
         .walk_nrep     (walk_nrep),
         .walk_seq      (walk_seq),
+        .int_clip      (int_clip),
         .cut_request   (cut_request),
         .cut_done      (cut_done),
         .rec_req       (rec_req),

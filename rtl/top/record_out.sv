@@ -14,6 +14,7 @@ module record_out (
     input  logic        walk_enable,
     input  logic [6:0]  walk_nrep,
     input  logic [13:0] walk_seq,
+    input  logic [1:0]  int_clip,
     input  logic        cut_request,
     output logic        cut_done,
 
@@ -213,7 +214,7 @@ module record_out (
             m_axis_tlast <= 1'b0;
         end else if (start) begin
             m_axis_tvalid <= 1'b1;
-            m_axis_tdata <= {2'b10, pending_seq, overrun[7:0], 1'b0, pending_nrep};
+            m_axis_tdata <= {2'b10, pending_seq, overrun[7:0], int_clip[pending_seq[0]], pending_nrep};
             m_axis_tlast <= (pending_nrep <= 7'd1);
         end else if (send_span) begin
             m_axis_tvalid <= 1'b1;

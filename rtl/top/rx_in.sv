@@ -11,6 +11,7 @@ module rx_in (
 
     input  logic        block_begin,
     output logic        smp_strobe,
+    output logic        smp_clip,
 
     output logic        west_valid,
     output logic [23:0] west_data,
@@ -38,6 +39,9 @@ module rx_in (
     end
 
     assign smp_strobe = in_valid;
+
+    // Full scale on I or Q, before the clip below
+    assign smp_clip = in_valid && (in_i == 12'h7FF || in_i == 12'h800 || in_q == 12'h7FF || in_q == 12'h800);
 
     // Clip -2048 so that every sample can be negated
     logic [11:0] clipped_i;

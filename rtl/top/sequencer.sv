@@ -3,7 +3,8 @@
 // the pin register, and send ctl_start with sample 255 of every block through
 // one spine register per side, as deep as the sample path. A slot timer started
 // by each block asks the segment reader for every slot's segment, and at the
-// integration boundary the staged settings move into force.
+// integration boundary the staged settings move into force. We also keep
+// each integration's clip flag for its record header.
 
 module sequencer #(
     parameter int LAGS = 32,
@@ -14,6 +15,7 @@ module sequencer #(
     input  logic        test_en,
 
     input  logic        smp_strobe,
+    input  logic        smp_clip,
     output logic        block_begin,
     output logic        sample_even,
 
@@ -39,6 +41,7 @@ module sequencer #(
     output logic        ctx_enable,
     output logic [6:0]  ctx_nrep,
     output logic [13:0] ctx_seq,
+    output logic [1:0]  int_clip,
 
     output logic        force_enable,
     output logic [6:0]  force_nrep,
@@ -170,6 +173,33 @@ module sequencer #(
             ctx_enable <= force_enable;
             ctx_nrep <= force_nrep;
             ctx_seq <= int_seq;
+        end
+    end
+
+    // Clip flag of the integration under way
+    // ctx_valid follows the integration's last sample by one cycle, so a
+    // sample in that cycle already belongs to the next integration.
+    logic clip_any;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip_any <= 1'b0;
+        end else begin
+            clip_any <= smp_clip || (clip_any && !ctx_valid);
+        end
+    end
+
+    // Clip flags of the last two integrations, by sequence parity
+    // Two are enough, because a walk that has not started by the next
+    // integration's first result is cut, and that result comes about 4,770
+    // cycles before the integration after that can end at INT_BLOCKS = 1.
+    // So every header is formed, or its packet dropped, before its slot is
+    // written again.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            int_clip <= '0;
+        end else if (ctx_valid) begin
+            int_clip[ctx_seq[0]] <= clip_any;
         end
     end
 

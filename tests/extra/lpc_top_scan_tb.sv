@@ -217,7 +217,7 @@ module lpc_top_scan_tb;
       expect_phase[index] = p;
       $display("integration %0d: peak lag %0d, I %0d, Q %0d, P %h", index, lag, acc_i[lag], acc_q[lag], p);
 
-      expect_beat.push_back(header_beat(index, 0, COUNT));
+      expect_beat.push_back(header_beat(index, 0, 1'b0, COUNT));
       expect_last.push_back(1'b0);
       for (int r = 1; r < COUNT; r++) begin
         expect_beat.push_back(span_beat(r, 1'b0, 24'd0));

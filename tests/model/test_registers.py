@@ -9,9 +9,9 @@ CASES = Path(__file__).resolve().parents[1] / "cases"
 
 
 def test_id_fields():
-    assert model.ID_VALUE == 0x4C504302
+    assert model.ID_VALUE == 0x4C504304
     assert model.ID_VALUE >> 8 == int.from_bytes(b"LPC", "big")
-    assert model.ID_REVISION == 2
+    assert model.ID_REVISION == 4
 
 
 @pytest.mark.parametrize("data", [0, 1, 0xFFFF, 0xFFFF_FFFF])
@@ -119,7 +119,7 @@ R32 = model.LPC_TOP_R32
 
 
 def test_derivative_id_fields():
-    assert R32.id_value == 0x4C504312
+    assert R32.id_value == 0x4C504314
     assert R32.id_value >> 8 == model.ID_VALUE >> 8
     assert (R32.id_product, model.LPC_TOP.id_product) == (1, 0)
     assert R32.id_value & 0xF == model.ID_REVISION

@@ -10,6 +10,7 @@ module tb_record_out;
     logic        walk_enable = 1'b0;
     logic [6:0]  walk_nrep = '0;
     logic [13:0] walk_seq = '0;
+    logic [1:0]  int_clip = '0;
     logic        cut_request = 1'b0;
     logic        cut_done;
     logic        rec_req;
@@ -166,13 +167,21 @@ module tb_record_out;
     int          aborted = 0;
     int          skipped = 0;
     logic [15:0] overrun_formed;
+    logic [1:0]  clip_formed;
     int          clear_in_forming = 0;
 
     initial held = 1'b0;
 
-    // The header carries the count of the cycle before its first offer
+    // The header carries the count of the cycle before its first offer, and
+    // the clip flag of its parity from that cycle. The flags follow a shift
+    // register of their own, which leaves the test's random draws as they were.
+    logic [15:0] clip_pattern = 16'hACE1;
+
     always @(posedge clk) begin
         overrun_formed <= overrun;
+        clip_formed <= int_clip;
+        clip_pattern <= {clip_pattern[14:0], clip_pattern[15] ^ clip_pattern[13] ^ clip_pattern[12] ^ clip_pattern[10]};
+        int_clip <= clip_pattern[1:0];
     end
 
     always @(posedge clk) begin
@@ -220,8 +229,9 @@ module tb_record_out;
                 $display("ERROR: header of walk %0d offered after its cut", current.seq);
                 errors++;
             end
-            if (beat[15:8] != overrun_formed[7:0] || beat[7] != 1'b0 || int'(beat[6:0]) != current.nrep) begin
-                $display("ERROR: header %h, overrun %h, N %0d", beat, overrun_formed, current.nrep);
+            if (beat[15:8] != overrun_formed[7:0] || beat[7] != clip_formed[beat[16]] || int'(beat[6:0]) != current.nrep) begin
+                $display("ERROR: header %h, overrun %h, clip flags %b, N %0d", beat, overrun_formed, clip_formed,
+                         current.nrep);
                 errors++;
             end
             if (overrun_formed != 16'd0 && overrun == 16'd0 && beat[15:8] != 8'd0) begin

@@ -49,6 +49,7 @@ module tb_result_path;
     logic         walk_enable;
     logic [6:0]   walk_nrep;
     logic [13:0]  walk_seq;
+    logic [1:0]   int_clip = '0;
     logic         cut_request;
     logic         cut_done;
     logic         m_axis_tvalid;

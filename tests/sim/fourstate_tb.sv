@@ -7,12 +7,12 @@ module fourstate_tb;
 `ifdef LPC_R32
     localparam int CHAINS = 12;
     localparam int REPEATERS = 32;
-    localparam logic [31:0] ID = 32'h4C50_4312;
+    localparam logic [31:0] ID = 32'h4C50_4314;
     localparam logic [31:0] STATUS = 32'h0040_2000;
 `else
     localparam int CHAINS = 20;
     localparam int REPEATERS = 64;
-    localparam logic [31:0] ID = 32'h4C50_4302;
+    localparam logic [31:0] ID = 32'h4C50_4304;
     localparam logic [31:0] STATUS = 32'h0040_4000;
 `endif
 

@@ -394,7 +394,7 @@ module apb_tb;
 
     // Register map after reset
     task automatic check_reset_values();
-        read_ok(12'h000, 32'h4C50_4302);
+        read_ok(12'h000, 32'h4C50_4304);
         expect_equal("ID wait states", 32'(last_wait), 32'd0);
         read_ok(12'h004, 32'd0);
         read_ok(12'h008, 32'd64);
@@ -539,7 +539,7 @@ module apb_tb;
                 seg_lock = 1'b0;
             end
         join
-        read_ok(12'h000, 32'h4C50_4302);
+        read_ok(12'h000, 32'h4C50_4304);
         fails_at_once(1'b0, 12'h478, 32'd0);
         fails_at_once(1'b1, 12'h018, 32'd0);
         wait_ready();
@@ -588,7 +588,7 @@ module apb_tb;
         read_ok(12'h4A0, 32'h8000_0000);
         promote(40);
         read_ok(12'h4A0, 32'd5555);
-        read_ok(12'h000, 32'h4C50_4302);
+        read_ok(12'h000, 32'h4C50_4304);
         read_ok(12'h004, 32'd1);
 
         // Both resets together in mid-transfer

@@ -60,6 +60,7 @@ module seg_tb;
 
     // Units under test
     logic         smp_strobe;
+    logic         smp_clip;
     logic         block_begin;
     logic         sample_even;
     logic         west_valid;
@@ -84,6 +85,7 @@ module seg_tb;
     logic         ctx_enable;
     logic [6:0]   ctx_nrep;
     logic [13:0]  ctx_seq;
+    logic [1:0]   int_clip;
     logic         force_enable;
     logic [6:0]   force_nrep;
     logic [6:0]   force_intblk;
@@ -122,6 +124,7 @@ module seg_tb;
         .rx_q        (rx_q),
         .block_begin (block_begin),
         .smp_strobe  (smp_strobe),
+        .smp_clip    (smp_clip),
         .west_valid  (west_valid),
         .west_data   (west_data),
         .west_first  (west_first),
@@ -138,6 +141,7 @@ module seg_tb;
         .rst_n          (rst_n),
         .test_en        (1'b0),
         .smp_strobe     (smp_strobe),
+        .smp_clip       (smp_clip),
         .block_begin    (block_begin),
         .sample_even    (sample_even),
         .cfg_enable     (cfg_enable),
@@ -159,6 +163,7 @@ module seg_tb;
         .ctx_enable     (ctx_enable),
         .ctx_nrep       (ctx_nrep),
         .ctx_seq        (ctx_seq),
+        .int_clip       (int_clip),
         .force_enable   (force_enable),
         .force_nrep     (force_nrep),
         .force_intblk   (force_intblk),

@@ -241,7 +241,7 @@ module top_r32_smoke_tb;
 
         // Values of the derivative after reset
         apb_access(1'b0, 12'h000, 32'd0, 1'b0);
-        if (read_data != 32'h4C50_4312) begin
+        if (read_data != 32'h4C50_4314) begin
             fail($sformatf("ID %h", read_data));
         end
         apb_access(1'b0, 12'h008, 32'd0, 1'b0);
