@@ -274,17 +274,21 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/6_final.gds
 	$(call layout_final,$(ECO_LEVEL))
 
 # Figures of the routed ECO, as for a routed level, with the layout's
-# 128 MHz functional clock; the router's count and the global route's
-# overflow come from the ECO's own run
-$(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.gds flow/common/report_final.tcl
+# 128 MHz functional clock. The router's count and the global route's
+# overflow come from the ECO's own run, whose incremental global route
+# reports its congestion, and the overflow must be zero.
+ECO_OVERFLOW = $(PYTHON) scripts/eco/route_overflow.py
+
+$(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.gds flow/common/report_final.tcl scripts/eco/route_overflow.py
 	rm -f $(ECO_REPORTS)/6_summary*.txt
 	$(foreach mode,func shift,$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_final.tcl \
 		RUN_LOG_NAME_STEM=6_summary_$(mode) REPORT_MODE=$(mode) REPORT_SDC=$(CURDIR)/constraints/$(ECO_PRODUCT)_$(mode)$(if $(filter func,$(mode)),_g128).sdc \
 		REPORT_FILE=$(ECO_REPORTS)/6_summary_$(mode).txt > /dev/null;)
 	test -s $(ECO_REPORTS)/6_summary_func.txt && test -s $(ECO_REPORTS)/6_summary_shift.txt
+	$(ECO_OVERFLOW) $(ECO_LOGS)/6_0_eco.log > $(ECO_REPORTS)/6_overflow.txt
 	{ grep -h . $(ECO_REPORTS)/6_summary_func.txt; grep -v -e '^cells' -e '^spare_cells' $(ECO_REPORTS)/6_summary_shift.txt; \
 		grep 'DRT-0199' $(ECO_LOGS)/6_0_eco.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/'; \
-		grep '^Total' $(ECO_LOGS)/6_0_eco.log | tail -1 | awk '{print "global route overflow " $$NF}'; \
+		cat $(ECO_REPORTS)/6_overflow.txt; \
 	} > $(ECO_REPORTS)/6_summary.txt
 	grep -q '^router violations [0-9]' $(ECO_REPORTS)/6_summary.txt
 	grep -q '^global route overflow [0-9]' $(ECO_REPORTS)/6_summary.txt
@@ -333,13 +337,23 @@ $(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco/
 eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_DESIGNS) $(ECO_DIR)/synth.v)
 
 # The ECO's own checks on their bad inputs: a moved supply stripe, a GDS cut
-# short, and logic that names a net the base lacks. The digest of two streams
-# that differ only in their dates must agree.
+# short, logic that names a net the base lacks, and a router log whose
+# incremental global route ends with overflow or reports none. The digest of
+# two streams that differ only in their dates must agree, and the log with
+# its overflow cleared passes.
 ECO_CASES = $(BUILD)/eco_cases
 
 .PHONY: check-eco-cases
 check-eco-cases: check-base-defs-case eco-base-r32-case
 	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
+	$(call own_case,eco_route_overflow,$(ECO_OVERFLOW) tests/cases/eco_route_overflow.log,\
+		the global route ends with an overflow of 7, not 0)
+	@sed '/Final congestion report/,/^Total/d' tests/cases/eco_route_overflow.log > $(ECO_CASES)/route_no_report.log
+	$(call own_case,eco_route_no_report,$(ECO_OVERFLOW) $(ECO_CASES)/route_no_report.log,holds no final congestion report)
+	@sed -E 's#[0-9]+ / +[0-9]+ / +[0-9]+$$#0 /  0 /  0#' tests/cases/eco_route_overflow.log > $(ECO_CASES)/route_clear.log
+	@test "$$($(ECO_OVERFLOW) $(ECO_CASES)/route_clear.log)" = "global route overflow 0" \
+		|| { echo "check-eco-cases: a log without overflow does not give global route overflow 0"; exit 1; }
+	@echo "check-eco-cases: a log without overflow gives global route overflow 0"
 	$(call own_case,eco_grid_moved,$(ECO_GRID_CHECK) tests/cases/eco_grid_start.def tests/cases/eco_grid_moved.def,\
 		special nets differ from the start: VDD)
 	$(PYTHON) tests/cases/eco_gds_case.py $(ECO_CASES)

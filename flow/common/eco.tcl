@@ -64,6 +64,8 @@ foreach change $changes {
 puts "eco: [llength $changes] connections on [dict size $used] instances, [dict size $touched] nets touched"
 
 # Wires of the touched nets go, and the router lays them again
+# The incremental route prints its congestion report only when verbose, and
+# the change's summary reads its overflow from that report.
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
     set wire [$net getWire]
@@ -71,7 +73,7 @@ foreach net_name [dict keys $touched] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
