@@ -1,254 +1,0 @@
-# Correlator top of the 32-repeater derivative after the metal-only change
-# clip_flag (header clip flag, ID revision 3) on release 3.0's routed base,
-# shared by both speed grades. The changed RTL, bench and model are the
-# committed ones with eco/clip_flag.patch applied, in the copy that make eco
-# writes under build/eco/src.
-design = "build/eco/src/designs/lpc_top_r32.json"
-patience = 4
-
-[files]
-synth = "build/lpc_top_r32_eco/synth.v"
-def = "build/lpc_top_r32_eco/final.def"
-gds = "build/lpc_top_r32_eco/final.gds"
-
-# Only wiring may change: every cell of the base stays in its place, with
-# the clock tree, the ports, their pins and order, and the outline. The
-# signal metals keep every net's wiring but those that the change rewires,
-# listed from the first routed layouts.
-[frozen]
-start = "build/lpc_top_r32/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-except = ["eco_*", "spare_*_tie", "u_rx_in.in_i", "u_rx_in.in_q", "_00926_", "_01054_", "_05493_", "_05511_", "_06793_", "_06798_", "net2884", "net2916", "net2956", "scan_11492_Q", "scan_11507_Q", "scan_11509_Q", "u_record_out.overrun[2]", "u_record_out.pending_seq[0]", "u_rx_in.in_valid", "u_sequencer.ctx_seq[0]", "u_sequencer.ctx_valid", "u_sequencer.nrep_inverted[6]"]
-reason = "a metal-only change on spare cells after the base masks of release 3.0; the signal metals may change only on the nets that the change rewires: its new nets (eco_*), the spares' tie nets that check-spares holds to the list, the existing nets that gain or lose a pin, and u_record_out.overrun[2] and u_sequencer.nrep_inverted[6], which the router moved to make room"
-
-# The change's own targets: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The history and the partition's lag store share the 256x64 master, so it
-# stands here once
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Drivers and loads of every port. The budget binds the ports that the
-# specification leaves to the project, and every port in mode shift, at the
-# tightest of the specification's budgets.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# Register handshake between pclk and clk: request, acknowledge, busy and the
-# table's ready state each pass two flops in the receiving domain. The table
-# clear still runs over all 64 words, so its count keeps bit 6.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.main_ack", "u_apb_bridge.main_busy", "u_apb_regs.hs_req", "u_rep_table.clear_count[6]"]
-reason = "four-phase request and acknowledge levels, the main side's busy level and the end of the table clear"
-
-# Address, data and direction of a request, held without reset while the
-# request level is high, and copied in clk once the synchronized request is seen
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.hs_write", "u_apb_regs.hs_wdata", "u_apb_regs.hs_addr"]
-to = ["u_apb_bridge.write", "u_apb_bridge.wdata", "u_apb_bridge.addr"]
-reason = "held request fields, taken in clk only after the synchronized request rises"
-
-# Read data, held without reset while the acknowledge level is high, and taken
-# in pclk once the synchronized acknowledge is seen
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.main_rdata"]
-to = ["u_apb_regs.apb_prdata"]
-reason = "held read data, taken in pclk only after the synchronized acknowledge rises"
-
-# Reset pins into their synchronizers, and the APB domain's reset state into
-# the main domain's synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_main_reset.held", "u_main_reset.meta"]
-modes = ["func"]
-reason = "asynchronous main reset, released through two flops on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.held", "u_apb_reset.meta"]
-modes = ["func"]
-reason = "asynchronous APB reset, released through two flops on pclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.held"]
-modes = ["func"]
-reason = "the APB domain's reset state, which the main domain reads through two flops"
-
-# APB3 slave ports that carry nothing that the register map uses
-[[allow]]
-what = "unread_input"
-names = ["apb_penable", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register has bits above 17, so writes to them are ignored; the slave takes a transfer from psel in its setup cycle and follows its own state, so penable adds nothing"
-
-# Faults that the bench must catch, planted in the changed copy
-[[fault]]
-patch = "build/eco/src/faults/fault_cordic_angle.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_lag_negate.patch"
-fails = "bench"
-
-# Faults of the OVERRUN clear, which the default mutant draw does not reach
-[[fault]]
-patch = "build/eco/src/faults/fault_overrun_cut_lost.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_overrun_no_clear.patch"
-fails = "bench"
-
-# Faults of the clip flag itself: its restart at the end of an integration
-# lost, the header taking the other parity's flag, and -2047 taken as full scale
-[[fault]]
-patch = "build/eco/src/faults/fault_clip_restart.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_clip_parity.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_clip_near.patch"
-fails = "bench"
-
-# The proof that partition 0's result flag needs no reset must fail once the
-# peak search takes the flag without its valid bit
-[[fault]]
-patch = "build/eco/src/faults/bench_proof_res_last_valid.patch"
-command = "build/eco/src/tests/proofs/run.sh part_res_last_reset"
-says = "FAIL  part_res_last_reset"
-
-# Clock gates left closed in reset show only from a random start, and an SRAM
-# that ignores scan_mode only in the bench's scan run
-[[fault]]
-patch = "build/eco/src/faults/bench_gate_force_reset_r32.patch"
-fails = "bench"
-
-[[fault]]
-patch = "build/eco/src/faults/bench_lag_bank_scan.patch"
-fails = "bench"
-
-# Samples that arrive while scan_mode is 1 never reach the partitions' buffers
-[[extra_bench]]
-top = "lpc_top_scan_tb"
-files = ["build/eco/src/tb/lpc_ref_pkg.sv", "build/eco/src/tests/extra/lpc_top_scan_tb.sv"]
-defines = ["LPC_R32"]
-plusargs = ["+test=scan"]
-
-# Clock gates held open. The bench sees only the ports, so the gating check
-# must name each one, on the derivative's own run. The shared units take
-# lpc_top's patches; the top and its history packer have their own.
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_in_r32.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL gen_result[0].u_in_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_data.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL gen_result[0].u_peak_search.u_data_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_rotate.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_cordic.u_rotate_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_work.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_unwrap.u_work_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_fifo.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_record_out.u_fifo_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_good.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_seg_reader.u_good_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_read.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_seg_reader.u_read_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_west.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_rx_in.u_west_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_east.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_rx_in.u_east_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_sample.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_sequencer.u_sample_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_fetch.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_sequencer.u_fetch_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_chip.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_probe_gen.u_chip_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_pack_r32.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_probe_hist.u_chip_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_stage.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_seg_reader.u_stage_gate"
-
-[[fault]]
-patch = "build/eco/src/faults/fault_gate_table.patch"
-command = "make check-gating TOP_BUILD=lpc_top_r32_eco ECO=clip_flag"
-says = "FAIL u_rep_table.u_read_gate"
