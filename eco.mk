@@ -2,13 +2,13 @@
 #
 # A change is made on a product's routed top, as the committed RTL and flow
 # build it, with its spare cells and new wiring only. Both products take
-# changes: lpc_top on release 2.1's base and the derivative lpc_top_r32 on
-# release 3.0's. The change is named on the command line and the product
-# chosen with ECO_PRODUCT (lpc_top by default), as in
-# make eco ECO=NAME ECO_PRODUCT=lpc_top_r32. It is kept in eco/ as these
-# files, where SUFFIX is empty for lpc_top and _r32 for the derivative:
+# changes on release 4.0's layouts, which hold the full spare set. The change
+# is named on the command line and the product chosen with ECO_PRODUCT
+# (lpc_top by default), as in make eco ECO=NAME ECO_PRODUCT=lpc_top_r32. It
+# is kept in eco/ as these files, where SUFFIX is empty for lpc_top and _r32
+# for the derivative:
 #
-#   NAME.patch              the RTL, bench and model change, one for both products
+#   NAME.patch              the RTL, bench and model change, if any, one for both products
 #   NAMESUFFIX.logic        the new logic, written in that base top's nets
 #   NAMESUFFIX.tsv          the connections that the allocator makes of the logic
 #   NAMESUFFIX_spares.tsv   the spares that it takes, with the nets they drive
@@ -17,21 +17,23 @@
 #
 # A line of the logic is either "NET FUNCTION INPUTS", a new net driven by
 # and, nand, nor, or, inv, buf, mux (A0 A1 S) or andnot (a and not b) of
-# existing or new nets, or "pin INSTANCE PIN NET", which moves a cell's pin
-# onto NET. An input named lo leaves that spare pin on its tie cell. New
-# nets are named eco_*, which the picture highlights.
+# existing or new nets, "NET ff DATA RESET", a new register on a spare
+# flip-flop, or "pin INSTANCE PIN NET", which moves a cell's pin onto NET. An
+# input named lo leaves that spare pin on its tie cell. New nets are named
+# eco_*, which the picture highlights.
 #
 # make eco first checks the rebuilt base against its digests, of release
-# ECO_BASE_RELEASE (2.1 for lpc_top, 3.0 for the derivative). The GDS digest
-# comes from scripts/eco/gds_digest.py, because the stream dates differ in
-# every run. scripts/eco/allocate.py maps the logic onto the nearest free
-# spares of the product's plan, and its result must equal the committed
-# list, which make eco-allocate writes afresh after the logic changes.
-# flow/common/eco.tcl then moves the pins on the base's routed database and
-# routes the touched nets again, in the flow variant flow/PRODUCT_eco, and
-# the supply wiring is compared with the base's. The result goes to
-# build/PRODUCT_eco. The patch is applied to a copy of the sources under
-# build/eco/src, which both products read.
+# ECO_BASE_RELEASE (4.0 for both products), which make eco-digests writes
+# from the routed tops after the release's layout. The GDS digest comes from
+# scripts/eco/gds_digest.py, because the stream dates differ in every run.
+# scripts/eco/allocate.py maps the logic onto the nearest free spares of the
+# product's plan, and its result must equal the committed list, which make
+# eco-allocate writes afresh after the logic changes. flow/common/eco.tcl
+# then moves the pins on the base's routed database and routes the touched
+# nets again, in the flow variant flow/PRODUCT_eco, and the supply wiring is
+# compared with the base's. The result goes to build/PRODUCT_eco. A patch is
+# applied to a copy of the sources under build/eco/src, which both products
+# read.
 #
 # TOP_BUILD=PRODUCT_eco ECO=NAME points the own checks, simulations and
 # hand-off at that changed top (checks.mk). check-spares and the spare list
@@ -45,8 +47,8 @@ $(error ECO_PRODUCT is lpc_top or lpc_top_r32, not $(ECO_PRODUCT))
 endif
 
 # Each product's base release, the suffix of its change files and its digests
-eco_release_lpc_top = 2.1
-eco_release_lpc_top_r32 = 3.0
+eco_release_lpc_top = 4.0
+eco_release_lpc_top_r32 = 4.0
 eco_suffix_lpc_top =
 eco_suffix_lpc_top_r32 = _r32
 eco_digests_lpc_top = eco/base_$(1).tsv
@@ -79,12 +81,13 @@ ECO_NAMED_TARGETS = eco eco-source eco-list eco-allocate eco-route eco-views eco
 
 ifeq ($(strip $(ECO)),)
 ifneq ($(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)),)
-$(error no change named for $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)); run make $(firstword $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS))) ECO=NAME, with its logic in eco/NAME.logic)
+$(error no change named for $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS)); run make $(firstword $(filter $(ECO_NAMED_TARGETS),$(MAKECMDGOALS))) ECO=NAME, with its logic in eco/NAME.logic (eco/NAME_r32.logic with ECO_PRODUCT=lpc_top_r32))
 endif
 endif
 
-# Both levels of the 64-repeater block must rebuild as release 2.1 routed
-# them, since the top's masks and its metal-only base are that release's
+# The partition must rebuild as release 2.1 routed it, since its masks are
+# that release's and both products place it. The tops are laid out anew in
+# release 4.0 and are held to their own digests by eco-base and eco-base-r32.
 BASE_DEFS_RELEASE = 2.1
 BASE_DEFS ?= eco/defs_$(BASE_DEFS_RELEASE).tsv
 
@@ -110,7 +113,7 @@ check-base-defs-case:
 	@rm -rf $(BASE_DEFS_CASE) && mkdir -p $(BASE_DEFS_CASE)/lpc_part
 	@echo "DESIGN eco_defs_case ;" > $(BASE_DEFS_CASE)/lpc_part/final.def
 	$(call own_case,eco_defs_bad,$(MAKE) --no-print-directory check-base-defs BUILD=$(BASE_DEFS_CASE) \
-		BASE_DEFS=tests/cases/eco_defs_bad.tsv,$(BASE_DEFS_CASE)/lpc_part/final.def is not release)
+		BASE_DEFS=tests/cases/eco_defs_bad.tsv,$(BASE_DEFS_CASE)/lpc_part/final.def is not release 2.1's)
 
 # Committed inputs that a change or its base lacks
 $(ECO_LOGIC):
@@ -121,70 +124,102 @@ $(ECO_LIST) $(ECO_SPARES):
 	@echo "eco: $@ is missing; run make eco-allocate ECO=$(ECO) to write it"
 	@exit 1
 
-$(ECO_BASE):
-	@echo "eco-base: $@ is missing; it holds the digests of release $(ECO_BASE_RELEASE)'s routed $(ECO_PRODUCT), from that release's run"
-	@exit 1
+.PHONY: eco eco-base eco-base-r32 eco-list eco-route eco-views
 
-.PHONY: eco eco-base eco-list eco-route eco-views
+# The base must be the release's routed top, byte for byte apart from the
+# GDS dates, and the digests must name exactly final.gds and final.def:
+# $(1) folder of the routed top, $(2) digests, $(3) release, $(4) result,
+# $(5) name of the check
+define eco_base_check
+	@mkdir -p $(dir $(4))
+	$(PYTHON) scripts/eco/gds_digest.py $(1)/final.gds > $(4).new
+	sha256sum $(1)/final.def | awk '{print $$1 "  " $$2}' >> $(4).new
+	@[ "$$(awk -F'\t' '!/^#/ && NF { print $$1 }' $(2) | sort | paste -sd' ')" = "final.def final.gds" ] \
+		|| { echo "$(5): $(2) does not list exactly final.gds and final.def"; exit 1; }
+	@awk -F'\t' '!/^#/ && NF { print $$1, $$2 }' $(2) | while read -r file digest; do \
+		grep -q "^$$digest  $(1)/$$file\b" $(4).new \
+		|| { echo "$(5): $(1)/$$file is not release $(3)'s (want $$digest)"; cat $(4).new; exit 1; }; \
+	done
+	mv $(4).new $(4)
+	@cat $(4)
+endef
 
-# The base must be the release's top, byte for byte apart from the GDS dates.
 # make eco-base checks lpc_top and make eco-base-r32 the derivative, whatever
-# the product; make eco checks the product's own.
+# the product; make eco checks the product's own
 TOP_ECO_RELEASE = $(if $(filter lpc_top,$(ECO_PRODUCT)),$(ECO_BASE_RELEASE),$(eco_release_lpc_top))
 TOP_ECO_BASE = $(call eco_digests_lpc_top,$(TOP_ECO_RELEASE))
+R32_ECO_RELEASE = $(if $(filter lpc_top_r32,$(ECO_PRODUCT)),$(ECO_BASE_RELEASE),$(eco_release_lpc_top_r32))
+R32_BASE ?= $(call eco_digests_lpc_top_r32,$(R32_ECO_RELEASE))
 
 eco-base: $(BUILD)/lpc_top_eco/base.txt
 
 $(BUILD)/lpc_top_eco/base.txt: $(TOP_ECO_BASE) $(TOP_FINAL) scripts/eco/gds_digest.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco/gds_digest.py $(BUILD)/lpc_top/final.gds > $@.new
-	sha256sum $(BUILD)/lpc_top/final.def | awk '{print $$1 "  " $$2}' >> $@.new
-	@awk -F'\t' '!/^#/ { print $$1, $$2 }' $(TOP_ECO_BASE) | while read -r file digest; do \
-		grep -q "^$$digest  $(BUILD)/lpc_top/$$file\b" $@.new \
-		|| { echo "eco-base: $(BUILD)/lpc_top/$$file is not release $(TOP_ECO_RELEASE)'s (want $$digest)"; cat $@.new; exit 1; }; \
-	done
-	mv $@.new $@
-	@cat $@
+	$(call eco_base_check,$(BUILD)/lpc_top,$(TOP_ECO_BASE),$(TOP_ECO_RELEASE),$@,eco-base)
 
-# The derivative's routed top must stay release 3.0's as well, DEF and GDS,
-# since its metal-only change starts from that base: $(1) folder of the
-# routed derivative, $(2) digests, $(3) result
-R32_ECO_RELEASE = $(if $(filter lpc_top_r32,$(ECO_PRODUCT)),$(ECO_BASE_RELEASE),$(eco_release_lpc_top_r32))
-R32_BASE ?= $(call eco_digests_lpc_top_r32,$(R32_ECO_RELEASE))
+eco-base-r32: $(BUILD)/lpc_top_r32_eco/base.txt
 
-define base_r32
-	@mkdir -p $(dir $(3))
-	$(PYTHON) scripts/eco/gds_digest.py $(1)/final.gds > $(3).new
-	sha256sum $(1)/final.def | awk '{print $$1 "  " $$2}' >> $(3).new
-	@awk -F'\t' '!/^#/ && NF { print $$1, $$2 }' $(2) | { count=0; while read -r file digest; do \
-		count=$$((count + 1)); \
-		grep -q "^$$digest  $(1)/$$file\b" $(3).new \
-		|| { echo "eco-base-r32: $(1)/$$file is not release $(R32_ECO_RELEASE)'s (want $$digest)"; cat $(3).new; exit 1; }; \
-	done; [ $$count -eq 2 ] || { echo "eco-base-r32: $(2) lists $$count files, not final.gds and final.def"; exit 1; }; }
-	mv $(3).new $(3)
-	@cat $(3)
+$(BUILD)/lpc_top_r32_eco/base.txt: $(R32_BASE) $(R32_FINAL) scripts/eco/gds_digest.py
+	$(call eco_base_check,$(BUILD)/lpc_top_r32,$(R32_BASE),$(R32_ECO_RELEASE),$@,eco-base-r32)
+
+$(sort $(ECO_BASE) $(TOP_ECO_BASE) $(R32_BASE)):
+	@echo "eco-base: $@ is missing; run make eco-digests on the release's routed tops to write it"
+	@exit 1
+
+# A small stream and DEF that each product's digests must refuse: $(1) product,
+# $(2) name of its check
+ECO_BASE_CASES = $(BUILD)/eco_base_cases
+
+define eco_base_case
+	@rm -rf $(ECO_BASE_CASES)/$(1) && mkdir -p $(ECO_BASE_CASES)/$(1)
+	$(PYTHON) tests/cases/eco_gds_case.py $(ECO_BASE_CASES)/$(1)
+	@cp $(ECO_BASE_CASES)/$(1)/whole.gds $(ECO_BASE_CASES)/$(1)/final.gds
+	@echo "DESIGN eco_base_case ;" > $(ECO_BASE_CASES)/$(1)/final.def
+	$(call own_case,$(subst -,_,$(2))_bad,$(MAKE) --no-print-directory eco-base-judge BASE_CASE=$(ECO_BASE_CASES)/$(1) \
+		BASE_CASE_PRODUCT=$(1) BASE_CASE_CHECK=$(2),$(2): $(ECO_BASE_CASES)/$(1)/final.gds is not release $(eco_release_$(1))'s)
 endef
 
-.PHONY: eco-base-r32 eco-base-r32-case
-eco-base-r32: $(R32_BASE) $(BUILD)/lpc_top_r32/final.gds $(BUILD)/lpc_top_r32/final.def scripts/eco/gds_digest.py
-	$(call base_r32,$(BUILD)/lpc_top_r32,$(R32_BASE),$(BUILD)/checks/base_r32.txt)
+.PHONY: eco-base-case eco-base-r32-case eco-base-judge
+eco-base-case:
+	$(call eco_base_case,lpc_top,eco-base)
 
-$(BUILD)/lpc_top_r32_eco/base.txt: $(R32_BASE) $(BUILD)/lpc_top_r32/final.gds $(BUILD)/lpc_top_r32/final.def \
-		scripts/eco/gds_digest.py
-	$(call base_r32,$(BUILD)/lpc_top_r32,$(R32_BASE),$@)
-
-# A small stream and DEF that the release's digests must refuse
 eco-base-r32-case:
-	@rm -rf $(ECO_CASES)/r32 && mkdir -p $(ECO_CASES)/r32
-	$(PYTHON) tests/cases/eco_gds_case.py $(ECO_CASES)/r32
-	@cp $(ECO_CASES)/r32/whole.gds $(ECO_CASES)/r32/final.gds
-	@echo "DESIGN eco_base_r32_case ;" > $(ECO_CASES)/r32/final.def
-	$(call own_case,eco_base_r32_bad,$(MAKE) --no-print-directory eco-base-r32-judge R32_CASE=$(ECO_CASES)/r32,\
-		$(ECO_CASES)/r32/final.gds is not release 3.0's)
+	$(call eco_base_case,lpc_top_r32,eco-base-r32)
 
-.PHONY: eco-base-r32-judge
-eco-base-r32-judge:
-	$(call base_r32,$(R32_CASE),$(R32_BASE),$(R32_CASE)/base.txt)
+BASE_CASE_PRODUCT ?= lpc_top
+BASE_CASE_CHECK ?= eco-base
+BASE_CASE_DIGESTS = $(call eco_digests_$(BASE_CASE_PRODUCT),$(eco_release_$(BASE_CASE_PRODUCT)))
+
+eco-base-judge: $(BASE_CASE_DIGESTS)
+	$(call eco_base_check,$(BASE_CASE),$(BASE_CASE_DIGESTS),$(eco_release_$(BASE_CASE_PRODUCT)),$(BASE_CASE)/base.txt,$(BASE_CASE_CHECK))
+
+# Digests of both products' routed tops, the base of their later metal-only
+# changes, written once the release's layout is final. ECO_DIGESTS_RUN names
+# the run that made the layouts in the files' header.
+ECO_DIGESTS_RUN ?=
+ECO_DIGESTS_WORK = $(BUILD)/eco_digests
+
+# $(1) folder of the routed top, $(2) digests, $(3) release, $(4) product
+define eco_digests
+	@mkdir -p $(ECO_DIGESTS_WORK)
+	$(PYTHON) scripts/eco/gds_digest.py $(1)/final.gds > $(ECO_DIGESTS_WORK)/$(4).txt
+	sha256sum $(1)/final.def >> $(ECO_DIGESTS_WORK)/$(4).txt
+	@{ echo "# Release $(3) base of a later metal-only change of $(4): digests of the"; \
+		echo "# routed top that the committed RTL and flow build$(if $(ECO_DIGESTS_RUN),$(comma) from run $(ECO_DIGESTS_RUN))."; \
+		echo "# Generated by make eco-digests. The GDS digest leaves out the stream dates"; \
+		echo "# (scripts/eco/gds_digest.py)."; \
+		printf '# file\tsha256\n'; \
+		awk 'NR == 1 { printf "final.gds\t%s\n", $$1 } NR == 2 { printf "final.def\t%s\n", $$1 }' $(ECO_DIGESTS_WORK)/$(4).txt; \
+	} > $(ECO_DIGESTS_WORK)/$(notdir $(2))
+	@[ "$$(grep -c -P '^final\.(gds|def)\t[0-9a-f]{64}$$' $(ECO_DIGESTS_WORK)/$(notdir $(2)))" = 2 ] \
+		|| { echo "eco-digests: $(ECO_DIGESTS_WORK)/$(notdir $(2)) lacks a digest"; exit 1; }
+	cp $(ECO_DIGESTS_WORK)/$(notdir $(2)) $(2)
+	@cat $(2)
+endef
+
+.PHONY: eco-digests
+eco-digests: $(TOP_FINAL) $(R32_FINAL) scripts/eco/gds_digest.py
+	$(call eco_digests,$(BUILD)/lpc_top,$(call eco_digests_lpc_top,$(eco_release_lpc_top)),$(eco_release_lpc_top),lpc_top)
+	$(call eco_digests,$(BUILD)/lpc_top_r32,$(call eco_digests_lpc_top_r32,$(eco_release_lpc_top_r32)),$(eco_release_lpc_top_r32),lpc_top_r32)
 
 # The committed list must be what the allocator makes of the logic on this base
 ECO_ALLOCATE = $(PYTHON) scripts/eco/allocate.py --logic $(ECO_LOGIC) --def $(ECO_BASE_DIR)/final.def \
@@ -336,15 +371,15 @@ $(ECO_DIR)/grid.txt: $(ECO_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco/
 
 eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_DESIGNS) $(ECO_DIR)/synth.v)
 
-# The ECO's own checks on their bad inputs: a moved supply stripe, a GDS cut
-# short, logic that names a net the base lacks, and a router log whose
-# incremental global route ends with overflow or reports none. The digest of
-# two streams that differ only in their dates must agree, and the log with
-# its overflow cleared passes.
+# The ECO's own checks on their bad inputs: a base of another layout for
+# either product, a moved supply stripe, a GDS cut short, logic that names a
+# net the base lacks, and a router log whose incremental global route ends
+# with overflow or reports none. The digest of two streams that differ only
+# in their dates must agree, and the log with its overflow cleared passes.
 ECO_CASES = $(BUILD)/eco_cases
 
 .PHONY: check-eco-cases
-check-eco-cases: check-base-defs-case eco-base-r32-case
+check-eco-cases: check-base-defs-case eco-base-case eco-base-r32-case
 	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
 	$(call own_case,eco_route_overflow,$(ECO_OVERFLOW) tests/cases/eco_route_overflow.log,\
 		the global route ends with an overflow of 7, not 0)
