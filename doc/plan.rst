@@ -662,19 +662,19 @@ nearest spare of each master.
      - 2.0% of 16,975
      - 159.2 um (figure 160 um)
    * - ``lpc_top``
-     - 43: thirteen along the spine, six in the hub's two strips, four in
-       the two channels between the history SRAM pairs, twenty among the
-       register logic
-     - 731
-     - 4.4% of 16,572
+     - 44: thirteen along the spine, six in the hub's two strips, four in
+       the two channels between the history SRAM pairs, twenty-one among
+       the register logic
+     - 748
+     - 4.5% of 16,572
      - 245.0 um (figure 250 um)
 
 The partition meets the usual figure of about 150 um, within 10 um. The
 top's rows include the spine, which runs the whole 5.6 mm of the die with
 only pipeline registers on most of it; 150 um there would take about 40
 groups (4% of the top's cells), so the top's figure is 250 um, which the
-first 23 groups meet. Over the whole block there are 4 x 340 + 731 = 2,091
-spare cells, 2.4% of the 85,988 design cells of release 2.1's layout.
+first 23 groups meet. Over the whole block there are 4 x 340 + 748 = 2,108
+spare cells, about 2.5% of the 85,988 design cells of release 2.1's layout.
 
 *Register logic.* A change that software sees most often lands in the
 register file, the record output or the sequencer. Release 1.2's
@@ -729,6 +729,26 @@ groups. One more group at each of those three places
 ``register_record_west``) gave 110.6 um on the next layout
 (``runs/speed_2.0.rst``).
 
+Release 4.0 lays the top out again from the folded RTL, and on its first
+layout ``make check-spares`` failed with 13 faults, all on one cell. The
+sequencer's sample clock gate (``u_sequencer.u_sample_gate.u_gate``) had
+settled near the spine that drives its enable, about 240 um further south
+than in release 2.1's layout, and lay 135.7 to 171.8 um from the nearest
+spare of each of the 13 masters:
+
+.. code-block:: text
+
+   largest distance from the register logic to the nearest spare of each master: 171.8 um (plan's figure 120 um; 558 cells of u_apb_regs, u_apb_bridge, u_record_out, u_sequencer)
+   register-logic cell u_sequencer.u_sample_gate.u_gate is 171.8 um from the nearest sg13g2_inv_2, over 120 um
+   FAIL  spares lpc_top: 13 faults
+
+One more group, ``register_sample_gate``, sits below the gate at the grid
+node (2,470, 280) um and is placed at (2,437.92, 275.94) um. That makes 44
+groups and 748 spare cells at ``lpc_top``. The derivative's register logic
+came within 117.3 um of every master on its first 4.0 layout, so it keeps
+its 38 groups and 646 cells. The figures of the final layouts are those of
+run ``release-4.0``.
+
 *Flow.* ``flow/common/spares.tcl`` runs after the rows are cut, before the
 power grid and global placement, so that the placer works round the
 spares. It creates each group on its planned sites, FIXED, and fails on a
@@ -750,16 +770,19 @@ Metal-only changes
 
 Once a product's base masks are made, a logic fix in its top can still be
 made in the signal metals alone, with the spare cells of the previous
-section. The stage works on a routed top, ``lpc_top`` on release 2.1's
-base or ``lpc_top_r32`` on release 3.0's, chosen with ``ECO_PRODUCT``
-(``lpc_top`` by default). The partition keeps its base layout.
+section. The stage works on a routed top, ``lpc_top`` or ``lpc_top_r32``,
+chosen with ``ECO_PRODUCT`` (``lpc_top`` by default). Both products' base
+is release 4.0's layout. The partition keeps its base layout, which is
+release 2.1's.
 
 *Base.* The change starts from the top that the committed RTL and flow
 build. Before anything is changed, ``make eco`` compares that top with its
-release's digests (``eco/base_2.1.tsv`` from run ``release-2.1``,
-``eco/base_r32_3.0.tsv`` from run ``release-3.0``: the DEF's SHA-256, and
-the GDS's with the stream dates left out, by ``scripts/eco/gds_digest.py``)
-and stops if either differs.
+release's digests (``eco/base_4.0.tsv`` for ``lpc_top`` and
+``eco/base_r32_4.0.tsv`` for the derivative: the DEF's SHA-256, and the
+GDS's with the stream dates left out, by ``scripts/eco/gds_digest.py``)
+and stops if either differs. ``make eco-base`` and ``make eco-base-r32``
+run this check alone, and ``make eco-digests`` writes both files from the
+routed tops when a release lays them out anew.
 
 *Logic.* The change is written by hand in the nets of the base's routed
 netlist, one logic file for each product, since the two netlists name
@@ -800,11 +823,12 @@ timing views follow as for any routed level, against the 128 MHz
 functional constraints. ``make eco`` then checks that the special wiring
 of the supply grid is exactly the base's (``scripts/eco/same_grid.py``).
 
-*Sign-off.* Each changed top has a configuration at each speed grade
+*Sign-off.* Each changed top gets a configuration at each speed grade
 (``signoff/lpc_top_eco.toml``, ``lpc_top_eco_g128.toml``,
 ``lpc_top_r32_eco.toml`` and ``lpc_top_r32_eco_g128.toml``) on its base's
-locked limits. Its ``[frozen]`` table names the base's routed DEF and keeps
-the base layers, clock tree, ports, pins, pin order and outline. Its
+locked limits, written with the change. Its ``[frozen]`` table names the
+base's routed DEF and keeps the base layers, clock tree, ports, pins, pin
+order and outline. Its
 ``layers`` are the signal metals and their vias, Metal1 to Metal5 and Via1
 to Via4, which the command holds unchanged net by net. The nets that the
 change must rewire are listed under ``except`` with their reason: the new
@@ -874,12 +898,18 @@ With ``TOP_BUILD=lpc_top_eco ECO=NAME`` (or ``lpc_top_r32_eco``) the own
 checks and the simulations also read the changed top.
 
 *Release 3.2.* The clip flag in the packet header and ``ID`` revision 3
-(interface document, *Span records* and *Clip flag*) were made on both products as the
-change ``clip_flag``. Each top took 46 spares, three of them flip-flops,
-and moved two pins of existing cells (header bit 7's and ``ID`` bit 0's
-register inputs). The spares taken, the paths through the change and the
-frozen check's figures are in the run record *Metal-only change clip_flag
-on both products*.
+(interface document, *Span records* and *Clip flag*) were made on both
+products as the change ``clip_flag``, on release 2.1's base of
+``lpc_top`` and release 3.0's of the derivative. Each top took 46 spares,
+three of them flip-flops, and moved two pins of existing cells (header bit
+7's and ``ID`` bit 0's register inputs). The spares taken, the paths
+through the change and the frozen check's figures are in the run record
+*Metal-only change clip_flag on both products*. Release 4.0 folds the
+flag into the committed RTL and lays both tops out anew, so the change
+leaves main. Its patch, logic and lists, the four changed-top
+configurations and the digests of the two old bases (``eco/base_2.1.tsv``,
+``eco/base_r32_3.0.tsv``) are found only at commit 74cf372, which still
+builds release 3.2 with ``make signoff``.
 
 *Release 1.2.* The one change made so far cleared ``OVERRUN`` on a write
 and raised ``ID`` to revision 2 (interface document, *Shared resources and
@@ -990,6 +1020,24 @@ in any figure here. Idle power is our own figure: the clocks run after
 both resets, with no sample strobe, no host traffic and integration
 disabled.
 
+From release 4.0 the figure is taken over steady traffic only. The
+workload runs integration 0 with the reset values, that is disabled, for
+blocks 0 to 63 (327,680 cycles), and then enabled integrations until the
+testbench has read its packets, about block 71 (about 364,000 cycles in
+all). So about nine tenths of a whole-run window is an integration in
+which the segments hardly move, and up to release 3.2 the sign-off figure
+lay about 6% below what the block draws in service (4 to 5% for the
+derivative, see `Current density and supply`_). The workload now prints
+``FIGURE steady_start_ns`` at the first sample of block 64, the first
+block of integration 1, and every sign-off configuration's ``[power]``
+window runs from that time to the end of the run. The goals of the
+locked limits are unchanged (100.0 / 111.0 mW for ``lpc_top`` and
+50.0 / 55.5 mW for ``lpc_top_r32``) and now judge steady traffic. On
+release 3.2's layouts the steady figures at 128 MHz were 105.24 and
+54.42 mW, 5.2% and 1.9% under their goals, so the derivative at 128 MHz has
+the least margin of the four. The release 4.0 figures are those of run
+``release-4.0``.
+
 .. list-table::
    :header-rows: 1
 
@@ -1014,8 +1062,8 @@ disabled.
      - 13.5 mW
      - 43.3 / 48.1 mW
 
-The figures are those of run ``release-2.1``, and the idle ones of run
-``dev-2.1`` on the same layouts. Most of the remaining power is needed:
+The figures are those of run ``release-2.1``, over the whole workload,
+and the idle ones of run ``dev-2.1`` on the same layouts. Most of the remaining power is needed:
 the lag bank clocks and adds on 4,608 of every 5,120 cycles (13.5 mW a
 partition with its tree), and the sample buffer reads a sample on every
 accumulate cycle (2.6 mW a partition). The power record of release 2.1
@@ -1085,10 +1133,12 @@ at the three corners with sign-off's activity, and ``make
 power-supply-partitions`` measures each partition instance from its own
 nets in a netlist run of each top's workload, where sign-off counts one
 partition's figure for all. The instances of one top agree within 0.1%,
-so one partition does stand for all. But sign-off's activity spans the
-whole workload, whose first 64 blocks are the disabled integration 0, and
-in steady traffic each partition draws about 6% more (4.5% in the
-derivative). The chip should plan with the steady fast-corner figures.
+so one partition does stand for all. Up to release 3.2 sign-off's
+activity spanned the whole workload, whose first 64 blocks are the
+disabled integration 0, and in steady traffic each partition drew about 6%
+more (4.5% in the derivative). From release 4.0 sign-off takes steady
+traffic too (`Power figures`_). The chip should plan with the steady
+fast-corner figures.
 
 .. list-table:: Whole block, typical corner (sign-off) and steady traffic
    :header-rows: 1
@@ -1120,7 +1170,8 @@ derivative). The chip should plan with the steady fast-corner figures.
      - 0.07 mW
 
 The steady figures stay under the power goals, but the margin of the
-derivative at 128 MHz is 2.0% (power record of release 3.1).
+derivative at 128 MHz is 2.0% (power record of release 3.1). The table is
+release 3.1's, on the layouts of release 2.1 and 3.0.
 
 32-repeater derivative
 ----------------------
@@ -1179,8 +1230,8 @@ Units and parameters
 
 The derivative's top units are those of ``lpc_top``. Parameters size
 them, and their defaults give the 64-repeater block, so ``lpc_top``
-instantiates the units as before and its synthesized netlist is release
-2.1's.
+instantiates the units as before. Through release 3.2 its synthesized
+netlist stayed release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -1209,9 +1260,9 @@ instantiates the units as before and its synthesized netlist is release
      - 261,500
      - 130,400
      - ``apb_regs``
-   * - ``ID`` value
-     - 0x4C504302
-     - 0x4C504312
+   * - ``ID`` value (revision 4, release 4.0)
+     - 0x4C504304
+     - 0x4C504314
      - ``apb_regs``
 
 ``lpc_top_r32`` is a module and file of its own
@@ -1233,20 +1284,21 @@ What stays
 ~~~~~~~~~~
 
 ``lpc_part`` is release 2.1's: its RTL, scripts and layout, and the views
-that the derivative reads. The 64-repeater top is release 2.1's too,
-because its masks are made from that layout and a metal-only change on
-that silicon (`Metal-only changes`_) starts from the top that main
-rebuilds. So main must rebuild
-both routed DEFs of the 64-repeater block byte-identical to run
-``release-2.1`` (``make check-base-defs``, against ``eco/defs_2.1.tsv``)
-and pass ``make eco-base``. A new layout of that top would make every mask
-of a later fix new and change its hand-off views.
+that both tops read. Main must rebuild its routed DEF byte-identical to
+run ``release-2.1`` (``make check-base-defs``, against
+``eco/defs_2.1.tsv``).
 
-A unit may gain a parameter only while this holds. A unit whose edit
-breaks it keeps its 2.1 text, and the derivative gets its own module for
-it, with the reason written here. The first sign of a break is a
-synthesized netlist of ``lpc_top`` or ``lpc_part`` that differs from
-release 2.1's, well before the routed DEF.
+Through release 3.2 the 64-repeater top was release 2.1's too, because
+its masks were made from that layout and a metal-only change on that
+silicon started from the top that main rebuilt. A unit could gain a
+parameter only while ``lpc_top``'s synthesized netlist stayed release
+2.1's, and a unit whose edit broke that kept its 2.1 text, with a module
+of its own for the derivative and the reason written here. Release 4.0
+folds release 3.2's clip flag into the RTL and lays both tops out anew,
+with the bases' outline, pins and pin order. Those layouts are the bases
+of later metal-only changes of both products (`Metal-only changes`_), and
+the rule now holds for ``lpc_part`` alone: a unit edit that changes the
+partition's synthesized netlist breaks its release 2.1 layout.
 
 Floorplan
 ~~~~~~~~~
