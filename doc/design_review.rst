@@ -560,3 +560,89 @@ that the change met while it was built.
      - The scan bench passes the flag (0, since its samples stay below
        full scale) in the same patch.
      - ``coverage`` and ``mutants`` of the changed configurations
+
+Release 4.0
+-----------
+
+Release 4.0 folds release 3.2's clip flag into the committed RTL and lays
+both tops out anew with the committed scripts and their full spare set.
+Each row is a hazard that the 4.0 work met. Where the release run is the
+evidence, the row names run ``release-4.0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 3.2's function lived only in ``eco/clip_flag.patch`` on the
+       bases' sources, so new layouts synthesized from ``rtl/`` would
+       have rebuilt revision 2 without the flag. A fold by hand could also
+       differ from the patch that release 3.2 signed off.
+     - high
+     - The whole patch is applied as it stands to the RTL, model, main
+       bench and tests, and ``ID`` becomes revision 4, which adds no
+       function. The clip flag's three faults join both tops' fault lists.
+     - ``make check-fold``: each top's folded RTL proved equal to release
+       3.2's patched RTL with the ``ID`` aligned, with two bad cases that
+       must be found unequal. A diff of the checkout against 74cf372 with
+       the patch applied finds only the ``ID`` values, the workload's
+       ``steady_start_ns`` line and two case patches moved to the new
+       line numbers. ``bench`` and ``faults`` in run ``release-4.0``
+   * - F2
+     - The first 4.0 layout put the sequencer's sample clock gate
+       ``u_sequencer.u_sample_gate.u_gate`` about 240 um further south
+       than release 2.1's, 172 um from the nearest inverter and over the
+       120 um figure for every master (13 faults in ``make
+       check-spares``).
+     - medium
+     - One more group, ``register_sample_gate``, below the gate at
+       (2,470, 280) um. ``lpc_top`` has 44 groups and 748 spare cells
+       (plan, *Spare cells*). The derivative's register logic was within
+       117.3 um and keeps its 38 groups.
+     - ``make check-spares`` on the final layouts, run ``release-4.0``
+   * - F3
+     - Sign-off power spanned the whole workload, whose first 64 of about
+       71 blocks are the disabled integration 0 (about 330,000 of
+       364,000 cycles), so the figure held to the goals lay about 6%
+       below steady traffic, where the derivative at 128 MHz was within 2%
+       of its goal.
+     - medium
+     - The workload prints ``FIGURE steady_start_ns`` at the first sample
+       of block 64, and every configuration's ``[power]`` window starts
+       there (``from_ns``) and runs to the end. The window now moves with
+       that line of the bench, so the line sits beside the wait for block
+       64 with a comment, and the goals are unchanged (plan, *Power
+       figures*).
+     - ``power`` and ``goals`` of all six configurations in run
+       ``release-4.0``
+   * - F4
+     - With the flag in the RTL, release 3.2's change on main would patch
+       sources that already hold it, and ``make eco`` would check the new
+       layouts against release 2.1's and 3.0's digests and stop.
+     - medium
+     - The change, its four ``*_eco`` configurations and the old bases'
+       digests leave main, and commit 74cf372 still builds them. ``make
+       eco``, ``make eco-base`` and ``make eco-base-r32`` check release
+       4.0's digests (``eco/base_4.0.tsv``, ``eco/base_r32_4.0.tsv``),
+       and ``make check-base-defs`` holds only the partition to release
+       2.1.
+     - ``check-base-defs``, ``eco-base`` and ``eco-base-r32`` in run
+       ``release-4.0``, and ``check-eco-cases``, whose base cases fail
+       with each product's release
+   * - F5
+     - A changed top's summary took the last ``Total`` line of its router
+       log as the global route overflow. After the detailed route that line
+       is the via count, so release 3.2's ``lpc_top`` change reported an
+       overflow of 133722 and no check read it.
+     - medium
+     - The line is the total of the incremental route's final congestion
+       report, which ``flow/common/eco.tcl`` now prints, and must be zero.
+       The base levels' summaries read the global route's own log, whose
+       last ``Total`` line is its congestion report, so they were right.
+     - ``check-eco-cases``: a router log with an overflow of 7 and one
+       without a congestion report fail, and the cleared log passes
