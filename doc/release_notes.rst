@@ -5,11 +5,13 @@ Every release of the block is one commit, rebuilt from a clean clone into
 an empty build folder with ``SIGNOFF_FLAGS=--release make signoff`` and
 signed off with the release bars in that run. The 1.x releases are the
 64-repeater block ``lpc_top`` at 115.2 MHz. Release 2.0 added the 128 MHz
-grade on one new layout, release 2.1 is the layout that the 64-repeater
-block keeps today, and release 3.0 added the 32-repeater derivative
-``lpc_top_r32`` beside it. Release 3.2 changed both tops in their signal
-metals only. The run record of each release is
-``runs/release_X.Y.rst``.
+grade on one new layout, release 2.1 cut its power on another, and
+release 3.0 added the 32-repeater derivative ``lpc_top_r32`` beside it.
+Release 3.2 changed both tops in their signal metals only, and release
+4.0 folds that change into the sources and lays both tops out anew. The
+partition of both products is still release 2.1's layout. Main builds
+release 4.0, and every earlier release is built at its own commit, as its
+section says. The run record of each release is ``runs/release_X.Y.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -18,47 +20,101 @@ metals only. The run record of each release is
      - Commit
      - Sign-off run
      - Change
-     - Built from main today
+     - Built today
+   * - 4.0
+     - (release commit)
+     - ``release-4.0``
+     - clip flag folded into the RTL, ``ID`` revision 4, both tops laid
+       out anew, power over steady traffic
+     - on main, ``make signoff``
    * - 3.2
      - 74cf372
      - ``release-3.2``
      - metal-only change on both tops: clip flag, ``ID`` revision 3
-     - yes, ``make eco ECO=clip_flag`` on each base
+     - at its commit, ``make signoff``
    * - 3.1
      - afb3553
      - ``release-3.1``
      - current density and supply figures, no layout change
-     - yes, every layout is 2.1's or 3.0's
+     - at its commit, ``make signoff``
    * - 3.0
      - 5c404ac
      - ``release-3.0``
      - 32-repeater derivative ``lpc_top_r32``
-     - yes, ``make eco-base-r32``
+     - at its commit, ``make signoff``
    * - 2.1
      - 38fe08c
      - ``release-2.1``
      - power: clock gates, slower tree leaves
-     - yes, ``make check-base-defs`` and ``make eco-base``
+     - the partition on main (``make check-base-defs``), the top at its
+       commit, ``make layout``
    * - 2.0
      - 75a4817
      - ``release-2.0``
      - 128 MHz grade on a new base layout
-     - no, rebuilt at its commit
+     - at its commit, ``make layout``, rebuilt once
    * - 1.2
      - b671c20
      - ``release-1.2``
      - metal-only change: ``OVERRUN`` clear, ``ID`` revision 2
-     - no, rebuilt at its commit
+     - at its commit, ``make layout`` and ``make eco``, rebuilt once
    * - 1.1
      - 272d349
      - ``release-1.1``
      - spare cells on the base layers
-     - no
+     - at b671c20, ``make layout``
    * - 1.0
      - 47a99a1
      - ``release-1``
      - first signed-off release
-     - no
+     - at its commit, ``make layout``, not tried again
+
+Release 4.0
+-----------
+
+Release 4.0 is the next base of both products. It folds release 3.2's
+clip flag (header bit [7]) into the committed RTL, model, main bench and
+tests, where release 3.2 made it on spare cells, and raises ``ID`` to
+revision 4 (0x4C504304 for ``lpc_top``, 0x4C504314 for ``lpc_top_r32``),
+which adds no function to revision 3 (implementation plan, sections
+*Spare cells*, *Metal-only changes* and *Power figures*; review rows F1 to
+F5).
+
+- ``eco/clip_flag.patch`` was applied as it stands. The folded sources
+  differ from release 3.2's patched copy only in the ``ID`` values and
+  the workload's ``steady_start_ns`` line, and ``make check-fold`` proves
+  each top's folded RTL equal to release 3.2's. The clip flag's three
+  faults join both tops' fault lists.
+- Both tops are resynthesized from the folded RTL and laid out anew with
+  the committed scripts and their full spare set, so every mask of both
+  tops is new. The outline, the pins and the pin order
+  (``flow/*/pins.txt``) are those of the bases. ``lpc_part`` is release
+  2.1's layout byte for byte (DEF ``a3251b34...``, ``make
+  check-base-defs``).
+- ``lpc_top``'s spare grid gains the group ``register_sample_gate``,
+  because the first 4.0 layout put the sequencer's sample clock gate
+  172 um from the nearest inverter, against the register logic's 120 um.
+  ``lpc_top`` has 44 groups and 748 spare cells, the derivative 38 and
+  646.
+- Sign-off power is taken over steady traffic, from the workload's
+  ``FIGURE steady_start_ns`` at the first block of integration 1 to the
+  end of the run. The locked goals are unchanged (100.0 / 111.0 mW and
+  50.0 / 55.5 mW) and now judge the enabled integrations.
+- Release 3.2's change and its four ``*_eco`` configurations leave main,
+  since 74cf372 builds them. ``make eco``, ``make eco-base`` and ``make
+  eco-base-r32`` check release 4.0's bases against ``eco/base_4.0.tsv``
+  and ``eco/base_r32_4.0.tsv``, and a changed top's summary reads its
+  global route overflow from the congestion report, where it used to
+  read the via count.
+
+Setup and hold slack, power over steady traffic, the spare figures and
+the hand-off of both tops come from run ``release-4.0`` at commit
+(release commit) (run record *Release 4.0*). Main builds release 4.0 as
+it stands:
+
+.. code-block:: sh
+
+   SIGNOFF_FLAGS=--release make signoff
 
 Release 3.2
 -----------
@@ -66,8 +122,8 @@ Release 3.2
 Release 3.2 sets header bit [7] to the integration's clip flag and raises
 ``ID`` to revision 3 (0x4C504303 and 0x4C504313), as a metal-only change
 named ``clip_flag`` on both products. The RTL, bench and model change is
-``eco/clip_flag.patch``, which ``make eco`` applies to a copy, so main's
-sources still build the bases. Each top took 46 spares, three of them
+``eco/clip_flag.patch``, which ``make eco`` applies to a copy, so the
+committed sources of that release still build the bases. Each top took 46 spares, three of them
 flip-flops that stay in their scan chains, and changes Metal2 to Metal5
 and Via1 to Via4. Run ``release-3.2`` at 74cf372 rebuilt both bases byte
 for byte, made the change on each and gave SIGNOFF PASS with the release
@@ -76,6 +132,20 @@ every own check on both changed tops. The base tops stand on run
 ``release-3.1``. At 128 MHz the changed tops have +0.397 and +0.524 ns of
 setup slack and draw 99.18 and 52.16 mW (run records *Metal-only change
 clip_flag on both products* and *Release 3.2*).
+
+Main no longer builds release 3.2, because release 4.0 folds the change
+into the sources and lays both tops out anew. Commit 74cf372 holds the
+change, its four configurations and the digests of both bases, and its
+``make signoff`` is the release run: it lays out all three levels,
+checks both bases, makes the change on each and signs off. Its locked
+limits are the lock's today, file for file, so its ``lock`` check should
+pass as in run ``release-3.2``. That was compared file by file and not
+run.
+
+.. code-block:: sh
+
+   git checkout 74cf372
+   SIGNOFF_FLAGS=--release make signoff
 
 Release 3.1
 -----------
@@ -119,10 +189,18 @@ their goals of 100.0 / 111.0 and 50.0 / 55.5 mW. CI passed on 176f31a in
 15 minutes and on e00a446, the release records, in 13 minutes (23 passed,
 0 failed each time).
 
-Main builds release 3.1 as it stands, because release 3.1 changed no
-layout. Its three routed DEFs are release 2.1's and release 3.0's, and
-``make check-base-defs``, ``make eco-base`` and ``make eco-base-r32``
-hold them to those releases' digests.
+Release 3.1 changed no layout, so its three routed DEFs are release
+2.1's and release 3.0's. Main builds only the partition among them, since
+release 4.0 lays both tops out anew. At afb3553, ``make signoff`` is the
+release run, whose ``make check-base-defs``, ``make eco-base`` and ``make
+eco-base-r32`` hold the layouts to those releases' digests. Its locked
+limits are the lock's today, file for file, so its ``lock`` check should
+pass. That was compared file by file and not run.
+
+.. code-block:: sh
+
+   git checkout afb3553
+   SIGNOFF_FLAGS=--release make signoff
 
 Release 3.0
 -----------
@@ -179,10 +257,18 @@ SIGNOFF PASS on all six configurations. ``make handoff`` wrote 70 views.
      - 31, 99.4% / 98.6%, 96.7% / 85%
 
 CI passed on 5c404ac in 18 minutes and on de0b464 in 15 minutes (23
-passed, 0 failed each time). Main rebuilds the derivative's routed DEF
-and GDS byte for byte, which ``make eco-base-r32`` checks against
-``eco/base_r32_3.0.tsv``. That layout is the base of a later metal-only
-change of the derivative.
+passed, 0 failed each time). Up to release 3.2 main rebuilt the
+derivative's routed DEF and GDS byte for byte, checked against
+``eco/base_r32_3.0.tsv``, and that layout was the base of release 3.2's
+change. Release 4.0 lays the derivative out anew, so release 3.0 is built
+at 5c404ac, whose ``make signoff`` is the release run. Its locked limits
+are the lock's today, file for file, so its ``lock`` check should pass.
+That was compared file by file and not run.
+
+.. code-block:: sh
+
+   git checkout 5c404ac
+   SIGNOFF_FLAGS=--release make signoff
 
 Release 2.1
 -----------
@@ -239,13 +325,22 @@ slow corner is +1.754 / +0.886 ns in the partition and +1.267 / +0.399 ns
 at the top, hold slack at the fast corner +0.043 and +0.058 ns. ``make
 handoff`` wrote 48 views.
 
-Main rebuilds both routed DEFs byte for byte. ``make check-base-defs``
-holds them to ``eco/defs_2.1.tsv`` and ``make eco-base`` holds the top to
-the metal-only base ``eco/base_2.1.tsv``. The same layouts were signed
-off again in runs ``release-3.0`` and ``release-3.1``. At 38fe08c the
-sign-off command's ``lock`` check would now fail, because that commit has
-no copy of the derivative's locked limits. This was read from the lock's
-rule and not run.
+Main still rebuilds the partition's routed DEF byte for byte, and ``make
+check-base-defs`` holds it to ``eco/defs_2.1.tsv``. The top was rebuilt
+byte for byte up to release 3.2, whose commit 74cf372 still does so and
+checks it against ``eco/base_2.1.tsv``. The same layouts were signed off
+again in runs ``release-3.0`` and ``release-3.1``. Release 4.0 lays the
+top out anew, so main no longer builds release 2.1's top. At 38fe08c,
+``make layout`` and ``make handoff`` build both levels and their views.
+The sign-off command's ``lock`` check would fail there, because that
+commit has no copy of the derivative's locked limits. This was read from
+the lock's rule and not run.
+
+.. code-block:: sh
+
+   git checkout 38fe08c
+   make layout
+   make handoff
 
 Release 2.0
 -----------
@@ -359,4 +454,15 @@ inside the SRAM macros was tried in run ``release-2`` and failed the
 ``design`` check, which does not let a bench reach inside the design, so
 it was taken out again.
 
-Main no longer builds release 1.0's layouts.
+Main no longer builds release 1.0's layouts. At 47a99a1, ``make layout``
+and ``make handoff`` are the targets that built them, but they have not
+been run there again. ``make signoff`` at that commit would fail the
+``lock`` check, because the lock holds later limits and the 128 MHz and
+derivative configurations. This was read from the lock's rule and not
+run.
+
+.. code-block:: sh
+
+   git checkout 47a99a1
+   make layout
+   make handoff
