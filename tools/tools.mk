@@ -106,3 +106,5 @@ $(EQ_PLACE)/passed: $(PART_RESULTS)/3_3_place_gp.odb $(EQ_PART)/passed flow/comm
 		status=$$?; tail -2 eqcheck.out; \
 		[ $$status -eq 0 ] || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
 	touch $@
+
+-include tools/fold.mk
