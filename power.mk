@@ -1,4 +1,4 @@
-# Power by group, unit and clock gate from each sign-off run, and the idle power of every level
+# Power by group, unit and clock gate from each sign-off run, and the idle and whole-workload power of every level
 
 POWER = $(BUILD)/checks/power
 POWER_IDLE = $(BUILD)/power_idle
@@ -38,11 +38,45 @@ power-idle:
 	$(foreach run,$(IDLE_RUNS),$(call power_breakdown,$(POWER_IDLE)/$(run),$(run),$(POWER)/$(run).rst))
 	@for run in $(IDLE_RUNS); do printf '%s: ' $$run; grep -h '^power_mw' $(POWER)/$$run.rst; done
 
+# Power of every configuration over the whole workload, as sign-off counted
+# it before release 4.0, for comparison with earlier releases. Each top counts
+# its partitions at their own whole-run figure of the same grade, which the
+# partition's run hands on as power.macro_mw. One sign-off run at a time.
+WHOLE = $(BUILD)/power_whole
+WHOLE_RUN = $(PYTHON) scripts/power/whole_run.py
+WHOLE_PARTS = lpc_part_whole lpc_part_whole_g128
+WHOLE_TOPS = lpc_top_whole lpc_top_whole_g128 lpc_top_r32_whole lpc_top_r32_whole_g128
+WHOLE_REPORT = $(POWER)/whole.rst
+
+.PHONY: power-whole
+
+power-whole: $(foreach run,$(WHOLE_PARTS) $(WHOLE_TOPS),$(WHOLE)/$(run)/report.json)
+	@mkdir -p $(POWER)
+	$(WHOLE_RUN) table --signoff $(BUILD)/signoff --whole $(WHOLE) --build $(BUILD) > $(WHOLE_REPORT).new
+	@mv $(WHOLE_REPORT).new $(WHOLE_REPORT)
+	@echo "power-whole: $(WHOLE_REPORT)"
+
+# The tops go after both partition runs, so that make -j never runs two at once
+$(foreach top,$(WHOLE_TOPS),$(WHOLE)/$(top)/report.json): $(foreach part,$(WHOLE_PARTS),$(WHOLE)/$(part).toml)
+
+$(WHOLE)/%.toml: $(WHOLE)/%/report.json scripts/power/whole_run.py
+	$(WHOLE_RUN) macro $< --name $* > $@.new
+	@mv $@.new $@
+
+# The layouts are not prerequisites, so that make never starts a layout run
+# from here. The table fails on a run of another DEF than the build's.
+$(WHOLE)/%/report.json: signoff/power/%.toml
+	signoff run $< $(if $(findstring top,$*),-D whole=$(WHOLE)) --only power --out $(@D) -j $(THREADS)
+
 check-power-cases:
 	$(call own_case,power_breakdown_bad,$(POWER_BREAKDOWN) $(CHECK_CASES) --netlist $(BUILD)/lpc_part/routed.v \
 		--instances tests/cases/power_breakdown_bad.tsv,power_breakdown_bad.tsv:4: 5 fields where the header has 6)
 	$(call own_case,supply_sessions,$(SUPPLY_TABLE) --signoff tests/cases/supply_sessions \
 		--sessions tests/cases/supply_sessions,supply_sessions/lpc_part/typ_1p20V_25C.txt:3: unparsed line)
+	$(call own_case,power_whole_partition,$(WHOLE_RUN) table --signoff $(WHOLE_CASE)/signoff --whole $(WHOLE_CASE)/whole \
+		--build $(WHOLE_CASE)/build --config lpc_part --config lpc_top,counts lpc_part at 21.000 mW each)
+	$(call own_case,power_whole_window,$(WHOLE_RUN) macro $(WHOLE_CASE)/signoff/lpc_part/report.json --name lpc_part,\
+		not over the whole run)
 	$(call own_case,supply_window_short,$(SUPPLY_WINDOW) tests/cases/supply_window_short.log --period 8.68 \
 		--blocks $(SUPPLY_BLOCKS),the run is shorter than $(SUPPLY_BLOCKS) blocks)
 	@rm -rf $(SUPPLY_CASE_RUN) && mkdir -p $(SUPPLY_CASE_RUN)/lpc_top_r32_eco
@@ -58,6 +92,10 @@ check-power-cases:
 	$(call own_case,supply_other_layout,$(SUPPLY_TABLE) --partitions --signoff $(SUPPLY_CASE_LAYOUT) \
 		--sessions $(SUPPLY_CASE_LAYOUT) --build $(SUPPLY_CASE_LAYOUT) --top lpc_top_r32,\
 		the run read another build/lpc_top_r32/final.def)
+
+# A top's whole run that counts its partitions at their steady figure, and a
+# partition's run over a window handed on as its whole-run figure
+WHOLE_CASE = tests/cases/power_whole
 
 # A report of the derivative's base run given as its changed top's, and a
 # report of a layout other than the DEF in the build

@@ -1,0 +1,2 @@
+DESIGN lpc_part ;
+END DESIGN

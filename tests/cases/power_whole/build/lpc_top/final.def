@@ -1,0 +1,2 @@
+DESIGN lpc_top ;
+END DESIGN
