@@ -110,8 +110,8 @@ SUPPLY_CASE_DIGEST = 00000000000000000000000000000000000000000000000000000000000
 SUPPLY_TABLE = $(PYTHON) scripts/power/supply_table.py
 
 # A changed top (TOP_BUILD=PRODUCT_eco ECO=NAME) is measured alone, with the
-# partition, from its routed netlist, the patched copy of the RTL and bench
-# and the sign-off runs of its own configurations. SUPPLY_SIGNOFF names a
+# partition, from its routed netlist, its RTL and bench (below) and the
+# sign-off runs of its own configurations. SUPPLY_SIGNOFF names a
 # top's sign-off folder, with % for the configuration. The reports of a
 # changed top stay in its own supply folder.
 SUPPLY_SIGNOFF ?= $(BUILD)/signoff/%
@@ -169,13 +169,14 @@ supply_define = $(if $(findstring r32,$(1)),+define+LPC_R32)
 supply_part_run = lpc_part$(if $(findstring _g128,$(1)),_g128)
 supply_scopes = $(foreach index,$(wordlist 1,$(partitions_$(call supply_level,$(1))),0 1 2 3),lpc_tb/dut/u_part$(index))
 
-# A changed top runs the patched copy, which make eco-source ECO=NAME writes.
-# It is read as it stands, since other runs read it too, and the reverse
-# patch must apply to it, so that a copy of another change is refused.
-SUPPLY_SOURCE = $(if $(TOP_TAG),$(ECO_SOURCE)/)
-SUPPLY_RTL = $(if $(TOP_TAG),$(foreach folder,lib part top,$(sort $(wildcard $(ECO_SOURCE)/rtl/$(folder)/*.sv))),$(RTL_FILES))
+# A changed top with a patch runs the patched copy, which make eco-source
+# ECO=NAME writes, and one without a patch the committed sources. The copy is
+# read as it stands, since other runs read it too, and the reverse patch must
+# apply to it, so that a copy of another change is refused.
+SUPPLY_PATCH = $(if $(TOP_TAG),$(ECO_PATCH))
+SUPPLY_SOURCE = $(if $(SUPPLY_PATCH),$(ECO_SOURCE)/)
+SUPPLY_RTL = $(if $(SUPPLY_PATCH),$(foreach folder,lib part top,$(sort $(wildcard $(ECO_SOURCE)/rtl/$(folder)/*.sv))),$(RTL_FILES))
 SUPPLY_BENCH = $(addprefix $(SUPPLY_SOURCE),tb/lpc_ref_pkg.sv tb/lpc_tb.sv tests/power/supply_end.sv)
-SUPPLY_PATCH = $(if $(TOP_TAG),eco/$(ECO).patch)
 
 # The routed netlists are not prerequisites, so that make never starts a
 # layout run from here. The table script fails on a netlist newer than the
