@@ -8,6 +8,101 @@ places one macro per fiber pair. ``make handoff`` collects its views in
 with its size, SHA-256, the commit and the run that built it. The target
 fails if a view is missing or empty.
 
+Release 4.0: new layouts of both blocks
+---------------------------------------
+
+Release 4.0 is a new base of both blocks. The clip flag that release 3.2
+made on spare cells is now part of the synthesized logic, and ``ID``
+reads revision 4, which adds no function to revision 3. Header bit [7] is
+the clip flag as in release 3.2 (interface document, *Clip flag*), so
+software that takes the bit as the flag from revision 3 on works
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 3.2
+     - Release 4.0
+   * - ``ID``, ``lpc_top``
+     - 0x4C504303
+     - 0x4C504304
+   * - ``ID``, ``lpc_top_r32``
+     - 0x4C504313
+     - 0x4C504314
+
+Both tops are laid out anew from the folded RTL with the same scripts, so
+the outline, the pins, the pin order and the supply straps are release
+3.2's, but every mask of both blocks is new. The partitions inside them
+are still release 2.1's layout, byte for byte. For the chip, each view
+changes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - From release 3.2 to 4.0
+   * - Layout (``LEVEL.gds``)
+     - New on every layer of both tops. Metal-only changes made on release
+       3.2's masks cannot be carried over. The outline is the same.
+   * - Abstract (``LEVEL.lef``)
+     - Same size, pins, pin shapes and places, layers, pin order in the
+       file and obstructions. The antenna figures of most pins differ
+       (below), so the chip must read the 4.0 LEF for its antenna check.
+   * - Timing views (``LEVEL_*.lib``)
+     - Same arcs, none lost or added, with new timing on most of them
+       (below).
+   * - Netlists (``LEVEL_routed.v``, ``LEVEL_routed_pg.v``,
+       ``LEVEL_logical.v``)
+     - New for both tops, with new instance and net names in the top's
+       own logic. The partition instances are release 2.1's.
+   * - Parasitics (``LEVEL_*.spef``)
+     - New for both tops.
+   * - Constraints (``sdc/LEVEL_MODE_CORNER.sdc``)
+     - The budgets, clocks and exceptions are release 3.2's, since
+       ``constraints/`` is unchanged. The standalone files are written
+       again from the new layouts, so the clock latencies in them change.
+   * - Pin order (``LEVEL_pin_order.txt``)
+     - Unchanged (``flow/*/pins.txt``).
+   * - Spare cells (``LEVEL_spares.tsv``)
+     - All spares are free again, since the clip flag no longer uses
+       them. ``lpc_top`` has 44 groups (748 cells) in place of 43, with
+       one more group beside the sequencer. The derivative keeps its 38
+       groups (646 cells).
+
+*Abstracts.* On the first 4.0 layouts, the antenna figures of 143 of the
+derivative's 175 pins and 166 of ``lpc_top``'s 191 pins differ from
+release 3.2's, because the wires inside that reach each pin are new. Some
+pins moved their internal wire between Metal4 and Metal5, and some gained
+or lost an antenna diode. Note that the LEF obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, as release 3.2's did, so a
+chip router that reads it keeps its wires off the block, and crossing
+the block on TopMetal2 between the straps needs a routing rule of the
+chip's own. The comparison, with its commands, is in the run record
+*Abstracts and timing views of release 4.0 against release 3.2*.
+
+*Timing views.* On the same layouts, most arcs of the slow views moved by
+more than 0.1 ns. The largest moves are at the ports whose first or last
+register now sits elsewhere. The derivative's ``m_axis_tvalid`` and
+``probe_chip`` leave about 0.6 to 0.8 ns earlier after ``clk``,
+``lpc_top``'s ``scan_out`` ports up to about 0.8 ns later, and the hold of
+``lpc_top``'s ``scan_in[4]`` and ``scan_in[7]`` grew by about 0.7 to
+0.8 ns. The ``clk`` insertion delay of ``lpc_top`` grew by about 0.35 ns,
+which the chip's clock balancing must take into account. The chip must
+time each block with its 4.0 views and constraints.
+
+*Timing and power.* Setup and hold slack at both grades are those of run
+``release-4.0``. The sign-off power figure is now taken over steady
+traffic, from the first block of the first enabled integration to the end
+of the workload (implementation plan, *Power figures*). It therefore
+compares with release 3.2's steady-traffic figures (105.24 mW for
+``lpc_top`` and 54.42 mW for the derivative at 128 MHz), not with its
+sign-off figures, which spanned the disabled integration as well. The 4.0
+figures of both blocks at both grades are those of run ``release-4.0``.
+The supply figures under `Release 3.2: clip flag and ID revision 3`_ and
+`Release 3.1: supply current and current density`_ were taken on the old
+layouts.
+
 Release 3.2: clip flag and ID revision 3
 ----------------------------------------
 
@@ -46,7 +141,8 @@ flip-flops that stay in their scan chains, and rewires two pins of
 existing cells. The cells are listed with their function and the net they
 drive in ``eco/clip_flag_spares.tsv`` (``lpc_top``, 15 of its 43 groups)
 and ``eco/clip_flag_r32_spares.tsv`` (``lpc_top_r32``, 14 of its 38
-groups). A later metal-only change must take other spares.
+groups), which are found at commit 74cf372. A later metal-only change on
+release 3.2's masks must take other spares.
 
 *Timing and power.* Setup slack at 128 MHz is 0.397 ns for ``lpc_top`` and
 0.524 ns for ``lpc_top_r32`` (release 3.1: 0.399 and 0.602), and hold
@@ -446,7 +542,7 @@ the top's GDS already contains the partitions.
        the net, driver or load count of each pin, written from the final
        DEF and the complete netlist (see `Spare cells`_).
 
-A later metal-only change on the release 2.0 top is handed over with two
+A later metal-only change on a release 4.0 top is handed over with two
 more files and its connection list (``eco/NAME.tsv``):
 
 .. list-table::
@@ -458,13 +554,13 @@ more files and its connection list (``eco/NAME.tsv``):
    * - Changed masks
      - ``lpc_top_masks.tsv``
      - The mask order of the change. Every GDS layer of the top against
-       release 2.0's, with its shape counts, the area that only one of the
-       two covers and ``changed`` or ``same``.
+       its base release's, with its shape counts, the area that only one of
+       the two covers and ``changed`` or ``same``.
    * - Change list
      - ``lpc_top_changes.tsv``
      - What the change did: the sign-off command's counts of cells added,
        removed, resized and moved and of nets rerouted, and whether the LEF
-       and the pin order are those of release 2.0.
+       and the pin order are those of the base release.
 
 The approved cell list, the list of barred cells and the script that
 derives both from the installed Liberty are in ``build/handoff/cells/``.
@@ -630,8 +726,10 @@ in the interface document, section Scan. Chains 0 to 15 run inside the
 partitions (four each, 646 or 647 flops), chains 16 to 18 hold the top's
 ``clk`` domain (854 flops each) and chain 19 its ``pclk`` domain (75
 flops), in run ``release-2.1``. Of these 12,977 flops 246 are spare, 40 in
-each partition's chains and 86 in chains 16 to 18. A shift through every chain
-of the routed netlists is simulated by ``make sim-scan-top``.
+each partition's chains and 86 in chains 16 to 18. Release 4.0's one more
+group adds two spare flip-flops to chains 16 to 18, and its chain lengths
+are those of run ``release-4.0``. A shift through every chain of the
+routed netlists is simulated by ``make sim-scan-top``.
 
 Spare cells
 -----------
@@ -645,10 +743,11 @@ alone. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_buf_4``,
 ``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo`` and one ``sg13g2_tiehi``,
 in two rows 40.32 um wide. Each partition has 20 groups over its
 standard-cell rows, so that every row is within 160 um of a spare of each
-master. The top has 43 groups, thirteen along the spine, six in the
+master. The top has 44 groups, thirteen along the spine, six in the
 hub's two strips, four in the channels between the history SRAM pairs and
-twenty among the register logic and along the spine beside the hub. Every row of the top is within 250 um of
-a spare of each master, and every cell of the register file, the APB
+twenty-one among the register logic and along the spine beside the hub
+(43 up to release 3.2). Every row of the top is within 250 um of a spare
+of each master, and every cell of the register file, the APB
 bridge, ``record_out`` and the sequencer within 120 um. ``make
 handoff`` writes the list of each level (``LEVEL_spares.tsv``: instance,
 master, place, orientation and the net on each pin).
@@ -710,3 +809,6 @@ with their figures. These were not run or are not covered:
   delays, so the lag bank's adders' glitches are not in them.
 - Power at any corner but the typical one, and the activity of partitions
   other than ``u_part0``, which stands for all four.
+- The comparison of release 4.0's views with release 3.2's covers the LEF
+  and the slow Liberty of the first 4.0 layouts only. The typical and fast
+  views were not compared.
