@@ -18,6 +18,7 @@ PARTITIONS = {"lpc_top": 4, "lpc_top_r32": 2}
 AGREEMENT = 0.01
 # A session with more pins than this share left without activity read the wrong scope
 UNANNOTATED_SHARE = 0.05
+WINDOW = re.compile(r"activity is counted from ([0-9.e+]+) to ([0-9.e+]+) ns")
 
 
 class Failure(Exception):
@@ -73,13 +74,21 @@ def read_session(path):
 def read_signoff_power(folder, config, build):
     """Sign-off's power figure of one configuration, from a run of that
     configuration on the layouts and partition runs now in the build."""
+    return read_signoff(folder, config, build)[0]
+
+
+def read_signoff(folder, config, build):
+    """Sign-off's power figure and its activity window in ns, (0, None) for the whole run."""
     path = need(folder / "report.json")
     try:
         report = json.loads(path.read_text())
         power = float(report["figures"]["power_mw"])
         name, inputs = report["name"], dict(report["inputs"])
-    except (ValueError, KeyError, TypeError):
+        notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    except (ValueError, KeyError, TypeError, AttributeError):
         raise Failure(f"{path}: no power_mw figure, name or inputs")
+    windows = [found for note in notes if (found := WINDOW.search(note))]
+    window = (float(windows[0][1]), float(windows[0][2])) if windows else (0.0, None)
     if name != config:
         raise Failure(f"{path}: a run of {name}, not {config}")
 
@@ -94,7 +103,12 @@ def read_signoff_power(folder, config, build):
         local = need(build / key[len("build/"):])
         if hashlib.sha256(local.read_bytes()).hexdigest() != inputs[key]:
             raise Failure(f"{path}: the run read another {key} than {local}")
-    return power
+    return power, window
+
+
+def shown_window(window):
+    start, end = window
+    return "whole run" if end is None else f"{start:.0f} to {end:.0f}"
 
 
 def level_of(top):
@@ -124,8 +138,8 @@ def grade_figures(signoff, sessions, suffix, tops, pattern, build):
     """Rows of one grade: name, then mW at the typical corner, the fast corner and the slow corner's leakage."""
     part_config = "lpc_part" + suffix
     part = {corner: read_session(sessions / part_config / f"{corner}.txt") for corner in CORNERS}
-    part_signoff = read_signoff_power(signoff / part_config, part_config, build)
-    checks = [(part_config, part_signoff, part[TYPICAL]["total"][3] * 1e3, part[TYPICAL])]
+    part_signoff, part_window = read_signoff(signoff / part_config, part_config, build)
+    checks = [(part_config, part_signoff, part[TYPICAL]["total"][3] * 1e3, part[TYPICAL], part_window)]
     rows = [("lpc_part, one partition", part_signoff, part[FAST]["total"][3] * 1e3,
              part[SLOW]["total"][2] * 1e3)]
 
@@ -142,15 +156,15 @@ def grade_figures(signoff, sessions, suffix, tops, pattern, build):
             own[corner] = own_power(session, level, path)
             if corner == TYPICAL:
                 typical_session = session
-        whole_signoff = read_signoff_power(top_signoff(pattern, config), config, build)
+        whole_signoff, window = read_signoff(top_signoff(pattern, config), config, build)
         own_signoff = whole_signoff - count * part_signoff
-        checks.append((config, own_signoff, own[TYPICAL][3] * 1e3, typical_session))
+        checks.append((config, own_signoff, own[TYPICAL][3] * 1e3, typical_session, window))
         rows.append((f"{top}, own cells", own_signoff, own[FAST][3] * 1e3, own[SLOW][2] * 1e3))
         rows.append((f"{top}, whole block ({count} partitions)", whole_signoff,
                      (own[FAST][3] + count * part[FAST]["total"][3]) * 1e3,
                      (own[SLOW][2] + count * part[SLOW]["total"][2]) * 1e3))
 
-    for config, expected, measured, session in checks:
+    for config, expected, measured, session, window in checks:
         if abs(measured - expected) > AGREEMENT * expected:
             raise Failure(f"{config}: the typical session gives {measured:.3f} mW where sign-off gives {expected:.3f} mW")
     return rows, checks
@@ -205,7 +219,7 @@ def partition_figures(build, sessions, suffix, blocks, tops):
     """Rows of one grade: top, instance, typical and fast power in mW."""
     period = PERIODS[suffix]
     window = blocks * BLOCK_CYCLES * period * 1e-9
-    rows = []
+    rows, windows = [], {}
     for top in tops:
         count = PARTITIONS[level_of(top)]
         folder = sessions / f"sim_{top}{suffix}"
@@ -213,8 +227,10 @@ def partition_figures(build, sessions, suffix, blocks, tops):
         for netlist in (build / top / "routed.v", build / "lpc_part" / "routed.v"):
             if need(netlist).stat().st_mtime > saif.stat().st_mtime:
                 raise Failure(f"{netlist} is newer than {saif}: run the simulation again")
-        if read_end(folder / "netlist" / "sim.log") != read_end(folder / "rtl" / "sim.log"):
+        end = read_end(folder / "netlist" / "sim.log")
+        if end != read_end(folder / "rtl" / "sim.log"):
             raise Failure(f"{folder}: the netlist run and the RTL run end apart, so the window is not the one wanted")
+        windows[top] = (end - window * 1e9, end)
         typical = read_instances(folder / f"{TYPICAL}.txt", window)
         fast = read_instances(folder / f"{FAST}.txt", window)
         names = [f"u_part{index}" for index in range(count)]
@@ -227,7 +243,7 @@ def partition_figures(build, sessions, suffix, blocks, tops):
         if list(own_typical) != ["dut"] or list(own_fast) != ["dut"]:
             raise Failure(f"{folder}: the top's sessions name {', '.join(own_typical)}, not dut")
         rows.append((top, "own cells", own_typical["dut"][3] * 1e3, own_fast["dut"][3] * 1e3))
-    return rows
+    return rows, windows
 
 
 def table(header, rows):
@@ -268,7 +284,7 @@ def main():
     out = ["Supply current and power", "========================", ""]
     out.append(f"Current is power over the corner's supply: {typical_volts:.2f} V typical ({TYPICAL}), "
                f"{fast_volts:.2f} V fast ({FAST}) and {slow_volts:.2f} V slow ({SLOW}). "
-               "The typical figures are sign-off's. The fast figures come from our own timer session with "
+               "The typical figures are sign-off's, with the activity of its window. The fast figures come from our own timer session with "
                "the fast Liberty (the SRAMs' -55 C view stands in for -40 C), the fast parasitics and "
                "sign-off's workload activity. The slow figures are leakage alone. A whole block counts "
                "each partition instance at the one-partition figure, as sign-off does.")
@@ -286,10 +302,10 @@ def main():
                    f"{AGREEMENT:.0%}:")
         out.append("")
         body = [[config, f"{expected:.3f}", f"{measured:.3f}", f"{(measured - expected) / expected:+.2%}",
-                 f"{session['unannotated']} of {session['pins']}"]
-                for config, expected, measured, session in checks]
+                 f"{session['unannotated']} of {session['pins']}", shown_window(window)]
+                for config, expected, measured, session, window in checks]
         out += table(["Configuration", "Sign-off (mW)", "Session (mW)", "Difference",
-                      "Pins without activity"], body)
+                      "Pins without activity", "Sign-off window (ns)"], body)
         out.append("")
     print("\n".join(out))
     return 0
@@ -299,12 +315,13 @@ def partitions_main(arguments):
     try:
         grades = []
         for suffix, title in GRADES:
-            wholes = {top + suffix: read_signoff_power(top_signoff(arguments.top_signoff, top + suffix), top + suffix,
-                                                       arguments.build)
+            wholes = {top + suffix: read_signoff(top_signoff(arguments.top_signoff, top + suffix), top + suffix,
+                                                 arguments.build)
                       for top in arguments.tops}
-            one = read_signoff_power(arguments.signoff / f"lpc_part{suffix}", f"lpc_part{suffix}", arguments.build)
-            rows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks, arguments.tops)
-            grades.append((title, suffix, rows, one, wholes))
+            one, one_window = read_signoff(arguments.signoff / f"lpc_part{suffix}", f"lpc_part{suffix}", arguments.build)
+            rows, windows = partition_figures(arguments.build, arguments.sessions, suffix, arguments.blocks,
+                                              arguments.tops)
+            grades.append((title, suffix, rows, one, one_window, wholes, windows))
     except (Failure, OSError) as failure:
         print(f"power-supply: {failure}", file=sys.stderr)
         return 1
@@ -313,9 +330,10 @@ def partitions_main(arguments):
     out = ["Partition power by instance", "===========================", ""]
     out.append(f"Each partition instance's power from its own nets' activity in a netlist run of the main "
                f"bench's workload on its top, over the run's last {arguments.blocks} blocks, all in enabled "
-               "integrations. Sign-off counts every instance at one figure, that of lpc_part's own run.")
+               "integrations. Sign-off counts every instance at one figure, that of lpc_part's own run over "
+               "sign-off's window, which the last table of each grade gives beside this one.")
     out.append("")
-    for title, suffix, rows, one, wholes in grades:
+    for title, suffix, rows, one, one_window, wholes, windows in grades:
         out += [title, "-" * len(title), ""]
         body = [[level, name, f"{typical:.2f}", f"{one:.2f}", f"{(typical - one) / one:+.1%}",
                  f"{typical / typical_volts:.2f}", f"{fast:.2f}", f"{fast / fast_volts:.2f}"]
@@ -329,7 +347,7 @@ def partitions_main(arguments):
         body = []
         for top in arguments.tops:
             count = PARTITIONS[level_of(top)]
-            whole = wholes[top + suffix]
+            whole = wholes[top + suffix][0]
             own_signoff = whole - count * one
             own = next(row for row in rows if row[0] == top and row[1] == "own cells")
             typical = sum(row[2] for row in rows if row[0] == top)
@@ -340,6 +358,12 @@ def partitions_main(arguments):
         out += table(["Top", "Own, sign-off (mW)", "Whole, sign-off (mW)", "Own, window (mW)",
                       "Whole, window (mW)", "Difference", "Whole, window (mA)", "Whole fast, window (mW)",
                       "Whole fast, window (mA)"], body)
+        out.append("")
+        out.append("The windows in ns of the run, each top's own run and lpc_part's run of the same grade:")
+        out.append("")
+        body = [[top, f"{windows[top][0]:.0f} to {windows[top][1]:.0f}", shown_window(wholes[top + suffix][1]),
+                 shown_window(one_window)] for top in arguments.tops]
+        out += table(["Top", f"Last {arguments.blocks} blocks", "Sign-off, top", "Sign-off, lpc_part"], body)
         out.append("")
     print("\n".join(out))
     return 0
