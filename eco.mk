@@ -373,10 +373,15 @@ eco: eco-route eco-views $(ECO_DIR)/grid.txt $(if $(ECO_PATCH),$(ECO_DESIGNS) $(
 
 # The ECO's own checks on their bad inputs: a base of another layout for
 # either product, a moved supply stripe, a GDS cut short, logic that names a
-# net the base lacks, and a router log whose incremental global route ends
-# with overflow or reports none. The digest of two streams that differ only
-# in their dates must agree, and the log with its overflow cleared passes.
+# net the base lacks or leaves a high-tied pin on its tie for lo, and a
+# router log whose incremental global route ends with overflow or reports
+# none. The digest of two streams that differ only in their dates must
+# agree, an input lo must leave the spare's pin off the list, and the log
+# with its overflow cleared passes.
 ECO_CASES = $(BUILD)/eco_cases
+ECO_CASE_ALLOCATE = $(PYTHON) scripts/eco/allocate.py --def $(ECO_CASES)/level/level.def \
+	--netlist $(ECO_CASES)/level/level.v --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	--plan $(ECO_CASES)/level/spares.tsv --group flow/common/spare_group.tsv
 
 .PHONY: check-eco-cases
 check-eco-cases: check-base-defs-case eco-base-case eco-base-r32-case
@@ -402,6 +407,15 @@ check-eco-cases: check-base-defs-case eco-base-case eco-base-r32-case
 		--def tests/cases/eco_grid_start.def --netlist tests/cases/eco_logic_netlist.v \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --plan flow/lpc_top/spares.tsv --group flow/common/spare_group.tsv \
 		--out $(ECO_CASES)/unknown.tsv --table $(ECO_CASES)/unknown_spares.tsv,_no_such_net_ is neither a new net nor driven)
+	$(PYTHON) tests/cases/spares_case.py $(ECO_CASES)/level good
+	@printf 'eco_case\tnand\tu_reg_q lo\n' > $(ECO_CASES)/low.logic
+	$(ECO_CASE_ALLOCATE) --logic $(ECO_CASES)/low.logic --out $(ECO_CASES)/low.tsv --table $(ECO_CASES)/low_spares.tsv
+	@! awk -F'\t' '$$3 == "lo"' $(ECO_CASES)/low.tsv | grep -q . \
+		|| { echo "check-eco-cases: an input lo is wired to a net named lo"; cat $(ECO_CASES)/low.tsv; exit 1; }
+	@echo "check-eco-cases: an input lo leaves the spare's pin on its tie"
+	@printf 'eco_case\tff\tu_reg_q lo\n' > $(ECO_CASES)/reset_low.logic
+	$(call own_case,eco_logic_reset_low,$(ECO_CASE_ALLOCATE) --logic $(ECO_CASES)/reset_low.logic \
+		--out $(ECO_CASES)/reset_low.tsv --table $(ECO_CASES)/reset_low_spares.tsv,RESET_B is not tied low)
 
 # Every path through the change, worst setup and hold per net, in both modes at
 # the slow and fast corner, with sign-off's parasitics of the changed top

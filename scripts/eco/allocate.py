@@ -102,7 +102,10 @@ def main():
 
     try:
         design = def_file.read(args.def_path)
-        cells = {cell[0]: cell[1] for cell in spare.read_group(args.group)}
+        group_cells = spare.read_group(args.group)
+        cells = {cell[0]: cell[1] for cell in group_cells}
+        ties = {cell[0]: cell[4] for cell in group_cells}
+        low_ties = {cell[0] for cell in group_cells if cell[1] == "sg13g2_tielo"}
         plan = spare.read_plan(args.plan)
     except (def_file.DefError, spare.PlanError, OSError) as error:
         print(f"allocate: {error}")
@@ -172,10 +175,15 @@ def main():
             instance = spare.instance_name(group, cell)
             free.discard((group, cell))
             output = net if index == len(way) - 1 else f"{net}_part{index}"
+            # An input lo stays on the pin's tie, which must then be a low one
             for pin, source in sorted(pins.items()):
-                if source == "lo":
+                value = "lo" if source == "lo" else previous if source == "prev" else values[source]
+                if value == "lo":
+                    if ties[cell].get(pin) not in low_ties:
+                        print(f"allocate: {instance}/{pin} is not tied low, so {net} cannot leave it on its tie for lo")
+                        return 1
                     continue
-                connections.append((instance, pin, previous if source == "prev" else values[source]))
+                connections.append((instance, pin, value))
 
             # A spare flip-flop's output stays on its net, which carries the
             # scan chain on to the next register: the new net takes that name
