@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function group of every level and the changed tops'
-# patched bench, the flow through global placement of the partition, equivalence,
-# early sign-off of every level at both speed grades, the project's own tests.
+# Landing checks: sign-off's function group of every level, the flow through
+# global placement of the partition, equivalence, early sign-off of every level
+# at both speed grades, the project's own tests.
 # Prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
@@ -38,10 +38,7 @@ signoff_partial() {
 
 # Function group of every level in the background, each beside the others on
 # its own bench build. The two speed grades share one RTL and bench, so it
-# runs on the 115.2 MHz configurations only. The changed tops of the
-# metal-only change run their patched bench alone, which needs only the
-# patched copy of the sources; their mutants and coverage are the release
-# run's.
+# runs on the 115.2 MHz configurations only.
 function_group() {
     local name=$1 config=$2 checks=${3:-lock,design,bench,mutants,coverage}
     passed=0 failed=0 failures=()
@@ -55,13 +52,6 @@ function_part=$!
 function_group r32 lpc_top_r32 &
 function_r32=$!
 
-ECO=${ECO:-clip_flag}
-step eco_source make eco-source ECO="$ECO"
-function_group top_eco lpc_top_eco lock,design,bench &
-function_top_eco=$!
-function_group r32_eco lpc_top_r32_eco lock,design,bench &
-function_r32_eco=$!
-
 # Cell list, model and unit tests
 step cells make cells check-cells
 step model_tests python3 -m pytest -q tests/model
@@ -70,6 +60,7 @@ step part_fullscale bash tests/part_fullscale/run.sh
 step sim_fourstate make sim-fourstate sim-fourstate-r32
 step gating make check-gating
 step proofs make check-proofs
+step fold make check-fold check-fold-case
 
 # Partition flow through global placement, then its netlist against the RTL
 step synth_part make synth-part
@@ -94,8 +85,8 @@ step early_r32 signoff_partial $BUILD/signoff/ci_r32_early signoff/lpc_top_r32.t
 step early_r32_g128 signoff_partial $BUILD/signoff/ci_r32_g128_early signoff/lpc_top_r32_g128.toml \
     --early $BUILD/lpc_top_r32/synth.v
 
-wait $function_top $function_part $function_r32 $function_top_eco $function_r32_eco
-for group in function_top function_part function_r32 function_top_eco function_r32_eco; do
+wait $function_top $function_part $function_r32
+for group in function_top function_part function_r32; do
     f_names=""
     read -r f_passed f_failed f_names < "$LOGS/$group.count" || { f_passed=0; f_failed=1; f_names=$group; }
     passed=$((passed + f_passed))

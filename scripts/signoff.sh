@@ -1,13 +1,12 @@
 #!/usr/bin/env bash
-# Clean rebuild of every level and release 3.2's metal-only change on both products' bases, signed off at 115.2 MHz and 128 MHz
+# Clean rebuild of every level of release 4.0, signed off at 115.2 MHz and 128 MHz
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-ECO=${ECO:-clip_flag}
 LOGS=$BUILD/signoff_logs
 rm -rf "$BUILD"/lpc_part "$BUILD"/lpc_top "$BUILD"/lpc_top_r32 "$BUILD"/lpc_top_eco "$BUILD"/lpc_top_r32_eco "$BUILD"/eco \
-    "$BUILD"/signoff "$BUILD"/checks "$BUILD"/sim "$BUILD"/sim_* "$BUILD"/proofs* "$BUILD"/handoff "$BUILD"/handoff_* \
+    "$BUILD"/signoff "$BUILD"/checks "$BUILD"/sim "$BUILD"/sim_* "$BUILD"/proofs* "$BUILD"/fold "$BUILD"/handoff "$BUILD"/handoff_* \
     "$BUILD"/commit.txt "$BUILD"/run.txt
 mkdir -p "$LOGS"
 
@@ -38,33 +37,24 @@ step() {
 
 step layout layout
 
-# The 64-repeater block is release 2.1's: both routed DEFs byte for byte, and
-# its top as the base of the metal-only change. The derivative's routed top
-# is release 3.0's, DEF and GDS. The unchanged tops stand on run release-3.1
-# and these digests, so they are not signed off again.
+# The partition is release 2.1's, byte for byte. Both tops are release 4.0's
+# bases of later metal-only changes, so they must match the committed digests.
 for target in check-base-defs eco-base eco-base-r32; do
     step "$target" "$target"
 done
 
-# The change on each product's base
-products="lpc_top lpc_top_r32"
-for product in $products; do
-    step "eco_$product" eco ECO="$ECO" ECO_PRODUCT="$product"
-done
-
-# The strict antenna runs on the changed tops take 8 to 12 minutes each on
-# one core, so they run beside the sign-off command
-antenna=()
-for product in $products; do
-    make check-antenna-strict-changed TOP_BUILD="${product}_eco" ECO="$ECO" \
-        > "$LOGS/check-antenna-strict_${product}_eco.log" 2>&1 &
-    antenna+=("check-antenna-strict_${product}_eco $!")
+# The strict antenna runs on the tops take 8 to 12 minutes each on one core,
+# and the fold proofs a few more, so they run beside the sign-off command
+background=()
+for target in check-antenna-strict check-antenna-strict-r32 check-fold; do
+    make "$target" > "$LOGS/$target.log" 2>&1 &
+    background+=("$target $!")
 done
 
 # Each top takes its partition's power and levels result from the partition
 # run of the same grade, so both partitions go first. SIGNOFF_FLAGS=--release
 # applies the release bars.
-for level in lpc_part lpc_part_g128 lpc_top_eco lpc_top_eco_g128 lpc_top_r32_eco lpc_top_r32_eco_g128; do
+for level in lpc_part lpc_part_g128 lpc_top lpc_top_g128 lpc_top_r32 lpc_top_r32_g128; do
     signoff run "signoff/$level.toml" ${SIGNOFF_FLAGS:-} > "$LOGS/$level.log" 2>&1
     verdict=$(tail -1 "$LOGS/$level.log")
     echo "$level: $verdict"
@@ -74,19 +64,12 @@ for level in lpc_part lpc_part_g128 lpc_top_eco lpc_top_eco_g128 lpc_top_r32_eco
     esac
 done
 
-# Own checks, simulations and hand-off of each changed top, with the
-# partition beside it
-for product in $products; do
-    case $product in
-        lpc_top) sims="sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top" ;;
-        *) sims="sim-fourstate-r32 sim-fourstate-netlist-r32 sim-scan-r32" ;;
-    esac
-    for target in own-checks check-handoff-sdc $sims eco-paths handoff; do
-        step "${target}_${product}_eco" "$target" TOP_BUILD="${product}_eco" ECO="$ECO"
-    done
+for target in own-checks check-handoff-sdc sim-fourstate sim-fourstate-netlist sim-scan-part sim-scan-top \
+        sim-fourstate-r32 sim-fourstate-netlist-r32 sim-scan-r32 handoff; do
+    step "$target" "$target"
 done
 
-for job in "${antenna[@]}"; do
+for job in "${background[@]}"; do
     set -- $job
     if wait "$2"; then
         record PASS "$1"
