@@ -33,8 +33,9 @@ unchanged.
 
 Both tops are laid out anew from the folded RTL with the same scripts, so
 the outline, the pins, the pin order and the supply straps are release
-3.2's, but every mask of both blocks is new. The partitions inside them
-are still release 2.1's layout, byte for byte. For the chip, each view
+3.2's, but the device layers and the signal metals of both blocks are
+new. The partitions inside them are still release 2.1's layout, byte for
+byte. For the chip, each view
 changes as follows:
 
 .. list-table::
@@ -43,8 +44,12 @@ changes as follows:
    * - View
      - From release 3.2 to 4.0
    * - Layout (``LEVEL.gds``)
-     - New on every layer of both tops. Metal-only changes made on release
-       3.2's masks cannot be carried over. The outline is the same.
+     - New in the device layers (``Activ``, ``GatPoly``, ``Cont``,
+       ``pSD``, ``NWell``) and in Metal1 to Metal5 with Via1 to Via4 of
+       both tops. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry
+       only the supply grid, are release 3.2's. Metal-only changes made
+       on release 3.2's masks cannot be carried over. The outline is the
+       same.
    * - Abstract (``LEVEL.lef``)
      - Same size, pins, pin shapes and places, layers, pin order in the
        file and obstructions. The antenna figures of most pins differ
@@ -69,6 +74,11 @@ changes as follows:
        them. ``lpc_top`` has 44 groups (748 cells) in place of 43, with
        one more group beside the sequencer. The derivative keeps its 38
        groups (646 cells).
+
+*Layers.* The hand-off's layer comparison (``scripts/handoff/mask_diff.py``),
+run by hand on the first 4.0 layouts against release 3.2's changed tops,
+found the same 14 drawn layers changed on both blocks and the four top
+layers of the grid unchanged, besides labels and recognition layers.
 
 *Abstracts.* On the first 4.0 layouts, the antenna figures of 143 of the
 derivative's 175 pins and 166 of ``lpc_top``'s 191 pins differ from

@@ -86,8 +86,10 @@ F5).
   each top's folded RTL equal to release 3.2's. The clip flag's three
   faults join both tops' fault lists.
 - Both tops are resynthesized from the folded RTL and laid out anew with
-  the committed scripts and their full spare set, so every mask of both
-  tops is new. The outline, the pins and the pin order
+  the committed scripts and their full spare set, so the device layers
+  and Metal1 to Metal5 with their vias are new on both tops, while
+  TopVia1 to TopMetal2, which carry only the supply grid, stay release
+  3.2's. The outline, the pins and the pin order
   (``flow/*/pins.txt``) are those of the bases. ``lpc_part`` is release
   2.1's layout byte for byte (DEF ``a3251b34...``, ``make
   check-base-defs``).

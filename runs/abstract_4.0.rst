@@ -200,6 +200,59 @@ are views of the functional mode at 128 MHz, as the hand-off writes them.
 The chip must time each top with the 4.0 views and constraints, and none
 of the figures above is a sign-off figure.
 
+Layout layers
+-------------
+
+The GDS of each first 4.0 layout was compared with release 3.2's changed
+top layer by layer, as the hand-off of a metal-only change compares them,
+with four threads:
+
+.. code-block:: sh
+
+   $PYTHON_EXE scripts/handoff/mask_diff.py --layers $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+       --threads 4 --before REL32/final.gds --after REL40/final.gds --out lpc_top_r32_masks.tsv
+
+Its verdict is a failure on both tops, as it must be for a new layout,
+since it allows only the signal metals to change:
+
+.. code-block:: text
+
+   mask_diff: 38 layers, 19 alike by hierarchy, 19 XORed with 4 threads; 7 s to read, 219 s in all
+   mask_diff: masks to order: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   FAIL  mask_diff: base layers changed: Activ.drawing (1/0), GatPoly.drawing (5/0), Cont.drawing (6/0), pSD.drawing (14/0), NWell.drawing (31/0), TEXT.drawing (63/0), Recog.diode (99/31)
+
+``lpc_top`` gave the same lists (361 s). On both tops the drawn layers
+``Activ``, ``GatPoly``, ``Cont``, ``pSD``, ``NWell``, Metal1 to Metal5 and
+Via1 to Via4 changed, 14 in all, with the labels and the diode
+recognition layer. TopVia1, TopMetal1, TopVia2 and TopMetal2, the supply
+grid, are the same as release 3.2's, and so are the SRAM and digital
+boundary marks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``lpc_top_r32``, area in one layout only (um2)
+     - ``lpc_top``, area in one layout only (um2)
+   * - ``Activ``
+     - 148,462
+     - 194,651
+   * - ``GatPoly``
+     - 147,260
+     - 190,948
+   * - Metal1
+     - 114,391
+     - 148,513
+   * - Metal3
+     - 88,092
+     - 136,134
+   * - Metal5
+     - 68,264
+     - 111,856
+   * - TopMetal1, TopMetal2
+     - 0
+     - 0
+
 Not compared
 ------------
 
