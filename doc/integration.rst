@@ -76,11 +76,11 @@ changes as follows:
        groups (646 cells).
 
 *Layers.* The hand-off's layer comparison (``scripts/handoff/mask_diff.py``),
-run by hand on the first 4.0 layouts against release 3.2's changed tops,
+run by hand on the 4.0 base layouts against release 3.2's changed tops,
 found the same 14 drawn layers changed on both blocks and the four top
 layers of the grid unchanged, besides labels and recognition layers.
 
-*Abstracts.* On the first 4.0 layouts, the antenna figures of 143 of the
+*Abstracts.* On the 4.0 base layouts, the antenna figures of 143 of the
 derivative's 175 pins and 166 of ``lpc_top``'s 191 pins differ from
 release 3.2's, because the wires inside that reach each pin are new. Some
 pins moved their internal wire between Metal4 and Metal5, and some gained
@@ -820,5 +820,6 @@ with their figures. These were not run or are not covered:
 - Power at any corner but the typical one, and the activity of partitions
   other than ``u_part0``, which stands for all four.
 - The comparison of release 4.0's views with release 3.2's covers the LEF
-  and the slow Liberty of the first 4.0 layouts only. The typical and fast
+  and the slow Liberty of the 4.0 base layouts only, before the release
+  run. The typical and fast
   views were not compared.

@@ -3,7 +3,7 @@ Abstracts and timing views of release 4.0 against release 3.2
 
 Release 4.0 lays both tops out anew from the folded RTL, on the floorplan,
 pins and pin order of release 3.2's bases. The chip places each top by its
-LEF and times it by its Liberty, so we compared the first 4.0 views of
+LEF and times it by its Liberty, so we compared the 4.0 views of
 both tops with the views that release 3.2 handed over, to tell the chip
 what it must take again.
 
@@ -16,7 +16,7 @@ changed tops (``build/lpc_top_eco/views/`` and
 its base's, as the hand-off found then, so the comparison holds against
 either.
 
-``make layout`` writes no views of the tops, so the first 4.0 layouts had
+``make layout`` writes no views of the tops, so the 4.0 layouts had
 none yet. We wrote them with the project's own targets in a clone of
 83e3725 with a build folder of its own, from copies of the routed
 databases of those layouts (``6_final.odb``, ``6_final.gds`` and the final
@@ -39,13 +39,14 @@ DEF). Only the extraction and the view sessions ran:
      - ``7b126068...``, the layout of ``eco/base_r32_4.0.tsv``
      - 38
    * - ``lpc_top``
-     - ``a65effee...``, laid out with the new group ``register_sample_gate``
+     - ``a65effee...``, the layout of ``eco/base_4.0.tsv``, with the new
+       group ``register_sample_gate``
      - 44
 
-Note that ``lpc_top`` was being laid out again while we compared, so its
-figures below are those of that layout and not necessarily of the release.
-The release run's views must be compared again with the same commands
-(below).
+These are the layouts whose digests the 4.0 base files hold. The release
+run's views come from its own rebuild of them, so they must be compared
+again with the same commands (below), and they should come out the same
+if the routed DEFs do.
 
 Then, for each top, with release 3.2's view first:
 
@@ -203,7 +204,7 @@ of the figures above is a sign-off figure.
 Layout layers
 -------------
 
-The GDS of each first 4.0 layout was compared with release 3.2's changed
+The GDS of each 4.0 layout was compared with release 3.2's changed
 top layer by layer, as the hand-off of a metal-only change compares them,
 with four threads:
 
@@ -258,7 +259,7 @@ Not compared
 
 The typical and fast views, the SPEF files and the netlists, which are new
 with every layout. The release run's own views, which did not exist yet
-(for ``lpc_top``, the release layout may differ from ``a65effee...``).
+(they come from the release run's own rebuild of these layouts).
 ``flow/*/pins.txt`` and ``constraints/`` are unchanged since 74cf372 by
 ``git diff``, so the pin order and the constraints' budgets are release
 3.2's.
