@@ -35,8 +35,7 @@ Both tops are laid out anew from the folded RTL with the same scripts, so
 the outline, the pins, the pin order and the supply straps are release
 3.2's, but the device layers and the signal metals of both blocks are
 new. The partitions inside them are still release 2.1's layout, byte for
-byte. For the chip, each view
-changes as follows:
+byte. For the chip, each view changes as follows:
 
 .. list-table::
    :header-rows: 1
