@@ -92,7 +92,11 @@ F5).
   3.2's. The outline, the pins and the pin order
   (``flow/*/pins.txt``) are those of the bases. ``lpc_part`` is release
   2.1's layout byte for byte (DEF ``a3251b34...``, ``make
-  check-base-defs``).
+  check-base-defs``). For the chip, each LEF keeps its size, pins, pin
+  shapes, order and obstructions with new antenna figures, and the timing
+  views keep their arcs with new timing (integration notes, *Release
+  4.0*; run record *Abstracts and timing views of release 4.0 against
+  release 3.2*).
 - ``lpc_top``'s spare grid gains the group ``register_sample_gate``,
   because the first 4.0 layout put the sequencer's sample clock gate
   172 um from the nearest inverter, against the register logic's 120 um.
