@@ -95,7 +95,7 @@ F5).
   check-base-defs``). For the chip, each LEF keeps its size, pins, pin
   shapes, order and obstructions with new antenna figures, and the timing
   views keep their arcs with new timing (integration notes, *Release
-  4.0*; run record *Abstracts and timing views of release 4.0 against
+  4.0: new layouts of both blocks*; run record *Abstracts and timing views of release 4.0 against
   release 3.2*).
 - ``lpc_top``'s spare grid gains the group ``register_sample_gate``,
   because the first 4.0 layout put the sequencer's sample clock gate
