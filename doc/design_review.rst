@@ -592,7 +592,8 @@ evidence, the row names run ``release-4.0``.
        must be found unequal. A diff of the checkout against 74cf372 with
        the patch applied finds only the ``ID`` values, the workload's
        ``steady_start_ns`` line and two case patches moved to the new
-       line numbers. ``bench`` and ``faults`` in run ``release-4.0``
+       line numbers (run record *Fold proofs of release 4.0*). ``bench``
+       and ``faults`` in run ``release-4.0``
    * - F2
      - The first 4.0 layout put the sequencer's sample clock gate
        ``u_sequencer.u_sample_gate.u_gate`` about 240 um further south

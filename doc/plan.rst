@@ -1035,7 +1035,9 @@ locked limits are unchanged (100.0 / 111.0 mW for ``lpc_top`` and
 50.0 / 55.5 mW for ``lpc_top_r32``) and now judge steady traffic. On
 release 3.2's layouts the steady figures at 128 MHz were 105.24 and
 54.42 mW, 5.2% and 1.9% under their goals, so the derivative at 128 MHz has
-the least margin of the four. The release 4.0 figures are those of run
+the least margin of the four. ``make power-whole`` still gives the
+whole-workload figure of every configuration beside it, for comparison
+with earlier releases. The release 4.0 figures are those of run
 ``release-4.0``.
 
 .. list-table::
