@@ -686,7 +686,8 @@ subsystem sits on the north edge, where the AXI4-Stream, APB, ``pclk``,
 ``presetn`` and scan pins are, over the hub's two passages. Every signal
 pin is on Metal4. The block routes signals on Metal1 to Metal5 and uses
 TopMetal1 and TopMetal2 for its grid, so chip signals may cross it only on
-TopMetal2 between its straps.
+TopMetal2 between its straps. The LEF obstructs TopMetal2 over the whole
+outline too, so such a crossing needs a routing rule of the chip's own.
 
 Power
 -----
