@@ -44,20 +44,21 @@ power-idle:
 # partition's run hands on as power.macro_mw. One sign-off run at a time.
 WHOLE = $(BUILD)/power_whole
 WHOLE_RUN = $(PYTHON) scripts/power/whole_run.py
-WHOLE_PARTS = lpc_part_whole lpc_part_whole_g128
-WHOLE_TOPS = lpc_top_whole lpc_top_whole_g128 lpc_top_r32_whole lpc_top_r32_whole_g128
+WHOLE_RUNS = lpc_part_whole lpc_top_whole lpc_top_r32_whole lpc_part_whole_g128 lpc_top_whole_g128 lpc_top_r32_whole_g128
 WHOLE_REPORT = $(POWER)/whole.rst
 
 .PHONY: power-whole
+.NOTPARALLEL: power-whole
 
-power-whole: $(foreach run,$(WHOLE_PARTS) $(WHOLE_TOPS),$(WHOLE)/$(run)/report.json)
+power-whole: $(foreach run,$(WHOLE_RUNS),$(WHOLE)/$(run)/report.json)
 	@mkdir -p $(POWER)
 	$(WHOLE_RUN) table --signoff $(BUILD)/signoff --whole $(WHOLE) --build $(BUILD) > $(WHOLE_REPORT).new
 	@mv $(WHOLE_REPORT).new $(WHOLE_REPORT)
 	@echo "power-whole: $(WHOLE_REPORT)"
 
-# The tops go after both partition runs, so that make -j never runs two at once
-$(foreach top,$(WHOLE_TOPS),$(WHOLE)/$(top)/report.json): $(foreach part,$(WHOLE_PARTS),$(WHOLE)/$(part).toml)
+# Each top after the partition run of its grade
+$(foreach top,lpc_top lpc_top_r32,$(WHOLE)/$(top)_whole/report.json): $(WHOLE)/lpc_part_whole.toml
+$(foreach top,lpc_top lpc_top_r32,$(WHOLE)/$(top)_whole_g128/report.json): $(WHOLE)/lpc_part_whole_g128.toml
 
 $(WHOLE)/%.toml: $(WHOLE)/%/report.json scripts/power/whole_run.py
 	$(WHOLE_RUN) macro $< --name $* > $@.new
