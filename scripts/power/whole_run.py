@@ -46,6 +46,7 @@ def read_run(folder, name):
         report = json.loads(path.read_text())
         power = report["checks"]["power"]
         figure = float(report["figures"]["power_mw"])
+        length = float(report["figures"]["workload_ns"])
         items = {item["name"]: item for item in power["items"]}
         pins = int(ANNOTATED.search(items["annotated"]["text"])[1])
         notes, inputs = list(power["notes"]), dict(report["inputs"])
@@ -57,7 +58,7 @@ def read_run(folder, name):
         raise Failure(f"{path}: the power check did not pass")
     windows = [WINDOW.search(note) for note in notes if WINDOW.search(note)]
     unannotated = [line for line in need(Path(folder) / "power" / "unannotated.txt").read_text().splitlines() if line]
-    return {"path": path, "power": figure, "pins": pins, "unannotated": unannotated, "inputs": inputs,
+    return {"path": path, "power": figure, "length": length, "pins": pins, "unannotated": unannotated, "inputs": inputs,
             "window": [float(number) for number in windows[0].groups()] if windows else None,
             "instances": Path(folder) / "power" / "instances.tsv"}
 
@@ -118,7 +119,15 @@ def table_main(arguments):
         if whole["window"]:
             raise Failure(f"{whole['path']}: activity is counted from {whole['window'][0]:g} ns, not over the whole run")
         same_layouts(whole, arguments.build, steady)
-        row = {"steady": steady, "whole": whole}
+
+        # The window ends with the run, so it starts where the whole run's
+        # length exceeds its own. The note gives that start to six digits.
+        start = whole["length"] - steady["length"]
+        if abs(start - steady["window"][0]) > 1e-4 * steady["window"][0] or \
+                abs(whole["length"] - steady["window"][2]) > 1e-4 * whole["length"]:
+            raise Failure(f"{steady['path']}: a window from {steady['window'][0]:g} ns of a run of "
+                          f"{steady['window'][2]:g} ns, where {whole['path']} runs {whole['length']:g} ns")
+        row = {"steady": steady, "whole": whole, "start": start}
         count = PARTITIONS[level_of(config)]
         if count:
             part = rows.get(partition_of(config))
@@ -140,7 +149,7 @@ def table_main(arguments):
     body = []
     for config, row in rows.items():
         steady, whole = row["steady"], row["whole"]
-        body.append([config, f"{steady['window'][0]:.0f} to {steady['window'][1]:.0f}", f"{steady['power']:.3f}",
+        body.append([config, f"{row['start']:.0f} to {whole['length']:.0f}", f"{steady['power']:.3f}",
                      f"{whole['power']:.3f}", f"{steady['power'] / whole['power'] - 1:+.2%}",
                      f"{row['own_steady']:.3f}" if "own_steady" in row else "",
                      f"{row['own_whole']:.3f}" if "own_whole" in row else ""])
