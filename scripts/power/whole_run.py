@@ -12,6 +12,7 @@ CONFIGS = ["lpc_part", "lpc_part_g128", "lpc_top", "lpc_top_g128", "lpc_top_r32"
 PARTITIONS = {"lpc_part": 0, "lpc_top": 4, "lpc_top_r32": 2}
 WINDOW = re.compile(r"activity is counted from ([0-9.e+]+) to ([0-9.e+]+) ns of the run's ([0-9.e+]+)")
 ANNOTATED = re.compile(r"of (\d+) pins")
+STATIC = re.compile(r'^set "::so::activity\(.*\)" \{0 ', re.M)
 # The top's partitions must add up to the partition's own figure this closely
 AGREEMENT = 1e-4
 
@@ -58,7 +59,10 @@ def read_run(folder, name):
         raise Failure(f"{path}: the power check did not pass")
     windows = [WINDOW.search(note) for note in notes if WINDOW.search(note)]
     unannotated = [line for line in need(Path(folder) / "power" / "unannotated.txt").read_text().splitlines() if line]
-    return {"path": path, "power": figure, "length": length, "pins": pins, "unannotated": unannotated, "inputs": inputs,
+
+    # Pins that the window gives activity but no toggle
+    static = len(STATIC.findall(need(Path(folder) / "activity" / "activity.tcl").read_text()))
+    return {"path": path, "power": figure, "length": length, "pins": pins, "static": static, "unannotated": unannotated, "inputs": inputs,
             "window": [float(number) for number in windows[0].groups()] if windows else None,
             "instances": Path(folder) / "power" / "instances.tsv"}
 
@@ -160,9 +164,10 @@ def table_main(arguments):
     out.append("")
     body = [[config, str(row["steady"]["pins"]), str(len(row["steady"]["unannotated"])),
              f"{1 - len(row['steady']['unannotated']) / row['steady']['pins']:.3%}",
-             str(len(row["whole"]["unannotated"]))] for config, row in rows.items()]
+             str(len(row["whole"]["unannotated"])), str(row["steady"]["static"]), str(row["whole"]["static"])]
+            for config, row in rows.items()]
     out += list_table(["Configuration", "Pins", "Without activity, steady", "With activity, steady",
-                       "Without activity, whole"], body)
+                       "Without activity, whole", "Not toggling, steady", "Not toggling, whole"], body)
     listed = [f"* ``{config}``, {key}: ``{pin}``" for config, row in rows.items() for key in ("steady", "whole")
               for pin in row[key]["unannotated"][:arguments.listed]]
     if listed:
