@@ -116,8 +116,9 @@ The derivative lies 0.10 to 0.11 mW (about 0.2%) over 3.2, and all of it is
 its own cells, 1.7% more than in 3.2. By the report's groups, that is the
 clock tree of the new layout: ``clock_power_mw`` is 2.025 against 1.932 mW
 at 115.2 MHz and 2.242 against 2.139 mW at 128 MHz, while the registers
-and logic draw about what they drew before. The new tree has 384 clock
-buffers where 3.2's had 389. We did not trace the difference further.
+and logic draw about what they drew before. The new tree has 384 cells
+(``clkbuf`` and ``clkload`` instances) where 3.2's had 389. We did not trace
+the difference further.
 
 Two steady windows
 ------------------
@@ -133,10 +134,9 @@ integration. Sign-off's window runs from the start of block 64 to the end,
 zeros rather than from the lag store.
 
 Each instance over the last six blocks (the sessions of ``make
-power-supply-partitions``) against
-sign-off, in mW at the typical corner. The partition columns give the mean
-of the instances, which differ by under 0.06%, and sign-off counts every
-instance at ``lpc_part``'s own figure:
+power-supply-partitions``) against sign-off, in mW at the typical corner.
+The partition columns give the mean of the instances, which differ by under
+0.06%, and sign-off counts every instance at ``lpc_part``'s own figure:
 
 =====================  =========  =========  =========  =========  =========  =========
 Top, grade             Partition  Partition  Own        Own        Block      Block
@@ -151,9 +151,9 @@ Top, grade             Partition  Partition  Own        Own        Block      Bl
 The partition draws 0.5% to 0.6% less in sign-off's window, which we take
 to be the extra first block. The top's own cells draw 0.5% to 1.1% more
 there, and we did not trace which unit gives that. For ``lpc_top`` the two
-leave sign-off's figure 0.4% to 0.5% under the six-block one. For the derivative
-sign-off's figure is 0.8% to 0.9% over it, because its partitions are
-counted at ``lpc_part``'s run. The six-block figures move from release 3.2's
+leave sign-off's figure 0.4% to 0.5% under the six-block one. For the
+derivative, sign-off's figure is 0.8% to 0.9% over it, because its
+partitions are counted at ``lpc_part``'s run. The six-block figures move from release 3.2's
 as the whole-run ones do: ``lpc_top`` 94.72 and 105.21 mW against 94.75 and
 105.24 mW, the derivative 49.09 and 54.52 mW against 49.00 and 54.42 mW.
 
