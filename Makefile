@@ -63,6 +63,7 @@ help:
 	@echo "make check-handoff-sdc  the standalone hand-off constraints timed against the sign-off figures"
 	@echo "make power-breakdown  power by group, unit and clock gate of each sign-off run ($(BUILD)/checks/power/NAME.rst)"
 	@echo "make power-idle     idle power of both levels at both grades, the clocks running after reset"
+	@echo "make power-whole    power of all six configurations over the whole workload, beside sign-off's steady window ($(BUILD)/checks/power/whole.rst)"
 	@echo "make power-supply   supply current and power of every level and block at the typical, fast and slow corners ($(BUILD)/checks/power/supply.rst)"
 	@echo "make power-supply-partitions  each partition instance's power from its own activity in netlist runs of both tops' workload"
 	@echo "With TOP_BUILD=lpc_top_eco or lpc_top_r32_eco ECO=NAME both read the changed top, its patched sources and SUPPLY_SIGNOFF's runs"
