@@ -22,7 +22,7 @@ section says. The run record of each release is ``runs/release_X.Y.rst``.
      - Change
      - Built today
    * - 4.0
-     - (release commit)
+     - 845a39c
      - ``release-4.0``
      - clip flag folded into the RTL, ``ID`` revision 4, both tops laid
        out anew, power over steady traffic
@@ -113,10 +113,13 @@ F5).
   global route overflow from the congestion report, where it used to
   read the via count.
 
-Setup and hold slack, power over steady traffic, the spare figures and
-the hand-off of both tops come from run ``release-4.0`` at commit
-(release commit) (run record *Release 4.0*). Main builds release 4.0 as
-it stands:
+Run ``release-4.0`` at commit 845a39c gave SIGNOFF PASS with the release
+bars on all six configurations, with every own check, the fold proofs and
+the hand-off, in 225 minutes. At 115.2 / 128 MHz ``lpc_top`` has +1.410 /
++0.542 ns of setup slack and +0.074 ns of hold and draws 94.26 / 104.78 mW
+on steady traffic; the derivative has +1.435 / +0.568 ns and +0.045 ns and
+draws 49.50 / 55.02 mW (run record *Release 4.0*). Main builds release 4.0
+as it stands:
 
 .. code-block:: sh
 

@@ -98,3 +98,9 @@ release-3.2,lpc_top_eco,clean rebuild with the metal-only change clip_flag on it
 release-3.2,lpc_top_eco_g128,clean rebuild with the metal-only change clip_flag on its base and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 99.175 mW whole block; frozen 0 cells changed; 120 nets rerouted),+0.397,0.000,+0.059,0,0,315689,74cf372
 release-3.2,lpc_top_r32_eco,clean rebuild with the metal-only change clip_flag on its base and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; power 47.035 mW whole block; frozen 0 cells changed; 117 nets rerouted),+1.392,0.000,+0.083,0,0,249153,74cf372
 release-3.2,lpc_top_r32_eco_g128,clean rebuild with the metal-only change clip_flag on its base and sign-off at 128 MHz with the release bars (SIGNOFF PASS; power 52.163 mW whole block; frozen 0 cells changed; 117 nets rerouted),+0.524,0.000,+0.083,0,0,249153,74cf372
+release-4.0,lpc_part,clean rebuild and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 21.746 mW; DEF release 2.1's),+1.754,0.000,+0.043,0,0,324968,845a39c
+release-4.0,lpc_part_g128,clean rebuild and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 24.182 mW; DEF release 2.1's),+0.886,0.000,+0.043,0,0,324968,845a39c
+release-4.0,lpc_top,clean rebuild of the 4.0 layout and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 94.263 mW whole block; DEF as eco/base_4.0.tsv),+1.410,0.000,+0.074,0,0,316509,845a39c
+release-4.0,lpc_top_g128,clean rebuild of the 4.0 layout and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 104.780 mW whole block; DEF as eco/base_4.0.tsv),+0.542,0.000,+0.074,0,0,316509,845a39c
+release-4.0,lpc_top_r32,clean rebuild of the 4.0 layout and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 49.499 mW whole block; DEF as eco/base_r32_4.0.tsv),+1.435,0.000,+0.045,0,0,249426,845a39c
+release-4.0,lpc_top_r32_g128,clean rebuild of the 4.0 layout and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 55.015 mW whole block; DEF as eco/base_r32_4.0.tsv),+0.568,0.000,+0.045,0,0,249426,845a39c
