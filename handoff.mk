@@ -159,6 +159,17 @@ check-handoff-sdc-cases:
 		--report lpc_top_r32=tests/cases/handoff_sdc_report.json --corners slow_1p08V_125C \
 		--out $(HANDOFF_SDC_CASES)/handoff_sdc_r32_report.txt tests/cases/handoff_sdc_mode.tsv,\
 		ERROR lpc_top_r32: the sign-off report was not made with lpc_top_r32_func.sdc)
+	$(call handoff_sdc_case,handoff_sdc_hold_small,$(HANDOFF_SDC_CASE) --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_hold_small.txt tests/cases/handoff_sdc_mode.tsv tests/cases/handoff_sdc_hold_small.tsv,\
+		FAIL lpc_part func slow_1p08V_125C hold under lpc_part_func_slow_1p08V_125C.sdc: 0.1876 against sign-off 0.1976)
+	$(call handoff_sdc_case,handoff_sdc_hold_negative,$(HANDOFF_SDC_COMPARE) --levels lpc_part --modes func \
+		--report lpc_part=tests/cases/handoff_sdc_report_thin.json --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_hold_negative.txt tests/cases/handoff_sdc_mode.tsv tests/cases/handoff_sdc_hold_negative.tsv,\
+		FAIL lpc_part func slow_1p08V_125C hold under lpc_part_func_slow_1p08V_125C.sdc: -0.1000 against sign-off 0.0430 is negative)
+	$(call handoff_sdc_case,handoff_sdc_hold_positive,$(HANDOFF_SDC_COMPARE) --levels lpc_part --modes func \
+		--report lpc_part=tests/cases/handoff_sdc_report_violated.json --corners slow_1p08V_125C \
+		--out $(HANDOFF_SDC_CASES)/handoff_sdc_hold_positive.txt tests/cases/handoff_sdc_mode.tsv tests/cases/handoff_sdc_hold_positive.tsv,\
+		FAIL lpc_part func slow_1p08V_125C hold under lpc_part_func_slow_1p08V_125C.sdc: 0.0020 against sign-off -0.0020 is not negative)
 
 # Spare-cell list of each level: every spare's site and what each of its pins
 # is joined to, read from the final DEF and the complete netlist alone
