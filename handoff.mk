@@ -108,7 +108,7 @@ endef
 handoff_sdc_proofs = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(1),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 	$(HANDOFF_SDC_DIR)/proof/$(level)_$(mode)_at_$(corner).tsv \
 	$(HANDOFF_SDC_DIR)/proof/$(level)_$(mode)_$(corner)_at_$(corner).tsv)))
-HANDOFF_SDC_COMPARE = $(PYTHON) scripts/handoff/compare.py --constraints constraints \
+HANDOFF_SDC_COMPARE = $(PYTHON) scripts/handoff/compare.py \
 	--setup-corner $(HANDOFF_SDC_SETUP_CORNER) --hold-corner $(HANDOFF_SDC_HOLD_CORNER)
 
 # Each grade's files against that grade's sign-off reports, in a table of its

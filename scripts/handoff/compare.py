@@ -14,10 +14,11 @@ CHECKS = {
 }
 NO_PATH = {"pulse_width", "min_period"}
 ITEM = re.compile(r"^(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?) ns")
-PERIOD = re.compile(r"^\s*create_clock\s+-name\s+clk\s+-period\s+(\S+)", re.MULTILINE)
-SETTING = re.compile(r"^\s*set\s+(\w+)\s+(\S+)\s*$", re.MULTILINE)
-SOURCED = re.compile(r"^\s*source\s.*?([\w.-]+\.sdc)\]?\s*$", re.MULTILINE)
-SHARE = 0.02
+
+# The hand-off files must time the block as sign-off does. Earlier releases
+# differed by under 1 ps, and the thinnest hold margin is 0.043 ns, so a row
+# that is off by more than this, or whose sign differs, fails.
+BOUND = 0.005
 
 
 def read_proof(path):
@@ -85,35 +86,10 @@ def read_signoff(path):
     return figures, found, {Path(name).name for name in inputs}
 
 
-def period(constraints, level, mode):
-    """The clk period of a mode's sign-off SDC, following the files that it sources from the same folder."""
-    path = Path(constraints) / f"{level}_{mode}.sdc"
-    settings, pending, seen = {}, [path], set()
-    while pending:
-        current = pending.pop(0)
-        if current in seen:
-            continue
-        seen.add(current)
-        text = current.read_text()
-        settings.update(SETTING.findall(text))
-        match = PERIOD.search(text)
-        if match:
-            value = match.group(1)
-            if value.startswith("$"):
-                value = settings.get(value[1:], value)
-            try:
-                return float(value)
-            except ValueError:
-                raise ValueError(f"{current}: the clk period {match.group(1)} is no number") from None
-        pending.extend(current.parent / name for name in SOURCED.findall(text))
-    raise ValueError(f"{path} creates no clk with a period")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
                         help="sign-off report.json of a level")
-    parser.add_argument("--constraints", required=True, help="folder of the sign-off SDC, for the clk period of each mode")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--signoff-mode", action="append", default=[], metavar="MODE=NAME",
@@ -152,11 +128,6 @@ def main():
             continue
         figures, items, inputs = reports[level]
         for mode in args.modes:
-            try:
-                tolerance = SHARE * period(args.constraints, level, mode)
-            except (OSError, ValueError) as error:
-                errors.append(str(error))
-                continue
             # A report of the other grade has the same mode names, so only its inputs tell the grades apart
             source = f"{level}_{mode}.sdc"
             if source not in inputs:
@@ -197,7 +168,9 @@ def main():
                                 difference = ours - theirs
                                 if not judge:
                                     result = f"not judged, {SIDES[side]} binds at {binding}"
-                                elif abs(difference) <= tolerance:
+                                elif (ours < 0) != (theirs < 0):
+                                    result = "FAIL sign"
+                                elif abs(difference) <= BOUND:
                                     result = "pass"
                                 else:
                                     result = "FAIL"
@@ -206,21 +179,21 @@ def main():
                                 if result.startswith("FAIL"):
                                     failed += 1
                             rows.append((level, mode, corner, sdc, check, theirs, ours, difference,
-                                         tolerance if judge else None, result))
+                                         BOUND if judge else None, result))
 
     def number(value):
         return "-" if value is None else f"{value + 0.0:.4f}".replace("-0.0000", "0.0000")
 
     header = ("level", "mode", "corner", "hand-off SDC", "check", "sign-off", "hand-off", "difference",
-              "tolerance", "result")
+              "bound", "result")
     table = [header] + [(level, mode, corner, sdc, check, number(theirs), number(ours), number(difference),
-                         number(tolerance), result)
-                        for level, mode, corner, sdc, check, theirs, ours, difference, tolerance, result in rows]
+                         number(bound), result)
+                        for level, mode, corner, sdc, check, theirs, ours, difference, bound, result in rows]
     widths = [max(len(line[column]) for line in table) for column in range(len(header) - 1)]
     lines = ["Worst slack in ns under sign-off and under the hand-off SDC alone. setup_all and hold_all are",
-             "sign-off's figures, the worst of every check on that side. The tolerance is 2% of the mode's clk",
-             "period. The mode's file is judged for setup at its -max corner and for hold at its -min corner,",
-             "and each corner's file at that corner.", ""]
+             f"sign-off's figures, the worst of every check on that side. A judged row passes within {BOUND} ns",
+             "of sign-off's figure and with the same sign. The mode's file is judged for setup at its -max",
+             "corner and for hold at its -min corner, and each corner's file at that corner.", ""]
     for entry in args.report:
         level, _, path = entry.partition("=")
         lines.append(f"Sign-off of {level}: {path}")
@@ -230,10 +203,13 @@ def main():
     for line in table:
         lines.append("  ".join(field.ljust(width) for field, width in zip(line, widths)) + "  " + line[-1])
     lines.append("")
-    for level, mode, corner, sdc, check, theirs, ours, difference, tolerance, result in rows:
+    for level, mode, corner, sdc, check, theirs, ours, difference, bound, result in rows:
         if result == "FAIL":
             lines.append(f"FAIL {level} {mode} {corner} {check} under {sdc}: {ours:.4f} against sign-off {theirs:.4f} "
                          f"is off by {difference:+.4f} ns")
+        elif result == "FAIL sign":
+            lines.append(f"FAIL {level} {mode} {corner} {check} under {sdc}: {ours:.4f} against sign-off {theirs:.4f} "
+                         + ("is negative where sign-off's is not" if ours < 0 else "is not negative where sign-off's is"))
         elif result.startswith("FAIL"):
             lines.append(f"FAIL {level} {mode} {corner} {check} under {sdc}: {result[5:]}")
     unknown = {}
@@ -247,11 +223,13 @@ def main():
     for error in errors:
         lines.append(f"ERROR {error}")
     if errors or failed or not judged:
-        lines.append(f"FAIL {failed} of {judged} judged rows off by more than the tolerance, {len(errors)} errors")
+        lines.append(f"FAIL {failed} of {judged} judged rows off by more than {BOUND} ns or of the other sign, "
+                     f"{len(errors)} errors")
         status = 1
     else:
         largest = max(abs(row[7]) for row in rows if row[8] is not None)
-        lines.append(f"PASS {judged} judged rows within the tolerance, the largest difference {largest:.4f} ns")
+        lines.append(f"PASS {judged} judged rows within {BOUND} ns and of sign-off's sign, the largest difference "
+                     f"{largest:.4f} ns")
         status = 0
     text = "\n".join(lines) + "\n"
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
