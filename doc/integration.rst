@@ -646,10 +646,12 @@ file in a session that reads nothing but the complete netlist, that
 corner's Liberty and parasitics, and the file. It compares the worst
 slack, overall and for each check (setup, recovery, output setup, hold,
 removal, output hold), with the sign-off report of the same grade. A row
-passes within 2% of the mode's ``clk`` period, which is 0.174 ns in
-``func``, 0.156 ns in ``func_g128`` and 0.8 ns in scan shift. In run
-``release-2.0``, 112 of 112 judged rows passed at each grade, and the
-largest difference was 0.8 ps:
+passes within 0.005 ns of sign-off's figure, and only when both slacks
+have the same sign, so that no file can show a hold miss that sign-off
+does not, or hide one. The thinnest hold margin is 0.043 ns. In run
+``handoff-sdc-4.0`` on the release 4.0 layouts all 168 judged rows passed
+at each grade, and the largest difference was 0.5 ps (run record
+*Hand-off constraints on the release 4.0 layouts*):
 
 .. list-table::
    :header-rows: 1
@@ -658,23 +660,32 @@ largest difference was 0.8 ps:
      - Setup at slow, sign-off / hand-off (ns)
      - Hold at fast, sign-off / hand-off (ns)
    * - ``lpc_part`` func
-     - 1.7441 / 1.7441
-     - 0.0490 / 0.0490
+     - 1.7536 / 1.7536
+     - 0.0426 / 0.0426
    * - ``lpc_part`` func_g128
-     - 0.8766 / 0.8766
-     - 0.0490 / 0.0490
+     - 0.8861 / 0.8861
+     - 0.0426 / 0.0426
    * - ``lpc_part`` shift
-     - 31.5364 / 31.5366
-     - 0.0889 / 0.0889
+     - 30.7080 / 30.7083
+     - 0.0872 / 0.0873
    * - ``lpc_top`` func
-     - 1.6279 / 1.6279
-     - 0.0200 / 0.0200
+     - 1.4099 / 1.4097
+     - 0.0742 / 0.0742
    * - ``lpc_top`` func_g128
-     - 0.7604 / 0.7604
-     - 0.0200 / 0.0200
+     - 0.5424 / 0.5422
+     - 0.0742 / 0.0742
    * - ``lpc_top`` shift
-     - 6.3763 / 6.3763
-     - 0.0996 / 0.0998
+     - 6.3447 / 6.3447
+     - 0.0917 / 0.0917
+   * - ``lpc_top_r32`` func
+     - 1.4350 / 1.4355
+     - 0.0453 / 0.0453
+   * - ``lpc_top_r32`` func_g128
+     - 0.5675 / 0.5680
+     - 0.0453 / 0.0453
+   * - ``lpc_top_r32`` shift
+     - 6.5034 / 6.5034
+     - 0.0803 / 0.0803
 
 Placement in the chip
 ---------------------

@@ -156,8 +156,12 @@ Open and known weaknesses:
 - The sign-off command refuses `--release` with `--only`, so development
   runs drew mutants without the release bars.
 - IR drop is fed at each level's own pins, without the chip's grid.
-- The hand-off constraints match sign-off only with each corner's own
-  file. Pulse width, slew and capacitance are not compared.
+- `make check-handoff-sdc` holds the hand-off constraints within
+  0.005 ns of sign-off's worst slacks and to their sign (168 rows at each
+  grade, largest difference 0.5 ps, run `handoff-sdc-4.0`). The mode's
+  file matches sign-off only at its `-max` and `-min` corners, so only
+  each corner's own file matches at every corner, and pulse width, slew
+  and capacitance are not compared.
 - `tb/pending` is empty, and no locked limit was found to misstate the
   requirements.
 
