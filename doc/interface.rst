@@ -37,6 +37,10 @@ domain's synchronizer see the other domain's reset and return the register
 handshake to idle. Both
 resets may be asserted together or alone, in any order.
 
+Times given in this document across a clock crossing assume that each
+synchronizer resolves at the first edge that samples a change. One that
+resolves late adds one cycle of its own clock.
+
 Sample input and probe output
 -----------------------------
 
@@ -210,6 +214,15 @@ that is ``N - 1`` span records. Once ``m_axis_tvalid`` is high, the beat
 and ``m_axis_tvalid`` hold until ``m_axis_tready`` is high, as AXI4-Stream
 requires.
 
+The results of a block's last slot leave during the processing of the
+next block, which starts only once that block's 256 samples have arrived.
+Times on the stream are counted in rising ``clk`` edges after the edge
+that takes a sample's strobe, and the host samples the stream on those
+edges. The header is first on offer at the 124th edge (``lpc_top_r32``:
+88th) after the strobe of the last sample of the block that follows the
+integration, in both grades. A packet therefore waits while the sample
+stream pauses.
+
 .. list-table::
    :header-rows: 1
 
@@ -259,15 +272,21 @@ requires.
 ``m_axis_tlast`` is set on the last span beat, or on the header when
 ``N`` = 1.
 
-*Host stalls.* A walk is cut when the next integration's first result is
-ready for the unwrap before the walk has offered its last beat. The walk
-then stops reading the table, the beat on offer (if any) is held until it
-is accepted, and an abort beat with ``m_axis_tlast`` = 1 follows it. If
-the walk had not yet offered its header, no packet is sent for that
-integration. Either way the overrun count rises by one. A walk begins
-only after the previous packet's last beat has been accepted. So the host
-sees a complete packet, a packet that ends in an abort beat, or a gap in
-the sequence numbers, and no span record ever mixes two integrations.
+*Host stalls.* The next integration's first result is ready for the unwrap
+at the 348th edge after the strobe of that integration's last sample, in
+both grades and both products. A walk that has not offered its last beat
+by that edge is cut. The last beat is offered at the edge at which the
+host takes the beat before it, so a packet is complete when its
+next-to-last beat is taken at the 348th edge or earlier. With one-block
+integrations the host thus has 224 cycles after the header (260 in
+``lpc_top_r32``). A cut walk stops reading the table, the beat on offer
+(if any) is held until it is accepted, and an abort beat with
+``m_axis_tlast`` = 1 follows it. If the walk had not yet offered its
+header, no packet is sent for that integration. Either way the overrun
+count rises by one. A walk begins only after the previous packet's last
+beat has been accepted. So the host sees a complete packet, a packet that
+ends in an abort beat, or a gap in the sequence numbers, and no span
+record ever mixes two integrations.
 
 Clip flag
 ---------
@@ -314,12 +333,14 @@ block starts, which is about 216 samples into the following block.
 
 At the boundary the enable bit, ``N`` and ``INT_BLOCKS`` move into force at
 once, and then the table is walked in repeater order, moving each pending
-delay into force. The walk takes about 130 cycles. A write of ``CTRL``,
-``NREP`` or ``INTBLK`` that the main domain performs before the boundary
-takes effect for the next integration, and one after it waits for the one
-after. A write of ``DELAY[r]`` takes effect for the next integration if it
-reaches the table before the walk reaches word ``r``, and otherwise waits
-for the one after. The values in force for an integration stay attached to
+delay into force. A write of ``CTRL``, ``NREP`` or ``INTBLK`` that the main
+domain performs before the boundary takes effect for the next integration,
+and one after it waits for the one after. The walk starts one cycle after
+the boundary and holds the repeater table for 130 cycles, so no APB access
+reaches any word during it. A write of ``DELAY[r]`` that the main domain
+performs before the walk starts, that is up to one cycle after the
+boundary, takes effect for the next integration, and a later one waits for
+the one after. The values in force for an integration stay attached to
 its results until its packet has ended, so a write never changes how many
 records an integration already under way will give.
 
@@ -383,17 +404,21 @@ Register access (APB3)
      - ``CTRL``
      - RW
      - 0
-     - [0] enable. Staged.
+     - [0] enable. Staged. Reads return the value last written, and
+       ``STATUS`` gives the value in force.
    * - 0x008
      - ``NREP``
      - RW
      - 64
-     - [6:0] active repeater count ``N``, 1 to 64. Staged.
+     - [6:0] active repeater count ``N``, 1 to 64. Staged. Reads
+       return the value last written, and ``STATUS`` gives the value in
+       force.
    * - 0x00C
      - ``INTBLK``
      - RW
      - 64
-     - [6:0] ``INT_BLOCKS``, 1 to 64. Staged.
+     - [6:0] ``INT_BLOCKS``, 1 to 64. Staged. Reads return the value
+       last written, and ``STATUS`` gives the value in force.
    * - 0x010
      - ``STATUS``
      - RO
@@ -467,14 +492,19 @@ not a multiple of 4; it writes a read-only register; it writes ``NREP``
 or ``INTBLK`` with [6:0] outside 1 to 64, or ``DELAY[r]`` with [17:0]
 outside 512 to 261,500; or it addresses a main-domain register (any but
 ``ID``) while ``rst_n`` is asserted or during the table clear after it.
-Such a transfer completes in its first access cycle. Reads of a failed
+Such a transfer completes in its first access cycle, except in the first
+``pclk`` cycles after ``presetn`` (see `Resets`_). Reads of a failed
 transfer return 0.
 
 A main-domain access completes some cycles later, through a request and
-acknowledge handshake into ``clk``. The address, data and direction of a
-request are held in registers without reset that change only while the
-handshake is idle, and so is the returned read data. A transfer therefore
-either takes full effect or none, even when a reset cuts it.
+acknowledge handshake into ``clk``. It completes within 65 access cycles
+at the 115.2 MHz grade and 59 at 128 MHz. The longest accesses wait for
+the handshake of the previous transfer to return to idle, and then for the
+repeater table while the boundary walk holds it (see `Staging`_). The
+address, data and direction of a request are held in registers without
+reset that change only while the handshake is idle, and so is the returned
+read data. A transfer therefore either takes full effect or none, even
+when a reset cuts it.
 
 Shared resources and ordering
 -----------------------------
@@ -482,13 +512,13 @@ Shared resources and ordering
 *Repeater table.* One 64-word SRAM holds each repeater's delay in force,
 pending delay with its flag, and unwrapped phase with its valid bit. Four
 requesters share it, in fixed priority: the segment reader, then the
-unwrap, then the record walk, then APB. The segment reader's access at an
-integration boundary (move a pending delay into force) is a locked
-read-modify-write, so an APB delay write either lands before it and takes
-effect at this boundary, or after it and waits for the next. Every other
-write touches only its own fields, so writes to one word by different
-requesters never undo each other. An APB read of ``PHASE[r]`` returns the
-value before or after a concurrent unwrap of ``r``, never a mix.
+unwrap, then the record walk, then APB. The segment reader's boundary walk
+is a locked read-modify-write of each word, and it asks for the table in
+every cycle between them, so it holds the table from its first word to its
+last (see `Staging`_). Every other write touches only its own fields, so
+writes to one word by different requesters never undo each other. An APB
+read of ``PHASE[r]`` returns the value before or after a concurrent unwrap
+of ``r``, never a mix.
 
 *Probe history.* Chips are packed 64 to a word, and a word is written to
 the history once its 64th chip exists. A write that meets a segment read
@@ -496,9 +526,14 @@ in the same cycle waits one cycle. The delay's lower bound of 512 keeps
 every chip that a segment needs written before it is read.
 
 *Table clear.* After ``rst_n`` is released the main domain writes all 64
-table words to 0, which takes 64 cycles (556 ns at 115.2 MHz, 500 ns at
-128 MHz). Until then no integration result is unwrapped and APB accesses
-to main-domain registers fail as above.
+table words to 0. The clear starts once the release has passed the
+``clk`` synchronizer and takes 64 cycles, and the APB domain sees its end
+through two ``pclk`` flops. No integration result is unwrapped before the
+clear ends. A main-domain access fails when its setup phase begins
+earlier than 65 ``clk`` cycles plus one ``pclk`` cycle after ``rst_n`` is
+released, and works when it begins 66 ``clk`` cycles plus one ``pclk``
+cycle after it or later (584 to 593 ns at 115.2 MHz, 528 to 536 ns at
+128 MHz).
 
 *Overrun count.* A write to ``OVERRUN`` sets the count to 0 whatever its
 data, so the host can re-arm the count without a reset, also once it has
@@ -552,19 +587,32 @@ Resets
        and history start again from chip 0, so every segment is invalid
        until enough history exists. The APB domain is untouched. A
        transfer to a main-domain register in flight completes with
-       ``apb_pslverr`` = 1.
+       ``apb_pslverr`` = 1, except one whose main-domain access was done
+       before the assertion. That one may still complete with
+       ``apb_pslverr`` = 0 up to three ``pclk`` cycles after ``rst_n``
+       falls, and the reset undoes its effect.
    * - ``presetn`` asserted
      - The APB domain returns to its reset state and ``apb_pready``,
        ``apb_pslverr`` and ``apb_prdata`` are 0 until it is released. A
        main-domain access that had already been requested completes in
-       the main domain with full effect. The main domain's state is
-       otherwise untouched.
+       the main domain with full effect, at the latest 135 ``clk``
+       cycles after the assertion. The main domain's state is otherwise
+       untouched.
    * - both
      - Both effects.
 
 No port accepts a transfer while the logic behind it is in reset:
 samples are ignored during ``rst_n``, the stream is idle, and APB
 transfers do not complete during ``presetn``.
+
+The APB domain leaves reset through a two-flop synchronizer and takes its
+first transfer at the fourth rising ``pclk`` edge after ``presetn`` is
+released. A transfer whose setup phase ends before that edge is held with
+wait states and decided there, as if it had started then, and the main
+domain's state at that edge (reset, table clear or running) decides
+whether it fails. So a transfer whose setup phase is the first ``pclk``
+cycle after the release completes in its third access cycle, and one in
+the second cycle in its second.
 
 Scan
 ----
@@ -716,7 +764,9 @@ register, its address and its reset value are unchanged.
      - ``NREP``
      - RW
      - 32
-     - [6:0] active repeater count ``N``, 1 to 32. Staged.
+     - [6:0] active repeater count ``N``, 1 to 32. Staged. Reads
+       return the value last written, and ``STATUS`` gives the value in
+       force.
    * - 0x010
      - ``STATUS``
      - RO
