@@ -45,7 +45,7 @@ end, and the locked goals judge that figure.
 
 In run `release-4.0` a clean checkout of 845a39c was rebuilt from an empty
 build folder with `SIGNOFF_FLAGS=--release make signoff` in 225
-minutes. It gave SIGNOFF PASS with the release bars on all six configurations, held the partition to release 2.1's DEF and both tops to the committed 4.0 digests, and passed the fold proofs, every own check on every level, the strict antenna decks, the four-state and scan runs of both products and `make handoff`. CI (`.ci/run`, fresh clone, empty HOME) passed on 42283b1 with 24 passed, 0 failed, in 24 minutes beside the development sign-off runs. It was not timed alone this session, and the commits after 42283b1 change only records, documents and make help.
+minutes. It gave SIGNOFF PASS with the release bars on all six configurations, held the partition to release 2.1's DEF and both tops to the committed 4.0 digests, and passed the fold proofs, every own check on every level, the strict antenna decks, the four-state and scan runs of both products and `make handoff`. CI (`.ci/run`, fresh clone, empty HOME) passed on 42283b1 with 24 passed, 0 failed, and the commits after it to dbd07d1 change only records, documents and make help.
 
 Against release 3.1 (`lpc_top` +1.267 / +0.399 ns, hold +0.058 ns;
 `lpc_top_r32` +1.470 / +0.602 ns, hold +0.083 ns) no margin fell by more
@@ -102,8 +102,12 @@ RTL freeze is at f9c8c1d (release 4.0). Closed are the specification,
 model, RTL and testbench with a run for every review row, every level to
 GDS and views, sign-off of all six configurations at both grades with
 every own check in run `release-4.0`, the fold proofs, the base digests
-of both 4.0 tops for later metal-only changes, and the current density
-and supply figures of the 4.0 layouts.
+of both 4.0 tops for later metal-only changes, the current density
+and supply figures of the 4.0 layouts, the hand-off constraint proof at
+0.005 ns with its sign rule (run `handoff-sdc-4.0`, commit d4e088f on the
+4.0 layouts), and the interface document's timing at reset, at the
+boundary, on the stream and for the longest access (run record of the
+interface timing of release 4.0).
 
 Open and known weaknesses:
 
@@ -176,7 +180,9 @@ cell list, the model against the RTL, the four-state and gate checks, the
 fold proofs with their bad cases, synthesis of every level, the partition
 through global placement with its equivalence proof, the bad cases of
 every own check, and early sign-off of every level at both grades. It
-ends with `N passed, N failed`. On 42283b1 it took 24 minutes beside other runs; the aim is 20 minutes alone.
+ends with `N passed, N failed`. On 9216235 it took 13 minutes alone in a
+fresh clone with an empty HOME (24 passed, 0 failed), against the aim
+of 20 minutes.
 
 | Target | What it does |
 | --- | --- |
