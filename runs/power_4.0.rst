@@ -202,6 +202,29 @@ of counters and addresses that a window of 312 us is too short to move.
 None of these would switch in service either, so the steady window loses
 nothing that the goals should count.
 
+Idle power
+----------
+
+Run ``power-idle-4.0`` took ``make power-idle`` again on the 4.0 layouts,
+rebuilt by ``make layout`` at dbd07d1 in an empty build folder, with both
+tops' DEF and GDS equal to the release 4.0 digests. The six power-only
+runs took 5 minutes with 8 threads. The idle block is both clocks running
+after both resets, with no samples. Each top's figure adds its partitions'
+own idle runs:
+
+=====================  ==============  ==============  ====================
+Level                  115.2 MHz (mW)  128 MHz (mW)    Release 3.0 layouts
+=====================  ==============  ==============  ====================
+``lpc_part``           1.486           1.651           1.49 / 1.65
+``lpc_top``            12.256          13.589          12.21 / 13.54
+``lpc_top_r32``        8.450           9.362           8.34 / 9.24
+=====================  ==============  ==============  ====================
+
+The top's own cells give 6.311 / 6.986 mW in ``lpc_top`` and 5.478 /
+6.060 mW in the derivative. Both tops idle about 0.4% (``lpc_top``) and
+1.3% (derivative) above the release 3.0 layouts, which we did not trace
+to units.
+
 Run time
 --------
 
@@ -224,6 +247,6 @@ What was not run
   over the whole workload.
 * As in release 3.1: no fast, hot corner, no glitch power (the workload runs
   without cell delays), and the SRAMs' fast view is their -55 C one.
-* The idle block and scan shift were not measured on the 4.0 layouts.
+* Scan shift power was not measured on the 4.0 layouts.
 * The difference in the top's own cells between the two steady windows, and
   the derivative's 0.1 mW more in the clock tree, were not traced to units.

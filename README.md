@@ -68,7 +68,7 @@ without `make` is a check of the sign-off command.
 | --- | --- | --- | --- | --- | --- |
 | Power on steady traffic, typical, 115.2 MHz (whole run) | <= 100.0 / 50.0 mW | 21.75 mW (20.64) | 94.26 mW (89.38), 7.28 own | 49.50 mW (47.13), 6.01 own | `power`, `goals` |
 | As above, 128 MHz | <= 111.0 / 55.5 mW | 24.18 mW (22.90) | 104.78 mW (99.14), 8.05 own | 55.02 mW (52.27), 6.65 own | the same |
-| Idle power, 115.2 / 128 MHz | own figure | 1.49 / 1.65 mW | 12.21 / 13.54 mW (release 3.0 layouts) | 8.34 / 9.24 mW (release 3.0 layouts) | `make power-idle` |
+| Idle power, 115.2 / 128 MHz (run `power-idle-4.0`) | own figure | 1.49 / 1.65 mW | 12.26 / 13.59 mW | 8.45 / 9.36 mW | `make power-idle` |
 | Clock gates | pulses as specified | 11 | 65 | 39 | `make check-gating` |
 | Setup, slow 1.08 V 125 C, 5% OCV, 260 ps, 8.68 ns | >= 0 | +1.754 ns | +1.410 ns | +1.435 ns | `slack` |
 | Setup, as above, 7.8125 ns | >= 0 | +0.886 ns | +0.542 ns | +0.568 ns | `slack` |
