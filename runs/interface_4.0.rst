@@ -35,7 +35,9 @@ the repository, so these runs cannot be repeated from it.
      - ``main_ack`` already in ``ack_sync`` while ``ready_sync`` still
        shows the main domain running: an OK response decided up to the
        second ``pclk`` edge, seen at the third
-     - not run
+     - ``DELAY`` reads with ``rst_n`` asserted 0 to 79.5 ns after the
+       acknowledge rose (160 trials): OK completions up to 59.9 ns after
+       the assertion, failing ones from 60.1 ns
    * - Header of a packet
      - slot 15's results leave in the next block's processing
      - at the 124th edge after the last strobe of the next block
