@@ -513,7 +513,7 @@ Shared resources and ordering
 pending delay with its flag, and unwrapped phase with its valid bit. Four
 requesters share it, in fixed priority: the segment reader, then the
 unwrap, then the record walk, then APB. The segment reader's boundary walk
-is a locked read-modify-write of each word, and it asks for the table in
+does a locked read-modify-write of each word and asks for the table in
 every cycle between them, so it holds the table from its first word to its
 last (see `Staging`_). Every other write touches only its own fields, so
 writes to one word by different requesters never undo each other. An APB
