@@ -82,6 +82,28 @@ The largest setup difference was 0.5 ps (``lpc_top_r32`` func), the
 largest hold difference 0.4 ps. The integration notes give the worst
 setup and hold of each level and mode.
 
+Run ``recheck-4.0``
+-------------------
+
+To see the mended comparison inside the whole sign-off, a clean clone of
+15bde40 with an empty build folder ran ``SIGNOFF_FLAGS=--release make
+signoff``, from 04:30 UTC, on an otherwise idle machine. It said "signed
+off" after 145 minutes: layout, the base checks (partition equal to
+release 2.1, both tops equal to the 4.0 digests), SIGNOFF PASS with the
+release bars on all six configurations (31, 31, 32, 32, 32, 32 passed),
+every own check, ``check-handoff-sdc``, the four-state and scan runs, the
+hand-off, the strict antenna decks and the fold proofs. Its worst slacks,
+steady power and mutant scores equal run ``release-4.0``'s (for example
+``lpc_top`` +1.410 / +0.542 ns, hold +0.074 ns, 94.263 / 104.780 mW). On
+the full sign-off reports the comparison gave the same result as above:
+
+.. code-block:: text
+
+   == 115.2 MHz grade
+   PASS 168 judged rows within 0.005 ns and of sign-off's sign, the largest difference 0.0005 ns
+   == 128 MHz grade
+   PASS 168 judged rows within 0.005 ns and of sign-off's sign, the largest difference 0.0005 ns
+
 Not covered: pulse width, slew and capacitance are not compared, and the
 mode's file is judged only at its ``-max`` and ``-min`` corners, as
 before.

@@ -104,3 +104,9 @@ release-4.0,lpc_top,clean rebuild of the 4.0 layout and sign-off at 115.2 MHz wi
 release-4.0,lpc_top_g128,clean rebuild of the 4.0 layout and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 104.780 mW whole block; DEF as eco/base_4.0.tsv),+0.542,0.000,+0.074,0,0,316509,845a39c
 release-4.0,lpc_top_r32,clean rebuild of the 4.0 layout and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 49.499 mW whole block; DEF as eco/base_r32_4.0.tsv),+1.435,0.000,+0.045,0,0,249426,845a39c
 release-4.0,lpc_top_r32_g128,clean rebuild of the 4.0 layout and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 55.015 mW whole block; DEF as eco/base_r32_4.0.tsv),+0.568,0.000,+0.045,0,0,249426,845a39c
+recheck-4.0,lpc_part,clean rebuild of 15bde40 and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 21.746 mW; DEF release 2.1's),+1.754,0.000,+0.043,0,0,324968,15bde40
+recheck-4.0,lpc_part_g128,clean rebuild of 15bde40 and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 24.182 mW; DEF release 2.1's),+0.886,0.000,+0.043,0,0,324968,15bde40
+recheck-4.0,lpc_top,clean rebuild of 15bde40 and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 94.263 mW whole block; DEF as eco/base_4.0.tsv),+1.410,0.000,+0.074,0,0,316509,15bde40
+recheck-4.0,lpc_top_g128,clean rebuild of 15bde40 and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 104.780 mW whole block; DEF as eco/base_4.0.tsv),+0.542,0.000,+0.074,0,0,316509,15bde40
+recheck-4.0,lpc_top_r32,clean rebuild of 15bde40 and sign-off at 115.2 MHz with the release bars (SIGNOFF PASS; steady power 49.499 mW whole block; DEF as eco/base_r32_4.0.tsv),+1.435,0.000,+0.045,0,0,249426,15bde40
+recheck-4.0,lpc_top_r32_g128,clean rebuild of 15bde40 and sign-off at 128 MHz with the release bars (SIGNOFF PASS; steady power 55.015 mW whole block; DEF as eco/base_r32_4.0.tsv),+0.568,0.000,+0.045,0,0,249426,15bde40

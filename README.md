@@ -47,6 +47,11 @@ In run `release-4.0` a clean checkout of 845a39c was rebuilt from an empty
 build folder with `SIGNOFF_FLAGS=--release make signoff` in 225
 minutes. It gave SIGNOFF PASS with the release bars on all six configurations, held the partition to release 2.1's DEF and both tops to the committed 4.0 digests, and passed the fold proofs, every own check on every level, the strict antenna decks, the four-state and scan runs of both products and `make handoff`. CI (`.ci/run`, fresh clone, empty HOME) passed on 42283b1 with 24 passed, 0 failed, and the commits after it to dbd07d1 change only records, documents and make help.
 
+Run `recheck-4.0` repeated the same command on a clean clone of 15bde40,
+which adds the mended hand-off constraint proof and documents, on an
+idle machine. It signed off in 145 minutes with the same layouts and
+figures (run record of the hand-off constraints on the 4.0 layouts).
+
 Against release 3.1 (`lpc_top` +1.267 / +0.399 ns, hold +0.058 ns;
 `lpc_top_r32` +1.470 / +0.602 ns, hold +0.083 ns) no margin fell by more
 than 0.05 ns. `lpc_top` gained 0.143 ns of setup at both grades and 0.016 ns of hold. The
@@ -155,8 +160,6 @@ Open and known weaknesses:
   4,200 km required. The derivative's is about 2,080 km against 2,000.
 - A later metal-only change without an RTL patch still runs the
   four-state, scan and proof targets on a patched copy that it lacks.
-- Run `release-4.0` took 225 minutes, against release 3.1's 130, which
-  fits one session but with less room to spare.
 - The sign-off command refuses `--release` with `--only`, so development
   runs drew mutants without the release bars.
 - IR drop is fed at each level's own pins, without the chip's grid.
