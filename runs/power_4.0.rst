@@ -160,10 +160,32 @@ as the whole-run ones do: ``lpc_top`` 94.72 and 105.21 mW against 94.75 and
 Supply table
 ------------
 
-The sessions of ``make power-supply`` and ``make power-supply-partitions``
-ran on the 4.0 layouts, but both tables read every top's sign-off report
-and stop until those of ``lpc_top`` and ``lpc_top_r32`` are written, so
-the supply table of release 4.0 is not given here yet.
+Both tables read every level's sign-off report. They were made on the
+build of run ``recheck-4.0`` (15bde40, the 4.0 layouts, figures equal to
+``release-4.0``'s) with ``make power-supply`` (2 minutes) and ``make
+power-supply-partitions`` (21 minutes, with 8 threads). Current is power
+over the corner's supply (1.20 V typical, 1.32 V fast), over the steady
+window:
+
+=====================================  ===============  ===============
+Whole block                            115.2 MHz        128 MHz
+=====================================  ===============  ===============
+``lpc_part``, typical / fast (mA)      18.12 / 20.20    20.15 / 22.47
+``lpc_top``, typical / fast (mA)       78.55 / 87.49    87.32 / 97.25
+``lpc_top_r32``, typical / fast (mA)   41.25 / 45.94    45.85 / 51.07
+=====================================  ===============  ===============
+
+The typical sessions repeat sign-off's figures within 0.16% (partition),
+0.39% (``lpc_top``'s own cells) and 0.17% (the derivative's own cells).
+Slow-corner leakage is 0.123 mW for ``lpc_top`` and 0.067 mW for the
+derivative.
+
+Counted from their own nets in netlist runs of each top's workload (the
+last 6 blocks), ``lpc_top``'s partitions draw 21.88 mW each at 115.2 MHz
+and 24.31 mW at 128 MHz, 0.6% and 0.5% above ``lpc_part``'s own run, and
+the derivative's 21.56 and 23.96 mW, 0.8% to 1.0% below it. The whole
+blocks so counted are 94.72 / 105.21 mW (``lpc_top``, fast 88.09 /
+97.84 mA) and 49.09 / 54.52 mW (derivative, fast 45.65 / 50.70 mA).
 
 Pins with activity
 ------------------
