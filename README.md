@@ -169,6 +169,11 @@ Open and known weaknesses:
   file matches sign-off only at its `-max` and `-min` corners, so only
   each corner's own file matches at every corner, and pulse width, slew
   and capacitance are not compared.
+- The interface document's timing at reset, at the boundary, on the
+  stream and for the longest access rests on RTL reading and a scratch
+  simulation that is not in the repository (run record of the interface
+  timing of release 4.0). The bound on a write that `presetn` cuts was
+  not simulated.
 - `tb/pending` is empty, and no locked limit was found to misstate the
   requirements.
 
